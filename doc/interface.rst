@@ -1,0 +1,167 @@
+Murnau-CSW interface
+====================
+
+Ports
+-----
+
+=====================  ====  =====  ========  =====================================================
+port                   dir   width  clock     function
+=====================  ====  =====  ========  =====================================================
+``clk_core``           in    1                core clock, 90 MHz
+``clk_rx``             in    1                sample input clock, 20 MHz
+``clk_tx``             in    1                sample output clock, 20 MHz
+``hclk``               in    1                AHB-Lite clock, 50 MHz
+``clk_pt``             in    1                pass-through clock, 40 MHz
+``rst_core_n``         in    1                core reset, active low
+``rst_rx_n``           in    1                receive reset, active low
+``rst_tx_n``           in    1                transmit reset, active low
+``hresetn``            in    1                AHB-Lite reset, active low
+``rst_pt_n``           in    1                pass-through reset, active low
+``rx_data``            in    24     clk_rx    sample, I in 23:12 and Q in 11:0
+``rx_beam``            in    2      clk_rx    beam of the sample
+``rx_valid``           in    1      clk_rx    sample valid
+``rx_frame``           in    1      clk_rx    first sample of an input frame (beam 0)
+``tx_data``            out   24     clk_tx    sample, I in 23:12 and Q in 11:0
+``tx_beam``            out   2      clk_tx    beam of the sample
+``tx_valid``           out   1      clk_tx    sample valid
+``tx_frame``           out   1      clk_tx    first sample of an output frame (beam 0)
+``pt_in_data``         in    72     clk_pt    pass-through word
+``pt_in_valid``        in    1      clk_pt    pass-through valid
+``pt_out_data``        out   72     clk_pt    pass-through word, two cycles later
+``pt_out_valid``       out   1      clk_pt    pass-through valid, two cycles later
+``ahb_sel``            in    1      hclk      HSEL
+``ahb_addr``           in    12     hclk      HADDR
+``ahb_trans``          in    2      hclk      HTRANS
+``ahb_write``          in    1      hclk      HWRITE
+``ahb_size``           in    3      hclk      HSIZE
+``ahb_burst``          in    3      hclk      HBURST
+``ahb_prot``           in    4      hclk      HPROT
+``ahb_mastlock``       in    1      hclk      HMASTLOCK
+``ahb_ready``          in    1      hclk      HREADY
+``ahb_wdata``          in    32     hclk      HWDATA
+``ahb_rdata``          out   32     hclk      HRDATA
+``ahb_readyout``       out   1      hclk      HREADYOUT
+``ahb_resp``           out   1      hclk      HRESP
+``test_mode``          in    1                scan test mode
+``scan_en``            in    1                scan shift enable
+``scan_in``            in    8                scan chain inputs
+``scan_out``           out   8                scan chain outputs
+=====================  ====  =====  ========  =====================================================
+
+Sample input
+------------
+
+A sample is taken on a rising edge of ``clk_rx`` with ``rx_valid`` high. At
+the full rate ``rx_valid`` is high in every cycle. The marker ``rx_frame`` is
+high with beam 0's sample at the start of each input frame, every 256 samples.
+Input is accepted while ``rst_rx_n`` and the core are out of reset; samples
+that arrive while the receive side or the core is in reset, or before the core
+has aligned, are discarded.
+
+Sample output
+-------------
+
+Outputs change on the rising edge of ``clk_tx`` and come from registers.
+``tx_beam`` follows the round-robin order whenever ``tx_valid`` is high.
+
+Pass-through
+------------
+
+``pt_out_data`` and ``pt_out_valid`` equal ``pt_in_data`` and ``pt_in_valid``
+two ``clk_pt`` cycles earlier, whatever the other domains do. Only
+``rst_pt_n`` clears them.
+
+AHB-Lite slave
+--------------
+
+Every access is a word access. ``ahb_size``, ``ahb_burst``, ``ahb_prot`` and
+``ahb_mastlock`` are accepted and ignored, and a byte or halfword write writes
+the whole word. ``ahb_addr[1:0]`` is ignored. A transfer starts when
+``ahb_sel``, ``ahb_trans[1]`` and ``ahb_ready`` are high. Every access
+completes with no wait state and an OKAY response, except for the refusals
+below, which get the two-cycle ERROR response and change nothing.
+
+=====================================  ===============================================
+refused write                          when
+=====================================  ===============================================
+coefficient                            the core is running, or the write that released
+                                       the stop has been made and the acknowledge has
+                                       not yet fallen
+shadow-table entry                     the core is running and a swap or the table copy
+                                       after a core reset is pending
+=====================================  ===============================================
+
+The core counts as running from the moment ``STATUS.CORE_RESET`` reads 0.
+While the core is stopped or in reset every access completes OKAY with no wait
+state, so that a new beam plan can be loaded with back-to-back writes. Reads
+are never refused.
+
+After ``hresetn`` rises the internal reset lasts two more ``hclk`` cycles. A
+transfer started in those cycles is held in its data phase with
+``ahb_readyout`` low until the slave is out of reset, and then completes as
+usual, so no write is lost.
+
+Register map
+------------
+
+=============  ============  ======  ================================================
+address        name          access  fields
+=============  ============  ======  ================================================
+0x000..0x1FC   ``COEF[n]``   RW      15:0 coefficient ``h[n]``, ``n = addr[8:2]``
+0x200..0x3FC   ``TABLE[e]``  RW      7 enable, 6:5 source beam, 4:0 source subchannel;
+                                     output beam ``addr[8:7]``, subchannel ``addr[6:2]``
+0x400          ``CTRL``      RW      0 ``STOP``, 1 ``SOFT_RESET``
+0x404          ``SWAP``      RW      0 write 1 to request a swap; reads ``SWAP_PENDING``
+0x408          ``STATUS``    RO      0 ``STOP_ACK``, 1 ``CORE_RESET``, 2 ``SWAP_PENDING``,
+                                     3 ``ALIGNED``
+0x40C          ``ERROR``     W1C     0 ``RX_OVERFLOW``, 1 ``RX_ORDER``, 2 ``RX_MARKER``,
+                                     3 ``HOLD_OVERFLOW``, 4 ``TX_OVERFLOW``, 5 ``TX_SLIP``
+0x410          ``ID``        RO      0x4353_5701
+0x414          ``LEVELS``    RO      4:0 ``RX_HIGH``, 10:8 ``HOLD_HIGH``, 20:16 ``TX_HIGH``,
+                                     28:24 ``TX_LOW``
+other          reserved      RAZ/WI  reads zero, writes ignored, OKAY
+=============  ============  ======  ================================================
+
+``LEVELS`` holds high-water marks for the run since the last reset of the
+domain that measures them: the most words seen in the receive FIFO and in the
+hold queue, the most pairs in any transmit FIFO (all three measured on the core
+clock and cleared by the core reset), and the fewest pairs that any transmit
+FIFO held while the transmit side was sending (measured on ``clk_tx``, set to 16
+by the transmit side's start). Each crosses into ``hclk`` Gray-coded, since it
+moves by one at a time.
+
+Unused bits read zero. ``COEF`` and ``TABLE`` have no reset, so ``hresetn``
+alone leaves them and the running core untouched. ``CTRL``, ``SWAP`` and
+``ERROR`` reset to zero on ``hresetn``.
+
+``SWAP_PENDING`` is set by a swap request and by every core reset, and falls
+when the core acknowledges the table copy. ``CORE_RESET`` is the core's
+internal reset as seen on ``hclk``, and ``ALIGNED`` the core's alignment to
+input frames.
+
+Requests that meet
+------------------
+
+==============================================  ==================================================
+case                                            outcome
+==============================================  ==================================================
+shadow write while a swap is pending, core      ERROR, no change
+running
+shadow write while the core is stopped or in    OKAY, written; the copy after the restart takes it
+reset
+swap request while the core is stopped or in    OKAY; ``SWAP_PENDING`` stays set and falls with the
+reset                                           copy after the restart
+stop or core reset while a swap is pending      the swap is cancelled and replaced by the copy
+                                                after the restart
+coefficient write while the core is running     ERROR, no change
+write of ``STOP = 0`` and a coefficient write   the coefficient write is refused: permission ends
+in the next cycles                              with the releasing write
+``SOFT_RESET`` and ``STOP`` together            the core stays in reset until both are clear
+``hresetn`` alone                               core keeps running; sticky flags and ``CTRL`` clear,
+                                                so a stop or soft reset in force ends and the core
+                                                restarts
+``rst_tx_n`` alone                              transmission restarts at the next output frame
+``rst_rx_n`` alone                              core restarts as after ``rst_core_n``
+first access after each reset ends              served as usual; see the note on ``hresetn``
+same-address macro accesses                     never in the same cycle (see specification)
+==============================================  ==================================================
