@@ -95,7 +95,16 @@ For beam ``b``, block ``m`` and newest sample ``t = 16m + 4b + 15``, each branch
     acc(p) = sum over r = 0..3 of h[p + 32r] * x_b[t - p - 32r]
     u[p]   = sat16((acc(p) + 2^11) >> 12)
 
-The 32 branch sums go to the forward FFT in the order ``p = 0 .. 31``.
+The 32 branch sums go to the forward FFT oldest first: FFT input ``q`` is
+``u[31 - q]``. Subchannel ``k`` is then centred on ``+k/32`` of the beam rate in
+both directions (``k >= 16`` are negative frequencies), and the symmetric
+prototype lines up the phases of neighbouring subchannels.
+
+The prototype ``h`` is a Kaiser-windowed sinc (beta 7) whose -3 dB point lies
+at 1/64 of the beam rate, half the subchannel spacing, because the same taps
+serve as analysis filter and synthesis window and the bank's response is their
+square. Its largest tap is 32439. The model gives it, and with the identity
+table a beam comes back delayed by 176 - 4b beam samples at a gain of 0.645.
 
 FFT
 ---
