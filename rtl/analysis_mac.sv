@@ -1,0 +1,214 @@
+module analysis_mac (
+    input  logic          clk,
+    input  logic          rst_n,
+
+    input  logic          slot_start,
+    input  logic [1:0]    slot_beam,
+    input  logic [2:0]    slot_block,
+
+    input  logic [2047:0] coef,
+
+    output logic          dly0_read_enable,
+    output logic [7:0]    dly0_read_address,
+    input  logic [31:0]   dly0_read_data,
+    output logic          dly1_read_enable,
+    output logic [7:0]    dly1_read_address,
+    input  logic [31:0]   dly1_read_data,
+
+    output logic          release_valid,
+    output logic          release_final,
+    output logic [1:0]    release_beam,
+
+    output logic          sum_valid,
+    output logic [3:0]    sum_pair,
+    output logic [31:0]   sum_even,
+    output logic [31:0]   sum_odd
+);
+
+    // pipeline stages after the read address register
+    localparam int STAGES = 6;
+
+    logic               reading;
+    logic [5:0]         read_count;
+    logic [1:0]         beam;
+    logic [5:0]         newest;
+    logic [3:0]         pair;
+    logic [5:0]         tap_address;
+
+    logic [STAGES-1:0]  stage_valid;
+    logic [5:0]         stage_count [STAGES];
+
+    logic signed [15:0] even_coef [64];
+    logic signed [15:0] odd_coef [64];
+    logic [5:0]         coef_index;
+    logic signed [15:0] coef_q [2];
+
+    logic signed [11:0] sample [2][2];
+    logic signed [21:0] partial_high [2][2];
+    logic signed [22:0] partial_low [2][2];
+    logic signed [27:0] product [2][2];
+    logic signed [29:0] acc [2][2];
+    logic signed [15:0] branch [2][2];
+    logic               unused_high_bits;
+
+    function automatic logic signed [15:0] sat16(input logic signed [29:0] value);
+        if (value > 30'sd32767) begin
+            return 16'sd32767;
+        end else if (value < -30'sd32768) begin
+            return -16'sd32768;
+        end else begin
+            return value[15:0];
+        end
+    endfunction
+
+    // pairs run from i = 15 down to 0 because the fft takes u[31 - q] as input q, so the oldest
+    // taps t - 127 to t - 124 are read first and the four samples that overwrite them are
+    // released after read 7, the others after the last read
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reading <= 1'b0;
+            read_count <= 6'd0;
+            release_valid <= 1'b0;
+            release_final <= 1'b0;
+        end else begin
+            if (slot_start) begin
+                reading <= 1'b1;
+                read_count <= 6'd0;
+            end else if (reading) begin
+                read_count <= read_count + 6'd1;
+                if (read_count == 6'd63) begin
+                    reading <= 1'b0;
+                end
+            end
+            release_valid <= reading && (read_count == 6'd6 || read_count == 6'd62);
+            release_final <= reading && read_count == 6'd62;
+        end
+    end
+
+    // newest sample t = 16m + 4b + 15 sits at (t - 1) / 2 in both macros' beam rows
+    always_ff @(posedge clk) begin
+        if (slot_start) begin
+            beam <= slot_beam;
+            newest <= {slot_block, 3'b000} + {3'b000, slot_beam, 1'b0} + 6'd7;
+        end
+    end
+
+    assign release_beam = beam;
+
+    // taps t - 2i - 32r (dly1) and t - 2i - 1 - 32r (dly0) share one address
+    assign pair = 4'd15 - read_count[5:2];
+    assign tap_address = newest - {2'b00, pair} - {read_count[1:0], 4'b0000};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dly0_read_enable <= 1'b0;
+            dly1_read_enable <= 1'b0;
+        end else begin
+            dly0_read_enable <= reading;
+            dly1_read_enable <= reading;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reading) begin
+            dly0_read_address <= {beam, tap_address};
+            dly1_read_address <= {beam, tap_address};
+        end
+    end
+
+    // stage control
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_valid <= '0;
+        end else begin
+            stage_valid <= {stage_valid[STAGES-2:0], reading};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        stage_count[0] <= read_count;
+        for (int stage = 1; stage < STAGES; stage++) begin
+            stage_count[stage] <= stage_count[stage-1];
+        end
+    end
+
+    // coefficient h[2i + 32r] for lane 0 and h[2i + 1 + 32r] for lane 1
+    always_comb begin
+        for (int index = 0; index < 64; index++) begin
+            even_coef[index] = coef[32*index +: 16];
+            odd_coef[index] = coef[32*index + 16 +: 16];
+        end
+    end
+
+    assign coef_index = {stage_count[1][1:0], 4'd15 - stage_count[1][5:2]};
+
+    always_ff @(posedge clk) begin
+        if (stage_valid[1]) begin
+            coef_q[0] <= even_coef[coef_index];
+            coef_q[1] <= odd_coef[coef_index];
+        end
+    end
+
+    // lane 0 takes the odd samples of dly1, lane 1 the even samples of dly0
+    assign sample[0][0] = dly1_read_data[23:12];
+    assign sample[0][1] = dly1_read_data[11:0];
+    assign sample[1][0] = dly0_read_data[23:12];
+    assign sample[1][1] = dly0_read_data[11:0];
+    assign unused_high_bits = ^{dly0_read_data[31:24], dly1_read_data[31:24]};
+
+    // products in two stages, the sample split at bit 6
+    always_ff @(posedge clk) begin
+        for (int lane = 0; lane < 2; lane++) begin
+            for (int part = 0; part < 2; part++) begin
+                if (stage_valid[2]) begin
+                    partial_high[lane][part] <= coef_q[lane] * $signed(sample[lane][part][11:6]);
+                    partial_low[lane][part] <= coef_q[lane] * $signed({1'b0, sample[lane][part][5:0]});
+                end
+                if (stage_valid[3]) begin
+                    product[lane][part] <= (28'(partial_high[lane][part]) <<< 6) + 28'(partial_low[lane][part]);
+                end
+            end
+        end
+    end
+
+    // four taps per branch, rounding constant added with the first
+    always_ff @(posedge clk) begin
+        if (stage_valid[4]) begin
+            for (int lane = 0; lane < 2; lane++) begin
+                for (int part = 0; part < 2; part++) begin
+                    if (stage_count[4][1:0] == 2'd0) begin
+                        acc[lane][part] <= 30'sd2048 + 30'(product[lane][part]);
+                    end else begin
+                        acc[lane][part] <= acc[lane][part] + 30'(product[lane][part]);
+                    end
+                end
+            end
+        end
+    end
+
+    always_comb begin
+        for (int lane = 0; lane < 2; lane++) begin
+            for (int part = 0; part < 2; part++) begin
+                branch[lane][part] = sat16(acc[lane][part] >>> 12);
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_valid <= 1'b0;
+        end else begin
+            sum_valid <= stage_valid[5] && stage_count[5][1:0] == 2'd3;
+        end
+    end
+
+    // sums leave in fft input order, entry q holding u[31 - q]
+    always_ff @(posedge clk) begin
+        if (stage_valid[5] && stage_count[5][1:0] == 2'd3) begin
+            sum_pair <= stage_count[5][5:2];
+            sum_even <= {branch[1][0], branch[1][1]};
+            sum_odd <= {branch[0][0], branch[0][1]};
+        end
+    end
+
+endmodule
