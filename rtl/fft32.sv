@@ -48,11 +48,11 @@ module fft32 #(
     end
 
     // 32 words in consecutive cycles, one direction and tag each
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!rst_n)
         !in_valid || in_index == 5'd0 || (input_valid && in_index == input_index + 5'd1));
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!rst_n)
         !in_valid || in_index == 5'd0 || (in_inverse == input_inverse && in_tag == input_tag));
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!rst_n)
         !input_valid || input_index == 5'd31 || in_valid);
 
     // span 16

@@ -106,9 +106,9 @@ module fft32_stage #(
     end
 
     // partner word of the same transform
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!rst_n)
         !butterfly || (delay_valid[SPAN-1] && delay_index[SPAN-1] == (in_index ^ 5'(SPAN))));
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!rst_n)
         !butterfly || (delay_inverse[SPAN-1] == in_inverse && delay_tag[SPAN-1] == in_tag));
 
 endmodule

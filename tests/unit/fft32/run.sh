@@ -16,7 +16,7 @@ mkdir -p "$build"
 
 python3 -B "$here/make_vectors.py" --seed "$seed" --transforms "$transforms" --out "$build"
 
-verilator --binary --timing --timescale 1ns/1ps --assert -Wall \
+verilator --binary --timing --timescale 1ns/1ps --assert -Wall -Wno-SYNCASYNCNET \
     --top-module fft32_tb --Mdir "$build/obj" -j 4 --build-jobs 4 \
     "$root/rtl/fft32.sv" \
     "$root/rtl/fft32_stage.sv" \
