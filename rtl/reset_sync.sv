@@ -9,6 +9,7 @@ module reset_sync (
     logic stage;
     logic released;
 
+    // these flops are on a scan chain, so in test_mode the caller must give rst_n from the pin alone
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage <= 1'b0;

@@ -1,0 +1,669 @@
+`timescale 1ns / 1ps
+
+module ahb_regs_tb;
+
+    localparam realtime HCLK_PERIOD = 20.0;
+    localparam realtime CORE_PERIOD = 11.111;
+    localparam logic [11:0] CTRL = 12'h400;
+    localparam logic [11:0] SWAP = 12'h404;
+    localparam logic [11:0] STATUS = 12'h408;
+    localparam logic [11:0] ERROR = 12'h40C;
+    localparam logic [11:0] ID = 12'h410;
+    localparam logic [11:0] LEVELS = 12'h414;
+
+    logic          hclk = 1'b0;
+    logic          clk_core = 1'b0;
+    logic          hresetn = 1'b0;
+    logic          rst_core_n = 1'b0;
+    logic          hrst_n;
+    logic          ahb_sel = 1'b0;
+    logic [11:0]   ahb_addr = 12'd0;
+    logic [1:0]    ahb_trans = 2'd0;
+    logic          ahb_write = 1'b0;
+    logic [31:0]   ahb_wdata = 32'd0;
+    logic [31:0]   ahb_rdata;
+    logic          ahb_readyout;
+    logic          ahb_resp;
+    logic [2047:0] coef;
+    logic [1023:0] shadow_table;
+    logic          stop;
+    logic          soft_reset;
+    logic          swap_request;
+    logic          swap_acknowledge;
+    logic          stop_ack;
+    logic          core_reset;
+    logic          core_aligned;
+    logic [5:0]    error_event = 6'd0;
+    logic [4:0]    rx_high_gray = 5'd0;
+    logic [2:0]    hold_high_gray = 3'd0;
+    logic [4:0]    tx_high_gray = 5'd0;
+    logic [4:0]    tx_low_gray = 5'd0;
+    logic          clk_core_gated;
+    logic          core_rst_n;
+
+    int errors = 0;
+
+    ahb_regs dut (
+        .hclk             (hclk),
+        .hresetn          (hresetn),
+        .test_mode        (1'b0),
+        .hrst_n           (hrst_n),
+        .ahb_sel          (ahb_sel),
+        .ahb_addr         (ahb_addr),
+        .ahb_trans        (ahb_trans),
+        .ahb_write        (ahb_write),
+        .ahb_size         (3'd2),
+        .ahb_burst        (3'd0),
+        .ahb_prot         (4'd3),
+        .ahb_mastlock     (1'b0),
+        .ahb_ready        (ahb_readyout),
+        .ahb_wdata        (ahb_wdata),
+        .ahb_rdata        (ahb_rdata),
+        .ahb_readyout     (ahb_readyout),
+        .ahb_resp         (ahb_resp),
+        .coef             (coef),
+        .shadow_table     (shadow_table),
+        .stop             (stop),
+        .soft_reset       (soft_reset),
+        .swap_request     (swap_request),
+        .swap_acknowledge (swap_acknowledge),
+        .stop_ack         (stop_ack),
+        .core_reset       (core_reset),
+        .core_aligned     (core_aligned),
+        .error_event      (error_event),
+        .rx_high_gray     (rx_high_gray),
+        .hold_high_gray   (hold_high_gray),
+        .tx_high_gray     (tx_high_gray),
+        .tx_low_gray      (tx_low_gray)
+    );
+
+    core_clock_ctrl clock_control (
+        .clk_core       (clk_core),
+        .rst_core_n     (rst_core_n),
+        .rx_rst_n       (1'b1),
+        .test_mode      (1'b0),
+        .scan_en        (1'b0),
+        .hclk           (hclk),
+        .stop           (stop),
+        .soft_reset     (soft_reset),
+        .clk_core_gated (clk_core_gated),
+        .core_rst_n     (core_rst_n),
+        .stop_ack       (stop_ack),
+        .core_reset     (core_reset)
+    );
+
+    function automatic realtime random_time(realtime low, realtime high);
+        return low + (high - low) * real'($urandom_range(0, 1000000)) / 1000000.0;
+    endfunction
+
+    task automatic fail(string message);
+        errors++;
+        if (errors <= 30) begin
+            $display("ERROR at %0.1f ns: %s", $realtime, message);
+        end
+    endtask
+
+    initial begin
+        #4ms;
+        $display("FAIL: time-out");
+        $finish;
+    end
+
+    initial begin
+        #(random_time(0.0, HCLK_PERIOD));
+        forever #(HCLK_PERIOD / 2.0) hclk = !hclk;
+    end
+
+    initial begin
+        #(random_time(0.0, CORE_PERIOD));
+        forever #(CORE_PERIOD / 2.0) clk_core = !clk_core;
+    end
+
+    // core model: table copy at alignment after each reset, and on a pending swap at a frame
+    // boundary when allowed
+    logic request_seen;
+    logic acknowledge_level = 1'b0;
+    logic aligned_level = 1'b0;
+    int   clear_count = 0;
+    int   frame_count = 0;
+    int   release_count = 0;
+    int   copies = 0;
+    bit   allow_swap = 1'b1;
+
+    sync_cell request_sync (
+        .clk   (clk_core_gated),
+        .rst_n (core_rst_n),
+        .d     (swap_request),
+        .q     (request_seen)
+    );
+
+    always @(posedge clk_core_gated or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            acknowledge_level <= 1'b0;
+            aligned_level <= 1'b0;
+            clear_count <= 0;
+            frame_count <= 0;
+        end else begin
+            bit copy;
+            copy = 1'b0;
+            if (!aligned_level) begin
+                clear_count <= clear_count + 1;
+                if (clear_count == 90) begin
+                    aligned_level <= 1'b1;
+                    copy = 1'b1;
+                end
+            end else begin
+                frame_count <= frame_count == 99 ? 0 : frame_count + 1;
+                copy = allow_swap && frame_count == 99 && request_seen && !acknowledge_level;
+            end
+            // the acknowledge falls some cycles after the request, which the protocol allows
+            release_count <= request_seen ? 0 : release_count + 1;
+            if (copy) begin
+                acknowledge_level <= request_seen;
+                copies <= copies + 1;
+            end else if (!request_seen && release_count == 20) begin
+                acknowledge_level <= 1'b0;
+            end
+        end
+    end
+
+    assign swap_acknowledge = acknowledge_level;
+    assign core_aligned = aligned_level;
+
+    // AHB master: pipelined transfers from a queue, results in order
+    typedef struct {
+        bit          write;
+        logic [11:0] address;
+        logic [31:0] data;
+    } transfer_t;
+
+    typedef struct {
+        bit          error;
+        logic [31:0] data;
+        int          waits;
+        bit          first_error_low;
+    } result_t;
+
+    transfer_t pending_queue[$];
+    result_t   results[$];
+    bit        address_valid = 1'b0;
+    transfer_t address_phase;
+    bit        data_valid = 1'b0;
+    transfer_t data_phase;
+    int        data_waits = 0;
+    bit        error_first = 1'b0;
+
+    always @(posedge hclk) begin
+        bit ready;
+        ready = ahb_readyout;
+        if (data_valid) begin
+            if (ready) begin
+                results.push_back('{ahb_resp, ahb_rdata, data_waits, error_first});
+                data_valid = 1'b0;
+                data_waits = 0;
+                error_first = 1'b0;
+            end else begin
+                if (ahb_resp) begin
+                    error_first = 1'b1;
+                end else begin
+                    data_waits++;
+                end
+            end
+        end
+        if (ready) begin
+            if (address_valid) begin
+                data_valid = 1'b1;
+                data_phase = address_phase;
+                ahb_wdata <= address_phase.write ? address_phase.data : 32'hDEAD_BEEF;
+            end
+            address_valid = pending_queue.size() > 0;
+            if (address_valid) begin
+                address_phase = pending_queue.pop_front();
+            end
+            ahb_sel <= address_valid;
+            ahb_trans <= address_valid ? 2'b10 : 2'b00;
+            ahb_write <= address_valid && address_phase.write;
+            ahb_addr <= address_valid ? address_phase.address : 12'hFFF;
+        end
+    end
+
+    task automatic run();
+        wait (pending_queue.size() == 0);
+        @(posedge hclk);
+        while (address_valid || data_valid) begin
+            @(posedge hclk);
+        end
+        #1;
+    endtask
+
+    task automatic queue_write(logic [11:0] address, logic [31:0] data);
+        pending_queue.push_back('{1'b1, address, data});
+    endtask
+
+    task automatic queue_read(logic [11:0] address);
+        pending_queue.push_back('{1'b0, address, 32'd0});
+    endtask
+
+    function automatic result_t next_result();
+        if (results.size() == 0) begin
+            errors++;
+            $display("ERROR at %0.1f ns: missing AHB response", $realtime);
+            return '{1'b1, 32'd0, 0, 1'b0};
+        end
+        return results.pop_front();
+    endfunction
+
+    // check one response: OKAY without wait states, or the two-cycle ERROR
+    task automatic expect_response(string what, bit error, int waits = 0);
+        result_t result;
+        result = next_result();
+        if (result.error != error) begin
+            fail($sformatf("%s: %s response", what, result.error ? "ERROR" : "OKAY"));
+        end else if (error && !result.first_error_low) begin
+            fail($sformatf("%s: ERROR without ahb_readyout low in its first cycle", what));
+        end
+        if (result.waits != waits) begin
+            fail($sformatf("%s: %0d wait states", what, result.waits));
+        end
+    endtask
+
+    task automatic write_word(logic [11:0] address, logic [31:0] data, bit error = 1'b0);
+        queue_write(address, data);
+        run();
+        expect_response($sformatf("write %h", address), error);
+    endtask
+
+    task automatic read_word(logic [11:0] address, output logic [31:0] data);
+        result_t result;
+        queue_read(address);
+        run();
+        result = next_result();
+        if (result.error || result.waits != 0) begin
+            fail($sformatf("read %h: error %b, %0d wait states", address, result.error, result.waits));
+        end
+        data = result.data;
+    endtask
+
+    task automatic expect_read(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+        logic [31:0] data;
+        read_word(address, data);
+        if ((data & mask) != (expected & mask)) begin
+            fail($sformatf("read %h gave %h, expected %h", address, data, expected));
+        end
+    endtask
+
+    task automatic wait_status(int bit_index, logic value, int limit = 400);
+        logic [31:0] data;
+        for (int tries = 0; tries < limit; tries++) begin
+            read_word(STATUS, data);
+            if (data[bit_index] == value) begin
+                return;
+            end
+        end
+        fail($sformatf("STATUS bit %0d never became %b", bit_index, value));
+    endtask
+
+    // coefficient and table values the block must hold
+    logic [15:0] coef_model [128];
+    logic [7:0]  table_model [128];
+
+    // storage follows a write's data phase by one cycle
+    task automatic check_storage(string when);
+        @(posedge hclk);
+        #1;
+        for (int index = 0; index < 128; index++) begin
+            if (coef[16*index +: 16] !== coef_model[index]) begin
+                fail($sformatf("%s: h[%0d] = %h, expected %h", when, index, coef[16*index +: 16], coef_model[index]));
+                return;
+            end
+            if (shadow_table[8*index +: 8] !== table_model[index]) begin
+                fail($sformatf("%s: table entry %0d = %h, expected %h", when, index, shadow_table[8*index +: 8], table_model[index]));
+                return;
+            end
+        end
+    endtask
+
+    // a coefficient and a table write, with the outcome the refusal table gives
+    task automatic try_writes(string state, bit coef_refused, bit table_refused);
+        int coef_index;
+        int table_index;
+        logic [15:0] coef_value;
+        logic [7:0] table_value;
+        coef_index = $urandom_range(0, 127);
+        table_index = $urandom_range(0, 127);
+        coef_value = 16'($urandom);
+        table_value = 8'($urandom);
+        queue_write(12'(4 * coef_index), {16'hFFFF, coef_value});
+        queue_write(12'h200 + 12'(4 * table_index), {24'hFFFFFF, table_value});
+        run();
+        expect_response({state, ": coefficient write"}, coef_refused);
+        expect_response({state, ": table write"}, table_refused);
+        if (!coef_refused) begin
+            coef_model[coef_index] = coef_value;
+        end
+        if (!table_refused) begin
+            table_model[table_index] = table_value;
+        end
+        check_storage(state);
+    endtask
+
+    task automatic pulse_events(logic [5:0] bits);
+        @(negedge hclk);
+        error_event = bits;
+        @(negedge hclk);
+        error_event = 6'd0;
+    endtask
+
+    initial begin
+        logic [31:0] data;
+        int copies_before;
+
+        #(random_time(100.0, 300.0));
+        rst_core_n = 1'b1;
+        #(random_time(0.0, 100.0));
+        hresetn = 1'b1;
+        repeat (3) @(posedge hclk);
+
+        // identity, reset values, reserved space
+        expect_read(ID, 32'h4353_5701);
+        expect_read(CTRL, 32'd0);
+        expect_read(ERROR, 32'd0);
+        expect_read(12'h418, 32'd0);
+        expect_read(12'hFFC, 32'd0);
+        write_word(12'h418, 32'hFFFF_FFFF);
+        expect_read(12'h418, 32'd0);
+        wait_status(3, 1'b1);
+        expect_read(SWAP, 32'd0);
+        expect_read(STATUS, 32'h0000_0008);
+
+        // LEVELS, Gray-coded in their own domains
+        rx_high_gray = 5'b11000;
+        hold_high_gray = 3'b110;
+        tx_high_gray = 5'b01101;
+        tx_low_gray = 5'b00110;
+        repeat (3) @(posedge hclk);
+        expect_read(LEVELS, {3'd0, 5'd4, 3'd0, 5'd9, 5'd0, 3'd4, 3'd0, 5'd16});
+
+        // stop, then load the whole plan with back-to-back writes
+        write_word(CTRL, 32'h1);
+        wait_status(0, 1'b1);
+        expect_read(STATUS, 32'h0000_0007);
+        for (int index = 0; index < 128; index++) begin
+            coef_model[index] = 16'($urandom);
+            table_model[index] = 8'($urandom);
+            queue_write(12'(4 * index), {16'h5A5A, coef_model[index]});
+            queue_write(12'h200 + 12'(4 * index), {24'hA5A5A5, table_model[index]});
+        end
+        run();
+        for (int index = 0; index < 256; index++) begin
+            expect_response("plan load", 1'b0);
+        end
+        check_storage("plan load");
+        for (int index = 0; index < 128; index++) begin
+            queue_read(12'(4 * index));
+            queue_read(12'h200 + 12'(4 * index));
+        end
+        run();
+        for (int index = 0; index < 128; index++) begin
+            result_t result;
+            result = next_result();
+            if (result.error || result.waits != 0 || result.data != {16'd0, coef_model[index]}) begin
+                fail($sformatf("read back h[%0d] = %h", index, result.data));
+            end
+            result = next_result();
+            if (result.error || result.waits != 0 || result.data != {24'd0, table_model[index]}) begin
+                fail($sformatf("read back table entry %0d = %h", index, result.data));
+            end
+        end
+
+        // a read in the cycle after a write to the same register
+        queue_write(12'h008, 32'h0000_1234);
+        queue_read(12'h008);
+        queue_write(12'h20C, 32'h0000_0056);
+        queue_read(12'h20C);
+        queue_write(CTRL, 32'h3);
+        queue_read(CTRL);
+        queue_write(CTRL, 32'h1);
+        queue_read(CTRL);
+        queue_write(12'h014, 32'h0000_4321);
+        queue_read(12'h01C);
+        queue_read(12'h014);
+        run();
+        coef_model[2] = 16'h1234;
+        table_model[3] = 8'h56;
+        coef_model[5] = 16'h4321;
+        expect_response("write h[2]", 1'b0);
+        begin
+            result_t result;
+            result = next_result();
+            if (result.data != 32'h1234) fail($sformatf("h[2] read after its write gave %h", result.data));
+            expect_response("write table 3", 1'b0);
+            result = next_result();
+            if (result.data != 32'h56) fail($sformatf("table entry 3 read after its write gave %h", result.data));
+            expect_response("write CTRL", 1'b0);
+            result = next_result();
+            if (result.data != 32'h3) fail($sformatf("CTRL read after its write gave %h", result.data));
+            expect_response("write CTRL", 1'b0);
+            result = next_result();
+            if (result.data != 32'h1) fail($sformatf("CTRL read after its write gave %h", result.data));
+            expect_response("write h[5]", 1'b0);
+            result = next_result();
+            if (result.data != {16'd0, coef_model[7]}) fail($sformatf("h[7] read gave %h", result.data));
+            result = next_result();
+            if (result.data != 32'h4321) fail($sformatf("h[5] read two cycles after its write gave %h", result.data));
+        end
+        check_storage("read after write");
+        try_writes("stopped", 1'b0, 1'b0);
+
+        // the write that releases the stop ends the permission at once
+        queue_write(CTRL, 32'h0);
+        for (int index = 0; index < 6; index++) begin
+            queue_write(12'(4 * index), 32'hFFFF);
+        end
+        run();
+        expect_response("release", 1'b0);
+        for (int index = 0; index < 6; index++) begin
+            expect_response("coefficient write after the release", 1'b1);
+        end
+        check_storage("release");
+        while (1) begin
+            read_word(STATUS, data);
+            if (!data[0]) break;
+            try_writes("releasing", 1'b1, data[1] ? 1'b0 : 1'b1);
+        end
+        if (data[1]) begin
+            fail("STOP_ACK fell before CORE_RESET");
+        end
+
+        // running with the copy after the restart pending, then without
+        try_writes("running before the table copy", 1'b1, !swap_done_now());
+        wait_status(2, 1'b0);
+        try_writes("running", 1'b1, 1'b0);
+
+        // a requested swap, read back in the next cycle; a second request while it is pending
+        // has no further effect
+        allow_swap = 1'b0;
+        copies_before = copies;
+        queue_write(SWAP, 32'h1);
+        queue_read(STATUS);
+        queue_read(SWAP);
+        run();
+        expect_response("swap request", 1'b0);
+        begin
+            result_t result;
+            result = next_result();
+            if (!result.data[2]) fail("STATUS read after a swap request shows no swap pending");
+            result = next_result();
+            if (!result.data[0]) fail("SWAP read after a swap request shows no swap pending");
+        end
+        try_writes("swap pending", 1'b1, 1'b1);
+        write_word(SWAP, 32'h1);
+        allow_swap = 1'b1;
+        wait_status(2, 1'b0);
+        #(3000.0);
+        if (copies != copies_before + 1) begin
+            fail($sformatf("%0d table copies for two requests", copies - copies_before));
+        end
+        try_writes("swap done", 1'b1, 1'b0);
+
+        // a request made just after a swap ends waits for the acknowledge to fall, and is not lost
+        allow_swap = 1'b0;
+        write_word(SWAP, 32'h1);
+        allow_swap = 1'b1;
+        @(negedge dut.swap_pending);
+        copies_before = copies;
+        write_word(SWAP, 32'h1);
+        if (!swap_acknowledge) begin
+            fail("acknowledge fell before the second request; the case is not covered");
+        end
+        wait_status(2, 1'b0);
+        if (copies != copies_before + 1) begin
+            fail("a swap requested while the last acknowledge was high was lost");
+        end
+
+        // a stop while a swap is pending replaces it by the copy after the restart
+        allow_swap = 1'b0;
+        copies_before = copies;
+        write_word(SWAP, 32'h1);
+        queue_write(CTRL, 32'h1);
+        queue_write(12'h000, 32'hFFFF);
+        queue_write(12'h200, 32'hFF);
+        run();
+        expect_response("stop", 1'b0);
+        expect_response("coefficient write while stopping", 1'b1);
+        expect_response("table write while stopping", 1'b1);
+        check_storage("stopping");
+        wait_status(0, 1'b1);
+        expect_read(SWAP, 32'h1);
+        try_writes("stopped with a swap pending", 1'b0, 1'b0);
+        write_word(CTRL, 32'h0);
+        allow_swap = 1'b1;
+        wait_status(2, 1'b0);
+        if (copies != copies_before + 1) begin
+            fail($sformatf("%0d table copies after a stop with a pending swap", copies - copies_before));
+        end
+
+        // software reset: writes allowed while in reset, the copy pending after it
+        write_word(CTRL, 32'h2);
+        wait_status(1, 1'b1);
+        expect_read(SWAP, 32'h1);
+        try_writes("software reset", 1'b0, 1'b0);
+        write_word(SWAP, 32'h1);
+        write_word(CTRL, 32'h0);
+        wait_status(1, 1'b0);
+        try_writes("running after software reset", 1'b1, !swap_done_now());
+        wait_status(2, 1'b0);
+
+        // sticky flags: set by events, cleared by writing one, an event wins over its clear
+        pulse_events(6'b101101);
+        expect_read(ERROR, 32'h2D);
+        write_word(ERROR, 32'h0000_0009);
+        expect_read(ERROR, 32'h24);
+        queue_write(ERROR, 32'h3F);
+        run();
+        expect_response("W1C", 1'b0);
+        expect_read(ERROR, 32'h0);
+        fork
+            begin
+                queue_write(ERROR, 32'h3F);
+                run();
+            end
+            begin
+                @(posedge hclk iff (ahb_sel && ahb_write && ahb_addr == ERROR));
+                @(negedge hclk);
+                error_event = 6'b010010;
+                @(negedge hclk);
+                error_event = 6'd0;
+            end
+        join
+        expect_response("W1C with events", 1'b0);
+        expect_read(ERROR, 32'h12);
+
+        // hresetn alone: the core keeps running, registers clear, storage stays
+        begin
+            int resets_before;
+            resets_before = clock_control.core_rst_n;
+            hresetn = 1'b0;
+            #(250.0);
+            hresetn = 1'b1;
+            repeat (3) @(posedge hclk);
+            expect_read(ERROR, 32'h0);
+            expect_read(CTRL, 32'h0);
+            expect_read(SWAP, 32'h0);
+            check_storage("hresetn");
+            if (!core_rst_n) begin
+                fail("hresetn reset the core");
+            end
+        end
+
+        // a transfer whose address phase falls in the first or second cycle after hresetn rises
+        // is held, not lost; one in the third cycle is served at once
+        for (int cycle = 0; cycle < 3; cycle++) begin
+            for (int kind = 0; kind < 3; kind++) begin
+                logic [7:0] value;
+                int index;
+                result_t result;
+                value = 8'($urandom);
+                index = $urandom_range(0, 127);
+                @(negedge hclk);
+                hresetn = 1'b0;
+                #(250.0);
+                for (int step = 0; step < 3; step++) begin
+                    @(negedge hclk);
+                    if (step == 1) begin
+                        hresetn = 1'b1;
+                    end
+                    if (step == cycle) begin
+                        case (kind)
+                            0: queue_write(12'h200 + 12'(4 * index), {24'd0, value});
+                            1: queue_read(12'h200 + 12'(4 * index));
+                            default: queue_write(12'(4 * index), 32'h0000_FFFF);
+                        endcase
+                    end
+                end
+                run();
+                result = next_result();
+                if ((result.waits == 0) != (cycle == 2)) begin
+                    fail($sformatf("transfer in cycle %0d after hresetn had %0d wait states", cycle + 1, result.waits));
+                end
+                case (kind)
+                    0: begin
+                        if (result.error) fail("table write after hresetn refused");
+                        table_model[index] = value;
+                    end
+                    1: begin
+                        if (result.error || result.data != {24'd0, table_model[index]}) fail($sformatf("table read after hresetn gave %h", result.data));
+                    end
+                    default: begin
+                        if (!result.error || !result.first_error_low) fail("coefficient write after hresetn not refused");
+                    end
+                endcase
+                check_storage("transfer after hresetn");
+            end
+        end
+
+        // hresetn while stopped ends the stop and the core restarts
+        write_word(CTRL, 32'h1);
+        wait_status(0, 1'b1);
+        hresetn = 1'b0;
+        #(250.0);
+        hresetn = 1'b1;
+        repeat (3) @(posedge hclk);
+        expect_read(STATUS, 32'h0000_0006, 32'h0000_0006);
+        wait_status(1, 1'b0);
+        wait_status(0, 1'b0);
+        wait_status(2, 1'b0);
+
+        if (errors == 0) begin
+            $display("PASS");
+        end else begin
+            $display("FAIL: %0d errors", errors);
+        end
+        $finish;
+    end
+
+    function automatic bit swap_done_now();
+        return !dut.swap_pending;
+    endfunction
+
+endmodule
