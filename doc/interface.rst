@@ -99,7 +99,15 @@ are never refused.
 After ``hresetn`` rises the internal reset lasts two more ``hclk`` cycles. A
 transfer started in those cycles is held in its data phase with
 ``ahb_readyout`` low until the slave is out of reset, and then completes as
-usual, so no write is lost.
+usual, so no write is lost. Two flops (the held transfer and
+``ahb_readyout``) take ``hresetn`` directly for this. As AHB-Lite requires,
+``hresetn`` must be released in step with ``hclk``, and its release is timed
+against ``hclk`` like an input.
+
+``HOLD_OVERFLOW`` is set when a sample finds the hold queue full (the sample is
+dropped, and later samples keep their positions) and when a block completes
+while another is still waiting for its slot (the block is skipped). Neither
+happens at 20 MS/s.
 
 Register map
 ------------

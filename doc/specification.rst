@@ -230,7 +230,12 @@ four FIFO levels then stay between about 4 and 12 pairs.
 Slip. If a beam's FIFO is empty when its sample is due, or the frame-start bit
 of a popped entry disagrees with the sample count (set away from sample 0 of a
 frame, or clear at sample 0), the transmit side sets ``TX_SLIP`` and goes back
-to the start. A write into a full FIFO is dropped and sets ``TX_OVERFLOW``. The
+to the start. After a slip, beam 0's FIFO must have run empty once before a
+frame-start entry counts as found, because a frame start that was already
+queued would otherwise raise every level by the queued pairs and leave no
+margin. Transmission then restarts one frame later. A lost pair in mid-frame
+shows only at the next frame start, so up to one frame of that beam is sent
+two samples early before the slip. A write into a full FIFO is dropped and sets ``TX_OVERFLOW``. The
 lost pair then shows as a slip. No rate converter is built: ``clk_tx`` must be
 frequency-locked to ``clk_rx`` (integration requirement).
 
@@ -329,8 +334,18 @@ reset alone       effect
 ``rst_pt_n``      pass-through stages cleared
 ================  =======================================================================
 
-Each reset pin must be held low for at least 250 ns, which covers two cycles of
-the slowest far clock for every synchronizer that the reset passes through.
+Every core reset, whatever its source, lasts at least 32 cycles of the
+free-running ``clk_core`` after its last source ends, so that each far side
+(up to four of its own cycles at 50 ns) captures and applies its synchronized
+clear. The software reset and the stop hold therefore need no length of their
+own.
+
+Each reset pin must be held low for at least 250 ns. The binding needs are
+``rst_rx_n`` and ``rst_tx_n``, which must outlast the return of an error
+handshake's acknowledge (three ``hclk`` cycles, 60 ns), and the far sides'
+synchronized clears (two cycles of the far clock plus the capture). The other
+pins need only a clean pulse, so 250 ns leaves a margin of four for every
+reset.
 
 Clock stop
 ----------

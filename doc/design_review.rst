@@ -1,0 +1,139 @@
+Murnau-CSW design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each looking for one kind of fault: ordinary
+operation, limits and mode changes, and budgets. A second reading of the plan
+against the requirements added the cases S1 to S6. Each finding below was
+worked through a concrete case, and the plan was changed as stated. The last
+column names the test or run that covers it. A test named here that does not
+pass yet is listed in ``tb/pending`` or ``signoff/pending`` with its cause.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One side of a crossing FIFO reset alone: the far side keeps its
+       pointer, so the transmit side sees more words than the FIFO holds, or
+       the core reads stale receive words and never realigns.
+     - serious
+     - Each FIFO side is cleared by its own reset or the far side's. A
+       receive reset restarts the core's processing, and a transmit reset
+       restarts transmission at the next output frame.
+     - bench run ``resets``; long suite ``reset_sweep``
+   * - R2
+     - ``clk_tx`` against ``clk_rx`` frequency offset drains or overflows the
+       transmit FIFOs within milliseconds, and staggered beams ran at uneven
+       levels.
+     - serious
+     - ``clk_tx`` must be frequency-locked to ``clk_rx`` (integration
+       requirement). Output streams carry the input stagger, so all beam
+       FIFOs run between the same levels. A slip flags ``TX_SLIP`` and
+       restarts transmission at a frame start.
+     - long suite ``tx_offset``; workload run's ``TX_HIGH`` and ``TX_LOW``
+   * - R3
+     - A swap pending across a stop blocked shadow writes with ERROR while the
+       core was stopped, stalling AHB, and applied a stale table after
+       restart.
+     - serious
+     - While the core is stopped or in reset every access is OKAY with no wait
+       state. A core reset cancels a pending swap and the core copies the
+       shadow table at its first marker.
+     - bench run ``stop``; long suite ``swap_across_stop``
+   * - R4
+     - In scan shift, ones shifted through the software-reset bit and the FIFO
+       flush logic reset most flops mid-shift.
+     - serious
+     - In ``test_mode`` each domain's reset comes from its pin alone, and the
+       software reset, stop hold and far-side clears are gated off.
+     - scan shift simulation (not written yet)
+   * - R5
+     - A stop without a reset lost receive samples unevenly and left the
+       commutator unaligned, and a coefficient write just after the release
+       landed under a running MAC.
+     - serious
+     - Every stop ends in a core reset and realignment. Coefficient write
+       permission ends with the write that releases the stop.
+     - bench run ``stop``; long suite ``stop_slow_load``
+   * - R6
+     - The delay-line interlock blocked the shared receive FIFO behind the
+       beam under analysis, so the FIFO overflowed in the first frame.
+     - serious
+     - Samples of the beam under analysis wait in a four-entry hold queue.
+     - workload run, ``RX_HIGH`` and ``HOLD_HIGH`` figures and their
+       assertions
+   * - R7
+     - Logic packed into the central band at 76% with the platform's default
+       halo, 92%.
+     - serious
+     - ``ahb_regs`` in a widened north channel, receive in the west margin,
+       transmit FIFOs in the east margin, explicit halos.
+     - placed-design check, utilization by region
+   * - R8
+     - SRAM address and mask pins against the Liberty's 0.04 ns slew limit,
+       with port-1 address pins far from the band.
+     - serious
+     - Each port's address, mask and select registers are placed at that
+       port's pins, and the pins are listed as macro pins held to the SDC's
+       transition limit.
+     - placed-design check, driver distance; sign-off electrical check
+   * - R9
+     - Stagger gaps of 58.5 cycles let two slots share the delay-line read
+       ports.
+     - minor
+     - One pending slot is queued and starts 64 cycles after the previous
+       slot at the earliest.
+     - assertions on every macro port (no two requests in a cycle, no
+       same-address write and read)
+   * - R10
+     - Both accumulator lanes complete two samples a cycle into a FIFO that
+       took one.
+     - minor
+     - Each transmit FIFO entry holds an even and odd sample pair.
+     - workload run, bit-exact output
+   * - R11
+     - ``hresetn`` alone would change coefficients or table flops under a
+       running core.
+     - minor
+     - Coefficient and shadow storage have no reset.
+     - bench run ``resets`` (``hresetn`` alone, output still bit-exact)
+   * - R12
+     - FFT latency across slots left the last words of a frame in the wrong
+       switch half, and the last block inside the FFT after an input gap.
+     - minor
+     - Direction, beam, block and half travel with each word, and the FFT
+       advances every cycle.
+     - bench run ``gap``
+   * - R13
+     - Short core error pulses sampled on ``hclk`` were missed.
+     - minor
+     - Error events cross by a level handshake into sticky flags.
+     - long suite ``error_flags``
+   * - R14
+     - A block share of 1.5% for IR drop was proposed.
+     - none
+     - No change. The block is one level and the limit is 3% from the chip's
+       feed points.
+     - sign-off ``ir`` check with those feed points
+   * - R15
+     - Transmit FIFO read path came to 10.15 ns against the 10 ns crossing
+       bound when clock latency was counted.
+     - minor
+     - The bound is data path only, and each beam's head word is registered
+       on ``clk_tx`` before the beam select.
+     - sign-off ``constrained`` and ``slack`` checks
+   * - R16
+     - A north-south select ahead of read-data capture loaded one ``dout1``
+       with 49 fF.
+     - minor
+     - Each macro's read data is captured at its own pins and selected after.
+     - sign-off electrical check on the ``dout`` pins
