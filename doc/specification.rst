@@ -250,9 +250,14 @@ is busy 64 of every 72 cycles. Every word carries its direction, beam, block and
 switch half through the FFT, and the FFT advances every cycle, so a transform
 leaves it whether or not another one follows.
 
-While beam ``b``'s block is read, new samples of beam ``b`` wait in a four-entry
-hold queue in the commutator, so the receive FIFO keeps flowing for the other
-beams. A write and a read of one macro address never fall in the same cycle.
+A new sample of beam ``b`` replaces that beam's oldest ring position, so while
+beam ``b``'s block is read it may be written only once the MAC has read the
+position it replaces. Until then it waits in a four-entry hold queue in the
+commutator, so the receive FIFO keeps flowing for the other beams. The MAC reads
+the oldest taps first, so at the nominal input rate every such sample finds its
+position already read and the queue stays empty (``HOLD_HIGH`` reads 0). It
+fills only when input arrives faster than 20 MS/s or in bursts. A write and a
+read of one macro address never fall in the same cycle.
 
 Memories
 --------
@@ -357,6 +362,11 @@ glitch-free. The acknowledge returns to ``hclk`` once the clock is stopped. A
 stop always ends in a restart: from the acknowledge until the release, the core
 reset and both far-side FIFO clears are held. On release the clock gate opens
 first and the core reset is released after it, through the core's synchronizer.
+``STOP_ACK`` falls only once the core has left that reset, 48 cycles of the
+free-running ``clk_core`` after the hold ends, so ``CORE_RESET`` always falls
+first. While ``SOFT_RESET`` still holds the core in reset, ``STOP_ACK`` stays
+set after ``STOP`` is cleared, and coefficient writes stay refused until it
+falls.
 
 The sequence after an upset or for a new beam plan is: set ``STOP``, wait for
 ``STOP_ACK``, load coefficients and the shadow table, clear ``STOP``. The core
