@@ -1,0 +1,62 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+
+# the stock flow runs on the router, which takes OpenROAD's command line
+PNR_EXE := $(shell command -v $(LAYPNR))
+ifeq ($(PNR_EXE),)
+  $(error $(LAYPNR) is not on PATH)
+endif
+
+# synthesis reads its settings from the environment
+SYNTH_RUN = $(GATESYN) tools/synth.tcl
+SYNTH_VERSION = $(shell $(GATESYN) --version)
+
+# a layout script in a fresh session
+PNR_RUN = $(PNR_EXE) -no_splash -exit
+
+# equivalence of the placed netlist with the RTL, scan outputs taken off and scan_en held at 0
+EQCHECK_RUN = $(EQCHECK) --config
+
+# The checker refuses a path through a link and inputs in its working folder, so it runs in the
+# real build folder with its inputs one level below.
+EQCHECK_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/eqcheck
+EQCHECK_CLOCKS = clk_core, clk_rx, clk_tx, hclk, clk_pt
+EQCHECK_WALL_S = 1800
+
+.PHONY: equivalence
+equivalence: $(RESULTS)/3_place.def
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	cp -r $(SYNTH_DIR)/hints $(EQCHECK_DIR)/in/hints
+	NETLIST_ODB=$(RESULTS)/3_place.odb NETLIST_FILE=$(EQCHECK_DIR)/in/placed_scan.v $(PNR_RUN) flow/write_netlist.tcl > $(EQCHECK_DIR)/netlist.log 2>&1
+	$(PYTHON_EXE) flow/drop_ports.py $(EQCHECK_DIR)/in/placed_scan.v $(EQCHECK_DIR)/in/placed.v scan_out
+	$(GATESYN) ref --top $(DESIGN) --lib $(SLOW_LIB) $(foreach lib,$(filter %.lib,$(VIEW_FILES)),--lib $(lib)) \
+		--remove-port scan_out --findings $(EQCHECK_DIR)/in/ref.found -o $(EQCHECK_DIR)/in/ref.v $(abspath $(RTL_FILES)) \
+		> $(EQCHECK_DIR)/ref.log 2>&1
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/placed.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: $(DESIGN)"; \
+	  echo "verilog_design2_top: $(DESIGN)"; \
+	  echo "liberty_files: [$(SLOW_LIB), $(subst $(space),$(comma) ,$(filter %.lib,$(VIEW_FILES)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(EQCHECK_CLOCKS)]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "hints: [in/hints]"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQCHECK_DIR)/job.yaml
+	cd $(EQCHECK_DIR) && $(EQCHECK_RUN) job.yaml > run.txt 2>&1; status=$$?; \
+		grep -E 'Verdict' run.txt; cp run.txt $(REPORTS)/eqcheck.txt; exit $$status
+
+# the router's summary of global-route congestion, for the placement report
+PNR_CONGESTION_LINES = GRT-901[02]|[Oo]verflow
+
+# simulation for the project's own checks: a template with {files}, {top} and {seed}
+SIM_RUN = $(POPPY) sim --threads 4 --build-threads 4 -f {files} --top {top} --seed {seed}
