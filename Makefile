@@ -1,0 +1,202 @@
+DESIGN := murnau_csw
+NUM_CORES ?= 4
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+VIEWS := $(abspath $(BUILD)/views)
+SYNTH_DIR := $(abspath $(BUILD)/synth)
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+ORFS_HOME := $(abspath $(BUILD)/orfs)
+RESULTS := $(ORFS_HOME)/results/sky130hd/$(DESIGN)/base
+REPORTS := $(abspath $(BUILD)/reports)
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python
+comma := ,
+space := $(subst ,, )
+
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+VIEW_FILES := $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef $(VIEWS)/$(sram).lib)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+RTL_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard flow/*.sdc) flow/scan_chains.tcl
+FLOORPLAN_FILES := flow/config.mk flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/taps.tcl \
+	flow/power.tcl flow/power_macros.tcl flow/scan_swap.tcl flow/scan_chains.tcl flow/route_layers.tcl
+PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/scan_chains.tcl flow/sram_drivers.tcl
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place ci-flow early check-floorplan check-floorplan-selftest clean FORCE \
+	test-model test-units vectors-check signoff-function four-state four-state-selftest four-state-netlist \
+	scan-shift scan-shift-selftest ci
+all: place
+
+# a stamp holds the content hash of a stage's inputs and changes only with them
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)); printf '%s\n' $(2); } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$@: inputs changed"; fi
+endef
+
+# run-time copies of the SRAM views
+$(VIEWS)/%.lef: flow/macro_views.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/macro_views.py --lef $(SRAM_DIR)/lef/$*.lef $@ --gds $(SRAM_DIR)/gds/$*.gds
+
+$(VIEWS)/%.lib: flow/macro_views.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/macro_views.py --lib $(SRAM_DIR)/lib/$*_TT_1p8V_25C.lib $@
+
+# synthesis
+SYNTH_ENV = DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORES) \
+	SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(filter %.lib,$(VIEW_FILES))" MACRO_LEFS="$(filter %.lef,$(VIEW_FILES))" \
+	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	LAYER_RC_TCL=$(PLATFORM_DIR)/setRC.tcl SIGNOFF_SDC_DIR=/opt/signoff SYNTH_SDC=$(abspath flow/murnau_csw.sdc) \
+	RTL_FILES="$(abspath $(RTL_FILES))" CLOCK_GATE_CELL=sky130_fd_sc_hd__sdlclkp_1 \
+	DONT_USE_CELLS="sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1"
+
+$(STAMPS)/synth: FORCE | $(VIEW_FILES)
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(VIEW_FILES),$(SYNTH_ENV) $(SYNTH_VERSION))
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(SYNTH_DIR) $(REPORTS)
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	$(SYNTH_ENV) $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area)' $(SYNTH_DIR)/results.txt | tee $(REPORTS)/synth_cells.txt
+
+synth: $(NETLIST)
+
+# layout stages in the stock flow, each restarting from the last one's database
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(ORFS_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
+	MURNAU_NETLIST=$(NETLIST) MURNAU_VIEWS=$(VIEWS) PDK_ROOT=$(PDK_ROOT)
+DEF_OF = ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
+
+$(STAMPS)/floorplan: FORCE | $(NETLIST)
+	$(call stamp,$(NETLIST) $(FLOORPLAN_FILES) $(SDC_FILES) $(VIEW_FILES),$(NUM_CORES))
+
+$(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	echo "source $(abspath flow/murnau_csw_layout.sdc)" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	$(ORFS) do-2_1_floorplan
+	echo "source $(abspath flow/murnau_csw_layout.sdc)" > $(RESULTS)/2_1_floorplan.sdc
+	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(call DEF_OF,2_floorplan)
+
+floorplan: $(RESULTS)/2_floorplan.def
+
+$(STAMPS)/place: FORCE | $(RESULTS)/2_floorplan.def
+	$(call stamp,$(RESULTS)/2_floorplan.def $(PLACE_FILES),$(NUM_CORES))
+
+$(RESULTS)/3_place.def: $(STAMPS)/place
+	$(ORFS) do-place
+	$(call DEF_OF,3_place)
+
+REPORT_ENV = REPORT_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(VIEW_FILES))" \
+	REPORT_LIBS="$(SLOW_LIB) $(filter %.lib,$(VIEW_FILES))" REPORT_RC=$(PLATFORM_DIR)/setRC.tcl \
+	REPORT_SDC=$(abspath flow/murnau_csw_func.sdc) REPORT_ROUTE_LAYERS=$(abspath flow/route_layers.tcl)
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(VIEW_FILES))
+
+$(REPORTS)/place_timing.txt: $(RESULTS)/3_place.def flow/report_placed.tcl
+	@mkdir -p $(REPORTS)
+	$(REPORT_ENV) REPORT_DEF=$< REPORT_FILE=$@.part REPORT_PATHS=$(REPORTS)/place_paths.txt \
+		REPORT_ELECTRICAL=$(REPORTS)/place_electrical.txt REPORT_SETUP=$(REPORTS)/place_check_setup.txt \
+		REPORT_LEGALITY=$(REPORTS)/place_legality.txt \
+		REPORT_CONGESTION=$(REPORTS)/place_congestion.rpt $(PNR_RUN) flow/report_placed.tcl > $(REPORTS)/place_report.log 2>&1
+	grep -E '$(PNR_CONGESTION_LINES)' $(REPORTS)/place_report.log | tail -12 > $(REPORTS)/place_overflow.txt || true
+	mv $@.part $@
+	@head -8 $@
+	@cat $(REPORTS)/place_overflow.txt
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(REPORTS)/place.png \
+		openroad -no_splash -gui -exit flow/picture.tcl > $(REPORTS)/picture.log 2>&1 || echo "picture not drawn, see $(REPORTS)/picture.log"
+
+place: $(RESULTS)/3_place.def $(REPORTS)/place_timing.txt
+
+# constraints and taps of the placed design against the specification's limits
+early: $(RESULTS)/3_place.def
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --early $(RESULTS)/3_place.def --out build/signoff-early
+
+# CI: the flow to detailed placement, failing on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal macro or an unconnected supply
+ci-flow: place
+	@! grep -h 'FAIL' $(REPORTS)/place_legality.txt
+	@! grep -i 'unconstrained endpoint' $(REPORTS)/place_check_setup.txt
+	@! grep -hE 'STA-0(3[0-9][0-9])\]|matches nothing|not found' $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/base/*.log $(REPORTS)/place_report.log
+	@echo "ci-flow: placed, constrained, macros legal, supplies connected"
+
+# the placed-design check, and a flipped macro that it must refuse
+CHECK_ENV = CHECK_CONFIG=flow/config.mk CHECK_SCAN_CHAINS=flow/scan_chains.tcl CHECK_LEFS="$(PICTURE_LEFS)"
+CHECK_RUN = openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(RESULTS)/3_place.def
+	@mkdir -p $(REPORTS)
+	$(CHECK_ENV) CHECK_DEF=$< CHECK_REPORT=$(REPORTS)/check_floorplan.txt $(CHECK_RUN) > $(REPORTS)/check_floorplan.log 2>&1 \
+		|| { cat $(REPORTS)/check_floorplan.txt 2>/dev/null || tail -20 $(REPORTS)/check_floorplan.log; exit 1; }
+	@cat $(REPORTS)/check_floorplan.txt
+
+check-floorplan-selftest: $(RESULTS)/3_place.def
+	@mkdir -p $(REPORTS)/selftest
+	$(PYTHON_EXE) flow/flip_macro.py $< $(REPORTS)/selftest/flipped.def dly0.ram
+	@if $(CHECK_ENV) CHECK_DEF=$(REPORTS)/selftest/flipped.def CHECK_REPORT=$(REPORTS)/selftest/flipped.txt \
+		$(CHECK_RUN) > $(REPORTS)/selftest/flipped.log 2>&1; then \
+		echo "check-floorplan passed a layout with dly0.ram flipped"; exit 1; fi
+	@grep -q '^MISS  dly0.ram read-data edge faces the band' $(REPORTS)/selftest/flipped.txt \
+		|| { echo "check-floorplan failed the flipped layout for another reason"; cat $(REPORTS)/selftest/flipped.txt; exit 1; }
+	@grep '^MISS' $(REPORTS)/selftest/flipped.txt
+	@echo "check-floorplan refused the flipped macro, as it must"
+
+# model, unit tests and vectors
+PYTHON ?= python3
+
+test-model:
+	$(PYTHON) -B -m pytest tests/model -q -p no:cacheprovider
+
+test-units:
+	tests/unit/fft32/run.sh
+	tests/unit/core/run.sh $(abspath build/unit/core)
+	BUILD_DIR=$(abspath build/unit/periphery) tests/unit/periphery/run.sh
+
+vectors-check:
+	$(PYTHON) -B model/vectors.py --check
+
+# sign-off's function checks on the RTL and the testbench
+signoff-function:
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff-function
+
+# four-state run after reset, on the RTL and on the placed netlist
+PLACED_NETLIST := $(abspath $(BUILD)/netlist/placed.v)
+STITCH_LOG := $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/base/3_1_place_gp_skip_io.log
+
+$(PLACED_NETLIST): $(RESULTS)/3_place.def
+	@mkdir -p $(@D)
+	NETLIST_ODB=$(RESULTS)/3_place.odb NETLIST_FILE=$@ $(PNR_RUN) flow/write_netlist.tcl > $(@D)/netlist.log 2>&1
+
+four-state:
+	SIM_RUN='$(SIM_RUN)' tests/four_state/run.sh --build $(BUILD)/four_state
+
+four-state-selftest:
+	SIM_RUN='$(SIM_RUN)' tests/four_state/run.sh --build $(BUILD)/four_state --selftest
+
+four-state-netlist: $(PLACED_NETLIST)
+	SIM_RUN='$(SIM_RUN)' tests/four_state/run.sh --netlist $(PLACED_NETLIST) --build $(BUILD)/four_state_netlist
+
+# scan shift through every stitched chain, and a broken chain that it must refuse
+scan-shift: $(PLACED_NETLIST)
+	SIM_RUN='$(SIM_RUN)' tests/scan/run.sh $(PLACED_NETLIST) --report $(STITCH_LOG) --build $(BUILD)/scan
+
+scan-shift-selftest: $(PLACED_NETLIST)
+	SIM_RUN='$(SIM_RUN)' tests/scan/run.sh $(PLACED_NETLIST) --report $(STITCH_LOG) --build $(BUILD)/scan --selftest
+
+# the README's test command
+ci: test-model vectors-check test-units signoff-function ci-flow equivalence early check-floorplan check-floorplan-selftest \
+	four-state four-state-selftest scan-shift scan-shift-selftest
+	@echo "ci: every check passed"
+
+FORCE:
+
+clean:
+	rm -rf $(BUILD)

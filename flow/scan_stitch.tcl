@@ -1,0 +1,189 @@
+# Chains are stitched by location after the first global placement, one clock to a chain as
+# scan_chains.tcl assigns them, each a serpentine through its share of its clock's flops.
+source $::env(SCAN_CHAINS_TCL)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+    global clock_roots
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set key [$net getName]
+    if {[info exists clock_roots($key)]} {
+        return $clock_roots($key)
+    }
+    set root ""
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        set driver ""
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "INPUT"} {
+                set root [$port getName]
+            }
+        }
+        if {$root ne ""} {
+            break
+        }
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    set clock_roots($key) $root
+    return $root
+}
+
+proc is_scan_flop {inst} {
+    return [expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"}]
+}
+
+# a synchronizer's first stage must not end a chain, or scan_out would read it
+proc is_first_stage {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    return [regexp {(^|\.)stage(\[[0-9]+\])?(\$|$)} $name]
+}
+
+set domains {}
+foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} {
+        continue
+    }
+    set root [clock_root [$inst findITerm CLK]]
+    if {$root eq ""} {
+        utl::error FLW 920 "no clock port found for scan flop [$inst getName]"
+    }
+    dict lappend domains $root $inst
+}
+
+proc serpentine {insts rows} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        lappend keyed [list $x $y $inst]
+    }
+    set by_y [lsort -integer -decreasing -index 1 $keyed]
+    set per_row [expr {max(1, int(ceil([llength $by_y] / double($rows))))}]
+    set order {}
+    set forward 1
+    for {set start 0} {$start < [llength $by_y]} {incr start $per_row} {
+        set row [lrange $by_y $start [expr {$start + $per_row - 1}]]
+        set row [lsort -integer [expr {$forward ? "-increasing" : "-decreasing"}] -index 0 $row]
+        foreach item $row {
+            lappend order [lindex $item 2]
+        }
+        set forward [expr {!$forward}]
+    }
+    return $order
+}
+
+proc output_net {inst} {
+    set q [$inst findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+        $q connect $net
+    }
+    return $net
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+        utl::error FLW 921 "no port $name"
+    }
+    return $port
+}
+
+set chain_of_domain {}
+set index 0
+foreach clock $scan_chain_clocks {
+    dict lappend chain_of_domain $clock $index
+    incr index
+}
+foreach clock [dict keys $domains] {
+    if {![dict exists $chain_of_domain $clock]} {
+        utl::error FLW 922 "scan flops on $clock, which has no chain"
+    }
+}
+
+dict for {clock chains} $chain_of_domain {
+    if {![dict exists $domains $clock]} {
+        utl::error FLW 923 "chain on $clock, which has no scan flops"
+    }
+    set flops [dict get $domains $clock]
+    set rows [expr {max(1, int(sqrt([llength $flops] / 8.0)))}]
+    set order [serpentine $flops $rows]
+    set count [llength $chains]
+    set share [expr {int(ceil([llength $order] / double($count)))}]
+    foreach chain $chains {
+        set members [lrange $order 0 [expr {$share - 1}]]
+        set order [lrange $order $share end]
+        for {set last [expr {[llength $members] - 1}]} {$last > 0 && [is_first_stage [lindex $members $last]]} {incr last -1} {}
+        set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+
+        set scan_in [port_net "scan_in\[$chain\]"]
+        set net [$scan_in getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_in_$chain"]
+            $scan_in connect $net
+        }
+        foreach inst $members {
+            set scd [$inst findITerm SCD]
+            $scd disconnect
+            $scd connect $net
+            set net [output_net $inst]
+        }
+
+        # scan_out leaves its tie and reads the last flop
+        set scan_out [port_net "scan_out\[$chain\]"]
+        set old [$scan_out getNet]
+        if {$old ne "NULL"} {
+            $scan_out disconnect
+            foreach iterm [$old getITerms] {
+                set driver [$iterm getInst]
+                if {[$iterm isOutputSignal] && [string match *__conb_* [[$driver getMaster] getName]]} {
+                    $iterm disconnect
+                }
+            }
+            if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+                odb::dbNet_destroy $old
+            }
+        }
+        $scan_out connect $net
+        puts "scan chain $chain: $clock, [llength $members] flops, [[lindex $members 0] getName] to [[lindex $members end] getName]"
+    }
+}
+
+# tie cells left without a load
+foreach inst [$block getInsts] {
+    if {![string match *__conb_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal]} {
+            incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+    }
+    if {$loads == 0} {
+        odb::dbInst_destroy $inst
+    }
+}

@@ -1,0 +1,514 @@
+# the flow's settings, as flow/config.mk exports them
+set config_file $::env(CHECK_CONFIG)
+set settings {}
+set handle [open $config_file]
+foreach line [split [read $handle] \n] {
+    if {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value] && ![string match {*$(*} $value]} {
+        dict set settings $name $value
+    }
+}
+close $handle
+source $::env(CHECK_SCAN_CHAINS)
+
+foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set misses 0
+set lines {}
+
+proc result {ok text} {
+    global misses lines
+    if {$ok} {
+        lappend lines "ok    $text"
+    } else {
+        lappend lines "MISS  $text"
+        incr misses
+    }
+}
+
+proc setting {name} {
+    global settings
+    if {![dict exists $settings $name]} {
+        error "flow/config.mk sets no $name"
+    }
+    return [dict get $settings $name]
+}
+
+proc um {value} {
+    global dbu
+    return [expr {$value / $dbu}]
+}
+
+# flow settings
+result [expr {[setting MAX_ROUTING_LAYER] eq "met4"}] "routing stops at met4 (MAX_ROUTING_LAYER [setting MAX_ROUTING_LAYER])"
+result [expr {[setting PLACE_DENSITY] <= 0.60}] "placement density target [setting PLACE_DENSITY] is at most 0.60"
+result [expr {[setting MACRO_HALO] >= 10}] "macro halo [setting MACRO_HALO] um is at least 10 um"
+
+# layers: no supply or signal shape above met4
+set top_level [[[ord::get_db_tech] findLayer met4] getRoutingLevel]
+set high_shapes 0
+foreach net [$block getNets] {
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > $top_level} {
+                incr high_shapes
+            }
+        }
+    }
+}
+result [expr {$high_shapes == 0}] "supply grid uses no layer above met4 ($high_shapes shapes)"
+
+# macros: rows, orientation (read data towards the band), spacing, halo keep-out
+set north_names [setting MACROS_NORTH]
+set south_names [setting MACROS_SOUTH]
+set halo [expr {[setting MACRO_HALO] * $dbu}]
+set gap [expr {[setting MACRO_GAP] * $dbu}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macros [$inst getName] $inst
+    }
+}
+result [expr {[dict size $macros] == 6}] "six macros placed ([dict size $macros])"
+
+proc dout_side {inst} {
+    set outline [$inst getBBox]
+    set total 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[string match dout1* [[$iterm getMTerm] getName]]} {
+            lassign [$iterm getAvgXY] found x y
+            set total [expr {$total + $y}]
+            incr count
+        }
+    }
+    set mean [expr {$total / $count}]
+    return [expr {$mean > ([$outline yMin] + [$outline yMax]) / 2.0 ? "north" : "south"}]
+}
+
+set band_low [$core yMin]
+set band_high [$core yMax]
+foreach row [list $north_names $south_names] facing {south north} {
+    set previous ""
+    foreach wrapper $row {
+        set name "$wrapper.ram"
+        if {![dict exists $macros $name]} {
+            result 0 "macro $name is placed"
+            continue
+        }
+        set inst [dict get $macros $name]
+        set outline [$inst getBBox]
+        result [expr {[dout_side $inst] eq $facing}] "$name read-data edge faces the band ($facing, [$inst getOrient])"
+        result [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name is fixed ([$inst getPlacementStatus])"
+        set top [um [$outline yMax]]
+        set grid_offset [expr {fmod($top - 0.8, 6.9)}]
+        result [expr {$grid_offset < 0.01 || $grid_offset > 6.89}] "$name top edge [format %.2f $top] um is 0.8 um above a multiple of 6.9 um"
+        if {$facing eq "south"} {
+            set band_high [expr {min($band_high, [$outline yMin])}]
+        } else {
+            set band_low [expr {max($band_low, [$outline yMax])}]
+        }
+        if {$previous ne ""} {
+            set space [expr {[$outline xMin] - [[[dict get $macros $previous] getBBox] xMax]}]
+            result [expr {$space >= $gap - 1}] "$previous to $name spacing [format %.1f [um $space]] um (at least [setting MACRO_GAP])"
+        }
+        set previous $name
+    }
+}
+
+# rows and placed standard cells, read once
+set row_boxes {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set cell_boxes {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+}
+
+# standard cells inside any macro halo
+set keepouts {}
+dict for {name macro} $macros {
+    set outline [$macro getBBox]
+    lappend keepouts [list [expr {[$outline xMin] - $halo + 1}] [expr {[$outline yMin] - $halo + 1}] \
+        [expr {[$outline xMax] + $halo - 1}] [expr {[$outline yMax] + $halo - 1}] $name]
+}
+set intruders 0
+foreach box $cell_boxes {
+    lassign $box x1 y1 x2 y2 cell
+    foreach keepout $keepouts {
+        lassign $keepout kx1 ky1 kx2 ky2 name
+        if {$x2 > $kx1 && $x1 < $kx2 && $y2 > $ky1 && $y1 < $ky2} {
+            incr intruders
+            if {$intruders <= 5} {
+                lappend lines "      $cell lies within the halo of $name"
+            }
+        }
+    }
+}
+result [expr {$intruders == 0}] "no standard cell within [setting MACRO_HALO] um of a macro ($intruders)"
+
+# utilization, overall and by region: cell area over the row area inside the box
+proc covered {boxes x1 y1 x2 y2} {
+    set sum 0.0
+    foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        set dx [expr {min($bx2, $x2) - max($bx1, $x1)}]
+        set dy [expr {min($by2, $y2) - max($by1, $y1)}]
+        if {$dx > 0 && $dy > 0} {
+            set sum [expr {$sum + double($dx) * $dy}]
+        }
+    }
+    return $sum
+}
+
+proc utilization {x1 y1 x2 y2} {
+    global row_boxes cell_boxes
+    set rows [covered $row_boxes $x1 $y1 $x2 $y2]
+    if {$rows == 0} {
+        return 1.0
+    }
+    return [expr {[covered $cell_boxes $x1 $y1 $x2 $y2] / $rows}]
+}
+
+set macro_west [$core xMax]
+set macro_east [$core xMin]
+set macro_top [$core yMin]
+set macro_bottom [$core yMax]
+dict for {name macro} $macros {
+    set outline [$macro getBBox]
+    set macro_west [expr {min($macro_west, [$outline xMin])}]
+    set macro_east [expr {max($macro_east, [$outline xMax])}]
+    set macro_top [expr {max($macro_top, [$outline yMax])}]
+    set macro_bottom [expr {min($macro_bottom, [$outline yMin])}]
+}
+set regions [list \
+    overall [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] 0.55 \
+    band [list $macro_west $band_low $macro_east $band_high] 0.60 \
+    north_channel [list [$core xMin] $macro_top [$core xMax] [$core yMax]] 0.70 \
+    south_channel [list [$core xMin] [$core yMin] [$core xMax] $macro_bottom] 0.70 \
+    west_margin [list [$core xMin] $macro_bottom $macro_west $macro_top] 0.70 \
+    east_margin [list $macro_east $macro_bottom [$core xMax] $macro_top] 0.70]
+foreach {name box bound} $regions {
+    set used [utilization {*}$box]
+    result [expr {$used <= $bound}] "utilization $name [format %.1f [expr {100 * $used}]]% (at most [expr {round(100 * $bound)}]%)"
+}
+
+# pins by edge
+proc edge_of {port} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set gaps [list [expr {$x - [$die xMin]}] west [expr {[$die xMax] - $x}] east \
+        [expr {$y - [$die yMin]}] south [expr {[$die yMax] - $y}] north]
+    return [lindex [lsort -real -stride 2 -index 0 $gaps] 1]
+}
+set expected {rx_* west pt_in_* west tx_* east pt_out_* east}
+set wrong 0
+set placed 0
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set want north
+    foreach {pattern side} $expected {
+        if {[string match $pattern $name]} {
+            set want $side
+        }
+    }
+    if {[$port getFirstPinPlacementStatus] eq "NONE"} {
+        incr wrong
+        lappend lines "      $name is not placed"
+        continue
+    }
+    incr placed
+    set side [edge_of $port]
+    if {$side ne $want} {
+        incr wrong
+        if {$wrong <= 5} {
+            lappend lines "      $name on the $side edge, not $want"
+        }
+    }
+    foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+                incr wrong
+                lappend lines "      $name has a pin shape above met4"
+            }
+        }
+    }
+}
+result [expr {$wrong == 0}] "$placed pins on their edges and layers ($wrong wrong)"
+
+# SRAM inputs, held to a distance from each pin to its driver, closer for address, mask and
+# select pins than for write data
+set bounds [dict create select [setting SRAM_SELECT_DRIVER_DISTANCE] data [setting SRAM_DATA_DRIVER_DISTANCE]]
+set worst {select 0.0 data 0.0}
+set far {select 0 data 0}
+set checked {select 0 data 0}
+set tied 0
+dict for {name macro} $macros {
+    foreach iterm [$macro getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT" || [string match clk* [$mterm getName]]} {
+            continue
+        }
+        set class [expr {[string match din* [$mterm getName]] ? "data" : "select"}]
+        set net [$iterm getNet]
+        set driver ""
+        if {$net ne "NULL"} {
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+        }
+        if {$driver eq ""} {
+            result 0 "$name/[$mterm getName] has a driver"
+            continue
+        }
+        if {[string match *__conb_* [[$driver getMaster] getName]]} {
+            incr tied
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set box [$driver getBBox]
+        set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+        dict set worst $class [expr {max([dict get $worst $class], $distance)}]
+        dict incr checked $class
+        if {$distance > [dict get $bounds $class]} {
+            dict incr far $class
+            if {[dict get $far $class] <= 5} {
+                lappend lines "      $name/[$mterm getName] is [format %.0f $distance] um from [$driver getName]"
+            }
+        }
+    }
+}
+foreach {class label} {select "address, mask and select" data "write data"} {
+    result [expr {[dict get $far $class] == 0}] "SRAM $label drivers within [dict get $bounds $class] um of their pins: [dict get $checked $class] pins, worst [format %.1f [dict get $worst $class]] um, [dict get $far $class] beyond"
+}
+lappend lines "      $tied SRAM input pins are tied"
+
+# scan: every flop a scan flop, chains of one clock each, as scan_chains.tcl assigns them
+proc clock_root {iterm} {
+    global clock_roots
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set key [$net getName]
+    if {[info exists clock_roots($key)]} {
+        return $clock_roots($key)
+    }
+    set root ""
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        set driver ""
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "INPUT"} {
+                set root [$port getName]
+            }
+        }
+        if {$root ne ""} {
+            break
+        }
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    set clock_roots($key) $root
+    return $root
+}
+
+set plain 0
+set scan_flops {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match *clkp* [$master getName]]} {
+        continue
+    }
+    if {[$inst findITerm SCD] eq "NULL"} {
+        incr plain
+        if {$plain <= 5} {
+            lappend lines "      [$inst getName] ([$master getName]) is no scan flop"
+        }
+    } else {
+        dict set scan_flops [$inst getName] $inst
+    }
+}
+result [expr {$plain == 0}] "every flop is a scan flop ([dict size $scan_flops] scan, $plain plain)"
+
+# the nets that a net reaches through the buffers and inverter pairs that repair put in
+proc single_input {master} {
+    global single_inputs
+    set name [$master getName]
+    if {[info exists single_inputs($name)]} {
+        return $single_inputs($name)
+    }
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            incr inputs
+        } else {
+            incr outputs
+        }
+    }
+    set single_inputs($name) [expr {$inputs == 1 && $outputs == 1 && ![$master isSequential]}]
+    return $single_inputs($name)
+}
+
+proc buffered_nets {net} {
+    set found [list $net]
+    for {set index 0} {$index < [llength $found] && $index < 256} {incr index} {
+        foreach iterm [[lindex $found $index] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![single_input [$inst getMaster]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $found} {
+                    lappend found [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc scan_successor {net} {
+    foreach reached [buffered_nets $net] {
+        foreach iterm [$reached getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                return [$iterm getInst]
+            }
+        }
+    }
+    return ""
+}
+
+proc reaches_port {net port} {
+    return [expr {[$port getNet] in [buffered_nets $net]}]
+}
+
+set chained {}
+set chain_count [llength $scan_chain_clocks]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set want [lindex $scan_chain_clocks $chain]
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    if {$port eq "NULL" || $out eq "NULL" || [$port getNet] eq "NULL"} {
+        result 0 "scan chain $chain has its ports"
+        continue
+    }
+    set net [$port getNet]
+    set length 0
+    set clocks {}
+    set last ""
+    while {[set next [scan_successor $net]] ne ""} {
+        if {[dict exists $chained [$next getName]]} {
+            result 0 "scan chain $chain reaches [$next getName] twice"
+            break
+        }
+        dict set chained [$next getName] $chain
+        dict set clocks [clock_root [$next findITerm CLK]] 1
+        set last $next
+        incr length
+        set net [[$next findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+    }
+    set ends_at_port [expr {$net ne "NULL" && [reaches_port $net $out]}]
+    set first_stage [expr {$last ne "" && [regexp {(^|\.)stage(\[[0-9]+\])?(\$|$)} [string map {\\ {}} [$last getName]]]}]
+    result [expr {$length > 0 && $ends_at_port}] "scan chain $chain: $length flops from scan_in\[$chain\] to scan_out\[$chain\]"
+    result [expr {[dict keys $clocks] eq [list $want]}] "scan chain $chain is on [join [dict keys $clocks] {, }] alone (assigned $want)"
+    result [expr {!$first_stage}] "scan chain $chain does not end on a synchronizer's first stage"
+}
+result [expr {[dict size $chained] == [dict size $scan_flops]}] "[dict size $chained] of [dict size $scan_flops] scan flops on a chain"
+
+# scan enable: every SCE on scan_en, through a buffer tree
+proc enable_root {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        foreach port [$net getBTerms] {
+            return [$port getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+set off_enable 0
+set fanout 0
+foreach inst [$block getInsts] {
+    set enable [$inst findITerm SCE]
+    if {$enable eq "NULL"} {
+        continue
+    }
+    set net [$enable getNet]
+    if {[$inst findITerm SCD] eq "NULL"} {
+        # a clock gate: its test enable is on scan_en or on test control, never tied
+        set root [enable_root $net]
+        if {$root eq ""} {
+            incr off_enable
+            lappend lines "      clock gate [$inst getName] has a tied or undriven test enable"
+        }
+        continue
+    }
+    if {[enable_root $net] ne "scan_en"} {
+        incr off_enable
+    }
+    set fanout [expr {max($fanout, [llength [$net getITerms]])}]
+}
+result [expr {$off_enable == 0}] "every scan enable on scan_en ($off_enable off)"
+result [expr {$fanout <= [setting SCAN_ENABLE_FANOUT]}] "scan_en is buffered: largest fanout $fanout (at most [setting SCAN_ENABLE_FANOUT])"
+
+set report [open $::env(CHECK_REPORT) w]
+puts $report [join $lines \n]
+puts $report "misses: $misses"
+close $report
+puts [join $lines \n]
+puts "misses: $misses"
+if {$misses > 0} {
+    exit 1
+}
