@@ -55,7 +55,8 @@ Findings
      - serious
      - In ``test_mode`` each domain's reset comes from its pin alone, and the
        software reset, stop hold and far-side clears are gated off.
-     - scan shift simulation (not written yet)
+     - scan shift simulation (``make scan-shift``), ones shifted through
+       ``CTRL`` and the FIFO pointers with every reset pin high
    * - R5
      - A stop without a reset lost receive samples unevenly and left the
        commutator unaligned, and a coefficient write just after the release
@@ -75,9 +76,13 @@ Findings
      - Logic packed into the central band at 76% with the platform's default
        halo, 92%.
      - serious
-     - ``ahb_regs`` in a widened north channel, receive in the west margin,
-       transmit FIFOs in the east margin, explicit halos.
-     - placed-design check, utilization by region
+     - Receive in the west margin, transmit FIFOs in the east margin,
+       explicit halos. ``ahb_regs`` was first placed in a 125 um north
+       channel, but its 3,072 coefficient and table wires then had to cross
+       the north macro row to their readers, and 66% of the die was over
+       routing capacity (run p1). It is now placed freely and settles in the
+       band beside its readers, and the north channel is 60 um.
+     - placed-design check, utilization by region (run p4: band 56%)
    * - R8
      - SRAM address and mask pins against the Liberty's 0.04 ns slew limit,
        with port-1 address pins far from the band.
