@@ -399,3 +399,386 @@ rising edge as seen in ``hclk``, and both sides reset to zero.
 Every crossing has a data-path ``set_max_delay`` of at most 10 ns that ignores
 clock latency, with its hold check removed. There is no blanket false path or
 clock group.
+
+Floorplan
+---------
+
+The die is 2142 x 1434 um, with a core of 2122 x 1414 um and 10 um between the
+core and the die edge. Coordinates below are in um from the lower left corner
+of the die, and north is up.
+
+The core was sized from the first synthesis (run s3) at 45% utilization of the
+area that the macros and their halos leave free, at 1.5:1 along the bus. Every
+flop is swapped for its scan twin after the floorplan, so the twins' extra area
+is counted in.
+
+=================================================  ==========
+item                                               area (um²)
+=================================================  ==========
+standard cells after synthesis (run s3)            601,909
+scan twins of 15,429 flops, over the plain ones    96,553
+cells at placement, before repair                  698,462
+free core area at 45%                              1,552,138
+six macros                                         1,331,930
+10 um halos                                        116,570
+core                                               3,000,638
+=================================================  ==========
+
+The four 1 kbyte macros are 479.78 x 397.5 um and the two 2 kbyte macros
+683.1 x 416.54 um. At 1.5:1 the core area gives 2121.5 x 1414.4 um, which is
+rounded to 2122 x 1414 um. Taps and timing repair bring the cells to
+819,708 um² (run p4).
+
+Macro rows
+~~~~~~~~~~
+
+The macros stand in two rows of three in data-flow order: delay line, switch,
+accumulator. Both rows turn their read-data edge (port 1) to the central band,
+where the datapath and the read-data capture flops sit, and their port-0 edge
+to a channel along the north or south side. The north row is mirrored about x
+(``MX``) and the south row is placed as drawn (``R0``). Each column starts on
+the 0.46 um site grid, and each macro's top edge is moved down to 0.8 um above
+a multiple of 6.9 um, so that its pins lie on the routing tracks. The macros are
+fixed, with a halo of 10 um on every side, and the rows of standard cells are
+cut round the halos.
+
+==========  ===================  ==================  ===========  ================
+instance    lower left (run p4)  upper right         orientation  read-data edge
+==========  ===================  ==================  ===========  ================
+``dly0``    120.52, 941.90       600.30, 1339.40     ``MX``       south
+``sw0``     660.56, 943.56       1343.66, 1360.10    ``MX``       south
+``acc0``    1403.92, 941.90      1883.70, 1339.40    ``MX``       south
+``dly1``    120.52, 86.30        600.30, 483.80      ``R0``       north
+``sw1``     660.56, 67.26        1343.66, 483.80     ``R0``       north
+``acc1``    1403.92, 86.30       1883.70, 483.80     ``R0``       north
+==========  ===================  ==================  ===========  ================
+
+Channels and margins
+~~~~~~~~~~~~~~~~~~~~
+
+The rows take 479.78 + 60 + 683.1 + 60 + 479.78 = 1762.66 um of the width and
+2 x 416.54 = 833.08 um of the height. The west margin is set at 110 um and the
+east margin takes the rest, 2122 - 110 - 1762.66 = 249.3 um. The transmit FIFOs
+in the east margin need about six times the area of the receive side in the
+west. The channels are set at 60 um, and the band takes the rest of the height,
+1414 - 2 x 60 - 833.08 = 460.9 um. The site and track grids move each edge by
+up to 6.9 um.
+
+==================  =======  =============================  ==================
+space               setting  as placed (run p4)             free of the halos
+==================  =======  =============================  ==================
+west margin         110      110.5                          100.5
+east margin         249.3    248.3                          238.3
+column gaps (two)   60       60.26                          40.26
+north channel       60       63.9 over ``sw0``,             53.9, 74.6
+                             84.6 over ``dly0``, ``acc0``
+south channel       60       57.26 under ``sw1``,           47.26, 66.3
+                             76.3 under ``dly1``, ``acc1``
+central band        460.9    458.1 (483.80 to 941.90)       438.1
+==================  =======  =============================  ==================
+
+The channels hold the registers of the macros' port-0 edges, which carry the
+write data, the write address and most of the read address. The north channel
+was first 125 um high and held the AHB register file beside its pins. Its
+3,072 coefficient and shadow-table outputs then had to cross the north row
+through the two column gaps to their readers in the band, 66% of the die was
+over routing capacity and ``hclk`` failed by 1.542 ns (run p1). The register
+file is now placed freely and settles in the band beside the MACs and the
+switch, so only its AHB interface of about 90 wires crosses the north row, and
+the north channel is 60 um (run p2).
+
+Regions and blockages
+~~~~~~~~~~~~~~~~~~~~~
+
+Two regions fix the units at the sample edges, each over the full core height
+from its core edge. The region is as wide as its cells need at 55% density, and
+at least 20 um, and it stops short of the pin strips beside the macros.
+
+=============  ===================================================  ==========  ==========
+region         units                                                cells (p4)  width (p4)
+=============  ===================================================  ==========  ==========
+west margin    ``rx_port``, ``rx_fifo``, pass-through west stage    624         22.0 um
+east margin    ``tx_fifo``, ``tx_port``, pass-through east stage    3,676       126.6 um
+=============  ===================================================  ==========  ==========
+
+The pass-through stages sit at their pins in these regions, so only the 73
+wires between the stages cross the block, and they have a whole ``clk_pt``
+period for the 2 mm.
+
+The input pins of each macro side get a pin strip 20 um deep just outside the
+halo, reaching 10 um past the outermost of them, and the register (or other
+cell) that drives each pin is placed in its strip. The read-data edge gets a
+strip of the same shape for the capture flops. Timing repair puts buffers in front of some of these pins, and each
+such buffer is moved beside its pin and into that pin's strip before detailed
+placement. The placed-design check holds every driver of an SRAM input to a
+Manhattan distance from its pin.
+
+=============================  ======  =============================
+SRAM input pins                bound   run p4
+=============================  ======  =============================
+address, mask and select       80 um   112 pins, worst 78.9 um
+write data                     250 um  192 pins, worst 152.2 um
+=============================  ======  =============================
+
+The address and mask pins carry a 0.04 ns transition limit in the macros'
+Liberty that no sky130hd cell meets, so they are held to the design's 0.75 ns
+limit instead, and the short distance keeps their transition near the
+driver's own. The write masks and ``web0`` (30 pins) are tied.
+
+A soft blockage in each of the four column gaps keeps cells out of the 40.3 um
+between the halos over 159 um of the gap's length (0.4 of the shorter macro's
+height), starting 40 um (west gaps) or 59 um (east gaps) from the band. The
+gaps stay open for the routes from the north pins down to the band.
+
+Pins
+~~~~
+
+Pins lie on the edge that the data flow gives them, on met2 along the north
+edge and met3 along the west and east edges, and none lies above met4.
+
+=======  ============================================  ==================================
+edge     ports                                         span
+=======  ============================================  ==================================
+west     ``rx_*`` (28), ``pt_in_*`` (73)               y = 70 to 1364 um, between the
+                                                       channels
+east     ``tx_*`` (28), ``pt_out_*`` (73)              y = 70 to 1364 um
+north    ``ahb_*`` (94)                                x = 321 to 964 um (15% to 45% of
+                                                       the width)
+north    clocks, resets, ``test_mode``, ``scan_en``,   x = 964 to 1392 um (45% to 65%)
+         ``scan_in``, ``scan_out`` (28)
+=======  ============================================  ==================================
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the cell area over the row area inside a box. The band lies
+between the two macro rows, from the west edge of the first column to the east
+edge of the last. Each channel lies between the core edge and the outermost
+macro edge of its row, over the whole width, and each margin between its core
+edge and the macro columns, over the height of the rows. Placement aims at a
+density of 0.50, which the placed-design check allows up to 0.60.
+
+==============  ========  ==========
+area            bound     run p4
+==============  ========  ==========
+whole core      55%       53.3%
+central band    60%       56.2%
+north channel   70%       51.4%
+south channel   70%       49.3%
+west margin     70%       55.6%
+east margin     70%       56.6%
+==============  ========  ==========
+
+Routability is not closed. The placement estimate of run p4 has 8% of the die
+over routing capacity, and the first global route (run r1) failed with 10%
+over, in the transmit FIFO strip along the east edge and in the north channel
+over ``sw0`` and ``acc0``, where 631 nets have to cross into an area that has
+511 tracks for them. The floorplan stays as above until the routing stage is
+set up.
+
+Power grid
+----------
+
+The grid has two layers, met1 rails and met4 straps, joined by via stacks at
+every crossing. Met5 belongs to the chip's grid, and the block has no shape on
+it.
+
+============================  ======  =======================================================
+shapes                        width   position
+============================  ======  =======================================================
+met1 rails                    0.48    on every row edge, VDD and VSS alternating, 2.72 apart
+met4 straps                   1.6     VSS every 54.28 (59 met4 tracks) from 13.57 inside the
+                                      rows' west end, VDD 5.0 east of each, 39 of each net,
+                                      stopped at the macro outlines
+met4 straps over macro rails  1.74    one over each of the macros' own met4 rails, over the
+                                      whole core height and across the macro on the rail
+============================  ======  =======================================================
+
+Widths and positions are in um. Each macro brings two VDD and two VSS rails on
+met4 along its west and east edges. A strap lies over each of them (twelve x
+positions, since the north and south macros of a column share them) and is
+carried across the macro on the rail itself, so that the macro joins the grid
+on met4 and through the met1 rails of the band and the channels. The block's
+supply pins ``VDD`` and ``VSS`` are its met4 straps, every segment outside the
+macros.
+
+IR drop
+~~~~~~~
+
+Static drop is at most 3% of the supply on each rail, 54 mV at the typical
+1.80 V, measured from the feed points where the chip's met5 straps cross the block's met4 straps.
+The chip's straps are assumed to run east to west every 180 um, here at
+y = 90 + 180k um (k = 0 to 7), and each macro draws 4 mW. The block is one
+level, so the 3% is not shared further inside it.
+
+Until a sign-off run measures the drop, the figures below are an estimate. The
+current comes from the cells and registers of run s3, split by clock as the
+chains of run p4 are, and from the typical Liberty at 1.80 V.
+
+===============================  ==========================================================  ==========
+part                             basis                                                       power (mW)
+===============================  ==========================================================  ==========
+register clocks                  15,429 flops at their own clocks (11,194 on ``clk_core``),  48
+                                 0.046 pJ a cycle each (``sdfxtp_1``, internal and pin)
+register clock gates             385 gates on ``hclk``                                       0.8
+clock tree                       not built yet, an allowance                                 5
+logic and register outputs       52,383 cell outputs of 15 fF toggling in 10% of the cycles  23
+                                 at 90 MHz, internal energy taken equal to the switching
+macros                           six at 4 mW                                                 24
+total                                                                                        about 100
+===============================  ==========================================================  ==========
+
+That is 56 mA, of which 42 mA flows through the standard-cell rows, 27 mA/mm²
+over their 1.55 mm² on average. The estimate takes twice that, 55 mA/mm²,
+everywhere, to cover the datapath's dense areas.
+
+================================================================  ========  =========
+path                                                              length    drop (mV)
+================================================================  ========  =========
+met4 strap between two feed points                                180 um    0.4
+met4 strap end in the band beyond its last feed point             146 um    0.9
+met1 rail between two straps                                      54.28 um  0.03
+channel rails over ``sw0``, where no feed point falls, out to     672 um    4.2
+the straps over ``sw0``'s rails
+macro rail, 1.1 mA each, between two feed points                  180 um    0.3
+================================================================  ========  =========
+
+The worst drop is expected in the channels, about 4 mV or 0.25%, less than a
+tenth of the budget. A chip grid of another phase can leave up to 278 um of a
+band strap beyond its last feed point, which gives 3.4 mV there.
+
+Clock trees and timing budgets
+------------------------------
+
+Setup is timed at ss (1.60 V, 100 C) and hold at ss and ff (1.95 V, -40 C),
+with 5% derates on cells and nets, early and late, and 10% on the macros, whose
+only view is typical. Every clock has a setup uncertainty of 3% of its period
+and a hold uncertainty of 50 ps.
+
+=============  =========  ==========  ==================  ================  ==============
+clock          period     setup (ns)  tree skew (ns)      insertion (ns)    flops (run p4)
+=============  =========  ==========  ==================  ================  ==============
+``clk_core``   11.111 ns  0.334       0.6                 3.5               11,194
+``clk_rx``     50 ns      1.5         0.8                                   494
+``clk_tx``     50 ns      1.5         0.8                                   362
+``hclk``       20 ns      0.6         0.8                                   3,231
+``clk_pt``     25 ns      0.75        0.8, and 0.5        3.0               148
+                                      between the stages
+=============  =========  ==========  ==================  ================  ==============
+
+The ``clk_core`` targets include the twelve clock pins of the macros. The
+``clk_pt`` insertion is set to match the telemetry block's, and its tree must
+reach both pass-through stages, 2 mm apart at the west and east edges, from one
+trunk. No
+clock tree is built in the flow yet, so none of these targets is measured. The
+one trial tree (run r1, in a scratch area with stock settings) met setup with
++0.06 ns and hold with +0.09 ns at ff, and its skew and insertion were not
+recorded.
+
+Core clock gate
+~~~~~~~~~~~~~~~
+
+The core clock is stopped by one integrated clock gate (``sdlclkp_4``) in the
+clock control, right behind the ``clk_core`` pin. Every register of the core
+domain and the six macros are clocked through it, and sixteen flops of the
+clock control (the stop synchronizer, the free-running reset synchronizers,
+the gate enable and the restart count) stay on the free-running clock. The tree
+is built from the gate's output, and the insertion is counted from the pin
+through the gate. In the register file synthesis puts a clock gate
+(``sdlclkp_1``) on each coefficient and table word, 385 in all on ``hclk``. The
+core datapath keeps its enable multiplexers. Every gate's test enable is
+``scan_en``.
+
+Core stage
+~~~~~~~~~~
+
+===========================================================  ==========
+item                                                         ns
+===========================================================  ==========
+period                                                       11.111
+setup uncertainty                                            -0.334
+tree skew                                                    -0.6
+clock to Q and setup of ``sdfxtp_1`` at ss, late derate      about -1.2
+left for logic and wire, late derate                         8.98
+left at the Liberty's delays (divided by 1.05)               8.55
+===========================================================  ==========
+
+The RTL takes this as about 8 ns of logic per stage, and every multiplier is
+split over at least two stages. Placed with ideal clocks, the core clock has
++0.540 ns on the coefficient register into the analysis MAC's partial product
+(run p4). That is less than the skew target, so the tree must keep these pairs
+close, or repair must find the rest.
+
+SRAM read
+~~~~~~~~~
+
+The macros register address, data and controls on the rising edge and give
+read data after the falling edge, so the capture flop at the next rising edge
+has about half a cycle. This budget rests on the macros' typical Liberty and is
+an estimate.
+
+===========================================================  ==========
+item                                                         ns
+===========================================================  ==========
+period                                                       11.111
+falling edge, half the period                                -5.556
+clock to ``dout1``, at most 0.484 typical, with the 10%      -0.53
+derate
+capture flop setup at ss                                     about -0.5
+setup uncertainty                                            -0.334
+left for the wire and the skew between macro and flop        about 4.2
+===========================================================  ==========
+
+The read-data pins drive at most 27.56 fF, which limits the wire more than the
+time does, so the capture flops sit in the strips at their pins. Inputs need
+0.103 ns of setup (typical, before the derate) and come from registers in the
+pin strips.
+
+Crossings and ports
+~~~~~~~~~~~~~~~~~~~
+
+The crossing bound of 10 ns is below the shortest period of any reading clock
+(11.111 ns). It applies at the first stage of every data synchronizer, at the
+clears of the core reset synchronizers from ``clk_rx`` and ``hclk``, to the
+FIFO words read on the far clock, to the coefficients and shadow table read on
+``clk_core``, and to every path from a reset pin.
+
+Every port is driven by a ``buf_2`` and loaded with 20 fF. Port budgets count
+either from the clock's edge at its block pin, for the sample buses of the
+converter and DAC interfaces, or from the mean arrival of the clock at the
+port's registers (the ideal edge before the tree). The time left to the block is the
+period less the external delay and the setup uncertainty.
+
+====================  =====  ========  ===============  ============  ==========
+ports                 edge   clock     delay min, max   counted from  left (ns)
+====================  =====  ========  ===============  ============  ==========
+``rx_*``              west   clk_rx    in 1.0, 22.5     clock pin     26.0
+``pt_in_*``           west   clk_pt    in 0, 10         mean arrival  14.25
+``tx_*``              east   clk_tx    out 0, 20        clock pin     28.5
+``pt_out_*``          east   clk_pt    out 0, 10        mean arrival  14.25
+``ahb_*`` inputs      north  hclk      in 0, 11         mean arrival  8.4
+``ahb_*`` outputs     north  hclk      out 0, 10        mean arrival  9.4
+``scan_in``,          north  chain     in, out 0, 2.0   chain clock   only
+``scan_out``                 clock                                    ``scan_out``
+                                                                      has paths
+====================  =====  ========  ===============  ============  ==========
+
+For the pin-timed ports the block's own clock insertion lies inside the time
+left. It delays the ``rx_*`` capture clock, which helps setup and costs hold
+against the 1.0 ns minimum, and it delays the ``tx_*`` launch. The tightest port
+path is the AHB read from ``ahb_addr`` through the read multiplexer into
+``ahb_rdata``, with +0.875 ns of its 8.4 ns unused in run p4. The
+pass-through has one whole period less the uncertainty and the 0.5 ns stage
+skew, 23.75 ns, between its two stages. The reset pins are taken as inputs of
+their own domains with no external delay.
+
+Shift mode
+~~~~~~~~~~
+
+In shift every clock pin runs at 25 MHz (40 ns, setup uncertainty 1.2 ns, hold
+50 ps), with ``test_mode`` and ``scan_en`` held at 1. Every clock gate is then
+open and every domain takes its reset from its pin alone. The port budgets
+stay as in func and all count from the mean arrival, and ``scan_in`` and
+``scan_out`` get 10 ns each way. Eight chains carry one clock each, four on
+``clk_core`` and one on each other clock, so no chain needs a lockup latch, and
+no chain ends on a synchronizer's first stage.
