@@ -31,6 +31,12 @@ module murnau_csw_tb;
   localparam logic [31:0] TX_OVERFLOW = 32'h10;
   localparam logic [31:0] TX_SLIP = 32'h20;
 
+  // causes of a slip, each with its own restart frame
+  localparam int SLIP_NONE = 0;
+  localparam int SLIP_GAP = 1;
+  localparam int SLIP_EMPTY = 2;
+  localparam int SLIP_LOST = 3;
+
   // vector sets
   localparam int SET_WORK = 0;
   localparam int SET_SWAP = 1;
@@ -235,6 +241,7 @@ module murnau_csw_tb;
   real pt_phase = 0.0;
   bit  clocks_on = 0;
   bit  tx_hold = 0;
+  real tx_stretch = 0.0;
 
   initial begin
     wait (clocks_on);
@@ -261,6 +268,12 @@ module murnau_csw_tb;
       #(tx_period / 2.0);
       if (!tx_hold || clk_tx)
         clk_tx = ~clk_tx;
+
+      // a stretched low phase moves clk_tx against the other clocks
+      if (!clk_tx && tx_stretch > 0.0) begin
+        #(tx_stretch);
+        tx_stretch = 0.0;
+      end
     end
   end
 
@@ -298,6 +311,8 @@ module murnau_csw_tb;
   realtime frame0_time = 0;
   int      gap_frame = 0;
   int      gap_index = 0;
+  bit      in_gap = 0;
+  int      gap_position = 0;
 
   always @(posedge clk_rx) begin
     if (!source_on || gap_cycles > 0) begin
@@ -305,11 +320,18 @@ module murnau_csw_tb;
       rx_data <= 0;
       rx_beam <= 0;
       rx_frame <= 0;
+
+      // input index, counted from the alignment marker, of the first sample held back
+      if (gap_cycles > 0 && !in_gap)
+        gap_position = source_frame * FRAME + source_index;
+      in_gap = gap_cycles > 0;
       if (gap_cycles > 0)
         gap_cycles--;
     end else begin
       logic marker;
       logic [1:0] beam;
+
+      in_gap = 0;
 
       if (source_index == 0 && hold_frame0)
         source_frame = 0;
@@ -362,6 +384,10 @@ module murnau_csw_tb;
   longint  tx_valid_count = 0;
   int      stop_beam = 0;
   int      stop_sample = 0;
+  int      slip_rule = SLIP_NONE;
+  int      lost_pairs [4] = '{0, 0, 0, 0};
+  int      restart_frame = -1;
+  bit      restart_either = 0;
   realtime frame_start_time [$];
   longint  frame_start_count [$];
 
@@ -382,15 +408,82 @@ module murnau_csw_tb;
     if (beam == 0)
       tx_last_frame = sample / 64;
     if (monitor_data) begin
-      if (sample >= 64 * set_frames(tx_set)) begin
-        fail($sformatf("beam %0d sample %0d lies past the expected data", beam, sample));
-      end else if (data_seen != expected_word(tx_set, 4 * sample + beam)) begin
-        fail($sformatf("beam %0d sample %0d (frame %0d) is %06h, expected %06h", beam, sample, sample / 64,
-                       data_seen, expected_word(tx_set, 4 * sample + beam)));
+      int early;
+
+      // a pair lost to a full FIFO moves the rest of that beam's frame two samples early
+      early = sample + 2 * lost_pairs[beam];
+      if (early >= 64 * set_frames(tx_set)) begin
+        fail($sformatf("beam %0d sample %0d lies past the expected data", beam, early));
+      end else if (data_seen != expected_word(tx_set, 4 * early + beam)) begin
+        int lost;
+
+        lost = 0;
+        if (slip_rule == SLIP_LOST) begin
+          for (int pairs = lost_pairs[beam] + 1; pairs <= 16; pairs++) begin
+            if (lost == 0 && sample + 2 * pairs < 64 * set_frames(tx_set)
+                && data_seen == expected_word(tx_set, 4 * (sample + 2 * pairs) + beam))
+              lost = pairs;
+          end
+        end
+        if (lost > 0) begin
+          note($sformatf("beam %0d sends sample %0d in the place of sample %0d, %0d pairs lost", beam,
+                         sample + 2 * lost, sample, lost));
+          lost_pairs[beam] = lost;
+          tx_checked++;
+        end else begin
+          fail($sformatf("beam %0d sample %0d (frame %0d) is %06h, expected %06h", beam, early, early / 64,
+                         data_seen, expected_word(tx_set, 4 * early + beam)));
+        end
       end else begin
         tx_checked++;
       end
     end
+  endfunction
+
+  // first output frame after a slip
+  // Beam 0's FIFO runs empty once after the slip, and the next frame-start entry to arrive is taken.
+  // Beam 0's block 4F is complete with input sample 256F + 60, and beam 0 sends its sample R in
+  // round R ahead of the other beams.
+  function automatic void slip_restart(int beam, int sample);
+    int round;
+    int frame;
+
+    round = sample + 4 * beam;
+    restart_either = 0;
+    case (slip_rule)
+      SLIP_GAP: begin
+        // the FIFOs run empty during the gap, so the first frame whose start block was held back follows
+        restart_frame = (gap_position - 60 + FRAME - 1) / FRAME;
+      end
+      SLIP_EMPTY: begin
+        if (beam == 0) begin
+          // beam 0's FIFO is empty, so its next frame start arrives after the slip
+          restart_frame = (sample + 63) / 64;
+        end else begin
+          // beam 0's next frame start may already be queued behind the few pairs it holds
+          restart_frame = round / 64 + 1;
+          restart_either = 1;
+        end
+      end
+      default: begin
+        if (beam == 0 && sample % 64 != 0) begin
+          // the head entry carries the frame start early, so that start is queued and discarded
+          restart_frame = sample / 64 + 2;
+        end else if (beam == 0) begin
+          // the frame-start pair itself was lost, and the next start lies a frame beyond the FIFO
+          restart_frame = sample / 64 + 1;
+        end else begin
+          // a full beam-0 FIFO holds its next 32 samples, with any frame start among them
+          frame = round / 64 + 1;
+          restart_frame = 64 * frame <= round + 32 ? frame + 1 : frame;
+        end
+      end
+    endcase
+    if (restart_either)
+      note($sformatf("slip at beam %0d sample %0d, restart due at output frame %0d or %0d", beam, sample,
+                     restart_frame, restart_frame + 1));
+    else
+      note($sformatf("slip at beam %0d sample %0d, restart due at output frame %0d", beam, sample, restart_frame));
   endfunction
 
   function automatic void tx_start(logic [1:0] beam_seen, logic frame_seen, logic [23:0] data_seen);
@@ -405,6 +498,15 @@ module murnau_csw_tb;
       tx_set = restart_set;
       restart_pending = 0;
       monitor_data = 1;
+    end else if (monitor_data && restart_frame >= 0) begin
+      first = restart_frame;
+      if (restart_either && first + 1 < set_frames(tx_set) && expected_word(tx_set, 256 * (first + 1)) == data_seen)
+        first++;
+      if (first >= set_frames(tx_set) || expected_word(tx_set, 256 * first) != data_seen)
+        fail($sformatf("transmission restarts with %06h, not output frame %0d (%0d allowed next)", data_seen,
+                       restart_frame, restart_either));
+      restart_frame = -1;
+      restart_either = 0;
     end else if (monitor_data) begin
       first = -1;
       for (int frame = tx_last_frame + 1; frame <= tx_last_frame + 2; frame++) begin
@@ -420,6 +522,7 @@ module murnau_csw_tb;
       first = 0;
     end
     note($sformatf("transmission starts at output frame %0d", first));
+    lost_pairs = '{0, 0, 0, 0};
     tx_running = 1;
     tx_first = first;
     tx_starts++;
@@ -456,6 +559,8 @@ module murnau_csw_tb;
           tx_stops++;
           stop_beam = slot_beam;
           stop_sample = sample;
+          if (slip_rule != SLIP_NONE)
+            slip_restart(slot_beam, sample);
         end else begin
           if (round < 4 * slot_beam && valid)
             fail($sformatf("beam %0d sends in round %0d before its start", slot_beam, round));
@@ -536,6 +641,8 @@ module murnau_csw_tb;
   logic [31:0] result_data [RESULTS];
   bit          result_error [RESULTS];
   bit          result_aborted [RESULTS];
+  int          result_waits [RESULTS];
+  int          data_waits = 0;
   bit          error_first = 0;
   bit          foreign_phase = 0;
   int          foreign_wait = 0;
@@ -562,6 +669,7 @@ module murnau_csw_tb;
     result_data[slot] = data;
     result_error[slot] = error;
     result_aborted[slot] = aborted;
+    result_waits[slot] = data_waits;
     result_id[slot] = transfer.id;
     if (!aborted) begin
       ahb_done++;
@@ -620,11 +728,13 @@ module murnau_csw_tb;
           if (hreset_cycles > 4)
             fail($sformatf("wait state at %03h", data_phase.address));
           ahb_waits++;
+          data_waits++;
         end
       end
       if (address_valid && ready) begin
         data_phase = address_phase;
         data_valid = 1;
+        data_waits = 0;
         address_valid = 0;
         foreign_phase <= data_phase.foreign;
         foreign_wait <= data_phase.foreign ? data_phase.waits : 0;
@@ -859,16 +969,124 @@ module murnau_csw_tb;
     stop_allowed = 1;
   endtask
 
-  task automatic wait_aligned();
+  // The core reset lasts 32 free-running core cycles after its last source ends, and the core
+  // leaves it soon after, so a gate that stays closed shows here.
+  task automatic check_release_time(input realtime released, input string what);
+    realtime delay;
+
+    delay = $realtime - released;
+    if (delay < 32.0 * core_period || delay > 1200.0)
+      fail($sformatf("%s: CORE_RESET reads 0 %0.0f ns after the last reset source ends", what, delay));
+  endtask
+
+  task automatic wait_core_release(input realtime released, input string what);
+    wait_status(CORE_RESET, 0, 3000.0, $sformatf("%s: core reset release", what));
+    check_release_time(released, what);
+  endtask
+
+  // waits for beam 0's next frame start on the output, then the given time
+  task automatic wait_output_frame(input real offset_ns);
+    int frames;
+    realtime deadline;
+
+    frames = tx_frames;
+    deadline = $realtime + 30000.0;
+    while (tx_frames == frames && $realtime < deadline)
+      @(posedge clk_tx);
+    if (tx_frames == frames)
+      fail("no output frame starts");
+    else
+      #(frame_start_time[$] + offset_ns - $realtime);
+  endtask
+
+  task automatic aligned_now();
     realtime lag;
 
-    hold_frame0 = 1;
-    wait_status(ALIGNED, 0, 5000.0, "alignment lost after a core reset");
-    wait_status(ALIGNED, 1, 40000.0, "no alignment");
     lag = $realtime - frame0_time;
     hold_frame0 = 0;
     if (lag > 4000.0)
       fail($sformatf("ALIGNED rises %0.0f ns after the frame 0 marker", lag));
+  endtask
+
+  task automatic wait_aligned();
+    hold_frame0 = 1;
+    wait_status(ALIGNED, 0, 5000.0, "alignment lost after a core reset");
+    wait_status(ALIGNED, 1, 40000.0, "no alignment");
+    aligned_now();
+  endtask
+
+  // From the moment CORE_RESET reads 0 until the table copy is acknowledged, shadow writes are
+  // refused and change nothing. Each write here would change the output if it were taken.
+  task automatic shadow_window(input int table_set, input string what, input realtime released = 0);
+    logic [31:0] status;
+    logic [7:0] value;
+    int id;
+    int entry;
+    int refused;
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+
+    hold_frame0 = 1;
+    wait_status(CORE_RESET, 1, 2000.0, $sformatf("%s: core reset", what));
+    wait_status(CORE_RESET, 0, 5000.0, $sformatf("%s: core reset release", what));
+    if (released > 0)
+      check_release_time(released, what);
+    refused = 0;
+    forever begin
+      entry = random_range(0, 127);
+      value = 8'h80 | 8'(random32() % 128);
+      if (value == table_word(table_set, entry))
+        value ^= 8'h01;
+      bus_submit(1, TABLE + 12'(4 * entry), {24'h0, value}, id);
+      bus_collect(id, unused, error, aborted);
+      read_status(status);
+      if (status[SWAP_PENDING]) begin
+        if (!error)
+          fail($sformatf("%s: shadow write to TABLE[%0d] accepted while the table copy is pending", what, entry));
+        refused++;
+      end else begin
+        // the copy came between the write and the read, so a write taken after it is put back
+        if (!error)
+          bus_write(TABLE + 12'(4 * entry), {24'h0, table_word(table_set, entry)});
+        break;
+      end
+      if (status[CORE_RESET])
+        fail($sformatf("%s: STATUS %08h shows the core in reset again", what, status));
+      hclk_cycles(random_range(0, 30));
+    end
+    note($sformatf("%s: %0d shadow writes refused before the table copy", what, refused));
+    if (refused == 0)
+      fail($sformatf("%s: no shadow write fell between the core reset release and the table copy", what));
+    if (!status[ALIGNED])
+      wait_status(ALIGNED, 1, 1000.0, $sformatf("%s: alignment after the table copy", what));
+    aligned_now();
+    check_table(table_set, what);
+  endtask
+
+  // After the write that ends a stop, CORE_RESET falls before STOP_ACK, and coefficient writes are
+  // refused throughout.
+  task automatic watch_release(input int coefs, input string what);
+    logic [31:0] status;
+    realtime deadline;
+    int index;
+
+    deadline = $realtime + 5000.0;
+    forever begin
+      read_status(status);
+      if (!status[STOP_ACK] && status[CORE_RESET])
+        fail($sformatf("%s: STOP_ACK falls while CORE_RESET is still set (STATUS %08h)", what, status));
+      if (!status[STOP_ACK] && !status[CORE_RESET])
+        break;
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: STATUS stays %08h after the stop release", what, status));
+        break;
+      end
+      index = random_range(0, 127);
+      bus_write(COEF + 12'(4 * index), {16'h0, ~coefficient(coefs, index)}, 1);
+    end
+    index = random_range(0, 127);
+    bus_write(COEF + 12'(4 * index), {16'h0, ~coefficient(coefs, index)}, 1);
   endtask
 
   task automatic wait_restart();
@@ -914,14 +1132,37 @@ module murnau_csw_tb;
       fail($sformatf("source never reaches frame %0d sample %0d", frame, index));
   endtask
 
-  task automatic hreset_with_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                                    input real width_ns, output int id);
+  // A transfer presented during hresetn starts in the first cycle after the release, which comes in
+  // step with hclk. It is held in its data phase while the internal reset lasts, two more cycles,
+  // and then completes as usual.
+  task automatic first_cycle_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                    input bit refused, input string what, output logic [31:0] read_data);
+    int id;
+    bit error;
+    bit aborted;
+    int slot;
+
     hresetn = 0;
-    #(width_ns / 2.0);
+    #(150.0);
     ahb_prearm = 1;
     bus_submit(write, address, data, id);
-    #(width_ns / 2.0);
+    #(150.0);
+    @(posedge hclk);
+    #(0.3 * hclk_period);
     hresetn = 1;
+    bus_collect(id, read_data, error, aborted);
+    ahb_prearm = 0;
+    slot = id % RESULTS;
+    if (aborted)
+      fail($sformatf("%s: transfer in the first cycle after hresetn is lost", what));
+    else if (error != refused)
+      fail($sformatf("%s: transfer in the first cycle after hresetn answered %s", what, error ? "ERROR" : "OKAY"));
+    else if (result_waits[slot] < 1 || result_waits[slot] > 2)
+      fail($sformatf("%s: transfer in the first cycle after hresetn held for %0d cycles, expected 1..2", what,
+                     result_waits[slot]));
+    else
+      note($sformatf("%s in the first cycle after hresetn: held %0d cycles, then %s", what, result_waits[slot],
+                     error ? "ERROR" : "OKAY"));
   endtask
 
   task automatic pulse(input int which, input real width_ns);
@@ -977,46 +1218,49 @@ module murnau_csw_tb;
     bus_expect(ERROR, 0, $sformatf("%s: ERROR after clearing", what));
   endtask
 
-  task automatic report_levels(input bit figures, input bit used);
+  // high-water marks at the nominal rate
+  // An input word arrives every 4.5 core cycles and is taken at once, and no sample waits for its
+  // delay-line position. The transmit start leaves beam 0 eight pairs when it first sends, four
+  // of them are gone when its next block arrives 64 clk_tx cycles after the first, and the other
+  // beams keep the same lag within a cycle, so every FIFO runs between 4 and 12 pairs. One pair
+  // either way is allowed for the crossings.
+  localparam int NOMINAL_RX_HIGH = 1;
+  localparam int NOMINAL_HOLD_HIGH = 0;
+  localparam int NOMINAL_TX_HIGH = 12;
+  localparam int NOMINAL_TX_LOW = 4;
+
+  int levels_rx_high = 0;
+  int levels_hold_high = 0;
+  int levels_tx_high = 0;
+  int levels_tx_low = 0;
+
+  task automatic read_levels(input string what);
     logic [31:0] levels;
-    int rx_high;
-    int hold_high;
-    int tx_high;
-    int tx_low;
 
     bus_read(LEVELS, levels);
-    rx_high = int'(levels[4:0]);
-    hold_high = int'(levels[10:8]);
-    tx_high = int'(levels[20:16]);
-    tx_low = int'(levels[28:24]);
-    if (figures) begin
-      $display("FIGURE rx_fifo_high %0d", rx_high);
-      $display("FIGURE hold_queue_high %0d", hold_high);
-      $display("FIGURE tx_fifo_high %0d", tx_high);
-      $display("FIGURE tx_fifo_low %0d", tx_low);
-    end
-    note($sformatf("LEVELS %08h: receive %0d, hold %0d, transmit %0d..%0d", levels, rx_high, hold_high, tx_low,
-                   tx_high));
+    levels_rx_high = int'(levels[4:0]);
+    levels_hold_high = int'(levels[10:8]);
+    levels_tx_high = int'(levels[20:16]);
+    levels_tx_low = int'(levels[28:24]);
+    note($sformatf("%s: LEVELS %08h, receive %0d, hold %0d, transmit %0d..%0d", what, levels, levels_rx_high,
+                   levels_hold_high, levels_tx_low, levels_tx_high));
     if ((levels & 32'he0e0_f8e0) != 0)
-      fail($sformatf("LEVELS sets unused bits: %08h", levels));
-    if (rx_high >= 16)
-      fail($sformatf("receive FIFO high-water mark %0d reaches its depth", rx_high));
-    if (hold_high >= 4)
-      fail($sformatf("hold queue high-water mark %0d reaches its depth", hold_high));
-    if (tx_high >= 16)
-      fail($sformatf("transmit FIFO high-water mark %0d reaches its depth", tx_high));
-    if (tx_low > tx_high)
-      fail($sformatf("transmit FIFO low-water mark %0d above the high-water mark %0d", tx_low, tx_high));
+      fail($sformatf("%s: LEVELS sets unused bits: %08h", what, levels));
+    if (levels_rx_high > 16 || levels_tx_high > 16 || levels_tx_low > 16)
+      fail($sformatf("%s: LEVELS %08h counts beyond a FIFO's depth", what, levels));
+  endtask
 
-    // each queue is used at the full rate
-    if (used && rx_high < 1)
-      fail("receive FIFO high-water mark 0");
-    if (used && hold_high < 1)
-      fail("hold queue high-water mark 0, although samples of the beam under analysis wait there");
-    if (used && tx_high < 1)
-      fail("transmit FIFO high-water mark 0");
-    if (used && tx_low < 1)
-      fail("transmit FIFO low-water mark 0 while sending");
+  function automatic void check_level(string what, string name, int value, int low, int high);
+    if (value < low || value > high)
+      fail($sformatf("%s: %s is %0d, expected %0d..%0d", what, name, value, low, high));
+  endfunction
+
+  task automatic check_nominal_levels(input string what);
+    read_levels(what);
+    check_level(what, "RX_HIGH", levels_rx_high, NOMINAL_RX_HIGH, NOMINAL_RX_HIGH);
+    check_level(what, "HOLD_HIGH", levels_hold_high, NOMINAL_HOLD_HIGH, NOMINAL_HOLD_HIGH);
+    check_level(what, "TX_HIGH", levels_tx_high, NOMINAL_TX_HIGH, NOMINAL_TX_HIGH + 1);
+    check_level(what, "TX_LOW", levels_tx_low, NOMINAL_TX_LOW - 1, NOMINAL_TX_LOW);
   endtask
 
   function automatic void sustained_rate(int first, int last);
@@ -1039,7 +1283,8 @@ module murnau_csw_tb;
   // runs
   function automatic real run_limit_us(string name);
     case (name)
-      "workload", "levels", "swap", "stop", "ahb", "resets", "gap", "full", "error_flags", "malformed": return 1500.0;
+      "workload", "levels", "swap", "stop", "ahb", "resets", "gap", "full", "error_flags", "malformed", "hreset":
+        return 1500.0;
       default: return 30000.0;
     endcase
   endfunction
@@ -1129,15 +1374,52 @@ module murnau_csw_tb;
     bus_expect(STATUS, 32'h8, "STATUS while running");
     wait_frames(9);
     sustained_rate(1, 9);
-    report_levels(1, 0);
+    check_nominal_levels("workload");
+    $display("FIGURE rx_fifo_high %0d", levels_rx_high);
+    $display("FIGURE hold_queue_high %0d", levels_hold_high);
+    $display("FIGURE tx_fifo_high %0d", levels_tx_high);
+    $display("FIGURE tx_fifo_low %0d", levels_tx_low);
     expect_errors(0, 0, "workload");
   endtask
 
+  // a burst of input at the given period, then as many slow cycles, so that the input keeps its
+  // phase against clk_tx
+  task automatic rx_burst(input real period, input int cycles);
+    rx_period = period;
+    repeat (cycles) @(posedge clk_rx);
+    rx_period = 100.0 - period;
+    repeat (cycles) @(posedge clk_rx);
+    rx_period = 50.0;
+  endtask
+
   task automatic run_levels();
-    minimum_checked = 2 * FRAME;
+    minimum_checked = 8 * FRAME;
     start_up(STREAM_TONES, COEF_A, TABLE_PERMUTED, SET_WORK);
     wait_frames(3);
-    report_levels(0, 1);
+    check_nominal_levels("20 MS/s");
+    expect_errors(0, 0, "20 MS/s");
+
+    // bursts at twice the rate fill the hold queue without overflowing it, and every sample keeps its place
+    for (int burst = 0; burst < 4; burst++) begin
+      wait_index(40 + 50 * burst);
+      rx_burst(25.0, 12);
+    end
+    wait_frames(1);
+    read_levels("bursts");
+    check_level("bursts", "HOLD_HIGH", levels_hold_high, 1, 3);
+    expect_errors(0, 0, "bursts");
+
+    // the core reset clears the marks
+    restart_core(SET_WORK);
+    wait_frames(3);
+    check_nominal_levels("20 MS/s after a core reset");
+
+    // input 11 % fast for 100 samples
+    rx_burst(45.0, 100);
+    wait_frames(1);
+    read_levels("fast input");
+    check_level("fast input", "HOLD_HIGH", levels_hold_high, 1, 3);
+    wait_frames(1);
     expect_errors(0, 0, "levels");
   endtask
 
@@ -1199,7 +1481,7 @@ module murnau_csw_tb;
     if (!error)
       fail("coefficient write right after the stop release accepted");
     bus_expect(COEF, {16'h0, coef_b[0]}, "COEF[0] after the refused write");
-    wait_aligned();
+    shadow_window(TABLE_CROSSED, "stop release");
     wait_restart();
     bus_expect(STATUS, 32'h8, "STATUS after the restart");
 
@@ -1349,22 +1631,30 @@ module murnau_csw_tb;
     bus_expect(ERROR, 0, "ERROR after clearing RX_MARKER");
     wait_frames(2);
 
-    // soft reset together with the stop
+    // soft reset together with the stop: STOP_ACK stays until the core leaves the reset
     expect_restart(SET_WORK);
     bus_write(CTRL, 3);
     wait_status(STOP_ACK, 1, 3000.0, "STOP_ACK with SOFT_RESET");
     bus_expect(CTRL, 3, "CTRL with both bits");
     bus_expect(STATUS, 32'h7, "STATUS with both bits");
     bus_write(CTRL, 2);
-    #(3000.0);
-    bus_read(STATUS, data);
-    note($sformatf("STATUS %08h with STOP cleared and SOFT_RESET set", data));
-    if ((data & 32'he) != 32'h6)
-      fail($sformatf("STATUS under SOFT_RESET after the stop reads %08h", data));
+    for (int n = 0; n < 6; n++) begin
+      int index;
+
+      hclk_cycles(random_range(0, 60));
+      bus_expect(STATUS, 32'h7, "STATUS with STOP cleared and SOFT_RESET set");
+      index = random_range(0, 127);
+      bus_write(COEF + 12'(4 * index), {16'h0, ~coef_a[index]}, 1);
+      bus_write(TABLE + 12'(4 * index), {24'h0, table_permuted[index]});
+    end
+    #(2000.0);
+    bus_expect(STATUS, 32'h7, "STATUS 2 us after STOP is cleared under SOFT_RESET");
     bus_write(CTRL, 0);
+    watch_release(COEF_A, "SOFT_RESET cleared after the stop");
     wait_aligned();
     wait_restart();
     wait_frames(1);
+    check_coefficients(COEF_A, "after the stop under SOFT_RESET");
 
     // test mode gates the software reset off
     test_mode = 1;
@@ -1379,12 +1669,14 @@ module murnau_csw_tb;
     expect_errors(0, 0, "ahb");
   endtask
 
+  // Block j of an output frame reaches beam b's FIFO about 64j + 17b - 35 input cycles after that
+  // frame starts on the output, and beam b sends its sample s in round s + 4b.
+  real rx_reset_offsets [2] = '{2790.0, 7600.0};
+
   task automatic run_resets();
     int starts;
-    int id;
+    realtime released;
     logic [31:0] data;
-    bit error;
-    bit aborted;
 
     minimum_checked = 4 * FRAME;
     start_up(STREAM_TONES, COEF_A, TABLE_PERMUTED, SET_WORK);
@@ -1408,11 +1700,7 @@ module murnau_csw_tb;
     hclk_cycles(60);
     bus_expect(ERROR, RX_ORDER, "ERROR before hresetn");
     #(7.7);
-    hreset_with_access(1, TABLE + 12'h044, 32'h0000_0055, 300.0, id);
-    bus_collect(id, data, error, aborted);
-    ahb_prearm = 0;
-    if (aborted || error)
-      fail("write presented as hresetn ends is lost or refused");
+    first_cycle_access(1, TABLE + 12'h044, 32'h0000_0055, 0, "shadow write", data);
     bus_expect(TABLE + 12'h044, 32'h0000_0055, "TABLE[17] written as hresetn ends");
     bus_write(TABLE + 12'h044, {24'h0, table_permuted[17]});
     bus_expect(ERROR, 0, "ERROR after hresetn");
@@ -1429,23 +1717,60 @@ module murnau_csw_tb;
     pulse(4, 300.0);
     hclk_cycles(20);
 
-    // receive side alone
+    // receive side alone, first while beams 0 and 1 have written two blocks of an output frame into
+    // their FIFOs and beams 2 and 3 one, then while they have sent that much
+    foreach (rx_reset_offsets[n]) begin
+      expect_restart(SET_WORK);
+      wait_output_frame(rx_reset_offsets[n] + real'(random_range(-100, 100)) + 0.29);
+      pulse(1, 300.0);
+      released = $realtime;
+      bus_expect(ID, ID_VALUE, "first access after rst_rx_n");
+      wait_core_release(released, "rst_rx_n");
+      wait_aligned();
+      wait_restart();
+      wait_frames(1);
+    end
+
+    // core alone, with shadow writes refused until the table copy
     expect_restart(SET_WORK);
-    #(2.9);
-    pulse(1, 300.0);
-    bus_expect(ID, ID_VALUE, "first access after rst_rx_n");
+    #(4.3);
+    pulse(0, 300.0);
+    released = $realtime;
+    bus_expect(ID, ID_VALUE, "first access after rst_core_n");
+    shadow_window(TABLE_PERMUTED, "rst_core_n", released);
+    wait_restart();
+    wait_frames(1);
+
+    // core alone while stopped: the stop is still in force after the pulse
+    expect_restart(SET_WORK);
+    stop_core();
+    #(3.7);
+    pulse(0, 300.0);
+    wait_status(STOP_ACK, 1, 3000.0, "STOP_ACK after rst_core_n while stopped");
+    bus_expect(STATUS, 32'h7, "STATUS after rst_core_n while stopped");
+    hclk_cycles(random_range(0, 40));
+    bus_expect(STATUS, 32'h7, "STATUS after rst_core_n while stopped");
+    bus_write(CTRL, 0);
+    watch_release(COEF_A, "stop ended after rst_core_n");
     wait_aligned();
     wait_restart();
     wait_frames(1);
 
-    // core alone
+    // core alone while stopped, with the stop ended during the pulse
     expect_restart(SET_WORK);
-    #(4.3);
-    pulse(0, 300.0);
-    bus_expect(ID, ID_VALUE, "first access after rst_core_n");
+    stop_core();
+    #(1.3);
+    rst_core_n = 0;
+    bus_write(CTRL, 0);
+    #(250.0);
+    rst_core_n = 1;
+    released = $realtime;
+    wait_core_release(released, "rst_core_n ending a stop");
+    bus_expect(STATUS, 32'h4, "STATUS after rst_core_n ending a stop", 32'h7);
     wait_aligned();
     wait_restart();
     wait_frames(1);
+    check_coefficients(COEF_A, "resets");
     expect_errors(0, 0, "resets");
   endtask
 
@@ -1461,6 +1786,7 @@ module murnau_csw_tb;
     wait_frames(2);
     wait_source(next_frame(), 100);
     slip_allowed = 1;
+    slip_rule = SLIP_GAP;
     stops = tx_stops;
     starts = tx_starts;
     gap_frame = source_frame;
@@ -1476,8 +1802,25 @@ module murnau_csw_tb;
       fail($sformatf("beam %0d stops at sample %0d, its blocks before the gap end at %0d", stop_beam, stop_sample, due));
     wait_starts(starts + 1, 30000.0, "gap");
     slip_allowed = 0;
+    slip_rule = SLIP_NONE;
     wait_frames(2);
+    levels_after_start("gap", 0);
     expect_errors(TX_SLIP, 0, "gap");
+  endtask
+
+  // After a start the FIFOs run between the nominal levels again. TX_LOW is set back at the start,
+  // and TX_HIGH covers the run since the core reset. A drift of clk_tx moves TX_LOW by up to the
+  // given pairs, and a FIFO that was full leaves TX_HIGH at 16.
+  task automatic levels_after_start(input string what, input int drift = 0, input bit filled = 0);
+    read_levels(what);
+    if (drift >= 0)
+      check_level(what, "TX_LOW", levels_tx_low, NOMINAL_TX_LOW - 1 - drift, NOMINAL_TX_LOW);
+    else
+      check_level(what, "TX_LOW", levels_tx_low, NOMINAL_TX_LOW - 1, NOMINAL_TX_LOW - drift);
+    if (filled)
+      check_level(what, "TX_HIGH", levels_tx_high, 16, 16);
+    else
+      check_level(what, "TX_HIGH", levels_tx_high, NOMINAL_TX_HIGH, NOMINAL_TX_HIGH + 1);
   endtask
 
   task automatic run_full();
@@ -1504,7 +1847,6 @@ module murnau_csw_tb;
 
   task automatic run_error_flags();
     int starts;
-    logic [31:0] levels;
 
     minimum_checked = 2 * FRAME;
     start_up(STREAM_TONES, COEF_A, TABLE_PERMUTED, SET_WORK);
@@ -1518,27 +1860,37 @@ module murnau_csw_tb;
     expect_errors(RX_MARKER, 0, "stray marker");
 
     slip_allowed = 1;
+    slip_rule = SLIP_GAP;
     starts = tx_starts;
     gap_cycles = 200;
     wait_starts(starts + 1, 40000.0, "gap");
     expect_errors(TX_SLIP, 0, "input gap");
 
+    // clk_tx held: pairs are lost to full FIFOs, and a frame start at beam 0's head is early
+    slip_rule = SLIP_LOST;
     starts = tx_starts;
     tx_hold = 1;
     #(10000.0);
     tx_hold = 0;
     wait_starts(starts + 1, 40000.0, "clk_tx held");
+    slip_rule = SLIP_NONE;
+    wait_frames(1);
+    read_levels("clk_tx held");
+    check_level("clk_tx held", "TX_HIGH", levels_tx_high, 16, 16);
+    check_level("clk_tx held", "TX_LOW", levels_tx_low, NOMINAL_TX_LOW - 1, NOMINAL_TX_LOW);
     expect_errors(TX_OVERFLOW, TX_SLIP, "clk_tx held");
 
-    // an overload loses samples, so the sample count only returns with a core restart
+    // An overload loses samples, so the sample count only returns with a core restart. At twice the
+    // rate the receive FIFO keeps flowing and the hold queue drops samples.
     monitor_data = 0;
     rx_period = 25.0;
     #(5000.0);
     rx_period = 50.0;
     hclk_cycles(50);
-    expect_flag(HOLD_OVERFLOW, RX_OVERFLOW | RX_ORDER | RX_MARKER | TX_SLIP | TX_OVERFLOW, "clk_rx at twice the rate");
-    bus_read(LEVELS, levels);
-    note($sformatf("LEVELS %08h after the overload", levels));
+    expect_flag(HOLD_OVERFLOW, RX_ORDER | RX_MARKER | TX_SLIP | TX_OVERFLOW, "clk_rx at twice the rate");
+    read_levels("clk_rx at twice the rate");
+    check_level("clk_rx at twice the rate", "RX_HIGH", levels_rx_high, 2, 3);
+    check_level("clk_rx at twice the rate", "HOLD_HIGH", levels_hold_high, 4, 4);
     restart_core(SET_WORK);
     bus_write(ERROR, 32'hffff_ffff);
     bus_expect(ERROR, 0, "ERROR after the first overload");
@@ -1549,6 +1901,7 @@ module murnau_csw_tb;
     rx_period = 50.0;
     hclk_cycles(50);
     expect_flag(RX_OVERFLOW, HOLD_OVERFLOW | RX_ORDER | RX_MARKER | TX_SLIP | TX_OVERFLOW, "clk_rx far too fast");
+    read_levels("clk_rx far too fast");
     restart_core(SET_WORK);
     bus_write(ERROR, 32'hffff_ffff);
     bus_expect(ERROR, 0, "ERROR after the second overload");
@@ -1683,10 +2036,14 @@ module murnau_csw_tb;
 
   task automatic run_reset_sweep();
     int sweep;
+    string anchor;
+    real period;
 
     minimum_checked = 10 * FRAME;
     sweep = 4;
+    anchor = "clk_rx";
     void'($value$plusargs("sweep=%d", sweep));
+    void'($value$plusargs("anchor=%s", anchor));
     start_up(STREAM_TONES, COEF_A, TABLE_PERMUTED, SET_WORK);
     wait_frames(1);
     for (int which = 0; which < 6; which++) begin
@@ -1695,30 +2052,65 @@ module murnau_csw_tb;
     end
     for (int which = 0; which < 6; which++) begin
       for (int step = 0; step < sweep; step++) begin
-        note($sformatf("%s for 250 ns, step %0d of %0d across two clk_rx cycles", reset_name(which), step, sweep));
-        @(posedge clk_rx);
-        short_reset(which, 100.0 * real'(step) / real'(sweep) + 0.19);
+        note($sformatf("%s for 250 ns, step %0d of %0d across two %s cycles", reset_name(which), step, sweep, anchor));
+        case (anchor)
+          "clk_tx": begin
+            @(posedge clk_tx);
+            period = tx_period;
+          end
+          "clk_core": begin
+            @(posedge clk_core);
+            period = core_period;
+          end
+          default: begin
+            @(posedge clk_rx);
+            period = rx_period;
+          end
+        endcase
+        short_reset(which, 2.0 * period * real'(step) / real'(sweep) + 0.19);
       end
     end
   endtask
 
+  // A fast clk_tx drains a FIFO, and a slow one fills a FIFO until a pair is lost. The run takes the
+  // offset, restarts the core, and then takes the opposite offset.
   task automatic run_tx_offset();
     real offset;
     int stops;
     int starts;
+    int drift;
 
-    minimum_checked = 6 * FRAME;
+    minimum_checked = 8 * FRAME;
     offset = 2.0;
     void'($value$plusargs("tx_offset_pct=%f", offset));
-    tx_period = 50.0 / (1.0 + offset / 100.0);
-    start_up(STREAM_TONES, COEF_A, TABLE_PERMUTED, SET_WORK);
-    slip_allowed = 1;
-    stops = tx_stops;
-    starts = tx_starts;
-    wait_stops(stops + 1, 12.0 * 12800.0, "clk_tx offset");
-    wait_starts(starts + 1, 30000.0, "clk_tx offset");
-    wait_frames(2);
-    expect_errors(TX_SLIP, 0, "clk_tx offset");
+    for (int side = 0; side < 2; side++) begin
+      tx_period = 50.0 / (1.0 + offset / 100.0);
+      if (side == 0)
+        start_up(STREAM_TONES, COEF_A, TABLE_PERMUTED, SET_WORK);
+      else
+        restart_core(SET_WORK);
+      note($sformatf("clk_tx %0.1f %% off", offset));
+      slip_allowed = 1;
+      slip_rule = offset > 0.0 ? SLIP_EMPTY : SLIP_LOST;
+      stops = tx_stops;
+      starts = tx_starts;
+      wait_stops(stops + 1, 11.0 * 12800.0, "clk_tx offset");
+      wait_starts(starts + 1, 30000.0, "clk_tx offset");
+      slip_rule = SLIP_NONE;
+      slip_allowed = 0;
+
+      // each frame at the offset clk_tx takes that share of its 32 pairs more or less than the core gives
+      drift = int'($ceil(32.0 * (offset > 0.0 ? offset : -offset) / 100.0));
+      wait_frames(1);
+      if (offset > 0.0) begin
+        levels_after_start("fast clk_tx", drift);
+        expect_errors(TX_SLIP, 0, "fast clk_tx");
+      end else begin
+        levels_after_start("slow clk_tx", -drift, 1);
+        expect_errors(TX_SLIP | TX_OVERFLOW, 0, "slow clk_tx");
+      end
+      offset = -offset;
+    end
   endtask
 
   task automatic run_stop_slow_load();
@@ -1751,19 +2143,25 @@ module murnau_csw_tb;
       bus_expect(COEF + 12'h0c0, {16'h0, coef_a[48]}, "COEF[48] after a refused write");
     end
 
-    // SOFT_RESET keeps the core in reset once the stop has ended
+    // SOFT_RESET keeps the core in reset once the stop has ended, so STOP_ACK stays set and
+    // coefficient writes stay refused until the core leaves that reset
+    expect_restart(SET_WORK);
     bus_write(CTRL, 3);
     wait_status(STOP_ACK, 1, 3000.0, "STOP_ACK with SOFT_RESET");
     bus_write(CTRL, 2);
-    wait_status(STOP_ACK, 0, 3000.0, "STOP_ACK after the stop ends");
-    bus_submit(1, COEF + 12'h0c0, {16'h0, ~coef_a[48]}, write_id);
-    bus_collect(write_id, data, error, aborted);
-    bus_read(COEF + 12'h0c0, data);
-    if (data != {16'h0, error ? coef_a[48] : ~coef_a[48]})
-      fail($sformatf("COEF[48] reads %08h after a write answered %s", data, error ? "ERROR" : "OKAY"));
-    note($sformatf("coefficient write under SOFT_RESET after the stop answered %s", error ? "ERROR" : "OKAY"));
-    bus_write(COEF + 12'h0c0, {16'h0, coef_a[48]}, error);
+    foreach (lags[n]) begin
+      bus_submit(1, COEF + 12'h0c0, {16'h0, ~coef_a[48]}, write_id, lags[n]);
+      bus_collect(write_id, data, error, aborted);
+      if (!error)
+        fail($sformatf("coefficient write %0d cycles after STOP is cleared under SOFT_RESET accepted", lags[n]));
+      bus_expect(STATUS, 32'h7, "STATUS with STOP cleared and SOFT_RESET set");
+    end
+    #(3000.0);
+    bus_expect(STATUS, 32'h7, "STATUS 3 us after STOP is cleared under SOFT_RESET");
+    bus_write(COEF + 12'h0c0, {16'h0, ~coef_a[48]}, 1);
+    bus_expect(COEF + 12'h0c0, {16'h0, coef_a[48]}, "COEF[48] after writes refused under SOFT_RESET");
     bus_write(CTRL, 0);
+    watch_release(COEF_A, "SOFT_RESET cleared after the stop");
     wait_aligned();
     wait_restart();
     wait_frames(2);
@@ -1804,30 +2202,44 @@ module murnau_csw_tb;
   endtask
 
   task automatic run_hreset();
-    int id;
     logic [31:0] data;
-    bit error;
-    bit aborted;
 
     minimum_checked = 3 * FRAME;
     start_up(STREAM_TONES, COEF_A, TABLE_PERMUTED, SET_WORK);
     wait_frames(1);
 
+    // transfers in the first cycle after hresetn, with the core running
     #(3.1);
-    hreset_with_access(1, COEF + 12'h020, 32'h0000_2222, 250.0, id);
-    bus_collect(id, data, error, aborted);
-    ahb_prearm = 0;
-    if (aborted || !error)
-      fail("coefficient write as hresetn ends is not refused");
+    first_cycle_access(1, COEF + 12'h020, 32'h0000_2222, 1, "coefficient write", data);
+    first_cycle_access(0, ID, 0, 0, "ID read", data);
+    if (data != ID_VALUE)
+      fail($sformatf("ID read in the first cycle after hresetn returns %08h", data));
+    first_cycle_access(1, TABLE + 12'h0a4, {24'h0, ~table_permuted[41]}, 0, "shadow write", data);
+    bus_expect(TABLE + 12'h0a4, {24'h0, ~table_permuted[41]}, "TABLE[41] written in the first cycle after hresetn");
+    first_cycle_access(1, TABLE + 12'h0a4, {24'h0, table_permuted[41]}, 0, "shadow write back", data);
+    first_cycle_access(1, SWAP, 1, 0, "swap request", data);
+    bus_expect(SWAP, 1, "SWAP after a request in the first cycle after hresetn");
+    wait_status(SWAP_PENDING, 0, 14000.0, "swap requested in the first cycle after hresetn");
     check_coefficients(COEF_A, "after hresetn");
     check_table(TABLE_PERMUTED, "after hresetn");
     wait_frames(1);
 
+    // a flag cleared by hresetn does not come back, whatever the source still holds
     wrong_beam = 1;
     hclk_cycles(60);
     bus_expect(ERROR, RX_ORDER, "ERROR before hresetn");
     pulse(3, 300.0);
     bus_expect(ERROR, 0, "ERROR after hresetn");
+    hclk_cycles(100);
+    bus_expect(ERROR, 0, "ERROR 2 us after hresetn");
+    wrong_beam = 1;
+    #(20.0);
+    pulse(3, 300.0);
+    hclk_cycles(100);
+    bus_expect(ERROR, 0, "ERROR after hresetn during the handshake", 32'hffff_fffd);
+    bus_write(ERROR, 32'hffff_ffff);
+    hclk_cycles(100);
+    bus_expect(ERROR, 0, "ERROR 2 us after clearing");
 
     expect_restart(SET_WORK);
     stop_core();
@@ -1845,6 +2257,175 @@ module murnau_csw_tb;
     wait_restart();
     wait_frames(1);
     expect_errors(0, 0, "hreset");
+  endtask
+
+  // the transmit start at several clk_tx phases against the input and core clocks
+  task automatic run_tx_phases();
+    int phases;
+    int starts;
+
+    phases = 8;
+    void'($value$plusargs("phases=%d", phases));
+    minimum_checked = 3 * phases * FRAME;
+    start_up(STREAM_TONES, COEF_A, TABLE_PERMUTED, SET_WORK);
+    for (int phase = 0; phase < phases; phase++) begin
+      if (phase > 0) begin
+        tx_stretch = tx_period / real'(phases) + 0.13;
+        restart_core(SET_WORK);
+      end
+      wait_frames(2);
+      check_nominal_levels($sformatf("clk_tx phase %0d of %0d", phase, phases));
+
+      // the transmit side alone starts again with the same levels
+      stop_allowed = 1;
+      starts = tx_starts;
+      pulse(2, 300.0);
+      wait_starts(starts + 1, 30000.0, "rst_tx_n");
+      stop_allowed = 0;
+      wait_frames(2);
+      levels_after_start($sformatf("clk_tx phase %0d of %0d after rst_tx_n", phase, phases), 0);
+    end
+    expect_errors(0, 0, "tx_phases");
+  endtask
+
+  // rst_rx_n alone at points through an output frame, around the ones where beams have written or
+  // sent different numbers of blocks of it
+  task automatic run_rx_resets();
+    real offsets [$];
+    realtime released;
+
+    for (real offset = 1600.0; offset <= 4000.0; offset += 200.0)
+      offsets.push_back(offset);
+    for (real offset = 6400.0; offset <= 12800.0; offset += 800.0)
+      offsets.push_back(offset);
+    minimum_checked = offsets.size() * FRAME;
+    start_up(STREAM_TONES, COEF_A, TABLE_PERMUTED, SET_WORK);
+    foreach (offsets[n]) begin
+      expect_restart(SET_WORK);
+      wait_output_frame(offsets[n] - 1.0 + 0.01 * real'(random_range(0, 200)));
+      pulse(1, 250.0);
+      released = $realtime;
+      wait_core_release(released, $sformatf("rst_rx_n %0.0f ns into an output frame", offsets[n]));
+      wait_aligned();
+      wait_restart();
+      wait_frames(1);
+    end
+    expect_errors(0, 0, "rx_resets");
+  endtask
+
+  // With its flag read and cleared, the source side of an event is reset alone, then hresetn.
+  // Neither reset may set a flag.
+  task automatic no_flag_after_resets(input int which, input string what);
+    int starts;
+
+    case (which)
+      0: begin
+        restart_core(SET_WORK);
+      end
+      1: begin
+        expect_restart(SET_WORK);
+        pulse(1, 300.0);
+        wait_aligned();
+        wait_restart();
+      end
+      default: begin
+        stop_allowed = 1;
+        starts = tx_starts;
+        pulse(2, 300.0);
+        wait_starts(starts + 1, 30000.0, "rst_tx_n");
+        stop_allowed = 0;
+      end
+    endcase
+    hclk_cycles(100);
+    bus_expect(ERROR, 0, $sformatf("%s: ERROR after %s", what, reset_name(which)));
+    pulse(3, 300.0);
+    hclk_cycles(100);
+    bus_expect(ERROR, 0, $sformatf("%s: ERROR after hresetn", what));
+    wait_frames(1);
+  endtask
+
+  task automatic run_flag_resets();
+    int starts;
+
+    minimum_checked = 10 * FRAME;
+    start_up(STREAM_TONES, COEF_A, TABLE_PERMUTED, SET_WORK);
+    wait_frames(1);
+
+    // core events, one, two and three of them, apart and within one handshake
+    for (int count = 1; count <= 3; count++) begin
+      for (int event_index = 0; event_index < count; event_index++) begin
+        wrong_beam = 1;
+        repeat (event_index == 1 ? 2 : 30) @(posedge clk_rx);
+      end
+      hclk_cycles(60);
+      expect_errors(RX_ORDER, 0, $sformatf("%0d wrong rx_beam", count));
+      no_flag_after_resets(0, $sformatf("%0d wrong rx_beam", count));
+      for (int event_index = 0; event_index < count; event_index++) begin
+        wait_index(17 + 40 * event_index);
+        stray_marker = 1;
+      end
+      hclk_cycles(60);
+      expect_errors(RX_MARKER, 0, $sformatf("%0d stray markers", count));
+      no_flag_after_resets(0, $sformatf("%0d stray markers", count));
+    end
+
+    // core reset during the handshake
+    wrong_beam = 1;
+    @(posedge clk_rx);
+    #(110.0);
+    restart_core(SET_WORK);
+    bus_expect(ERROR, 0, "core reset during the handshake", 32'hffff_fffd);
+    bus_write(ERROR, 32'hffff_ffff);
+    hclk_cycles(100);
+    bus_expect(ERROR, 0, "core reset during the handshake, after clearing");
+
+    // transmit events, one and two
+    slip_allowed = 1;
+    for (int count = 1; count <= 2; count++) begin
+      for (int event_index = 0; event_index < count; event_index++) begin
+        starts = tx_starts;
+        gap_cycles = 200;
+        wait_starts(starts + 1, 40000.0, "gap");
+      end
+      expect_errors(TX_SLIP, 0, $sformatf("%0d slips", count));
+      no_flag_after_resets(2, $sformatf("%0d slips", count));
+    end
+    slip_allowed = 0;
+
+    // receive events: the overload loses samples, so a core restart brings the count back first
+    monitor_data = 0;
+    slip_allowed = 1;
+    rx_period = 4.0;
+    #(1000.0);
+    rx_period = 50.0;
+    hclk_cycles(50);
+    expect_flag(RX_OVERFLOW, HOLD_OVERFLOW | RX_ORDER | RX_MARKER | TX_SLIP | TX_OVERFLOW, "clk_rx far too fast");
+    restart_core(SET_WORK);
+    slip_allowed = 0;
+    bus_write(ERROR, 32'hffff_ffff);
+    bus_expect(ERROR, 0, "ERROR after the overload");
+    no_flag_after_resets(1, "receive overflow");
+
+    // receive reset during the overload, while the overflow level is held
+    monitor_data = 0;
+    slip_allowed = 1;
+    rx_period = 4.0;
+    #(500.0);
+    expect_restart(SET_WORK);
+    pulse(1, 300.0);
+    #(200.0);
+    rx_period = 50.0;
+    wait_aligned();
+    wait_restart();
+    slip_allowed = 0;
+    bus_write(ERROR, 32'hffff_ffff);
+    hclk_cycles(100);
+    bus_expect(ERROR, 0, "receive reset during the overload, after clearing");
+    pulse(3, 300.0);
+    hclk_cycles(100);
+    bus_expect(ERROR, 0, "receive reset during the overload, after hresetn");
+    wait_frames(1);
+    expect_errors(0, 0, "flag_resets");
   endtask
 
   task automatic run_test(input string name);
@@ -1865,6 +2446,9 @@ module murnau_csw_tb;
       "stop_slow_load": run_stop_slow_load();
       "swap_across_stop": run_swap_across_stop();
       "hreset": run_hreset();
+      "tx_phases": run_tx_phases();
+      "rx_resets": run_rx_resets();
+      "flag_resets": run_flag_resets();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask

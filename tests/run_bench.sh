@@ -12,17 +12,20 @@ long_runs=(
   "+test=events +seed=4"
   "+test=reset_sweep +seed=2 +sweep=8"
   "+test=reset_sweep +seed=3 +sweep=8"
+  "+test=reset_sweep +seed=4 +sweep=12 +anchor=clk_tx"
+  "+test=reset_sweep +seed=5 +sweep=12 +anchor=clk_core"
   "+test=swap_across_stop"
   "+test=stop_slow_load"
   "+test=malformed"
+  "+test=tx_offset +tx_offset_pct=-3 +seed=2"
+  "+test=tx_phases"
+  "+test=rx_resets"
+  "+test=flag_resets"
 )
 
-# runs that fail on the current design, each with its cause; they still run
-# and print, and the script fails once one of them passes
-listed_misses=(
-  "+test=levels|LEVELS.HOLD_HIGH reads 0 after three frames at the full rate, although samples of the beam under analysis wait in the hold queue during every block read"
-  "+test=stop_slow_load|STOP_ACK stays 1 after STOP is cleared while SOFT_RESET holds the core in reset"
-)
+# runs that fail on the current design, each with its cause as "PLUSARGS|cause"; they
+# still run and print, and the script fails once one of them passes
+listed_misses=()
 
 # sign-off runs listed as misses in tb/pending count as listed here too
 if [ -f tb/pending ]; then
