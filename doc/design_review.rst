@@ -142,3 +142,46 @@ Findings
      - minor
      - Each macro's read data is captured at its own pins and selected after.
      - sign-off electrical check on the ``dout`` pins
+   * - S1
+     - The table copy after a core reset could take shadow entries that hclk
+       was changing in the same cycle, or a half-written plan.
+     - serious
+     - The copy counts as a pending swap, so shadow writes get ERROR from the
+       moment the core runs until the copy is acknowledged.
+     - bench runs ``stop``, ``resets`` and ``ahb``
+   * - S2
+     - After a receive reset the transmit side could not regain frame
+       alignment, since a slip of one frame did not fit the FIFOs.
+     - serious
+     - Each FIFO entry carries a frame-start bit. After any restart or slip
+       the transmit side discards entries until beam 0's frame start, then
+       each other beam's, and starts all beams again.
+     - bench run ``resets``; long suite ``rx_resets``
+   * - S3
+     - No starting fill level centred the transmit FIFO margin, because
+       blocks arrive as bursts of eight pairs.
+     - minor
+     - Transmission starts exactly 32 ``clk_tx`` cycles after beam 0's
+       frame-start entry is found, so the levels stay between 4 and 12.
+     - workload run (``TX_HIGH``, ``TX_LOW``); long suite ``tx_phases``
+   * - S4
+     - An AHB write in the first cycles after ``hresetn`` rose was lost with
+       an OKAY response.
+     - minor
+     - The transfer is captured from the pin's release and held with
+       ``ahb_readyout`` low until the internal reset ends.
+     - bench run ``hreset``
+   * - S5
+     - An asynchronous FIFO flush from another domain could land in the
+       setup window of a running domain's output registers.
+     - serious
+     - Far resets are synchronized and applied as synchronous clears, and
+       the Gray pointers take one stage more than the far reset.
+     - bench run ``reset_sweep``; long suite ``reset_sweep`` over each clock
+   * - S6
+     - Resetting one side of a toggle synchronizer made a false error flag or
+       lost a real one.
+     - minor
+     - Error events cross by a level handshake whose hclk side resets as if
+       the level had been seen, so a reset of either side sets no flag.
+     - long suite ``flag_resets``; bench run ``hreset``
