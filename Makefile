@@ -24,11 +24,11 @@ RTL_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(ope
 SDC_FILES := $(wildcard flow/*.sdc) flow/scan_chains.tcl
 FLOORPLAN_FILES := flow/config.mk flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/taps.tcl \
 	flow/power.tcl flow/power_macros.tcl flow/scan_swap.tcl flow/scan_chains.tcl flow/route_layers.tcl
-PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/scan_chains.tcl flow/sram_drivers.tcl
+PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/scan_chains.tcl flow/scan_enable.tcl flow/sram_drivers.tcl
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place ci-flow early check-floorplan check-floorplan-selftest clean FORCE \
+.PHONY: all synth floorplan place cts grt route signoff ci-flow early check-floorplan check-floorplan-selftest clean FORCE \
 	test-model test-units vectors-check signoff-function four-state four-state-selftest four-state-netlist \
 	scan-shift scan-shift-selftest ci
 all: place
@@ -90,7 +90,7 @@ $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan
 floorplan: $(RESULTS)/2_floorplan.def
 
 $(STAMPS)/place: FORCE | $(RESULTS)/2_floorplan.def
-	$(call stamp,$(RESULTS)/2_floorplan.def $(PLACE_FILES),$(NUM_CORES))
+	$(call stamp,$(RESULTS)/2_floorplan.def $(STAMPS)/floorplan $(PLACE_FILES),$(NUM_CORES))
 
 $(RESULTS)/3_place.def: $(STAMPS)/place
 	$(ORFS) do-place
@@ -98,10 +98,10 @@ $(RESULTS)/3_place.def: $(STAMPS)/place
 
 REPORT_ENV = REPORT_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(VIEW_FILES))" \
 	REPORT_LIBS="$(SLOW_LIB) $(filter %.lib,$(VIEW_FILES))" REPORT_RC=$(PLATFORM_DIR)/setRC.tcl \
-	REPORT_SDC=$(abspath flow/murnau_csw_func.sdc) REPORT_ROUTE_LAYERS=$(abspath flow/route_layers.tcl)
+	REPORT_SDC=$(abspath flow/murnau_csw_func.sdc) REPORT_ROUTE_LAYERS=$(abspath flow/route_setup.tcl)
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(VIEW_FILES))
 
-$(REPORTS)/place_timing.txt: $(RESULTS)/3_place.def flow/report_placed.tcl
+$(REPORTS)/place_timing.txt: $(RESULTS)/3_place.def flow/report_placed.tcl flow/route_setup.tcl flow/route_adjust.tcl
 	@mkdir -p $(REPORTS)
 	$(REPORT_ENV) REPORT_DEF=$< REPORT_FILE=$@.part REPORT_PATHS=$(REPORTS)/place_paths.txt \
 		REPORT_ELECTRICAL=$(REPORTS)/place_electrical.txt REPORT_SETUP=$(REPORTS)/place_check_setup.txt \
@@ -115,6 +115,68 @@ $(REPORTS)/place_timing.txt: $(RESULTS)/3_place.def flow/report_placed.tcl
 		openroad -no_splash -gui -exit flow/picture.tcl > $(REPORTS)/picture.log 2>&1 || echo "picture not drawn, see $(REPORTS)/picture.log"
 
 place: $(RESULTS)/3_place.def $(REPORTS)/place_timing.txt
+
+# Clock trees, routing and the final layout, each stage restarting from the last one's database.
+# Routing takes its own thread count, so that a change of it leaves the placement as it is.
+ROUTE_CORES ?= $(NUM_CORES)
+ROUTE_ORFS = $(ORFS) NUM_CORES=$(ROUTE_CORES)
+LAYOUT_STUB = printf 'set ::clock_tree_built 1\nsource %s\n' $(abspath flow/murnau_csw_layout.sdc) >
+CTS_FILES := flow/config.mk flow/clock_tree.tcl flow/clock_repair.tcl flow/tie_padding.tcl $(SDC_FILES)
+GRT_FILES := flow/config.mk flow/route_setup.tcl flow/route_layers.tcl flow/route_adjust.tcl flow/tie_padding.tcl flow/antennas.tcl
+TIMING_ENV = $(REPORT_ENV) FAST_LIBS="$(FAST_LIB) $(filter %.lib,$(VIEW_FILES))" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+FAST_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+$(STAMPS)/cts: FORCE | $(RESULTS)/3_place.def
+	$(call stamp,$(RESULTS)/3_place.def $(CTS_FILES),$(ROUTE_CORES))
+
+$(RESULTS)/4_cts.def: $(STAMPS)/cts
+	$(ROUTE_ORFS) do-cts
+	$(LAYOUT_STUB) $(RESULTS)/4_cts.sdc
+	$(call DEF_OF,4_cts)
+
+$(STAMPS)/grt: FORCE | $(RESULTS)/4_cts.def
+	$(call stamp,$(RESULTS)/4_cts.def $(GRT_FILES),$(ROUTE_CORES))
+
+$(RESULTS)/5_1_grt.def: $(STAMPS)/grt
+	$(ROUTE_ORFS) do-5_1_grt
+	$(LAYOUT_STUB) $(RESULTS)/5_1_grt.sdc
+	$(call DEF_OF,5_1_grt)
+
+$(STAMPS)/detail: FORCE | $(RESULTS)/5_1_grt.def
+	$(call stamp,$(RESULTS)/5_1_grt.def flow/config.mk,$(ROUTE_CORES))
+
+$(RESULTS)/5_2_route.def: $(STAMPS)/detail
+	$(ROUTE_ORFS) do-5_2_route
+	$(call DEF_OF,5_2_route)
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_2_route.def
+	$(ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ROUTE_ORFS) do-gds
+
+# timing of a stage at both corners, with the tree's clocks
+$(REPORTS)/%_timing.txt: $(RESULTS)/%.def flow/report_timing.tcl
+	@mkdir -p $(REPORTS)
+	rm -f $(REPORTS)/$*_paths.txt
+	$(TIMING_ENV) TIMING_ODB=$(RESULTS)/$*.odb TIMING_STAGE=$* TIMING_FILE=$@.part TIMING_PATHS=$(REPORTS)/$*_paths.txt \
+		$(PNR_RUN) flow/report_timing.tcl > $(REPORTS)/$*_timing.log 2>&1 || { tail -20 $(REPORTS)/$*_timing.log; exit 1; }
+	mv $@.part $@
+	@cat $@
+
+ROUTED_PICTURE := runs/routed-layout.png
+
+$(ROUTED_PICTURE): $(RESULTS)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 \
+		openroad -no_splash -gui -exit flow/picture.tcl > $(REPORTS)/routed_picture.log 2>&1
+
+cts: $(RESULTS)/4_cts.def $(REPORTS)/4_cts_timing.txt
+grt: cts $(RESULTS)/5_1_grt.def $(REPORTS)/5_1_grt_timing.txt
+route: grt $(RESULTS)/6_final.gds $(REPORTS)/6_final_timing.txt $(ROUTED_PICTURE)
+
+# the sign-off run on the routed design, both modes and every corner
+signoff: $(RESULTS)/6_final.gds
+	signoff run signoff/$(DESIGN).toml -j $(ROUTE_CORES) --out build/signoff
 
 # constraints and taps of the placed design against the specification's limits
 early: $(RESULTS)/3_place.def

@@ -15,21 +15,24 @@ export FAST_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan: outline, rows of macros, channels
-export CORE_WIDTH = 2122
-export CORE_HEIGHT = 1414
+export CORE_WIDTH = 2162
+# the band holds the datapath alone, at about 47%, with the channels kept for the macros' registers
+export CORE_HEIGHT = 1634
 export CORE_SPACE = 10
 export DIE_AREA = 0 0 $(shell echo $$(($(CORE_WIDTH) + 2 * $(CORE_SPACE)))) $(shell echo $$(($(CORE_HEIGHT) + 2 * $(CORE_SPACE))))
 export CORE_AREA = $(CORE_SPACE) $(CORE_SPACE) $(shell echo $$(($(CORE_WIDTH) + $(CORE_SPACE)))) $(shell echo $$(($(CORE_HEIGHT) + $(CORE_SPACE))))
 export MACROS_NORTH = dly0 sw0 acc0
 export MACROS_SOUTH = dly1 sw1 acc1
 export WEST_MARGIN = 110
-export MACRO_GAP = 60
+export MACRO_GAP = 80
 export NORTH_CHANNEL = 60
 export SOUTH_CHANNEL = 60
 export MACRO_HALO = 10
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
-export WEST_MARGIN_UNITS = rx_port.* rx_fifo.* passthrough.west_*
-export EAST_MARGIN_UNITS = tx_fifo.* tx_port.* passthrough.pt_out_*
+export WEST_MARGIN_UNITS = rx_port.* rx_fifo.* passthrough.west_* passthrough.reset_synchronizer.*
+# The transmit FIFO is placed freely beside the east margin. Held in a strip along the edge, its
+# storage and read multiplexers asked for twice the tracks there.
+export EAST_MARGIN_UNITS = tx_port.* passthrough.pt_out_*
 export UNIT_REGION_DENSITY = 0.55
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/regions.tcl
@@ -45,13 +48,35 @@ export MIN_CLK_ROUTING_LAYER = met3
 # placement
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 0
+# The routability mode swells cells where routes crowd, aiming at 85% of the tracks; the band's
+# register files and their multiplexers need it.
+export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_enable.tcl
 export POST_RESIZE_TCL = $(DESIGN_DIR)/sram_drivers.tcl
+export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/tie_padding.tcl
 export SCAN_CHAINS_TCL = $(DESIGN_DIR)/scan_chains.tcl
 
-# routing, also read by the placement report's congestion estimate
+# clock trees, then setup repair at the slow corner and hold repair at both, with the port budgets
+# read again from the tree
+export PRE_CTS_TCL = $(DESIGN_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC = $(DESIGN_DIR)/murnau_csw_layout.sdc
+export CTS_ARGS = -sink_clustering_size 30 -sink_clustering_max_diameter 100 -max_skew 0.2 -apply_ndr none
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing layers from the floorplan on, the layer adjustments at global routing alone
 export FASTROUTE_TCL = $(DESIGN_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/antennas.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# final layout: filler cells, the SRAMs' own layouts in the GDS
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_256).gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_512).gds
 
 # bounds that the placed-design check holds
 export SRAM_SELECT_DRIVER_DISTANCE = 80

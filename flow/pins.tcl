@@ -4,8 +4,22 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set core [$block getCoreArea]
-set band_low [expr {[$core yMin] / double($dbu) + $::env(SOUTH_CHANNEL)}]
-set band_high [expr {[$core yMax] / double($dbu) - $::env(NORTH_CHANNEL)}]
+
+# the band between the macro rows, where the west and east units stand
+proc tallest {wrappers} {
+    set block [ord::get_db_block]
+    set height 0
+    foreach wrapper $wrappers {
+        set inst [$block findInst "$wrapper.ram"]
+        if {$inst eq "NULL"} {
+            utl::error FLW 903 "no macro instance $wrapper.ram"
+        }
+        set height [expr {max($height, [[$inst getMaster] getHeight])}]
+    }
+    return [expr {$height / double([$block getDbUnitsPerMicron])}]
+}
+set band_low [expr {[$core yMin] / double($dbu) + $::env(SOUTH_CHANNEL) + [tallest $::env(MACROS_SOUTH)] + $::env(MACRO_HALO)}]
+set band_high [expr {[$core yMax] / double($dbu) - $::env(NORTH_CHANNEL) - [tallest $::env(MACROS_NORTH)] - $::env(MACRO_HALO)}]
 
 proc ports {patterns} {
     set names {}

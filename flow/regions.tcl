@@ -67,7 +67,9 @@ foreach inst [$block getInsts] {
                 continue
             }
             set members [list $driver]
-            set kind input
+            set port ""
+            regexp {([01])(\[|$)} [$mterm getName] -> port
+            set kind input$port[expr {[string match din* [$mterm getName]] ? "data" : "select"}]
         } elseif {[string match dout1* [$mterm getName]] && [$iterm getNet] ne "NULL"} {
             set members {}
             foreach load [[$iterm getNet] getITerms] {
@@ -79,42 +81,55 @@ foreach inst [$block getInsts] {
         } else {
             continue
         }
-        set key "[$inst getName],$side,$kind"
+        set own {}
         foreach member $members {
-            if {[dict exists $grouped [$member getName]]} {
-                continue
+            if {![dict exists $grouped [$member getName]]} {
+                dict set grouped [$member getName] 1
+                lappend own $member
             }
-            dict set grouped [$member getName] 1
-            dict lappend sides $key $member
         }
-        if {[dict exists $sides $key,box]} {
-            lassign [dict get $sides $key,box] x1 y1 x2 y2
-            dict set sides $key,box [list [expr {min($x1, $x)}] [expr {min($y1, $y)}] [expr {max($x2, $x)}] [expr {max($y2, $y)}]]
-        } else {
-            dict set sides $key,box [list $x $y $x $y]
-        }
+        set along [expr {$side in {north south} ? $x : $y}]
+        dict lappend sides "[$inst getName],$side,$kind" [list $along $own]
     }
 }
 
-# each side's pins get a strip just outside the halo
+# Each side's pins get strips just outside the halo, one for each port, for data apart from
+# address, mask and select, and for each run of pins without a gap over 40 um, so that every
+# register stays near its own pins.
+set gap [expr {round(40.0 * $dbu)}]
 set made 0
-foreach key [dict keys $sides] {
-    if {[string match *,box $key] || ![dict exists $sides $key,box]} {
-        continue
-    }
+dict for {key pins} $sides {
     lassign [split $key ,] macro side kind
     set outline [[$block findInst $macro] getBBox]
-    lassign [dict get $sides $key,box] x1 y1 x2 y2
-    switch $side {
-        west {set box [list [expr {[$outline xMin] - $halo - $depth}] [expr {$y1 - $reach}] [expr {[$outline xMin] - $halo}] [expr {$y2 + $reach}]]}
-        east {set box [list [expr {[$outline xMax] + $halo}] [expr {$y1 - $reach}] [expr {[$outline xMax] + $halo + $depth}] [expr {$y2 + $reach}]]}
-        south {set box [list [expr {$x1 - $reach}] [expr {[$outline yMin] - $halo - $depth}] [expr {$x2 + $reach}] [expr {[$outline yMin] - $halo}]]}
-        north {set box [list [expr {$x1 - $reach}] [expr {[$outline yMax] + $halo}] [expr {$x2 + $reach}] [expr {[$outline yMax] + $halo + $depth}]]}
+    set runs {}
+    set run {}
+    set last ""
+    foreach pin [lsort -integer -index 0 $pins] {
+        if {$last ne "" && [lindex $pin 0] - $last > $gap} {
+            lappend runs $run
+            set run {}
+        }
+        lappend run $pin
+        set last [lindex $pin 0]
     }
-    set name [string map {. _} "${kind}_${macro}_$side"]
-    make_group $name $box [dict get $sides $key]
-    puts "region $name: [llength [dict get $sides $key]] cells"
-    incr made
+    lappend runs $run
+    set index 0
+    foreach run $runs {
+        set low [lindex $run 0 0]
+        set high [lindex $run end 0]
+        set members [concat {*}[lmap pin $run {lindex $pin 1}]]
+        switch $side {
+            west {set box [list [expr {[$outline xMin] - $halo - $depth}] [expr {$low - $reach}] [expr {[$outline xMin] - $halo}] [expr {$high + $reach}]]}
+            east {set box [list [expr {[$outline xMax] + $halo}] [expr {$low - $reach}] [expr {[$outline xMax] + $halo + $depth}] [expr {$high + $reach}]]}
+            south {set box [list [expr {$low - $reach}] [expr {[$outline yMin] - $halo - $depth}] [expr {$high + $reach}] [expr {[$outline yMin] - $halo}]]}
+            north {set box [list [expr {$low - $reach}] [expr {[$outline yMax] + $halo}] [expr {$high + $reach}] [expr {[$outline yMax] + $halo + $depth}]]}
+        }
+        set name [string map {. _} "${kind}_${macro}_${side}_$index"]
+        make_group $name $box $members
+        puts "region $name: [llength $members] cells"
+        incr index
+        incr made
+    }
 }
 puts "SRAM pin regions: $made"
 
@@ -136,8 +151,10 @@ proc unit_cells {patterns grouped} {
     return $found
 }
 
-# A unit's strip runs the core's full height from its edge, as wide as its cells need at the unit
-# density and at least 20 um. The pin strips beside the macros stay outside it.
+# A unit's strip runs along its edge over the band's height, where its pins are, as wide as its
+# cells need at the unit density and at least 40 um, since other cells share it. The pin strips
+# beside the macros stay outside it. A strip over the core's full height left the FIFO read
+# multiplexers with wires down its whole length.
 proc cell_area {insts} {
     set area 0.0
     foreach inst $insts {
@@ -149,11 +166,18 @@ proc cell_area {insts} {
 
 set macro_west [$core xMax]
 set macro_east [$core xMin]
+set band_low [$core yMin]
+set band_high [$core yMax]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set outline [$inst getBBox]
         set macro_west [expr {min($macro_west, [$outline xMin])}]
         set macro_east [expr {max($macro_east, [$outline xMax])}]
+        if {[$outline yMin] - [$core yMin] < [$core yMax] - [$outline yMax]} {
+            set band_low [expr {max($band_low, [$outline yMax] + $halo)}]
+        } else {
+            set band_high [expr {min($band_high, [$outline yMin] - $halo)}]
+        }
     }
 }
 set density $::env(UNIT_REGION_DENSITY)
@@ -165,38 +189,83 @@ foreach {name patterns side} [list west_margin $::env(WEST_MARGIN_UNITS) west ea
     if {![llength $cells]} {
         utl::error FLW 930 "no cells match $patterns for the $name"
     }
-    set width [expr {max(round([cell_area $cells] / ($density * [$core dy])), round(20.0 * $dbu))}]
+    set width [expr {max(round([cell_area $cells] / ($density * ($band_high - $band_low))), round(40.0 * $dbu))}]
     if {$side eq "west"} {
         set limit [expr {$macro_west - $halo - $depth}]
-        set box [list [$core xMin] [$core yMin] [expr {min([$core xMin] + $width, $limit)}] [$core yMax]]
+        set box [list [$core xMin] $band_low [expr {min([$core xMin] + $width, $limit)}] $band_high]
     } else {
         set limit [expr {$macro_east + $halo + $depth}]
-        set box [list [expr {max([$core xMax] - $width, $limit)}] [$core yMin] [$core xMax] [$core yMax]]
+        set box [list [expr {max([$core xMax] - $width, $limit)}] $band_low [$core xMax] $band_high]
     }
     make_group $name $box $cells
     puts "region $name: [llength $cells] cells, [format %.1f [expr {([lindex $box 2] - [lindex $box 0]) / double($dbu)}]] um wide"
 }
 
-# soft blockages keep the column gaps free for the north pins' routes, outside the pin regions
+# Soft blockages keep the column gaps free for routes between the band and the channels. They
+# cover each gap over its row's height, but for the pin strips beside the macros.
+proc free_spans {low high taken} {
+    set spans {}
+    foreach span [lsort -integer -index 0 $taken] {
+        lassign $span from to
+        if {$from > $low} {
+            lappend spans [list $low [expr {min($from, $high)}]]
+        }
+        set low [expr {max($low, $to)}]
+    }
+    if {$low < $high} {
+        lappend spans [list $low $high]
+    }
+    return $spans
+}
+
 set rows [list $::env(MACROS_NORTH) $::env(MACROS_SOUTH)]
 set blocked 0
-foreach row $rows outer {north south} {
+foreach row $rows {
     set outlines {}
     foreach wrapper $row {
         lappend outlines [[$block findInst "$wrapper.ram"] getBBox]
     }
     foreach left [lrange $outlines 0 end-1] right [lrange $outlines 1 end] {
-        set height [expr {min([$left dy], [$right dy])}]
-        if {$outer eq "south"} {
-            set y1 [expr {[$left yMin] + round(0.5 * $height)}]
-            set y2 [expr {[$left yMin] + round(0.9 * $height)}]
-        } else {
-            set y1 [expr {[$left yMax] - round(0.9 * $height)}]
-            set y2 [expr {[$left yMax] - round(0.5 * $height)}]
+        set x1 [expr {[$left xMax] + $halo}]
+        set x2 [expr {[$right xMin] - $halo}]
+        set y1 [expr {min([$left yMin], [$right yMin]) - $halo}]
+        set y2 [expr {max([$left yMax], [$right yMax]) + $halo}]
+        set taken {}
+        foreach region [$block getRegions] {
+            foreach box [$region getBoundaries] {
+                if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+                    lappend taken [list [$box yMin] [$box yMax]]
+                }
+            }
         }
-        set blockage [odb::dbBlockage_create $block [expr {[$left xMax] + $halo}] $y1 [expr {[$right xMin] - $halo}] $y2]
-        $blockage setSoft
-        incr blocked
+        foreach span [free_spans $y1 $y2 $taken] {
+            set blockage [odb::dbBlockage_create $block $x1 [lindex $span 0] $x2 [lindex $span 1]]
+            $blockage setSoft
+            incr blocked
+        }
     }
 }
 puts "soft blockages in column gaps: $blocked"
+
+# channels beyond the pin strips, kept for the macros' own registers
+set kept 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set outline [$inst getBBox]
+    if {[$outline yMin] - [$core yMin] < [$core yMax] - [$outline yMax]} {
+        set y1 [$core yMin]
+        set y2 [expr {[$outline yMin] - $halo - $depth}]
+    } else {
+        set y1 [expr {[$outline yMax] + $halo + $depth}]
+        set y2 [$core yMax]
+    }
+    if {$y2 <= $y1} {
+        continue
+    }
+    set blockage [odb::dbBlockage_create $block [$outline xMin] $y1 [$outline xMax] $y2]
+    $blockage setSoft
+    incr kept
+}
+puts "soft blockages over channels: $kept"

@@ -59,6 +59,89 @@ proc is_first_stage {inst} {
     return [regexp {(^|\.)stage(\[[0-9]+\])?(\$|$)} $name]
 }
 
+# The flops whose asynchronous reset or set a pin reaches through logic
+proc reset_sources {iterm} {
+    set sources {}
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return $sources
+    }
+    set seen {}
+    set pending [list $net]
+    while {[llength $pending] && [dict size $seen] < 64} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                continue
+            }
+            if {[$master isSequential]} {
+                lappend sources $inst
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend pending [$input getNet]
+                }
+            }
+        }
+    }
+    return $sources
+}
+
+# Scan_out reads the last flop of its chain in functional mode as well, so that flop must have a
+# reset that a synchronizer of the chain's own clock releases. A flop without one leaves the port
+# unknown after reset, and one reset from another domain lets the port change unclocked.
+proc has_domain_reset {inst clock} {
+    if {[is_first_stage $inst]} {
+        return 0
+    }
+    set found 0
+    foreach pin {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        set sources [reset_sources $iterm]
+        if {![llength $sources]} {
+            return 0
+        }
+        foreach source $sources {
+            if {[clock_root [$source findITerm CLK]] ne $clock} {
+                return 0
+            }
+        }
+        set found 1
+    }
+    return $found
+}
+
+proc distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# the flop of candidates nearest to anchor, or nothing
+proc nearest {anchor candidates} {
+    set best ""
+    foreach inst $candidates {
+        if {$best eq "" || [distance $anchor $inst] < [distance $anchor $best]} {
+            set best $inst
+        }
+    }
+    return $best
+}
+
 set domains {}
 foreach inst [$block getInsts] {
     if {![is_scan_flop $inst]} {
@@ -132,11 +215,44 @@ dict for {clock chains} $chain_of_domain {
     set order [serpentine $flops $rows]
     set count [llength $chains]
     set share [expr {int(ceil([llength $order] / double($count)))}]
+    set endings {}
+    foreach inst $order {
+        if {[has_domain_reset $inst $clock]} {
+            lappend endings $inst
+        }
+    }
     foreach chain $chains {
-        set members [lrange $order 0 [expr {$share - 1}]]
-        set order [lrange $order $share end]
-        for {set last [expr {[llength $members] - 1}]} {$last > 0 && [is_first_stage [lindex $members $last]]} {incr last -1} {}
-        set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+        if {$chain eq [lindex $chains end]} {
+            set members $order
+            set order {}
+        } else {
+            set members [lrange $order 0 [expr {$share - 1}]]
+            set order [lrange $order $share end]
+        }
+
+        # the chain ends on the flop with a domain reset nearest to its tail, taken from the
+        # flops still to be stitched if its own share has none
+        set own {}
+        set later {}
+        foreach inst $endings {
+            if {$inst in $members} {
+                lappend own $inst
+            } elseif {$inst in $order} {
+                lappend later $inst
+            }
+        }
+        set tail [lindex $members end]
+        set last [nearest $tail $own]
+        if {$last eq ""} {
+            set last [nearest $tail $later]
+            if {$last eq ""} {
+                utl::error FLW 924 "no flop with a reset of $clock is left to end scan chain $chain"
+            }
+            set order [lsearch -all -inline -not -exact $order $last]
+        } else {
+            set members [lsearch -all -inline -not -exact $members $last]
+        }
+        lappend members $last
 
         set scan_in [port_net "scan_in\[$chain\]"]
         set net [$scan_in getNet]

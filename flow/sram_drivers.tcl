@@ -57,8 +57,25 @@ foreach macro [$block getInsts] {
             north {set target [list $x [expr {[$outline yMax] + $halo + $inset}]]}
         }
         $driver setLocation {*}$target
-        set region [$block findRegion [string map {. _} "input_[$macro getName]_$side"]]
-        if {$region ne "NULL" && [$driver getGroup] eq "NULL"} {
+        set port ""
+        regexp {([01])(\[|$)} [$mterm getName] -> port
+        set class [expr {[string match din* [$mterm getName]] ? "data" : "select"}]
+        set prefix [string map {. _} "input$port${class}_[$macro getName]_${side}_"]
+        set region ""
+        set best 0
+        foreach candidate [$block getRegions] {
+            if {![string match $prefix* [$candidate getName]]} {
+                continue
+            }
+            foreach bound [$candidate getBoundaries] {
+                set gap [expr {abs(([$bound xMin] + [$bound xMax]) / 2 - $x) + abs(([$bound yMin] + [$bound yMax]) / 2 - $y)}]
+                if {$region eq "" || $gap < $best} {
+                    set region $candidate
+                    set best $gap
+                }
+            }
+        }
+        if {$region ne "" && [$driver getGroup] eq "NULL"} {
             [lindex [$region getGroups] 0] addInst $driver
         }
         incr moved

@@ -423,6 +423,57 @@ proc reaches_port {net port} {
     return [expr {[$port getNet] in [buffered_nets $net]}]
 }
 
+# the flops whose asynchronous reset or set a pin reaches through logic
+proc reset_sources {iterm} {
+    set sources {}
+    set pending [list [$iterm getNet]]
+    set seen {}
+    while {[llength $pending] && [dict size $seen] < 64} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal] || [[[$driver getInst] getMaster] isBlock]} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {[[$inst getMaster] isSequential]} {
+                lappend sources $inst
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend pending [$input getNet]
+                }
+            }
+        }
+    }
+    return $sources
+}
+
+# the clocks of the flops that release a flop's reset or set, empty where it has none or a pin
+# releases it alone
+proc reset_clocks {inst} {
+    set clocks {}
+    foreach pin {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        set sources [reset_sources $iterm]
+        if {![llength $sources]} {
+            return {}
+        }
+        foreach source $sources {
+            dict set clocks [clock_root [$source findITerm CLK]] 1
+        }
+    }
+    return [dict keys $clocks]
+}
+
 set chained {}
 set chain_count [llength $scan_chain_clocks]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -456,6 +507,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     result [expr {$length > 0 && $ends_at_port}] "scan chain $chain: $length flops from scan_in\[$chain\] to scan_out\[$chain\]"
     result [expr {[dict keys $clocks] eq [list $want]}] "scan chain $chain is on [join [dict keys $clocks] {, }] alone (assigned $want)"
     result [expr {!$first_stage}] "scan chain $chain does not end on a synchronizer's first stage"
+    set released [expr {$last eq "" ? {} : [reset_clocks $last]}]
+    result [expr {$released eq [list $want]}] "scan chain $chain ends on a flop reset in its own domain ([expr {$last eq "" ? "none" : [$last getName]}], released by [expr {[llength $released] ? [join $released {, }] : "no synchronizer"}])"
 }
 result [expr {[dict size $chained] == [dict size $scan_flops]}] "[dict size $chained] of [dict size $scan_flops] scan flops on a chain"
 
