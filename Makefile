@@ -255,7 +255,7 @@ scan-shift-selftest: $(PLACED_NETLIST)
 
 # the README's test command
 ci: test-model vectors-check test-units signoff-function ci-flow equivalence early check-floorplan check-floorplan-selftest \
-	four-state four-state-selftest scan-shift scan-shift-selftest
+	four-state four-state-selftest four-state-netlist scan-shift scan-shift-selftest
 	@echo "ci: every check passed"
 
 FORCE:
