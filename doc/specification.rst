@@ -403,6 +403,12 @@ clock group.
 Floorplan
 ---------
 
+The figures in this section are those of the first outline (run p4). Global
+routing on met1 to met4 overflowed there, so the current floorplan has a core
+of 2162 x 1634 um, 80 um column gaps, the transmit FIFO out of its east strip
+and soft blockages over the channels (runs p10 to p18 and r8 to r20). The
+section is to be brought up to that outline when it is fixed at RTL freeze.
+
 The die is 2142 x 1434 um, with a core of 2122 x 1414 um and 10 um between the
 core and the die edge. Coordinates below are in um from the lower left corner
 of the die, and north is up.
