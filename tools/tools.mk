@@ -16,21 +16,26 @@ SYNTH_VERSION = $(shell $(GATESYN) --version)
 # a layout script in a fresh session
 PNR_RUN = $(PNR_EXE) -no_splash -exit
 
-# equivalence of the placed netlist with the RTL, scan outputs taken off and scan_en held at 0
+# equivalence of a layout's netlist with the RTL, scan outputs taken off and scan_en held at 0:
+# the placed one (equivalence) or the routed one (equivalence-final)
 EQCHECK_RUN = $(EQCHECK) --config
+EQ_STAGE ?= 3_place
 
 # The checker refuses a path through a link and inputs in its working folder, so it runs in the
 # real build folder with its inputs one level below.
-EQCHECK_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/eqcheck
+EQCHECK_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/eqcheck$(if $(filter-out 3_place,$(EQ_STAGE)),_$(EQ_STAGE))
 EQCHECK_CLOCKS = clk_core, clk_rx, clk_tx, hclk, clk_pt
 EQCHECK_WALL_S = 1800
 
-.PHONY: equivalence
-equivalence: $(RESULTS)/3_place.def
+.PHONY: equivalence equivalence-final
+equivalence-final:
+	$(MAKE) --no-print-directory equivalence EQ_STAGE=6_final
+
+equivalence: $(RESULTS)/$(EQ_STAGE).def
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	cp -r $(SYNTH_DIR)/hints $(EQCHECK_DIR)/in/hints
-	NETLIST_ODB=$(RESULTS)/3_place.odb NETLIST_FILE=$(EQCHECK_DIR)/in/placed_scan.v $(PNR_RUN) flow/write_netlist.tcl > $(EQCHECK_DIR)/netlist.log 2>&1
+	NETLIST_ODB=$(RESULTS)/$(EQ_STAGE).odb NETLIST_FILE=$(EQCHECK_DIR)/in/placed_scan.v $(PNR_RUN) flow/write_netlist.tcl > $(EQCHECK_DIR)/netlist.log 2>&1
 	$(PYTHON_EXE) flow/drop_ports.py $(EQCHECK_DIR)/in/placed_scan.v $(EQCHECK_DIR)/in/placed.v scan_out
 	$(GATESYN) ref --top $(DESIGN) --lib $(SLOW_LIB) $(foreach lib,$(filter %.lib,$(VIEW_FILES)),--lib $(lib)) \
 		--remove-port scan_out --findings $(EQCHECK_DIR)/in/ref.found -o $(EQCHECK_DIR)/in/ref.v $(abspath $(RTL_FILES)) \
@@ -53,7 +58,7 @@ equivalence: $(RESULTS)/3_place.def
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && $(EQCHECK_RUN) job.yaml > run.txt 2>&1; status=$$?; \
-		grep -E 'Verdict' run.txt; cp run.txt $(REPORTS)/eqcheck.txt; exit $$status
+		grep -E 'Verdict' run.txt; cp run.txt $(REPORTS)/eqcheck$(if $(filter-out 3_place,$(EQ_STAGE)),_$(EQ_STAGE)).txt; exit $$status
 
 # the router's summary of global-route congestion, for the placement report
 PNR_CONGESTION_LINES = GRT-901[02]|[Oo]verflow
