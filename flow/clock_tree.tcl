@@ -19,7 +19,7 @@ proc place_cell {inst x y} {
 proc new_buffer {name master input x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $net
@@ -39,17 +39,19 @@ set_dont_touch [list [$gate getName]]
 puts "root gate at [format %.1f [expr {$x / 1000.0}]] um, under the clk_core pin"
 
 
-# groups of at most size pins, halved along their wider side
-proc split_pins {pins size} {
-    if {[llength $pins] <= $size} {
-        return [list $pins]
-    }
+# groups of at most size pins within reach of each other, halved along their wider side
+proc split_pins {pins size reach} {
     set xs [lmap pin $pins {lindex $pin 1}]
     set ys [lmap pin $pins {lindex $pin 2}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $pins]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] == 1 || ([llength $pins] <= $size && $dx + $dy <= $reach)} {
+        return [list $pins]
+    }
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $pins]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $size] [split_pins [lrange $sorted $half end] $size]]
+    return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $size $reach] \
+        [split_pins [lrange $sorted $half end] $size $reach]]
 }
 
 proc middle_of {pins} {
@@ -64,8 +66,9 @@ proc middle_of {pins} {
 
 # The pass-through stages stand at the west and east pins, 2 mm apart. clk_pt gets a buffer at its
 # pin and one trunk from there that splits midway between the stages into a tap for each, with
-# leaf buffers of at most 16 registers under each tap, so that both stages are clocked alike. The
-# tree builder leaves every net of it as laid, or it would build trees anew below each buffer.
+# leaf buffers of at most 8 registers within 60 um under each tap, so that both stages are
+# clocked alike. The tree builder leaves every net of it as laid, or it would build trees anew
+# below each buffer.
 set port_net [[$block findBTerm clk_pt] getNet]
 set stages {west {} east {}}
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -96,9 +99,9 @@ foreach side {west east} {
     set tap [new_buffer clk_pt_$side sky130_fd_sc_hd__clkbuf_16 $trunk $x $y]
     lappend laid $tap
     set index 0
-    foreach group [split_pins [dict get $stages $side] 16] {
+    foreach group [split_pins [dict get $stages $side] 8 [expr {round(60.0 * [$block getDbUnitsPerMicron])}]] {
         lassign [middle_of $group] x y
-        set leaf [new_buffer clk_pt_${side}_$index sky130_fd_sc_hd__clkbuf_4 $tap $x $y]
+        set leaf [new_buffer clk_pt_${side}_$index sky130_fd_sc_hd__clkbuf_8 $tap $x $y]
         foreach pin $group {
             [lindex $pin 0] connect $leaf
         }

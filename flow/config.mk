@@ -64,7 +64,9 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC = $(DESIGN_DIR)/murnau_csw_layout.sdc
-export CTS_ARGS = -sink_clustering_size 30 -sink_clustering_max_diameter 100 -max_skew 0.2 -apply_ndr none
+# Leaves of up to 60 registers within 150 um and a skew bound of 0.4 ns: the tree then pads fewer
+# branches to the latest one, and clk_core's insertion stays under its 3.5 ns (runs/clock-trees.rst)
+export CTS_ARGS = -sink_clustering_size 60 -sink_clustering_max_diameter 150 -max_skew 0.4 -apply_ndr none
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
 

@@ -2,9 +2,11 @@
 """Run-time copies of the SRAM views.
 
 The LEF copy gives every input pin an antenna gate area and opens each met4 supply rail to the
-macro edge. The abstract closes the rails' ends with keep-out rectangles, which are cut back one
-met4 spacing clear of the rail where the GDS has no met4, so that a strap laid over a rail can
-leave the macro. The Liberty copy drops the 0.04 ns transition limit of the address and mask pins.
+macro edge. The abstract closes the rails' ends with keep-out rectangles, which are cut back
+0.4 um clear of the rail where the GDS has no met4, so that a strap laid over a rail can leave
+the macro. The cut keeps the wide-metal spacing, because what is left of a keep-out joins the
+wide obstruction beside it. The Liberty copy drops the 0.04 ns transition limit of the address
+and mask pins.
 """
 import argparse
 import re
@@ -14,7 +16,7 @@ import klayout.db as kdb
 
 ANTENNA = "      ANTENNAGATEAREA 0.06 ;\n"
 MET4 = (71, 20)
-MET4_SPACING = 0.3
+MET4_SPACING = 0.4
 
 
 def rail_boxes(lef_text):

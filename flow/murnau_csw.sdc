@@ -106,7 +106,7 @@ set_input_delay {*}$ahb_clock -min 0.0 $ahb_inputs
 set_output_delay {*}$ahb_clock -max 10.0 $ahb_outputs
 set_output_delay {*}$ahb_clock -min 0.0 $ahb_outputs
 
-# scan ports on their chains' clocks, where only scan_out has paths in func
+# scan ports on their chains' clocks at the mean arrival, where only scan_out has paths in func
 if {$sdc_mode eq "shift"} {
     set scan_budget 10.0
 } else {
@@ -114,10 +114,11 @@ if {$sdc_mode eq "shift"} {
 }
 set scan_index 0
 foreach clock $scan_chain_clocks {
-    set_input_delay -clock $clock -max $scan_budget [get_ports "scan_in[$scan_index]"]
-    set_input_delay -clock $clock -min 0.0 [get_ports "scan_in[$scan_index]"]
-    set_output_delay -clock $clock -max $scan_budget [get_ports "scan_out[$scan_index]"]
-    set_output_delay -clock $clock -min 0.0 [get_ports "scan_out[$scan_index]"]
+    set scan_clock [at_mean_arrival $clock]
+    set_input_delay {*}$scan_clock -max $scan_budget [get_ports "scan_in[$scan_index]"]
+    set_input_delay {*}$scan_clock -min 0.0 [get_ports "scan_in[$scan_index]"]
+    set_output_delay {*}$scan_clock -max $scan_budget [get_ports "scan_out[$scan_index]"]
+    set_output_delay {*}$scan_clock -min 0.0 [get_ports "scan_out[$scan_index]"]
     incr scan_index
 }
 

@@ -51,8 +51,11 @@ def main():
         points = sorted({(round(x, 3), y) for x, low, high in straps[net] for y in rows if low <= y <= high})
         if not points:
             raise SystemExit(f"no met4 strap of {net} crosses a feed row")
-        listed = ", ".join(f'["met4", {x:.3f}, {y:.1f}]' for x, y in points)
-        print(f"sources.{net} = [{listed}]")
+        entries = [f'["met4", {x:.3f}, {y:.1f}]' for x, y in points]
+        print(f"sources.{net} = [")
+        for start in range(0, len(entries), 4):
+            print("    " + ", ".join(entries[start:start + 4]) + ",")
+        print("]")
 
 
 if __name__ == "__main__":

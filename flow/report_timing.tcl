@@ -23,8 +23,11 @@ switch -glob $::env(TIMING_STAGE) {
     }
     default {
         set source "extraction"
+        # the timer sees the extracted wires only once they are read back
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $::env(TIMING_SPEF)
+        read_spef $::env(TIMING_SPEF)
     }
 }
 

@@ -92,9 +92,8 @@ while {[llength $pins] > $size} {
     set above {}
     set index 0
     foreach group [split_pins $pins $size] {
-        set name "scan_en_tree_${level}_$index"
-        set buffer [odb::dbInst_create $block $tree_master $name]
-        set net [odb::dbNet_create $block $name]
+        set buffer [odb::dbInst_create $block $tree_master "scan_en_buffer_${level}_$index"]
+        set net [odb::dbNet_create $block "scan_en_tree_${level}_$index"]
         set x 0
         set y 0
         foreach pin $group {
