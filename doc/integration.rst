@@ -1,7 +1,7 @@
 Murnau-CSW integration notes
 ============================
 
-Murnau-CSW (``murnau_csw``) is a flat hard block of 2142 x 1434 um with its
+Murnau-CSW (``murnau_csw``) is a flat hard block of 2182 x 1654 um with its
 signals on met1 to met4 and its supply pins on met4. The chip top gives it five
 clocks and five resets, a met5 supply grid, the sample and pass-through buses
 at the west and east edges, and the AHB-Lite port, clocks, resets and test
@@ -101,10 +101,10 @@ Scan
 ----
 
 Each chain carries the flops of one clock, so no chain needs a lockup latch.
-Lengths change with each placement.
+Lengths change with each placement; these are the routed design's (d4).
 
 =====  ============  ===================
-chain  clock         flops (run p4)
+chain  clock         flops
 =====  ============  ===================
 0      clk_core      2,799
 1      clk_core      2,799
@@ -133,25 +133,39 @@ table are scan flops too.
 Hand-off views
 --------------
 
-The Makefile builds the flow through detailed placement only. No clock tree,
-routing or GDS stage exists yet, so most of the views are not built.
+``make route`` builds the routed design and its GDS, and ``make signoff``
+judges it. The block's timing views and abstract are not written yet.
 
 ===============================================  =====================================  ==================================================
 view                                             built by                               status
 ===============================================  =====================================  ==================================================
 synthesized netlist                              ``make synth``                         built
-placed database and DEF                          ``make place``                         built
-placed netlist with scan                         the placed-netlist rule behind         built
-                                                 ``make scan-shift``
+routed database, DEF and netlist                 ``make route``                         built (``6_final`` in the flow's results)
+GDS with the SRAM layouts merged                 ``make route``                         built, DRC and LVS clean in sign-off
+SPEF at ss_100C_1v60, tt_025C_1v80,              ``make signoff`` (the sign-off run's   built
+ff_n40C_1v95                                     extraction)
 SDC for func and shift                           the constraint sources in ``flow/``    sources only: they read the sign-off's
                                                                                         port-budget procedures and the chain table, so
                                                                                         an SDC that stands alone is not written yet
-GDS                                                                                     not built
 LEF abstract                                                                            not built
 Liberty at ss_100C_1v60, tt_025C_1v80,                                                  not built
 ff_n40C_1v95
-routed netlist and SPEF                                                                 not built
 ===============================================  =====================================  ==================================================
+
+Until the Liberty views exist, the chip takes the block's clock latency from
+the routed design's mean arrival at the registers of each clock, which the
+port budgets counted from the mean arrival start at (sign-off run so2 of d4,
+``runs/routing.rst``):
+
+============  ========  ========  ========
+clock         ss (ns)   tt (ns)   ff (ns)
+============  ========  ========  ========
+``clk_core``     3.007     1.708     1.161
+``clk_rx``       1.488     0.856     0.582
+``clk_tx``       1.546     0.893     0.618
+``hclk``         2.676     1.499     1.002
+``clk_pt``       2.469     1.380     0.905
+============  ========  ========  ========
 
 Start-up sequence
 -----------------

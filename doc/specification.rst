@@ -403,20 +403,16 @@ clock group.
 Floorplan
 ---------
 
-The figures in this section are those of the first outline (run p4). Global
-routing on met1 to met4 overflowed there, so the current floorplan has a core
-of 2162 x 1634 um, 80 um column gaps, the transmit FIFO out of its east strip
-and soft blockages over the channels (runs p10 to p18 and r8 to r20). The
-section is to be brought up to that outline when it is fixed at RTL freeze.
+The outline is fixed at RTL freeze: a die of 2182 x 1654 um (3,609,028 um²)
+with a core of 2162 x 1634 um and 10 um between the core and the die edge.
+Coordinates below are in um from the lower left corner of the die, and north is
+up. Figures of the routed design come from run d4 and its sign-off run so2
+(``runs/routing.rst``); placement figures from the placed-design check of the
+same placement.
 
-The die is 2142 x 1434 um, with a core of 2122 x 1414 um and 10 um between the
-core and the die edge. Coordinates below are in um from the lower left corner
-of the die, and north is up.
-
-The core was sized from the first synthesis (run s3) at 45% utilization of the
-area that the macros and their halos leave free, at 1.5:1 along the bus. Every
-flop is swapped for its scan twin after the floorplan, so the twins' extra area
-is counted in.
+The first outline was sized from the first synthesis (run s3) at 45%
+utilization of the area that the macros and their halos leave free, at 1.5:1
+along the bus, and counted the scan twins of all 15,429 flops in:
 
 =================================================  ==========
 item                                               area (um²)
@@ -430,10 +426,12 @@ six macros                                         1,331,930
 core                                               3,000,638
 =================================================  ==========
 
-The four 1 kbyte macros are 479.78 x 397.5 um and the two 2 kbyte macros
-683.1 x 416.54 um. At 1.5:1 the core area gives 2121.5 x 1414.4 um, which is
-rounded to 2122 x 1414 um. Taps and timing repair bring the cells to
-819,708 um² (run p4).
+That gave a core of 2122 x 1414 um (run p4), on which global routing on met1
+to met4 overflowed in the transmit FIFO strip along the east edge and in the
+north channel (runs p10 to p18 and r8 to r26 in ``runs/``). The adopted core is
+40 um wider and 220 um taller, with 80 um column gaps, the transmit FIFO placed
+freely and soft blockages over the gaps and channels. The block is then 1.18
+times the first core's area and about 1.32:1.
 
 Macro rows
 ~~~~~~~~~~
@@ -442,115 +440,112 @@ The macros stand in two rows of three in data-flow order: delay line, switch,
 accumulator. Both rows turn their read-data edge (port 1) to the central band,
 where the datapath and the read-data capture flops sit, and their port-0 edge
 to a channel along the north or south side. The north row is mirrored about x
-(``MX``) and the south row is placed as drawn (``R0``). Each column starts on
-the 0.46 um site grid, and each macro's top edge is moved down to 0.8 um above
-a multiple of 6.9 um, so that its pins lie on the routing tracks. The macros are
+(``MX``, DEF ``FS``) and the south row is placed as drawn (``R0``). Each column
+starts on the 0.46 um site grid, and each macro's top edge lies 0.8 um above a
+multiple of 6.9 um, so that its pins lie on the routing tracks. The macros are
 fixed, with a halo of 10 um on every side, and the rows of standard cells are
 cut round the halos.
 
 ==========  ===================  ==================  ===========  ================
-instance    lower left (run p4)  upper right         orientation  read-data edge
+instance    lower left           upper right         orientation  read-data edge
 ==========  ===================  ==================  ===========  ================
-``dly0``    120.52, 941.90       600.30, 1339.40     ``MX``       south
-``sw0``     660.56, 943.56       1343.66, 1360.10    ``MX``       south
-``acc0``    1403.92, 941.90      1883.70, 1339.40    ``MX``       south
+``dly0``    120.52, 1162.70      600.30, 1560.20     ``MX``       south
+``sw0``     680.34, 1164.36      1363.44, 1580.90    ``MX``       south
+``acc0``    1443.48, 1162.70     1923.26, 1560.20    ``MX``       south
 ``dly1``    120.52, 86.30        600.30, 483.80      ``R0``       north
-``sw1``     660.56, 67.26        1343.66, 483.80     ``R0``       north
-``acc1``    1403.92, 86.30       1883.70, 483.80     ``R0``       north
+``sw1``     680.34, 67.26        1363.44, 483.80     ``R0``       north
+``acc1``    1443.48, 86.30       1923.26, 483.80     ``R0``       north
 ==========  ===================  ==================  ===========  ================
 
 Channels and margins
 ~~~~~~~~~~~~~~~~~~~~
 
-The rows take 479.78 + 60 + 683.1 + 60 + 479.78 = 1762.66 um of the width and
-2 x 416.54 = 833.08 um of the height. The west margin is set at 110 um and the
-east margin takes the rest, 2122 - 110 - 1762.66 = 249.3 um. The transmit FIFOs
-in the east margin need about six times the area of the receive side in the
-west. The channels are set at 60 um, and the band takes the rest of the height,
-1414 - 2 x 60 - 833.08 = 460.9 um. The site and track grids move each edge by
-up to 6.9 um.
-
-==================  =======  =============================  ==================
-space               setting  as placed (run p4)             free of the halos
-==================  =======  =============================  ==================
-west margin         110      110.5                          100.5
-east margin         249.3    248.3                          238.3
-column gaps (two)   60       60.26                          40.26
-north channel       60       63.9 over ``sw0``,             53.9, 74.6
-                             84.6 over ``dly0``, ``acc0``
-south channel       60       57.26 under ``sw1``,           47.26, 66.3
-                             76.3 under ``dly1``, ``acc1``
-central band        460.9    458.1 (483.80 to 941.90)       438.1
-==================  =======  =============================  ==================
+==================  =======  ===============================  ==================
+space               setting  as placed                        free of the halos
+==================  =======  ===============================  ==================
+west margin         110      110.52                           100.52
+east margin         rest     248.74                           238.74
+column gaps (two)   80       80.04                            60.04
+north channel       60       63.10 over ``sw0``,              53.10, 73.80
+                             83.80 over ``dly0``, ``acc0``
+south channel       60       57.26 under ``sw1``,             47.26, 66.30
+                             76.30 under ``dly1``, ``acc1``
+central band        rest     678.90 (483.80 to 1162.70)       658.90
+==================  =======  ===============================  ==================
 
 The channels hold the registers of the macros' port-0 edges, which carry the
 write data, the write address and most of the read address. The north channel
 was first 125 um high and held the AHB register file beside its pins. Its
 3,072 coefficient and shadow-table outputs then had to cross the north row
-through the two column gaps to their readers in the band, 66% of the die was
-over routing capacity and ``hclk`` failed by 1.542 ns (run p1). The register
-file is now placed freely and settles in the band beside the MACs and the
-switch, so only its AHB interface of about 90 wires crosses the north row, and
-the north channel is 60 um (run p2).
+through the column gaps to their readers in the band, 66% of the die was over
+routing capacity and ``hclk`` failed by 1.542 ns (run p1). The register file is
+placed freely and settles in the band beside the MACs and the switch, so only
+its AHB interface of about 90 wires crosses the north row (run p2).
 
 Regions and blockages
 ~~~~~~~~~~~~~~~~~~~~~
 
-Two regions fix the units at the sample edges, each over the full core height
-from its core edge. The region is as wide as its cells need at 55% density, and
-at least 20 um, and it stops short of the pin strips beside the macros.
+Two regions fix the units at the sample edges, each along its core edge over
+the band's height, as wide as its cells need at 55% density and at least 40
+um, stopping short of the pin strips beside the macros. The transmit FIFO was
+first held in the east region too; there its storage and read multiplexers
+asked for twice the tracks of the strip, and it is now placed freely beside it
+(run p10).
 
-=============  ===================================================  ==========  ==========
-region         units                                                cells (p4)  width (p4)
-=============  ===================================================  ==========  ==========
-west margin    ``rx_port``, ``rx_fifo``, pass-through west stage    624         22.0 um
-east margin    ``tx_fifo``, ``tx_port``, pass-through east stage    3,676       126.6 um
-=============  ===================================================  ==========  ==========
+=============  ===================================================  =====  =======
+region         units                                                cells  width
+=============  ===================================================  =====  =======
+west margin    ``rx_port``, ``rx_fifo``, pass-through west stage    627    47.4 um
+east margin    ``tx_port``, pass-through east stage                 130    40.0 um
+=============  ===================================================  =====  =======
 
 The pass-through stages sit at their pins in these regions, so only the 73
 wires between the stages cross the block, and they have a whole ``clk_pt``
 period for the 2 mm.
 
-The input pins of each macro side get a pin strip 20 um deep just outside the
-halo, reaching 10 um past the outermost of them, and the register (or other
-cell) that drives each pin is placed in its strip. The read-data edge gets a
-strip of the same shape for the capture flops. Timing repair puts buffers in front of some of these pins, and each
-such buffer is moved beside its pin and into that pin's strip before detailed
-placement. The placed-design check holds every driver of an SRAM input to a
-Manhattan distance from its pin.
+The input pins of each macro side get pin strips 20 um deep just outside the
+halo, one for each port's data, one for address, mask and select, and one for
+each run of pins without a gap over 40 um, and the register (or other cell)
+that drives each pin is placed in its strip. The read-data edge gets strips of
+the same shape for the capture flops. Timing repair puts buffers in front of
+some of these pins, and each such buffer is moved beside its pin and into that
+pin's strip before detailed placement. The placed-design check holds every
+driver of an SRAM input to a Manhattan distance from its pin.
 
 =============================  ======  =============================
-SRAM input pins                bound   run p4
+SRAM input pins                bound   placed
 =============================  ======  =============================
-address, mask and select       80 um   112 pins, worst 78.9 um
-write data                     250 um  192 pins, worst 152.2 um
+address, mask and select       80 um   112 pins, worst 52.1 um
+write data                     250 um  192 pins, worst 108.3 um
 =============================  ======  =============================
 
 The address and mask pins carry a 0.04 ns transition limit in the macros'
 Liberty that no sky130hd cell meets, so they are held to the design's 0.75 ns
 limit instead, and the short distance keeps their transition near the
-driver's own. The write masks and ``web0`` (30 pins) are tied.
+driver's own (worst 0.46 ns at ss in the sign-off run). The write masks and
+``web0`` (30 pins) are tied.
 
-A soft blockage in each of the four column gaps keeps cells out of the 40.3 um
-between the halos over 159 um of the gap's length (0.4 of the shorter macro's
-height), starting 40 um (west gaps) or 59 um (east gaps) from the band. The
-gaps stay open for the routes from the north pins down to the band.
+Soft blockages keep cells out of the column gaps over their rows' height, but
+for the pin strips beside the macros, and out of the channels beyond the pin
+strips, so that the gaps stay open for the routes from the north and south
+pins to the band and the channels keep room for the macros' registers.
 
 Pins
 ~~~~
 
 Pins lie on the edge that the data flow gives them, on met2 along the north
-edge and met3 along the west and east edges, and none lies above met4.
+edge and met3 along the west and east edges, and none lies above met4. The
+band's height for the side pins runs from 496.54 to 1157.46 um (the channels
+and the taller macro of each row with its halo taken off).
 
 =======  ============================================  ==================================
 edge     ports                                         span
 =======  ============================================  ==================================
-west     ``rx_*`` (28), ``pt_in_*`` (73)               y = 70 to 1364 um, between the
-                                                       channels
-east     ``tx_*`` (28), ``pt_out_*`` (73)              y = 70 to 1364 um
-north    ``ahb_*`` (94)                                x = 321 to 964 um (15% to 45% of
+west     ``rx_*`` (28), ``pt_in_*`` (73)               y = 496.5 to 1157.5 um
+east     ``tx_*`` (28), ``pt_out_*`` (73)              y = 496.5 to 1157.5 um
+north    ``ahb_*`` (94)                                x = 327.3 to 981.9 um (15% to 45% of
                                                        the width)
-north    clocks, resets, ``test_mode``, ``scan_en``,   x = 964 to 1392 um (45% to 65%)
+north    clocks, resets, ``test_mode``, ``scan_en``,   x = 981.9 to 1418.3 um (45% to 65%)
          ``scan_in``, ``scan_out`` (28)
 =======  ============================================  ==================================
 
@@ -562,25 +557,24 @@ between the two macro rows, from the west edge of the first column to the east
 edge of the last. Each channel lies between the core edge and the outermost
 macro edge of its row, over the whole width, and each margin between its core
 edge and the macro columns, over the height of the rows. Placement aims at a
-density of 0.50, which the placed-design check allows up to 0.60.
+density of 0.50, which the placed-design check allows up to 0.60, and swells
+cells where routes crowd, aiming at 85% of the tracks.
 
 ==============  ========  ==========
-area            bound     run p4
+area            bound     placed
 ==============  ========  ==========
-whole core      55%       53.3%
-central band    60%       56.2%
-north channel   70%       51.4%
-south channel   70%       49.3%
-west margin     70%       55.6%
-east margin     70%       56.6%
+whole core      55%       39.4%
+central band    60%       46.3%
+north channel   70%       8.2%
+south channel   70%       6.5%
+west margin     70%       42.5%
+east margin     70%       45.0%
 ==============  ========  ==========
 
-Routability is not closed. The placement estimate of run p4 has 8% of the die
-over routing capacity, and the first global route (run r1) failed with 10%
-over, in the transmit FIFO strip along the east edge and in the north channel
-over ``sw0`` and ``acc0``, where 631 nets have to cross into an area that has
-511 tracks for them. The floorplan stays as above until the routing stage is
-set up.
+After the clock trees, repair and routing the standard cells take 808,569
+um², and with the macros 62% of the core (sign-off run so2 of d4). Global
+routing of d4 ends 41 tracks over the adjusted capacity on 36 gcell edges, each
+with free tracks, and detailed routing closes with no violation.
 
 Power grid
 ----------
@@ -617,8 +611,10 @@ The chip's straps are assumed to run east to west every 180 um, here at
 y = 90 + 180k um (k = 0 to 7), and each macro draws 4 mW. The block is one
 level, so the 3% is not shared further inside it.
 
-Until a sign-off run measures the drop, the figures below are an estimate. The
-current comes from the cells and registers of run s3, split by clock as the
+The sign-off run so2 of the routed design measured 0.093% on VDD (1.67 mV)
+and 0.090% on VSS from those feed points, with 134.3 mW for the workload at
+the typical corner. The figures below are the estimate made before routing.
+Its current comes from the cells and registers of run s3, split by clock as the
 chains of run p4 are, and from the typical Liberty at 1.80 V.
 
 ===============================  ==========================================================  ==========
@@ -675,11 +671,11 @@ clock          period     setup (ns)  tree skew (ns)      insertion (ns)    flop
 The ``clk_core`` targets include the twelve clock pins of the macros. The
 ``clk_pt`` insertion is set to match the telemetry block's, and its tree must
 reach both pass-through stages, 2 mm apart at the west and east edges, from one
-trunk. No
-clock tree is built in the flow yet, so none of these targets is measured. The
-one trial tree (run r1, in a scratch area with stock settings) met setup with
-+0.06 ns and hold with +0.09 ns at ff, and its skew and insertion were not
-recorded.
+trunk. On the routed design (d4) at ss, with the sign-off run's parasitics,
+``clk_core`` reaches its registers and macro pins from 2.894 to 3.242 ns after
+the pin (skew 0.348 ns), ``clk_pt`` from 2.518 to 2.640 ns with its stages
+0.070 ns apart, and the other clocks have skews of 0.020 to 0.259 ns
+(``make clock-tree-check``, ``runs/clock-trees.rst``). Every target is met.
 
 Core clock gate
 ~~~~~~~~~~~~~~~
@@ -713,7 +709,8 @@ The RTL takes this as about 8 ns of logic per stage, and every multiplier is
 split over at least two stages. Placed with ideal clocks, the core clock has
 +0.540 ns on the coefficient register into the analysis MAC's partial product
 (run p4). That is less than the skew target, so the tree must keep these pairs
-close, or repair must find the rest.
+close, or repair must find the rest. Routed, the core clock has +0.795 ns at ss
+in the sign-off run so2.
 
 SRAM read
 ~~~~~~~~~
