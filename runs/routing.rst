@@ -138,6 +138,12 @@ four-state run found every output and register read known after reset, the
 placed-design check had no miss, and the equivalence check proved the final
 netlist equal to the RTL with ``scan_en`` held at 0 (EQUIVALENT, exit 0).
 
+``make signoff`` as a whole on the same design (so3, 27 min 42 s at eight
+threads) ended SIGNOFF PASS with 30 checks passed, the record among them (20
+figures within 2% of so2's), and then passed the clock-tree check (0 misses of
+16), the scan shift, the four-state run, the placed-design check and the
+equivalence of the final netlist; the target exited 0.
+
 Narrow margins in so2: the clock slew at the registers reaches 144.3 ps at tt
 against 150 ps (``frame_switch.active_table[116][4]``), where the leaves of 60
 registers drive more than the leaves of 30 did; hold is met by +0.092 ns at ff
