@@ -108,3 +108,27 @@ load_ff = 20
 [[goal]]
 figure = "bench_sustained_msps"
 min = 19.98
+
+# outline fixed at RTL freeze: 45% starting utilization at 1.5:1 gives a die of 2142 x 1434 um
+[[goal]]
+figure = "die_area_um2"
+max = 3071628
+
+# five core stop, reset and restart commands under sustained traffic
+[[goal]]
+figure = "bench_max_core_restarts"
+min = 5
+
+# output bit-exact with the reference model within seven frames of each restart
+[[goal]]
+figure = "bench_max_restart_us"
+max = 90.0
+
+# no pass-through word lost, added or changed, and no AHB transfer left without its response
+[[goal]]
+figure = "bench_max_pt_errors"
+max = 0
+
+[[goal]]
+figure = "bench_max_ahb_missed"
+max = 0
