@@ -102,13 +102,13 @@
       "+test=stop",
       "+test=ahb",
       "+test=resets",
-      "+test=gap",
-      "+test=full",
+      "+test=gap,full",
       "+test=error_flags",
       "+test=events +seed=1",
       "+test=reset_sweep +seed=1 +sweep=2",
       "+test=hreset",
-      "+test=tx_offset"
+      "+test=tx_offset",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -117,7 +117,7 @@ Findings
      - minor
      - Direction, beam, block and half travel with each word, and the FFT
        advances every cycle.
-     - bench run ``gap``
+     - bench run ``gap,full``, its first part
    * - R13
      - Short core error pulses sampled on ``hclk`` were missed.
      - minor

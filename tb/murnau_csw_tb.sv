@@ -57,11 +57,11 @@ module murnau_csw_tb;
   logic        clk_tx = 0;
   logic        hclk = 0;
   logic        clk_pt = 0;
-  logic        rst_core_n = 0;
-  logic        rst_rx_n = 0;
-  logic        rst_tx_n = 0;
-  logic        hresetn = 0;
-  logic        rst_pt_n = 0;
+  logic        rst_core_n;
+  logic        rst_rx_n;
+  logic        rst_tx_n;
+  logic        hresetn;
+  logic        rst_pt_n;
   logic [23:0] rx_data = 0;
   logic [1:0]  rx_beam = 0;
   logic        rx_valid = 0;
@@ -133,6 +133,17 @@ module murnau_csw_tb;
     .scan_in      (scan_in),
     .scan_out     (scan_out)
   );
+
+  // The reset pins fall once they are running, because a four-state simulator sees no edge in
+  // an initial value and would leave the reset synchronizers unknown.
+  initial begin
+    #0.5;
+    rst_core_n = 0;
+    rst_rx_n = 0;
+    rst_tx_n = 0;
+    hresetn = 0;
+    rst_pt_n = 0;
+  end
 
   // vectors
   logic [23:0] stream_tones [STREAM_WORDS];
@@ -578,6 +589,7 @@ module murnau_csw_tb;
 
   // pass-through reference, two stages behind a two-stage reset synchronizer
   bit          pt_on = 0;
+  bit          pt_every_cycle = 0;
   logic [72:0] pt_stage1 = 0;
   logic [72:0] pt_stage2 = 0;
   logic [1:0]  pt_sync = 0;
@@ -613,7 +625,7 @@ module murnau_csw_tb;
       pt_sync = {pt_sync[0], 1'b1};
     end
     pt_edge_time = $realtime;
-    pt_in_valid <= random32() % 4 != 0;
+    pt_in_valid <= random32() % 4 != 0 || pt_every_cycle;
     pt_in_data <= 72'({random32(), random32(), random32()});
   end
 
@@ -1283,7 +1295,8 @@ module murnau_csw_tb;
   // runs
   function automatic real run_limit_us(string name);
     case (name)
-      "workload", "levels", "swap", "stop", "ahb", "resets", "gap", "full", "error_flags", "malformed", "hreset":
+      "workload", "levels", "swap", "stop", "ahb", "resets", "gap", "full", "error_flags", "malformed", "hreset",
+          "restart", "gap,full":
         return 1500.0;
       default: return 30000.0;
     endcase
@@ -2428,6 +2441,380 @@ module murnau_csw_tb;
     expect_errors(0, 0, "flag_resets");
   endtask
 
+  // restart run
+  // Each restart is a stop, a soft reset and a release over AHB while every beam and the
+  // pass-through stay busy, and a second process reads registers between the commands.
+  localparam int RESTARTS = 5;
+  localparam real RESTART_LIMIT_US = 90.0;
+
+  bit          pt_strict = 0;
+  int          pt_lag = 2;
+  logic [72:0] pt_history [4];
+  int          pt_settled = 0;
+  longint      pt_words = 0;
+  longint      pt_errors = 0;
+  bit          rx_watch = 0;
+  longint      rx_idle_cycles = 0;
+  int          errors_seen = 0;
+  realtime     last_error_time = 0;
+
+  // pass-through, counted on its own: each output word against the input two cycles before
+  always @(posedge clk_pt) begin
+    logic [72:0] seen;
+    logic [72:0] due;
+    string kind;
+
+    seen = {pt_out_valid, pt_out_data};
+    if (!rst_pt_n) begin
+      pt_settled = 0;
+    end else begin
+      // the stages leave their reset two edges after the pin
+      if (pt_strict && pt_settled >= pt_lag + 2) begin
+        due = pt_history[pt_lag - 1];
+        if (pt_every_cycle && !pt_history[0][72])
+          fail("pass-through input idle in a cycle");
+        if (seen != due) begin
+          pt_errors++;
+          if (due[72] && !seen[72])
+            kind = "lost";
+          else if (!due[72] && seen[72])
+            kind = "added";
+          else if (seen == pt_history[pt_lag - 2] || seen == pt_history[pt_lag])
+            kind = "one cycle off";
+          else
+            kind = "changed";
+          if (pt_errors <= 10)
+            note($sformatf("pass-through word %s: out %0d/%018h, due %0d/%018h", kind, seen[72], seen[71:0],
+                           due[72], due[71:0]));
+        end else if (seen[72]) begin
+          pt_words++;
+        end
+      end
+      for (int stage = 3; stage > 0; stage--)
+        pt_history[stage] = pt_history[stage - 1];
+      pt_history[0] = {pt_in_valid, pt_in_data};
+      if (pt_settled < 8)
+        pt_settled++;
+    end
+  end
+
+  always @(posedge clk_rx)
+    if (rx_watch && !rx_valid)
+      rx_idle_cycles++;
+
+  // output samples are judged on the rising edge, so a new error is seen here half a cycle later
+  always @(negedge clk_tx)
+    if (errors != errors_seen) begin
+      errors_seen = errors;
+      last_error_time = $realtime;
+    end
+
+  bit          reader_on = 0;
+  bit          reader_busy = 0;
+  int          reader_reads = 0;
+  int          ahb_wrong = 0;
+  int          plan_coefs = COEF_A;
+  int          plan_table = TABLE_PERMUTED;
+  logic [31:0] status_value = 0;
+  logic [31:0] status_mask = 32'hffff_fff0;
+
+  // expected STATUS for reads issued from now on
+  function automatic void status_phase(logic [31:0] value, logic [31:0] mask);
+    status_value = value;
+    status_mask = mask;
+  endfunction
+
+  function automatic void read_result(logic [11:0] address, logic [31:0] data, logic [31:0] expected,
+                                      logic [31:0] mask, bit error, bit aborted, string what);
+    if (aborted)
+      return;
+    if (error || (data & mask) != (expected & mask)) begin
+      ahb_wrong++;
+      fail($sformatf("%s: %03h reads %08h%s, expected %08h (mask %08h)", what, address, data,
+                     error ? " with ERROR" : "", expected, mask));
+    end
+  endfunction
+
+  task automatic checked_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                              input string what);
+    int id;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+
+    bus_submit(0, address, 0, id);
+    bus_collect(id, data, error, aborted);
+    read_result(address, data, expected, mask, error, aborted, what);
+  endtask
+
+  // The expected value is taken when the read is queued: the bus keeps the order of
+  // submission, so a command queued later cannot overtake it.
+  task automatic register_reader();
+    logic [11:0] address;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int entry;
+
+    reader_busy = 1;
+    while (reader_on) begin
+      entry = random_range(0, 127);
+      mask = 32'hffff_ffff;
+      case (random_range(0, 5))
+        0: begin
+          address = ID;
+          expected = ID_VALUE;
+        end
+        1: begin
+          address = STATUS;
+          expected = status_value;
+          mask = status_mask;
+        end
+        2: begin
+          address = LEVELS;
+          expected = 0;
+          mask = 32'he0e0_f8e0;
+        end
+        3: begin
+          address = ERROR;
+          expected = 0;
+        end
+        4: begin
+          address = COEF + 12'(4 * entry);
+          expected = {16'h0, coefficient(plan_coefs, entry)};
+        end
+        default: begin
+          address = TABLE + 12'(4 * entry);
+          expected = {24'h0, table_word(plan_table, entry)};
+        end
+      endcase
+      checked_read(address, expected, mask, "background read");
+      reader_reads++;
+      hclk_cycles(random_range(0, 4));
+    end
+    reader_busy = 0;
+  endtask
+
+  // A restart ends where the output stops after the next stop, or at the end of the run. Every
+  // valid sample in it must have been compared and found equal.
+  int      window_number = 0;
+  realtime window_release = 0;
+  int      window_frames = 0;
+  longint  window_checked = 0;
+  longint  window_valid = 0;
+  int      restarts_done = 0;
+  real     restart_worst_us = 0.0;
+
+  task automatic close_window();
+    longint checked;
+    longint valid;
+    realtime first;
+    realtime exact;
+    real restart_us;
+
+    if (window_number == 0)
+      return;
+    checked = tx_checked - window_checked;
+    valid = tx_valid_count - window_valid;
+    if (frame_start_time.size() <= window_frames) begin
+      fail($sformatf("restart %0d: no output after the release", window_number));
+      window_number = 0;
+      return;
+    end
+    first = frame_start_time[window_frames];
+    exact = first;
+    if (last_error_time >= window_release && last_error_time + tx_period / 2.0 > exact)
+      exact = last_error_time + tx_period / 2.0;
+    restart_us = (exact - window_release) / 1000.0;
+    if (checked != valid)
+      fail($sformatf("restart %0d: %0d of %0d output samples found bit-exact", window_number, checked, valid));
+    if (checked < 2 * FRAME)
+      fail($sformatf("restart %0d: only %0d output samples compared", window_number, checked));
+    if (checked == valid && checked >= 2 * FRAME)
+      restarts_done++;
+    if (restart_us > restart_worst_us)
+      restart_worst_us = restart_us;
+    $display("RESTART %0d restart_us %0.3f (first sample %0.3f us after the release, %0d samples bit-exact of %0d)",
+             window_number, restart_us, (first - window_release) / 1000.0, checked, valid);
+    window_number = 0;
+  endtask
+
+  task automatic stop_and_reset(input int set, input int number);
+    int stops;
+
+    stops = tx_stops;
+    expect_restart(set);
+    status_phase(0, 32'hffff_fff0);
+    stop_core();
+    checked_read(STATUS, 32'h7, 32'hffff_ffff, $sformatf("restart %0d: STATUS after STOP_ACK", number));
+    status_phase(32'h7, 32'hffff_ffff);
+    hold_frame0 = 1;
+    bus_write(CTRL, 3);
+    checked_read(CTRL, 3, 32'hffff_ffff, $sformatf("restart %0d: CTRL with STOP and SOFT_RESET", number));
+    wait_stops(stops + 1, 5000.0, $sformatf("restart %0d", number));
+    close_window();
+  endtask
+
+  task automatic release_and_check(input int number, input bit stop_first);
+    if (stop_first) begin
+      bus_write(CTRL, 2);
+      hclk_cycles(random_range(0, 100));
+      checked_read(STATUS, 32'h7, 32'hffff_ffff, $sformatf("restart %0d: STATUS with SOFT_RESET alone", number));
+    end
+    hclk_cycles(random_range(0, 640));
+    if (tx_running)
+      fail($sformatf("restart %0d: output still running at the release", number));
+    window_number = number;
+    window_frames = tx_frames;
+    window_checked = tx_checked;
+    window_valid = tx_valid_count;
+    status_phase(0, 32'hffff_fff0);
+    window_release = $realtime;
+    bus_write(CTRL, 0);
+    watch_release(plan_coefs, $sformatf("restart %0d", number));
+    wait_aligned();
+    wait_restart();
+    checked_read(STATUS, 32'h8, 32'hffff_ffff, $sformatf("restart %0d: STATUS after the restart", number));
+    status_phase(32'h8, 32'hffff_ffff);
+  endtask
+
+  task automatic run_restart();
+    int set;
+    int first_id;
+    int first_done;
+    int unanswered;
+    int ahb_missed;
+    bit wrong_plan;
+
+    minimum_checked = 2 * RESTARTS * FRAME;
+    void'($value$plusargs("pt_lag=%d", pt_lag));
+    if (pt_lag < 2 || pt_lag > 3)
+      fail($sformatf("pass-through lag %0d outside 2..3", pt_lag));
+    wrong_plan = $test$plusargs("wrong_plan");
+    pt_every_cycle = 1;
+    pt_strict = 1;
+    first_id = next_id;
+    first_done = ahb_done;
+    start_up(STREAM_TONES, COEF_A, TABLE_PERMUTED, SET_WORK);
+    rx_watch = 1;
+    checked_read(STATUS, 32'h8, 32'hffff_ffff, "STATUS while running");
+    status_phase(32'h8, 32'hffff_ffff);
+    reader_on = 1;
+    fork
+      register_reader();
+    join_none
+    wait_frames(1);
+
+    // the second and fourth restarts load a new beam plan while stopped, and every
+    // other release clears STOP first
+    set = SET_WORK;
+    for (int number = 1; number <= RESTARTS; number++) begin
+      int next_set;
+
+      next_set = number == 2 || number == 3 ? SET_STOP : SET_WORK;
+      hclk_cycles(random_range(0, 640));
+      note($sformatf("restart %0d: stop, soft reset and release, output set %0d", number, next_set));
+      stop_and_reset(wrong_plan ? (next_set == SET_WORK ? SET_STOP : SET_WORK) : next_set, number);
+      if (next_set != set) begin
+        plan_coefs = next_set == SET_STOP ? COEF_B : COEF_A;
+        plan_table = next_set == SET_STOP ? TABLE_CROSSED : TABLE_PERMUTED;
+        load_coefficients(plan_coefs);
+        load_table(plan_table);
+        set = next_set;
+      end
+      release_and_check(number, number % 2 == 0);
+      wait_frames(number == RESTARTS ? 3 : 2);
+    end
+    close_window();
+
+    reader_on = 0;
+    wait (!reader_busy);
+    rx_watch = 0;
+    pt_strict = 0;
+    expect_errors(0, 0, "restart");
+    unanswered = (next_id - first_id) - (ahb_done - first_done);
+    ahb_missed = unanswered + ahb_wrong;
+    note($sformatf("%0d background reads, %0d transfers without a response, %0d with wrong data",
+                   reader_reads, unanswered, ahb_wrong));
+    note($sformatf("%0d pass-through words, %0d input cycles without a sample", pt_words, rx_idle_cycles));
+    $display("FIGURE core_restarts %0d", restarts_done);
+    $display("FIGURE restart_us %0.3f", restart_worst_us);
+    $display("FIGURE pt_errors %0d", pt_errors);
+    $display("FIGURE ahb_missed %0d", ahb_missed);
+    if (restarts_done < RESTARTS)
+      fail($sformatf("%0d of %0d restarts complete and bit-exact", restarts_done, RESTARTS));
+    if (restart_worst_us > RESTART_LIMIT_US)
+      fail($sformatf("worst restart %0.3f us, above %0.0f us", restart_worst_us, RESTART_LIMIT_US));
+    if (pt_errors > 0)
+      fail($sformatf("%0d pass-through words wrong", pt_errors));
+    if (pt_words < 1000)
+      fail($sformatf("only %0d pass-through words counted", pt_words));
+    if (ahb_missed > 0)
+      fail($sformatf("%0d AHB transfers missed", ahb_missed));
+    if (reader_reads < 100)
+      fail($sformatf("only %0d background reads", reader_reads));
+    if (rx_idle_cycles > 0)
+      fail($sformatf("input idle for %0d clk_rx cycles", rx_idle_cycles));
+  endtask
+
+  // puts the DUT and the bench back to their state at time zero, clocks still running
+  task automatic reset_bench();
+    monitor_on = 0;
+    source_on = 0;
+    background_on = 0;
+    rst_core_n = 0;
+    rst_rx_n = 0;
+    rst_tx_n = 0;
+    hresetn = 0;
+    rst_pt_n = 0;
+    test_mode = 0;
+    rx_period = 50.0;
+    tx_period = 50.0;
+    tx_hold = 0;
+    tx_stretch = 0.0;
+    gap_cycles = 0;
+    wrong_beam = 0;
+    stray_marker = 0;
+    drop_marker = 0;
+    hold_frame0 = 1;
+    source_frame = 5;
+    source_index = 100;
+    tx_running = 0;
+    tx_slot = 0;
+    tx_set = SET_WORK;
+    tx_first = 0;
+    tx_last_frame = -1;
+    restart_pending = 0;
+    restart_set = SET_WORK;
+    stop_allowed = 0;
+    slip_allowed = 0;
+    slip_rule = SLIP_NONE;
+    lost_pairs = '{0, 0, 0, 0};
+    restart_frame = -1;
+    restart_either = 0;
+    monitor_data = 1;
+    ahb_prearm = 0;
+    #(1000.0);
+  endtask
+
+  // gap and full in one simulation, each from reset and each held to its own sample count
+  task automatic run_gap_full();
+    longint needed;
+    longint checked;
+
+    run_gap();
+    if (tx_checked < minimum_checked)
+      fail($sformatf("gap: only %0d output samples checked, at least %0d needed", tx_checked, minimum_checked));
+    note($sformatf("gap done with %0d errors, full follows from reset", errors));
+    needed = minimum_checked;
+    checked = tx_checked;
+    reset_bench();
+    run_full();
+    if (tx_checked - checked < minimum_checked)
+      fail($sformatf("full: only %0d output samples checked, at least %0d needed", tx_checked - checked,
+                     minimum_checked));
+    minimum_checked += needed;
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": run_workload();
@@ -2449,6 +2836,8 @@ module murnau_csw_tb;
       "tx_phases": run_tx_phases();
       "rx_resets": run_rx_resets();
       "flag_resets": run_flag_resets();
+      "restart": run_restart();
+      "gap,full": run_gap_full();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
