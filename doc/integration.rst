@@ -1,42 +1,142 @@
 Murnau-CSW integration notes
 ============================
 
-Murnau-CSW (``murnau_csw``) is a flat hard block of 2182 x 1654 um with its
-signals on met1 to met4 and its supply pins on met4. The chip top gives it five
-clocks and five resets, a met5 supply grid, the sample and pass-through buses
-at the west and east edges, and the AHB-Lite port, clocks, resets and test
-ports at the north edge. The floorplan, the supply grid and the timing budgets
-behind these notes are derived in the specification, in its sections
-Floorplan, Power grid, and Clock trees and timing budgets.
+Murnau-CSW (``murnau_csw``) is a flat hard block of 2182 x 1654 um, routed on
+met1 to met4, with its supply pins on its met4 straps and nothing on met5. The
+chip top gives it five clocks, five resets, a met5 supply grid, the sample and
+pass-through buses at the west and east edges, and the AHB-Lite port, clocks,
+resets and test ports at the north edge. The floorplan, the supply grid and the
+timing budgets behind these notes are derived in the specification, in its
+sections Floorplan, Power grid, and Clock trees and timing budgets.
+
+Figures below come from the routed design d4, its views (``make views``) and
+its sign-off run so2, and are to be refreshed from the final layout.
+``runs/handoff.rst`` holds the excerpts that they are taken from.
+
+Views
+-----
+
+``make views`` writes every view from the routed database into
+``build/flow/views_out`` and checks them. The abstract and the timing views are
+committed in ``views/``, and sign-off holds the committed copies to the rebuilt
+ones.
+
+==================================  ======================================  ============================================
+view                                file                                    made from
+==================================  ======================================  ============================================
+GDS, SRAM layouts merged            ``murnau_csw.gds``                      the flow's GDS, with the pin shapes copied
+                                                                            from datatype 16 to the drawing datatype 20
+                                                                            on met1 to met4
+netlist                             ``murnau_csw.v``                        the routed database, without taps, fill and
+                                                                            decoupling cells
+SPEF at each corner                 ``murnau_csw.CORNER.spef``              extraction with the kit's max, nom and min
+                                                                            rules, as sign-off extracts
+LEF abstract                        ``views/murnau_csw.lef``                the routed database
+Liberty, func mode                  ``views/murnau_csw_func_CORNER.lib``    ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+Liberty, shift mode                 ``views/murnau_csw_shift_CORNER.lib``   ss_100C_1v60 and ff_n40C_1v95
+SDC, func and shift                 ``murnau_csw_func.sdc``,                generated from the project's constraints
+                                    ``murnau_csw_shift.sdc``                by ``flow/views_sdc.tcl``
+==================================  ======================================  ============================================
+
+The SPEF files of d4 equal those of sign-off run so2 but for their date line.
+Each timing view is written in a session of its own, with one corner's
+libraries and that corner's SPEF loaded, from the block's constraints of the
+mode with the port drivers left out (``sdc_port_drivers`` at 0), so that no
+``buf_2`` delay is counted into the arcs. The shift views exist for the chip's
+scan paths through ``scan_in`` and ``scan_out``, which are timed for setup at ss
+and for hold at ff. In func mode ``scan_en`` and ``test_mode`` are held at 0, so
+the func views have no shift arcs.
+
+The standalone SDC files need no helper and no procedure. The port budgets that
+count from the mean clock arrival are written as delays from the clock pin with
+the block's own arrival at its reference register added (inputs) or taken off
+(outputs): the late arrival against setup and the early one against hold. A
+table at the top of each file gives these arrivals for every corner, and
+``views_corner`` selects the corner (ss_100C_1v60 if it is unset). Port drivers
+and derates are left to the chip top. The crossing and reset bounds on inner
+pins match only where the block's netlist is read, and nothing against the
+Liberty views, which hold those paths already.
+
+``make views`` checks the views and stops on a miss. The abstract is read back
+in OpenROAD and must hold every port of the interface description with its
+direction, on its edge, layer and span, the two supply pins on met4 alone,
+nothing on met5 and obstructions over the outline on met1 to met4. Each Liberty
+view is read in OpenSTA and instantiated in a test top with the standalone SDC
+of its mode. Its worst setup and hold slack on the clocked ports must equal the
+block's own in the session that wrote the view, within 5 ps, and no endpoint
+may be unconstrained. The fast corner's clock-to-output must lie below the slow
+one's at every output. ``make views-selftest`` feeds the check an abstract with
+``scan_out[7]`` left out and ``VDD`` moved onto met5, and the func views of ss
+and ff swapped, and passes only if the check refuses all three. On d4 every
+check passed, and the test tops gave the block's port slack within 1 ps:
+
+============  ====================  ====================  =========================
+view          setup (ns)            hold (ns)             latest clock-to-output
+============  ====================  ====================  =========================
+func, ss      +0.913                +0.238                6.154 ns (``ahb_rdata[7]``)
+func, tt      +4.500                +0.092
+func, ff      +6.056                +0.037                2.154 ns
+shift, ss     +14.245               +0.238
+shift, ff     +15.664               +0.037
+============  ====================  ====================  =========================
+
+The reset pins are the exception. The block bounds each reset path to 10 ns
+from the pin, ignoring the clock latency, and the views instead give the
+recovery against the clock at the block's pin, which counts that latency. The
+test tops therefore read the reset paths better than the block by the capture
+clock's latency (4.665 against 2.406 ns in shift at ss, where ``test_mode``
+takes every domain's reset from its pin). The 10 ns bound is the block's own and
+is met in sign-off.
 
 Clocks
 ------
 
-=============  ==========  ==============================================================
-clock          frequency   requirement
-=============  ==========  ==============================================================
-``clk_core``   90 MHz      from the chip clock unit and free-running, since the block
-                           stops it at its own gate and counts its cycles through the
-                           stop, the reset hold and the restart
-``clk_rx``     20 MHz      forwarded with the input samples
-``clk_tx``     20 MHz      frequency-locked to ``clk_rx`` at any phase, because the block
-                           has no rate converter
-``hclk``       50 MHz      AHB-Lite clock
-``clk_pt``     40 MHz      telemetry block's clock, with the block's insertion set to
-                           3.0 ns to match it
-=============  ==========  ==============================================================
+The five clocks are mutually asynchronous, and ``clk_tx`` must be
+frequency-locked to ``clk_rx`` at any phase, because the block has no rate
+converter. Every clock is timed with a setup uncertainty of 3% of its period
+and a hold uncertainty of 50 ps, which must cover the jitter of the chip's
+clocks. In scan shift every clock pin runs at 25 MHz.
 
-The five clocks are timed as mutually asynchronous, and ``clk_tx`` must still
-be frequency-locked to ``clk_rx``. Every clock is timed with a setup uncertainty of 3% of its period and a hold
-uncertainty of 50 ps, which must cover the jitter of the chip's clocks. In scan
-shift every clock pin runs at 25 MHz.
+=============  ==========  ===============================================================
+clock          frequency   source and requirement
+=============  ==========  ===============================================================
+``clk_core``   90 MHz      chip clock unit, free-running, since the block stops it at its
+                           own gate and counts its cycles through the stop, the reset hold
+                           and the restart
+``clk_rx``     20 MHz      forwarded with the input samples
+``clk_tx``     20 MHz      DAC interface, frequency-locked to ``clk_rx``
+``hclk``       50 MHz      AHB-Lite fabric
+``clk_pt``     40 MHz      telemetry block's clock
+=============  ==========  ===============================================================
+
+The insertion delays below are the mean arrival at each clock's registers from
+the clock pin, with no driver at the pin, which is how the Liberty views hold
+them (views of d4). The chip adds its own driver and wire ahead of the pin.
+
+=============  ===========  ===========  ===========
+clock          ss (ns)      tt (ns)      ff (ns)
+=============  ===========  ===========  ===========
+``clk_core``   2.803        1.595        1.084
+``clk_rx``     1.084        0.627        0.425
+``clk_tx``     1.270        0.734        0.509
+``hclk``       2.381        1.334        0.893
+``clk_pt``     2.355        1.318        0.865
+=============  ===========  ===========  ===========
+
+With a ``buf_2`` at each pin, as sign-off times the block, the means are 0.04
+to 0.4 ns later (``clk_core`` 3.007 ns at ss in so2), and the clock-tree check of
+d4 at ss gives ``clk_core`` from 2.894 to 3.242 ns (target 3.5 ns) and
+``clk_pt`` from 2.518 to 2.640 ns. The ``clk_pt`` target of 3.0 ns is the
+telemetry block's insertion, and the block's tree stays below it, so the chip
+top balances the two in its own tree ahead of the pins, with the arrivals of the
+views as the block's share.
 
 Resets
 ------
 
 Every reset is active low and may be asserted at any time. Each pin must be
-held low for at least 250 ns with its clocks running, because every release
-and every far-side FIFO clear passes through synchronizers on those clocks.
+held low for at least 250 ns with its clocks running, because every release and
+every far-side FIFO clear passes through synchronizers on those clocks.
 
 =================  ==========  ==================================================
 pin                domain      release
@@ -49,35 +149,21 @@ pin                domain      release
 ``rst_pt_n``       clk_pt      at any time
 =================  ==========  ==================================================
 
-The release of ``hresetn`` is timed as an ``hclk`` input with no external
-delay. Inside the block its paths are bounded to 10 ns from the pin, which
-leaves the chip the rest of the period for its own path. The coefficients and
-the shadow table have no reset and hold unknown values until they are loaded.
-
-Power
------
-
-The block's ``VDD`` and ``VSS`` pins are its met4 straps, every segment outside
-the macros: 1.6 um straps in pairs every 54.28 um (``VDD`` 5.0 um east of its
-``VSS``), and 1.74 um straps over the macros' own rails. The block has no shape
-on met5, which is left to the chip's grid.
-
-The chip must run met5 straps east to west over the block, at most 180 um
-apart, with a via stack onto every met4 strap of the same net that each one
-crosses. The block's IR-drop budget of 3% on each rail counts from those
-crossings (the estimate is about 4 mV), and the chip's own drop down to them
-comes on top of it. The estimate of the block's power is about 100 mW, with
-4 mW taken for each macro.
+``hresetn`` is released in step with ``hclk``, as AHB-Lite requires, because two
+flops of the slave (the held transfer and ``ahb_readyout``) take it directly.
+Its release is timed as an ``hclk`` input with no external delay, and inside
+the block every reset path is bounded to 10 ns from its pin. The coefficients
+and the shadow table have no reset and hold unknown values until they are
+loaded.
 
 Ports and budgets
 -----------------
 
-The block is timed with a ``buf_2`` driving every input and 20 fF on every
-output. A budget counted from the clock pin starts at the clock's edge at the
-block's own clock pin, so the block's clock insertion lies inside its share.
-A budget counted from the mean arrival starts at the mean arrival of the clock
-at the block's port registers, so the chip must add that latency, which the
-block's timing model will give, to its own paths.
+A budget counted from the clock pin starts at the clock's edge at the block's
+pin, so the block's clock insertion lies inside its share. A budget counted from
+the mean arrival starts at the mean arrival of the clock at the port's
+registers, so the chip must add that latency (above, or the Liberty views) to
+its own share. The standalone SDC files write both kinds out.
 
 ====================  =====  =======  ==================================================  ============
 ports                 edge   clock    what the chip provides                              counted from
@@ -94,8 +180,62 @@ ports                 edge   clock    what the chip provides                    
 ``scan_out``                 clock
 ====================  =====  =======  ==================================================  ============
 
-``test_mode`` and ``scan_en`` must be held low in functional operation. Each
-``scan_out`` follows the last flop of its chain in func as well.
+The thinnest port margins of d4 are hold at ff with no driver at the input:
+37 ps on ``pt_in_data`` and 63 ps on ``ahb_addr`` against their 0 ns hold
+budgets, and setup at ss on the AHB read from ``ahb_addr`` to ``ahb_rdata``
+(+0.913 ns). The chip's own driver and wire add to the hold margins.
+``test_mode`` and ``scan_en`` must be held low in functional operation.
+
+Pins
+----
+
+Every signal pin lies on the block's edge, on met2 along the north edge and met3
+along the west and east edges, and no pin lies above met4. The pin positions
+are in the abstract, and the check of ``make views`` holds them to these spans.
+
+=======  ============================================  ======  ====================
+edge     ports                                         layer   span (um)
+=======  ============================================  ======  ====================
+west     ``rx_*`` (28), ``pt_in_*`` (73)               met3    y = 496.5 to 1157.5
+east     ``tx_*`` (28), ``pt_out_*`` (73)              met3    y = 496.5 to 1157.5
+north    ``ahb_*`` (94)                                met2    x = 327.3 to 981.9
+north    clocks, resets, ``test_mode``, ``scan_en``,   met2    x = 981.9 to 1418.3
+         ``scan_in``, ``scan_out`` (28)
+=======  ============================================  ======  ====================
+
+Power
+-----
+
+The block's ``VDD`` and ``VSS`` pins are its met4 straps, every segment outside
+the macros: 1.6 um straps in pairs every 54.28 um (``VDD`` 5.0 um east of its
+``VSS``), and 1.74 um straps over the macros' own rails. The abstract gives
+them as 118 ``VDD`` and 115 ``VSS`` pin shapes on met4.
+
+The chip must run met5 straps east to west over the block, at most 180 um
+apart, with a via stack onto every met4 strap of the same net that each one
+crosses. The block was judged with its feed points at y = 90 + 180k um (k = 0
+to 7). The block's share of the IR drop is 3% of the supply on each rail (54 mV
+at 1.80 V), counted from those crossings, and the chip's own drop down to them
+comes on top. Sign-off run so2 measured 0.093% on ``VDD`` (1.67 mV) and 0.090%
+on ``VSS``, with 134.3 mW for the workload at tt, of which the six macros take
+47.9 mW.
+
+Keep-outs, fill and density
+---------------------------
+
+The abstract obstructs met1 to met4, the wells and li1 over the whole outline,
+so the chip places no cell and routes no wire there. Met5 is free over the whole
+block for the chip's grid and its signals. The block's cells keep 10 um from its
+edge, and its pins reach the edge.
+
+The block has no metal fill, and no density check was run on it. The chip top
+fills, over the merged layout and inside the block's outline, because the
+density rules are judged in windows that cross the block's edge and the met5
+grid above it belongs to the chip. The block's timing views and SPEF were
+extracted without fill, so the coupling that fill adds to the block's wires is
+not in them. It must be kept within the margins above (setup +0.795 ns at ss
+and hold +0.092 ns at ff in so2), by a fill spacing from signal wires or by
+timing the block with a fresh extraction after fill.
 
 Scan
 ----
@@ -120,7 +260,8 @@ During shift ``test_mode`` and ``scan_en`` are high and every clock pin runs at
 25 MHz. For capture ``scan_en`` goes low and ``test_mode`` stays high. In
 ``test_mode`` each domain takes its reset from its own pin alone, so a reset pin
 held low clears its domain, and the software reset, the stop hold and the
-far-side FIFO clears are off.
+far-side FIFO clears are off. Each ``scan_out`` follows the last flop of its
+chain in func as well.
 
 The memories stay active during shift. The six macros keep their clocks, and
 their selects, addresses and write data come from scan flops, so they read and
@@ -130,42 +271,32 @@ outputs. The macros are not tested by scan. After a test the block needs its
 resets and the whole start-up sequence, because the coefficients and the shadow
 table are scan flops too.
 
-Hand-off views
+AHB-Lite slave
 --------------
 
-``make route`` builds the routed design and its GDS, and ``make signoff``
-judges it. The block's timing views and abstract are not written yet.
+Every access is a word access and completes with no wait state and an OKAY
+response, except for the refused writes below, which get the two-cycle ERROR
+response and change nothing. Reads are never refused.
 
-===============================================  =====================================  ==================================================
-view                                             built by                               status
-===============================================  =====================================  ==================================================
-synthesized netlist                              ``make synth``                         built
-routed database, DEF and netlist                 ``make route``                         built (``6_final`` in the flow's results)
-GDS with the SRAM layouts merged                 ``make route``                         built, DRC and LVS clean in sign-off
-SPEF at ss_100C_1v60, tt_025C_1v80,              ``make signoff`` (the sign-off run's   built
-ff_n40C_1v95                                     extraction)
-SDC for func and shift                           the constraint sources in ``flow/``    sources only: they read the sign-off's
-                                                                                        port-budget procedures and the chain table, so
-                                                                                        an SDC that stands alone is not written yet
-LEF abstract                                                                            not built
-Liberty at ss_100C_1v60, tt_025C_1v80,                                                  not built
-ff_n40C_1v95
-===============================================  =====================================  ==================================================
+=====================================  ===============================================
+refused write                          when
+=====================================  ===============================================
+coefficient                            the core is running, or the write that released
+                                       the stop has been made and the acknowledge has
+                                       not yet fallen
+shadow-table entry                     the core is running and a swap or the table copy
+                                       after a core reset is pending
+=====================================  ===============================================
 
-Until the Liberty views exist, the chip takes the block's clock latency from
-the routed design's mean arrival at the registers of each clock, which the
-port budgets counted from the mean arrival start at (sign-off run so2 of d4,
-``runs/routing.rst``):
-
-============  ========  ========  ========
-clock         ss (ns)   tt (ns)   ff (ns)
-============  ========  ========  ========
-``clk_core``     3.007     1.708     1.161
-``clk_rx``       1.488     0.856     0.582
-``clk_tx``       1.546     0.893     0.618
-``hclk``         2.676     1.499     1.002
-``clk_pt``       2.469     1.380     0.905
-============  ========  ========  ========
+While the core is stopped (``STATUS.STOP_ACK``) or in reset
+(``STATUS.CORE_RESET``), every access completes OKAY with no wait state, so a
+new beam plan can be loaded with back-to-back writes. The core counts as running
+from the moment ``CORE_RESET`` reads 0. ``hresetn`` alone leaves the
+coefficients, the shadow table and the running core untouched, and clears
+``CTRL``, ``SWAP``, ``ERROR`` and the sticky flags, so a stop or soft reset in
+force ends and the core restarts. After ``hresetn`` rises, the internal reset
+lasts two more ``hclk`` cycles, and a transfer started in them is held in its
+data phase with ``ahb_readyout`` low until the slave is out of reset.
 
 Start-up sequence
 -----------------
@@ -177,8 +308,7 @@ Start-up sequence
    runs from here on.
 3. Check that ``STATUS.CORE_RESET`` reads 1. Write the 128 coefficients
    (``COEF``, 0x000 to 0x1FC) and the 128 shadow-table entries (``TABLE``,
-   0x200 to 0x3FC). While the core is in reset every access completes OKAY
-   without wait states, so the writes may follow back to back.
+   0x200 to 0x3FC), back to back if wanted.
 4. Write 0x3F to ``ERROR`` to clear any flag left from the reset.
 5. Release ``rst_core_n``. The core clears its delay-line and accumulator
    memories (2.8 us), marks both switch halves empty and waits for the next
@@ -195,5 +325,16 @@ Where ``rst_core_n`` cannot be held, the core is held instead by setting
 ``CTRL.STOP`` and waiting for ``STATUS.STOP_ACK`` before step 3, and released by
 clearing ``STOP`` in step 5, as the specification's section Clock stop
 describes. A new routing table can be written to ``TABLE`` while the core runs
-and no swap is pending, and applied by writing 1 to ``SWAP``. It takes effect at a frame boundary and
-``SWAP_PENDING`` falls once it has. New coefficients need the stop.
+and no swap is pending, and applied by writing 1 to ``SWAP``. It takes effect at
+a frame boundary and ``SWAP_PENDING`` falls once it has. New coefficients need
+the stop.
+
+Open points
+-----------
+
+* The SRAM macros have a typical Liberty view only, so every path through them
+  in the timing views rests on that view with a 10% derate.
+* Metal fill and density are unchecked on the block (above).
+* The views, the figures here and ``runs/handoff.rst`` are of d4 and so2, and
+  must be rebuilt with ``make views`` and ``make handoff-report`` on the final
+  layout and its sign-off run.

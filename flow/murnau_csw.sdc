@@ -51,7 +51,11 @@ if {$sdc_mode in {func synthesis}} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+# The block's timing views are written with sdc_port_drivers at 0: their arcs are indexed by the
+# input slew, and a driver named here would be counted into every arc.
+if {![info exists sdc_port_drivers] || $sdc_port_drivers} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # derates, 10% on the SRAM macros, which have only a typical view

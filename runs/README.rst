@@ -116,6 +116,10 @@ layout SDC with the ``tx_fifo.storage``     reading stops: the pattern matches n
 pattern misspelled                          exit status 1
 placement report, ``dly0`` moved 300 um     ``FAIL macros sw0.ram and dly0.ram overlap``,
 east onto ``sw0``                           which stops ``make ci-flow``
+views check, abstract without               refused: ``scan_out[7]`` missing, ``VDD`` on met5,
+``scan_out[7]`` and with ``VDD`` on met5,   the fast clock-to-output above the slow one at
+func views of ss and ff swapped             all 143 outputs, and the test tops' port slacks
+(``make views-selftest``)                   off the block's
 ==========================================  =====================================================
 
 Records
@@ -139,3 +143,5 @@ The runs that decided something:
 * ``routing.rst``: d1 to d4, detailed routing, the timing report that saw no
   wires, and the sign-off runs so1 (of d3) and so2 (of d4, SIGNOFF PASS);
   ``signoff-so2.txt`` holds excerpts of so2, and ``signoff.csv`` its figures.
+* ``handoff.rst``: the figures of the hand-off views of d4 and of so2, written
+  by ``make handoff-report``.

@@ -223,6 +223,15 @@ reason = "HSIZE, HBURST, HPROT and HMASTLOCK are accepted and ignored, the byte 
 registers = ["synthesis_buffer.*", "analysis_mac.*", "synthesis_mac.*", "tx_fifo.*"]
 reason = "two-dimensional arrays are named differently by synthesis and by the check's reader; make equivalence proves these modules"
 
+# hand-off views, written from the routed design by make views and committed in views/
+[[rebuilt]]
+committed = "views/murnau_csw.lef"
+built = "build/flow/views_out/murnau_csw.lef"
+
+[[rebuilt]]
+committed = "views/murnau_csw_*.lib"
+built = "build/flow/views_out/murnau_csw_*.lib"
+
 # crossings of the specification's crossing table, as the netlist names their registers
 [[crossing]]
 scheme = "synchroniser"
