@@ -26,6 +26,12 @@ set_design_rules -same_polarity
 # inferred gates get their test enable from scan_en after the floorplan
 set_clock_gating -cells $::env(CLOCK_GATE_CELL)
 
+# A counting run keeps every module apart but optimises across them, so that each unit's cells can
+# be counted; the netlist for layout is flat.
+if {[info exists ::env(SYNTH_KEEP_UNITS)]} {
+    set_keep_hierarchy -all -across
+}
+
 read_rtl -top $top {*}$::env(RTL_FILES)
 
 # The SDC is read in its synthesis mode, which stops before the crossing bounds, and the five

@@ -13,6 +13,9 @@ endif
 SYNTH_RUN = $(GATESYN) tools/synth.tcl
 SYNTH_VERSION = $(shell $(GATESYN) --version)
 
+# per-unit counts from the report of a synthesis that keeps the units apart
+UNIT_COUNTS = $(PYTHON_EXE) tools/unit_counts.py
+
 # a layout script in a fresh session
 PNR_RUN = $(PNR_EXE) -no_splash -exit
 
