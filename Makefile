@@ -28,7 +28,7 @@ PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/scan_chains.tcl flow/sca
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts grt route signoff ci-flow early check-floorplan check-floorplan-selftest clean FORCE \
+.PHONY: all synth synth-units floorplan place cts grt route signoff ci-flow early check-floorplan check-floorplan-selftest clean FORCE \
 	test-model test-units vectors-check signoff-function four-state four-state-selftest four-state-netlist \
 	scan-shift scan-shift-selftest ci clock-tree-check scan-shift-final four-state-final
 all: place
@@ -67,6 +67,14 @@ $(NETLIST): $(STAMPS)/synth
 	@grep -E '^(cells|registers|area)' $(SYNTH_DIR)/results.txt | tee $(REPORTS)/synth_cells.txt
 
 synth: $(NETLIST)
+
+# cells and registers of each unit, from a synthesis that keeps the units apart (not for layout)
+UNITS_DIR := $(abspath $(BUILD)/synth_units)
+
+synth-units: $(STAMPS)/synth
+	@mkdir -p $(UNITS_DIR) $(REPORTS)
+	$(SYNTH_ENV) SYNTH_DIR=$(UNITS_DIR) SYNTH_KEEP_UNITS=1 $(SYNTH_RUN) > $(UNITS_DIR)/synth.log 2>&1 || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
+	$(UNIT_COUNTS) $(UNITS_DIR)/cells.txt | tee $(REPORTS)/unit_cells.txt
 
 # layout stages in the stock flow, each restarting from the last one's database
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \

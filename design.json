@@ -5,6 +5,7 @@
     "rtl/analysis_buffer.sv",
     "rtl/analysis_mac.sv",
     "rtl/clock_gate.sv",
+    "rtl/coef_store.sv",
     "rtl/commutator.sv",
     "rtl/core_clock_ctrl.sv",
     "rtl/event_handshake.sv",
@@ -27,6 +28,7 @@
     "rtl/sync_cell.sv",
     "rtl/synthesis_buffer.sv",
     "rtl/synthesis_mac.sv",
+    "rtl/table_store.sv",
     "rtl/tx_fifo.sv",
     "rtl/tx_port.sv"
   ],

@@ -185,3 +185,156 @@ Findings
      - Error events cross by a level handshake whose hclk side resets as if
        the level had been seen, so a reset of either side sets no flag.
      - long suite ``flag_resets``; bench run ``hreset``
+
+Storage beside its readers
+--------------------------
+
+The change that puts the coefficient and table storage beside its readers and
+gates the datapath clocks (specification, "Storage beside its readers" and
+"Core clock gate") was reviewed from its description, the specification, the
+interface and the RTL before its RTL was written, and each case below was
+worked through by reading the RTL. The change was made with every fix. G1 was
+found by the unit tests while the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - ``hresetn`` alone while the core waits for its marker after a core
+       reset clears the pending swap, so shadow writes complete OKAY and
+       ``SWAP_PENDING`` reads 0, while the copy at the marker still takes
+       the shadow table unconditionally. A plan rewritten then gives a
+       ``T_0`` that is part old and part new, and a write stored within the
+       crossing bound of the copy edge is sampled while it changes. The
+       fault was already in the register block before the change.
+     - serious
+     - While the core runs and ``ALIGNED`` reads 0, shadow writes are
+       refused and ``SWAP`` and ``STATUS.SWAP_PENDING`` read 1. ``ALIGNED``
+       stays out of the pending state itself, since it crosses apart from
+       the acknowledge and could raise a second request. "Requests that
+       meet" in the interface lists both ``hresetn`` cases.
+     - unit test ``ahb_regs_tb`` (``hresetn`` alone while the core waits
+       for its marker); assertions in ``table_store`` that the shadow table
+       is stable over the copy edge and equals the active table after it.
+       The bench scenario that the review proposes for the ``hreset`` run
+       is not added.
+   * - C2
+     - The synthesis MAC cannot know from its own state one cycle before
+       ``pass_start`` that a pass starts, so a registered read of the first
+       coefficient pair gives tap 0 the pair of the last pass (from idle)
+       or ``{h[3], h[2]}``; a read enable made from ``pass_start`` is a late
+       logic output across the die, and one tied to 1 loads in reset while
+       coefficients are written.
+     - serious
+     - The synthesis buffer's last write (``ready_early``), one cycle
+       before ``pass_start``, starts a second pass counter in the MAC that
+       runs one cycle ahead and issues the reads. Both its flops take the
+       core reset; the read enable and index are their copies without
+       reset for the clock gates.
+     - assertions in ``synthesis_mac`` (the counter runs exactly one cycle
+       ahead, each coefficient register load takes the store's read
+       register, no read from the second edge of a reset on) and in
+       ``coef_store`` (the read register holds the words of its index);
+       bench ``workload``, where most passes start from idle; unit core
+       cases
+   * - C3
+     - Registering ``copy`` for the clock gates of the active table moves
+       the copy one cycle later, so the first read of beam 0, block 4F, for
+       subchannel 0 takes the old table and the rest of the frame the new
+       one.
+     - minor
+     - ``copy`` stays combinational, in the same cycle. The active table's
+       load enable is the same expression made from copies without reset of
+       ``table_load``, ``read_start`` and the acknowledge, with the request
+       synchronizer now without reset, so that synthesis gates it.
+     - assertions in ``frame_switch`` (the copy for the store equals
+       ``copy``) and in ``table_store`` (no copy while reading, the entry
+       read equals the active word); bench ``swap`` (entry 0 differs
+       between the tables). The clock-gating checks of the placed run are
+       not read yet.
+   * - C4
+     - The tightest port path, ``ahb_addr`` through the read multiplexer
+       into ``ahb_rdata`` (+0.875 ns of 8.4 ns in run p4), now runs through
+       two stores that are placed beside their core readers, and a few
+       hundred um of route can use up the margin.
+     - minor
+     - None in the RTL yet. The path is checked at the first placement with
+       both stores placed; if it fails, the transfer's word is registered
+       at the end of the address phase and the stores are read in the data
+       phase.
+     - synthesis estimate of run s4: +0.348 ns from ``ahb_sel`` into
+       ``ahb_rdata`` (s3: +0.447 ns); the placed timing report is open
+   * - C5
+     - The statement that the first read after a release samples words
+       stable for the synchronizer delay is wrong: a coefficient write can be
+       stored up to five ``hclk`` cycles after the core reset is released.
+     - none
+     - The specification's crossing section now gives the real bound: the
+       last write lands within about 100 ns of the release, and no read or
+       copy comes before the 2.84 us memory clear and the alignment.
+     - assertions in ``coef_store`` and ``table_store`` that no word read or
+       copied changes over the core edges around the read or copy. The
+       directed bench case with writes until ``CORE_RESET`` reads 0 is not
+       added.
+   * - C6
+     - A core reset asserted at any phase may fall in the enable latch
+       window of a read or copy gate, which can load part of a read register
+       or the active table.
+     - none
+     - No change. The memory clear and the copy at alignment rewrite the
+       whole active table, and each read register is reloaded, before
+       anything uses them.
+     - assertion in ``murnau_csw`` that the switch is read only once aligned,
+       so after the copy at the marker; bench ``resets`` and
+       ``reset_sweep``
+   * - C7
+     - A reset on the stores' storage or active table, or ``hrst_n`` on
+       either, would change the routing or coefficients under a running core
+       (against R11).
+     - none
+     - Storage, active table and read registers take no reset, and nothing
+       in the stores takes ``hrst_n``. The 72 read-register flops stay
+       unknown until their first read; they are inner outputs, so the block
+       outputs stay known.
+     - four-state run on the RTL; bench ``hreset`` and ``resets``
+   * - C8
+     - Moving an enable one stage earlier is a sequential change that a
+       combinational proof does not cover, and for ``write_accept`` and the
+       head loads it would change which pointer sample decides full or empty.
+     - minor
+     - No enable is moved. The copies without reset take the same next state
+       as their originals, and the FIFO storage is written under copies of the
+       pointers that decide full, taking the same samples. The head registers
+       and ``rx_word`` keep their enable multiplexers.
+     - assertions in every unit that each copy equals its original outside
+       reset, and that every accepted FIFO word is stored; bench ``full``,
+       ``reset_sweep`` and ``tx_offset``; unit tests ``rx_fifo_tb`` and
+       ``tx_fifo_tb``
+   * - C9
+     - The crossing bounds name ``ahb_regs.coef`` and
+       ``ahb_regs.shadow_table``, which no longer exist, and the
+       specification still describes the old storage and gate counts.
+     - minor
+     - The crossing bounds and the sign-off crossings name the stores'
+       storage, with the transmit storage under its beam's block; the
+       specification's storage, crossing and clock gate sections are
+       rewritten.
+     - sign-off ``constrained`` and ``crossings`` checks of the next layout
+   * - G1
+     - With the receive storage written under a copy of ``write_valid``
+       that simply followed ``rx_valid``, words were stored into slot 0
+       during a receive reset, while the core could still read that slot
+       before it had seen the reset: the core read words that were never
+       accepted.
+     - serious
+     - The copy takes the receive reset as data, so nothing is stored while
+       the receive side is in reset. After it the write pointer is at slot 0
+       and the core side has cleared its read side.
+     - unit test ``rx_fifo_tb`` (seed 2, ``+config=1``, failed before the
+       fix); assertion in ``rx_fifo`` that the copy equals ``write_valid``

@@ -88,7 +88,8 @@ coefficient                            the core is running, or the write that re
                                        the stop has been made and the acknowledge has
                                        not yet fallen
 shadow-table entry                     the core is running and a swap or the table copy
-                                       after a core reset is pending
+                                       after a core reset is pending, or the core is
+                                       running and not yet aligned
 =====================================  ===============================================
 
 The core counts as running from the moment ``STATUS.CORE_RESET`` reads 0.
@@ -143,9 +144,11 @@ alone leaves them and the running core untouched. ``CTRL``, ``SWAP`` and
 ``ERROR`` reset to zero on ``hresetn``.
 
 ``SWAP_PENDING`` is set by a swap request and by every core reset, and falls
-when the core acknowledges the table copy. ``CORE_RESET`` is the core's
-internal reset as seen on ``hclk``, and ``ALIGNED`` the core's alignment to
-input frames.
+when the core acknowledges the table copy. It also reads 1 while the core runs
+and ``ALIGNED`` reads 0, because the core copies the shadow table at the
+alignment marker whether or not a request is still pending. ``CORE_RESET`` is
+the core's internal reset as seen on ``hclk``, and ``ALIGNED`` the core's
+alignment to input frames.
 
 Requests that meet
 ------------------
@@ -168,6 +171,12 @@ in the next cycles                              with the releasing write
 ``hresetn`` alone                               core keeps running; sticky flags and ``CTRL`` clear,
                                                 so a stop or soft reset in force ends and the core
                                                 restarts
+``hresetn`` alone while a swap is pending       the request is cancelled, and ``SWAP_PENDING``
+                                                reads 0 afterwards (while the core is aligned);
+                                                the swap may or may not have taken place
+``hresetn`` alone while the core waits for      shadow writes are still refused and
+its marker                                      ``SWAP_PENDING`` reads 1 until ``ALIGNED`` reads 1,
+                                                so the copy at the marker takes a complete table
 ``rst_tx_n`` alone                              transmission restarts at the next output frame
 ``rst_rx_n`` alone                              core restarts as after ``rst_core_n``
 first access after each reset ends              served as usual; see the note on ``hresetn``

@@ -290,6 +290,64 @@ After a core reset the core writes zero to all 256 addresses of ``dly0``,
 ``dly1``, ``acc0`` and ``acc1`` (256 cycles, 2.8 us), marks both switch halves
 empty, discards receive FIFO words, and then waits for the marker.
 
+Coefficient and table storage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coefficients and both routing tables are flip-flops, kept in two units
+that each hold their storage together with its read multiplexers. The register
+block decides every access and its refusal, registers an accepted write at the
+end of its data phase, and passes it to both units one ``hclk`` cycle later
+(``storage_pending``, ``storage_word``, ``storage_data``). Each unit decodes its
+own words. For an AHB read the register block sends the transfer's word and
+takes back the selected word, ahead of its own forwarding of the write in its
+data phase and of the pending storage write.
+
+=================  ========  ==========================================  =========================================
+unit, storage      clock     contents                                    read ports
+=================  ========  ==========================================  =========================================
+``coef_store``     ``hclk``  128 words of 16 bits, word ``w`` holds      AHB (``hclk``): 128:1 of 16 bits;
+``storage``                  ``h[w]``, no reset                          two core ports (``clk_core``), one for
+                                                                         each MAC, 64:1 of 32 bits into a read
+                                                                         register
+``table_store``    ``hclk``  128 entries of 8 bits, no reset             AHB (``hclk``): 128:1 of 8 bits
+``shadow``
+``table_store``    core      128 entries of 8 bits, no reset, loaded     core (``clk_core``): 128:1 of 8 bits into
+``active``                   from the shadow table in one cycle           a read register
+                             under ``copy``
+=================  ========  ==========================================  =========================================
+
+A core read port of ``coef_store`` takes a read enable and the 6-bit index
+``{r, i}`` and registers the pair ``{h[32r + 2i + 1], h[32r + 2i]}``. Each MAC
+issues its index one cycle ahead of the tap that uses it and loads its own
+coefficient register beside its multipliers from the store's read register, so
+every wire between the store and a MAC runs from a register to a register and
+the coefficient reaches the multipliers in the same cycle as an in-place read
+would. The synthesis MAC knows a pass one cycle before ``pass_start`` from the
+synthesis buffer's last write, and runs a second pass counter that far ahead
+for its reads. The switch's table read port takes the read enable and
+``{beam, subchannel}`` and registers the entry, with the latency of the entry
+register that it replaces.
+
+``copy`` is made in ``frame_switch``, as given under Switch and routing table,
+and is the only signal that the table copy needs besides the clock; the 1,024
+copy wires stay inside ``table_store``. The swap handshake (request
+synchronizer and acknowledge) stays in ``frame_switch``.
+
+Storage beside its readers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In every layout up to d4 the 2,048 coefficient bits and the 1,024 shadow-table
+bits lay in the register block and reached the central band as parallel wires:
+every coefficient bit ran to the 64:1 coefficient multiplexers of both MACs, and
+every shadow-table bit to the active table inside the switch. These 3,072 wires
+filled the band. Global routing of run r20 ended 44 tracks over the adjusted
+capacity with a peak of 99%, and the outline grew to 2182 x 1654 um against the
+2142 x 1434 um that the first synthesis sized. With the multiplexers in the
+stores only the selected words cross: 2 x 7 enable and index wires and 2 x 32
+read bits for the coefficients, and 9 wires (copy, read enable and index) and 8
+entry bits for the table. Function at the ports, the latency of every output
+and the register map are unchanged.
+
 Clocks
 ------
 
@@ -383,13 +441,32 @@ rx              core          receive FIFO Gray pointer, words               syn
 core            tx            transmit FIFO Gray pointers, words             synchronizer, qualified
 hclk            core (free)   stop request                                   synchronizer
 hclk            core          software reset into the core reset             reset
-hclk            core          swap request, shadow table copied in a cycle   synchronizer, qualified
-hclk            core          coefficients, written only while held          static
+hclk            core          swap request; shadow table (``table_store``)   synchronizer, qualified
+                              copied into the active table beside it in
+                              one cycle
+hclk            core          coefficients (``coef_store``) into the two     static
+                              MAC read registers of the store
 core            hclk          stop acknowledge, core reset status, swap
                               acknowledge, aligned status                    synchronizer
 core, rx, tx    hclk          error events                                   level handshake
 rx, core, tx    far side      FIFO resets                                    synchronizer, clear
 ==============  ============  =============================================  ==========================
+
+The shadow table is stable when copied. Shadow writes are refused from the
+data phase of a swap request until its acknowledge has crossed back, and from
+the release of a core reset until the core is aligned, the copy at the marker
+included (Murnau-CSW interface, "AHB-Lite slave"). An accepted write then
+needs two more ``hclk`` cycles to reach storage.
+
+The coefficients are static for the core. ``CORE_RESET`` is the core reset seen
+through two ``hclk`` flops, so a write decided in the last cycle in which it
+reads 1 is stored up to five ``hclk`` cycles (about 100 ns) after the core reset
+has been released. No read register loads and no copy is made until the memory
+clear of 256 core cycles (2.84 us) and the alignment that follow every core
+reset, so every word read has been stable for more than 2.7 us. While the core
+is stopped its clock is off at the root gate, and in reset the MACs' read
+sequencers are held, so the read registers load nothing while coefficients are
+written.
 
 An error event is a level that the source holds until the ``hclk`` side has
 seen it and returned an acknowledge, so that neither a short pulse nor a reset
@@ -630,6 +707,10 @@ macros                           six at 4 mW                                    
 total                                                                                        about 100
 ===============================  ==========================================================  ==========
 
+From run s4 on, 1,219 gates below the root gate hold every datapath bank while
+it does not load, so the register clock power of the core falls with the
+banks' activity. The estimate above is of run s3 and was not made again.
+
 That is 56 mA, of which 42 mA flows through the standard-cell rows, 27 mA/mm²
 over their 1.55 mm² on average. The estimate takes twice that, 55 mA/mm²,
 everywhere, to cover the datapath's dense areas.
@@ -686,10 +767,39 @@ domain and the six macros are clocked through it, and sixteen flops of the
 clock control (the stop synchronizer, the free-running reset synchronizers,
 the gate enable and the restart count) stay on the free-running clock. The tree
 is built from the gate's output, and the insertion is counted from the pin
-through the gate. In the register file synthesis puts a clock gate
-(``sdlclkp_1``) on each coefficient and table word, 385 in all on ``hclk``. The
-core datapath keeps its enable multiplexers. Every gate's test enable is
-``scan_en``.
+through the gate.
+
+Below it synthesis puts a clock gate (``sdlclkp_1``) in front of every
+register bank of the datapath whose RTL has a load enable: 1,219 gates for
+11,597 bits in run s4, 11 of them keeping a multiplexer. Every gate's test
+enable is ``scan_en``, and no gate's enable comes from another clock domain.
+The insertion target of the core clock counts from the pin through both gate
+levels.
+
+Synthesis gates no register whose enable comes from a flop with an
+asynchronous clear that it can neither time nor take for a reset pin, and the
+core reset is such a clear, since it is made from the pin, the software reset
+on ``hclk``, the receive reset and the stop hold. Every load enable of a bank
+is therefore a flop without reset that takes the same next-state value as the
+control flop it stands for (the ``*_gate`` flops). The two agree from the first
+clock edge of a reset on, which assertions check, and a bank that loads once
+more at the edge where a reset arrives holds nothing that is read before it is
+written again. The FIFO storage is written under such copies of the write
+pointer and of the pointers that decide full, which take the same samples as
+their originals. These banks keep their enable multiplexers:
+
+==================================  =====  ===================================================
+registers                           bits   reason
+==================================  =====  ===================================================
+``commutator`` hold queue and       216    enables decided in the same cycle by the interlock
+delay-line write registers                 from the receive word and the beam locks
+``tx_fifo`` head registers,         223    loads qualified by the synchronized write pointer,
+``rx_fifo.rx_word``                        which are left as they are
+``ahb_regs`` port and write         68     hclk port registers whose enables come from the
+registers                                  transfer hold on ``hresetn``
+control registers of up to 9 bits   311    control state, whose enables come from flops with a
+                                           reset; a gate on so few bits saves little
+==================================  =====  ===================================================
 
 Core stage
 ~~~~~~~~~~
@@ -743,8 +853,9 @@ Crossings and ports
 The crossing bound of 10 ns is below the shortest period of any reading clock
 (11.111 ns). It applies at the first stage of every data synchronizer, at the
 clears of the core reset synchronizers from ``clk_rx`` and ``hclk``, to the
-FIFO words read on the far clock, to the coefficients and shadow table read on
-``clk_core``, and to every path from a reset pin.
+FIFO words read on the far clock, to the coefficient and shadow-table words
+read by the stores' core registers on ``clk_core``, and to every path from a
+reset pin.
 
 Every port is driven by a ``buf_2`` and loaded with 20 fF. Port budgets count
 either from the clock's edge at its block pin, for the sample buses of the

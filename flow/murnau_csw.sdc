@@ -145,8 +145,8 @@ crossing [get_clocks {clk_rx hclk}] [matching [get_pins {core_clock_ctrl.restart
 
 # FIFO words, read on the far clock from storage written on the near one
 crossing [matching [get_cells {rx_fifo.storage[*}] rx_fifo.storage] [get_clocks clk_core]
-crossing [matching [get_cells {tx_fifo.storage[*}] tx_fifo.storage] [get_clocks clk_tx]
+crossing [matching [get_cells {tx_fifo.fifo[*].storage[*}] tx_fifo.storage] [get_clocks clk_tx]
 
 # coefficients, written only while the core is held, and the shadow table, copied once a swap
-# request has crossed, both on hclk and read by the core
-crossing [matching [get_cells {ahb_regs.coef[* ahb_regs.shadow_table[*}] "coefficients and shadow table"] [get_clocks clk_core]
+# request has crossed, both on hclk and read by the stores' core registers
+crossing [matching [get_cells {coef_store.storage[* table_store.shadow[*}] "coefficients and shadow table"] [get_clocks clk_core]

@@ -20,8 +20,12 @@ module ahb_regs (
     output logic          ahb_readyout,
     output logic          ahb_resp,
 
-    output logic [2047:0] coef,
-    output logic [1023:0] shadow_table,
+    output logic          storage_pending,
+    output logic [9:0]    storage_word,
+    output logic [15:0]   storage_data,
+    output logic [6:0]    read_word,
+    input  logic [15:0]   coef_read_data,
+    input  logic [7:0]    table_read_data,
     output logic          stop,
     output logic          soft_reset,
     output logic          swap_request,
@@ -54,9 +58,6 @@ module ahb_regs (
     logic        refused;
     logic        write_pending;
     logic [9:0]  write_word;
-    logic        storage_pending;
-    logic [9:0]  storage_word;
-    logic [15:0] storage_data;
     logic [15:0] forward_data;
     logic [31:0] read_value;
 
@@ -69,6 +70,7 @@ module ahb_regs (
     logic        release_pending_next;
     logic        swap_pending;
     logic        swap_pending_next;
+    logic        swap_shown;
     logic        coef_locked;
     logic        table_locked;
     logic [5:0]  error_flags;
@@ -186,9 +188,15 @@ module ahb_regs (
     // the table copy after every core reset counts as a pending swap
     assign swap_pending_next = core_reset || swap_write || (swap_pending && !(swap_request && swap_done));
 
+    // The shadow table also stays locked while the core runs unaligned, because the copy at the
+    // marker follows without a request after hresetn alone has cleared the pending swap. ALIGNED
+    // stays out of swap_pending_next, since it crosses apart from the acknowledge and could raise
+    // a second request.
+    assign swap_shown = swap_pending_next || !aligned;
+
     // refusals
     assign coef_locked = !core_reset || release_pending_next;
-    assign table_locked = !core_reset && swap_pending_next;
+    assign table_locked = !core_reset && swap_shown;
     assign refused = decide && decide_write && ((decide_word[9:7] == 3'd0 && coef_locked) || (decide_word[9:7] == 3'd1 && table_locked));
 
     // read data, with the write whose data phase ends now and the storage write of the cycle
@@ -199,11 +207,13 @@ module ahb_regs (
         end else if (storage_pending && storage_word == decide_word) begin
             forward_data = storage_data;
         end else if (decide_word[7]) begin
-            forward_data = {8'd0, shadow_table[8*decide_word[6:0] +: 8]};
+            forward_data = {8'd0, table_read_data};
         end else begin
-            forward_data = coef[16*decide_word[6:0] +: 16];
+            forward_data = coef_read_data;
         end
     end
+
+    assign read_word = decide_word[6:0];
 
     always_comb begin
         read_value = 32'd0;
@@ -213,8 +223,8 @@ module ahb_regs (
             default: begin
                 case (decide_word)
                     CTRL_WORD: read_value[1:0] = {soft_reset_next, stop_next};
-                    SWAP_WORD: read_value[0] = swap_pending_next;
-                    STATUS_WORD: read_value[3:0] = {aligned, swap_pending_next, core_reset, stop_ack};
+                    SWAP_WORD: read_value[0] = swap_shown;
+                    STATUS_WORD: read_value[3:0] = {aligned, swap_shown, core_reset, stop_ack};
                     ERROR_WORD: read_value[5:0] = error_next;
                     ID_WORD: read_value = ID_VALUE;
                     LEVELS_WORD: read_value = {3'd0, tx_low, 3'd0, tx_high, 5'd0, hold_high, 3'd0, rx_high};
@@ -289,26 +299,15 @@ module ahb_regs (
         end
     end
 
-    // coefficients and shadow table, without reset
-    // A write is registered at the end of its data phase and stored one cycle later, so that
-    // ahb_wdata reaches a few port registers and not every storage flop. The registers have no
-    // reset, so a write completed just before hresetn is still stored.
+    // coefficient and shadow writes, without reset
+    // A write is registered at the end of its data phase and stored in coef_store or table_store
+    // one cycle later, so that ahb_wdata reaches a few port registers and not every storage flop.
+    // These registers have no reset, so a write completed just before hresetn is still stored.
     always_ff @(posedge hclk) begin
         storage_pending <= write_pending && write_word[9:8] == 2'b00;
         if (write_pending) begin
             storage_word <= write_word;
             storage_data <= ahb_wdata[15:0];
-        end
-    end
-
-    always_ff @(posedge hclk) begin
-        for (int index = 0; index < 128; index++) begin
-            if (storage_pending && storage_word == 10'(index)) begin
-                coef[16*index +: 16] <= storage_data;
-            end
-            if (storage_pending && storage_word == 10'(128 + index)) begin
-                shadow_table[8*index +: 8] <= storage_data[7:0];
-            end
         end
     end
 

@@ -22,6 +22,7 @@ module commutator (
     output logic [31:0] dly1_write_data,
 
     output logic        clear_active,
+    output logic        clear_gate,
     output logic [7:0]  clear_address,
 
     output logic        block_valid,
@@ -30,6 +31,7 @@ module commutator (
 
     output logic        aligned,
     output logic        table_load,
+    output logic        table_load_gate,
 
     output logic        rx_order_error,
     output logic        rx_marker_error,
@@ -40,6 +42,7 @@ module commutator (
     localparam int HOLD_DEPTH = 4;
 
     logic [8:0]  clear_count;
+    logic [8:0]  clear_count_next;
     logic        clearing;
     logic [8:0]  sample_count;
     logic        past_history;
@@ -135,21 +138,27 @@ module commutator (
     assign write_block = write_position[6:4] - {2'b00, write_beam != 2'd0};
 
     // memory clear after reset, of both delay lines here and of both accumulators in synthesis_mac
+    assign clear_count_next = clearing ? clear_count + 9'd1 : clear_count;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             clear_count <= 9'd0;
             aligned <= 1'b0;
             table_load <= 1'b0;
         end else begin
-            if (clearing) begin
-                clear_count <= clear_count + 9'd1;
-            end
+            clear_count <= clear_count_next;
             table_load <= 1'b0;
             if (word_is_sample && !aligned) begin
                 aligned <= 1'b1;
                 table_load <= 1'b1;
             end
         end
+    end
+
+    // clear_active and table_load without reset, for the clock gates of their readers
+    always_ff @(posedge clk) begin
+        clear_gate <= !clear_count_next[8];
+        table_load_gate <= word_is_sample && !aligned;
     end
 
     // stream position and input checks
@@ -274,6 +283,7 @@ module commutator (
 
     // port checks
     assert property (@(posedge clk) disable iff (!rst_n) !(clearing && write_valid));
+    assert property (@(posedge clk) disable iff (!rst_n) clear_gate == clear_active && table_load_gate == table_load);
     assert property (@(posedge clk) disable iff (!rst_n) !(drain && direct));
     assert property (@(posedge clk) disable iff (!rst_n) !(write_completes && locked_late[write_beam]));
     assert property (@(posedge clk) disable iff (!rst_n) !(release_valid && !locked_late[release_beam]));

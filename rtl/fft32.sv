@@ -10,12 +10,16 @@ module fft32 #(
     input  logic signed [15:0]   in_real,
     input  logic signed [15:0]   in_imag,
     output logic                 out_valid,
+    output logic                 out_gate,
     output logic [4:0]           out_index,
     output logic                 out_inverse,
     output logic [TAG_WIDTH-1:0] out_tag,
     output logic signed [15:0]   out_real,
     output logic signed [15:0]   out_imag
 );
+
+    // only the last stage's out_gate is read
+    logic [3:0] unused_gate;
 
     // the output word at position 0 comes this many cycles after the input word with index 0:
     // input register 1, stages 17 + 9 + 5 + 3 + 2, quarter rotations 2, twiddles 3 + 3
@@ -76,6 +80,7 @@ module fft32 #(
         .in_real     (input_real),
         .in_imag     (input_imag),
         .out_valid   (stage1_valid),
+        .out_gate    (unused_gate[0]),
         .out_index   (stage1_index),
         .out_inverse (stage1_inverse),
         .out_tag     (stage1_tag),
@@ -132,6 +137,7 @@ module fft32 #(
         .in_real     (rotate1_real),
         .in_imag     (rotate1_imag),
         .out_valid   (stage2_valid),
+        .out_gate    (unused_gate[1]),
         .out_index   (stage2_index),
         .out_inverse (stage2_inverse),
         .out_tag     (stage2_tag),
@@ -187,6 +193,7 @@ module fft32 #(
         .in_real     (twiddle32_real),
         .in_imag     (twiddle32_imag),
         .out_valid   (stage3_valid),
+        .out_gate    (unused_gate[2]),
         .out_index   (stage3_index),
         .out_inverse (stage3_inverse),
         .out_tag     (stage3_tag),
@@ -243,6 +250,7 @@ module fft32 #(
         .in_real     (rotate3_real),
         .in_imag     (rotate3_imag),
         .out_valid   (stage4_valid),
+        .out_gate    (unused_gate[3]),
         .out_index   (stage4_index),
         .out_inverse (stage4_inverse),
         .out_tag     (stage4_tag),
@@ -293,6 +301,7 @@ module fft32 #(
         .in_real     (twiddle8_real),
         .in_imag     (twiddle8_imag),
         .out_valid   (out_valid),
+        .out_gate    (out_gate),
         .out_index   (position),
         .out_inverse (out_inverse),
         .out_tag     (out_tag),

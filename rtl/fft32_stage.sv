@@ -11,6 +11,7 @@ module fft32_stage #(
     input  logic signed [15:0]   in_real,
     input  logic signed [15:0]   in_imag,
     output logic                 out_valid,
+    output logic                 out_gate,
     output logic [4:0]           out_index,
     output logic                 out_inverse,
     output logic [TAG_WIDTH-1:0] out_tag,
@@ -82,6 +83,11 @@ module fft32_stage #(
             delay_valid[0] <= in_valid;
             out_valid <= delay_valid[SPAN-1];
         end
+    end
+
+    // out_valid without reset, for the clock gates of the reader
+    always_ff @(posedge clk) begin
+        out_gate <= delay_valid[SPAN-1];
     end
 
     always_ff @(posedge clk) begin

@@ -73,6 +73,7 @@ module murnau_csw (
 
     // receive
     logic          rx_write_valid;
+    logic          rx_write_gate;
     logic [26:0]   rx_write_word;
     logic          rx_overflow;
     logic          rx_word_valid;
@@ -90,6 +91,7 @@ module murnau_csw (
         .rx_frame    (rx_frame),
         .rx_rst_n    (rx_rst_n),
         .write_valid (rx_write_valid),
+        .write_gate  (rx_write_gate),
         .write_word  (rx_write_word)
     );
 
@@ -97,6 +99,7 @@ module murnau_csw (
         .clk_rx        (clk_rx),
         .rx_rst_n      (rx_rst_n),
         .write_valid   (rx_write_valid),
+        .write_gate    (rx_write_gate),
         .write_word    (rx_write_word),
         .rx_overflow   (rx_overflow),
         .clk_core      (clk_core_gated),
@@ -108,8 +111,12 @@ module murnau_csw (
     );
 
     // registers
-    logic [2047:0] coef;
-    logic [1023:0] shadow_table;
+    logic          storage_pending;
+    logic [9:0]    storage_word;
+    logic [15:0]   storage_data;
+    logic [6:0]    read_word;
+    logic [15:0]   coef_read_data;
+    logic [7:0]    table_read_data;
     logic          swap_request;
     logic          swap_acknowledge;
     logic          aligned;
@@ -136,8 +143,12 @@ module murnau_csw (
         .ahb_rdata        (ahb_rdata),
         .ahb_readyout     (ahb_readyout),
         .ahb_resp         (ahb_resp),
-        .coef             (coef),
-        .shadow_table     (shadow_table),
+        .storage_pending  (storage_pending),
+        .storage_word     (storage_word),
+        .storage_data     (storage_data),
+        .read_word        (read_word),
+        .coef_read_data   (coef_read_data),
+        .table_read_data  (table_read_data),
         .stop             (stop),
         .soft_reset       (soft_reset),
         .swap_request     (swap_request),
@@ -154,6 +165,7 @@ module murnau_csw (
 
     // core
     logic          tx_write;
+    logic          tx_write_gate;
     logic [1:0]    tx_write_beam;
     logic [48:0]   tx_write_data;
     logic          rx_order_error;
@@ -180,6 +192,7 @@ module murnau_csw (
     logic [31:0]   acc0_read_data, acc1_read_data;
 
     logic          clear_active;
+    logic          clear_gate;
     logic [7:0]    clear_address;
     logic          release_valid;
     logic          release_final;
@@ -190,6 +203,17 @@ module murnau_csw (
     logic [1:0]    block_beam;
     logic [2:0]    block_index;
     logic          table_load;
+    logic          table_load_gate;
+    logic          table_copy;
+    logic          table_read_enable;
+    logic [6:0]    table_read_index;
+    logic [7:0]    table_entry;
+    logic          analysis_coef_enable;
+    logic [5:0]    analysis_coef_index;
+    logic [31:0]   analysis_coef_pair;
+    logic          synthesis_coef_enable;
+    logic [5:0]    synthesis_coef_index;
+    logic [31:0]   synthesis_coef_pair;
     logic          slot_start;
     logic [1:0]    slot_beam;
     logic [2:0]    slot_block;
@@ -200,6 +224,7 @@ module murnau_csw (
     logic [4:0]    buffer_read_index;
     logic [31:0]   buffer_read_data;
     logic          switch_read_start;
+    logic          switch_read_start_gate;
     logic [1:0]    switch_read_beam;
     logic [2:0]    switch_read_block;
     logic          feed_valid;
@@ -209,10 +234,10 @@ module murnau_csw (
     logic          fft_in_valid, fft_in_inverse;
     logic [4:0]    fft_in_index, fft_in_tag;
     logic [15:0]   fft_in_real, fft_in_imag;
-    logic          fft_out_valid, fft_out_inverse;
+    logic          fft_out_valid, fft_out_gate, fft_out_inverse;
     logic [4:0]    fft_out_index, fft_out_tag;
     logic [15:0]   fft_out_real, fft_out_imag;
-    logic          pass_start, pass_bank;
+    logic          pass_early, pass_start, pass_bank;
     logic [1:0]    pass_beam;
     logic [2:0]    pass_block;
     logic          synthesis_read_enable, synthesis_read_bank;
@@ -237,12 +262,14 @@ module murnau_csw (
         .dly1_write_address (dly1_write_address),
         .dly1_write_data    (dly1_write_data),
         .clear_active       (clear_active),
+        .clear_gate         (clear_gate),
         .clear_address      (clear_address),
         .block_valid        (block_valid),
         .block_beam         (block_beam),
         .block_index        (block_index),
         .aligned            (aligned),
         .table_load         (table_load),
+        .table_load_gate    (table_load_gate),
         .rx_order_error     (rx_order_error),
         .rx_marker_error    (rx_marker_error),
         .hold_overflow      (hold_overflow),
@@ -264,6 +291,7 @@ module murnau_csw (
         .buffer_read_index  (buffer_read_index),
         .buffer_read_data   (buffer_read_data),
         .switch_read_start  (switch_read_start),
+        .switch_read_start_gate (switch_read_start_gate),
         .switch_read_beam   (switch_read_beam),
         .switch_read_block  (switch_read_block),
         .inverse_valid      (feed_valid),
@@ -285,7 +313,9 @@ module murnau_csw (
         .slot_start        (slot_start),
         .slot_beam         (slot_beam),
         .slot_block        (slot_block),
-        .coef              (coef),
+        .coef_read_enable  (analysis_coef_enable),
+        .coef_read_index   (analysis_coef_index),
+        .coef_read_pair    (analysis_coef_pair),
         .dly0_read_enable  (dly0_read_enable),
         .dly0_read_address (dly0_read_address),
         .dly0_read_data    (dly0_read_data),
@@ -324,6 +354,7 @@ module murnau_csw (
         .in_real     (fft_in_real),
         .in_imag     (fft_in_imag),
         .out_valid   (fft_out_valid),
+        .out_gate    (fft_out_gate),
         .out_index   (fft_out_index),
         .out_inverse (fft_out_inverse),
         .out_tag     (fft_out_tag),
@@ -334,11 +365,16 @@ module murnau_csw (
     frame_switch frame_switch (
         .clk               (clk_core_gated),
         .rst_n             (core_rst_n),
-        .shadow_table      (shadow_table),
         .swap_request      (swap_request),
         .swap_acknowledge  (swap_acknowledge),
         .table_load        (table_load),
+        .table_load_gate   (table_load_gate),
+        .table_copy        (table_copy),
+        .table_read_enable (table_read_enable),
+        .table_read_index  (table_read_index),
+        .table_entry       (table_entry),
         .fft_out_valid     (fft_out_valid),
+        .fft_out_gate      (fft_out_gate),
         .fft_out_inverse   (fft_out_inverse),
         .fft_out_index     (fft_out_index),
         .fft_out_tag       (fft_out_tag),
@@ -351,6 +387,7 @@ module murnau_csw (
         .sw1_write_address (sw1_write_address),
         .sw1_write_data    (sw1_write_data),
         .read_start        (switch_read_start),
+        .read_start_gate   (switch_read_start_gate),
         .read_beam         (switch_read_beam),
         .read_block        (switch_read_block),
         .sw0_read_enable   (sw0_read_enable),
@@ -370,11 +407,13 @@ module murnau_csw (
         .clk             (clk_core_gated),
         .rst_n           (core_rst_n),
         .fft_out_valid   (fft_out_valid),
+        .fft_out_gate    (fft_out_gate),
         .fft_out_inverse (fft_out_inverse),
         .fft_out_index   (fft_out_index),
         .fft_out_tag     (fft_out_tag),
         .fft_out_real    (fft_out_real),
         .fft_out_imag    (fft_out_imag),
+        .ready_early     (pass_early),
         .ready           (pass_start),
         .ready_bank      (pass_bank),
         .ready_beam      (pass_beam),
@@ -389,6 +428,7 @@ module murnau_csw (
     synthesis_mac synthesis_mac (
         .clk                (clk_core_gated),
         .rst_n              (core_rst_n),
+        .pass_early         (pass_early),
         .pass_start         (pass_start),
         .pass_bank          (pass_bank),
         .pass_beam          (pass_beam),
@@ -398,8 +438,11 @@ module murnau_csw (
         .buffer_read_pair   (synthesis_read_pair),
         .buffer_read_even   (synthesis_read_even),
         .buffer_read_odd    (synthesis_read_odd),
-        .coef               (coef),
+        .coef_read_enable   (synthesis_coef_enable),
+        .coef_read_index    (synthesis_coef_index),
+        .coef_read_pair     (synthesis_coef_pair),
         .clear_active       (clear_active),
+        .clear_gate         (clear_gate),
         .clear_address      (clear_address),
         .acc0_read_enable   (acc0_read_enable),
         .acc0_read_address  (acc0_read_address),
@@ -414,9 +457,46 @@ module murnau_csw (
         .acc1_write_address (acc1_write_address),
         .acc1_write_data    (acc1_write_data),
         .tx_write           (tx_write),
+        .tx_write_gate      (tx_write_gate),
         .tx_write_beam      (tx_write_beam),
         .tx_write_data      (tx_write_data)
     );
+
+    // coefficient and table storage, each beside its readers
+    coef_store coef_store (
+        .hclk                  (hclk),
+        .storage_pending       (storage_pending),
+        .storage_word          (storage_word),
+        .storage_data          (storage_data),
+        .ahb_read_word         (read_word),
+        .ahb_read_data         (coef_read_data),
+        .clk                   (clk_core_gated),
+        .rst_n                 (core_rst_n),
+        .analysis_read_enable  (analysis_coef_enable),
+        .analysis_read_index   (analysis_coef_index),
+        .analysis_read_pair    (analysis_coef_pair),
+        .synthesis_read_enable (synthesis_coef_enable),
+        .synthesis_read_index  (synthesis_coef_index),
+        .synthesis_read_pair   (synthesis_coef_pair)
+    );
+
+    table_store table_store (
+        .hclk            (hclk),
+        .storage_pending (storage_pending),
+        .storage_word    (storage_word),
+        .storage_data    (storage_data[7:0]),
+        .ahb_read_word   (read_word),
+        .ahb_read_data   (table_read_data),
+        .clk             (clk_core_gated),
+        .rst_n           (core_rst_n),
+        .copy            (table_copy),
+        .read_enable     (table_read_enable),
+        .read_index      (table_read_index),
+        .entry           (table_entry)
+    );
+
+    // the active table is read only after the copy at alignment
+    assert property (@(posedge clk_core_gated) disable iff (!core_rst_n) switch_read_start |-> aligned);
 
     // memories
     sram_256x32 dly0 (
@@ -498,6 +578,7 @@ module murnau_csw (
         .clk_core      (clk_core_gated),
         .core_rst_n    (core_rst_n),
         .tx_write      (tx_write),
+        .tx_write_gate (tx_write_gate),
         .tx_write_beam (tx_write_beam),
         .tx_write_data (tx_write_data),
         .tx_full       (),

@@ -1,8 +1,11 @@
 module rotator (
     input  logic        clk,
+    // the reset also disables the assertion
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        rst_n,
 
     input  logic        in_valid,
+    input  logic        in_gate,
     input  logic [4:0]  in_subchannel,
     input  logic [1:0]  in_beam,
     input  logic [2:0]  in_block,
@@ -10,6 +13,7 @@ module rotator (
     input  logic [15:0] in_imag,
 
     output logic        out_valid,
+    output logic        out_gate,
     output logic [4:0]  out_subchannel,
     output logic [1:0]  out_beam,
     output logic [2:0]  out_block,
@@ -38,8 +42,13 @@ module rotator (
         end
     end
 
+    // in_gate and out_gate are in_valid and out_valid without reset, for the clock gates
     always_ff @(posedge clk) begin
-        if (in_valid) begin
+        out_gate <= in_gate;
+    end
+
+    always_ff @(posedge clk) begin
+        if (in_gate) begin
             out_subchannel <= in_subchannel;
             out_beam <= in_beam;
             out_block <= in_block;
@@ -47,5 +56,7 @@ module rotator (
             out_imag <= negate ? negated(in_imag) : in_imag;
         end
     end
+
+    assert property (@(posedge clk) disable iff (!rst_n) out_gate == out_valid);
 
 endmodule

@@ -4,6 +4,7 @@ module rx_fifo (
     /* verilator lint_off SYNCASYNCNET */
     input  logic        rx_rst_n,
     input  logic        write_valid,
+    input  logic        write_gate,
     input  logic [26:0] write_word,
     output logic        rx_overflow,
 
@@ -25,6 +26,10 @@ module rx_fifo (
     logic [4:0]  write_pointer;
     logic [4:0]  write_pointer_next;
     logic [4:0]  write_gray;
+    logic [4:0]  write_gray_gate;
+    logic [4:0]  read_gray_gate;
+    logic [3:0]  slot_gate;
+    logic        full_gate;
     logic [4:0]  read_gray_sync;
     logic [4:0]  read_gray_seen;
 
@@ -114,11 +119,37 @@ module rx_fifo (
         end
     end
 
+    // Storage is written under copies without reset of write_valid, the write pointer and the
+    // pointers that decide full, which synthesis can gate (see tx_fifo). core_ready is left out:
+    // while it is low the core side is in reset or has just left it, the write pointer stays at
+    // slot 0, and the next accepted word replaces what a dropped one left there before the core
+    // can read it.
     always_ff @(posedge clk_rx) begin
-        if (write_accept) begin
-            storage[write_pointer[3:0]] <= write_word;
+        read_gray_gate <= read_gray_sync;
+        if (!core_ready) begin
+            write_gray_gate <= 5'd0;
+            slot_gate <= 4'd0;
+        end else if (write_accept) begin
+            write_gray_gate <= write_pointer_next ^ (write_pointer_next >> 1);
+            slot_gate <= write_pointer_next[3:0];
         end
     end
+
+    assign full_gate = write_gray_gate == {~read_gray_gate[4:3], read_gray_gate[2:0]};
+
+    always_ff @(posedge clk_rx) begin
+        for (int slot = 0; slot < DEPTH; slot++) begin
+            if (write_gate && !full_gate && slot_gate == 4'(slot)) begin
+                storage[slot] <= write_word;
+            end
+        end
+    end
+
+    // the copies agree with the pointers, and every accepted word is stored
+    assert property (@(posedge clk_rx) disable iff (!rx_rst_n)
+        slot_gate == write_pointer[3:0] && write_gray_gate == write_gray && read_gray_gate == read_gray_seen);
+    assert property (@(posedge clk_rx) disable iff (!rx_rst_n) write_accept |-> write_gate && !full_gate);
+    assert property (@(posedge clk_rx) disable iff (!rx_rst_n) write_gate == write_valid);
 
     // core side
     // rx_word holds a copy of the head slot, loaded only once the slot is seen written

@@ -6,8 +6,11 @@ module rx_port (
     input  logic [1:0]  rx_beam,
     input  logic        rx_valid,
     input  logic        rx_frame,
+    // the internal reset is also read as data by the clock-gate copy of write_valid
+    /* verilator lint_off SYNCASYNCNET */
     output logic        rx_rst_n,
     output logic        write_valid,
+    output logic        write_gate,
     output logic [26:0] write_word
 );
 
@@ -28,7 +31,11 @@ module rx_port (
         end
     end
 
+    // write_valid without reset, for the clock gates of the receive FIFO. It takes the reset as
+    // data, so that no word is stored while the core may still read the slots that the reset
+    // has given up.
     always_ff @(posedge clk_rx) begin
+        write_gate <= rx_valid && rx_rst_n;
         write_word <= {rx_frame, rx_beam, rx_data};
     end
 

@@ -20,6 +20,7 @@ module slot_scheduler (
     input  logic [31:0] buffer_read_data,
 
     output logic        switch_read_start,
+    output logic        switch_read_start_gate,
     output logic [1:0]  switch_read_beam,
     output logic [2:0]  switch_read_block,
 
@@ -52,6 +53,8 @@ module slot_scheduler (
     logic       start;
 
     logic       feeding;
+    logic       feeding_next;
+    logic       feeding_gate;
     logic [4:0] feed_count;
     logic [1:0] feed_beam;
     logic [2:0] feed_block;
@@ -105,6 +108,8 @@ module slot_scheduler (
     end
 
     // forward feed from the analysis buffer
+    assign feeding_next = (running && phase == 6'(FEED_START - 1)) || (feeding && feed_count != 5'd31);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             feeding <= 1'b0;
@@ -112,14 +117,11 @@ module slot_scheduler (
             switch_read_start <= 1'b0;
             forward_valid <= 1'b0;
         end else begin
+            feeding <= feeding_next;
             if (running && phase == 6'(FEED_START - 1)) begin
-                feeding <= 1'b1;
                 feed_count <= 5'd0;
             end else if (feeding) begin
                 feed_count <= feed_count + 5'd1;
-                if (feed_count == 5'd31) begin
-                    feeding <= 1'b0;
-                end
             end
             switch_read_start <= feeding && feed_count == 5'(SWITCH_START - 1);
             forward_valid <= feeding;
@@ -139,7 +141,14 @@ module slot_scheduler (
         forward_tag <= {feed_block, feed_beam};
     end
 
-    assign buffer_read_enable = feeding;
+    // feeding and switch_read_start without reset, for the clock gates of the analysis buffer's
+    // read register and of the table copy
+    always_ff @(posedge clk) begin
+        feeding_gate <= feeding_next;
+        switch_read_start_gate <= feeding && feed_count == 5'(SWITCH_START - 1);
+    end
+
+    assign buffer_read_enable = feeding_gate;
     assign buffer_read_index = feed_count;
 
     // fft input, forward words then inverse words of the same slot
@@ -168,5 +177,6 @@ module slot_scheduler (
     end
 
     assert property (@(posedge clk) disable iff (!rst_n) !(forward_valid && inverse_valid));
+    assert property (@(posedge clk) disable iff (!rst_n) switch_read_start_gate == switch_read_start && feeding_gate == feeding);
 
 endmodule

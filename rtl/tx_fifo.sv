@@ -4,6 +4,7 @@ module tx_fifo (
     /* verilator lint_off SYNCASYNCNET */
     input  logic         core_rst_n,
     input  logic         tx_write,
+    input  logic         tx_write_gate,
     input  logic [1:0]   tx_write_beam,
     input  logic [48:0]  tx_write_data,
     output logic [3:0]   tx_full,
@@ -21,8 +22,6 @@ module tx_fifo (
 
     localparam int BEAMS = 4;
     localparam int DEPTH = 16;
-
-    logic [48:0] storage [BEAMS][DEPTH];
 
     logic        tx_ready;
     logic [3:0]  full;
@@ -68,7 +67,16 @@ module tx_fifo (
 
     assign read_clear = !core_ready;
 
+    // Each beam's storage, read multiplexer and head register are named in its own block, so that
+    // the floorplan can keep them together.
     for (genvar beam = 0; beam < BEAMS; beam++) begin : fifo
+        logic [48:0] storage [DEPTH];
+        logic [48:0] head_next;
+        logic [48:0] head;
+        logic [4:0] write_gray_gate;
+        logic [4:0] read_gray_gate;
+        logic [3:0] slot_gate;
+        logic       full_gate;
         logic [4:0] write_pointer_next;
         logic [4:0] read_pointer_next;
         logic [4:0] write_pointer_seen;
@@ -120,9 +128,29 @@ module tx_fifo (
             end
         end
 
+        // Storage is written under copies without reset of tx_write, the write pointer and the
+        // pointers that decide full, which synthesis can gate (see analysis_mac). Each copy takes
+        // the same sample as its original, so full is decided as before. tx_ready is left out: while
+        // it is low the write pointer stays at slot 0, and the next accepted write replaces what a
+        // dropped one left there before the transmit side can read it.
         always_ff @(posedge clk_core) begin
-            if (write_accept[beam]) begin
-                storage[beam][write_pointer[beam][3:0]] <= tx_write_data;
+            read_gray_gate <= read_gray_sync[beam];
+            if (!tx_ready) begin
+                write_gray_gate <= 5'd0;
+                slot_gate <= 4'd0;
+            end else if (write_accept[beam]) begin
+                write_gray_gate <= write_pointer_next ^ (write_pointer_next >> 1);
+                slot_gate <= write_pointer_next[3:0];
+            end
+        end
+
+        assign full_gate = write_gray_gate == {~read_gray_gate[4:3], read_gray_gate[2:0]};
+
+        always_ff @(posedge clk_core) begin
+            for (int slot = 0; slot < DEPTH; slot++) begin
+                if (tx_write_gate && tx_write_beam == beam && !full_gate && slot_gate == 4'(slot)) begin
+                    storage[slot] <= tx_write_data;
+                end
             end
         end
 
@@ -160,12 +188,24 @@ module tx_fifo (
             end
         end
 
+        assign head_next = storage[head_slot[3:0]];
+
         always_ff @(posedge clk_tx) begin
             if (head_load) begin
-                head_word[49*beam +: 49] <= storage[beam][head_slot[3:0]];
+                head <= head_next;
             end
         end
+
+        assign head_word[49*beam +: 49] = head;
+
+        // the copies agree with the pointers, and every accepted pair is stored
+        assert property (@(posedge clk_core) disable iff (!core_rst_n)
+            slot_gate == write_pointer[beam][3:0] && write_gray_gate == write_gray[beam] && read_gray_gate == read_gray_seen[beam]);
+        assert property (@(posedge clk_core) disable iff (!core_rst_n)
+            write_accept[beam] |-> tx_write_gate && tx_write_beam == beam && !full_gate);
     end
+
+    assert property (@(posedge clk_core) disable iff (!core_rst_n) tx_write_gate == tx_write);
 
     assign tx_full = full & {BEAMS{tx_ready}};
 

@@ -97,6 +97,10 @@ r25    r20, core 1684 um tall              global route    +0.805    hclk +0.813
 r26    r20, core 100 um wider              global route    +0.609    hclk +0.427      0         +0.100      51, 102%         844,752
 r27    r20, tree leaves of 60 within 150   global route    +1.382    hclk +0.621      0         +0.101      41, 99%          842,846
        um, skew bound 0.4 ns (adopted)
+s4     storage beside its readers,         synthesis       +0.03     met              n/a       n/a         n/a              535,438
+       datapath clocks gated
+s5     s4 with the units kept apart, for   synthesis       +0.002    met              n/a       n/a         n/a              536,347
+       the cells of each unit
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  ===========
 
 Checks seen to fail
@@ -124,7 +128,10 @@ Records
 The runs that decided something:
 
 * ``first-synthesis.rst``: s1 to s3, the cell count against the plan, the
-  outline and the clock gates.
+  outline and the clock gates; s4 and s5, the cells of each unit and the
+  corrected plan.
+* ``clock-gating.rst``: s4, why synthesis gated no bank of the core datapath,
+  and the enables that it can gate.
 * ``coefficient-bus.rst``: p1 and p2, why the AHB register file left the north
   channel.
 * ``placement-density.rst``: p3 to p6, margin regions, placement density, SRAM

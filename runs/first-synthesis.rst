@@ -56,3 +56,53 @@ multiplexers. The reason that synthesis gives (late or untimed enables) was not
 followed further.
 
 Placed timing of this netlist is in ``placement-density.rst``.
+
+Cells by unit
+-------------
+
+Run s4 synthesizes the RTL that keeps the coefficient and table storage beside
+its readers and gates the datapath clocks (``runs/clock-gating.rst``), as left
+in the working tree on top of commit c5669a3. It gives 43,483 cells, 15,607 of
+them registers, and 535,438 um² of standard cells. Run s5 is the same RTL and
+settings with every module kept apart but optimised across their borders
+(``make synth-units``), which is how the cells of each unit are counted. Its
+total differs from s4 by 81 cells, which synthesis places differently across
+the borders; register counts are equal.
+
+====================  ======  =========  ===========  ===========================
+unit                  cells   registers  clock gates  grows with the subchannels
+====================  ======  =========  ===========  ===========================
+``fft32``             7,975   2,276      0            yes, in stages and twiddles
+``tx_fifo``           6,762   3,602      320          no
+``coef_store``        5,390   2,112      262          yes, with the taps
+``synthesis_mac``     4,337   549        47           no
+``analysis_mac``      4,106   596        51           no
+``synthesis_buffer``  3,791   2,121      198          yes, two banks of 32
+``ahb_regs``          3,278   137        1            no
+``table_store``       3,156   2,056      223          yes, one entry a subchannel
+``rx_fifo``           1,081   534        48           no
+``analysis_buffer``   922     544        51           yes, 16 pairs
+``commutator``        865     271        0            no
+``frame_switch``      575     238        18           no
+``tx_port``           405     56         0            no
+``slot_scheduler``    219     96         0            no
+top level             210     0          0            no
+``passthrough``       149     148        0            no
+SRAM wrappers (6)     194     176        0            no
+event handshakes (6)  60      42         0            no
+``core_clock_ctrl``   57      22         1            no
+``rx_port``           32      31         0            no
+total                 43,564  15,607     1,220
+====================  ======  =========  ===========  ===========================
+
+The clock gates include the root gate of the core clock. ``ahb_regs`` holds
+few registers but the decode of the storage write and the return of the read
+words, which synthesis groups there across the borders.
+
+The units that scale with the subchannel count hold 21,234 cells, 49% of the
+block. The count stays at 32 subchannels, because the six macros are sized for
+it: each 256x32 delay bank holds 4 beams x 32 branches x 4 taps over its two
+macros, and each 512x32 switch bank one frame of 4 blocks x 4 beams x 32
+subchannels. The planned size of 38,000 cells is therefore corrected to the
+measured 43,483 of run s4, which remains within the specification's bound of
+1.5 times 76,000 on the synthesized netlist.

@@ -215,13 +215,12 @@ what = "unread_input"
 names = ["ahb_size", "ahb_burst", "ahb_prot", "ahb_mastlock", "ahb_addr[0]", "ahb_addr[1]", "ahb_trans[0]", "ahb_wdata[16]", "ahb_wdata[17]", "ahb_wdata[18]", "ahb_wdata[19]", "ahb_wdata[20]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
 reason = "HSIZE, HBURST, HPROT and HMASTLOCK are accepted and ignored, the byte address bits are ignored, HTRANS[0] only tells NONSEQ from SEQ, and no writable field lies above bit 15 (the register map)"
 
-# Nothing is retimed here: synthesis names the registers of arrays with two unpacked dimensions
-# by each index (entry[bank][index][bit]), where the check's reader joins the inner index with
-# the bit, so these registers find no partner by name. The equivalence check of the placed
-# netlist against the RTL (make equivalence) pairs and proves them.
-[[retimed]]
-registers = ["synthesis_buffer.*", "analysis_mac.*", "synthesis_mac.*", "tx_fifo.*"]
-reason = "two-dimensional arrays are named differently by synthesis and by the check's reader; make equivalence proves these modules"
+# every storage bit written as 1 and as 0 and read back, which the bench's tables do not reach
+[[extra_bench]]
+top = "storage_tb"
+files = ["tests/storage/storage_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
 
 # crossings of the specification's crossing table, as the netlist names their registers
 [[crossing]]
@@ -254,16 +253,16 @@ reason = "the AHB reset pin, released through the hclk reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["rx_fifo.storage", "tx_fifo.storage"]
+from = ["rx_fifo.storage", "tx_fifo.fifo[*].storage"]
 reason = "FIFO words, read only from slots that the synchronized Gray write pointer shows written"
 
 [[crossing]]
 scheme = "qualified"
-from = ["ahb_regs.shadow_table"]
-reason = "the shadow table, copied into the active table in one cycle once the swap request has crossed"
+from = ["table_store.shadow"]
+reason = "the shadow table, copied into the active table beside it in one cycle once the swap request has crossed, or at the alignment after a core reset"
 
 [[crossing]]
 scheme = "static"
-from = ["ahb_regs.coef"]
-reason = "coefficients, which AHB writes only while the core is stopped or in reset"
+from = ["coef_store.storage"]
+reason = "coefficients, which AHB writes only while the core is stopped or in reset; the read registers of both MACs load only after the memory clear and the alignment that follow every core reset"
 

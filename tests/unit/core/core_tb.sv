@@ -40,11 +40,14 @@ module core_tb;
     logic          rx_word_valid;
     logic [26:0]   rx_word;
     logic          rx_word_pop;
-    logic [2047:0] coef;
-    logic [1023:0] shadow_table;
+    logic          store_hclk = 1'b0;
+    logic          store_pending = 1'b0;
+    logic [9:0]    store_word = '0;
+    logic [15:0]   store_data = '0;
     logic          swap_request;
     logic          swap_acknowledge;
     logic          tx_write;
+    logic          tx_write_gate;
     logic [1:0]    tx_write_beam;
     logic [48:0]   tx_write_data;
     logic          aligned;
@@ -73,6 +76,7 @@ module core_tb;
     logic [31:0]   acc0_read_data, acc1_read_data;
 
     logic          clear_active;
+    logic          clear_gate;
     logic [7:0]    clear_address;
     logic          release_valid;
     logic          release_final;
@@ -83,6 +87,17 @@ module core_tb;
     logic [1:0]    block_beam;
     logic [2:0]    block_index;
     logic          table_load;
+    logic          table_load_gate;
+    logic          table_copy;
+    logic          table_read_enable;
+    logic [6:0]    table_read_index;
+    logic [7:0]    table_entry;
+    logic          analysis_coef_enable;
+    logic [5:0]    analysis_coef_index;
+    logic [31:0]   analysis_coef_pair;
+    logic          synthesis_coef_enable;
+    logic [5:0]    synthesis_coef_index;
+    logic [31:0]   synthesis_coef_pair;
     logic          slot_start;
     logic [1:0]    slot_beam;
     logic [2:0]    slot_block;
@@ -93,6 +108,7 @@ module core_tb;
     logic [4:0]    buffer_read_index;
     logic [31:0]   buffer_read_data;
     logic          switch_read_start;
+    logic          switch_read_start_gate;
     logic [1:0]    switch_read_beam;
     logic [2:0]    switch_read_block;
     logic          feed_valid;
@@ -102,10 +118,10 @@ module core_tb;
     logic          fft_in_valid, fft_in_inverse;
     logic [4:0]    fft_in_index, fft_in_tag;
     logic [15:0]   fft_in_real, fft_in_imag;
-    logic          fft_out_valid, fft_out_inverse;
+    logic          fft_out_valid, fft_out_gate, fft_out_inverse;
     logic [4:0]    fft_out_index, fft_out_tag;
     logic [15:0]   fft_out_real, fft_out_imag;
-    logic          pass_start, pass_bank;
+    logic          pass_early, pass_start, pass_bank;
     logic [1:0]    pass_beam;
     logic [2:0]    pass_block;
     logic          synthesis_read_enable, synthesis_read_bank;
@@ -130,12 +146,14 @@ module core_tb;
         .dly1_write_address (dly1_write_address),
         .dly1_write_data    (dly1_write_data),
         .clear_active       (clear_active),
+        .clear_gate         (clear_gate),
         .clear_address      (clear_address),
         .block_valid        (block_valid),
         .block_beam         (block_beam),
         .block_index        (block_index),
         .aligned            (aligned),
         .table_load         (table_load),
+        .table_load_gate    (table_load_gate),
         .rx_order_error     (rx_order_error),
         .rx_marker_error    (rx_marker_error),
         .hold_overflow      (hold_overflow),
@@ -157,6 +175,7 @@ module core_tb;
         .buffer_read_index  (buffer_read_index),
         .buffer_read_data   (buffer_read_data),
         .switch_read_start  (switch_read_start),
+        .switch_read_start_gate (switch_read_start_gate),
         .switch_read_beam   (switch_read_beam),
         .switch_read_block  (switch_read_block),
         .inverse_valid      (feed_valid),
@@ -178,7 +197,9 @@ module core_tb;
         .slot_start        (slot_start),
         .slot_beam         (slot_beam),
         .slot_block        (slot_block),
-        .coef              (coef),
+        .coef_read_enable  (analysis_coef_enable),
+        .coef_read_index   (analysis_coef_index),
+        .coef_read_pair    (analysis_coef_pair),
         .dly0_read_enable  (dly0_read_enable),
         .dly0_read_address (dly0_read_address),
         .dly0_read_data    (dly0_read_data),
@@ -217,6 +238,7 @@ module core_tb;
         .in_real     (fft_in_real),
         .in_imag     (fft_in_imag),
         .out_valid   (fft_out_valid),
+        .out_gate    (fft_out_gate),
         .out_index   (fft_out_index),
         .out_inverse (fft_out_inverse),
         .out_tag     (fft_out_tag),
@@ -227,11 +249,16 @@ module core_tb;
     frame_switch frame_switch (
         .clk               (clk),
         .rst_n             (rst_n),
-        .shadow_table      (shadow_table),
         .swap_request      (swap_request),
         .swap_acknowledge  (swap_acknowledge),
         .table_load        (table_load),
+        .table_load_gate   (table_load_gate),
+        .table_copy        (table_copy),
+        .table_read_enable (table_read_enable),
+        .table_read_index  (table_read_index),
+        .table_entry       (table_entry),
         .fft_out_valid     (fft_out_valid),
+        .fft_out_gate      (fft_out_gate),
         .fft_out_inverse   (fft_out_inverse),
         .fft_out_index     (fft_out_index),
         .fft_out_tag       (fft_out_tag),
@@ -244,6 +271,7 @@ module core_tb;
         .sw1_write_address (sw1_write_address),
         .sw1_write_data    (sw1_write_data),
         .read_start        (switch_read_start),
+        .read_start_gate   (switch_read_start_gate),
         .read_beam         (switch_read_beam),
         .read_block        (switch_read_block),
         .sw0_read_enable   (sw0_read_enable),
@@ -263,11 +291,13 @@ module core_tb;
         .clk             (clk),
         .rst_n           (rst_n),
         .fft_out_valid   (fft_out_valid),
+        .fft_out_gate    (fft_out_gate),
         .fft_out_inverse (fft_out_inverse),
         .fft_out_index   (fft_out_index),
         .fft_out_tag     (fft_out_tag),
         .fft_out_real    (fft_out_real),
         .fft_out_imag    (fft_out_imag),
+        .ready_early     (pass_early),
         .ready           (pass_start),
         .ready_bank      (pass_bank),
         .ready_beam      (pass_beam),
@@ -282,6 +312,7 @@ module core_tb;
     synthesis_mac synthesis_mac (
         .clk                (clk),
         .rst_n              (rst_n),
+        .pass_early         (pass_early),
         .pass_start         (pass_start),
         .pass_bank          (pass_bank),
         .pass_beam          (pass_beam),
@@ -291,8 +322,11 @@ module core_tb;
         .buffer_read_pair   (synthesis_read_pair),
         .buffer_read_even   (synthesis_read_even),
         .buffer_read_odd    (synthesis_read_odd),
-        .coef               (coef),
+        .coef_read_enable   (synthesis_coef_enable),
+        .coef_read_index    (synthesis_coef_index),
+        .coef_read_pair     (synthesis_coef_pair),
         .clear_active       (clear_active),
+        .clear_gate         (clear_gate),
         .clear_address      (clear_address),
         .acc0_read_enable   (acc0_read_enable),
         .acc0_read_address  (acc0_read_address),
@@ -307,9 +341,53 @@ module core_tb;
         .acc1_write_address (acc1_write_address),
         .acc1_write_data    (acc1_write_data),
         .tx_write           (tx_write),
+        .tx_write_gate      (tx_write_gate),
         .tx_write_beam      (tx_write_beam),
         .tx_write_data      (tx_write_data)
     );
+
+    // coefficient and table storage, written through their storage port on a clock of their own
+    coef_store coef_store (
+        .hclk                  (store_hclk),
+        .storage_pending       (store_pending),
+        .storage_word          (store_word),
+        .storage_data          (store_data),
+        .ahb_read_word         (7'd0),
+        .ahb_read_data         (),
+        .clk                   (clk),
+        .rst_n                 (rst_n),
+        .analysis_read_enable  (analysis_coef_enable),
+        .analysis_read_index   (analysis_coef_index),
+        .analysis_read_pair    (analysis_coef_pair),
+        .synthesis_read_enable (synthesis_coef_enable),
+        .synthesis_read_index  (synthesis_coef_index),
+        .synthesis_read_pair   (synthesis_coef_pair)
+    );
+
+    table_store table_store (
+        .hclk            (store_hclk),
+        .storage_pending (store_pending),
+        .storage_word    (store_word),
+        .storage_data    (store_data[7:0]),
+        .ahb_read_word   (7'd0),
+        .ahb_read_data   (),
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .copy            (table_copy),
+        .read_enable     (table_read_enable),
+        .read_index      (table_read_index),
+        .entry           (table_entry)
+    );
+
+    // one storage write, 20 ps long, so that a whole table fits between two core edges
+    task automatic store_write(input logic [9:0] word, input logic [15:0] data);
+        store_word = word;
+        store_data = data;
+        store_pending = 1'b1;
+        #0.01 store_hclk = 1'b1;
+        #0.01 store_hclk = 1'b0;
+        store_pending = 1'b0;
+    endtask
 
     // memories
     sram_256x32 dly0 (
@@ -630,7 +708,7 @@ module core_tb;
         if (swaps_started < 2 && swap_word[swaps_started] >= 0 && next_word > swap_word[swaps_started]
             && !swap_request && !swap_want && !ack_sync[1]) begin
             for (int index = 0; index < 128; index++) begin
-                shadow_table[8*index +: 8] <= swaps_started == 0 ? table_swap_0[index] : table_swap_1[index];
+                store_write(10'(128 + index), {8'd0, swaps_started == 0 ? table_swap_0[index] : table_swap_1[index]});
             end
             swap_want <= 1'b1;
             swaps_started <= swaps_started + 1;
@@ -717,8 +795,8 @@ module core_tb;
             load_expected(1);
         end
         for (int index = 0; index < 128; index++) begin
-            coef[16*index +: 16] = coef_words[index];
-            shadow_table[8*index +: 8] = table_first[index];
+            store_write(10'(index), coef_words[index]);
+            store_write(10'(128 + index), {8'd0, table_first[index]});
         end
         for (int index = 0; index < 2; index++) begin
             for (int beam = 0; beam < 4; beam++) begin

@@ -26,6 +26,7 @@ fft_sources=(rtl/fft32*.sv)
 sources=(
     rtl/commutator.sv rtl/slot_scheduler.sv rtl/analysis_mac.sv rtl/analysis_buffer.sv
     rtl/rotator.sv rtl/frame_switch.sv rtl/synthesis_buffer.sv rtl/synthesis_mac.sv
+    rtl/coef_store.sv rtl/table_store.sv
     rtl/sram_256x32.sv rtl/sram_512x32.sv rtl/sync_cell.sv
     "${fft_sources[@]}" tb/models/*.sv tests/unit/core/core_tb.sv
 )

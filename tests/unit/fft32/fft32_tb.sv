@@ -15,6 +15,7 @@ module fft32_tb;
     logic signed [15:0]   in_real;
     logic signed [15:0]   in_imag;
     logic                 out_valid;
+    logic                 out_gate;
     logic [4:0]           out_index;
     logic                 out_inverse;
     logic [TAG_WIDTH-1:0] out_tag;
@@ -84,6 +85,10 @@ module fft32_tb;
             next++;
         end else if (out_valid) begin
             report($sformatf("cycle %0d: unexpected output index %0d tag %0d", cycle, out_index, out_tag));
+            unexpected++;
+        end
+        if (out_gate !== out_valid) begin
+            report($sformatf("cycle %0d: out_gate %b differs from out_valid %b", cycle, out_gate, out_valid));
             unexpected++;
         end
     endtask

@@ -24,8 +24,12 @@ module ahb_regs_tb;
     logic [31:0]   ahb_rdata;
     logic          ahb_readyout;
     logic          ahb_resp;
-    logic [2047:0] coef;
-    logic [1023:0] shadow_table;
+    logic          storage_pending;
+    logic [9:0]    storage_word;
+    logic [15:0]   storage_data;
+    logic [6:0]    store_read_word;
+    logic [15:0]   coef_read_data;
+    logic [7:0]    table_read_data;
     logic          stop;
     logic          soft_reset;
     logic          swap_request;
@@ -61,8 +65,12 @@ module ahb_regs_tb;
         .ahb_rdata        (ahb_rdata),
         .ahb_readyout     (ahb_readyout),
         .ahb_resp         (ahb_resp),
-        .coef             (coef),
-        .shadow_table     (shadow_table),
+        .storage_pending  (storage_pending),
+        .storage_word     (storage_word),
+        .storage_data     (storage_data),
+        .read_word        (store_read_word),
+        .coef_read_data   (coef_read_data),
+        .table_read_data  (table_read_data),
         .stop             (stop),
         .soft_reset       (soft_reset),
         .swap_request     (swap_request),
@@ -75,6 +83,38 @@ module ahb_regs_tb;
         .hold_high_gray   (hold_high_gray),
         .tx_high_gray     (tx_high_gray),
         .tx_low_gray      (tx_low_gray)
+    );
+
+    coef_store coef_store (
+        .hclk                  (hclk),
+        .storage_pending       (storage_pending),
+        .storage_word          (storage_word),
+        .storage_data          (storage_data),
+        .ahb_read_word         (store_read_word),
+        .ahb_read_data         (coef_read_data),
+        .clk                   (clk_core_gated),
+        .rst_n                 (core_rst_n),
+        .analysis_read_enable  (1'b0),
+        .analysis_read_index   (6'd0),
+        .analysis_read_pair    (),
+        .synthesis_read_enable (1'b0),
+        .synthesis_read_index  (6'd0),
+        .synthesis_read_pair   ()
+    );
+
+    table_store table_store (
+        .hclk            (hclk),
+        .storage_pending (storage_pending),
+        .storage_word    (storage_word),
+        .storage_data    (storage_data[7:0]),
+        .ahb_read_word   (store_read_word),
+        .ahb_read_data   (table_read_data),
+        .clk             (clk_core_gated),
+        .rst_n           (core_rst_n),
+        .copy            (1'b0),
+        .read_enable     (1'b0),
+        .read_index      (7'd0),
+        .entry           ()
     );
 
     core_clock_ctrl clock_control (
@@ -129,6 +169,7 @@ module ahb_regs_tb;
     int   release_count = 0;
     int   copies = 0;
     bit   allow_swap = 1'b1;
+    bit   hold_alignment = 1'b0;
 
     sync_cell request_sync (
         .clk   (clk_core_gated),
@@ -148,7 +189,7 @@ module ahb_regs_tb;
             copy = 1'b0;
             if (!aligned_level) begin
                 clear_count <= clear_count + 1;
-                if (clear_count == 90) begin
+                if (clear_count >= 90 && !hold_alignment) begin
                     aligned_level <= 1'b1;
                     copy = 1'b1;
                 end
@@ -312,12 +353,12 @@ module ahb_regs_tb;
         @(posedge hclk);
         #1;
         for (int index = 0; index < 128; index++) begin
-            if (coef[16*index +: 16] !== coef_model[index]) begin
-                fail($sformatf("%s: h[%0d] = %h, expected %h", when, index, coef[16*index +: 16], coef_model[index]));
+            if (coef_store.storage[index] !== coef_model[index]) begin
+                fail($sformatf("%s: h[%0d] = %h, expected %h", when, index, coef_store.storage[index], coef_model[index]));
                 return;
             end
-            if (shadow_table[8*index +: 8] !== table_model[index]) begin
-                fail($sformatf("%s: table entry %0d = %h, expected %h", when, index, shadow_table[8*index +: 8], table_model[index]));
+            if (table_store.shadow[index] !== table_model[index]) begin
+                fail($sformatf("%s: table entry %0d = %h, expected %h", when, index, table_store.shadow[index], table_model[index]));
                 return;
             end
         end
@@ -579,6 +620,29 @@ module ahb_regs_tb;
         expect_response("W1C with events", 1'b0);
         expect_read(ERROR, 32'h12);
 
+        // hresetn alone while the core waits for its marker: the shadow table stays locked and the
+        // swap shows as pending until the copy at alignment, although the request is gone
+        hold_alignment = 1'b1;
+        write_word(CTRL, 32'h2);
+        wait_status(1, 1'b1);
+        write_word(CTRL, 32'h0);
+        wait_status(1, 1'b0);
+        hresetn = 1'b0;
+        #(250.0);
+        hresetn = 1'b1;
+        repeat (3) @(posedge hclk);
+        expect_read(SWAP, 32'h1);
+        expect_read(STATUS, 32'h0000_0004);
+        try_writes("unaligned after hresetn", 1'b1, 1'b1);
+        copies_before = copies;
+        hold_alignment = 1'b0;
+        wait_status(3, 1'b1);
+        expect_read(SWAP, 32'h0);
+        if (copies != copies_before + 1) begin
+            fail("no table copy at the alignment after hresetn");
+        end
+        try_writes("aligned after hresetn", 1'b1, 1'b0);
+
         // hresetn alone: the core keeps running, registers clear, storage stays
         begin
             int resets_before;
@@ -663,7 +727,7 @@ module ahb_regs_tb;
     end
 
     function automatic bit swap_done_now();
-        return !dut.swap_pending;
+        return !dut.swap_shown;
     endfunction
 
 endmodule

@@ -47,6 +47,8 @@ sources() {
         tx_port) echo "$rtl/reset_sync.sv $rtl/tx_port.sv" ;;
         core_clock_ctrl) echo "$rtl/sync_cell.sv $rtl/reset_sync.sv $icg_model $rtl/clock_gate.sv $rtl/core_clock_ctrl.sv" ;;
         ahb_regs) echo "$rtl/sync_cell.sv $rtl/reset_sync.sv $rtl/ahb_regs.sv" ;;
+        stores) echo "$rtl/coef_store.sv $rtl/table_store.sv" ;;
+        coef_store | table_store) echo "$rtl/$1.sv" ;;
     esac
 }
 
@@ -57,7 +59,7 @@ declare -A bench_modules=(
     [tx_fifo_tb]="tx_fifo"
     [tx_port_tb]="tx_fifo tx_port"
     [core_clock_ctrl_tb]="core_clock_ctrl"
-    [ahb_regs_tb]="core_clock_ctrl ahb_regs"
+    [ahb_regs_tb]="core_clock_ctrl ahb_regs stores"
     [passthrough_tb]="passthrough"
 )
 declare -A bench_runs=(
@@ -75,7 +77,7 @@ if [ $# -gt 0 ]; then
 fi
 
 # lint of every module under test
-for module in sync_cell reset_sync clock_gate passthrough rx_port rx_fifo event_handshake tx_fifo tx_port core_clock_ctrl ahb_regs; do
+for module in sync_cell reset_sync clock_gate passthrough rx_port rx_fifo event_handshake tx_fifo tx_port core_clock_ctrl ahb_regs coef_store table_store; do
     log="$build/lint_$module.log"
     # shellcheck disable=SC2046
     verilator --lint-only -Wall --top-module "$module" $(sources "$module") >"$log" 2>&1

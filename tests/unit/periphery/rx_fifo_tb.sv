@@ -21,6 +21,7 @@ module rx_fifo_tb;
     logic        rx_valid = 1'b0;
     logic        rx_frame = 1'b0;
     logic        write_valid;
+    logic        write_gate;
     logic [26:0] write_word;
     logic        rx_overflow;
     logic        rx_word_pop = 1'b0;
@@ -71,6 +72,7 @@ module rx_fifo_tb;
         .rx_frame    (rx_frame),
         .rx_rst_n    (rx_rst_n),
         .write_valid (write_valid),
+        .write_gate  (write_gate),
         .write_word  (write_word)
     );
 
@@ -78,6 +80,7 @@ module rx_fifo_tb;
         .clk_rx        (clk_rx),
         .rx_rst_n      (rx_rst_n),
         .write_valid   (write_valid),
+        .write_gate    (write_gate),
         .write_word    (write_word),
         .rx_overflow   (rx_overflow),
         .clk_core      (clk_core),

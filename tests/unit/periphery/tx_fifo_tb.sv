@@ -76,6 +76,7 @@ module tx_fifo_tb;
         .clk_core      (clk_core),
         .core_rst_n    (core_rst_n),
         .tx_write      (tx_write),
+        .tx_write_gate (tx_write),
         .tx_write_beam (tx_write_beam),
         .tx_write_data (tx_write_data),
         .tx_full       (tx_full),
