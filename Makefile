@@ -190,6 +190,8 @@ route: grt $(RESULTS)/6_final.gds $(REPORTS)/6_final_timing.txt $(ROUTED_PICTURE
 # four-state run and equivalence with the RTL on the final netlist, and the placed-design check.
 # Every one runs; the target fails if any failed.
 SIGNOFF_OUT := build/signoff-routed
+# SIGNOFF_FLAGS passes options to the sign-off run, such as --record after a change that moves its figures
+SIGNOFF_FLAGS ?=
 FINAL_NETLIST := $(abspath $(BUILD)/netlist/final.v)
 TREE_CORNER := ss_100C_1v60
 
@@ -199,7 +201,7 @@ $(FINAL_NETLIST): $(RESULTS)/6_final.def flow/write_netlist.tcl
 
 signoff: $(RESULTS)/6_final.gds $(FINAL_NETLIST) views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(ROUTE_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(ROUTE_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in clock-tree-check scan-shift-final four-state-final check-floorplan equivalence-final; do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
