@@ -87,9 +87,9 @@ module frame_switch (
     logic [2:0]  synthesis_block;
 
     // swap handshake
-    // The request synchronizer has no reset, so that the copy below can be made from flops that
+    // The request synchronizer has no reset, so that table_copy below is made from flops that
     // synthesis can gate. A core reset still clears ack_level, and the copy at alignment answers a
-    // request that waits across the reset, as before.
+    // request that waits across the reset.
     sync_cell request_sync_cell (
         .clk   (clk),
         .rst_n (1'b1),
@@ -112,8 +112,9 @@ module frame_switch (
         end
     end
 
-    // The same copy from table_load, read_start and ack_level without reset, which synthesis can
-    // gate (see analysis_mac). It is the load enable of the active table in table_store.
+    // table_copy is the same decision made from the versions of table_load, read_start and
+    // ack_level without reset, which synthesis can gate (see analysis_mac). It loads the active
+    // table in table_store.
     always_ff @(posedge clk) begin
         ack_level_gate <= ack_level_next;
     end

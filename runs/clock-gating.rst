@@ -86,3 +86,12 @@ clock tree and its insertion against the 3.5 ns target are open until the next
 layout. The synthesis estimate meets the core clock with 0.03 ns to spare,
 which is what synthesis aims at under a given clock. The tools' lines are in
 ``tools/logs/synthesis.txt``.
+
+The netlist of s4, written as an unplaced layout, passed sign-off's rtl check
+with every register paired by name (237 of 47,327 points, the MACs' partial
+products, rest on its random runs) and its crossings check in func mode, with
+each listed crossing matched. In shift mode the crossings and the structure
+check fail on that netlist only for what scan adds later (the scan ports and
+the scan multiplexers that hold the data paths), so both wait for the placed
+netlist. The equivalence checker was not run, because the project runs it on a
+layout's netlist.
