@@ -2,6 +2,8 @@
 
 module ahb_regs_tb;
 
+    `include "periphery_bench.svh"
+
     localparam realtime HCLK_PERIOD = 20.0;
     localparam realtime CORE_PERIOD = 11.111;
     localparam logic [11:0] CTRL = 12'h400;
@@ -44,8 +46,6 @@ module ahb_regs_tb;
     logic [4:0]    tx_low_gray = 5'd0;
     logic          clk_core_gated;
     logic          core_rst_n;
-
-    int errors = 0;
 
     ahb_regs dut (
         .hclk             (hclk),
@@ -132,32 +132,11 @@ module ahb_regs_tb;
         .core_reset     (core_reset)
     );
 
-    function automatic realtime random_time(realtime low, realtime high);
-        return low + (high - low) * real'($urandom_range(0, 1000000)) / 1000000.0;
-    endfunction
+    `time_limit(4ms)
 
-    task automatic fail(string message);
-        errors++;
-        if (errors <= 30) begin
-            $display("ERROR at %0.1f ns: %s", $realtime, message);
-        end
-    endtask
+    `random_phase_clock(hclk, HCLK_PERIOD)
 
-    initial begin
-        #4ms;
-        $display("FAIL: time-out");
-        $finish;
-    end
-
-    initial begin
-        #(random_time(0.0, HCLK_PERIOD));
-        forever #(HCLK_PERIOD / 2.0) hclk = !hclk;
-    end
-
-    initial begin
-        #(random_time(0.0, CORE_PERIOD));
-        forever #(CORE_PERIOD / 2.0) clk_core = !clk_core;
-    end
+    `random_phase_clock(clk_core, CORE_PERIOD)
 
     // core model: table copy at alignment after each reset, and on a pending swap at a frame
     // boundary when allowed
@@ -398,6 +377,7 @@ module ahb_regs_tb;
     initial begin
         logic [31:0] data;
         int copies_before;
+        shown_errors = 30;
 
         #(random_time(100.0, 300.0));
         rst_core_n = 1'b1;
@@ -627,9 +607,7 @@ module ahb_regs_tb;
         wait_status(1, 1'b1);
         write_word(CTRL, 32'h0);
         wait_status(1, 1'b0);
-        hresetn = 1'b0;
-        #(250.0);
-        hresetn = 1'b1;
+        pulse_pin(hresetn, 250.0);
         repeat (3) @(posedge hclk);
         expect_read(SWAP, 32'h1);
         expect_read(STATUS, 32'h0000_0004);
@@ -647,9 +625,7 @@ module ahb_regs_tb;
         begin
             int resets_before;
             resets_before = clock_control.core_rst_n;
-            hresetn = 1'b0;
-            #(250.0);
-            hresetn = 1'b1;
+            pulse_pin(hresetn, 250.0);
             repeat (3) @(posedge hclk);
             expect_read(ERROR, 32'h0);
             expect_read(CTRL, 32'h0);
@@ -709,21 +685,14 @@ module ahb_regs_tb;
         // hresetn while stopped ends the stop and the core restarts
         write_word(CTRL, 32'h1);
         wait_status(0, 1'b1);
-        hresetn = 1'b0;
-        #(250.0);
-        hresetn = 1'b1;
+        pulse_pin(hresetn, 250.0);
         repeat (3) @(posedge hclk);
         expect_read(STATUS, 32'h0000_0006, 32'h0000_0006);
         wait_status(1, 1'b0);
         wait_status(0, 1'b0);
         wait_status(2, 1'b0);
 
-        if (errors == 0) begin
-            $display("PASS");
-        end else begin
-            $display("FAIL: %0d errors", errors);
-        end
-        $finish;
+        finish_test();
     end
 
     function automatic bit swap_done_now();

@@ -2,6 +2,8 @@
 
 module core_clock_ctrl_tb;
 
+    `include "periphery_bench.svh"
+
     localparam realtime CORE_PERIOD = 11.111;
     localparam realtime HCLK_PERIOD = 20.0;
     localparam realtime RX_PERIOD = 50.0;
@@ -22,7 +24,6 @@ module core_clock_ctrl_tb;
     logic stop_ack;
     logic core_reset;
 
-    int      errors = 0;
     realtime gated_rise = 0.0;
     realtime gated_fall = 0.0;
     realtime reset_fall = 0.0;
@@ -32,13 +33,7 @@ module core_clock_ctrl_tb;
     int      core_resets = 0;
     realtime shortest_reset = 1.0e9;
 
-    reset_sync rx_reset (
-        .clk        (clk_rx),
-        .rst_n      (rx_pin_n),
-        .test_mode  (1'b0),
-        .test_rst_n (1'b1),
-        .rst_n_out  (rx_rst_n)
-    );
+    `pin_reset(rx_reset, clk_rx, rx_pin_n, rx_rst_n);
 
     core_clock_ctrl dut (
         .clk_core       (clk_core),
@@ -55,37 +50,13 @@ module core_clock_ctrl_tb;
         .core_reset     (core_reset)
     );
 
-    function automatic realtime random_time(realtime low, realtime high);
-        return low + (high - low) * real'($urandom_range(0, 1000000)) / 1000000.0;
-    endfunction
+    `time_limit(4ms)
 
-    task automatic fail(string message);
-        errors++;
-        if (errors <= 20) begin
-            $display("ERROR at %0.1f ns: %s", $realtime, message);
-        end
-    endtask
+    `random_phase_clock(clk_core, CORE_PERIOD)
 
-    initial begin
-        #4ms;
-        $display("FAIL: time-out");
-        $finish;
-    end
+    `random_phase_clock(hclk, HCLK_PERIOD)
 
-    initial begin
-        #(random_time(0.0, CORE_PERIOD));
-        forever #(CORE_PERIOD / 2.0) clk_core = !clk_core;
-    end
-
-    initial begin
-        #(random_time(0.0, HCLK_PERIOD));
-        forever #(HCLK_PERIOD / 2.0) hclk = !hclk;
-    end
-
-    initial begin
-        #(random_time(0.0, RX_PERIOD));
-        forever #(RX_PERIOD / 2.0) clk_rx = !clk_rx;
-    end
+    `random_phase_clock(clk_rx, RX_PERIOD)
 
     // gated clock: full high and low phases only
     always @(posedge clk_core_gated) begin
@@ -232,13 +203,9 @@ module core_clock_ctrl_tb;
 
         // the receive side's reset and the pin, each alone
         resets_before = core_resets;
-        rx_pin_n = 1'b0;
-        #(250.0);
-        rx_pin_n = 1'b1;
+        pulse_pin(rx_pin_n, 250.0);
         settle();
-        rst_core_n = 1'b0;
-        #(250.0);
-        rst_core_n = 1'b1;
+        pulse_pin(rst_core_n, 250.0);
         settle();
         if (core_resets != resets_before + 2 || !core_rst_n) begin
             fail("rx or pin reset did not reset the core once each");
@@ -313,12 +280,7 @@ module core_clock_ctrl_tb;
         end
 
         $display("%0d core resets, shortest %0.1f ns, %0d gated pulses", core_resets, shortest_reset, pulses);
-        if (errors == 0) begin
-            $display("PASS");
-        end else begin
-            $display("FAIL: %0d errors", errors);
-        end
-        $finish;
+        finish_test();
     end
 
 endmodule

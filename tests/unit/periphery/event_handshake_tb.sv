@@ -2,6 +2,8 @@
 
 module event_handshake_tb;
 
+    `include "periphery_bench.svh"
+
     localparam realtime RESET_LENGTH = 250.0;
 
     realtime source_period;
@@ -19,26 +21,12 @@ module event_handshake_tb;
 
     int events = 0;
     int seen = 0;
-    int errors = 0;
     bit outstanding = 1'b0;
     realtime outstanding_since;
     realtime unchecked_until = 0.0;
 
-    reset_sync source_reset (
-        .clk        (source_clk),
-        .rst_n      (source_pin_n),
-        .test_mode  (1'b0),
-        .test_rst_n (1'b1),
-        .rst_n_out  (source_rst_n)
-    );
-
-    reset_sync hclk_reset (
-        .clk        (hclk),
-        .rst_n      (hresetn),
-        .test_mode  (1'b0),
-        .test_rst_n (1'b1),
-        .rst_n_out  (hrst_n)
-    );
+    `pin_reset(source_reset, source_clk, source_pin_n, source_rst_n);
+    `pin_reset(hclk_reset, hclk, hresetn, hrst_n);
 
     event_handshake dut (
         .source_clk   (source_clk),
@@ -49,30 +37,11 @@ module event_handshake_tb;
         .event_seen   (event_seen)
     );
 
-    function automatic realtime random_time(realtime low, realtime high);
-        return low + (high - low) * real'($urandom_range(0, 1000000)) / 1000000.0;
-    endfunction
+    `time_limit(4ms)
 
-    task automatic fail(string message);
-        errors++;
-        $display("ERROR at %0.1f ns: %s", $realtime, message);
-    endtask
+    `random_phase_clock(source_clk, source_period)
 
-    initial begin
-        #4ms;
-        $display("FAIL: time-out");
-        $finish;
-    end
-
-    initial begin
-        #(random_time(0.0, source_period));
-        forever #(source_period / 2.0) source_clk = !source_clk;
-    end
-
-    initial begin
-        #(random_time(0.0, hclk_period));
-        forever #(hclk_period / 2.0) hclk = !hclk;
-    end
+    `random_phase_clock(hclk, hclk_period)
 
     // scoreboard
     always @(posedge hclk) begin
@@ -127,23 +96,12 @@ module event_handshake_tb;
         end
     endtask
 
-    task automatic reset_source();
-        source_pin_n = 1'b0;
-        #(RESET_LENGTH);
-        source_pin_n = 1'b1;
-    endtask
-
-    task automatic reset_hclk();
-        hresetn = 1'b0;
-        #(RESET_LENGTH);
-        hresetn = 1'b1;
-    endtask
-
     initial begin
         int count;
         int flags_before;
         int events_before;
         realtime step;
+        shown_errors = 32'h7FFF_FFFF;
         case ($urandom_range(0, 2))
             0: source_period = 11.111;
             1: source_period = 50.0;
@@ -176,14 +134,14 @@ module event_handshake_tb;
             count = 2 * $urandom_range(1, 3) + parity;
             spaced_events(count);
             flags_before = seen;
-            reset_source();
+            pulse_pin(source_pin_n, RESET_LENGTH);
             #(2.0 * latency);
             if (seen != flags_before) begin
                 fail($sformatf("source reset after %0d events set a flag", count));
             end
             spaced_events(count);
             flags_before = seen;
-            reset_hclk();
+            pulse_pin(hresetn, RESET_LENGTH);
             #(2.0 * latency);
             if (seen != flags_before) begin
                 fail($sformatf("hclk reset after %0d events set a flag", count));
@@ -199,7 +157,7 @@ module event_handshake_tb;
             @(posedge dut.level_seen);
             @(posedge hclk);
             #(0.1);
-            reset_hclk();
+            pulse_pin(hresetn, RESET_LENGTH);
             #(2.0 * latency);
             if (seen - flags_before > 1) begin
                 fail($sformatf("an event with an hclk reset in its handshake gave %0d flags", seen - flags_before));
@@ -218,9 +176,9 @@ module event_handshake_tb;
                     begin
                         #(offset);
                         if (side == 0) begin
-                            reset_source();
+                            pulse_pin(source_pin_n, RESET_LENGTH);
                         end else begin
-                            reset_hclk();
+                            pulse_pin(hresetn, RESET_LENGTH);
                         end
                     end
                 join
@@ -233,12 +191,7 @@ module event_handshake_tb;
         end
 
         $display("%0d events, %0d flags", events, seen);
-        if (errors == 0) begin
-            $display("PASS");
-        end else begin
-            $display("FAIL: %0d errors", errors);
-        end
-        $finish;
+        finish_test();
     end
 
 endmodule

@@ -2,6 +2,8 @@
 
 module passthrough_tb;
 
+    `include "periphery_bench.svh"
+
     localparam realtime PT_PERIOD = 25.0;
 
     logic        clk_pt = 1'b0;
@@ -13,7 +15,6 @@ module passthrough_tb;
 
     logic [72:0] history [2];
     int          filled = 0;
-    int          errors = 0;
     int          checked = 0;
 
     passthrough dut (
@@ -25,13 +26,6 @@ module passthrough_tb;
         .pt_out_data  (pt_out_data),
         .pt_out_valid (pt_out_valid)
     );
-
-    task automatic fail(string message);
-        errors++;
-        if (errors <= 20) begin
-            $display("ERROR at %0.1f ns: %s", $realtime, message);
-        end
-    endtask
 
     initial begin
         #(real'($urandom_range(0, 25000)) / 1000.0);
@@ -73,18 +67,11 @@ module passthrough_tb;
         rst_pt_n = 1'b1;
         repeat (20) begin
             #(real'($urandom_range(100, 5000)));
-            rst_pt_n = 1'b0;
-            #(250.0);
-            rst_pt_n = 1'b1;
+            pulse_pin(rst_pt_n, 250.0);
         end
         #(1000.0);
         $display("%0d words checked", checked);
-        if (errors == 0) begin
-            $display("PASS");
-        end else begin
-            $display("FAIL: %0d errors", errors);
-        end
-        $finish;
+        finish_test();
     end
 
 endmodule

@@ -98,7 +98,7 @@ for bench in "${benches[@]}"; do
     object="$build/$bench"
     # shellcheck disable=SC2086
     if ! verilator --binary --timing --assert -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
-        --top-module "$bench" -Mdir "$object" -o simulation $files "$here/$bench.sv" \
+        -I"$here" --top-module "$bench" -Mdir "$object" -o simulation $files "$here/$bench.sv" \
         >"$build/$bench.build.log" 2>&1; then
         record 1 "$bench build (see $build/$bench.build.log)"
         continue

@@ -2,11 +2,12 @@
 
 module rx_fifo_tb;
 
+    `include "periphery_bench.svh"
+
     localparam int DEPTH = 16;
 
     realtime rx_period;
     realtime core_period;
-    realtime far_margin;
     realtime rx_reset_length;
     realtime core_reset_length;
 
@@ -43,24 +44,15 @@ module rx_fifo_tb;
     entry_t      accepted_queue[$];
     realtime     read_times[$];
     realtime     accept_times[$];
-    realtime     reset_start[$];
-    realtime     reset_end[$];
     int          accepted_count = 0;
     int          read_count = 0;
     int          overflow_count = 0;
     int          lost_to_reset = 0;
-    int          errors = 0;
     int unsigned last_read = 0;
     bit          any_read = 1'b0;
     int          high_seen = 0;
 
-    reset_sync core_reset (
-        .clk        (clk_core),
-        .rst_n      (core_pin_n),
-        .test_mode  (1'b0),
-        .test_rst_n (1'b1),
-        .rst_n_out  (core_rst_n)
-    );
+    `pin_reset(core_reset, clk_core, core_pin_n, core_rst_n);
 
     rx_port port (
         .clk_rx      (clk_rx),
@@ -91,27 +83,12 @@ module rx_fifo_tb;
         .rx_high_gray  (rx_high_gray)
     );
 
-    function automatic realtime random_time(realtime low, realtime high);
-        return low + (high - low) * real'($urandom_range(0, 1000000)) / 1000000.0;
-    endfunction
-
     function automatic logic [26:0] encode(int unsigned serial);
         logic [19:0] number;
         logic [6:0]  check;
         number = serial[19:0];
         check = 7'(number * 37 + (number >> 7) * 11 + 5);
         return {number, check};
-    endfunction
-
-    function automatic bit any_reset_between(realtime from, realtime till);
-        for (int index = 0; index < reset_start.size(); index++) begin
-            realtime finish;
-            finish = index < reset_end.size() ? reset_end[index] + far_margin : $realtime + 1.0;
-            if (reset_start[index] <= till && finish >= from) begin
-                return 1'b1;
-            end
-        end
-        return 1'b0;
     endfunction
 
     // words in the FIFO as the writer sees them, counted from the end of the last reset, with the
@@ -134,28 +111,11 @@ module rx_fifo_tb;
         return count;
     endfunction
 
-    task automatic fail(string message);
-        errors++;
-        if (errors <= 20) begin
-            $display("ERROR at %0.1f ns: %s", $realtime, message);
-        end
-    endtask
+    `time_limit(4ms)
 
-    initial begin
-        #4ms;
-        $display("FAIL: time-out");
-        $finish;
-    end
+    `random_phase_clock(clk_rx, rx_period)
 
-    initial begin
-        #(random_time(0.0, rx_period));
-        forever #(rx_period / 2.0) clk_rx = !clk_rx;
-    end
-
-    initial begin
-        #(random_time(0.0, core_period));
-        forever #(core_period / 2.0) clk_core = !clk_core;
-    end
+    `random_phase_clock(clk_core, core_period)
 
     // sample source
     always @(posedge clk_rx) begin
@@ -218,15 +178,8 @@ module rx_fifo_tb;
         if (core_rst_n && rx_word_pop && rx_word_valid) begin
             check_read(rx_word);
         end
-        if (core_rst_n) begin
-            int high;
-            high = 0;
-            for (int bit_index = 4; bit_index >= 0; bit_index--) begin
-                high = high | ((((high >> (bit_index + 1)) & 1) ^ rx_high_gray[bit_index]) << bit_index);
-            end
-            if (high > high_seen) begin
-                high_seen = high;
-            end
+        if (core_rst_n && gray_to_int(rx_high_gray) > high_seen) begin
+            high_seen = gray_to_int(rx_high_gray);
         end
     end
 
@@ -260,34 +213,16 @@ module rx_fifo_tb;
         any_read = 1'b1;
     endtask
 
-    task automatic reset_rx();
-        reset_start.push_back($realtime);
-        rst_rx_n = 1'b0;
-        #(rx_reset_length);
-        rst_rx_n = 1'b1;
-        reset_end.push_back($realtime);
-    endtask
-
-    task automatic reset_core();
-        reset_start.push_back($realtime);
-        core_pin_n = 1'b0;
-        #(core_reset_length);
-        core_pin_n = 1'b1;
-        reset_end.push_back($realtime);
-    endtask
-
-    task automatic reset_both();
-        fork
-            reset_rx();
-            reset_core();
-        join
-    endtask
-
     task automatic random_reset(int kind);
         case (kind)
-            0: reset_rx();
-            1: reset_core();
-            default: reset_both();
+            0: recorded_reset(rst_rx_n, rx_reset_length);
+            1: recorded_reset(core_pin_n, core_reset_length);
+            default: begin
+                fork
+                    recorded_reset(rst_rx_n, rx_reset_length);
+                    recorded_reset(core_pin_n, core_reset_length);
+                join
+            end
         endcase
     endtask
 
@@ -318,8 +253,8 @@ module rx_fifo_tb;
             end
         endcase
         far_margin = 6.0 * (rx_period + core_period);
-        rx_reset_length = 250.0 > 4.0 * core_period + 2.0 * rx_period ? 250.0 : 4.0 * core_period + 2.0 * rx_period;
-        core_reset_length = 400.0 > 4.0 * rx_period + 2.0 * core_period ? 400.0 : 4.0 * rx_period + 2.0 * core_period;
+        rx_reset_length = reset_length(250.0, rx_period, core_period);
+        core_reset_length = reset_length(400.0, core_period, rx_period);
         $display("clk_rx %0.3f ns, core clock %0.3f ns", rx_period, core_period);
 
         #(random_time(100.0, 300.0));
@@ -405,12 +340,7 @@ module rx_fifo_tb;
         end
 
         $display("%0d words accepted, %0d read, %0d flushed by resets, %0d resets", accepted_count, read_count, lost_to_reset, reset_start.size());
-        if (errors == 0) begin
-            $display("PASS");
-        end else begin
-            $display("FAIL: %0d errors", errors);
-        end
-        $finish;
+        finish_test();
     end
 
 endmodule

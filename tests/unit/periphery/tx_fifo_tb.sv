@@ -2,12 +2,13 @@
 
 module tx_fifo_tb;
 
+    `include "periphery_bench.svh"
+
     localparam int DEPTH = 16;
     localparam int BEAMS = 4;
 
     realtime core_period;
     realtime tx_period;
-    realtime far_margin;
     realtime core_reset_length;
     realtime tx_reset_length;
 
@@ -45,32 +46,16 @@ module tx_fifo_tb;
     entry_t       accepted_queue [BEAMS][$];
     realtime      accept_times [BEAMS][$];
     realtime      read_times [BEAMS][$];
-    realtime      reset_start[$];
-    realtime      reset_end[$];
     int           accepted_count = 0;
     int           read_count = 0;
     int           overflow_count = 0;
     int           lost_to_reset = 0;
-    int           errors = 0;
     int unsigned  last_read [BEAMS];
     bit           any_read [BEAMS];
     int           high_seen = 0;
 
-    reset_sync core_reset (
-        .clk        (clk_core),
-        .rst_n      (core_pin_n),
-        .test_mode  (1'b0),
-        .test_rst_n (1'b1),
-        .rst_n_out  (core_rst_n)
-    );
-
-    reset_sync tx_reset (
-        .clk        (clk_tx),
-        .rst_n      (tx_pin_n),
-        .test_mode  (1'b0),
-        .test_rst_n (1'b1),
-        .rst_n_out  (tx_rst_n)
-    );
+    `pin_reset(core_reset, clk_core, core_pin_n, core_rst_n);
+    `pin_reset(tx_reset, clk_tx, tx_pin_n, tx_rst_n);
 
     tx_fifo dut (
         .clk_core      (clk_core),
@@ -91,27 +76,12 @@ module tx_fifo_tb;
         .fifo_level    (fifo_level)
     );
 
-    function automatic realtime random_time(realtime low, realtime high);
-        return low + (high - low) * real'($urandom_range(0, 1000000)) / 1000000.0;
-    endfunction
-
     function automatic logic [48:0] encode(int unsigned serial, int beam, bit start);
         logic [19:0] number;
         logic [25:0] check;
         number = serial[19:0];
         check = 26'(number * 2654435 + beam * 977 + (start ? 31 : 0) + 12345);
         return {start, number, 2'(beam), check};
-    endfunction
-
-    function automatic bit any_reset_between(realtime from, realtime till);
-        for (int index = 0; index < reset_start.size(); index++) begin
-            realtime finish;
-            finish = index < reset_end.size() ? reset_end[index] + far_margin : $realtime + 1.0;
-            if (reset_start[index] <= till && finish >= from) begin
-                return 1'b1;
-            end
-        end
-        return 1'b0;
     endfunction
 
     function automatic bit reset_near(realtime now);
@@ -137,28 +107,11 @@ module tx_fifo_tb;
         return count;
     endfunction
 
-    task automatic fail(string message);
-        errors++;
-        if (errors <= 20) begin
-            $display("ERROR at %0.1f ns: %s", $realtime, message);
-        end
-    endtask
+    `time_limit(4ms)
 
-    initial begin
-        #4ms;
-        $display("FAIL: time-out");
-        $finish;
-    end
+    `random_phase_clock(clk_core, core_period)
 
-    initial begin
-        #(random_time(0.0, core_period));
-        forever #(core_period / 2.0) clk_core = !clk_core;
-    end
-
-    initial begin
-        #(random_time(0.0, tx_period));
-        forever #(tx_period / 2.0) clk_tx = !clk_tx;
-    end
+    `random_phase_clock(clk_tx, tx_period)
 
     // core side writer
     always @(posedge clk_core) begin
@@ -203,15 +156,8 @@ module tx_fifo_tb;
         if (tx_overflow) begin
             overflow_count++;
         end
-        if (core_rst_n) begin
-            int high;
-            high = 0;
-            for (int bit_index = 4; bit_index >= 0; bit_index--) begin
-                high = high | ((((high >> (bit_index + 1)) & 1) ^ tx_high_gray[bit_index]) << bit_index);
-            end
-            if (high > high_seen) begin
-                high_seen = high;
-            end
+        if (core_rst_n && gray_to_int(tx_high_gray) > high_seen) begin
+            high_seen = gray_to_int(tx_high_gray);
         end
     end
 
@@ -262,30 +208,14 @@ module tx_fifo_tb;
         any_read[beam] = 1'b1;
     endtask
 
-    task automatic reset_core();
-        reset_start.push_back($realtime);
-        core_pin_n = 1'b0;
-        #(core_reset_length);
-        core_pin_n = 1'b1;
-        reset_end.push_back($realtime);
-    endtask
-
-    task automatic reset_tx();
-        reset_start.push_back($realtime);
-        tx_pin_n = 1'b0;
-        #(tx_reset_length);
-        tx_pin_n = 1'b1;
-        reset_end.push_back($realtime);
-    endtask
-
     task automatic random_reset(int kind);
         case (kind)
-            0: reset_core();
-            1: reset_tx();
+            0: recorded_reset(core_pin_n, core_reset_length);
+            1: recorded_reset(tx_pin_n, tx_reset_length);
             default: begin
                 fork
-                    reset_core();
-                    reset_tx();
+                    recorded_reset(core_pin_n, core_reset_length);
+                    recorded_reset(tx_pin_n, tx_reset_length);
                 join
             end
         endcase
@@ -336,8 +266,8 @@ module tx_fifo_tb;
             end
         endcase
         far_margin = 6.0 * (core_period + tx_period);
-        core_reset_length = 400.0 > 4.0 * tx_period + 2.0 * core_period ? 400.0 : 4.0 * tx_period + 2.0 * core_period;
-        tx_reset_length = 250.0 > 4.0 * core_period + 2.0 * tx_period ? 250.0 : 4.0 * core_period + 2.0 * tx_period;
+        core_reset_length = reset_length(400.0, core_period, tx_period);
+        tx_reset_length = reset_length(250.0, tx_period, core_period);
         $display("core clock %0.3f ns, clk_tx %0.3f ns", core_period, tx_period);
 
         #(random_time(100.0, 300.0));
@@ -414,12 +344,7 @@ module tx_fifo_tb;
         end
 
         $display("%0d pairs accepted, %0d read, %0d flushed by resets, %0d resets", accepted_count, read_count, lost_to_reset, reset_start.size());
-        if (errors == 0) begin
-            $display("PASS");
-        end else begin
-            $display("FAIL: %0d errors", errors);
-        end
-        $finish;
+        finish_test();
     end
 
 endmodule

@@ -2,6 +2,8 @@
 
 module tx_port_tb;
 
+    `include "periphery_bench.svh"
+
     localparam int BEAMS = 4;
     localparam int BLOCK_CYCLES = 288;
     localparam int FRAME_SAMPLES = 64;
@@ -37,18 +39,11 @@ module tx_port_tb;
     logic         tx_slip;
     logic [4:0]   tx_low_gray;
 
-    int           errors = 0;
     int           slips = 0;
     int           overflows = 0;
     int           starts = 0;
 
-    reset_sync core_reset (
-        .clk        (clk_core),
-        .rst_n      (core_pin_n),
-        .test_mode  (1'b0),
-        .test_rst_n (1'b1),
-        .rst_n_out  (core_rst_n)
-    );
+    `pin_reset(core_reset, clk_core, core_pin_n, core_rst_n);
 
     tx_fifo fifo (
         .clk_core      (clk_core),
@@ -87,31 +82,7 @@ module tx_port_tb;
         .tx_low_gray  (tx_low_gray)
     );
 
-    function automatic realtime random_time(realtime low, realtime high);
-        return low + (high - low) * real'($urandom_range(0, 1000000)) / 1000000.0;
-    endfunction
-
-    function automatic int gray_to_int(logic [4:0] gray);
-        int value;
-        value = 0;
-        for (int bit_index = 4; bit_index >= 0; bit_index--) begin
-            value = value | ((((value >> (bit_index + 1)) & 1) ^ gray[bit_index]) << bit_index);
-        end
-        return value;
-    endfunction
-
-    task automatic fail(string message);
-        errors++;
-        if (errors <= 20) begin
-            $display("ERROR at %0.1f ns: %s", $realtime, message);
-        end
-    endtask
-
-    initial begin
-        #4ms;
-        $display("FAIL: time-out");
-        $finish;
-    end
+    `time_limit(4ms)
 
     // the core clock is locked to clk_tx, 288 core cycles to 64 clk_tx cycles, unless offset
     initial begin
@@ -344,9 +315,7 @@ module tx_port_tb;
 
             // rst_tx_n alone restarts at the next output frame
             #(random_time(0.0, 12800.0));
-            rst_tx_n = 1'b0;
-            #(250.0);
-            rst_tx_n = 1'b1;
+            pulse_pin(rst_tx_n, 250.0);
             frames(6);
             report_levels("after rst_tx_n");
             check_levels(3, 13);
@@ -356,9 +325,7 @@ module tx_port_tb;
 
             // a core reset clears both sides and sends the transmit side back to its start
             #(random_time(0.0, 12800.0));
-            core_pin_n = 1'b0;
-            #(400.0);
-            core_pin_n = 1'b1;
+            pulse_pin(core_pin_n, 400.0);
             source_running = 1'b0;
             #(random_time(3000.0, 15000.0));
             @(posedge clk_core);
@@ -408,12 +375,7 @@ module tx_port_tb;
         end
 
         $display("%0d starts, %0d slips, %0d overflows", starts, slips, overflows);
-        if (errors == 0) begin
-            $display("PASS");
-        end else begin
-            $display("FAIL: %0d errors", errors);
-        end
-        $finish;
+        finish_test();
     end
 
 endmodule
