@@ -66,5 +66,8 @@ equivalence: $(RESULTS)/$(EQ_STAGE).def
 # the router's summary of global-route congestion, for the placement report
 PNR_CONGESTION_LINES = GRT-901[02]|[Oo]verflow
 
+# the ECO stage's own lines and the router's violation and antenna counts, for its summary
+PNR_ECO_LINES = eco:|DRT-0199|ANT-000[12]
+
 # simulation for the project's own checks: a template with {files}, {top} and {seed}
 SIM_RUN = $(POPPY) sim --threads 4 --build-threads 4 -f {files} --top {top} --seed {seed}
