@@ -1,7 +1,7 @@
 Murnau-CSW integration notes
 ============================
 
-Murnau-CSW (``murnau_csw``) is a flat hard block of 2182 x 1654 um, routed on
+Murnau-CSW (``murnau_csw``) is a flat hard block of 2142 x 1434 um, routed on
 met1 to met4, with its supply pins on its met4 straps and nothing on met5. The
 chip top gives it five clocks, five resets, a met5 supply grid, the sample and
 pass-through buses at the west and east edges, and the AHB-Lite port, clocks,

@@ -480,16 +480,15 @@ clock group.
 Floorplan
 ---------
 
-The outline is fixed at RTL freeze: a die of 2182 x 1654 um (3,609,028 um²)
-with a core of 2162 x 1634 um and 10 um between the core and the die edge.
-Coordinates below are in um from the lower left corner of the die, and north is
-up. Figures of the routed design come from run d4 and its sign-off run so2
-(``runs/routing.rst``); placement figures from the placed-design check of the
-same placement.
+The outline is fixed: a die of 2142 x 1434 um (3,071,628 um²) with a core of
+2122 x 1414 um and 10 um between the core and the die edge. Coordinates below
+are in um from the lower left corner of the die, and north is up. Every
+figure names the run that produced it (run record "The outline at 2142 x 1434
+um").
 
-The first outline was sized from the first synthesis (run s3) at 45%
-utilization of the area that the macros and their halos leave free, at 1.5:1
-along the bus, and counted the scan twins of all 15,429 flops in:
+The outline was sized from the first synthesis (run s3) at 45% utilization of
+the area that the macros and their halos leave free, at 1.5:1 along the bus,
+and counted the scan twins of all 15,429 flops in:
 
 =================================================  ==========
 item                                               area (um²)
@@ -503,12 +502,96 @@ six macros                                         1,331,930
 core                                               3,000,638
 =================================================  ==========
 
-That gave a core of 2122 x 1414 um (run p4), on which global routing on met1
-to met4 overflowed in the transmit FIFO strip along the east edge and in the
-north channel (runs p10 to p18 and r8 to r26 in ``runs/``). The adopted core is
-40 um wider and 220 um taller, with 80 um column gaps, the transmit FIFO placed
-freely and soft blockages over the gaps and channels. The block is then 1.18
-times the first core's area and about 1.32:1.
+Inside the core every channel, column gap and margin is sized from the wires
+that must pass it, and the band between the macro rows takes what is left. An
+earlier floorplan of this core failed because the 2,048 coefficient bits and
+the 1,024 shadow-table bits ran as parallel wires from the register file to
+their readers in the band. The coefficient and table stores now keep their
+read multiplexers, so only the selected words cross.
+
+Routing capacity
+~~~~~~~~~~~~~~~~
+
+The technology LEF gives the pitches. Global routing keeps back part of each
+layer for the cells' pins and the detailed router, and the met4 straps of the
+grid take about 6 of every 59 met4 tracks besides.
+
+=====  ===========  ==========  =============  =========  =============
+layer  direction    pitch (um)  tracks per um  kept back  usable per um
+=====  ===========  ==========  =============  =========  =============
+met1   east-west    0.34        2.94           45%        1.62
+met2   north-south  0.46        2.17           35%        1.41
+met3   east-west    0.68        1.47           10%        1.32
+met4   north-south  0.92        1.09           10%        0.88
+=====  ===========  ==========  =============  =========  =============
+
+A column gap therefore carries 2.3 wires per um of its width on met2 and met4,
+and a channel 1.3 wires per um of its height over the registers of a pin
+strip (met3), and 2.9 beyond them (met1 and met3).
+
+Wires at the macro edges
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Driven signal pins of one macro, by the edge where they lie. The port-0 edge
+faces a channel, the read-data edge faces the band, and the side pins lie in
+the gap or margin beside the macro, at the given distance from the port-0
+edge. The write masks and ``web0`` are tied (30 pins over the six macros).
+
+==========================  ==========================  ==========================  ========================
+edge                        1 kbyte (``dly``, ``acc``)  2 kbyte (``sw``)            where the driver sits
+==========================  ==========================  ==========================  ========================
+port-0 edge                 37: ``din0`` 32,            36: ``din0`` 32,            channel pin strips
+                            ``addr0`` 1, ``addr1`` 4    ``addr0`` 2, ``addr1`` 2
+west side, 28 to 185 um     8: ``addr0`` 7, ``csb0``    8: ``addr0`` 7, ``csb0``    gap or margin strips
+east side, 68 to 97 um      3: ``addr1``                5: ``addr1``                gap or margin strips
+read-data edge              ``dout1`` 32 (capture),     ``dout1`` 32 (capture),     band pin strips
+                            ``addr1`` 1, ``csb1``       ``addr1`` 2, ``csb1``
+==========================  ==========================  ==========================  ========================
+
+Each driver's inputs come from the band. The counts below are the nets that
+global routing took across each space (run f4), which exceed the pins alone:
+the write-back data of the accumulators is driven through logic with several
+inputs, and the placer puts datapath cells beside the macro rows.
+
+Channels, gaps and margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ==================================================  ==========  =========  =======  ===========================
+space              wires that pass it                                  nets (f4)   needs      setting  as placed
+=================  ==================================================  ==========  =========  =======  ===========================
+north channel      one macro's port-0 wiring along the row             79          38         40       43.2 over ``sw0``, 63.9
+                                                                                                       over ``dly0``, ``acc0``
+south channel      as north                                            34          30         40       36.6 under ``sw1``, 55.6
+                                                                                                       under ``dly1``, ``acc1``
+gap 1              ``sw`` port-0 and west side, ``dly`` east side,     107, 152    66         60       60.3
+(``dly``-``sw``)   AHB interface (north)
+gap 2              ``acc`` port-0 and west side, ``sw`` east side,     156, 187    81         80       80.0
+(``sw``-``acc``)   clocks, resets and test (north)
+west margin        ``dly`` port-0 and west side beside the rows,       231, 316    110        110      110.5
+                   receive region in the band's height
+east margin        transmit FIFO, ``acc`` east side, transmit port     331, 316    rest       rest     228.5
+band               datapath                                            536         rest       rest     499.5 (479.5 free of
+                                                                                                       the halos)
+=================  ==================================================  ==========  =========  =======  ===========================
+
+Widths and heights are in um. A channel holds its 10 um halo and 20 um pin
+strip, and its wires run on met1 and met3 over the halo and beyond the strip
+and on met3 alone over the strip: height ``h`` with
+``2.94 x 10 + 1.32 x 20 + 2.94 (h - 30) >= nets``, counted where the channel
+carries the most nets. A gap needs ``nets / 2.3`` um and at least the two pin strips and
+halos facing each other, 60 um. The west margin holds the receive region,
+78.6 um wide, besides the halo and the pin strip of the delay-line macros. The
+east margin and the band take the rest: the east margin's width follows from
+the transmit FIFO, below, and the band keeps 499.5 um between the rows. Gaps
+and margins are counted north and south of the band, and the larger count
+sets the width.
+
+Two spaces carry more than their size in run f4. The first gap's south half
+takes 152 nets, for which 66 um are needed against 60, most of them gated
+clock roots and ``coef_store`` nets. Beside the south row the west margin takes 316 nets, where
+the table store spread (runs f4 and f6), against 253 that its width carries.
+The east margin's transmit spans need 144 um of routing and have 199, so the
+first gap can take 6 um from the east margin.
 
 Macro rows
 ~~~~~~~~~~
@@ -526,59 +609,55 @@ cut round the halos.
 ==========  ===================  ==================  ===========  ================
 instance    lower left           upper right         orientation  read-data edge
 ==========  ===================  ==================  ===========  ================
-``dly0``    120.52, 1162.70      600.30, 1560.20     ``MX``       south
-``sw0``     680.34, 1164.36      1363.44, 1580.90    ``MX``       south
-``acc0``    1443.48, 1162.70     1923.26, 1560.20    ``MX``       south
-``dly1``    120.52, 86.30        600.30, 483.80      ``R0``       north
-``sw1``     680.34, 67.26        1363.44, 483.80     ``R0``       north
-``acc1``    1443.48, 86.30       1923.26, 483.80     ``R0``       north
+``dly0``    120.52, 962.60       600.30, 1360.10     ``MX``       south
+``sw0``     660.56, 964.26       1343.66, 1380.80    ``MX``       south
+``acc0``    1423.70, 962.60      1903.48, 1360.10    ``MX``       south
+``dly1``    120.52, 65.60        600.30, 463.10      ``R0``       north
+``sw1``     660.56, 46.56        1343.66, 463.10     ``R0``       north
+``acc1``    1423.70, 65.60       1903.48, 463.10     ``R0``       north
 ==========  ===================  ==================  ===========  ================
-
-Channels and margins
-~~~~~~~~~~~~~~~~~~~~
-
-==================  =======  ===============================  ==================
-space               setting  as placed                        free of the halos
-==================  =======  ===============================  ==================
-west margin         110      110.52                           100.52
-east margin         rest     248.74                           238.74
-column gaps (two)   80       80.04                            60.04
-north channel       60       63.10 over ``sw0``,              53.10, 73.80
-                             83.80 over ``dly0``, ``acc0``
-south channel       60       57.26 under ``sw1``,             47.26, 66.30
-                             76.30 under ``dly1``, ``acc1``
-central band        rest     678.90 (483.80 to 1162.70)       658.90
-==================  =======  ===============================  ==================
-
-The channels hold the registers of the macros' port-0 edges, which carry the
-write data, the write address and most of the read address. The north channel
-was first 125 um high and held the AHB register file beside its pins. Its
-3,072 coefficient and shadow-table outputs then had to cross the north row
-through the column gaps to their readers in the band, 66% of the die was over
-routing capacity and ``hclk`` failed by 1.542 ns (run p1). The register file is
-placed freely and settles in the band beside the MACs and the switch, so only
-its AHB interface of about 90 wires crosses the north row (run p2).
 
 Regions and blockages
 ~~~~~~~~~~~~~~~~~~~~~
 
 Two regions fix the units at the sample edges, each along its core edge over
 the band's height, as wide as its cells need at 55% density and at least 40
-um, stopping short of the pin strips beside the macros. The transmit FIFO was
-first held in the east region too; there its storage and read multiplexers
-asked for twice the tracks of the strip, and it is now placed freely beside it
-(run p10).
+um, stopping short of the pin strips beside the macros. The receive FIFO's
+storage joins the west region together with its read multiplexer and head
+register, so that the multiplexer gathers its words within the region and
+only the selected word crosses into the band.
 
-=============  ===================================================  =====  =======
-region         units                                                cells  width
-=============  ===================================================  =====  =======
-west margin    ``rx_port``, ``rx_fifo``, pass-through west stage    627    47.4 um
-east margin    ``tx_port``, pass-through east stage                 130    40.0 um
-=============  ===================================================  =====  =======
+=============  ===================================================  ======  =======
+region         units                                                cells   width
+=============  ===================================================  ======  =======
+west margin    ``rx_port``, receive FIFO storage with its reader,   960     78.6 um
+               pass-through west stage
+east margin    ``tx_port``, pass-through east stage                 130     40.0 um
+=============  ===================================================  ======  =======
 
-The pass-through stages sit at their pins in these regions, so only the 73
-wires between the stages cross the block, and they have a whole ``clk_pt``
-period for the 2 mm.
+Each transmit beam's storage is held in a region of its own in the east
+margin, with its read multiplexer and head register. The cells are found by
+query: the storage flops by name, then every cell that their outputs reach
+through logic, up to the first registers (the head word). Beams 0 and 1 fill
+the margin from the north edge down, beams 2 and 3 from the south edge up,
+each taking the area that its cells need at 55% or an equal share of the
+margin beside its row. The spans reach into the band's height only as far as
+they must, because all that leaves the band for the east edge crosses there,
+and they stop short of the transmit port's region.
+
+=========  ======  ========================  ===========
+region     cells   span (y, um)              fill (f4)
+=========  ======  ========================  ===========
+beam 0     1,403   1169.6 to 1422.6          55%
+beam 1     1,409   905.8 to 1169.6           55%
+beam 2     1,405   263.8 to 530.4            55%
+beam 3     1,404   10.9 to 263.8             55%
+=========  ======  ========================  ===========
+
+Each beam's storage once spread over 1.4 mm of the east edge, and its read
+multiplexers gathered 16 words from all of it. The pass-through stages sit at
+their pins in the margin regions, so only the 73 wires between the stages
+cross the block, and they have a whole ``clk_pt`` period for the 2 mm.
 
 The input pins of each macro side get pin strips 20 um deep just outside the
 halo, one for each port's data, one for address, mask and select, and one for
@@ -590,17 +669,16 @@ pin's strip before detailed placement. The placed-design check holds every
 driver of an SRAM input to a Manhattan distance from its pin.
 
 =============================  ======  =============================
-SRAM input pins                bound   placed
+SRAM input pins                bound   placed (f4)
 =============================  ======  =============================
-address, mask and select       80 um   112 pins, worst 52.1 um
-write data                     250 um  192 pins, worst 108.3 um
+address, mask and select       80 um   112 pins, worst 49.0 um
+write data                     250 um  192 pins, worst 97.3 um
 =============================  ======  =============================
 
 The address and mask pins carry a 0.04 ns transition limit in the macros'
 Liberty that no sky130hd cell meets, so they are held to the design's 0.75 ns
 limit instead, and the short distance keeps their transition near the
-driver's own (worst 0.46 ns at ss in the sign-off run). The write masks and
-``web0`` (30 pins) are tied.
+driver's own. The write masks and ``web0`` (30 pins) are tied.
 
 Soft blockages keep cells out of the column gaps over their rows' height, but
 for the pin strips beside the macros, and out of the channels beyond the pin
@@ -612,17 +690,17 @@ Pins
 
 Pins lie on the edge that the data flow gives them, on met2 along the north
 edge and met3 along the west and east edges, and none lies above met4. The
-band's height for the side pins runs from 496.54 to 1157.46 um (the channels
-and the taller macro of each row with its halo taken off).
+band's height for the side pins runs from 473.1 to 952.6 um. The north pins
+stand over the column gaps, so that their wires go straight down the gaps to
+the band and leave the north channel to the macros' registers.
 
 =======  ============================================  ==================================
 edge     ports                                         span
 =======  ============================================  ==================================
-west     ``rx_*`` (28), ``pt_in_*`` (73)               y = 496.5 to 1157.5 um
-east     ``tx_*`` (28), ``pt_out_*`` (73)              y = 496.5 to 1157.5 um
-north    ``ahb_*`` (94)                                x = 327.3 to 981.9 um (15% to 45% of
-                                                       the width)
-north    clocks, resets, ``test_mode``, ``scan_en``,   x = 981.9 to 1418.3 um (45% to 65%)
+west     ``rx_*`` (28), ``pt_in_*`` (73)               y = 473.1 to 952.6 um
+east     ``tx_*`` (28), ``pt_out_*`` (73)              y = 473.1 to 952.6 um
+north    ``ahb_*`` (94)                                x = 569.8 to 689.8 um, over gap 1
+north    clocks, resets, ``test_mode``, ``scan_en``,   x = 1352.9 to 1412.9 um, over gap 2
          ``scan_in``, ``scan_out`` (28)
 =======  ============================================  ==================================
 
@@ -633,25 +711,23 @@ Utilization is the cell area over the row area inside a box. The band lies
 between the two macro rows, from the west edge of the first column to the east
 edge of the last. Each channel lies between the core edge and the outermost
 macro edge of its row, over the whole width, and each margin between its core
-edge and the macro columns, over the height of the rows. Placement aims at a
-density of 0.50, which the placed-design check allows up to 0.60, and swells
-cells where routes crowd, aiming at 85% of the tracks.
+edge and the macro columns, over the height of the rows.
 
-==============  ========  ==========
-area            bound     placed
-==============  ========  ==========
-whole core      55%       39.4%
-central band    60%       46.3%
-north channel   70%       8.2%
-south channel   70%       6.5%
-west margin     70%       42.5%
-east margin     70%       45.0%
-==============  ========  ==========
+==============  ========  ============
+area            bound     placed (f4)
+==============  ========  ============
+whole core      55%       48.3%
+central band    60%       53.6%
+north channel   70%       24.7%
+south channel   70%       25.4%
+west margin     70%       50.2%
+east margin     70%       54.0%
+==============  ========  ============
 
-After the clock trees, repair and routing the standard cells take 808,569
-um², and with the macros 62% of the core (sign-off run so2 of d4). Global
-routing of d4 ends 41 tracks over the adjusted capacity on 36 gcell edges, each
-with free tracks, and detailed routing closes with no violation.
+Placement aims at a density of 0.50, a little above the whole core's
+utilization, which the placed-design check allows up to 0.60, and swells cells
+where routes crowd, aiming at 85% of the tracks. A target of 0.56 packed the
+first gap's south mouth (run f6).
 
 Power grid
 ----------
@@ -688,9 +764,10 @@ The chip's straps are assumed to run east to west every 180 um, here at
 y = 90 + 180k um (k = 0 to 7), and each macro draws 4 mW. The block is one
 level, so the 3% is not shared further inside it.
 
-The sign-off run so2 of the routed design measured 0.093% on VDD (1.67 mV)
-and 0.090% on VSS from those feed points, with 134.3 mW for the workload at
-the typical corner. The figures below are the estimate made before routing.
+Sign-off's ir check of the routed design d6 (run so-d6b) measured 0.14% on
+VDD (2.58 mV) and 0.15% on VSS (2.63 mV) from the 174 feed points of each net.
+The earlier layout d4 measured 0.093% with 134.3 mW for the workload at the
+typical corner (so2). The figures below are the estimate made before routing.
 Its current comes from the cells and registers of run s3, split by clock as the
 chains of run p4 are, and from the typical Liberty at 1.80 V.
 
@@ -752,11 +829,13 @@ clock          period     setup (ns)  tree skew (ns)      insertion (ns)    flop
 The ``clk_core`` targets include the twelve clock pins of the macros. The
 ``clk_pt`` insertion is set to match the telemetry block's, and its tree must
 reach both pass-through stages, 2 mm apart at the west and east edges, from one
-trunk. On the routed design (d4) at ss, with the sign-off run's parasitics,
-``clk_core`` reaches its registers and macro pins from 2.894 to 3.242 ns after
-the pin (skew 0.348 ns), ``clk_pt`` from 2.518 to 2.640 ns with its stages
-0.070 ns apart, and the other clocks have skews of 0.020 to 0.259 ns
-(``make clock-tree-check``, ``runs/clock-trees.rst``). Every target is met.
+trunk. On the routed design d6 at ss, with the parasitics of its sign-off
+run so-d6, ``clk_core`` reaches its registers and macro pins from 3.312 to
+4.890 ns after the pin (skew 1.578 ns), which misses both of its targets: its
+latest sinks are the transmit storage in the south-east corner, behind nine
+levels of the tree and a slot gate. ``clk_pt`` reaches its stages from 2.344 to
+2.462 ns, and the other clocks have skews of 0.068 to 0.442 ns, within their
+targets (``make clock-tree-check``).
 
 Core clock gate
 ~~~~~~~~~~~~~~~

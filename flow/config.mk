@@ -15,24 +15,25 @@ export FAST_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan: outline, rows of macros, channels
-export CORE_WIDTH = 2162
-# the band holds the datapath alone, at about 47%, with the channels kept for the macros' registers
-export CORE_HEIGHT = 1634
+export CORE_WIDTH = 2122
+export CORE_HEIGHT = 1414
 export CORE_SPACE = 10
 export DIE_AREA = 0 0 $(shell echo $$(($(CORE_WIDTH) + 2 * $(CORE_SPACE)))) $(shell echo $$(($(CORE_HEIGHT) + 2 * $(CORE_SPACE))))
 export CORE_AREA = $(CORE_SPACE) $(CORE_SPACE) $(shell echo $$(($(CORE_WIDTH) + $(CORE_SPACE)))) $(shell echo $$(($(CORE_HEIGHT) + $(CORE_SPACE))))
 export MACROS_NORTH = dly0 sw0 acc0
 export MACROS_SOUTH = dly1 sw1 acc1
 export WEST_MARGIN = 110
-export MACRO_GAP = 80
-export NORTH_CHANNEL = 60
-export SOUTH_CHANNEL = 60
+# the gap between switch and accumulator also takes the accumulators' write-back wiring
+export MACRO_GAPS = 60 80
+export NORTH_CHANNEL = 40
+export SOUTH_CHANNEL = 40
 export MACRO_HALO = 10
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export WEST_MARGIN_UNITS = rx_port.* rx_fifo.* passthrough.west_* passthrough.reset_synchronizer.*
-# The transmit FIFO is placed freely beside the east margin. Held in a strip along the edge, its
-# storage and read multiplexers asked for twice the tracks there.
 export EAST_MARGIN_UNITS = tx_port.* passthrough.pt_out_*
+# FIFO storage, the beam as the first group: each beam is placed with its own reader
+export TX_FIFO_STORAGE = ^tx_fifo\.fifo\[([0-9]+)\]\.storage\[
+export RX_FIFO_STORAGE = ^rx_fifo\.storage\[
 export UNIT_REGION_DENSITY = 0.55
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/regions.tcl

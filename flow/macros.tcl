@@ -54,7 +54,8 @@ foreach wrapper $::env(MACROS_SOUTH) {
 set south_top [expr {$south_bottom + $tallest}]
 
 set x [expr {$core_lx + $::env(WEST_MARGIN)}]
-foreach north $::env(MACROS_NORTH) south $::env(MACROS_SOUTH) {
+set gaps $::env(MACRO_GAPS)
+foreach north $::env(MACROS_NORTH) south $::env(MACROS_SOUTH) gap [concat $gaps 0] {
     set north_inst [macro_of $north]
     set south_inst [macro_of $south]
     lassign [size_of $north_inst] north_width north_height
@@ -67,5 +68,5 @@ foreach north $::env(MACROS_NORTH) south $::env(MACROS_SOUTH) {
     set top [track_top $south_top]
     place_at $south_inst $x [expr {$top - $south_height}] R0
 
-    set x [expr {$x + max($north_width, $south_width) + $::env(MACRO_GAP)}]
+    set x [expr {$x + max($north_width, $south_width) + $gap}]
 }

@@ -1,35 +1,43 @@
-# pdngen stops the rail straps at the macro outline, so each is carried across the macro on its
-# rail. That joins the rail to the grid on met4 alone.
+# the macros' own met4 rails over their whole height, by supply net
 set block [ord::get_db_block]
 set met4 [[ord::get_db_tech] findLayer met4]
-set joined 0
+set outlines {}
+set rails {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
         continue
     }
     set outline [$inst getBBox]
+    lappend outlines $outline
     set origin_x [lindex [$inst getLocation] 0]
     foreach mterm [$master getMTerms] {
         set type [$mterm getSigType]
         if {$type ni {POWER GROUND}} {
             continue
         }
-        set net [$block findNet [dict get {POWER VDD GROUND VSS} $type]]
-        set wire [odb::dbSWire_create $net ROUTED]
         foreach mpin [$mterm getMPins] {
             foreach box [$mpin getGeometry] {
-                if {[[$box getTechLayer] getName] ne "met4" || [$box dy] < 0.9 * [$master getHeight]} {
-                    continue
+                if {[[$box getTechLayer] getName] eq "met4" && [$box dy] >= 0.9 * [$master getHeight]} {
+                    lappend rails [list [dict get {POWER VDD GROUND VSS} $type] [expr {$origin_x + [$box xMin]}] \
+                        [expr {$origin_x + [$box xMax]}] [$outline yMin] [$outline yMax]]
                 }
-                odb::dbSBox_create $wire $met4 [expr {$origin_x + [$box xMin]}] [$outline yMin] \
-                    [expr {$origin_x + [$box xMax]}] [$outline yMax] STRIPE
-                incr joined
             }
         }
     }
 }
-puts "macro rails joined: $joined"
+
+# pdngen stops the rail straps at the macro outline, so each is carried across the macro on its
+# rail. That joins the rail to the grid on met4 alone.
+set wires {}
+foreach rail $rails {
+    lassign $rail name x1 x2 y1 y2
+    if {![dict exists $wires $name]} {
+        dict set wires $name [odb::dbSWire_create [$block findNet $name] ROUTED]
+    }
+    odb::dbSBox_create [dict get $wires $name] $met4 $x1 $y1 $x2 $y2 STRIPE
+}
+puts "macro rails joined: [llength $rails]"
 
 # The other core straps end just outside a macro, beside its pins on the same layer, where the
 # router can't reach the pins without breaking spacing to them. They are cut back by the halo,
@@ -37,28 +45,7 @@ puts "macro rails joined: $joined"
 set dbu [$block getDbUnitsPerMicron]
 set trim [expr {round($::env(MACRO_HALO) * $dbu)}]
 set touch [expr {round(1.0 * $dbu)}]
-set outlines {}
-set columns {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} {
-        continue
-    }
-    lappend outlines [$inst getBBox]
-    set origin_x [lindex [$inst getLocation] 0]
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ni {POWER GROUND}} {
-            continue
-        }
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                if {[[$box getTechLayer] getName] eq "met4" && [$box dy] >= 0.9 * [$master getHeight]} {
-                    lappend columns [list [expr {$origin_x + [$box xMin]}] [expr {$origin_x + [$box xMax]}]]
-                }
-            }
-        }
-    }
-}
+set columns [lmap rail $rails {lrange $rail 1 2}]
 
 proc on_column {x1 x2 columns} {
     foreach column $columns {

@@ -4,26 +4,7 @@ set core [$block getCoreArea]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set depth [expr {round(20.0 * $dbu)}]
 set reach [expr {round(10.0 * $dbu)}]
-
-proc clamp_to_core {box} {
-    set core [[ord::get_db_block] getCoreArea]
-    lassign $box x1 y1 x2 y2
-    return [list [expr {max($x1, [$core xMin])}] [expr {max($y1, [$core yMin])}] \
-        [expr {min($x2, [$core xMax])}] [expr {min($y2, [$core yMax])}]]
-}
-
-proc make_group {name box insts} {
-    set block [ord::get_db_block]
-    lassign [clamp_to_core $box] x1 y1 x2 y2
-    set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region $x1 $y1 $x2 $y2
-    $region setRegionType INCLUSIVE
-    set group [odb::dbGroup_create $region $name]
-    foreach inst $insts {
-        $group addInst $inst
-    }
-    return $group
-}
+source [file join [file dirname [info script]] groups.tcl]
 
 proc driver_of {iterm} {
     set net [$iterm getNet]
@@ -155,15 +136,6 @@ proc unit_cells {patterns grouped} {
 # cells need at the unit density and at least 40 um, since other cells share it. The pin strips
 # beside the macros stay outside it. A strip over the core's full height left the FIFO read
 # multiplexers with wires down its whole length.
-proc cell_area {insts} {
-    set area 0.0
-    foreach inst $insts {
-        set box [$inst getBBox]
-        set area [expr {$area + double([$box dx]) * [$box dy]}]
-    }
-    return $area
-}
-
 set macro_west [$core xMax]
 set macro_east [$core xMin]
 set band_low [$core yMin]
@@ -180,6 +152,19 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set fifo_cells {}
+foreach {fifo pattern} [list rx $::env(RX_FIFO_STORAGE) tx $::env(TX_FIFO_STORAGE)] {
+    dict for {beam seeds} [storage_by_beam $pattern] {
+        set cells [read_cone $seeds $grouped]
+        foreach inst $cells {
+            dict set grouped [$inst getName] 1
+        }
+        dict set fifo_cells $fifo $beam $cells
+        puts "$fifo FIFO storage [expr {$beam eq "" ? "" : "of beam $beam "}]with its reader: [llength $seeds] storage flops, [llength $cells] cells, [format %.0f [expr {[cell_area $cells] / $dbu / $dbu}]] um2"
+    }
+}
+set receive_cells [concat {*}[dict values [dict get $fifo_cells rx]]]
+
 set density $::env(UNIT_REGION_DENSITY)
 foreach {name patterns side} [list west_margin $::env(WEST_MARGIN_UNITS) west east_margin $::env(EAST_MARGIN_UNITS) east] {
     if {![llength $patterns]} {
@@ -189,6 +174,9 @@ foreach {name patterns side} [list west_margin $::env(WEST_MARGIN_UNITS) west ea
     if {![llength $cells]} {
         utl::error FLW 930 "no cells match $patterns for the $name"
     }
+    if {$side eq "west"} {
+        lappend cells {*}$receive_cells
+    }
     set width [expr {max(round([cell_area $cells] / ($density * ($band_high - $band_low))), round(40.0 * $dbu))}]
     if {$side eq "west"} {
         set limit [expr {$macro_west - $halo - $depth}]
@@ -196,9 +184,60 @@ foreach {name patterns side} [list west_margin $::env(WEST_MARGIN_UNITS) west ea
     } else {
         set limit [expr {$macro_east + $halo + $depth}]
         set box [list [expr {max([$core xMax] - $width, $limit)}] $band_low [$core xMax] $band_high]
+        set east_unit_edge [lindex $box 0]
     }
     make_group $name $box $cells
     puts "region $name: [llength $cells] cells, [format %.1f [expr {([lindex $box 2] - [lindex $box 0]) / double($dbu)}]] um wide"
+}
+
+# Each transmit beam's storage, read multiplexer and head word fill one span of the east margin,
+# beside the macro column's pin strips: the first half of the beams from the north edge down, the
+# others from the south edge up. A span takes the area that its cells need at the unit density,
+# or an equal share of the margin beside its row if that is more. Spans reach into the band's
+# height only as far as they must, because everything that leaves the band for the east edge
+# crosses there, and they stop short of the transmit port's strip.
+proc span_width {y spans} {
+    lassign $spans band_low band_high narrow wide
+    return [expr {$y > $band_low && $y < $band_high ? $narrow : $wide}]
+}
+set beams [lsort -dictionary [dict keys [dict get $fifo_cells tx]]]
+set west_edge [expr {$macro_east + $halo + $depth}]
+set spans [list $band_low $band_high $east_unit_edge [$core xMax]]
+set step [expr {round(2.72 * $dbu)}]
+set half [expr {([llength $beams] + 1) / 2}]
+set north_beams [lrange $beams 0 [expr {$half - 1}]]
+set south_beams [lreverse [lrange $beams $half end]]
+foreach row [list $north_beams $south_beams] edge [list [$core yMax] [$core yMin]] limit [list $band_high $band_low] {
+    set direction [expr {$edge > $limit ? -1 : 1}]
+    set share [expr {double([$core xMax] - $west_edge) * abs($limit - $edge) / max(1, [llength $row])}]
+    set from $edge
+    foreach beam $row {
+        set cells [dict get $fifo_cells tx $beam]
+        set need [expr {max($share, [cell_area $cells] / $density)}]
+        set to $from
+        set area 0.0
+        while {$area < $need && $to + $direction * $step >= [$core yMin] && $to + $direction * $step <= [$core yMax]} {
+            set y [expr {$direction < 0 ? $to - $step : $to}]
+            set area [expr {$area + double([span_width [expr {$y + $step / 2}] $spans] - $west_edge) * $step}]
+            incr to [expr {$direction * $step}]
+        }
+        set low [expr {min($from, $to)}]
+        set high [expr {max($from, $to)}]
+        set region [odb::dbRegion_create $block tx_beam_$beam]
+        $region setRegionType INCLUSIVE
+        foreach {part_low part_high} [list $low [expr {min($high, $band_low)}] [expr {max($low, $band_low)}] \
+                [expr {min($high, $band_high)}] [expr {max($low, $band_high)}] $high] {
+            if {$part_high > $part_low} {
+                odb::dbBox_create $region $west_edge $part_low [span_width [expr {($part_low + $part_high) / 2}] $spans] $part_high
+            }
+        }
+        set group [odb::dbGroup_create $region tx_beam_$beam]
+        foreach inst $cells {
+            $group addInst $inst
+        }
+        puts "region tx_beam_$beam: [llength $cells] cells from [format %.1f [expr {$low / double($dbu)}]] to [format %.1f [expr {$high / double($dbu)}]] um, [format %.0f%% [expr {100 * [cell_area $cells] / $area}]] filled"
+        set from $to
+    }
 }
 
 # Soft blockages keep the column gaps free for routes between the band and the channels. They

@@ -9,6 +9,7 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 source $::env(CHECK_SCAN_CHAINS)
+source [file join [file dirname [info script]] .. flow scan_trace.tcl]
 
 foreach lef $::env(CHECK_LEFS) {
     read_lef $lef
@@ -68,7 +69,6 @@ result [expr {$high_shapes == 0}] "supply grid uses no layer above met4 ($high_s
 set north_names [setting MACROS_NORTH]
 set south_names [setting MACROS_SOUTH]
 set halo [expr {[setting MACRO_HALO] * $dbu}]
-set gap [expr {[setting MACRO_GAP] * $dbu}]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -96,6 +96,7 @@ set band_low [$core yMin]
 set band_high [$core yMax]
 foreach row [list $north_names $south_names] facing {south north} {
     set previous ""
+    set gaps [setting MACRO_GAPS]
     foreach wrapper $row {
         set name "$wrapper.ram"
         if {![dict exists $macros $name]} {
@@ -116,7 +117,9 @@ foreach row [list $north_names $south_names] facing {south north} {
         }
         if {$previous ne ""} {
             set space [expr {[$outline xMin] - [[[dict get $macros $previous] getBBox] xMax]}]
-            result [expr {$space >= $gap - 1}] "$previous to $name spacing [format %.1f [um $space]] um (at least [setting MACRO_GAP])"
+            set gap [lindex $gaps 0]
+            set gaps [lrange $gaps 1 end]
+            result [expr {[um $space] >= $gap - 0.5}] "$previous to $name spacing [format %.1f [um $space]] um (at least $gap)"
         }
         set previous $name
     }
@@ -305,50 +308,6 @@ foreach {class label} {select "address, mask and select" data "write data"} {
 lappend lines "      $tied SRAM input pins are tied"
 
 # scan: every flop a scan flop, chains of one clock each, as scan_chains.tcl assigns them
-proc clock_root {iterm} {
-    global clock_roots
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        return ""
-    }
-    set key [$net getName]
-    if {[info exists clock_roots($key)]} {
-        return $clock_roots($key)
-    }
-    set root ""
-    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-        set driver ""
-        foreach port [$net getBTerms] {
-            if {[$port getIoType] eq "INPUT"} {
-                set root [$port getName]
-            }
-        }
-        if {$root ne ""} {
-            break
-        }
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-                break
-            }
-        }
-        if {$driver eq ""} {
-            break
-        }
-        set inst [$driver getInst]
-        set input [$inst findITerm CLK]
-        if {$input eq "NULL"} {
-            set input [$inst findITerm A]
-        }
-        if {$input eq "NULL"} {
-            break
-        }
-        set net [$input getNet]
-    }
-    set clock_roots($key) $root
-    return $root
-}
-
 set plain 0
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -423,37 +382,6 @@ proc reaches_port {net port} {
     return [expr {[$port getNet] in [buffered_nets $net]}]
 }
 
-# the flops whose asynchronous reset or set a pin reaches through logic
-proc reset_sources {iterm} {
-    set sources {}
-    set pending [list [$iterm getNet]]
-    set seen {}
-    while {[llength $pending] && [dict size $seen] < 64} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        foreach driver [$net getITerms] {
-            if {![$driver isOutputSignal] || [[[$driver getInst] getMaster] isBlock]} {
-                continue
-            }
-            set inst [$driver getInst]
-            if {[[$inst getMaster] isSequential]} {
-                lappend sources $inst
-                continue
-            }
-            foreach input [$inst getITerms] {
-                if {[$input isInputSignal]} {
-                    lappend pending [$input getNet]
-                }
-            }
-        }
-    }
-    return $sources
-}
-
 # the clocks of the flops that release a flop's reset or set, empty where it has none or a pin
 # releases it alone
 proc reset_clocks {inst} {
@@ -503,7 +431,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
     set ends_at_port [expr {$net ne "NULL" && [reaches_port $net $out]}]
-    set first_stage [expr {$last ne "" && [regexp {(^|\.)stage(\[[0-9]+\])?(\$|$)} [string map {\\ {}} [$last getName]]]}]
+    set first_stage [expr {$last ne "" && [is_first_stage $last]}]
     result [expr {$length > 0 && $ends_at_port}] "scan chain $chain: $length flops from scan_in\[$chain\] to scan_out\[$chain\]"
     result [expr {[dict keys $clocks] eq [list $want]}] "scan chain $chain is on [join [dict keys $clocks] {, }] alone (assigned $want)"
     result [expr {!$first_stage}] "scan chain $chain does not end on a synchronizer's first stage"

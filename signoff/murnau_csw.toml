@@ -19,123 +19,94 @@ gds = "$layout.gds"
 sources.VDD = [
     ["met4", 28.690, 90.0], ["met4", 28.690, 270.0], ["met4", 28.690, 450.0], ["met4", 28.690, 630.0],
     ["met4", 28.690, 810.0], ["met4", 28.690, 990.0], ["met4", 28.690, 1170.0], ["met4", 28.690, 1350.0],
-    ["met4", 28.690, 1530.0], ["met4", 82.970, 90.0], ["met4", 82.970, 270.0], ["met4", 82.970, 450.0],
-    ["met4", 82.970, 630.0], ["met4", 82.970, 810.0], ["met4", 82.970, 990.0], ["met4", 82.970, 1170.0],
-    ["met4", 82.970, 1350.0], ["met4", 82.970, 1530.0], ["met4", 125.280, 630.0], ["met4", 125.280, 810.0],
-    ["met4", 125.280, 990.0], ["met4", 126.150, 90.0], ["met4", 126.150, 270.0], ["met4", 126.150, 450.0],
-    ["met4", 126.150, 1170.0], ["met4", 126.150, 1350.0], ["met4", 126.150, 1530.0], ["met4", 137.250, 630.0],
-    ["met4", 137.250, 810.0], ["met4", 137.250, 990.0], ["met4", 191.530, 630.0], ["met4", 191.530, 810.0],
-    ["met4", 191.530, 990.0], ["met4", 245.810, 630.0], ["met4", 245.810, 810.0], ["met4", 245.810, 990.0],
-    ["met4", 300.090, 630.0], ["met4", 300.090, 810.0], ["met4", 300.090, 990.0], ["met4", 354.370, 630.0],
-    ["met4", 354.370, 810.0], ["met4", 354.370, 990.0], ["met4", 408.650, 630.0], ["met4", 408.650, 810.0],
-    ["met4", 408.650, 990.0], ["met4", 462.930, 630.0], ["met4", 462.930, 810.0], ["met4", 462.930, 990.0],
-    ["met4", 517.210, 630.0], ["met4", 517.210, 810.0], ["met4", 517.210, 990.0], ["met4", 571.490, 630.0],
-    ["met4", 571.490, 810.0], ["met4", 571.490, 990.0], ["met4", 593.800, 630.0], ["met4", 593.800, 810.0],
-    ["met4", 593.800, 990.0], ["met4", 594.670, 90.0], ["met4", 594.670, 270.0], ["met4", 594.670, 450.0],
-    ["met4", 594.670, 1170.0], ["met4", 594.670, 1350.0], ["met4", 594.670, 1530.0], ["met4", 625.770, 90.0],
-    ["met4", 625.770, 270.0], ["met4", 625.770, 450.0], ["met4", 625.770, 630.0], ["met4", 625.770, 810.0],
-    ["met4", 625.770, 990.0], ["met4", 625.770, 1170.0], ["met4", 625.770, 1350.0], ["met4", 625.770, 1530.0],
-    ["met4", 680.050, 630.0], ["met4", 680.050, 810.0], ["met4", 680.050, 990.0], ["met4", 685.100, 630.0],
-    ["met4", 685.100, 810.0], ["met4", 685.100, 990.0], ["met4", 685.970, 90.0], ["met4", 685.970, 270.0],
-    ["met4", 685.970, 450.0], ["met4", 685.970, 1170.0], ["met4", 685.970, 1350.0], ["met4", 685.970, 1530.0],
-    ["met4", 734.330, 630.0], ["met4", 734.330, 810.0], ["met4", 734.330, 990.0], ["met4", 788.610, 630.0],
-    ["met4", 788.610, 810.0], ["met4", 788.610, 990.0], ["met4", 842.890, 630.0], ["met4", 842.890, 810.0],
-    ["met4", 842.890, 990.0], ["met4", 897.170, 630.0], ["met4", 897.170, 810.0], ["met4", 897.170, 990.0],
-    ["met4", 951.450, 630.0], ["met4", 951.450, 810.0], ["met4", 951.450, 990.0], ["met4", 1005.730, 630.0],
-    ["met4", 1005.730, 810.0], ["met4", 1005.730, 990.0], ["met4", 1060.010, 630.0], ["met4", 1060.010, 810.0],
-    ["met4", 1060.010, 990.0], ["met4", 1114.290, 630.0], ["met4", 1114.290, 810.0], ["met4", 1114.290, 990.0],
-    ["met4", 1168.570, 630.0], ["met4", 1168.570, 810.0], ["met4", 1168.570, 990.0], ["met4", 1222.850, 630.0],
-    ["met4", 1222.850, 810.0], ["met4", 1222.850, 990.0], ["met4", 1277.130, 630.0], ["met4", 1277.130, 810.0],
-    ["met4", 1277.130, 990.0], ["met4", 1331.410, 630.0], ["met4", 1331.410, 810.0], ["met4", 1331.410, 990.0],
-    ["met4", 1356.940, 630.0], ["met4", 1356.940, 810.0], ["met4", 1356.940, 990.0], ["met4", 1357.810, 90.0],
-    ["met4", 1357.810, 270.0], ["met4", 1357.810, 450.0], ["met4", 1357.810, 1170.0], ["met4", 1357.810, 1350.0],
-    ["met4", 1357.810, 1530.0], ["met4", 1385.690, 90.0], ["met4", 1385.690, 270.0], ["met4", 1385.690, 450.0],
-    ["met4", 1385.690, 630.0], ["met4", 1385.690, 810.0], ["met4", 1385.690, 990.0], ["met4", 1385.690, 1170.0],
-    ["met4", 1385.690, 1350.0], ["met4", 1385.690, 1530.0], ["met4", 1439.970, 90.0], ["met4", 1439.970, 270.0],
-    ["met4", 1439.970, 450.0], ["met4", 1439.970, 630.0], ["met4", 1439.970, 810.0], ["met4", 1439.970, 990.0],
-    ["met4", 1439.970, 1170.0], ["met4", 1439.970, 1350.0], ["met4", 1439.970, 1530.0], ["met4", 1448.240, 630.0],
-    ["met4", 1448.240, 810.0], ["met4", 1448.240, 990.0], ["met4", 1449.110, 90.0], ["met4", 1449.110, 270.0],
-    ["met4", 1449.110, 450.0], ["met4", 1449.110, 1170.0], ["met4", 1449.110, 1350.0], ["met4", 1449.110, 1530.0],
-    ["met4", 1494.250, 630.0], ["met4", 1494.250, 810.0], ["met4", 1494.250, 990.0], ["met4", 1548.530, 630.0],
-    ["met4", 1548.530, 810.0], ["met4", 1548.530, 990.0], ["met4", 1602.810, 630.0], ["met4", 1602.810, 810.0],
-    ["met4", 1602.810, 990.0], ["met4", 1657.090, 630.0], ["met4", 1657.090, 810.0], ["met4", 1657.090, 990.0],
-    ["met4", 1711.370, 630.0], ["met4", 1711.370, 810.0], ["met4", 1711.370, 990.0], ["met4", 1765.650, 630.0],
-    ["met4", 1765.650, 810.0], ["met4", 1765.650, 990.0], ["met4", 1819.930, 630.0], ["met4", 1819.930, 810.0],
-    ["met4", 1819.930, 990.0], ["met4", 1874.210, 630.0], ["met4", 1874.210, 810.0], ["met4", 1874.210, 990.0],
-    ["met4", 1916.760, 630.0], ["met4", 1916.760, 810.0], ["met4", 1916.760, 990.0], ["met4", 1917.630, 90.0],
-    ["met4", 1917.630, 270.0], ["met4", 1917.630, 450.0], ["met4", 1917.630, 1170.0], ["met4", 1917.630, 1350.0],
-    ["met4", 1917.630, 1530.0], ["met4", 1928.490, 90.0], ["met4", 1928.490, 270.0], ["met4", 1928.490, 450.0],
-    ["met4", 1928.490, 630.0], ["met4", 1928.490, 810.0], ["met4", 1928.490, 990.0], ["met4", 1928.490, 1170.0],
-    ["met4", 1928.490, 1350.0], ["met4", 1928.490, 1530.0], ["met4", 1982.770, 90.0], ["met4", 1982.770, 270.0],
+    ["met4", 82.970, 90.0], ["met4", 82.970, 270.0], ["met4", 82.970, 450.0], ["met4", 82.970, 630.0],
+    ["met4", 82.970, 810.0], ["met4", 82.970, 990.0], ["met4", 82.970, 1170.0], ["met4", 82.970, 1350.0],
+    ["met4", 125.280, 630.0], ["met4", 125.280, 810.0], ["met4", 126.150, 90.0], ["met4", 126.150, 270.0],
+    ["met4", 126.150, 450.0], ["met4", 126.150, 990.0], ["met4", 126.150, 1170.0], ["met4", 126.150, 1350.0],
+    ["met4", 137.250, 630.0], ["met4", 137.250, 810.0], ["met4", 191.530, 630.0], ["met4", 191.530, 810.0],
+    ["met4", 245.810, 630.0], ["met4", 245.810, 810.0], ["met4", 300.090, 630.0], ["met4", 300.090, 810.0],
+    ["met4", 354.370, 630.0], ["met4", 354.370, 810.0], ["met4", 408.650, 630.0], ["met4", 408.650, 810.0],
+    ["met4", 462.930, 630.0], ["met4", 462.930, 810.0], ["met4", 517.210, 630.0], ["met4", 517.210, 810.0],
+    ["met4", 571.490, 630.0], ["met4", 571.490, 810.0], ["met4", 593.800, 630.0], ["met4", 593.800, 810.0],
+    ["met4", 594.670, 90.0], ["met4", 594.670, 270.0], ["met4", 594.670, 450.0], ["met4", 594.670, 990.0],
+    ["met4", 594.670, 1170.0], ["met4", 594.670, 1350.0], ["met4", 625.770, 90.0], ["met4", 625.770, 270.0],
+    ["met4", 625.770, 450.0], ["met4", 625.770, 630.0], ["met4", 625.770, 810.0], ["met4", 625.770, 990.0],
+    ["met4", 625.770, 1170.0], ["met4", 625.770, 1350.0], ["met4", 665.320, 630.0], ["met4", 665.320, 810.0],
+    ["met4", 666.190, 90.0], ["met4", 666.190, 270.0], ["met4", 666.190, 450.0], ["met4", 666.190, 990.0],
+    ["met4", 666.190, 1170.0], ["met4", 666.190, 1350.0], ["met4", 680.050, 630.0], ["met4", 680.050, 810.0],
+    ["met4", 734.330, 630.0], ["met4", 734.330, 810.0], ["met4", 788.610, 630.0], ["met4", 788.610, 810.0],
+    ["met4", 842.890, 630.0], ["met4", 842.890, 810.0], ["met4", 897.170, 630.0], ["met4", 897.170, 810.0],
+    ["met4", 951.450, 630.0], ["met4", 951.450, 810.0], ["met4", 1005.730, 630.0], ["met4", 1005.730, 810.0],
+    ["met4", 1060.010, 630.0], ["met4", 1060.010, 810.0], ["met4", 1114.290, 630.0], ["met4", 1114.290, 810.0],
+    ["met4", 1168.570, 630.0], ["met4", 1168.570, 810.0], ["met4", 1222.850, 630.0], ["met4", 1222.850, 810.0],
+    ["met4", 1277.130, 630.0], ["met4", 1277.130, 810.0], ["met4", 1331.410, 630.0], ["met4", 1331.410, 810.0],
+    ["met4", 1337.160, 630.0], ["met4", 1337.160, 810.0], ["met4", 1338.030, 90.0], ["met4", 1338.030, 270.0],
+    ["met4", 1338.030, 450.0], ["met4", 1338.030, 990.0], ["met4", 1338.030, 1170.0], ["met4", 1338.030, 1350.0],
+    ["met4", 1385.690, 90.0], ["met4", 1385.690, 270.0], ["met4", 1385.690, 450.0], ["met4", 1385.690, 630.0],
+    ["met4", 1385.690, 810.0], ["met4", 1385.690, 990.0], ["met4", 1385.690, 1170.0], ["met4", 1385.690, 1350.0],
+    ["met4", 1428.460, 630.0], ["met4", 1428.460, 810.0], ["met4", 1429.330, 90.0], ["met4", 1429.330, 270.0],
+    ["met4", 1429.330, 450.0], ["met4", 1429.330, 990.0], ["met4", 1429.330, 1170.0], ["met4", 1429.330, 1350.0],
+    ["met4", 1439.970, 630.0], ["met4", 1439.970, 810.0], ["met4", 1494.250, 630.0], ["met4", 1494.250, 810.0],
+    ["met4", 1548.530, 630.0], ["met4", 1548.530, 810.0], ["met4", 1602.810, 630.0], ["met4", 1602.810, 810.0],
+    ["met4", 1657.090, 630.0], ["met4", 1657.090, 810.0], ["met4", 1711.370, 630.0], ["met4", 1711.370, 810.0],
+    ["met4", 1765.650, 630.0], ["met4", 1765.650, 810.0], ["met4", 1819.930, 630.0], ["met4", 1819.930, 810.0],
+    ["met4", 1874.210, 630.0], ["met4", 1874.210, 810.0], ["met4", 1896.980, 630.0], ["met4", 1896.980, 810.0],
+    ["met4", 1897.850, 90.0], ["met4", 1897.850, 270.0], ["met4", 1897.850, 450.0], ["met4", 1897.850, 990.0],
+    ["met4", 1897.850, 1170.0], ["met4", 1897.850, 1350.0], ["met4", 1928.490, 90.0], ["met4", 1928.490, 270.0],
+    ["met4", 1928.490, 450.0], ["met4", 1928.490, 630.0], ["met4", 1928.490, 810.0], ["met4", 1928.490, 990.0],
+    ["met4", 1928.490, 1170.0], ["met4", 1928.490, 1350.0], ["met4", 1982.770, 90.0], ["met4", 1982.770, 270.0],
     ["met4", 1982.770, 450.0], ["met4", 1982.770, 630.0], ["met4", 1982.770, 810.0], ["met4", 1982.770, 990.0],
-    ["met4", 1982.770, 1170.0], ["met4", 1982.770, 1350.0], ["met4", 1982.770, 1530.0], ["met4", 2037.050, 90.0],
-    ["met4", 2037.050, 270.0], ["met4", 2037.050, 450.0], ["met4", 2037.050, 630.0], ["met4", 2037.050, 810.0],
-    ["met4", 2037.050, 990.0], ["met4", 2037.050, 1170.0], ["met4", 2037.050, 1350.0], ["met4", 2037.050, 1530.0],
-    ["met4", 2091.330, 90.0], ["met4", 2091.330, 270.0], ["met4", 2091.330, 450.0], ["met4", 2091.330, 630.0],
-    ["met4", 2091.330, 810.0], ["met4", 2091.330, 990.0], ["met4", 2091.330, 1170.0], ["met4", 2091.330, 1350.0],
-    ["met4", 2091.330, 1530.0], ["met4", 2145.610, 90.0], ["met4", 2145.610, 270.0], ["met4", 2145.610, 450.0],
-    ["met4", 2145.610, 630.0], ["met4", 2145.610, 810.0], ["met4", 2145.610, 990.0], ["met4", 2145.610, 1170.0],
-    ["met4", 2145.610, 1350.0], ["met4", 2145.610, 1530.0],
+    ["met4", 1982.770, 1170.0], ["met4", 1982.770, 1350.0], ["met4", 2037.050, 90.0], ["met4", 2037.050, 270.0],
+    ["met4", 2037.050, 450.0], ["met4", 2037.050, 630.0], ["met4", 2037.050, 810.0], ["met4", 2037.050, 990.0],
+    ["met4", 2037.050, 1170.0], ["met4", 2037.050, 1350.0], ["met4", 2091.330, 90.0], ["met4", 2091.330, 270.0],
+    ["met4", 2091.330, 450.0], ["met4", 2091.330, 630.0], ["met4", 2091.330, 810.0], ["met4", 2091.330, 990.0],
+    ["met4", 2091.330, 1170.0], ["met4", 2091.330, 1350.0],
 ]
 sources.VSS = [
     ["met4", 23.690, 90.0], ["met4", 23.690, 270.0], ["met4", 23.690, 450.0], ["met4", 23.690, 630.0],
     ["met4", 23.690, 810.0], ["met4", 23.690, 990.0], ["met4", 23.690, 1170.0], ["met4", 23.690, 1350.0],
-    ["met4", 23.690, 1530.0], ["met4", 77.970, 90.0], ["met4", 77.970, 270.0], ["met4", 77.970, 450.0],
-    ["met4", 77.970, 630.0], ["met4", 77.970, 810.0], ["met4", 77.970, 990.0], ["met4", 77.970, 1170.0],
-    ["met4", 77.970, 1350.0], ["met4", 77.970, 1530.0], ["met4", 121.880, 630.0], ["met4", 121.880, 810.0],
-    ["met4", 121.880, 990.0], ["met4", 122.750, 90.0], ["met4", 122.750, 270.0], ["met4", 122.750, 450.0],
-    ["met4", 122.750, 1170.0], ["met4", 122.750, 1350.0], ["met4", 122.750, 1530.0], ["met4", 132.250, 630.0],
-    ["met4", 132.250, 810.0], ["met4", 132.250, 990.0], ["met4", 186.530, 630.0], ["met4", 186.530, 810.0],
-    ["met4", 186.530, 990.0], ["met4", 240.810, 630.0], ["met4", 240.810, 810.0], ["met4", 240.810, 990.0],
-    ["met4", 295.090, 630.0], ["met4", 295.090, 810.0], ["met4", 295.090, 990.0], ["met4", 349.370, 630.0],
-    ["met4", 349.370, 810.0], ["met4", 349.370, 990.0], ["met4", 403.650, 630.0], ["met4", 403.650, 810.0],
-    ["met4", 403.650, 990.0], ["met4", 457.930, 630.0], ["met4", 457.930, 810.0], ["met4", 457.930, 990.0],
-    ["met4", 512.210, 630.0], ["met4", 512.210, 810.0], ["met4", 512.210, 990.0], ["met4", 566.490, 630.0],
-    ["met4", 566.490, 810.0], ["met4", 566.490, 990.0], ["met4", 597.200, 630.0], ["met4", 597.200, 810.0],
-    ["met4", 597.200, 990.0], ["met4", 598.070, 90.0], ["met4", 598.070, 270.0], ["met4", 598.070, 450.0],
-    ["met4", 598.070, 1170.0], ["met4", 598.070, 1350.0], ["met4", 598.070, 1530.0], ["met4", 620.770, 90.0],
-    ["met4", 620.770, 270.0], ["met4", 620.770, 450.0], ["met4", 620.770, 630.0], ["met4", 620.770, 810.0],
-    ["met4", 620.770, 990.0], ["met4", 620.770, 1170.0], ["met4", 620.770, 1350.0], ["met4", 620.770, 1530.0],
-    ["met4", 675.050, 90.0], ["met4", 675.050, 270.0], ["met4", 675.050, 450.0], ["met4", 675.050, 630.0],
-    ["met4", 675.050, 810.0], ["met4", 675.050, 990.0], ["met4", 675.050, 1170.0], ["met4", 675.050, 1350.0],
-    ["met4", 675.050, 1530.0], ["met4", 682.570, 90.0], ["met4", 682.570, 270.0], ["met4", 682.570, 450.0],
-    ["met4", 682.570, 1170.0], ["met4", 682.570, 1350.0], ["met4", 682.570, 1530.0], ["met4", 729.330, 630.0],
-    ["met4", 729.330, 810.0], ["met4", 729.330, 990.0], ["met4", 783.610, 630.0], ["met4", 783.610, 810.0],
-    ["met4", 783.610, 990.0], ["met4", 837.890, 630.0], ["met4", 837.890, 810.0], ["met4", 837.890, 990.0],
-    ["met4", 892.170, 630.0], ["met4", 892.170, 810.0], ["met4", 892.170, 990.0], ["met4", 946.450, 630.0],
-    ["met4", 946.450, 810.0], ["met4", 946.450, 990.0], ["met4", 1000.730, 630.0], ["met4", 1000.730, 810.0],
-    ["met4", 1000.730, 990.0], ["met4", 1055.010, 630.0], ["met4", 1055.010, 810.0], ["met4", 1055.010, 990.0],
-    ["met4", 1109.290, 630.0], ["met4", 1109.290, 810.0], ["met4", 1109.290, 990.0], ["met4", 1163.570, 630.0],
-    ["met4", 1163.570, 810.0], ["met4", 1163.570, 990.0], ["met4", 1217.850, 630.0], ["met4", 1217.850, 810.0],
-    ["met4", 1217.850, 990.0], ["met4", 1272.130, 630.0], ["met4", 1272.130, 810.0], ["met4", 1272.130, 990.0],
-    ["met4", 1326.410, 630.0], ["met4", 1326.410, 810.0], ["met4", 1326.410, 990.0], ["met4", 1360.340, 630.0],
-    ["met4", 1360.340, 810.0], ["met4", 1360.340, 990.0], ["met4", 1361.210, 90.0], ["met4", 1361.210, 270.0],
-    ["met4", 1361.210, 450.0], ["met4", 1361.210, 1170.0], ["met4", 1361.210, 1350.0], ["met4", 1361.210, 1530.0],
+    ["met4", 77.970, 90.0], ["met4", 77.970, 270.0], ["met4", 77.970, 450.0], ["met4", 77.970, 630.0],
+    ["met4", 77.970, 810.0], ["met4", 77.970, 990.0], ["met4", 77.970, 1170.0], ["met4", 77.970, 1350.0],
+    ["met4", 121.880, 630.0], ["met4", 121.880, 810.0], ["met4", 122.750, 90.0], ["met4", 122.750, 270.0],
+    ["met4", 122.750, 450.0], ["met4", 122.750, 990.0], ["met4", 122.750, 1170.0], ["met4", 122.750, 1350.0],
+    ["met4", 132.250, 630.0], ["met4", 132.250, 810.0], ["met4", 186.530, 630.0], ["met4", 186.530, 810.0],
+    ["met4", 240.810, 630.0], ["met4", 240.810, 810.0], ["met4", 295.090, 630.0], ["met4", 295.090, 810.0],
+    ["met4", 349.370, 630.0], ["met4", 349.370, 810.0], ["met4", 403.650, 630.0], ["met4", 403.650, 810.0],
+    ["met4", 457.930, 630.0], ["met4", 457.930, 810.0], ["met4", 512.210, 630.0], ["met4", 512.210, 810.0],
+    ["met4", 566.490, 630.0], ["met4", 566.490, 810.0], ["met4", 597.200, 630.0], ["met4", 597.200, 810.0],
+    ["met4", 598.070, 90.0], ["met4", 598.070, 270.0], ["met4", 598.070, 450.0], ["met4", 598.070, 990.0],
+    ["met4", 598.070, 1170.0], ["met4", 598.070, 1350.0], ["met4", 620.770, 90.0], ["met4", 620.770, 270.0],
+    ["met4", 620.770, 450.0], ["met4", 620.770, 630.0], ["met4", 620.770, 810.0], ["met4", 620.770, 990.0],
+    ["met4", 620.770, 1170.0], ["met4", 620.770, 1350.0], ["met4", 661.920, 630.0], ["met4", 661.920, 810.0],
+    ["met4", 662.790, 90.0], ["met4", 662.790, 270.0], ["met4", 662.790, 450.0], ["met4", 662.790, 990.0],
+    ["met4", 662.790, 1170.0], ["met4", 662.790, 1350.0], ["met4", 675.050, 630.0], ["met4", 675.050, 810.0],
+    ["met4", 729.330, 630.0], ["met4", 729.330, 810.0], ["met4", 783.610, 630.0], ["met4", 783.610, 810.0],
+    ["met4", 837.890, 630.0], ["met4", 837.890, 810.0], ["met4", 892.170, 630.0], ["met4", 892.170, 810.0],
+    ["met4", 946.450, 630.0], ["met4", 946.450, 810.0], ["met4", 1000.730, 630.0], ["met4", 1000.730, 810.0],
+    ["met4", 1055.010, 630.0], ["met4", 1055.010, 810.0], ["met4", 1109.290, 630.0], ["met4", 1109.290, 810.0],
+    ["met4", 1163.570, 630.0], ["met4", 1163.570, 810.0], ["met4", 1217.850, 630.0], ["met4", 1217.850, 810.0],
+    ["met4", 1272.130, 630.0], ["met4", 1272.130, 810.0], ["met4", 1326.410, 630.0], ["met4", 1326.410, 810.0],
+    ["met4", 1340.560, 630.0], ["met4", 1340.560, 810.0], ["met4", 1341.430, 90.0], ["met4", 1341.430, 270.0],
+    ["met4", 1341.430, 450.0], ["met4", 1341.430, 990.0], ["met4", 1341.430, 1170.0], ["met4", 1341.430, 1350.0],
     ["met4", 1380.690, 90.0], ["met4", 1380.690, 270.0], ["met4", 1380.690, 450.0], ["met4", 1380.690, 630.0],
     ["met4", 1380.690, 810.0], ["met4", 1380.690, 990.0], ["met4", 1380.690, 1170.0], ["met4", 1380.690, 1350.0],
-    ["met4", 1380.690, 1530.0], ["met4", 1434.970, 90.0], ["met4", 1434.970, 270.0], ["met4", 1434.970, 450.0],
-    ["met4", 1434.970, 630.0], ["met4", 1434.970, 810.0], ["met4", 1434.970, 990.0], ["met4", 1434.970, 1170.0],
-    ["met4", 1434.970, 1350.0], ["met4", 1434.970, 1530.0], ["met4", 1444.840, 630.0], ["met4", 1444.840, 810.0],
-    ["met4", 1444.840, 990.0], ["met4", 1445.710, 90.0], ["met4", 1445.710, 270.0], ["met4", 1445.710, 450.0],
-    ["met4", 1445.710, 1170.0], ["met4", 1445.710, 1350.0], ["met4", 1445.710, 1530.0], ["met4", 1489.250, 630.0],
-    ["met4", 1489.250, 810.0], ["met4", 1489.250, 990.0], ["met4", 1543.530, 630.0], ["met4", 1543.530, 810.0],
-    ["met4", 1543.530, 990.0], ["met4", 1597.810, 630.0], ["met4", 1597.810, 810.0], ["met4", 1597.810, 990.0],
-    ["met4", 1652.090, 630.0], ["met4", 1652.090, 810.0], ["met4", 1652.090, 990.0], ["met4", 1706.370, 630.0],
-    ["met4", 1706.370, 810.0], ["met4", 1706.370, 990.0], ["met4", 1760.650, 630.0], ["met4", 1760.650, 810.0],
-    ["met4", 1760.650, 990.0], ["met4", 1814.930, 630.0], ["met4", 1814.930, 810.0], ["met4", 1814.930, 990.0],
-    ["met4", 1869.210, 630.0], ["met4", 1869.210, 810.0], ["met4", 1869.210, 990.0], ["met4", 1920.160, 630.0],
-    ["met4", 1920.160, 810.0], ["met4", 1920.160, 990.0], ["met4", 1921.030, 90.0], ["met4", 1921.030, 270.0],
-    ["met4", 1921.030, 450.0], ["met4", 1921.030, 1170.0], ["met4", 1921.030, 1350.0], ["met4", 1921.030, 1530.0],
-    ["met4", 1923.490, 630.0], ["met4", 1923.490, 810.0], ["met4", 1923.490, 990.0], ["met4", 1977.770, 90.0],
-    ["met4", 1977.770, 270.0], ["met4", 1977.770, 450.0], ["met4", 1977.770, 630.0], ["met4", 1977.770, 810.0],
-    ["met4", 1977.770, 990.0], ["met4", 1977.770, 1170.0], ["met4", 1977.770, 1350.0], ["met4", 1977.770, 1530.0],
-    ["met4", 2032.050, 90.0], ["met4", 2032.050, 270.0], ["met4", 2032.050, 450.0], ["met4", 2032.050, 630.0],
-    ["met4", 2032.050, 810.0], ["met4", 2032.050, 990.0], ["met4", 2032.050, 1170.0], ["met4", 2032.050, 1350.0],
-    ["met4", 2032.050, 1530.0], ["met4", 2086.330, 90.0], ["met4", 2086.330, 270.0], ["met4", 2086.330, 450.0],
-    ["met4", 2086.330, 630.0], ["met4", 2086.330, 810.0], ["met4", 2086.330, 990.0], ["met4", 2086.330, 1170.0],
-    ["met4", 2086.330, 1350.0], ["met4", 2086.330, 1530.0], ["met4", 2140.610, 90.0], ["met4", 2140.610, 270.0],
-    ["met4", 2140.610, 450.0], ["met4", 2140.610, 630.0], ["met4", 2140.610, 810.0], ["met4", 2140.610, 990.0],
-    ["met4", 2140.610, 1170.0], ["met4", 2140.610, 1350.0], ["met4", 2140.610, 1530.0],
+    ["met4", 1425.060, 630.0], ["met4", 1425.060, 810.0], ["met4", 1425.930, 90.0], ["met4", 1425.930, 270.0],
+    ["met4", 1425.930, 450.0], ["met4", 1425.930, 990.0], ["met4", 1425.930, 1170.0], ["met4", 1425.930, 1350.0],
+    ["met4", 1434.970, 630.0], ["met4", 1434.970, 810.0], ["met4", 1489.250, 630.0], ["met4", 1489.250, 810.0],
+    ["met4", 1543.530, 630.0], ["met4", 1543.530, 810.0], ["met4", 1597.810, 630.0], ["met4", 1597.810, 810.0],
+    ["met4", 1652.090, 630.0], ["met4", 1652.090, 810.0], ["met4", 1706.370, 630.0], ["met4", 1706.370, 810.0],
+    ["met4", 1760.650, 630.0], ["met4", 1760.650, 810.0], ["met4", 1814.930, 630.0], ["met4", 1814.930, 810.0],
+    ["met4", 1869.210, 630.0], ["met4", 1869.210, 810.0], ["met4", 1900.380, 630.0], ["met4", 1900.380, 810.0],
+    ["met4", 1901.250, 90.0], ["met4", 1901.250, 270.0], ["met4", 1901.250, 450.0], ["met4", 1901.250, 990.0],
+    ["met4", 1901.250, 1170.0], ["met4", 1901.250, 1350.0], ["met4", 1923.490, 90.0], ["met4", 1923.490, 270.0],
+    ["met4", 1923.490, 450.0], ["met4", 1923.490, 630.0], ["met4", 1923.490, 810.0], ["met4", 1923.490, 990.0],
+    ["met4", 1923.490, 1170.0], ["met4", 1923.490, 1350.0], ["met4", 1977.770, 90.0], ["met4", 1977.770, 270.0],
+    ["met4", 1977.770, 450.0], ["met4", 1977.770, 630.0], ["met4", 1977.770, 810.0], ["met4", 1977.770, 990.0],
+    ["met4", 1977.770, 1170.0], ["met4", 1977.770, 1350.0], ["met4", 2032.050, 90.0], ["met4", 2032.050, 270.0],
+    ["met4", 2032.050, 450.0], ["met4", 2032.050, 630.0], ["met4", 2032.050, 810.0], ["met4", 2032.050, 990.0],
+    ["met4", 2032.050, 1170.0], ["met4", 2032.050, 1350.0], ["met4", 2086.330, 90.0], ["met4", 2086.330, 270.0],
+    ["met4", 2086.330, 450.0], ["met4", 2086.330, 630.0], ["met4", 2086.330, 810.0], ["met4", 2086.330, 990.0],
+    ["met4", 2086.330, 1170.0], ["met4", 2086.330, 1350.0],
 ]
 
 [[mode]]
