@@ -23,6 +23,7 @@ PNR_RUN = $(PNR_EXE) -no_splash -exit
 # the placed one (equivalence) or the routed one (equivalence-final)
 EQCHECK_RUN = $(EQCHECK) --config
 EQ_STAGE ?= 3_place
+EQ_RESULTS ?= $(RESULTS)
 
 # The checker refuses a path through a link and inputs in its working folder, so it runs in the
 # real build folder with its inputs one level below.
@@ -32,13 +33,13 @@ EQCHECK_WALL_S = 1800
 
 .PHONY: equivalence equivalence-final
 equivalence-final:
-	$(MAKE) --no-print-directory equivalence EQ_STAGE=6_final
+	$(MAKE) --no-print-directory equivalence EQ_STAGE=6_final EQ_RESULTS=$(FINAL_RESULTS)
 
-equivalence: $(RESULTS)/$(EQ_STAGE).def
+equivalence: $(EQ_RESULTS)/$(EQ_STAGE).def
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	cp -r $(SYNTH_DIR)/hints $(EQCHECK_DIR)/in/hints
-	NETLIST_ODB=$(RESULTS)/$(EQ_STAGE).odb NETLIST_FILE=$(EQCHECK_DIR)/in/placed_scan.v $(PNR_RUN) flow/write_netlist.tcl > $(EQCHECK_DIR)/netlist.log 2>&1
+	NETLIST_ODB=$(EQ_RESULTS)/$(EQ_STAGE).odb NETLIST_FILE=$(EQCHECK_DIR)/in/placed_scan.v $(PNR_RUN) flow/write_netlist.tcl > $(EQCHECK_DIR)/netlist.log 2>&1
 	$(PYTHON_EXE) flow/drop_ports.py $(EQCHECK_DIR)/in/placed_scan.v $(EQCHECK_DIR)/in/placed.v scan_out
 	$(GATESYN) ref --top $(DESIGN) --lib $(SLOW_LIB) $(foreach lib,$(filter %.lib,$(VIEW_FILES)),--lib $(lib)) \
 		--remove-port scan_out --findings $(EQCHECK_DIR)/in/ref.found -o $(EQCHECK_DIR)/in/ref.v $(abspath $(RTL_FILES)) \
