@@ -7,6 +7,9 @@ SYNTH_DIR := $(abspath $(BUILD)/synth)
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 ORFS_HOME := $(abspath $(BUILD)/orfs)
 RESULTS := $(ORFS_HOME)/results/sky130hd/$(DESIGN)/base
+# the final layout is the ECO stage's result
+ECO_RESULTS := $(ORFS_HOME)/results/sky130hd/$(DESIGN)/eco
+FINAL_RESULTS := $(ECO_RESULTS)
 REPORTS := $(abspath $(BUILD)/reports)
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -175,7 +178,7 @@ $(REPORTS)/%_timing.txt: $(RESULTS)/%.def flow/report_timing.tcl
 
 ROUTED_PICTURE := runs/routed-layout.png
 
-$(ROUTED_PICTURE): $(RESULTS)/6_final.def flow/picture.tcl flow/shrink_picture.py
+$(ROUTED_PICTURE): $(FINAL_RESULTS)/6_final.def flow/picture.tcl flow/shrink_picture.py
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(REPORTS)/routed.png PICTURE_WIDTH=640 \
 		openroad -no_splash -gui -exit flow/picture.tcl > $(REPORTS)/routed_picture.log 2>&1
 	$(PYTHON_EXE) flow/shrink_picture.py $(REPORTS)/routed.png $@ \
@@ -189,13 +192,21 @@ $(REPORTS)/5_1_grt_congestion.txt: $(RESULTS)/5_1_grt.def flow/congestion_map.py
 
 cts: $(RESULTS)/4_cts.def $(REPORTS)/4_cts_timing.txt
 grt: cts $(RESULTS)/5_1_grt.def $(REPORTS)/5_1_grt_timing.txt $(REPORTS)/5_1_grt_congestion.txt
-route: grt $(RESULTS)/6_final.gds $(REPORTS)/6_final_timing.txt $(ROUTED_PICTURE)
+route: grt $(RESULTS)/6_final.gds $(REPORTS)/6_final_timing.txt eco $(ROUTED_PICTURE)
 
 # ECO stage on the routed database: repair of what the routed timing and electrical checks left,
 # on sign-off's parasitics where ECO_SIGNOFF names a sign-off run's folder, with new and resized
 # cells alone placed and their nets routed again, then the final reports and the GDS of the result
-ECO_SIGNOFF ?=
-ECO_RESULTS := $(ORFS_HOME)/results/sky130hd/$(DESIGN)/eco
+# The ECO reads sign-off's parasitics of the routed design, from a sign-off run of its slack and
+# electrical checks alone; that run fails on what the ECO is there to mend, so only its
+# parasitics are required.
+ECO_SIGNOFF ?= build/signoff-pre-eco
+
+$(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef: $(RESULTS)/6_final.gds
+	signoff run signoff/$(DESIGN).toml -j $(ROUTE_CORES) --only slack,electrical \
+		-D layout=$(BUILD)/orfs/results/sky130hd/$(DESIGN)/base/6_final --out $(ECO_SIGNOFF) || true
+	@test -s $(ECO_SIGNOFF)/parasitics/ff_n40C_1v95.spef && test -s $@
+
 ECO_ENV = $(TIMING_ENV) NUM_CORES=$(ROUTE_CORES) ECO_ODB=$(RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 	ECO_SDC=$(abspath flow/murnau_csw_layout.sdc) ECO_SLOW_LIBS="$(SLOW_LIB) $(filter %.lib,$(VIEW_FILES))" \
 	ECO_FAST_LIBS="$(FAST_LIB) $(filter %.lib,$(VIEW_FILES))" ECO_RC=$(PLATFORM_DIR)/setRC.tcl \
@@ -207,7 +218,7 @@ ECO_ENV = $(TIMING_ENV) NUM_CORES=$(ROUTE_CORES) ECO_ODB=$(RESULTS)/6_final.odb 
 SETUP_SLACK_MARGIN = $(shell sed -n 's/^export SETUP_SLACK_MARGIN = //p' flow/config.mk)
 HOLD_SLACK_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
 
-$(ECO_RESULTS)/6_final.def: $(RESULTS)/6_final.def flow/eco.tcl flow/route_setup.tcl
+$(ECO_RESULTS)/6_final.def: $(RESULTS)/6_final.def $(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef flow/eco.tcl flow/route_setup.tcl
 	@mkdir -p $(ECO_RESULTS) $(REPORTS)/eco
 	$(ECO_ENV) $(PNR_RUN) flow/eco.tcl > $(REPORTS)/eco/eco.log 2>&1 || { tail -20 $(REPORTS)/eco/eco.log; exit 1; }
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
@@ -221,7 +232,9 @@ $(REPORTS)/eco_timing.txt: $(ECO_RESULTS)/6_final.def flow/report_timing.tcl
 	mv $@.part $@
 	@cat $@
 
-eco: $(ECO_RESULTS)/6_final.def $(REPORTS)/eco_timing.txt
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+
+eco: $(ECO_RESULTS)/6_final.gds $(REPORTS)/eco_timing.txt
 
 # The sign-off run on the routed design, both modes and every corner, and then the project's own
 # checks of the routed design: clock trees at ss with the sign-off run's parasitics, scan shift,
@@ -233,11 +246,11 @@ SIGNOFF_FLAGS ?=
 FINAL_NETLIST := $(abspath $(BUILD)/netlist/final.v)
 TREE_CORNER := ss_100C_1v60
 
-$(FINAL_NETLIST): $(RESULTS)/6_final.def flow/write_netlist.tcl
+$(FINAL_NETLIST): $(FINAL_RESULTS)/6_final.def flow/write_netlist.tcl
 	@mkdir -p $(@D)
-	NETLIST_ODB=$(RESULTS)/6_final.odb NETLIST_FILE=$@ $(PNR_RUN) flow/write_netlist.tcl > $(@D)/final_netlist.log 2>&1
+	NETLIST_ODB=$(FINAL_RESULTS)/6_final.odb NETLIST_FILE=$@ $(PNR_RUN) flow/write_netlist.tcl > $(@D)/final_netlist.log 2>&1
 
-signoff: $(RESULTS)/6_final.gds $(FINAL_NETLIST) views
+signoff: $(FINAL_RESULTS)/6_final.gds $(FINAL_NETLIST) views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(ROUTE_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in clock-tree-check scan-shift-final four-state-final check-floorplan equivalence-final; do \
@@ -245,7 +258,7 @@ signoff: $(RESULTS)/6_final.gds $(FINAL_NETLIST) views
 	done; \
 	exit $$status
 
-clock-tree-check: $(RESULTS)/6_final.def
+clock-tree-check: $(FINAL_RESULTS)/6_final.def
 	@mkdir -p $(REPORTS)
 	TREE_LEFS="$(PICTURE_LEFS)" TREE_LIBS="$(SLOW_LIB) $(filter %.lib,$(VIEW_FILES))" TREE_DEF=$< \
 		TREE_SDC=$(abspath flow/murnau_csw_func.sdc) TREE_RC=$(PLATFORM_DIR)/setRC.tcl TREE_CORNER=$(TREE_CORNER) \
@@ -279,12 +292,12 @@ HANDOFF_FILES := $(VIEWS_OUT)/$(DESIGN).gds $(VIEWS_OUT)/$(DESIGN).v $(VIEWS_OUT
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(DESIGN).$(corner).spef) $(TIMING_VIEWS) $(VIEW_SDCS)
 VIEWS_NOTE = written by make views from the routed design
 RESET_PORTS := rst_core_n rst_rx_n rst_tx_n hresetn rst_pt_n
-VIEWS_ENV = VIEWS_THREADS=$(NUM_CORES) VIEWS_LEFS="$(PICTURE_LEFS)" VIEWS_DEF=$(RESULTS)/6_final.def \
+VIEWS_ENV = VIEWS_THREADS=$(NUM_CORES) VIEWS_LEFS="$(PICTURE_LEFS)" VIEWS_DEF=$(FINAL_RESULTS)/6_final.def \
 	VIEWS_SDC=$(abspath flow/murnau_csw.sdc) VIEWS_RESETS="$(RESET_PORTS)"
-TIMING_VIEW_INPUTS := $(RESULTS)/6_final.def flow/views_timing.tcl flow/murnau_csw.sdc flow/scan_chains.tcl flow/views_post.py
+TIMING_VIEW_INPUTS := $(FINAL_RESULTS)/6_final.def flow/views_timing.tcl flow/murnau_csw.sdc flow/scan_chains.tcl flow/views_post.py
 
 # extraction as sign-off extracts, with the kit's rules of the corner
-$(VIEWS_OUT)/$(DESIGN).%.spef: $(RESULTS)/6_final.def flow/views_extract.tcl | $(VIEW_FILES)
+$(VIEWS_OUT)/$(DESIGN).%.spef: $(FINAL_RESULTS)/6_final.def flow/views_extract.tcl | $(VIEW_FILES)
 	@mkdir -p $(@D)/raw
 	$(VIEWS_ENV) VIEWS_SPEF=$@ VIEWS_RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(RC_RULES_$*).calibre \
 		openroad -no_splash -exit flow/views_extract.tcl > $(VIEWS_OUT)/extract_$*.log 2>&1 || { tail -20 $(VIEWS_OUT)/extract_$*.log; exit 1; }
@@ -304,13 +317,13 @@ $(VIEWS_OUT)/$(DESIGN)_%.sdc: flow/views_sdc.tcl flow/murnau_csw.sdc flow/scan_c
 		"generated by make views (flow/views_sdc.tcl) from the project's constraints, $* mode" \
 		$(foreach corner,$(if $(filter shift,$*),$(SHIFT_VIEW_CORNERS),$(VIEW_CORNERS)),$(VIEWS_OUT)/$*_$(corner).txt)
 
-$(VIEWS_OUT)/$(DESIGN).lef: $(RESULTS)/6_final.def flow/views_abstract.tcl flow/views_post.py | $(VIEW_FILES)
+$(VIEWS_OUT)/$(DESIGN).lef: $(FINAL_RESULTS)/6_final.def flow/views_abstract.tcl flow/views_post.py | $(VIEW_FILES)
 	@mkdir -p $(@D)/raw
 	$(VIEWS_ENV) VIEWS_LEF=$(VIEWS_OUT)/raw/$(DESIGN).lef \
 		$(PNR_RUN) flow/views_abstract.tcl > $(VIEWS_OUT)/abstract.log 2>&1 || { tail -20 $(VIEWS_OUT)/abstract.log; exit 1; }
 	$(PYTHON_EXE) flow/views_post.py lef $(VIEWS_OUT)/raw/$(DESIGN).lef $@ --note "$(VIEWS_NOTE) (flow/views_abstract.tcl)"
 
-$(VIEWS_OUT)/$(DESIGN).gds: $(RESULTS)/6_final.gds flow/views_gds.py
+$(VIEWS_OUT)/$(DESIGN).gds: $(FINAL_RESULTS)/6_final.gds flow/views_gds.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) flow/views_gds.py $< $@ --top $(DESIGN) $(foreach sram,$(SRAMS),--macro $(sram)) | tee $(VIEWS_OUT)/gds.txt
 

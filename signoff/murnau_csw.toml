@@ -4,7 +4,7 @@ patience = 2
 
 # the layout judged; -D layout=.../3_place gives the placed design to the checks that need no routing
 [vars]
-layout = "build/flow/orfs/results/sky130hd/murnau_csw/base/6_final"
+layout = "build/flow/orfs/results/sky130hd/murnau_csw/eco/6_final"
 
 [files]
 synth = "build/flow/synth/murnau_csw.v"
