@@ -129,6 +129,8 @@ d5     detailed route of f4                detailed route  +0.479    met        
                                                            (so-d5)                              (so-d5)
 d6     d5 with the ECO stage (clock        ECO, routed     +0.478    met              0         +0.102      n/a              792,601        0, sign-off
        drivers sized up, hold repair)                      (so-d6)                              (so-d6)                                     so-d6b drc: 0
+so4    make signoff on d6, both rebuilt   sign-off        +0.478    met              0         +0.102      n/a              766,790        0, sign-off
+       byte for byte in a fresh build                                                                                                       drc: 0
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 
 Checks seen to fail
@@ -184,9 +186,14 @@ The runs that decided something:
   the insertion delay of the routed trees.
 * ``routing.rst``: d1 to d4, detailed routing, the timing report that saw no
   wires, and the sign-off runs so1 (of d3) and so2 (of d4, SIGNOFF PASS);
-  ``signoff-so2.txt`` holds excerpts of so2, and ``signoff.csv`` its figures.
-* ``handoff.rst``: the figures of the hand-off views of d4 and of so2, written
+  ``signoff-so2.txt`` holds excerpts of so2.
+* ``signoff-so4.txt``: excerpts of so4, the whole sign-off run of d6 and the
+  project's own checks after it (``make signoff SIGNOFF_FLAGS=--record``);
+  ``signoff.csv`` holds its figures, which later runs are held to.
+* ``handoff.rst``: the figures of the hand-off views of d6 and of so4, written
   by ``make handoff-report``.
+* ``restart-run.rst``: b1 and b2, the bench's restart run under full load.
+* ``release.rst``: the release run of sign-off.
 * ``outline.rst``: f1 to f6, d5 and d6, the floorplan at the outline of 2142 x
   1434 um, the FIFO storage placed with its readers, the routed design and the
   ECO stage.

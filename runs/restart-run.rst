@@ -95,8 +95,11 @@ synchronizers stayed unknown until the first clock, and an assertion in the
 transmit FIFO failed at 63.7 ns in every run. Verilator, which starts from
 zero, is not affected.
 
-Not run
--------
+Gate-level runs
+---------------
 
-Gatesim runs every bench run, this one included, on the synthesized and the
-final netlist at sign-off. It has not been run on this run yet.
+Sign-off's gatesim ran every bench run, this one included, on the synthesized
+and on the final netlist from three random starts and from all ones in the
+whole sign-off run so4 of the routed design d6: 24 of 24 items passed. The
+bench figures of so4 equal those of b1 (5 restarts, worst 18.415 us, no
+pass-through error, no missed transfer).
