@@ -34,7 +34,7 @@ include tools/tools.mk
 .PHONY: all synth synth-units floorplan place cts grt route eco signoff ci-flow early check-floorplan check-floorplan-selftest clean FORCE \
 	test-model test-units vectors-check signoff-function four-state four-state-selftest four-state-netlist \
 	scan-shift scan-shift-selftest ci clock-tree-check scan-shift-final four-state-final
-.PHONY: views views-check views-selftest handoff-report
+.PHONY: views views-check views-selftest handoff-report tree-trial
 all: place
 
 # a stamp holds the content hash of a stage's inputs and changes only with them
@@ -133,7 +133,7 @@ place: $(RESULTS)/3_place.def $(REPORTS)/place_timing.txt
 ROUTE_CORES ?= 8
 ROUTE_ORFS = $(ORFS) NUM_CORES=$(ROUTE_CORES)
 LAYOUT_STUB = printf 'set ::clock_tree_built 1\nsource %s\n' $(abspath flow/murnau_csw_layout.sdc) >
-CTS_FILES := flow/config.mk flow/clock_tree.tcl flow/clock_repair.tcl flow/tie_padding.tcl $(SDC_FILES)
+CTS_FILES := flow/config.mk flow/clock_tree.tcl flow/core_tree.tcl flow/clock_repair.tcl flow/tie_padding.tcl $(SDC_FILES)
 GRT_FILES := flow/config.mk flow/route_setup.tcl flow/route_layers.tcl flow/route_adjust.tcl flow/tie_padding.tcl flow/antennas.tcl
 TIMING_ENV = $(REPORT_ENV) FAST_LIBS="$(FAST_LIB) $(filter %.lib,$(VIEW_FILES))" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 FAST_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -189,6 +189,33 @@ $(REPORTS)/5_1_grt_congestion.txt: $(RESULTS)/5_1_grt.def flow/congestion_map.py
 	$(PYTHON_EXE) flow/congestion_map.py $(ORFS_HOME)/reports/sky130hd/$(DESIGN)/base/congestion.rpt $< \
 		--lef $(filter %.lef,$(VIEW_FILES)) --png $(REPORTS)/5_1_grt_congestion.png --table $@
 	@head -8 $@
+
+# A trial of the project's own clk_core tree (flow/core_tree.tcl, CORE_TREE=own) on the placed
+# design, in a flow variant of its own: the tree stage, the clock-tree check at ss and the clock-pin
+# slews at tt, both with placement parasitics. The adopted flow leaves the tree to the tree builder.
+# Settings of the trial come from the environment (CORE_LEVELS, CORE_UPPER_CELL and others, see
+# flow/core_tree.tcl); the record is runs/clock-trees.rst.
+TRIAL_RESULTS := $(ORFS_HOME)/results/sky130hd/$(DESIGN)/trial
+TRIAL_REPORTS := $(REPORTS)/tree_trial
+TT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+tree-trial: $(RESULTS)/3_place.def
+	rm -rf $(TRIAL_RESULTS) $(TRIAL_REPORTS)
+	mkdir -p $(TRIAL_RESULTS) $(TRIAL_REPORTS)
+	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(TRIAL_RESULTS)/
+	CORE_TREE=own $(ROUTE_ORFS) FLOW_VARIANT=trial do-cts > $(TRIAL_REPORTS)/cts.log 2>&1 || { tail -20 $(TRIAL_REPORTS)/cts.log; exit 1; }
+	@grep -h 'clk_core tree of our own' $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/trial/4_1_cts.log
+	ODB_FILE=$(TRIAL_RESULTS)/4_cts.odb DEF_FILE=$(TRIAL_RESULTS)/4_cts.def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
+	SLEW_LEFS="$(PICTURE_LEFS)" SLEW_LIBS="$(TT_LIB) $(filter %.lib,$(VIEW_FILES))" SLEW_DEF=$(TRIAL_RESULTS)/4_cts.def \
+		SLEW_SDC=$(abspath flow/murnau_csw_func.sdc) SLEW_RC=$(PLATFORM_DIR)/setRC.tcl SLEW_LIMIT_NS=0.150 \
+		SLEW_REPORT=$(TRIAL_REPORTS)/clock_pin_slew.txt openroad -no_splash -exit scripts/clock_pin_slew.tcl \
+		> $(TRIAL_REPORTS)/clock_pin_slew.log 2>&1 || { tail -20 $(TRIAL_REPORTS)/clock_pin_slew.log; exit 1; }
+	@cat $(TRIAL_REPORTS)/clock_pin_slew.txt
+	TREE_LEFS="$(PICTURE_LEFS)" TREE_LIBS="$(SLOW_LIB) $(filter %.lib,$(VIEW_FILES))" TREE_DEF=$(TRIAL_RESULTS)/4_cts.def \
+		TREE_SDC=$(abspath flow/murnau_csw_func.sdc) TREE_RC=$(PLATFORM_DIR)/setRC.tcl TREE_CORNER=$(TREE_CORNER) \
+		TREE_REPORT=$(TRIAL_REPORTS)/clock_tree.txt openroad -no_splash -exit scripts/clock_tree_check.tcl \
+		> $(TRIAL_REPORTS)/clock_tree.log 2>&1 || { cat $(TRIAL_REPORTS)/clock_tree.txt 2>/dev/null || tail -20 $(TRIAL_REPORTS)/clock_tree.log; exit 1; }
+	@cat $(TRIAL_REPORTS)/clock_tree.txt
 
 cts: $(RESULTS)/4_cts.def $(REPORTS)/4_cts_timing.txt
 grt: cts $(RESULTS)/5_1_grt.def $(REPORTS)/5_1_grt_timing.txt $(REPORTS)/5_1_grt_congestion.txt

@@ -111,3 +111,9 @@ foreach side {west east} {
     puts "clk_pt $side tap: [llength [dict get $stages $side]] registers under $index leaf buffers"
 }
 set_cts_config -skip_nets [lmap net $laid {$net getName}]
+
+# clk_core below the root gate is left to the tree builder; make tree-trial builds the project's
+# own tree there instead (flow/core_tree.tcl)
+if {[info exists ::env(CORE_TREE)] && $::env(CORE_TREE) eq "own"} {
+    source [file join [file dirname [info script]] core_tree.tcl]
+}

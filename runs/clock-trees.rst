@@ -110,3 +110,96 @@ hclk        2.921     2.810     0.259     0.8       met
 The twelve SRAM clock pins are on the ``clk_core`` tree and count in its skew.
 The root gate's enable flop and the other registers ahead of the gate are the
 earliest (2.894 ns), the ``analysis_buffer`` registers the latest.
+
+Own trees for clk_core
+----------------------
+
+Since the clock gating of run s4, 786 clock gates of 8 to 15 registers each
+stand on ``clk_core`` beside 3,259 free registers and the twelve macro clock
+pins (placement of d6). The tree builder's tree of d6 misses both ``clk_core``
+targets (4.890 ns, 1.578 ns with so4's parasitics), where the tree of d4,
+before those gates, met them (3.242 ns, 0.348 ns). The trials below were run
+on the placement of d6 (this commit's ``make place``, whose tree stage gives
+d6's tree again byte for byte), each on the tree stage alone, and were judged
+with the clock-tree check at ss and placement parasitics. On d6's own tree that
+check reads 4.960 ns and 1.592 ns, within 0.07 ns of the routed figures.
+
+What the builder's tree spends, read off the path to its latest register
+(``tx_fifo.fifo[1].storage[8][34]``, in the east column at y = 1034 um): the
+root gate at the north edge, then nine cells that run 470 um south, 700 um
+west, 725 um east and back north before they reach the register's clock gate
+at 3.464 ns; the gate, and an inverter pair that the builder put under it,
+bring it to 4.960 ns. The free synchronizers of the clock control are padded
+to 3.368 ns by a chain of nine cells with one load each.
+
+Runs t0 to t6 change the builder's settings, r1 evens out d6's tree
+afterwards (``repair_clock_tree -no_timing -max_skew 0.4``), and the others
+build the tree below the root gate with a script of the project's own. Only
+the last form of that script is kept, as ``flow/core_tree.tcl``; ``make
+tree-trial`` runs it (tr1 and tr2). The earlier forms (runs b to n) were not
+kept, and their figures come from their logs. Latest, mean and skew are of the
+registers and macro pins, in ns; the slew column counts the register and
+macro clock pins over 150 ps at tt with placement parasitics
+(``scripts/clock_pin_slew.tcl``), 4 on d6's tree; where it is blank it was not
+measured.
+
+=====  ===================================================  ======  =====  =====  ========
+run    tree                                                 latest  mean   skew   over 150
+                                                                                  ps at tt
+=====  ===================================================  ======  =====  =====  ========
+t0     d6's settings                                        4.960   3.993  1.592  4
+t1     t0 and ``-may_skew 0``                               4.960   3.993  1.592
+t3     t0, clock buffers of drive 4 to 16 and no inverters  4.915   4.591  0.816
+t5     t0 and ``-clone_clock_gates``                        5.004   4.356  1.206
+t6     t0 and ``-distance_between_buffers 400``             6.642   4.597  2.513
+t2     t0, root gate moved to the middle of its sinks       5.382   4.889  0.910
+r1     t0, then the tree evened out                         4.736   4.112  1.250
+b3     own leaves and branch buffers, the builder above     4.885   4.354  0.998
+       them
+b2     own tree of buffers, levels of 4 by span             6.078   4.518  2.088
+c2     own tree of buffers, top down in equal counts        5.415   4.066  2.192
+h1     own tree of buffers, levels bounded by their wire    6.267   4.749  2.142
+i3     h1 with inverters above the leaves                   3.798   3.458  0.750
+k1     i3, gates of far registers drive a buffer and are    4.035   3.475  1.060
+       fed two levels higher
+tr1    k1 with that buffer driving the registers directly   3.993   3.558  0.828  1,150
+       (``make tree-trial``, the kept script)
+tr2    tr1 with the nets behind the gates left to the       4.441   3.576  1.289  449
+       builder (``CORE_GATED_NETS=builder``)
+n2     own inverters above taps of 80 sinks, the builder    4.700   3.626  1.934  489
+       below the taps
+=====  ===================================================  ======  =====  =====  ========
+
+i3 had 348 registers on the falling edge (its far gates skipped one inverter);
+k1 and tr1 keep the inverters even on every path, and the check finds no
+inverted sink there.
+
+What the stage profiles showed (h1, by level of its own cells at ss): the
+buffers of the three top levels took 0.92, 0.82 and 0.52 ns each with 0.4 to
+0.8 ns of slew, since each drives 1 to 2.6 mm of wire, and the lower levels
+took 0.32 to 0.39 ns each. ``clkbuf_16`` at ss has about 0.26 ns of its own
+delay and about 1.2 ns per pF; ``clkinv_16`` about 0.10 ns and 0.8 ns per pF.
+With inverters above the leaves (i3 and later) the tree came about 1 ns
+earlier. The gates themselves (``sdlclkp_4``, about ten registers each) take
+0.45 ns at ss.
+
+tr1 is the best tree so far: 1.0 ns earlier at its latest register and 0.76 ns
+less skew than d6's, but still 0.49 ns over the insertion target and 0.23 ns
+over the skew target, and the gates that drive their registers directly leave
+953 register clock pins behind them over the 150 ps limit of sign-off's
+clock-pin slew at tt. That count is of placement parasitics: on d6's tree the
+same estimate reads 184.6 ps at its worst pin, where sign-off read 147.5 ps on
+the routed design after the ECO stage had sized the clock drivers that broke
+the slew limit. Leaving the gated nets to the builder (tr2) mends most of
+those slews and gives back 0.45 ns of latest arrival. Its earliest registers
+are the free synchronizers that the builder pads (3.165 ns); its latest are
+gated registers of ``table_store`` at the far west end.
+
+None of these trees meets both targets, so the flow keeps the builder's tree
+of d6, which sign-off's clock and timing checks pass. The open work is a tree
+that buffers only the gated nets that need it, with the free synchronizers
+balanced to the rest. An estimate from the figures above, not a run, for a
+register 2.5 mm of tree away from the pin (root gate 0.35 ns, gate 0.45 ns,
+about 0.45 ns a millimetre of buffered wire, two levels of branching at about
+0.3 ns each, 5% derate) comes to about 2.8 ns, so the target is not ruled
+out.

@@ -1,0 +1,192 @@
+# A clk_core tree of the project's own below the root gate, sourced by clock_tree.tcl when
+# CORE_TREE is "own" (make tree-trial); the adopted flow leaves clk_core to the tree builder.
+# Record of the trials: runs/clock-trees.rst, section "Own trees for clk_core".
+#
+# Bottom up, every register reaches the root gate through the same number of cells:
+# - registers without a clock gate, and the macro clock pins, are grouped under leaf buffers;
+# - each clock gate is made sdlclkp_4 and moved to the middle of its registers; a gate whose
+#   registers lie farther apart drives one strong buffer that drives them, and is fed two levels
+#   higher up the tree, which keeps the number of inverters even;
+# - levels of inverters group the level below by count and by the wire from their middle;
+# - a trunk cell beside the root gate drives the top of the tree, inverting where the levels are
+#   odd in number, so that every register takes the rising edge.
+# The nets of this tree and the gated nets are kept from the tree builder, which builds the other
+# clocks and the free-running part of clk_core (its synchronizers and the root gate's clock pin).
+# Settings (environment): CORE_LEVELS, CORE_UPPER_CELL, CORE_LEAF_CELL, CORE_LEAF_SIZE,
+# CORE_LEAF_REACH (um), CORE_GATE_CELL, CORE_GATE_REACH (um), CORE_GATED_NETS.
+
+proc core_setting {name default} {
+    if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} {
+        return [string trim $::env($name)]
+    }
+    return $default
+}
+
+set um [expr {double([$block getDbUnitsPerMicron])}]
+set ::core_keepouts {}
+set halo [expr {round(12 * $um)}]
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+        set box [$inst getBBox]
+        lappend ::core_keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+set ::core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+
+# the nearest point inside the core, 5 um from its edge, and clear of the macros and their halos
+proc clear_point {x y} {
+    lassign $::core_box x0 y0 x1 y1
+    set x [expr {max($x0 + 5000, min($x1 - 5000, $x))}]
+    set y [expr {max($y0 + 5000, min($y1 - 5000, $y))}]
+    foreach box $::core_keepouts {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+            set best [list [expr {$x - $bx0}] [expr {$bx0 - 1}] $y]
+            foreach candidate [list [list [expr {$bx1 - $x}] [expr {$bx1 + 1}] $y] \
+                    [list [expr {$y - $by0}] $x [expr {$by0 - 1}]] [list [expr {$by1 - $y}] $x [expr {$by1 + 1}]]] {
+                if {[lindex $candidate 0] < [lindex $best 0]} {
+                    set best $candidate
+                }
+            }
+            lassign $best distance x y
+        }
+    }
+    return [list $x $y]
+}
+
+# a new cell at the middle of its loads (iterm x y), which it drives; returns its input as a node
+proc core_drive {loads master name} {
+    set block [ord::get_db_block]
+    lassign [clear_point {*}[middle_of $loads]] x y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$inst findITerm [expr {[$inst findITerm X] eq "NULL" ? "Y" : "X"}]] connect $net
+    foreach node $loads {
+        set iterm [lindex $node 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    place_cell $inst $x $y
+    lappend ::core_tree_cells $name
+    lappend ::core_tree_nets ${name}_clock
+    return [list [$inst findITerm A] $x $y]
+}
+
+# groups of at most size nodes whose wires from their middle add up to at most wire (dbu),
+# halved by count along their wider side until they fit
+proc split_star {nodes size wire} {
+    lassign [middle_of $nodes] mx my
+    set star 0
+    foreach node $nodes {
+        set star [expr {$star + abs([lindex $node 1] - $mx) + abs([lindex $node 2] - $my)}]
+    }
+    if {[llength $nodes] == 1 || ([llength $nodes] <= $size && $star <= $wire)} {
+        return [list $nodes]
+    }
+    set xs [lmap node $nodes {lindex $node 1}]
+    set ys [lmap node $nodes {lindex $node 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $nodes]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_star [lrange $sorted 0 [expr {$half - 1}]] $size $wire] \
+        [split_star [lrange $sorted $half end] $size $wire]]
+}
+
+proc core_level {nodes size wire master prefix} {
+    set out {}
+    set index 0
+    foreach group [split_star $nodes $size $wire] {
+        lappend out [core_drive $group $master ${prefix}_$index]
+        incr index
+    }
+    return $out
+}
+
+set ::core_tree_cells {}
+set ::core_tree_nets {}
+set root_net [[$gate findITerm GCLK] getNet]
+set gate_master [[ord::get_db] findMaster [core_setting CORE_GATE_CELL sky130_fd_sc_hd__sdlclkp_4]]
+set leaf_cell [core_setting CORE_LEAF_CELL sky130_fd_sc_hd__clkbuf_8]
+set far_reach [expr {round([core_setting CORE_GATE_REACH 250] * $um)}]
+set flops {}
+set near_gates {}
+set far_gates {}
+set gated_nets {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set inst [$iterm getInst]
+    if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+        lappend flops [list $iterm $x $y]
+        continue
+    }
+    if {[[$inst getMaster] getName] ne [$gate_master getName]} {
+        $inst swapMaster $gate_master
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    lappend gated_nets [$gated getName]
+    set loads {}
+    foreach load [$gated getITerms] {
+        if {![$load isOutputSignal]} {
+            lassign [$load getAvgXY] found lx ly
+            lappend loads [list $load $lx $ly]
+        }
+    }
+    set far [expr {[llength [split_pins $loads 16 $far_reach]] > 1}]
+    if {$far} {
+        set loads [core_level $loads 100000 [expr {round(1e6 * $um)}] sky130_fd_sc_hd__clkbuf_16 core_gbuf[llength $far_gates]]
+        [lindex $loads 0 0] connect $gated
+    }
+    lassign [clear_point {*}[middle_of $loads]] x y
+    place_cell $inst $x $y
+    if {$far} {
+        lappend far_gates [list $iterm $x $y]
+    } else {
+        lappend near_gates [list $iterm $x $y]
+    }
+}
+set leaves {}
+set index 0
+if {[llength $flops]} {
+    foreach group [split_pins $flops [core_setting CORE_LEAF_SIZE 16] [expr {round([core_setting CORE_LEAF_REACH 150] * $um)}]] {
+        lappend leaves [core_drive $group $leaf_cell core_leaf_$index]
+        incr index
+    }
+}
+
+# levels as size:wire in um, from the bottom; more levels of four follow until one cell is left
+set upper [core_setting CORE_UPPER_CELL sky130_fd_sc_hd__clkinv_16]
+set nodes [concat $leaves $near_gates]
+set level 0
+foreach spec [core_setting CORE_LEVELS {16:800 4:1000 6:2000 8:4000}] {
+    lassign [split $spec :] size wire
+    set nodes [core_level $nodes $size [expr {round($wire * $um)}] $upper core_l$level]
+    if {$level == 1} {
+        set nodes [concat $nodes $far_gates]
+    }
+    incr level
+}
+while {[llength $nodes] > 1} {
+    set nodes [core_level $nodes 4 [expr {round(1e6 * $um)}] $upper core_l$level]
+    incr level
+}
+set inverting [string match *inv* $upper]
+set trunk_cell [expr {$inverting && $level % 2 ? $upper : "sky130_fd_sc_hd__clkbuf_16"}]
+lassign [$gate getLocation] gx gy
+set trunk [core_drive [list [list [lindex $nodes 0 0] $gx [expr {$gy - round(20 * $um)}]]] $trunk_cell core_trunk]
+[lindex $trunk 0] connect $root_net
+puts "clk_core tree of our own: [llength $flops] registers and macro pins under [llength $leaves] leaf buffers,\
+ [llength $near_gates] gates at the leaves, [llength $far_gates] far gates fed two levels higher,\
+ $level levels of [file tail $upper] and a trunk of [file tail $trunk_cell], [llength $::core_tree_cells] cells"
+set_dont_touch $::core_tree_cells
+# CORE_GATED_NETS=builder leaves the nets behind the gates to the tree builder, which buffers them
+# where their slew asks for it
+if {[core_setting CORE_GATED_NETS own] eq "builder"} {
+    set gated_nets {}
+}
+set_cts_config -skip_nets [concat [list [$root_net getName]] $::core_tree_nets $gated_nets]
