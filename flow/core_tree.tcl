@@ -4,16 +4,22 @@
 #
 # Bottom up, every register reaches the root gate through the same number of cells:
 # - registers without a clock gate, and the macro clock pins, are grouped under leaf buffers;
-# - each clock gate is made sdlclkp_4 and moved to the middle of its registers; a gate whose
-#   registers lie farther apart drives one strong buffer that drives them, and is fed two levels
-#   higher up the tree, which keeps the number of inverters even;
-# - levels of inverters group the level below by count and by the wire from their middle;
-# - a trunk cell beside the root gate drives the top of the tree, inverting where the levels are
-#   odd in number, so that every register takes the rising edge.
+# - each clock gate is made sdlclkp_4, kept from repair, and moved to the middle of its registers;
+#   a gate whose registers lie farther apart than CORE_SPLIT_REACH gets a copy with the same
+#   enable and test enable for each further group (CORE_SPLIT_GATES); a gate whose registers still
+#   lie farther apart than CORE_GATE_REACH drives one strong buffer that drives them, and is fed
+#   two levels higher up the tree, which keeps the number of inverters even;
+# - levels of inverters group the level below by count and by the wire from their middle; from
+#   level CORE_REPEAT_FROM on, each load of a cell gets an inverter of its own at CORE_REPEAT_AT of
+#   the way from the cell to it, so that the cell drives short wires and each long wire its own
+#   inverter;
+# - a trunk cell beside the root gate drives the top of the tree, inverting where the inverters
+#   are odd in number, so that every register takes the rising edge.
 # The nets of this tree and the gated nets are kept from the tree builder, which builds the other
 # clocks and the free-running part of clk_core (its synchronizers and the root gate's clock pin).
 # Settings (environment): CORE_LEVELS, CORE_UPPER_CELL, CORE_LEAF_CELL, CORE_LEAF_SIZE,
-# CORE_LEAF_REACH (um), CORE_GATE_CELL, CORE_GATE_REACH (um), CORE_GATED_NETS.
+# CORE_LEAF_REACH (um), CORE_GATE_CELL, CORE_GATE_REACH (um), CORE_SPLIT_GATES, CORE_SPLIT_SIZE,
+# CORE_SPLIT_REACH (um), CORE_REPEAT_FROM, CORE_REPEAT_AT, CORE_GATED_NETS.
 
 proc core_setting {name default} {
     if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} {
@@ -95,10 +101,27 @@ proc split_star {nodes size wire} {
         [split_star [lrange $sorted $half end] $size $wire]]
 }
 
-proc core_level {nodes size wire master prefix} {
+# one level: a cell for each group; with a share given, each load of the group gets a cell of its own
+# on the way from the group's middle to it, at that share of the way, driven by the group's cell
+proc core_level {nodes size wire master prefix {share 0}} {
     set out {}
     set index 0
     foreach group [split_star $nodes $size $wire] {
+        if {$share > 0} {
+            lassign [middle_of $group] mx my
+            set repeaters {}
+            set sub 0
+            foreach node $group {
+                lassign $node iterm x y
+                set rx [expr {round($mx + $share * ($x - $mx))}]
+                set ry [expr {round($my + $share * ($y - $my))}]
+                set repeater [core_drive [list $node] $master ${prefix}_${index}_r$sub]
+                place_cell [[lindex $repeater 0] getInst] {*}[clear_point $rx $ry]
+                lappend repeaters [list [lindex $repeater 0] $rx $ry]
+                incr sub
+            }
+            set group $repeaters
+        }
         lappend out [core_drive $group $master ${prefix}_$index]
         incr index
     }
@@ -107,6 +130,7 @@ proc core_level {nodes size wire master prefix} {
 
 set ::core_tree_cells {}
 set ::core_tree_nets {}
+set ::core_gate_copies 0
 set root_net [[$gate findITerm GCLK] getNet]
 set gate_master [[ord::get_db] findMaster [core_setting CORE_GATE_CELL sky130_fd_sc_hd__sdlclkp_4]]
 set leaf_cell [core_setting CORE_LEAF_CELL sky130_fd_sc_hd__clkbuf_8]
@@ -137,6 +161,35 @@ foreach iterm [$root_net getITerms] {
             lappend loads [list $load $lx $ly]
         }
     }
+    # With CORE_SPLIT_GATES, a gate whose registers lie farther apart than CORE_SPLIT_REACH gets a
+    # copy for each further group of them, with the same enable and test enable, beside that group
+    if {[core_setting CORE_SPLIT_GATES 1]} {
+        set groups [split_pins $loads [core_setting CORE_SPLIT_SIZE 16] [expr {round([core_setting CORE_SPLIT_REACH 80] * $um)}]]
+        set copy 0
+        foreach group [lrange $groups 1 end] {
+            incr copy
+            set clone [odb::dbInst_create $block $gate_master "[$inst getName]_split$copy"]
+            foreach term {GATE SCE} {
+                set net [[$inst findITerm $term] getNet]
+                if {$net ne "NULL"} {
+                    [$clone findITerm $term] connect $net
+                }
+            }
+            set net [odb::dbNet_create $block "[$inst getName]_split${copy}_clock"]
+            $net setSigType CLOCK
+            [$clone findITerm GCLK] connect $net
+            foreach load $group {
+                [lindex $load 0] disconnect
+                [lindex $load 0] connect $net
+            }
+            lassign [clear_point {*}[middle_of $group]] cx cy
+            place_cell $clone $cx $cy
+            lappend gated_nets [$net getName]
+            lappend near_gates [list [$clone findITerm CLK] $cx $cy]
+            incr ::core_gate_copies
+        }
+        set loads [lindex $groups 0]
+    }
     set far [expr {[llength [split_pins $loads 16 $far_reach]] > 1}]
     if {$far} {
         set loads [core_level $loads 100000 [expr {round(1e6 * $um)}] sky130_fd_sc_hd__clkbuf_16 core_gbuf[llength $far_gates]]
@@ -163,27 +216,36 @@ if {[llength $flops]} {
 set upper [core_setting CORE_UPPER_CELL sky130_fd_sc_hd__clkinv_16]
 set nodes [concat $leaves $near_gates]
 set level 0
+set inverters 0
+set repeat_from [core_setting CORE_REPEAT_FROM 3]
+set share [core_setting CORE_REPEAT_AT 0.05]
 foreach spec [core_setting CORE_LEVELS {16:800 4:1000 6:2000 8:4000}] {
     lassign [split $spec :] size wire
-    set nodes [core_level $nodes $size [expr {round($wire * $um)}] $upper core_l$level]
+    set repeat [expr {$level >= $repeat_from ? $share : 0}]
+    set nodes [core_level $nodes $size [expr {round($wire * $um)}] $upper core_l$level $repeat]
+    incr inverters [expr {$repeat > 0 ? 2 : 1}]
     if {$level == 1} {
         set nodes [concat $nodes $far_gates]
     }
     incr level
 }
 while {[llength $nodes] > 1} {
-    set nodes [core_level $nodes 4 [expr {round(1e6 * $um)}] $upper core_l$level]
+    set repeat [expr {$level >= $repeat_from ? $share : 0}]
+    set nodes [core_level $nodes 4 [expr {round(1e6 * $um)}] $upper core_l$level $repeat]
+    incr inverters [expr {$repeat > 0 ? 2 : 1}]
     incr level
 }
 set inverting [string match *inv* $upper]
-set trunk_cell [expr {$inverting && $level % 2 ? $upper : "sky130_fd_sc_hd__clkbuf_16"}]
+set trunk_cell [expr {$inverting && $inverters % 2 ? $upper : "sky130_fd_sc_hd__clkbuf_16"}]
 lassign [$gate getLocation] gx gy
 set trunk [core_drive [list [list [lindex $nodes 0 0] $gx [expr {$gy - round(20 * $um)}]]] $trunk_cell core_trunk]
 [lindex $trunk 0] connect $root_net
 puts "clk_core tree of our own: [llength $flops] registers and macro pins under [llength $leaves] leaf buffers,\
- [llength $near_gates] gates at the leaves, [llength $far_gates] far gates fed two levels higher,\
+ [llength $near_gates] gates at the leaves, [llength $far_gates] far gates fed two levels higher, $::core_gate_copies gate copies,\
  $level levels of [file tail $upper] and a trunk of [file tail $trunk_cell], [llength $::core_tree_cells] cells"
 set_dont_touch $::core_tree_cells
+# the gates keep their size: repair would size them down for area and slow their edges
+set_dont_touch [lmap node [concat $near_gates $far_gates] {[[lindex $node 0] getInst] getName}]
 # CORE_GATED_NETS=builder leaves the nets behind the gates to the tree builder, which buffers them
 # where their slew asks for it
 if {[core_setting CORE_GATED_NETS own] eq "builder"} {

@@ -134,10 +134,11 @@ to 3.368 ns by a chain of nine cells with one load each.
 
 Runs t0 to t6 change the builder's settings, r1 evens out d6's tree
 afterwards (``repair_clock_tree -no_timing -max_skew 0.4``), and the others
-build the tree below the root gate with a script of the project's own. Only
-the last form of that script is kept, as ``flow/core_tree.tcl``; ``make
-tree-trial`` runs it (tr1 and tr2). The earlier forms (runs b to n) were not
-kept, and their figures come from their logs. Latest, mean and skew are of the
+build the tree below the root gate with a script of the project's own. Two
+forms of that script are kept, as ``flow/core_tree.tcl`` in two commits;
+``make tree-trial`` runs it (tr1 and tr2 with the first, tr3 with the second,
+whose settings default to tr3's). The other forms (runs b to n and v to y)
+were not kept, and their figures come from their logs. Latest, mean and skew are of the
 registers and macro pins, in ns; the slew column counts the register and
 macro clock pins over 150 ps at tt with placement parasitics
 (``scripts/clock_pin_slew.tcl``), 4 on d6's tree; where it is blank it was not
@@ -168,9 +169,23 @@ tr2    tr1 with the nets behind the gates left to the       4.441   3.576  1.289
        builder (``CORE_GATED_NETS=builder``)
 n2     own inverters above taps of 80 sinks, the builder    4.700   3.626  1.934  489
        below the taps
+v4     tr1, and from level 3 up an inverter of its own for  3.702   3.267  0.878  1,108
+       each load, 30% of the way to it
+w1     v4, gates copied for each group of their registers   3.587   3.155  0.800  213
+       beyond 80 um, gates kept from repair
+x4     w1, the inverters of level 3 up at 5% of the way     3.491   3.040  0.865  182
+y3     x4, then early leaves and gates delayed by buffers,  5.612   3.604  2.460  303
+       timed inside the tree step
+tr3    x4 (``make tree-trial``, the kept script's           3.491   3.040  0.865  182
+       defaults)
 =====  ===================================================  ======  =====  =====  ========
 
-i3 had 348 registers on the falling edge (its far gates skipped one inverter);
+tr1 and tr2 were made with the script of the commit that added ``make
+tree-trial``; tr3 with the script as it stands. In y3 the arrivals that the
+tree step read after inserting its buffers did not move (1,578 buffers in the
+first round and 1,604 in the second, with the same earliest arrival), so every
+leaf kept looking early and the tree came out 2.1 ns late; that step was
+dropped. i3 had 348 registers on the falling edge (its far gates skipped one inverter);
 k1 and tr1 keep the inverters even on every path, and the check finds no
 inverted sink there.
 
@@ -183,8 +198,8 @@ With inverters above the leaves (i3 and later) the tree came about 1 ns
 earlier. The gates themselves (``sdlclkp_4``, about ten registers each) take
 0.45 ns at ss.
 
-tr1 is the best tree so far: 1.0 ns earlier at its latest register and 0.76 ns
-less skew than d6's, but still 0.49 ns over the insertion target and 0.23 ns
+tr1, the first form kept, came 1.0 ns earlier at its latest register than d6's
+tree and had 0.76 ns less skew, but still 0.49 ns over the insertion target and 0.23 ns
 over the skew target, and the gates that drive their registers directly leave
 953 register clock pins behind them over the 150 ps limit of sign-off's
 clock-pin slew at tt. That count is of placement parasitics: on d6's tree the
@@ -195,11 +210,43 @@ those slews and gives back 0.45 ns of latest arrival. Its earliest registers
 are the free synchronizers that the builder pads (3.165 ns); its latest are
 gated registers of ``table_store`` at the far west end.
 
-None of these trees meets both targets, so the flow keeps the builder's tree
-of d6, which sign-off's clock and timing checks pass. The open work is a tree
-that buffers only the gated nets that need it, with the free synchronizers
-balanced to the rest. An estimate from the figures above, not a run, for a
-register 2.5 mm of tree away from the pin (root gate 0.35 ns, gate 0.45 ns,
+tr3 was also routed (run d7t: ``CORE_TREE = own`` in ``flow/config.mk``, then
+``make route`` up to the sign-off run of slack and electrical checks that
+the ECO stage reads, which passed; the ECO stage was not run). Beside it the
+builder's tree: d5 is the routed design before d6's ECO stage, rebuilt here
+byte for byte, and measured the same way; the clock-tree figures of the
+builder's tree are of d6 and so4. The slews come from
+``scripts/clock_pin_slew.tcl`` with the sign-off run's tt parasitics.
+
+=============================================  ===============  ===================
+figure                                         d7t (tr3)        builder's tree
+=============================================  ===============  ===================
+clk_core latest, mean, skew at ss with the     3.493, 2.920,    4.890, -, 1.578
+sign-off run's parasitics (ns)                 0.982            (d6, so4)
+register and macro clock pins over 150 ps at   167 (worst       0 (worst 148 ps,
+tt, sign-off run's parasitics                  183 ps)          d5)
+tracks over the adjusted capacity, global      5,502            1,419 (d5)
+route
+worst setup and hold slack of the sign-off     +0.355, +0.077   ECO input (d5)
+run (ns)
+=============================================  ===============  ===================
+
+d7t meets the insertion target by 7 ps and misses the skew target by
+0.38 ns; 167 register clock pins behind its gates are over sign-off's 150 ps
+clock-pin slew at tt, which would fail sign-off; and global routing ends
+almost four times as far over capacity, mostly in vertical tracks of the
+west and middle band (tiles at x = 0 to 50 and 600 um, y = 100 to 400 um of
+its congestion map). The likely cause, not yet checked, is the enable nets:
+790 gate copies add loads to them and every gate moved away from its
+enable logic. It was stopped there.
+
+None of these trees meets both targets, and the one that meets insertion
+breaks the clock-pin slew and congests the band, so the flow keeps the
+builder's tree of d6, which sign-off's clock and timing checks pass. The open
+work is a tree that keeps the gates where placement put them and buffers only
+the gated nets whose slew asks for it, with the early leaves and the free
+synchronizers delayed by a balancing step timed outside the tree step. An
+estimate from the figures above, not a run, for a register 2.5 mm of tree away from the pin (root gate 0.35 ns, gate 0.45 ns,
 about 0.45 ns a millimetre of buffered wire, two levels of branching at about
 0.3 ns each, 5% derate) comes to about 2.8 ns, so the target is not ruled
 out.

@@ -1,4 +1,5 @@
-# Slew at the clock pins of the registers and macros, at one corner with placement parasitics:
+# Slew at the clock pins of the registers and macros, at one corner, with the parasitics of
+# SLEW_SPEF where it is given and placement parasitics otherwise:
 # the worst pins and the count over a limit by the cell that drives them. A report for the tree
 # trials (make tree-trial), read beside sign-off's clock-pin slew at typical (at most 150 ps),
 # which times the routed design.
@@ -16,7 +17,13 @@ read_def [setting SLEW_DEF]
 read_sdc [setting SLEW_SDC]
 source [setting SLEW_RC]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set parasitics "placement parasitics"
+if {[info exists ::env(SLEW_SPEF)] && [string trim $::env(SLEW_SPEF)] ne ""} {
+    read_spef [setting SLEW_SPEF]
+    set parasitics "parasitics of [file tail [setting SLEW_SPEF]]"
+} else {
+    estimate_parasitics -placement
+}
 sta::find_timing
 set pins [concat [all_registers -clock_pins] [get_pins -quiet {*/clk0 */clk1} -filter "is_clock == 1"]]
 set slews {}
@@ -39,7 +46,7 @@ foreach entry $slews {
     set cell [expr {[llength $driver] ? [regsub {^sky130_fd_sc_hd__} [get_property [get_cells -of_objects $driver] ref_name] {}] : "port"}]
     dict incr over $cell
 }
-set lines [list "clock-pin slew at [lindex [setting SLEW_LIBS] 0], placement parasitics, [llength $slews] pins" \
+set lines [list "clock-pin slew at [file tail [lindex [setting SLEW_LIBS] 0]], $parasitics, [llength $slews] pins" \
     [format "worst %.3f ns at %s" [lindex $slews 0 1] [lindex $slews 0 0]] \
     "over $limit ns: $count pins, by driving cell: [expr {$count ? $over : "none"}]"]
 set report [open [setting SLEW_REPORT] w]
