@@ -33,7 +33,7 @@ include tools/tools.mk
 
 .PHONY: all synth synth-units floorplan place cts grt route eco signoff ci-flow early check-floorplan check-floorplan-selftest clean FORCE \
 	test-model test-units vectors-check signoff-function four-state four-state-selftest four-state-netlist \
-	scan-shift scan-shift-selftest ci clock-tree-check scan-shift-final four-state-final
+	scan-shift scan-shift-selftest ci clock-tree-check clock-tree-selftest scan-shift-final four-state-final
 .PHONY: views views-check views-selftest handoff-report tree-trial
 all: place
 
@@ -293,6 +293,14 @@ clock-tree-check: $(FINAL_RESULTS)/6_final.def
 		openroad -no_splash -exit scripts/clock_tree_check.tcl > $(REPORTS)/clock_tree.log 2>&1 \
 		|| { cat $(REPORTS)/clock_tree.txt 2>/dev/null || tail -20 $(REPORTS)/clock_tree.log; exit 1; }
 	@cat $(REPORTS)/clock_tree.txt
+
+# the clock-tree check refusing bad inputs: late sinks, a missing design, a clock net without parasitics
+clock-tree-selftest: $(FINAL_RESULTS)/6_final.def
+	@mkdir -p $(REPORTS)/clock_tree_selftest
+	TREE_LEFS="$(PICTURE_LEFS)" TREE_LIBS="$(SLOW_LIB) $(filter %.lib,$(VIEW_FILES))" TREE_DEF=$< \
+		TREE_SDC=$(abspath flow/murnau_csw_func.sdc) TREE_RC=$(PLATFORM_DIR)/setRC.tcl TREE_CORNER=$(TREE_CORNER) \
+		TREE_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$(TREE_CORNER).spef \
+		scripts/clock_tree_selftest.sh $(abspath $(REPORTS))/clock_tree_selftest
 
 scan-shift-final: $(FINAL_NETLIST)
 	SIM_RUN='$(SIM_RUN)' tests/scan/run.sh $(FINAL_NETLIST) --report $(STITCH_LOG) --build $(BUILD)/scan_final

@@ -129,8 +129,10 @@ d5     detailed route of f4                detailed route  +0.479    met        
                                                            (so-d5)                              (so-d5)
 d6     d5 with the ECO stage (clock        ECO, routed     +0.478    met              0         +0.102      n/a              792,601        0, sign-off
        drivers sized up, hold repair)                      (so-d6)                              (so-d6)                                     so-d6b drc: 0
-so4    make signoff on d6, both rebuilt   sign-off        +0.478    met              0         +0.102      n/a              766,790        0, sign-off
+so4    make signoff on d6, both rebuilt    sign-off        +0.478    met              0         +0.102      n/a              766,790        0, sign-off
        byte for byte in a fresh build                                                                                                       drc: 0
+so5    make signoff on d6 of commit        sign-off        +0.478    met              0         +0.102      n/a              766,790        0, sign-off
+       d9ac85b, on a new machine                                                                                                            drc: 0
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 
 Checks seen to fail
@@ -161,6 +163,10 @@ floorplan, the transmit storage pattern     ``FLW-0931 no storage flop matches``
 of s3 on the netlist of s4                  floorplan stops
 congestion map, a report entry with an      ``entries found but none parsed``, exit status 1
 unreadable capacity
+clock-tree check: a macro clock pin and     refused: skew of ``clk_core`` at ``dly0.ram/clk1``,
+the east pass-through stage delayed, no     ``clk_pt`` stages apart, the design missing, and
+design, one clock net out of the SPEF       ``the SPEF annotates every clock net`` with one
+(``make clock-tree-selftest``, so5)         clock driver without it
 ==========================================  =====================================================
 
 Records
@@ -183,14 +189,18 @@ The runs that decided something:
 * ``channels-and-margins.rst``: p10 to p18 and r8 to r26, the floorplan that
   global routing could take.
 * ``clock-trees.rst``: r4 to r7, t1 to t5 and r27, the project's own trees and
-  the insertion delay of the routed trees.
+  the insertion delay of the routed trees; ct0 to ct6, ot1 to ot11, tr1 to tr3
+  and d7t, the trials of the builder's settings and of own trees for
+  ``clk_core`` on d6's placement (``make tree-trial``).
 * ``routing.rst``: d1 to d4, detailed routing, the timing report that saw no
   wires, and the sign-off runs so1 (of d3) and so2 (of d4, SIGNOFF PASS);
   ``signoff-so2.txt`` holds excerpts of so2.
 * ``signoff-so4.txt``: excerpts of so4, the whole sign-off run of d6 and the
   project's own checks after it (``make signoff SIGNOFF_FLAGS=--record``);
   ``signoff.csv`` holds its figures, which later runs are held to.
-* ``handoff.rst``: the figures of the hand-off views of d6 and of so4, written
+* ``signoff-so5.txt``: excerpts of so5, the whole sign-off run of d6 again on a
+  new machine, and the clock-tree check and its selftest on so5's parasitics.
+* ``handoff.rst``: the figures of the hand-off views of d6 and of so5, written
   by ``make handoff-report``.
 * ``restart-run.rst``: b1 and b2, the bench's restart run under full load.
 * ``release.rst``: the release run of sign-off.

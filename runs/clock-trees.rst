@@ -124,6 +124,12 @@ d6's tree again byte for byte), each on the tree stage alone, and were judged
 with the clock-tree check at ss and placement parasitics. On d6's own tree that
 check reads 4.960 ns and 1.592 ns, within 0.07 ns of the routed figures.
 
+Every one of those gates drives registers alone: no gate stands behind
+another, so each register of ``clk_core`` has at most the root gate and one
+inferred gate on its way (``runs/outline.rst`` calls the gate on d6's latest
+path a slot gate; it is one of the gates that synthesis inferred, sized up to
+``sdlclkp_4``).
+
 What the builder's tree spends, read off the path to its latest register
 (``tx_fifo.fifo[1].storage[8][34]``, in the east column at y = 1034 um): the
 root gate at the north edge, then nine cells that run 470 um south, 700 um
@@ -132,69 +138,70 @@ at 3.464 ns; the gate, and an inverter pair that the builder put under it,
 bring it to 4.960 ns. The free synchronizers of the clock control are padded
 to 3.368 ns by a chain of nine cells with one load each.
 
-Runs t0 to t6 change the builder's settings, r1 evens out d6's tree
-afterwards (``repair_clock_tree -no_timing -max_skew 0.4``), and the others
-build the tree below the root gate with a script of the project's own. Two
+Runs ct0 to ct4 change the builder's settings, ct5 moves the root gate, ct6
+evens out d6's tree afterwards (``repair_clock_tree -no_timing -max_skew
+0.4``), and the others build the tree below the root gate with a script of the project's own. Two
 forms of that script are kept, as ``flow/core_tree.tcl`` in two commits;
 ``make tree-trial`` runs it (tr1 and tr2 with the first, tr3 with the second,
-whose settings default to tr3's). The other forms (runs b to n and v to y)
-were not kept, and their figures come from their logs. Latest, mean and skew are of the
+whose settings default to tr3's). The other forms (runs ot1 to ot11) were not
+kept, and their figures come from their logs. Latest, mean and skew are of the
 registers and macro pins, in ns; the slew column counts the register and
 macro clock pins over 150 ps at tt with placement parasitics
 (``scripts/clock_pin_slew.tcl``), 4 on d6's tree; where it is blank it was not
 measured.
 
-=====  ===================================================  ======  =====  =====  ========
-run    tree                                                 latest  mean   skew   over 150
-                                                                                  ps at tt
-=====  ===================================================  ======  =====  =====  ========
-t0     d6's settings                                        4.960   3.993  1.592  4
-t1     t0 and ``-may_skew 0``                               4.960   3.993  1.592
-t3     t0, clock buffers of drive 4 to 16 and no inverters  4.915   4.591  0.816
-t5     t0 and ``-clone_clock_gates``                        5.004   4.356  1.206
-t6     t0 and ``-distance_between_buffers 400``             6.642   4.597  2.513
-t2     t0, root gate moved to the middle of its sinks       5.382   4.889  0.910
-r1     t0, then the tree evened out                         4.736   4.112  1.250
-b3     own leaves and branch buffers, the builder above     4.885   4.354  0.998
+=====  ==================================================  ======  =====  =====  ========
+run    tree                                                latest  mean   skew   over 150
+                                                                                 ps at tt
+=====  ==================================================  ======  =====  =====  ========
+ct0    d6's settings                                       4.960   3.993  1.592  4
+ct1    ct0 and ``-may_skew 0``                             4.960   3.993  1.592
+ct2    ct0, clock buffers of drive 4 to 16 and no          4.915   4.591  0.816
+       inverters
+ct3    ct0 and ``-clone_clock_gates``                      5.004   4.356  1.206
+ct4    ct0 and ``-distance_between_buffers 400``           6.642   4.597  2.513
+ct5    ct0, root gate moved to the middle of its sinks     5.382   4.889  0.910
+ct6    ct0, then the tree evened out                       4.736   4.112  1.250
+ot1    own leaves and branch buffers, the builder above    4.885   4.354  0.998
        them
-b2     own tree of buffers, levels of 4 by span             6.078   4.518  2.088
-c2     own tree of buffers, top down in equal counts        5.415   4.066  2.192
-h1     own tree of buffers, levels bounded by their wire    6.267   4.749  2.142
-i3     h1 with inverters above the leaves                   3.798   3.458  0.750
-k1     i3, gates of far registers drive a buffer and are    4.035   3.475  1.060
+ot2    own tree of buffers, levels of 4 by span            6.078   4.518  2.088
+ot3    own tree of buffers, top down in equal counts       5.415   4.066  2.192
+ot4    own tree of buffers, levels bounded by their wire   6.267   4.749  2.142
+ot5    ot4 with inverters above the leaves                 3.798   3.458  0.750
+ot6    ot5, gates of far registers drive a buffer and are  4.035   3.475  1.060
        fed two levels higher
-tr1    k1 with that buffer driving the registers directly   3.993   3.558  0.828  1,150
-       (``make tree-trial``, the kept script)
-tr2    tr1 with the nets behind the gates left to the       4.441   3.576  1.289  449
+tr1    ot6 with that buffer driving the registers          3.993   3.558  0.828  1,150
+       directly (``make tree-trial``, first kept script)
+tr2    tr1 with the nets behind the gates left to the      4.441   3.576  1.289  449
        builder (``CORE_GATED_NETS=builder``)
-n2     own inverters above taps of 80 sinks, the builder    4.700   3.626  1.934  489
+ot7    own inverters above taps of 80 sinks, the builder   4.700   3.626  1.934  489
        below the taps
-v4     tr1, and from level 3 up an inverter of its own for  3.702   3.267  0.878  1,108
-       each load, 30% of the way to it
-w1     v4, gates copied for each group of their registers   3.587   3.155  0.800  213
-       beyond 80 um, gates kept from repair
-x4     w1, the inverters of level 3 up at 5% of the way     3.491   3.040  0.865  182
-y3     x4, then early leaves and gates delayed by buffers,  5.612   3.604  2.460  303
-       timed inside the tree step
-tr3    x4 (``make tree-trial``, the kept script's           3.491   3.040  0.865  182
+ot8    tr1, and from level 3 up an inverter of its own     3.702   3.267  0.878  1,108
+       for each load, 30% of the way to it
+ot9    ot8, gates copied for each group of their           3.587   3.155  0.800  213
+       registers beyond 80 um, gates kept from repair
+ot10   ot9, the inverters of level 3 up at 5% of the way   3.491   3.040  0.865  182
+ot11   ot10, then early leaves and gates delayed by        5.612   3.604  2.460  303
+       buffers, timed inside the tree step
+tr3    ot10 (``make tree-trial``, the kept script's        3.491   3.040  0.865  182
        defaults)
-=====  ===================================================  ======  =====  =====  ========
+=====  ==================================================  ======  =====  =====  ========
 
 tr1 and tr2 were made with the script of the commit that added ``make
-tree-trial``; tr3 with the script as it stands. In y3 the arrivals that the
-tree step read after inserting its buffers did not move (1,578 buffers in the
-first round and 1,604 in the second, with the same earliest arrival), so every
-leaf kept looking early and the tree came out 2.1 ns late; that step was
-dropped. i3 had 348 registers on the falling edge (its far gates skipped one inverter);
-k1 and tr1 keep the inverters even on every path, and the check finds no
-inverted sink there.
+tree-trial``; tr3 with the script as it stands. In ot11 the arrivals that the tree
+step read after inserting its buffers did not move (1,578 buffers in the first
+round and 1,604 in the second, with the same earliest arrival), so every leaf
+kept looking early and the tree came out 2.1 ns late; that step was dropped.
+ot5 had 348 registers on the falling edge (its far gates skipped one inverter);
+ot6 and later trees keep the inverters even on every path, and the check finds
+no inverted sink there.
 
-What the stage profiles showed (h1, by level of its own cells at ss): the
+What the stage profiles showed (ot4, by level of its own cells at ss): the
 buffers of the three top levels took 0.92, 0.82 and 0.52 ns each with 0.4 to
 0.8 ns of slew, since each drives 1 to 2.6 mm of wire, and the lower levels
 took 0.32 to 0.39 ns each. ``clkbuf_16`` at ss has about 0.26 ns of its own
 delay and about 1.2 ns per pF; ``clkinv_16`` about 0.10 ns and 0.8 ns per pF.
-With inverters above the leaves (i3 and later) the tree came about 1 ns
+With inverters above the leaves (ot5 and later) the tree came about 1 ns
 earlier. The gates themselves (``sdlclkp_4``, about ten registers each) take
 0.45 ns at ss.
 

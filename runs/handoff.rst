@@ -3,12 +3,12 @@ Hand-off figures
 
 Written by ``make handoff-report`` (``scripts/handoff_report.py``) from the
 views of the routed design d6 (``make views``), its clock-tree check and the
-report of sign-off run so4. The sign-off verdict was PASS.
+report of sign-off run so5. The sign-off verdict was PASS.
 
 Timing
 ------
 
-Sign-off run so4, every endpoint with the sign-off constraints (``buf_2`` on
+Sign-off run so5, every endpoint with the sign-off constraints (``buf_2`` on
 every input). The views' sessions read the same layout without the port
 drivers, as the Liberty views are written; their worst slacks are given beside.
 
@@ -44,7 +44,7 @@ hclk      3.442        3.190     2.975 to 3.396   1.892        1.750     1.643 t
 clk_pt    2.284        2.173     2.121 to 2.234   1.275        1.215     1.185 to 1.249   0.827        0.787     0.768 to 0.809
 ========  ===========  ========  ===============  ===========  ========  ===============  ===========  ========  ===============
 
-The clock-tree check at ss_100C_1v60 with the sign-off run's parasitics (3
+The clock-tree check at ss_100C_1v60 with the sign-off run's parasitics (2
 misses of 16 checks), from the clock pin with ``buf_2`` at it, in ns:
 
 ========  ========  ======  =====  ================

@@ -159,6 +159,7 @@ if {$spef ne ""} {
     set sections 0
     set unread {}
     set clock_drivers {}
+    set open_outputs {}
     foreach line [split $annotation \n] {
         if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
             incr sections
@@ -170,14 +171,19 @@ if {$spef ne ""} {
             if {$pin eq "NULL"} {
                 lappend unread $line
             } elseif {[llength [get_property $pin clocks]]} {
-                lappend clock_drivers $name
+                # an output that is connected to no net drives no wire and has nothing to annotate
+                if {[$pin net] ne "NULL"} {
+                    lappend clock_drivers $name
+                } else {
+                    lappend open_outputs $name
+                }
             }
         } elseif {[string trim $line] ne ""} {
             lappend unread $line
         }
     }
     result [expr {$sections == 2 && ![llength $unread] && ![llength $clock_drivers]}] \
-        "the SPEF annotates every clock net ([llength $clock_drivers] clock drivers without it[listed $clock_drivers], [llength $unread] report lines unread[listed $unread])"
+        "the SPEF annotates every clock net ([llength $clock_drivers] clock drivers without it[listed $clock_drivers], [llength $unread] report lines unread[listed $unread]; [llength $open_outputs] clock outputs on no net[listed $open_outputs])"
 }
 
 # sinks: register clock pins, the clock pins of the integrated clock gates and of the macros

@@ -92,8 +92,29 @@ expect_miss east_stage '^MISS  clk_pt stages ' TREE_DEF="$work/east_stage.def"
 # a design that isn't there
 expect_miss no_design '^MISS  TREE_DEF file .* is there$' TREE_DEF="$work/none.def"
 
+cases=3
+
+# with parasitics: one clock net taken out of the SPEF
+if [ -n "${TREE_SPEF:-}" ]; then
+    cases=4
+    python3 - "$TREE_SPEF" "$work/cut.spef" <<'PY' || { echo "selftest cut_net: no SPEF written"; exit 2; }
+import re, sys
+text = open(sys.argv[1]).read()
+names = dict(re.findall(r'^(\*\d+) (\S+)$', text, re.M))
+target = next((key for key, name in names.items() if name.startswith('clknet_')), None)
+if target is None:
+    sys.exit('no clock net in the name map')
+cut, n = re.subn(r'^\*D_NET ' + re.escape(target) + r' .*?^\*END\n', '', text, count=1, flags=re.M | re.S)
+if n != 1:
+    sys.exit('no D_NET of ' + names[target])
+open(sys.argv[2], 'w').write(cut)
+print('selftest cut_net: ' + names[target] + ' taken out of the SPEF')
+PY
+    expect_miss cut_net '^MISS  the SPEF annotates every clock net \([1-9]' TREE_SPEF="$work/cut.spef"
+fi
+
 if [ $failures -gt 0 ]; then
-    echo "clock tree selftest: $failures of 3 bad inputs not refused"
+    echo "clock tree selftest: $failures of $cases bad inputs not refused"
     exit 1
 fi
-echo "clock tree selftest: 3 of 3 bad inputs refused"
+echo "clock tree selftest: $cases of $cases bad inputs refused"
