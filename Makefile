@@ -191,8 +191,8 @@ $(REPORTS)/5_1_grt_congestion.txt: $(RESULTS)/5_1_grt.def flow/congestion_map.py
 	@head -8 $@
 
 # A trial of the project's own clk_core tree (flow/core_tree.tcl, CORE_TREE=own) on the placed
-# design, in a flow variant of its own: the tree stage, the clock-tree check at ss and the clock-pin
-# slews at tt, both with placement parasitics. The adopted flow leaves the tree to the tree builder.
+# design, in a flow variant of its own: the tree stage and global routing (its overflow line), the
+# clock-tree check at ss and the clock-pin slews at tt, both with placement parasitics of the tree. The adopted flow leaves the tree to the tree builder.
 # Settings of the trial come from the environment (CORE_LEVELS, CORE_UPPER_CELL and others, see
 # flow/core_tree.tcl); the record is runs/clock-trees.rst.
 TRIAL_RESULTS := $(ORFS_HOME)/results/sky130hd/$(DESIGN)/trial
@@ -205,6 +205,9 @@ tree-trial: $(RESULTS)/3_place.def
 	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(TRIAL_RESULTS)/
 	CORE_TREE=own $(ROUTE_ORFS) FLOW_VARIANT=trial do-cts > $(TRIAL_REPORTS)/cts.log 2>&1 || { tail -20 $(TRIAL_REPORTS)/cts.log; exit 1; }
 	@grep -h 'clk_core tree of our own' $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/trial/4_1_cts.log
+	$(LAYOUT_STUB) $(TRIAL_RESULTS)/4_cts.sdc
+	$(ROUTE_ORFS) FLOW_VARIANT=trial do-5_1_grt > $(TRIAL_REPORTS)/grt.log 2>&1 || { tail -20 $(TRIAL_REPORTS)/grt.log; exit 1; }
+	@grep -hE '$(PNR_CONGESTION_LINES)' $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/trial/5_1_grt.log | tail -1 | tee $(TRIAL_REPORTS)/grt_overflow.txt
 	ODB_FILE=$(TRIAL_RESULTS)/4_cts.odb DEF_FILE=$(TRIAL_RESULTS)/4_cts.def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
 	SLEW_LEFS="$(PICTURE_LEFS)" SLEW_LIBS="$(TT_LIB) $(filter %.lib,$(VIEW_FILES))" SLEW_DEF=$(TRIAL_RESULTS)/4_cts.def \
 		SLEW_SDC=$(abspath flow/murnau_csw_func.sdc) SLEW_RC=$(PLATFORM_DIR)/setRC.tcl SLEW_LIMIT_NS=0.150 \

@@ -4,7 +4,8 @@
 #
 # Bottom up, every register reaches the root gate through the same number of cells:
 # - registers without a clock gate, and the macro clock pins, are grouped under leaf buffers;
-# - each clock gate is made sdlclkp_4, kept from repair, and moved to the middle of its registers;
+# - each clock gate is made sdlclkp_4, kept from repair, and moved to the middle of its registers
+#   (with CORE_MOVE_GATES=0 it stays where placement put it);
 #   a gate whose registers lie farther apart than CORE_SPLIT_REACH gets a copy with the same
 #   enable and test enable for each further group (CORE_SPLIT_GATES); a gate whose registers still
 #   lie farther apart than CORE_GATE_REACH drives one strong buffer that drives them, and is fed
@@ -19,7 +20,7 @@
 # clocks and the free-running part of clk_core (its synchronizers and the root gate's clock pin).
 # Settings (environment): CORE_LEVELS, CORE_UPPER_CELL, CORE_LEAF_CELL, CORE_LEAF_SIZE,
 # CORE_LEAF_REACH (um), CORE_GATE_CELL, CORE_GATE_REACH (um), CORE_SPLIT_GATES, CORE_SPLIT_SIZE,
-# CORE_SPLIT_REACH (um), CORE_REPEAT_FROM, CORE_REPEAT_AT, CORE_GATED_NETS.
+# CORE_SPLIT_REACH (um), CORE_MOVE_GATES, CORE_REPEAT_FROM, CORE_REPEAT_AT, CORE_GATED_NETS.
 
 proc core_setting {name default} {
     if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} {
@@ -196,7 +197,11 @@ foreach iterm [$root_net getITerms] {
         [lindex $loads 0 0] connect $gated
     }
     lassign [clear_point {*}[middle_of $loads]] x y
-    place_cell $inst $x $y
+    if {[core_setting CORE_MOVE_GATES 1]} {
+        place_cell $inst $x $y
+    } else {
+        lassign [[$inst findITerm CLK] getAvgXY] found x y
+    }
     if {$far} {
         lappend far_gates [list $iterm $x $y]
     } else {

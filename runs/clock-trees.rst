@@ -243,16 +243,40 @@ d7t meets the insertion target by 7 ps and misses the skew target by
 clock-pin slew at tt, which would fail sign-off; and global routing ends
 almost four times as far over capacity, mostly in vertical tracks of the
 west and middle band (tiles at x = 0 to 50 and 600 um, y = 100 to 400 um of
-its congestion map). The likely cause, not yet checked, is the enable nets:
-790 gate copies add loads to them and every gate moved away from its
-enable logic. It was stopped there.
+its congestion map). It was stopped there.
+
+Which change congests the band was then read off the global routes of the
+trials (``make tree-trial`` runs global routing in its variant too; the
+other figures as in the table above):
+
+=====  ==========================================  =========  ======  =====  ========
+run    gates                                       tracks     latest  skew   over 150
+                                                   over                      ps at tt
+=====  ==========================================  =========  ======  =====  ========
+tr3    copied beyond 80 um, all moved to their     5,502      3.491   0.865  182
+       registers
+tr4    tr3 with the gates left in place            818        3.788   1.290  250
+       (``CORE_MOVE_GATES=0``)
+tr5    tr4 without copies                          571        3.984   1.291  1,502
+       (``CORE_SPLIT_GATES=0``)
+ct0    the builder's tree (d6's settings)          1,419      4.960   1.592  4
+=====  ==========================================  =========  ======  =====  ========
+
+Moving the gates to their registers is what congests the band: left in
+place, the own tree routes with fewer tracks over capacity than the
+builder's (571 and 818 against 1,419). Gates left in place drive longer
+wires, so their clock pins come later and slower; the copies mend most of
+that but not all, since a gate left in place keeps its first group of
+registers, however far. None of these meets the skew target, which needs the
+early leaves delayed.
 
 None of these trees meets both targets, and the one that meets insertion
 breaks the clock-pin slew and congests the band, so the flow keeps the
 builder's tree of d6, which sign-off's clock and timing checks pass. The open
-work is a tree that keeps the gates where placement put them and buffers only
-the gated nets whose slew asks for it, with the early leaves and the free
-synchronizers delayed by a balancing step timed outside the tree step. An
+work is a tree that keeps the gates where placement put them, gives each
+its nearest group of registers and copies for the rest, and delays the early
+leaves and the free synchronizers by a balancing step timed outside the tree
+step. An
 estimate from the figures above, not a run, for a register 2.5 mm of tree away from the pin (root gate 0.35 ns, gate 0.45 ns,
 about 0.45 ns a millimetre of buffered wire, two levels of branching at about
 0.3 ns each, 5% derate) comes to about 2.8 ns, so the target is not ruled
