@@ -133,13 +133,14 @@ place: $(RESULTS)/3_place.def $(REPORTS)/place_timing.txt
 ROUTE_CORES ?= 8
 ROUTE_ORFS = $(ORFS) NUM_CORES=$(ROUTE_CORES)
 LAYOUT_STUB = printf 'set ::clock_tree_built 1\nsource %s\n' $(abspath flow/murnau_csw_layout.sdc) >
-CTS_FILES := flow/config.mk flow/clock_tree.tcl flow/core_tree.tcl flow/clock_repair.tcl flow/tie_padding.tcl $(SDC_FILES)
+CTS_FILES := flow/config.mk flow/clock_tree.tcl flow/core_tree.tcl flow/core_balance.tcl flow/clock_repair.tcl flow/tie_padding.tcl \
+	tools/tools.mk $(SDC_FILES)
 GRT_FILES := flow/config.mk flow/route_setup.tcl flow/route_layers.tcl flow/route_adjust.tcl flow/tie_padding.tcl flow/antennas.tcl
 TIMING_ENV = $(REPORT_ENV) FAST_LIBS="$(FAST_LIB) $(filter %.lib,$(VIEW_FILES))" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 FAST_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 $(STAMPS)/cts: FORCE | $(RESULTS)/3_place.def
-	$(call stamp,$(RESULTS)/3_place.def $(CTS_FILES),$(ROUTE_CORES))
+	$(call stamp,$(RESULTS)/3_place.def $(CTS_FILES),$(ROUTE_CORES) CORE_TREE=$(CORE_TREE))
 
 $(RESULTS)/4_cts.def: $(STAMPS)/cts
 	$(ROUTE_ORFS) do-cts
@@ -195,19 +196,21 @@ $(REPORTS)/5_1_grt_congestion.txt: $(RESULTS)/5_1_grt.def flow/congestion_map.py
 # clock-tree check at ss and the clock-pin slews at tt, both with placement parasitics of the tree. The adopted flow leaves the tree to the tree builder.
 # Settings of the trial come from the environment (CORE_LEVELS, CORE_UPPER_CELL and others, see
 # flow/core_tree.tcl); the record is runs/clock-trees.rst.
-TRIAL_RESULTS := $(ORFS_HOME)/results/sky130hd/$(DESIGN)/trial
-TRIAL_REPORTS := $(REPORTS)/tree_trial
+# TRIAL names the trial's flow variant, so that trials can run side by side
+TRIAL ?= trial
+TRIAL_RESULTS := $(ORFS_HOME)/results/sky130hd/$(DESIGN)/$(TRIAL)
+TRIAL_REPORTS := $(REPORTS)/tree_$(TRIAL)
 TT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 tree-trial: $(RESULTS)/3_place.def
 	rm -rf $(TRIAL_RESULTS) $(TRIAL_REPORTS)
 	mkdir -p $(TRIAL_RESULTS) $(TRIAL_REPORTS)
 	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(TRIAL_RESULTS)/
-	CORE_TREE=own $(ROUTE_ORFS) FLOW_VARIANT=trial do-cts > $(TRIAL_REPORTS)/cts.log 2>&1 || { tail -20 $(TRIAL_REPORTS)/cts.log; exit 1; }
-	@grep -h 'clk_core tree of our own' $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/trial/4_1_cts.log
+	CORE_TREE=own $(ROUTE_ORFS) FLOW_VARIANT=$(TRIAL) do-cts > $(TRIAL_REPORTS)/cts.log 2>&1 || { tail -20 $(TRIAL_REPORTS)/cts.log; exit 1; }
+	@grep -h 'clk_core tree of our own' $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/$(TRIAL)/4_1_cts.log
 	$(LAYOUT_STUB) $(TRIAL_RESULTS)/4_cts.sdc
-	$(ROUTE_ORFS) FLOW_VARIANT=trial do-5_1_grt > $(TRIAL_REPORTS)/grt.log 2>&1 || { tail -20 $(TRIAL_REPORTS)/grt.log; exit 1; }
-	@grep -hE '$(PNR_CONGESTION_LINES)' $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/trial/5_1_grt.log | tail -1 | tee $(TRIAL_REPORTS)/grt_overflow.txt
+	$(ROUTE_ORFS) FLOW_VARIANT=$(TRIAL) do-5_1_grt > $(TRIAL_REPORTS)/grt.log 2>&1 || { tail -20 $(TRIAL_REPORTS)/grt.log; exit 1; }
+	@grep -hE '$(PNR_CONGESTION_LINES)' $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/$(TRIAL)/5_1_grt.log | tail -1 | tee $(TRIAL_REPORTS)/grt_overflow.txt
 	ODB_FILE=$(TRIAL_RESULTS)/4_cts.odb DEF_FILE=$(TRIAL_RESULTS)/4_cts.def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
 	SLEW_LEFS="$(PICTURE_LEFS)" SLEW_LIBS="$(TT_LIB) $(filter %.lib,$(VIEW_FILES))" SLEW_DEF=$(TRIAL_RESULTS)/4_cts.def \
 		SLEW_SDC=$(abspath flow/murnau_csw_func.sdc) SLEW_RC=$(PLATFORM_DIR)/setRC.tcl SLEW_LIMIT_NS=0.150 \
@@ -248,9 +251,17 @@ ECO_ENV = $(TIMING_ENV) NUM_CORES=$(ROUTE_CORES) ECO_ODB=$(RESULTS)/6_final.odb 
 SETUP_SLACK_MARGIN = $(shell sed -n 's/^export SETUP_SLACK_MARGIN = //p' flow/config.mk)
 HOLD_SLACK_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
 
-$(ECO_RESULTS)/6_final.def: $(RESULTS)/6_final.def $(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef flow/eco.tcl flow/route_setup.tcl
+# Clock pins above this slew at typical before the ECO get a stronger driver (sign-off's limit is 150 ps)
+ECO_CLOCK_SLEW_NS = 0.140
+$(ECO_RESULTS)/6_final.def: $(RESULTS)/6_final.def $(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef flow/eco.tcl flow/route_setup.tcl \
+		flow/core_balance.tcl scripts/clock_pin_slew.tcl
 	@mkdir -p $(ECO_RESULTS) $(REPORTS)/eco
-	$(ECO_ENV) $(PNR_RUN) flow/eco.tcl > $(REPORTS)/eco/eco.log 2>&1 || { tail -20 $(REPORTS)/eco/eco.log; exit 1; }
+	$(if $(ECO_SIGNOFF),SLEW_LEFS="$(PICTURE_LEFS)" SLEW_LIBS="$(TT_LIB) $(filter %.lib,$(VIEW_FILES))" SLEW_DEF=$(RESULTS)/6_final.def \
+		SLEW_SDC=$(abspath flow/murnau_csw_func.sdc) SLEW_RC=$(PLATFORM_DIR)/setRC.tcl SLEW_LIMIT_NS=$(ECO_CLOCK_SLEW_NS) \
+		SLEW_SPEF=$(abspath $(ECO_SIGNOFF))/parasitics/tt_025C_1v80.spef SLEW_DRIVERS=$(REPORTS)/eco/clock_slew_drivers.txt \
+		SLEW_REPORT=$(REPORTS)/eco/clock_pin_slew_before.txt openroad -no_splash -exit scripts/clock_pin_slew.tcl \
+		> $(REPORTS)/eco/clock_pin_slew_before.log 2>&1 || { tail -20 $(REPORTS)/eco/clock_pin_slew_before.log; exit 1; })
+	$(ECO_ENV) $(if $(ECO_SIGNOFF),ECO_CLOCK_SLEW_DRIVERS=$(REPORTS)/eco/clock_slew_drivers.txt) $(PNR_RUN) flow/eco.tcl > $(REPORTS)/eco/eco.log 2>&1 || { tail -20 $(REPORTS)/eco/eco.log; exit 1; }
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	$(ROUTE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	@grep -E '$(PNR_ECO_LINES)' $(REPORTS)/eco/eco.log | tail -4

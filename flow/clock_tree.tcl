@@ -112,8 +112,8 @@ foreach side {west east} {
 }
 set_cts_config -skip_nets [lmap net $laid {$net getName}]
 
-# clk_core below the root gate is left to the tree builder; make tree-trial builds the project's
-# own tree there instead (flow/core_tree.tcl)
+# clk_core below the root gate gets the project's own tree (flow/core_tree.tcl) where CORE_TREE is
+# "own", as the flow sets it, and is left to the tree builder otherwise
 if {[info exists ::env(CORE_TREE)] && $::env(CORE_TREE) eq "own"} {
     source [file join [file dirname [info script]] core_tree.tcl]
 }

@@ -65,9 +65,13 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC = $(DESIGN_DIR)/murnau_csw_layout.sdc
-# Leaves of up to 60 registers within 150 um and a skew bound of 0.4 ns: the tree then pads fewer
-# branches to the latest one, and clk_core's insertion stays under its 3.5 ns (runs/clock-trees.rst)
+# The tree builder's clocks (clk_rx, clk_tx, hclk, and clk_core ahead of its root gate): leaves of
+# up to 60 registers within 150 um and a skew bound of 0.4 ns, so that it pads fewer branches to
+# the latest one (runs/clock-trees.rst)
 export CTS_ARGS = -sink_clustering_size 60 -sink_clustering_max_diameter 150 -max_skew 0.4 -apply_ndr none
+# clk_core below its root gate: the project's own tree and its balancing (flow/core_tree.tcl,
+# flow/core_balance.tcl; runs/clock-trees.rst); "builder" leaves it to the tree builder
+export CORE_TREE ?= own
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
 

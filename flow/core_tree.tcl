@@ -1,26 +1,31 @@
-# A clk_core tree of the project's own below the root gate, sourced by clock_tree.tcl when
-# CORE_TREE is "own" (make tree-trial); the adopted flow leaves clk_core to the tree builder.
-# Record of the trials: runs/clock-trees.rst, section "Own trees for clk_core".
+# The clk_core tree of the project's own below the root gate, sourced by clock_tree.tcl when
+# CORE_TREE is "own" (the flow's setting, and make tree-trial); flow/core_balance.tcl then evens
+# out its leaves. Record of the trials: runs/clock-trees.rst, section "Own trees for clk_core".
 #
 # Bottom up, every register reaches the root gate through the same number of cells:
 # - registers without a clock gate, and the macro clock pins, are grouped under leaf buffers;
-# - each clock gate is made sdlclkp_4, kept from repair, and moved to the middle of its registers
-#   (with CORE_MOVE_GATES=0 it stays where placement put it);
-#   a gate whose registers lie farther apart than CORE_SPLIT_REACH gets a copy with the same
-#   enable and test enable for each further group (CORE_SPLIT_GATES); a gate whose registers still
-#   lie farther apart than CORE_GATE_REACH drives one strong buffer that drives them, and is fed
-#   two levels higher up the tree, which keeps the number of inverters even;
-# - levels of inverters group the level below by count and by the wire from their middle; from
-#   level CORE_REPEAT_FROM on, each load of a cell gets an inverter of its own at CORE_REPEAT_AT of
-#   the way from the cell to it, so that the cell drives short wires and each long wire its own
-#   inverter;
-# - a trunk cell beside the root gate drives the top of the tree, inverting where the inverters
-#   are odd in number, so that every register takes the rising edge.
+# - each clock gate is made sdlclkp_4 and kept from repair. A gate whose registers lie farther
+#   apart than CORE_SPLIT_REACH gets a copy with the same enable and test enable for each further
+#   group (CORE_SPLIT_GATES). The gate keeps the group nearest to it and stays where placement put
+#   it, unless that group lies farther than CORE_GATE_STAY from it; then it moves to its group
+#   (with CORE_MOVE_GATES=1 every gate moves to the middle of its registers). A gate whose
+#   registers still lie farther apart than CORE_GATE_REACH drives one strong buffer that drives
+#   them, and is fed two levels higher up the tree, which keeps the number of inverters even;
+# - levels of inverters group the level below by count and by the wire from their middle; a
+#   group's cell stands at the middle of its loads, pulled by CORE_PULL towards the root gate
+#   (see node_point); from level CORE_REPEAT_FROM on, each load of a cell gets an inverter of its
+#   own at CORE_REPEAT_AT of the way from the cell to it, so that the cell drives short wires and
+#   each long wire its own inverter;
+# - levels of four follow until at most CORE_TOP_NODES cells are left, and a trunk cell beside
+#   the root gate drives them, each through an inverter of its own; the trunk inverts where the
+#   inverters are odd in number, so that every register takes the rising edge;
+# - a new cell joins the placement group of its loads where they lie in one.
 # The nets of this tree and the gated nets are kept from the tree builder, which builds the other
 # clocks and the free-running part of clk_core (its synchronizers and the root gate's clock pin).
 # Settings (environment): CORE_LEVELS, CORE_UPPER_CELL, CORE_LEAF_CELL, CORE_LEAF_SIZE,
-# CORE_LEAF_REACH (um), CORE_GATE_CELL, CORE_GATE_REACH (um), CORE_SPLIT_GATES, CORE_SPLIT_SIZE,
-# CORE_SPLIT_REACH (um), CORE_MOVE_GATES, CORE_REPEAT_FROM, CORE_REPEAT_AT, CORE_GATED_NETS.
+# CORE_LEAF_REACH (um), CORE_GATE_CELL, CORE_GATE_REACH (um), CORE_GATE_STAY (um),
+# CORE_SPLIT_GATES, CORE_SPLIT_SIZE, CORE_SPLIT_REACH (um), CORE_MOVE_GATES, CORE_PULL,
+# CORE_TOP_NODES, CORE_REPEAT_FROM, CORE_REPEAT_AT, CORE_GATED_NETS.
 
 proc core_setting {name default} {
     if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} {
@@ -62,10 +67,30 @@ proc clear_point {x y} {
     return [list $x $y]
 }
 
+# A new cell joins the placement group of its loads where they all lie in one: the detailed
+# placer keeps other cells out of a group's region, and would move it away from them.
+proc join_group {inst loads} {
+    set groups {}
+    foreach node $loads {
+        set group [[[lindex $node 0] getInst] getGroup]
+        if {$group eq "NULL"} {
+            return
+        }
+        dict set groups [$group getName] $group
+    }
+    if {[dict size $groups] == 1} {
+        [lindex [dict values $groups] 0] addInst $inst
+        incr ::core_grouped
+    }
+}
+
 # a new cell at the middle of its loads (iterm x y), which it drives; returns its input as a node
-proc core_drive {loads master name} {
+proc core_drive {loads master name {at {}}} {
     set block [ord::get_db_block]
-    lassign [clear_point {*}[middle_of $loads]] x y
+    if {![llength $at]} {
+        set at [middle_of $loads]
+    }
+    lassign [clear_point {*}$at] x y
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
@@ -76,6 +101,7 @@ proc core_drive {loads master name} {
         $iterm connect $net
     }
     place_cell $inst $x $y
+    join_group $inst $loads
     lappend ::core_tree_cells $name
     lappend ::core_tree_nets ${name}_clock
     return [list [$inst findITerm A] $x $y]
@@ -102,14 +128,32 @@ proc split_star {nodes size wire} {
         [split_star [lrange $sorted $half end] $size $wire]]
 }
 
+# Where a group's cell stands: the middle of its loads, pulled by CORE_PULL (0 to 1) towards the
+# point of the loads' bounding box nearest the root gate, so that the way from the root to the
+# loads turns back less.
+proc node_point {group} {
+    lassign [middle_of $group] mx my
+    if {$::core_pull > 0} {
+        set xs [lmap node $group {lindex $node 1}]
+        set ys [lmap node $group {lindex $node 2}]
+        lassign $::core_root rx ry
+        set cx [expr {max([tcl::mathfunc::min {*}$xs], min([tcl::mathfunc::max {*}$xs], $rx))}]
+        set cy [expr {max([tcl::mathfunc::min {*}$ys], min([tcl::mathfunc::max {*}$ys], $ry))}]
+        set mx [expr {round($mx + $::core_pull * ($cx - $mx))}]
+        set my [expr {round($my + $::core_pull * ($cy - $my))}]
+    }
+    return [list $mx $my]
+}
+
 # one level: a cell for each group; with a share given, each load of the group gets a cell of its own
 # on the way from the group's middle to it, at that share of the way, driven by the group's cell
 proc core_level {nodes size wire master prefix {share 0}} {
     set out {}
     set index 0
     foreach group [split_star $nodes $size $wire] {
+        set point [node_point $group]
         if {$share > 0} {
-            lassign [middle_of $group] mx my
+            lassign $point mx my
             set repeaters {}
             set sub 0
             foreach node $group {
@@ -123,19 +167,25 @@ proc core_level {nodes size wire master prefix {share 0}} {
             }
             set group $repeaters
         }
-        lappend out [core_drive $group $master ${prefix}_$index]
+        lappend out [core_drive $group $master ${prefix}_$index $point]
         incr index
     }
     return $out
 }
 
 set ::core_tree_cells {}
+lassign [$gate getLocation] gx gy
+set ::core_root [list $gx [expr {$gy - round(20 * $um)}]]
+set ::core_pull [core_setting CORE_PULL 1]
 set ::core_tree_nets {}
 set ::core_gate_copies 0
 set root_net [[$gate findITerm GCLK] getNet]
 set gate_master [[ord::get_db] findMaster [core_setting CORE_GATE_CELL sky130_fd_sc_hd__sdlclkp_4]]
 set leaf_cell [core_setting CORE_LEAF_CELL sky130_fd_sc_hd__clkbuf_8]
 set far_reach [expr {round([core_setting CORE_GATE_REACH 250] * $um)}]
+set stay [expr {round([core_setting CORE_GATE_STAY 100] * $um)}]
+set ::core_grouped 0
+set ::core_gates_moved 0
 set flops {}
 set near_gates {}
 set far_gates {}
@@ -166,6 +216,23 @@ foreach iterm [$root_net getITerms] {
     # copy for each further group of them, with the same enable and test enable, beside that group
     if {[core_setting CORE_SPLIT_GATES 1]} {
         set groups [split_pins $loads [core_setting CORE_SPLIT_SIZE 16] [expr {round([core_setting CORE_SPLIT_REACH 80] * $um)}]]
+        # a gate left in place keeps the group nearest to it, and the copies take the others
+        if {![core_setting CORE_MOVE_GATES 0] && [llength $groups] > 1} {
+            lassign [[$inst findITerm CLK] getAvgXY] found gx gy
+            set nearest 0
+            set best ""
+            set index 0
+            foreach group $groups {
+                lassign [middle_of $group] mx my
+                set distance [expr {abs($mx - $gx) + abs($my - $gy)}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set nearest $index
+                }
+                incr index
+            }
+            set groups [concat [list [lindex $groups $nearest]] [lreplace $groups $nearest $nearest]]
+        }
         set copy 0
         foreach group [lrange $groups 1 end] {
             incr copy
@@ -185,6 +252,7 @@ foreach iterm [$root_net getITerms] {
             }
             lassign [clear_point {*}[middle_of $group]] cx cy
             place_cell $clone $cx $cy
+            join_group $clone $group
             lappend gated_nets [$net getName]
             lappend near_gates [list [$clone findITerm CLK] $cx $cy]
             incr ::core_gate_copies
@@ -197,10 +265,17 @@ foreach iterm [$root_net getITerms] {
         [lindex $loads 0 0] connect $gated
     }
     lassign [clear_point {*}[middle_of $loads]] x y
-    if {[core_setting CORE_MOVE_GATES 1]} {
+    lassign [[$inst findITerm CLK] getAvgXY] found gx gy
+    # a gate left in place that lies farther than CORE_GATE_STAY from its registers joins them
+    if {[core_setting CORE_MOVE_GATES 0] || abs($gx - $x) + abs($gy - $y) > $stay} {
         place_cell $inst $x $y
+        if {[$inst getGroup] eq "NULL"} {
+            join_group $inst $loads
+        }
+        incr ::core_gates_moved
     } else {
-        lassign [[$inst findITerm CLK] getAvgXY] found x y
+        set x $gx
+        set y $gy
     }
     if {$far} {
         lappend far_gates [list $iterm $x $y]
@@ -234,20 +309,35 @@ foreach spec [core_setting CORE_LEVELS {16:800 4:1000 6:2000 8:4000}] {
     }
     incr level
 }
-while {[llength $nodes] > 1} {
+while {[llength $nodes] > [core_setting CORE_TOP_NODES 8]} {
     set repeat [expr {$level >= $repeat_from ? $share : 0}]
     set nodes [core_level $nodes 4 [expr {round(1e6 * $um)}] $upper core_l$level $repeat]
     incr inverters [expr {$repeat > 0 ? 2 : 1}]
     incr level
 }
+# With several top nodes (CORE_TOP_NODES), the trunk beside the root gate drives each through an
+# inverter of its own at CORE_REPEAT_AT of the way to it.
+lassign $::core_root rx ry
+if {[llength $nodes] > 1 && $share > 0} {
+    set repeaters {}
+    set sub 0
+    foreach node $nodes {
+        lassign $node iterm x y
+        lappend repeaters [core_drive [list $node] $upper core_root_r$sub \
+            [list [expr {round($rx + $share * ($x - $rx))}] [expr {round($ry + $share * ($y - $ry))}]]]
+        incr sub
+    }
+    set nodes $repeaters
+    incr inverters
+}
 set inverting [string match *inv* $upper]
 set trunk_cell [expr {$inverting && $inverters % 2 ? $upper : "sky130_fd_sc_hd__clkbuf_16"}]
-lassign [$gate getLocation] gx gy
-set trunk [core_drive [list [list [lindex $nodes 0 0] $gx [expr {$gy - round(20 * $um)}]]] $trunk_cell core_trunk]
+set trunk [core_drive $nodes $trunk_cell core_trunk $::core_root]
 [lindex $trunk 0] connect $root_net
 puts "clk_core tree of our own: [llength $flops] registers and macro pins under [llength $leaves] leaf buffers,\
  [llength $near_gates] gates at the leaves, [llength $far_gates] far gates fed two levels higher, $::core_gate_copies gate copies,\
- $level levels of [file tail $upper] and a trunk of [file tail $trunk_cell], [llength $::core_tree_cells] cells"
+ $level levels of [file tail $upper] and a trunk of [file tail $trunk_cell], [llength $::core_tree_cells] cells,\
+ $::core_gates_moved gates moved to their registers, $::core_grouped new cells in their loads' placement group"
 set_dont_touch $::core_tree_cells
 # the gates keep their size: repair would size them down for area and slow their edges
 set_dont_touch [lmap node [concat $near_gates $far_gates] {[[lindex $node 0] getInst] getName}]

@@ -103,7 +103,68 @@ dict for {name master} $sized {
     puts "eco: clock driver $name from $master to clkbuf_8"
 }
 
+# Clock drivers whose register clock pins come near sign-off's 150 ps clock-pin slew at typical,
+# listed from the sign-off run's typical parasitics (ECO_CLOCK_SLEW_DRIVERS, made by
+# scripts/clock_pin_slew.tcl): buffers go one size up to clkbuf_16, inverters to clkinv_8, clock
+# gates to their strongest size, and a clock gate already at it drives its registers through a
+# clkbuf_16.
+if {[info exists ::env(ECO_CLOCK_SLEW_DRIVERS)] && $::env(ECO_CLOCK_SLEW_DRIVERS) ne ""} {
+    set handle [open $::env(ECO_CLOCK_SLEW_DRIVERS)]
+    set listed [split [string trim [read $handle]] \n]
+    close $handle
+    set strengthened 0
+    foreach line $listed {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        lassign $line name master
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 963 "clock driver $name of the slew list is not in the design"
+        }
+        set master [[$inst getMaster] getName]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        if {[regexp {^(sky130_fd_sc_hd__(clk)?buf)_([0-9]+)$} $master -> family kind size] && $size < 16} {
+            $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_[expr {$size < 8 ? 8 : 16}]]
+            $inst setPlacementStatus PLACED
+        } elseif {[regexp {^sky130_fd_sc_hd__(clk)?inv_([0-9]+)$} $master -> kind size] && $size < 8} {
+            $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
+            $inst setPlacementStatus PLACED
+        } elseif {[regexp {^(sky130_fd_sc_hd__s?dlclkp)_([12])$} $master -> family size]} {
+            $inst swapMaster [[ord::get_db] findMaster ${family}_4]
+            $inst setPlacementStatus PLACED
+        } elseif {[regexp {dlclkp_4$} $master]} {
+            set net [[$inst findITerm GCLK] getNet]
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+                -buffer_name eco_slew_${strengthened}_ -net_name eco_slew_${strengthened}_clock
+        } else {
+            puts "eco: clock driver $name ($master) left as it is"
+            $inst setDoNotTouch $kept
+            continue
+        }
+        $inst setDoNotTouch $kept
+        puts "eco: clock driver $name from $master for the clock-pin slew"
+        incr strengthened
+    }
+    puts "eco: $strengthened of [llength $listed] listed clock drivers strengthened for the clock-pin slew"
+} else {
+    puts "eco: no list of clock drivers near the clock-pin slew limit (ECO_CLOCK_SLEW_DRIVERS)"
+}
+
 global_route -start_incremental
+
+# The project's own clk_core tree (its trunk cell is there) is evened out once more, on the
+# parasitics of the routed wires: each point whose registers come early gets a chain of delay
+# cells in front of it (flow/core_balance.tcl; runs/clock-trees.rst).
+if {[$block findInst core_trunk] ne "NULL"} {
+    set ::env(CORE_BALANCE_PARASITICS) loaded
+    set ::env(CORE_BALANCE_ROUNDS) 1
+    set ::env(CORE_BALANCE_PREFIX) eco_bal
+    set ::env(CORE_BALANCE_WINDOW) 0.3
+    source [file join [file dirname [info script]] core_balance.tcl]
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -2,7 +2,7 @@
 # SLEW_SPEF where it is given and placement parasitics otherwise:
 # the worst pins and the count over a limit by the cell that drives them. A report for the tree
 # trials (make tree-trial), read beside sign-off's clock-pin slew at typical (at most 150 ps),
-# which times the routed design.
+# which times the routed design. The ECO stage reads its list of drivers (SLEW_DRIVERS).
 proc setting {name} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
         puts "clock_pin_slew: $name is not given"
@@ -37,6 +37,7 @@ if {![llength $slews]} {
 set slews [lsort -real -decreasing -index 1 $slews]
 set over {}
 set count 0
+set drivers {}
 foreach entry $slews {
     if {[lindex $entry 1] <= $limit} {
         break
@@ -45,6 +46,19 @@ foreach entry $slews {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [lindex $entry 0]]] -filter "direction == output"]
     set cell [expr {[llength $driver] ? [regsub {^sky130_fd_sc_hd__} [get_property [get_cells -of_objects $driver] ref_name] {}] : "port"}]
     dict incr over $cell
+    if {[llength $driver]} {
+        dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] \
+            [get_property [get_cells -of_objects $driver] ref_name]
+    }
+}
+# With SLEW_DRIVERS, the cells that drive the pins over the limit are listed there, one a line
+# with its cell, for the ECO stage to strengthen
+if {[info exists ::env(SLEW_DRIVERS)] && [string trim $::env(SLEW_DRIVERS)] ne ""} {
+    set handle [open $::env(SLEW_DRIVERS) w]
+    dict for {name master} $drivers {
+        puts $handle "$name $master"
+    }
+    close $handle
 }
 set lines [list "clock-pin slew at [file tail [lindex [setting SLEW_LIBS] 0]], $parasitics, [llength $slews] pins" \
     [format "worst %.3f ns at %s" [lindex $slews 0 1] [lindex $slews 0 0]] \
