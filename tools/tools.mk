@@ -19,6 +19,13 @@ UNIT_COUNTS = $(PYTHON_EXE) tools/unit_counts.py
 # a layout script in a fresh session
 PNR_RUN = $(PNR_EXE) -no_splash -exit
 
+# The balancing step of the project's own clk_core tree (flow/core_balance.tcl) times with the
+# router's estimate in the form that OpenROAD's estimate_parasitics gives (wires to gcell centers,
+# clock wires by set_wire_rc -clock), which the clock-tree check reads too; the router's own
+# estimate is restored after it.
+export CORE_BALANCE_ESTIMATE = set_global_route_estimate centers
+export CORE_BALANCE_RESTORE = set_global_route_estimate taut
+
 # equivalence of a layout's netlist with the RTL, scan outputs taken off and scan_en held at 0:
 # the placed one (equivalence) or the routed one (equivalence-final)
 EQCHECK_RUN = $(EQCHECK) --config
