@@ -9,8 +9,8 @@ resets and test ports at the north edge. The floorplan, the supply grid and the
 timing budgets behind these notes are derived in the specification, in its
 sections Floorplan, Power grid, and Clock trees and timing budgets.
 
-Figures below come from the routed design d6, its views (``make views``) and
-its sign-off run so4.
+Figures below come from the routed design d9, its views (``make views``) and
+its sign-off run so8.
 ``runs/handoff.rst`` holds the excerpts that they are taken from.
 
 Views
@@ -67,24 +67,24 @@ block's own in the session that wrote the view, within 5 ps, and no endpoint
 may be unconstrained. The fast corner's clock-to-output must lie below the slow
 one's at every output. ``make views-selftest`` feeds the check an abstract with
 ``scan_out[7]`` left out and ``VDD`` moved onto met5, and the func views of ss
-and ff swapped, and passes only if the check refuses all three. On d6 every
+and ff swapped, and passes only if the check refuses all three. On d9 every
 check passed, and the test tops gave the block's port slack within 1 ps:
 
 ============  ====================  ====================  =========================
 view          setup (ns)            hold (ns)             latest clock-to-output
 ============  ====================  ====================  =========================
-func, ss      +0.595                +0.328                8.013 ns
-func, tt      +4.351                +0.133
-func, ff      +5.946                +0.054                2.771 ns
-shift, ss     +12.329               +0.328
-shift, ff     +15.069               +0.054
+func, ss      +0.712                +0.336                7.329 ns
+func, tt      +4.385                +0.126
+func, ff      +5.950                +0.056                2.636 ns
+shift, ss     +13.328               +0.336
+shift, ff     +15.381               +0.056
 ============  ====================  ====================  =========================
 
 The reset pins are the exception. The block bounds each reset path to 10 ns
 from the pin, ignoring the clock latency, and the views instead give the
 recovery against the clock at the block's pin, which counts that latency. The
 test tops therefore read the reset paths better than the block by the capture
-clock's latency (4.309 against 1.334 ns in shift at ss, where ``test_mode``
+clock's latency (3.954 against 0.933 ns in shift at ss, where ``test_mode``
 takes every domain's reset from its pin). The 10 ns bound is the block's own and
 is met in sign-off.
 
@@ -111,22 +111,22 @@ clock          frequency   source and requirement
 
 The insertion delays below are the mean arrival at each clock's registers from
 the clock pin, with no driver at the pin, which is how the Liberty views hold
-them (views of d6). The chip adds its own driver and wire ahead of the pin.
+them (views of d9). The chip adds its own driver and wire ahead of the pin.
 
 =============  ===========  ===========  ===========
 clock          ss (ns)      tt (ns)      ff (ns)
 =============  ===========  ===========  ===========
-``clk_core``   3.513        1.921        1.255
-``clk_rx``     1.907        1.057        0.698
-``clk_tx``     1.143        0.661        0.449
-``hclk``       3.190        1.750        1.145
-``clk_pt``     2.173        1.215        0.787
+``clk_core``   2.582        1.460        0.993
+``clk_rx``     1.379        0.774        0.522
+``clk_tx``     1.350        0.781        0.535
+``hclk``       3.265        1.808        1.174
+``clk_pt``     2.183        1.222        0.791
 =============  ===========  ===========  ===========
 
 With a ``buf_2`` at each pin, as sign-off times the block, the means are 0.1
-to 0.4 ns later (``clk_core`` 3.622 ns at ss in so4), and the clock-tree check of
-d6 at ss gives ``clk_core`` from 3.312 to 4.890 ns, which misses its 3.5 ns
-target, and ``clk_pt`` from 2.344 to 2.462 ns. The ``clk_pt`` target of 3.0 ns is the
+to 0.4 ns later (``clk_core`` 2.681 ns at ss in so8), and the clock-tree check of
+d9 at ss gives ``clk_core`` from 2.691 to 3.182 ns, within its 3.5 ns target,
+and ``clk_pt`` from 2.357 to 2.483 ns. The ``clk_pt`` target of 3.0 ns is the
 telemetry block's insertion, and the block's tree stays below it, so the chip
 top balances the two in its own tree ahead of the pins, with the arrivals of the
 views as the block's share.
@@ -180,10 +180,10 @@ ports                 edge   clock    what the chip provides                    
 ``scan_out``                 clock
 ====================  =====  =======  ==================================================  ============
 
-The thinnest port margins of d6 are hold at ff with no driver at the input,
-54 ps on the clocked ports against their 0 ns hold budgets, and setup at ss on
-the AHB read from ``ahb_addr`` to ``ahb_rdata`` (+0.595 ns without a driver,
-+0.478 ns in so4). The chip's own driver and wire add to the hold margins.
+The thinnest port margins of d9 are hold at ff with no driver at the input,
+56 ps on the clocked ports against their 0 ns hold budgets, and setup at ss on
+the AHB read from ``ahb_addr`` to ``ahb_rdata`` (+0.712 ns without a driver,
++0.571 ns in so8). The chip's own driver and wire add to the hold margins.
 ``test_mode`` and ``scan_en`` must be held low in functional operation.
 
 Pins
@@ -216,9 +216,9 @@ apart, with a via stack onto every met4 strap of the same net that each one
 crosses. The block was judged with its feed points at y = 90 + 180k um (k = 0
 to 7). The block's share of the IR drop is 3% of the supply on each rail (54 mV
 at 1.80 V), counted from those crossings, and the chip's own drop down to them
-comes on top. Sign-off run so4 measured 0.144% on ``VDD`` (2.58 mV) and 0.146%
-on ``VSS`` (2.63 mV), with 105.9 mW for the workload at tt, of which the six
-macros take 47.9 mW.
+comes on top. Sign-off run so8 measured 0.198% on ``VDD`` (3.57 mV) and 0.211%
+on ``VSS`` (3.8 mV), with 119.7 mW for the workload at tt, of which the six
+macros take 47.9 mW and the clocks 33.8 mW.
 
 Keep-outs, fill and density
 ---------------------------
@@ -233,15 +233,15 @@ fills, over the merged layout and inside the block's outline, because the
 density rules are judged in windows that cross the block's edge and the met5
 grid above it belongs to the chip. The block's timing views and SPEF were
 extracted without fill, so the coupling that fill adds to the block's wires is
-not in them. It must be kept within the margins above (setup +0.478 ns at ss
-and hold +0.102 ns at ff in so4), by a fill spacing from signal wires or by
+not in them. It must be kept within the margins above (setup +0.571 ns at ss
+and hold +0.101 ns at ff in so8), by a fill spacing from signal wires or by
 timing the block with a fresh extraction after fill.
 
 Scan
 ----
 
 Each chain carries the flops of one clock, so no chain needs a lockup latch.
-Lengths change with each placement; these are the routed design's (d6).
+Lengths change with each placement; these are the routed design's (d9).
 
 =====  ============  ===================
 chain  clock         flops
@@ -335,6 +335,6 @@ Open points
 * The SRAM macros have a typical Liberty view only, so every path through them
   in the timing views rests on that view with a 10% derate.
 * Metal fill and density are unchecked on the block (above).
-* The core clock's tree misses its insertion target of 3.5 ns (4.890 ns at ss
-  in the clock-tree check of d6), so the chip top must balance against the
-  views' figures, not against the target.
+* The core clock's tree meets its targets with 0.32 ns of insertion and
+  0.11 ns of skew to spare at ss (d9); the chip top balances against the
+  views' arrivals above, not against the targets.

@@ -764,8 +764,9 @@ The chip's straps are assumed to run east to west every 180 um, here at
 y = 90 + 180k um (k = 0 to 7), and each macro draws 4 mW. The block is one
 level, so the 3% is not shared further inside it.
 
-Sign-off's ir check of the routed design d6 (run so-d6b) measured 0.14% on
-VDD (2.58 mV) and 0.15% on VSS (2.63 mV) from the 174 feed points of each net.
+Sign-off's ir check of the routed design d9 (run so8) measured 0.20% on
+VDD (3.57 mV) and 0.21% on VSS (3.8 mV) from the 174 feed points of each net
+(d6, with the tree builder's ``clk_core`` tree: 0.14% and 0.15%, run so-d6b).
 The earlier layout d4 measured 0.093% with 134.3 mW for the workload at the
 typical corner (so2). The figures below are the estimate made before routing.
 Its current comes from the cells and registers of run s3, split by clock as the
@@ -829,13 +830,16 @@ clock          period     setup (ns)  tree skew (ns)      insertion (ns)    flop
 The ``clk_core`` targets include the twelve clock pins of the macros. The
 ``clk_pt`` insertion is set to match the telemetry block's, and its tree must
 reach both pass-through stages, 2 mm apart at the west and east edges, from one
-trunk. On the routed design d6 at ss, with the parasitics of its sign-off
-run so-d6, ``clk_core`` reaches its registers and macro pins from 3.312 to
-4.890 ns after the pin (skew 1.578 ns), which misses both of its targets: its
-latest sinks are the transmit storage in the south-east corner, behind nine
-levels of the tree and a slot gate. ``clk_pt`` reaches its stages from 2.344 to
-2.462 ns, and the other clocks have skews of 0.068 to 0.442 ns, within their
-targets (``make clock-tree-check``).
+trunk. Below the core clock gate, ``clk_core`` has a tree of its own: the
+clock gates stay beside their registers, with a copy of a gate for each
+further group of its registers, under levels of inverters that the trunk at
+the core clock gate drives, and delay cells in front of the early leaves even
+out the arrivals, before timing repair and once more on the routed design
+(``runs/clock-trees.rst``). On the routed design d9 at ss, with the parasitics
+of its sign-off run so7, ``clk_core`` reaches its registers and macro pins from
+2.691 to 3.182 ns after the pin (skew 0.491 ns), within both of its targets.
+``clk_pt`` reaches its stages from 2.357 to 2.483 ns, and the other clocks have
+skews of 0.211 to 0.522 ns, within their targets (``make clock-tree-check``).
 
 Core clock gate
 ~~~~~~~~~~~~~~~

@@ -133,6 +133,19 @@ so4    make signoff on d6, both rebuilt    sign-off        +0.478    met        
        byte for byte in a fresh build                                                                                                       drc: 0
 so5    make signoff on d6 of commit        sign-off        +0.478    met              0         +0.102      n/a              766,790        0, sign-off
        d9ac85b, on a new machine                                                                                                            drc: 0
+d8     f4's placement with the own         detailed route  +0.576    met              0         +0.080      1,316, 106%      804,390        0
+       clk_core tree, balanced                             (so-d8)                              (so-d8)
+       (``clock-trees.rst``)
+d9     d8 with the ECO stage (tree         ECO, routed     +0.571    met              0         +0.101      n/a              811,736        0, sign-off
+       balanced again, clock drivers                       (so7)                                (so7)                                       so7 drc: 0
+       strengthened, hold repair)
+so6    make signoff on d8 after the ECO    sign-off,       +0.575    met              0         +0.104      n/a              785,480        0, sign-off
+       stage without its clock-driver      failed (clock                                                                                    drc: 0
+       step                                slew, record)
+so7    make signoff on d9, figures         sign-off        +0.571    met              0         +0.101      n/a              785,925        0, sign-off
+       recorded (commit e498ae4)                                                                                                            drc: 0
+so8    make signoff on d9 (commit          sign-off        +0.571    met              0         +0.101      n/a              785,925        0, sign-off
+       0c82235), record compared                                                                                                            drc: 0
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 
 Checks seen to fail

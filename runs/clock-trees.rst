@@ -271,8 +271,8 @@ registers, however far. None of these meets the skew target, which needs the
 early leaves delayed.
 
 None of these trees meets both targets, and the one that meets insertion
-breaks the clock-pin slew and congests the band, so the flow keeps the
-builder's tree of d6, which sign-off's clock and timing checks pass. The open
+breaks the clock-pin slew and congests the band, so the flow kept the
+builder's tree of d6 until the balanced tree of the next section, which sign-off's clock and timing checks pass. The open
 work is a tree that keeps the gates where placement put them, gives each
 its nearest group of registers and copies for the rest, and delays the early
 leaves and the free synchronizers by a balancing step timed outside the tree
@@ -281,3 +281,125 @@ estimate from the figures above, not a run, for a register 2.5 mm of tree away f
 about 0.45 ns a millimetre of buffered wire, two levels of branching at about
 0.3 ns each, 5% derate) comes to about 2.8 ns, so the target is not ruled
 out.
+
+Balanced own tree (adopted)
+---------------------------
+
+The open work above was taken up on the same placement (this commit's ``make
+place`` rebuilds it byte for byte). Three changes to the own tree and one new
+step made it meet both targets:
+
+* the gates stay where placement put them and keep the group of their
+  registers nearest to them; a copy takes each further group, and a gate
+  whose nearest group still lies over 100 um away moves to it
+  (``CORE_GATE_STAY``; 18 gates). tr4 had left each gate its first group,
+  however far: one gate stood 680 um from its only register;
+* every new cell joins the placement group of its loads where they lie in
+  one. The detailed placer keeps other cells out of a group's region, and had
+  moved gate copies of the transmit storage about 190 um west of their
+  registers;
+* the upper levels stop at eight cells or fewer (``CORE_TOP_NODES``), which the
+  trunk beside the root gate drives, each through an inverter of its own, and
+  a group's cell stands at the point of its loads' bounding box nearest the
+  root gate (``CORE_PULL`` = 1) instead of their middle. The latest path of
+  b2 ran from the root gate at the north edge 690 um south to the middle of
+  the die and back north-west to ``table_store`` at the west end;
+* a balancing step (``flow/core_balance.tcl``), sourced by the tree step's
+  hook ahead of timing repair: each register and macro clock pin of
+  ``clk_core`` belongs to a balance point (the clock pin of its gate, or the
+  input of its leaf buffer), and every point whose earliest register lies
+  more than 0.3 ns before the latest register of the clock gets a delay cell
+  in front of it, the longest that moves neither its earliest register past
+  that window nor its latest past the clock's latest, in rounds until none
+  is left. The cells go in by ``insert_buffer``, which the timer follows at
+  once, unlike ot11's cells.
+
+The trials ran ``make tree-trial`` (two side by side with ``TRIAL`` naming
+each one's variant, and ``ROUTE_CORES=7`` for p0 to q1, 8 for b1 and b2).
+Figures as in the tables above: the clock-tree check at ss with placement
+parasitics after the tree step's repair, tracks over the adjusted capacity at
+global route, and register and macro clock pins over 150 ps at tt with
+placement parasitics (d6's tree: 4 there, and 0 routed).
+
+=====  ==============================================  ======  ======  =====  ======  ===========
+run    tree                                            early   latest  skew   tracks  over 150 ps
+                                                                              over    at tt
+=====  ==============================================  ======  ======  =====  ======  ===========
+b1     tr4 with each gate's nearest group kept, and    2.835   3.467   0.632  592     235 (worst
+       the balancing step                                                             376 ps)
+b2     b1, far gates moved, new cells in their loads'  2.907   3.501   0.594  641     75 (166 ps)
+       placement groups
+p0     b2, the trunk driving the top cells             2.886   3.511   0.625  580     133 (163 ps)
+p05    p0, cells pulled half way to the root           2.657   3.245   0.589  1,210   114 (163 ps)
+p07    p0, pulled three quarters of the way            2.623   3.245   0.622  4,970   103 (165 ps)
+p1     p0, pulled all the way                          2.653   3.198   0.545  1,231   100 (160 ps)
+q05    p05, balanced on the check's estimate           2.751   3.245   0.494  5,260   116 (169 ps)
+q1     p1, balanced on the check's estimate            2.713   3.197   0.484  1,316   103 (166 ps)
+=====  ==============================================  ======  ======  =====  ======  ===========
+
+b1 to p1 balanced on the router's own placement estimate, which runs clock
+trunks by the layers they will be routed on; it read the latest register
+0.24 ns earlier and the earliest 0.14 ns earlier than the check does on the
+same DEF, so the step left more skew than its window. Under the estimate that
+the check uses (the router's gcell-center estimate, set in the make include,
+``tools/README.rst``), the step's own figures and the check's agreed within
+10 ps (q05, q1). The tracks over capacity at global route do not follow the
+tree in a steady way: p05 and q05 differ only in the balancing cells and end
+at 1,210 and 5,260, p07 at 4,970; the router's rounds settle either near
+1,200 or near 5,000 on this block. q1's settings are the defaults of
+``flow/core_tree.tcl`` and ``flow/core_balance.tcl``, and the flow builds the
+tree so (``CORE_TREE = own`` in ``flow/config.mk``); the tree builder keeps
+the other clocks and the free part of ``clk_core``. The far-gate buffer
+(``CORE_GATE_REACH``) is not used by this tree: the copies leave no gate
+whose registers lie over 250 um apart.
+
+Routed with the balanced tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make route`` built q1's tree in the flow (d8, commit e498ae4 of the
+repository rebuilds it), and the ECO stage then gained two steps, both run on
+the parasitics of the sign-off run so-d8 (``--only slack,electrical`` on d8,
+which ``make route`` starts):
+
+* the balancing step once more, on those parasitics: one timing, and a chain
+  of delay cells in front of each point whose earliest register lies more than
+  0.3 ns before the latest (371 cells). On d8 the clock-tree check with so-d8's
+  parasitics read 2.579 ns earliest, 3.181 ns latest, skew 0.602 ns: the
+  routed wires had moved the earliest registers 0.13 ns earlier than the
+  placement estimate, one register group past the target;
+* the clock drivers of every register clock pin over 140 ps at tt with
+  so-d8's typical parasitics (``scripts/clock_pin_slew.tcl`` lists them) are
+  strengthened: buffers one size up, inverters to ``clkinv_8``, gates to their
+  strongest size, and a gate already at it drives its registers through a
+  ``clkbuf_16`` (32 drivers, most of them leaf buffers and gates of the tree
+  builder's ``hclk`` and ``clk_rx`` trees, and two leaf buffers of the own
+  tree). The sign-off run so6, made before this step existed, failed on the
+  clock-pin slew at tt: 158.7 ps, 86 of 15,607 pins over 150 ps.
+
+=============================================  ===============  ===============
+figure                                         d9, so7          d6, so4
+                                                                (builder's tree)
+=============================================  ===============  ===============
+clk_core earliest, latest, skew at ss with     2.691, 3.182,    -, 4.890,
+the sign-off run's parasitics (ns)             0.491            1.578
+hclk, clk_rx skew (ns; 0.8 allowed)            0.522, 0.290     0.442, 0.339
+clock-pin slew at tt, worst (ps)               140.4            147.5
+tracks over the adjusted capacity, global      1,316 (d8)       1,419 (d5)
+route
+worst setup and hold slack (ns)                +0.571, +0.101   +0.478, +0.102
+hold buffers of the ECO stage                  1,170            1,322
+power, workload at tt (mW)                     119.7            105.9
+cell area (um², sign-off)                      785,925          766,790
+=============================================  ===============  ===============
+
+Both ``clk_core`` targets are met on the routed design, and ``make signoff``
+passes every own check. The price is 13.7 mW more power (the clock's own
+share is 33.8 mW in so7) and 19,135 um² more cells: 790 gate copies, 665 tree
+cells, and 1,192 plus 371 delay cells stand where the builder's ``clk_core``
+tree stood. hclk's skew rose by 0.08 ns where the
+ECO stage put ``clkbuf_16`` cells behind its gates. The exceptions cover 7,338
+endpoints where so4 counted 7,330; the eight more are not traced here. The
+static crossings from the coefficient and shadow storage and from the receive
+storage bound every ``clk_core`` endpoint that those registers reach, which
+would take in the enable pins of gate copies whose gate's enable they feed;
+that reading was not checked endpoint by endpoint.
