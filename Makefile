@@ -1,6 +1,13 @@
 DESIGN := murnau_csw
 NUM_CORES ?= 4
-BUILD := build/flow
+# the outline (flow/outline_*.mk); any but the default builds in a folder of its own
+DEFAULT_OUTLINE := 2120x1381
+OUTLINE ?= $(DEFAULT_OUTLINE)
+OUTLINE_SUFFIX := $(if $(filter-out $(DEFAULT_OUTLINE),$(OUTLINE)),-$(OUTLINE))
+BUILD := build/flow$(OUTLINE_SUFFIX)
+# the sign-off configuration of the outline, whose feed points and die goal follow its floorplan
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_LAYOUT = -D layout=$(BUILD)/orfs/results/sky130hd/$(DESIGN)/eco/6_final
 STAMPS := $(BUILD)/stamps
 VIEWS := $(abspath $(BUILD)/views)
 SYNTH_DIR := $(abspath $(BUILD)/synth)
@@ -25,7 +32,7 @@ SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss
 
 RTL_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard flow/*.sdc) flow/scan_chains.tcl
-FLOORPLAN_FILES := flow/config.mk flow/macros.tcl flow/regions.tcl flow/groups.tcl flow/pins.tcl flow/taps.tcl \
+FLOORPLAN_FILES := flow/config.mk flow/outline_$(OUTLINE).mk flow/macros.tcl flow/regions.tcl flow/groups.tcl flow/pins.tcl flow/taps.tcl \
 	flow/power.tcl flow/power_macros.tcl flow/scan_swap.tcl flow/scan_chains.tcl flow/route_layers.tcl
 PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/scan_trace.tcl flow/scan_chains.tcl flow/scan_enable.tcl flow/sram_drivers.tcl
 
@@ -34,7 +41,7 @@ include tools/tools.mk
 .PHONY: all synth synth-units floorplan place cts grt route eco signoff ci-flow early check-floorplan check-floorplan-selftest clean FORCE \
 	test-model test-units vectors-check signoff-function four-state four-state-selftest four-state-netlist \
 	scan-shift scan-shift-selftest ci clock-tree-check clock-tree-selftest scan-shift-final four-state-final
-.PHONY: views views-check views-selftest handoff-report tree-trial
+.PHONY: views views-check views-selftest handoff-report tree-trial crossing-endpoints
 all: place
 
 # a stamp holds the content hash of a stage's inputs and changes only with them
@@ -82,7 +89,7 @@ synth-units: $(STAMPS)/synth
 
 # layout stages in the stock flow, each restarting from the last one's database
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-	WORK_HOME=$(ORFS_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
+	WORK_HOME=$(ORFS_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) OUTLINE=$(OUTLINE) \
 	MURNAU_NETLIST=$(NETLIST) MURNAU_VIEWS=$(VIEWS) PDK_ROOT=$(PDK_ROOT)
 DEF_OF = ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
 
@@ -217,6 +224,10 @@ tree-trial: $(RESULTS)/3_place.def
 		SLEW_REPORT=$(TRIAL_REPORTS)/clock_pin_slew.txt openroad -no_splash -exit scripts/clock_pin_slew.tcl \
 		> $(TRIAL_REPORTS)/clock_pin_slew.log 2>&1 || { tail -20 $(TRIAL_REPORTS)/clock_pin_slew.log; exit 1; }
 	@cat $(TRIAL_REPORTS)/clock_pin_slew.txt
+	POWER_LEFS="$(PICTURE_LEFS)" POWER_LIBS="$(TT_LIB) $(filter %.lib,$(VIEW_FILES))" POWER_DEF=$(TRIAL_RESULTS)/4_cts.def \
+		POWER_SDC=$(abspath flow/murnau_csw_func.sdc) POWER_RC=$(PLATFORM_DIR)/setRC.tcl POWER_REPORT=$(TRIAL_REPORTS)/tree_power.txt \
+		openroad -no_splash -exit scripts/tree_power.tcl > $(TRIAL_REPORTS)/tree_power.log 2>&1 || { tail -20 $(TRIAL_REPORTS)/tree_power.log; exit 1; }
+	@cat $(TRIAL_REPORTS)/tree_power.txt
 	TREE_LEFS="$(PICTURE_LEFS)" TREE_LIBS="$(SLOW_LIB) $(filter %.lib,$(VIEW_FILES))" TREE_DEF=$(TRIAL_RESULTS)/4_cts.def \
 		TREE_SDC=$(abspath flow/murnau_csw_func.sdc) TREE_RC=$(PLATFORM_DIR)/setRC.tcl TREE_CORNER=$(TREE_CORNER) \
 		TREE_REPORT=$(TRIAL_REPORTS)/clock_tree.txt openroad -no_splash -exit scripts/clock_tree_check.tcl \
@@ -233,10 +244,10 @@ route: grt $(RESULTS)/6_final.gds $(REPORTS)/6_final_timing.txt eco $(ROUTED_PIC
 # The ECO reads sign-off's parasitics of the routed design, from a sign-off run of its slack and
 # electrical checks alone; that run fails on what the ECO is there to mend, so only its
 # parasitics are required.
-ECO_SIGNOFF ?= build/signoff-pre-eco
+ECO_SIGNOFF ?= build/signoff-pre-eco$(OUTLINE_SUFFIX)
 
 $(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef: $(RESULTS)/6_final.gds
-	signoff run signoff/$(DESIGN).toml -j $(ROUTE_CORES) --only slack,electrical \
+	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) --only slack,electrical \
 		-D layout=$(BUILD)/orfs/results/sky130hd/$(DESIGN)/base/6_final --out $(ECO_SIGNOFF) || true
 	@test -s $(ECO_SIGNOFF)/parasitics/ff_n40C_1v95.spef && test -s $@
 
@@ -246,14 +257,14 @@ ECO_ENV = $(TIMING_ENV) NUM_CORES=$(ROUTE_CORES) ECO_ODB=$(RESULTS)/6_final.odb 
 	ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_REPORTS=$(REPORTS)/eco \
 	ECO_SPEF_SLOW=$(if $(ECO_SIGNOFF),$(abspath $(ECO_SIGNOFF))/parasitics/ss_100C_1v60.spef) \
 	ECO_SPEF_FAST=$(if $(ECO_SIGNOFF),$(abspath $(ECO_SIGNOFF))/parasitics/ff_n40C_1v95.spef) \
-	SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+	SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) \
 	FILL_CELLS="$(addprefix sky130_fd_sc_hd__fill_,1 2 4 8)"
 SETUP_SLACK_MARGIN = $(shell sed -n 's/^export SETUP_SLACK_MARGIN = //p' flow/config.mk)
-HOLD_SLACK_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
+ECO_HOLD_SLACK_MARGIN = $(shell sed -n 's/^export ECO_HOLD_SLACK_MARGIN = //p' flow/config.mk)
 
 # Clock pins above this slew at typical before the ECO get a stronger driver (sign-off's limit is 150 ps)
 ECO_CLOCK_SLEW_NS = 0.140
-$(ECO_RESULTS)/6_final.def: $(RESULTS)/6_final.def $(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef flow/eco.tcl flow/route_setup.tcl \
+$(ECO_RESULTS)/6_final.def: $(RESULTS)/6_final.def $(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef flow/eco.tcl flow/route_setup.tcl flow/config.mk \
 		flow/core_balance.tcl scripts/clock_pin_slew.tcl
 	@mkdir -p $(ECO_RESULTS) $(REPORTS)/eco
 	$(if $(ECO_SIGNOFF),SLEW_LEFS="$(PICTURE_LEFS)" SLEW_LIBS="$(TT_LIB) $(filter %.lib,$(VIEW_FILES))" SLEW_DEF=$(RESULTS)/6_final.def \
@@ -281,7 +292,7 @@ eco: $(ECO_RESULTS)/6_final.gds $(REPORTS)/eco_timing.txt
 # checks of the routed design: clock trees at ss with the sign-off run's parasitics, scan shift,
 # four-state run and equivalence with the RTL on the final netlist, and the placed-design check.
 # Every one runs; the target fails if any failed.
-SIGNOFF_OUT := build/signoff-routed
+SIGNOFF_OUT := build/signoff-routed$(OUTLINE_SUFFIX)
 # SIGNOFF_FLAGS passes options to the sign-off run, such as --record after a change that moves its figures
 SIGNOFF_FLAGS ?=
 FINAL_NETLIST := $(abspath $(BUILD)/netlist/final.v)
@@ -293,7 +304,7 @@ $(FINAL_NETLIST): $(FINAL_RESULTS)/6_final.def flow/write_netlist.tcl
 
 signoff: $(FINAL_RESULTS)/6_final.gds $(FINAL_NETLIST) views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(ROUTE_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) $(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in clock-tree-check scan-shift-final four-state-final check-floorplan equivalence-final; do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
@@ -321,6 +332,18 @@ scan-shift-final: $(FINAL_NETLIST)
 
 four-state-final: $(FINAL_NETLIST)
 	SIM_RUN='$(SIM_RUN)' tests/four_state/run.sh --netlist $(FINAL_NETLIST) --build $(BUILD)/four_state_final
+
+# the endpoints that each crossing bound of the SDC covers in the final layout, by mode, against the
+# specification's crossing table (runs/constraints.rst)
+crossing-endpoints: $(FINAL_RESULTS)/6_final.def
+	@mkdir -p $(REPORTS)
+	for mode in func shift; do \
+		CROSSING_LEFS="$(PICTURE_LEFS)" CROSSING_LIBS="$(SLOW_LIB) $(filter %.lib,$(VIEW_FILES))" CROSSING_DEF=$< \
+			CROSSING_SDC=$(abspath flow/murnau_csw_$$mode.sdc) CROSSING_REPORT=$(REPORTS)/crossing_endpoints_$$mode.txt \
+			CROSSING_THREADS=$(NUM_CORES) openroad -no_splash -exit scripts/crossing_endpoints.tcl \
+			> $(REPORTS)/crossing_endpoints_$$mode.log 2>&1 || { tail -20 $(REPORTS)/crossing_endpoints_$$mode.log; exit 1; }; \
+		tail -1 $(REPORTS)/crossing_endpoints_$$mode.txt; \
+	done
 
 # Hand-off views of the routed design in $(VIEWS_OUT): GDS, netlist, SPEF, Liberty and SDC of
 # each mode, and the abstract. The Liberty and the abstract are copied to views/, where they are
@@ -418,7 +441,7 @@ ci-flow: place
 	@echo "ci-flow: placed, constrained, macros legal, supplies connected"
 
 # the placed-design check, and a flipped macro that it must refuse
-CHECK_ENV = CHECK_CONFIG=flow/config.mk CHECK_SCAN_CHAINS=flow/scan_chains.tcl CHECK_LEFS="$(PICTURE_LEFS)"
+CHECK_ENV = CHECK_CONFIG="flow/config.mk flow/outline_$(OUTLINE).mk" CHECK_SCAN_CHAINS=flow/scan_chains.tcl CHECK_LEFS="$(PICTURE_LEFS)"
 CHECK_RUN = openroad -no_splash -exit scripts/check_floorplan.tcl
 
 check-floorplan: $(RESULTS)/3_place.def

@@ -480,27 +480,36 @@ clock group.
 Floorplan
 ---------
 
-The outline is fixed: a die of 2142 x 1434 um (3,071,628 um²) with a core of
-2122 x 1414 um and 10 um between the core and the die edge. Coordinates below
-are in um from the lower left corner of the die, and north is up. Every
-figure names the run that produced it (run record "The outline at 2142 x 1434
-um").
+The outline is a die of 2120 x 1381 um (2,927,720 um²) with a core of 2100 x
+1361 um and 10 um between the core and the die edge. Coordinates below are in
+um from the lower left corner of the die, and north is up. Every figure names
+the run that produced it (run record "The outline at 2120 x 1381 um"). The
+outline of releases 1.0 and 1.1, 2142 x 1434 um, was sized from the first
+synthesis (run s3); it stays buildable (``OUTLINE=2142x1434``) and its record
+is "The outline at 2142 x 1434 um".
 
-The outline was sized from the first synthesis (run s3) at 45% utilization of
-the area that the macros and their halos leave free, at 1.5:1 along the bus,
-and counted the scan twins of all 15,429 flops in:
+The outline is sized from the frozen netlist (run s4) at 45% utilization of
+the area that the macros and their halos leave free, and counts the scan
+twins of all 15,607 flops in:
 
 =================================================  ==========
 item                                               area (um²)
 =================================================  ==========
-standard cells after synthesis (run s3)            601,909
-scan twins of 15,429 flops, over the plain ones    96,553
-cells at placement, before repair                  698,462
-free core area at 45%                              1,552,138
-six macros                                         1,331,930
-10 um halos                                        116,570
-core                                               3,000,638
+standard cells after synthesis (run s4)            535,441
+scan twins of 15,607 flops, over the plain ones    97,666
+cells at placement, before repair                  633,107
+free core area at 45%                              1,406,904
+six macros                                         1,331,927
+10 um halos                                        116,568
+core                                               2,855,399
 =================================================  ==========
+
+The width along the bus, 2100 um, is set by the columns, the gaps and the
+margins below, counted from the band's congested areas first: the transmit
+FIFO beams in the east margin, the receive region and the table store in the
+west margin, and the first gap. The height, 1361 um, is the smallest that
+holds the core area at that width in whole rows (500 rows of 2.72 um). The
+die's aspect is 1.54:1.
 
 Inside the core every channel, column gap and margin is sized from the wires
 that must pass it, and the band between the macro rows takes what is left. An
@@ -559,19 +568,19 @@ Channels, gaps and margins
 =================  ==================================================  ==========  =========  =======  ===========================
 space              wires that pass it                                  nets (f4)   needs      setting  as placed
 =================  ==================================================  ==========  =========  =======  ===========================
-north channel      one macro's port-0 wiring along the row             79          38         40       43.2 over ``sw0``, 63.9
+north channel      one macro's port-0 wiring along the row             79          38         30.5     30.6 over ``sw0``, 51.3
                                                                                                        over ``dly0``, ``acc0``
-south channel      as north                                            34          30         40       36.6 under ``sw1``, 55.6
+south channel      as north                                            34          30         31       29.7 under ``sw1``, 48.7
                                                                                                        under ``dly1``, ``acc1``
-gap 1              ``sw`` port-0 and west side, ``dly`` east side,     107, 152    66         60       60.3
+gap 1              ``sw`` port-0 and west side, ``dly`` east side,     107, 152    66         70       70.4
 (``dly``-``sw``)   AHB interface (north)
 gap 2              ``acc`` port-0 and west side, ``sw`` east side,     156, 187    81         80       80.0
 (``sw``-``acc``)   clocks, resets and test (north)
-west margin        ``dly`` port-0 and west side beside the rows,       231, 316    110        110      110.5
+west margin        ``dly`` port-0 and west side beside the rows,       231, 316    114        114      114.2
                    receive region in the band's height
-east margin        transmit FIFO, ``acc`` east side, transmit port     331, 316    rest       rest     228.5
-band               datapath                                            536         rest       rest     499.5 (479.5 free of
-                                                                                                       the halos)
+east margin        transmit FIFO, ``acc`` east side, transmit port     331, 316    rest       rest     192.6
+band               datapath                                            536         rest       rest     465.0 (445.0 free of the
+                                                                                                       halos)
 =================  ==================================================  ==========  =========  =======  ===========================
 
 Widths and heights are in um. A channel holds its 10 um halo and 20 um pin
@@ -580,18 +589,21 @@ and on met3 alone over the strip: height ``h`` with
 ``2.94 x 10 + 1.32 x 20 + 2.94 (h - 30) >= nets``, counted where the channel
 carries the most nets. A gap needs ``nets / 2.3`` um and at least the two pin strips and
 halos facing each other, 60 um. The west margin holds the receive region,
-78.6 um wide, besides the halo and the pin strip of the delay-line macros. The
-east margin and the band take the rest: the east margin's width follows from
-the transmit FIFO, below, and the band keeps 499.5 um between the rows. Gaps
-and margins are counted north and south of the band, and the larger count
-sets the width.
+84.1 um wide at this band's height, besides the halo and the pin strip of the
+delay-line macros. The east margin and the band take the rest: the east
+margin's width follows from the transmit FIFO, below, and the band keeps 465
+um between the rows. Gaps and margins are counted north and south of the
+band, and the larger count sets the width.
 
-Two spaces carry more than their size in run f4. The first gap's south half
-takes 152 nets, for which 66 um are needed against 60, most of them gated
-clock roots and ``coef_store`` nets. Beside the south row the west margin takes 316 nets, where
-the table store spread (runs f4 and f6), against 253 that its width carries.
-The east margin's transmit spans need 144 um of routing and have 199, so the
-first gap can take 6 um from the east margin.
+The channels hold their halo and pin strip alone, below the need that f4's
+counts give the north channel, because the band at the channels' former
+heights held 60.2% of its rows in cells, over its bound (run f9). Global
+routing of the adopted floorplan (f12, and the routed design d19) has no tile
+of either channel over capacity: the port-0 wiring also runs on met4 over the
+macros. The first gap is 70 um, over the 66 um that f4's count gives, because
+at 60 um its south half took 405 nets in f7. The tracks over capacity that
+remain lie where the table store spreads along the west margin, at the band's
+south corner, and in the first gap's south half.
 
 Macro rows
 ~~~~~~~~~~
@@ -609,12 +621,12 @@ cut round the halos.
 ==========  ===================  ==================  ===========  ================
 instance    lower left           upper right         orientation  read-data edge
 ==========  ===================  ==================  ===========  ================
-``dly0``    120.52, 962.60       600.30, 1360.10     ``MX``       south
-``sw0``     660.56, 964.26       1343.66, 1380.80    ``MX``       south
-``acc0``    1423.70, 962.60      1903.48, 1360.10    ``MX``       south
-``dly1``    120.52, 65.60        600.30, 463.10      ``R0``       north
-``sw1``     660.56, 46.56        1343.66, 463.10     ``R0``       north
-``acc1``    1423.70, 65.60       1903.48, 463.10     ``R0``       north
+``dly0``    124.20, 921.20       603.98, 1318.70     ``MX``       south
+``sw0``     674.36, 922.86       1357.46, 1339.40    ``MX``       south
+``acc0``    1437.50, 921.20      1917.28, 1318.70    ``MX``       south
+``dly1``    124.20, 58.70        603.98, 456.20      ``R0``       north
+``sw1``     674.36, 39.66        1357.46, 456.20     ``R0``       north
+``acc1``    1437.50, 58.70       1917.28, 456.20     ``R0``       north
 ==========  ===================  ==================  ===========  ================
 
 Regions and blockages
@@ -630,7 +642,7 @@ only the selected word crosses into the band.
 =============  ===================================================  ======  =======
 region         units                                                cells   width
 =============  ===================================================  ======  =======
-west margin    ``rx_port``, receive FIFO storage with its reader,   960     78.6 um
+west margin    ``rx_port``, receive FIFO storage with its reader,   960     84.1 um
                pass-through west stage
 east margin    ``tx_port``, pass-through east stage                 130     40.0 um
 =============  ===================================================  ======  =======
@@ -643,15 +655,18 @@ the margin from the north edge down, beams 2 and 3 from the south edge up,
 each taking the area that its cells need at 55% or an equal share of the
 margin beside its row. The spans reach into the band's height only as far as
 they must, because all that leaves the band for the east edge crosses there,
-and they stop short of the transmit port's region.
+and they stop short of the transmit port's region. At this outline the east
+margin is 192.6 um, so the spans fill it but for 13.6 um at the band's
+height (run f12); the wires to the east edge cross the spans, and global
+routing has no tile of the east margin over capacity.
 
 =========  ======  ========================  ===========
-region     cells   span (y, um)              fill (f4)
+region     cells   span (y, um)              fill (f12)
 =========  ======  ========================  ===========
-beam 0     1,403   1169.6 to 1422.6          55%
-beam 1     1,409   905.8 to 1169.6           55%
-beam 2     1,405   263.8 to 530.4            55%
-beam 3     1,404   10.9 to 263.8             55%
+beam 0     1,403   1060.8 to 1370.9          55%
+beam 1     1,409   699.0 to 1060.8           55%
+beam 2     1,405   321.0 to 685.4            55%
+beam 3     1,404   10.9 to 321.0             55%
 =========  ======  ========================  ===========
 
 Each beam's storage once spread over 1.4 mm of the east edge, and its read
@@ -669,10 +684,10 @@ pin's strip before detailed placement. The placed-design check holds every
 driver of an SRAM input to a Manhattan distance from its pin.
 
 =============================  ======  =============================
-SRAM input pins                bound   placed (f4)
+SRAM input pins                bound   placed (f12)
 =============================  ======  =============================
-address, mask and select       80 um   112 pins, worst 49.0 um
-write data                     250 um  192 pins, worst 97.3 um
+address, mask and select       80 um   112 pins, worst 52.3 um
+write data                     250 um  192 pins, worst 122.5 um
 =============================  ======  =============================
 
 The address and mask pins carry a 0.04 ns transition limit in the macros'
@@ -690,17 +705,17 @@ Pins
 
 Pins lie on the edge that the data flow gives them, on met2 along the north
 edge and met3 along the west and east edges, and none lies above met4. The
-band's height for the side pins runs from 473.1 to 952.6 um. The north pins
+band's height for the side pins runs from 467.5 to 913.0 um. The north pins
 stand over the column gaps, so that their wires go straight down the gaps to
 the band and leave the north channel to the macros' registers.
 
 =======  ============================================  ==================================
 edge     ports                                         span
 =======  ============================================  ==================================
-west     ``rx_*`` (28), ``pt_in_*`` (73)               y = 473.1 to 952.6 um
-east     ``tx_*`` (28), ``pt_out_*`` (73)              y = 473.1 to 952.6 um
-north    ``ahb_*`` (94)                                x = 569.8 to 689.8 um, over gap 1
-north    clocks, resets, ``test_mode``, ``scan_en``,   x = 1352.9 to 1412.9 um, over gap 2
+west     ``rx_*`` (28), ``pt_in_*`` (73)               y = 467.5 to 913.0 um
+east     ``tx_*`` (28), ``pt_out_*`` (73)              y = 467.5 to 913.0 um
+north    ``ahb_*`` (94)                                x = 578.8 to 698.8 um, over gap 1
+north    clocks, resets, ``test_mode``, ``scan_en``,   x = 1366.9 to 1426.9 um, over gap 2
          ``scan_in``, ``scan_out`` (28)
 =======  ============================================  ==================================
 
@@ -714,20 +729,21 @@ macro edge of its row, over the whole width, and each margin between its core
 edge and the macro columns, over the height of the rows.
 
 ==============  ========  ============
-area            bound     placed (f4)
+area            bound     placed (f12)
 ==============  ========  ============
-whole core      55%       48.3%
-central band    60%       53.6%
-north channel   70%       24.7%
-south channel   70%       25.4%
-west margin     70%       50.2%
-east margin     70%       54.0%
+whole core      55%       53.0%
+central band    60%       59.7%
+north channel   70%       30.7%
+south channel   70%       32.3%
+west margin     70%       55.3%
+east margin     70%       54.2%
 ==============  ========  ============
 
-Placement aims at a density of 0.50, a little above the whole core's
-utilization, which the placed-design check allows up to 0.60, and swells cells
-where routes crowd, aiming at 85% of the tracks. A target of 0.56 packed the
-first gap's south mouth (run f6).
+Placement asks for a density of 0.50, which the placed-design check allows up
+to 0.60; at this outline the placer raises it to the cells' own 0.53 of the
+free rows. It swells cells where routes crowd, aiming at 85% of the tracks. A
+target of 0.56 packed the first gap's south mouth at the released outline
+(run f6).
 
 Power grid
 ----------

@@ -14,19 +14,14 @@ export SLOW_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_
 export FAST_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
-# floorplan: outline, rows of macros, channels
-export CORE_WIDTH = 2122
-export CORE_HEIGHT = 1414
-export CORE_SPACE = 10
-export DIE_AREA = 0 0 $(shell echo $$(($(CORE_WIDTH) + 2 * $(CORE_SPACE)))) $(shell echo $$(($(CORE_HEIGHT) + 2 * $(CORE_SPACE))))
-export CORE_AREA = $(CORE_SPACE) $(CORE_SPACE) $(shell echo $$(($(CORE_WIDTH) + $(CORE_SPACE)))) $(shell echo $$(($(CORE_HEIGHT) + $(CORE_SPACE))))
+# floorplan: the outline and its spaces (flow/outline_*.mk, OUTLINE names the die), rows of
+# macros, channels
+export OUTLINE ?= 2120x1381
+include $(dir $(DESIGN_CONFIG))outline_$(OUTLINE).mk
+export DIE_AREA = 0 0 $(shell awk 'BEGIN {print $(CORE_WIDTH) + 2 * $(CORE_SPACE), $(CORE_HEIGHT) + 2 * $(CORE_SPACE)}')
+export CORE_AREA = $(CORE_SPACE) $(CORE_SPACE) $(shell awk 'BEGIN {print $(CORE_WIDTH) + $(CORE_SPACE), $(CORE_HEIGHT) + $(CORE_SPACE)}')
 export MACROS_NORTH = dly0 sw0 acc0
 export MACROS_SOUTH = dly1 sw1 acc1
-export WEST_MARGIN = 110
-# the gap between switch and accumulator also takes the accumulators' write-back wiring
-export MACRO_GAPS = 60 80
-export NORTH_CHANNEL = 40
-export SOUTH_CHANNEL = 40
 export MACRO_HALO = 10
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export WEST_MARGIN_UNITS = rx_port.* rx_fifo.* passthrough.west_* passthrough.reset_synchronizer.*
@@ -74,6 +69,9 @@ export CTS_ARGS = -sink_clustering_size 60 -sink_clustering_max_diameter 150 -ma
 export CORE_TREE ?= own
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
+# The ECO stage times with sign-off's own parasitics and reads its budgets as sign-off does, so its
+# hold margin covers only what its session differs from sign-off's (run record "Hold repair").
+export ECO_HOLD_SLACK_MARGIN = 0.03
 
 # routing layers from the floorplan on, the layer adjustments at global routing alone
 export FASTROUTE_TCL = $(DESIGN_DIR)/route_layers.tcl

@@ -1,13 +1,14 @@
-# the flow's settings, as flow/config.mk exports them
-set config_file $::env(CHECK_CONFIG)
+# the flow's settings, as flow/config.mk and the outline's file export them
 set settings {}
-set handle [open $config_file]
-foreach line [split [read $handle] \n] {
-    if {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value] && ![string match {*$(*} $value]} {
-        dict set settings $name $value
+foreach config_file $::env(CHECK_CONFIG) {
+    set handle [open $config_file]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value] && ![string match {*$(*} $value]} {
+            dict set settings $name $value
+        }
     }
+    close $handle
 }
-close $handle
 source $::env(CHECK_SCAN_CHAINS)
 source [file join [file dirname [info script]] .. flow scan_trace.tcl]
 

@@ -10,10 +10,10 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 
 # edges and spans of the specification's pin table
 SIDES = [
-    ("west", "met3", ("rx_", "pt_in_"), (473.1, 952.6)),
-    ("east", "met3", ("tx_", "pt_out_"), (473.1, 952.6)),
-    ("north", "met2", ("ahb_",), (569.8, 689.8)),
-    ("north", "met2", ("",), (1352.9, 1412.9)),
+    ("west", "met3", ("rx_", "pt_in_"), (467.5, 913.0)),
+    ("east", "met3", ("tx_", "pt_out_"), (467.5, 913.0)),
+    ("north", "met2", ("ahb_",), (578.7, 698.8)),
+    ("north", "met2", ("",), (1366.8, 1426.9)),
 ]
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 

@@ -17,96 +17,112 @@ gds = "$layout.gds"
 # floorplan's DEF; the 4 mW of each macro stand in the specification's limits.
 [power]
 sources.VDD = [
-    ["met4", 28.690, 90.0], ["met4", 28.690, 270.0], ["met4", 28.690, 450.0], ["met4", 28.690, 630.0],
-    ["met4", 28.690, 810.0], ["met4", 28.690, 990.0], ["met4", 28.690, 1170.0], ["met4", 28.690, 1350.0],
-    ["met4", 82.970, 90.0], ["met4", 82.970, 270.0], ["met4", 82.970, 450.0], ["met4", 82.970, 630.0],
-    ["met4", 82.970, 810.0], ["met4", 82.970, 990.0], ["met4", 82.970, 1170.0], ["met4", 82.970, 1350.0],
-    ["met4", 125.280, 630.0], ["met4", 125.280, 810.0], ["met4", 126.150, 90.0], ["met4", 126.150, 270.0],
-    ["met4", 126.150, 450.0], ["met4", 126.150, 990.0], ["met4", 126.150, 1170.0], ["met4", 126.150, 1350.0],
-    ["met4", 137.250, 630.0], ["met4", 137.250, 810.0], ["met4", 191.530, 630.0], ["met4", 191.530, 810.0],
-    ["met4", 245.810, 630.0], ["met4", 245.810, 810.0], ["met4", 300.090, 630.0], ["met4", 300.090, 810.0],
-    ["met4", 354.370, 630.0], ["met4", 354.370, 810.0], ["met4", 408.650, 630.0], ["met4", 408.650, 810.0],
-    ["met4", 462.930, 630.0], ["met4", 462.930, 810.0], ["met4", 517.210, 630.0], ["met4", 517.210, 810.0],
-    ["met4", 571.490, 630.0], ["met4", 571.490, 810.0], ["met4", 593.800, 630.0], ["met4", 593.800, 810.0],
-    ["met4", 594.670, 90.0], ["met4", 594.670, 270.0], ["met4", 594.670, 450.0], ["met4", 594.670, 990.0],
-    ["met4", 594.670, 1170.0], ["met4", 594.670, 1350.0], ["met4", 625.770, 90.0], ["met4", 625.770, 270.0],
-    ["met4", 625.770, 450.0], ["met4", 625.770, 630.0], ["met4", 625.770, 810.0], ["met4", 625.770, 990.0],
-    ["met4", 625.770, 1170.0], ["met4", 625.770, 1350.0], ["met4", 665.320, 630.0], ["met4", 665.320, 810.0],
-    ["met4", 666.190, 90.0], ["met4", 666.190, 270.0], ["met4", 666.190, 450.0], ["met4", 666.190, 990.0],
-    ["met4", 666.190, 1170.0], ["met4", 666.190, 1350.0], ["met4", 680.050, 630.0], ["met4", 680.050, 810.0],
-    ["met4", 734.330, 630.0], ["met4", 734.330, 810.0], ["met4", 788.610, 630.0], ["met4", 788.610, 810.0],
-    ["met4", 842.890, 630.0], ["met4", 842.890, 810.0], ["met4", 897.170, 630.0], ["met4", 897.170, 810.0],
-    ["met4", 951.450, 630.0], ["met4", 951.450, 810.0], ["met4", 1005.730, 630.0], ["met4", 1005.730, 810.0],
-    ["met4", 1060.010, 630.0], ["met4", 1060.010, 810.0], ["met4", 1114.290, 630.0], ["met4", 1114.290, 810.0],
-    ["met4", 1168.570, 630.0], ["met4", 1168.570, 810.0], ["met4", 1222.850, 630.0], ["met4", 1222.850, 810.0],
-    ["met4", 1277.130, 630.0], ["met4", 1277.130, 810.0], ["met4", 1331.410, 630.0], ["met4", 1331.410, 810.0],
-    ["met4", 1337.160, 630.0], ["met4", 1337.160, 810.0], ["met4", 1338.030, 90.0], ["met4", 1338.030, 270.0],
-    ["met4", 1338.030, 450.0], ["met4", 1338.030, 990.0], ["met4", 1338.030, 1170.0], ["met4", 1338.030, 1350.0],
-    ["met4", 1385.690, 90.0], ["met4", 1385.690, 270.0], ["met4", 1385.690, 450.0], ["met4", 1385.690, 630.0],
-    ["met4", 1385.690, 810.0], ["met4", 1385.690, 990.0], ["met4", 1385.690, 1170.0], ["met4", 1385.690, 1350.0],
-    ["met4", 1428.460, 630.0], ["met4", 1428.460, 810.0], ["met4", 1429.330, 90.0], ["met4", 1429.330, 270.0],
-    ["met4", 1429.330, 450.0], ["met4", 1429.330, 990.0], ["met4", 1429.330, 1170.0], ["met4", 1429.330, 1350.0],
-    ["met4", 1439.970, 630.0], ["met4", 1439.970, 810.0], ["met4", 1494.250, 630.0], ["met4", 1494.250, 810.0],
-    ["met4", 1548.530, 630.0], ["met4", 1548.530, 810.0], ["met4", 1602.810, 630.0], ["met4", 1602.810, 810.0],
-    ["met4", 1657.090, 630.0], ["met4", 1657.090, 810.0], ["met4", 1711.370, 630.0], ["met4", 1711.370, 810.0],
-    ["met4", 1765.650, 630.0], ["met4", 1765.650, 810.0], ["met4", 1819.930, 630.0], ["met4", 1819.930, 810.0],
-    ["met4", 1874.210, 630.0], ["met4", 1874.210, 810.0], ["met4", 1896.980, 630.0], ["met4", 1896.980, 810.0],
-    ["met4", 1897.850, 90.0], ["met4", 1897.850, 270.0], ["met4", 1897.850, 450.0], ["met4", 1897.850, 990.0],
-    ["met4", 1897.850, 1170.0], ["met4", 1897.850, 1350.0], ["met4", 1928.490, 90.0], ["met4", 1928.490, 270.0],
-    ["met4", 1928.490, 450.0], ["met4", 1928.490, 630.0], ["met4", 1928.490, 810.0], ["met4", 1928.490, 990.0],
-    ["met4", 1928.490, 1170.0], ["met4", 1928.490, 1350.0], ["met4", 1982.770, 90.0], ["met4", 1982.770, 270.0],
-    ["met4", 1982.770, 450.0], ["met4", 1982.770, 630.0], ["met4", 1982.770, 810.0], ["met4", 1982.770, 990.0],
-    ["met4", 1982.770, 1170.0], ["met4", 1982.770, 1350.0], ["met4", 2037.050, 90.0], ["met4", 2037.050, 270.0],
-    ["met4", 2037.050, 450.0], ["met4", 2037.050, 630.0], ["met4", 2037.050, 810.0], ["met4", 2037.050, 990.0],
-    ["met4", 2037.050, 1170.0], ["met4", 2037.050, 1350.0], ["met4", 2091.330, 90.0], ["met4", 2091.330, 270.0],
-    ["met4", 2091.330, 450.0], ["met4", 2091.330, 630.0], ["met4", 2091.330, 810.0], ["met4", 2091.330, 990.0],
-    ["met4", 2091.330, 1170.0], ["met4", 2091.330, 1350.0],
+    ["met4", 39.720, 90.0], ["met4", 39.720, 270.0], ["met4", 39.720, 450.0], ["met4", 39.720, 630.0],
+    ["met4", 39.720, 810.0], ["met4", 39.720, 990.0], ["met4", 39.720, 1170.0], ["met4", 39.720, 1350.0],
+    ["met4", 94.000, 90.0], ["met4", 94.000, 270.0], ["met4", 94.000, 450.0], ["met4", 94.000, 630.0],
+    ["met4", 94.000, 810.0], ["met4", 94.000, 990.0], ["met4", 94.000, 1170.0], ["met4", 94.000, 1350.0],
+    ["met4", 128.960, 630.0], ["met4", 128.960, 810.0], ["met4", 128.960, 1350.0], ["met4", 129.830, 90.0],
+    ["met4", 129.830, 270.0], ["met4", 129.830, 450.0], ["met4", 129.830, 990.0], ["met4", 129.830, 1170.0],
+    ["met4", 148.280, 630.0], ["met4", 148.280, 810.0], ["met4", 148.280, 1350.0], ["met4", 202.560, 630.0],
+    ["met4", 202.560, 810.0], ["met4", 202.560, 1350.0], ["met4", 256.840, 630.0], ["met4", 256.840, 810.0],
+    ["met4", 256.840, 1350.0], ["met4", 311.120, 630.0], ["met4", 311.120, 810.0], ["met4", 311.120, 1350.0],
+    ["met4", 365.400, 630.0], ["met4", 365.400, 810.0], ["met4", 365.400, 1350.0], ["met4", 419.680, 630.0],
+    ["met4", 419.680, 810.0], ["met4", 419.680, 1350.0], ["met4", 473.960, 630.0], ["met4", 473.960, 810.0],
+    ["met4", 473.960, 1350.0], ["met4", 528.240, 630.0], ["met4", 528.240, 810.0], ["met4", 528.240, 1350.0],
+    ["met4", 582.520, 630.0], ["met4", 582.520, 810.0], ["met4", 582.520, 1350.0], ["met4", 597.480, 630.0],
+    ["met4", 597.480, 810.0], ["met4", 597.480, 1350.0], ["met4", 598.350, 90.0], ["met4", 598.350, 270.0],
+    ["met4", 598.350, 450.0], ["met4", 598.350, 990.0], ["met4", 598.350, 1170.0], ["met4", 636.800, 90.0],
+    ["met4", 636.800, 270.0], ["met4", 636.800, 450.0], ["met4", 636.800, 630.0], ["met4", 636.800, 810.0],
+    ["met4", 636.800, 990.0], ["met4", 636.800, 1170.0], ["met4", 636.800, 1350.0], ["met4", 679.120, 630.0],
+    ["met4", 679.120, 810.0], ["met4", 679.120, 1350.0], ["met4", 679.990, 90.0], ["met4", 679.990, 270.0],
+    ["met4", 679.990, 450.0], ["met4", 679.990, 990.0], ["met4", 679.990, 1170.0], ["met4", 691.080, 630.0],
+    ["met4", 691.080, 810.0], ["met4", 691.080, 1350.0], ["met4", 745.360, 630.0], ["met4", 745.360, 810.0],
+    ["met4", 745.360, 1350.0], ["met4", 799.640, 630.0], ["met4", 799.640, 810.0], ["met4", 799.640, 1350.0],
+    ["met4", 853.920, 630.0], ["met4", 853.920, 810.0], ["met4", 853.920, 1350.0], ["met4", 908.200, 630.0],
+    ["met4", 908.200, 810.0], ["met4", 908.200, 1350.0], ["met4", 962.480, 630.0], ["met4", 962.480, 810.0],
+    ["met4", 962.480, 1350.0], ["met4", 1016.760, 630.0], ["met4", 1016.760, 810.0], ["met4", 1016.760, 1350.0],
+    ["met4", 1071.040, 630.0], ["met4", 1071.040, 810.0], ["met4", 1071.040, 1350.0], ["met4", 1125.320, 630.0],
+    ["met4", 1125.320, 810.0], ["met4", 1125.320, 1350.0], ["met4", 1179.600, 630.0], ["met4", 1179.600, 810.0],
+    ["met4", 1179.600, 1350.0], ["met4", 1233.880, 630.0], ["met4", 1233.880, 810.0], ["met4", 1233.880, 1350.0],
+    ["met4", 1288.160, 630.0], ["met4", 1288.160, 810.0], ["met4", 1288.160, 1350.0], ["met4", 1342.440, 630.0],
+    ["met4", 1342.440, 810.0], ["met4", 1342.440, 1350.0], ["met4", 1350.960, 630.0], ["met4", 1350.960, 810.0],
+    ["met4", 1350.960, 1350.0], ["met4", 1351.830, 90.0], ["met4", 1351.830, 270.0], ["met4", 1351.830, 450.0],
+    ["met4", 1351.830, 990.0], ["met4", 1351.830, 1170.0], ["met4", 1396.720, 90.0], ["met4", 1396.720, 270.0],
+    ["met4", 1396.720, 450.0], ["met4", 1396.720, 630.0], ["met4", 1396.720, 810.0], ["met4", 1396.720, 990.0],
+    ["met4", 1396.720, 1170.0], ["met4", 1396.720, 1350.0], ["met4", 1442.260, 630.0], ["met4", 1442.260, 810.0],
+    ["met4", 1442.260, 1350.0], ["met4", 1443.130, 90.0], ["met4", 1443.130, 270.0], ["met4", 1443.130, 450.0],
+    ["met4", 1443.130, 990.0], ["met4", 1443.130, 1170.0], ["met4", 1451.000, 630.0], ["met4", 1451.000, 810.0],
+    ["met4", 1451.000, 1350.0], ["met4", 1505.280, 630.0], ["met4", 1505.280, 810.0], ["met4", 1505.280, 1350.0],
+    ["met4", 1559.560, 630.0], ["met4", 1559.560, 810.0], ["met4", 1559.560, 1350.0], ["met4", 1613.840, 630.0],
+    ["met4", 1613.840, 810.0], ["met4", 1613.840, 1350.0], ["met4", 1668.120, 630.0], ["met4", 1668.120, 810.0],
+    ["met4", 1668.120, 1350.0], ["met4", 1722.400, 630.0], ["met4", 1722.400, 810.0], ["met4", 1722.400, 1350.0],
+    ["met4", 1776.680, 630.0], ["met4", 1776.680, 810.0], ["met4", 1776.680, 1350.0], ["met4", 1830.960, 630.0],
+    ["met4", 1830.960, 810.0], ["met4", 1830.960, 1350.0], ["met4", 1885.240, 630.0], ["met4", 1885.240, 810.0],
+    ["met4", 1885.240, 1350.0], ["met4", 1910.780, 630.0], ["met4", 1910.780, 810.0], ["met4", 1910.780, 1350.0],
+    ["met4", 1911.650, 90.0], ["met4", 1911.650, 270.0], ["met4", 1911.650, 450.0], ["met4", 1911.650, 990.0],
+    ["met4", 1911.650, 1170.0], ["met4", 1939.520, 90.0], ["met4", 1939.520, 270.0], ["met4", 1939.520, 450.0],
+    ["met4", 1939.520, 630.0], ["met4", 1939.520, 810.0], ["met4", 1939.520, 990.0], ["met4", 1939.520, 1170.0],
+    ["met4", 1939.520, 1350.0], ["met4", 1993.800, 90.0], ["met4", 1993.800, 270.0], ["met4", 1993.800, 450.0],
+    ["met4", 1993.800, 630.0], ["met4", 1993.800, 810.0], ["met4", 1993.800, 990.0], ["met4", 1993.800, 1170.0],
+    ["met4", 1993.800, 1350.0], ["met4", 2048.080, 90.0], ["met4", 2048.080, 270.0], ["met4", 2048.080, 450.0],
+    ["met4", 2048.080, 630.0], ["met4", 2048.080, 810.0], ["met4", 2048.080, 990.0], ["met4", 2048.080, 1170.0],
+    ["met4", 2048.080, 1350.0], ["met4", 2102.360, 90.0], ["met4", 2102.360, 270.0], ["met4", 2102.360, 450.0],
+    ["met4", 2102.360, 630.0], ["met4", 2102.360, 810.0], ["met4", 2102.360, 990.0], ["met4", 2102.360, 1170.0],
+    ["met4", 2102.360, 1350.0],
 ]
 sources.VSS = [
-    ["met4", 23.690, 90.0], ["met4", 23.690, 270.0], ["met4", 23.690, 450.0], ["met4", 23.690, 630.0],
-    ["met4", 23.690, 810.0], ["met4", 23.690, 990.0], ["met4", 23.690, 1170.0], ["met4", 23.690, 1350.0],
-    ["met4", 77.970, 90.0], ["met4", 77.970, 270.0], ["met4", 77.970, 450.0], ["met4", 77.970, 630.0],
-    ["met4", 77.970, 810.0], ["met4", 77.970, 990.0], ["met4", 77.970, 1170.0], ["met4", 77.970, 1350.0],
-    ["met4", 121.880, 630.0], ["met4", 121.880, 810.0], ["met4", 122.750, 90.0], ["met4", 122.750, 270.0],
-    ["met4", 122.750, 450.0], ["met4", 122.750, 990.0], ["met4", 122.750, 1170.0], ["met4", 122.750, 1350.0],
-    ["met4", 132.250, 630.0], ["met4", 132.250, 810.0], ["met4", 186.530, 630.0], ["met4", 186.530, 810.0],
-    ["met4", 240.810, 630.0], ["met4", 240.810, 810.0], ["met4", 295.090, 630.0], ["met4", 295.090, 810.0],
-    ["met4", 349.370, 630.0], ["met4", 349.370, 810.0], ["met4", 403.650, 630.0], ["met4", 403.650, 810.0],
-    ["met4", 457.930, 630.0], ["met4", 457.930, 810.0], ["met4", 512.210, 630.0], ["met4", 512.210, 810.0],
-    ["met4", 566.490, 630.0], ["met4", 566.490, 810.0], ["met4", 597.200, 630.0], ["met4", 597.200, 810.0],
-    ["met4", 598.070, 90.0], ["met4", 598.070, 270.0], ["met4", 598.070, 450.0], ["met4", 598.070, 990.0],
-    ["met4", 598.070, 1170.0], ["met4", 598.070, 1350.0], ["met4", 620.770, 90.0], ["met4", 620.770, 270.0],
-    ["met4", 620.770, 450.0], ["met4", 620.770, 630.0], ["met4", 620.770, 810.0], ["met4", 620.770, 990.0],
-    ["met4", 620.770, 1170.0], ["met4", 620.770, 1350.0], ["met4", 661.920, 630.0], ["met4", 661.920, 810.0],
-    ["met4", 662.790, 90.0], ["met4", 662.790, 270.0], ["met4", 662.790, 450.0], ["met4", 662.790, 990.0],
-    ["met4", 662.790, 1170.0], ["met4", 662.790, 1350.0], ["met4", 675.050, 630.0], ["met4", 675.050, 810.0],
-    ["met4", 729.330, 630.0], ["met4", 729.330, 810.0], ["met4", 783.610, 630.0], ["met4", 783.610, 810.0],
-    ["met4", 837.890, 630.0], ["met4", 837.890, 810.0], ["met4", 892.170, 630.0], ["met4", 892.170, 810.0],
-    ["met4", 946.450, 630.0], ["met4", 946.450, 810.0], ["met4", 1000.730, 630.0], ["met4", 1000.730, 810.0],
-    ["met4", 1055.010, 630.0], ["met4", 1055.010, 810.0], ["met4", 1109.290, 630.0], ["met4", 1109.290, 810.0],
-    ["met4", 1163.570, 630.0], ["met4", 1163.570, 810.0], ["met4", 1217.850, 630.0], ["met4", 1217.850, 810.0],
-    ["met4", 1272.130, 630.0], ["met4", 1272.130, 810.0], ["met4", 1326.410, 630.0], ["met4", 1326.410, 810.0],
-    ["met4", 1340.560, 630.0], ["met4", 1340.560, 810.0], ["met4", 1341.430, 90.0], ["met4", 1341.430, 270.0],
-    ["met4", 1341.430, 450.0], ["met4", 1341.430, 990.0], ["met4", 1341.430, 1170.0], ["met4", 1341.430, 1350.0],
-    ["met4", 1380.690, 90.0], ["met4", 1380.690, 270.0], ["met4", 1380.690, 450.0], ["met4", 1380.690, 630.0],
-    ["met4", 1380.690, 810.0], ["met4", 1380.690, 990.0], ["met4", 1380.690, 1170.0], ["met4", 1380.690, 1350.0],
-    ["met4", 1425.060, 630.0], ["met4", 1425.060, 810.0], ["met4", 1425.930, 90.0], ["met4", 1425.930, 270.0],
-    ["met4", 1425.930, 450.0], ["met4", 1425.930, 990.0], ["met4", 1425.930, 1170.0], ["met4", 1425.930, 1350.0],
-    ["met4", 1434.970, 630.0], ["met4", 1434.970, 810.0], ["met4", 1489.250, 630.0], ["met4", 1489.250, 810.0],
-    ["met4", 1543.530, 630.0], ["met4", 1543.530, 810.0], ["met4", 1597.810, 630.0], ["met4", 1597.810, 810.0],
-    ["met4", 1652.090, 630.0], ["met4", 1652.090, 810.0], ["met4", 1706.370, 630.0], ["met4", 1706.370, 810.0],
-    ["met4", 1760.650, 630.0], ["met4", 1760.650, 810.0], ["met4", 1814.930, 630.0], ["met4", 1814.930, 810.0],
-    ["met4", 1869.210, 630.0], ["met4", 1869.210, 810.0], ["met4", 1900.380, 630.0], ["met4", 1900.380, 810.0],
-    ["met4", 1901.250, 90.0], ["met4", 1901.250, 270.0], ["met4", 1901.250, 450.0], ["met4", 1901.250, 990.0],
-    ["met4", 1901.250, 1170.0], ["met4", 1901.250, 1350.0], ["met4", 1923.490, 90.0], ["met4", 1923.490, 270.0],
-    ["met4", 1923.490, 450.0], ["met4", 1923.490, 630.0], ["met4", 1923.490, 810.0], ["met4", 1923.490, 990.0],
-    ["met4", 1923.490, 1170.0], ["met4", 1923.490, 1350.0], ["met4", 1977.770, 90.0], ["met4", 1977.770, 270.0],
-    ["met4", 1977.770, 450.0], ["met4", 1977.770, 630.0], ["met4", 1977.770, 810.0], ["met4", 1977.770, 990.0],
-    ["met4", 1977.770, 1170.0], ["met4", 1977.770, 1350.0], ["met4", 2032.050, 90.0], ["met4", 2032.050, 270.0],
-    ["met4", 2032.050, 450.0], ["met4", 2032.050, 630.0], ["met4", 2032.050, 810.0], ["met4", 2032.050, 990.0],
-    ["met4", 2032.050, 1170.0], ["met4", 2032.050, 1350.0], ["met4", 2086.330, 90.0], ["met4", 2086.330, 270.0],
-    ["met4", 2086.330, 450.0], ["met4", 2086.330, 630.0], ["met4", 2086.330, 810.0], ["met4", 2086.330, 990.0],
-    ["met4", 2086.330, 1170.0], ["met4", 2086.330, 1350.0],
+    ["met4", 34.720, 90.0], ["met4", 34.720, 270.0], ["met4", 34.720, 450.0], ["met4", 34.720, 630.0],
+    ["met4", 34.720, 810.0], ["met4", 34.720, 990.0], ["met4", 34.720, 1170.0], ["met4", 34.720, 1350.0],
+    ["met4", 89.000, 90.0], ["met4", 89.000, 270.0], ["met4", 89.000, 450.0], ["met4", 89.000, 630.0],
+    ["met4", 89.000, 810.0], ["met4", 89.000, 990.0], ["met4", 89.000, 1170.0], ["met4", 89.000, 1350.0],
+    ["met4", 125.560, 630.0], ["met4", 125.560, 810.0], ["met4", 125.560, 1350.0], ["met4", 126.430, 90.0],
+    ["met4", 126.430, 270.0], ["met4", 126.430, 450.0], ["met4", 126.430, 990.0], ["met4", 126.430, 1170.0],
+    ["met4", 143.280, 630.0], ["met4", 143.280, 810.0], ["met4", 143.280, 1350.0], ["met4", 197.560, 630.0],
+    ["met4", 197.560, 810.0], ["met4", 197.560, 1350.0], ["met4", 251.840, 630.0], ["met4", 251.840, 810.0],
+    ["met4", 251.840, 1350.0], ["met4", 306.120, 630.0], ["met4", 306.120, 810.0], ["met4", 306.120, 1350.0],
+    ["met4", 360.400, 630.0], ["met4", 360.400, 810.0], ["met4", 360.400, 1350.0], ["met4", 414.680, 630.0],
+    ["met4", 414.680, 810.0], ["met4", 414.680, 1350.0], ["met4", 468.960, 630.0], ["met4", 468.960, 810.0],
+    ["met4", 468.960, 1350.0], ["met4", 523.240, 630.0], ["met4", 523.240, 810.0], ["met4", 523.240, 1350.0],
+    ["met4", 577.520, 630.0], ["met4", 577.520, 810.0], ["met4", 577.520, 1350.0], ["met4", 600.880, 630.0],
+    ["met4", 600.880, 810.0], ["met4", 600.880, 1350.0], ["met4", 601.750, 90.0], ["met4", 601.750, 270.0],
+    ["met4", 601.750, 450.0], ["met4", 601.750, 990.0], ["met4", 601.750, 1170.0], ["met4", 631.800, 90.0],
+    ["met4", 631.800, 270.0], ["met4", 631.800, 450.0], ["met4", 631.800, 630.0], ["met4", 631.800, 810.0],
+    ["met4", 631.800, 990.0], ["met4", 631.800, 1170.0], ["met4", 631.800, 1350.0], ["met4", 675.720, 630.0],
+    ["met4", 675.720, 810.0], ["met4", 675.720, 1350.0], ["met4", 676.590, 90.0], ["met4", 676.590, 270.0],
+    ["met4", 676.590, 450.0], ["met4", 676.590, 990.0], ["met4", 676.590, 1170.0], ["met4", 686.080, 630.0],
+    ["met4", 686.080, 810.0], ["met4", 686.080, 1350.0], ["met4", 740.360, 630.0], ["met4", 740.360, 810.0],
+    ["met4", 740.360, 1350.0], ["met4", 794.640, 630.0], ["met4", 794.640, 810.0], ["met4", 794.640, 1350.0],
+    ["met4", 848.920, 630.0], ["met4", 848.920, 810.0], ["met4", 848.920, 1350.0], ["met4", 903.200, 630.0],
+    ["met4", 903.200, 810.0], ["met4", 903.200, 1350.0], ["met4", 957.480, 630.0], ["met4", 957.480, 810.0],
+    ["met4", 957.480, 1350.0], ["met4", 1011.760, 630.0], ["met4", 1011.760, 810.0], ["met4", 1011.760, 1350.0],
+    ["met4", 1066.040, 630.0], ["met4", 1066.040, 810.0], ["met4", 1066.040, 1350.0], ["met4", 1120.320, 630.0],
+    ["met4", 1120.320, 810.0], ["met4", 1120.320, 1350.0], ["met4", 1174.600, 630.0], ["met4", 1174.600, 810.0],
+    ["met4", 1174.600, 1350.0], ["met4", 1228.880, 630.0], ["met4", 1228.880, 810.0], ["met4", 1228.880, 1350.0],
+    ["met4", 1283.160, 630.0], ["met4", 1283.160, 810.0], ["met4", 1283.160, 1350.0], ["met4", 1337.440, 630.0],
+    ["met4", 1337.440, 810.0], ["met4", 1337.440, 1350.0], ["met4", 1354.360, 630.0], ["met4", 1354.360, 810.0],
+    ["met4", 1354.360, 1350.0], ["met4", 1355.230, 90.0], ["met4", 1355.230, 270.0], ["met4", 1355.230, 450.0],
+    ["met4", 1355.230, 990.0], ["met4", 1355.230, 1170.0], ["met4", 1391.720, 90.0], ["met4", 1391.720, 270.0],
+    ["met4", 1391.720, 450.0], ["met4", 1391.720, 630.0], ["met4", 1391.720, 810.0], ["met4", 1391.720, 990.0],
+    ["met4", 1391.720, 1170.0], ["met4", 1391.720, 1350.0], ["met4", 1438.860, 630.0], ["met4", 1438.860, 810.0],
+    ["met4", 1438.860, 1350.0], ["met4", 1439.730, 90.0], ["met4", 1439.730, 270.0], ["met4", 1439.730, 450.0],
+    ["met4", 1439.730, 990.0], ["met4", 1439.730, 1170.0], ["met4", 1446.000, 630.0], ["met4", 1446.000, 810.0],
+    ["met4", 1446.000, 1350.0], ["met4", 1500.280, 630.0], ["met4", 1500.280, 810.0], ["met4", 1500.280, 1350.0],
+    ["met4", 1554.560, 630.0], ["met4", 1554.560, 810.0], ["met4", 1554.560, 1350.0], ["met4", 1608.840, 630.0],
+    ["met4", 1608.840, 810.0], ["met4", 1608.840, 1350.0], ["met4", 1663.120, 630.0], ["met4", 1663.120, 810.0],
+    ["met4", 1663.120, 1350.0], ["met4", 1717.400, 630.0], ["met4", 1717.400, 810.0], ["met4", 1717.400, 1350.0],
+    ["met4", 1771.680, 630.0], ["met4", 1771.680, 810.0], ["met4", 1771.680, 1350.0], ["met4", 1825.960, 630.0],
+    ["met4", 1825.960, 810.0], ["met4", 1825.960, 1350.0], ["met4", 1880.240, 630.0], ["met4", 1880.240, 810.0],
+    ["met4", 1880.240, 1350.0], ["met4", 1914.180, 630.0], ["met4", 1914.180, 810.0], ["met4", 1914.180, 1350.0],
+    ["met4", 1915.050, 90.0], ["met4", 1915.050, 270.0], ["met4", 1915.050, 450.0], ["met4", 1915.050, 990.0],
+    ["met4", 1915.050, 1170.0], ["met4", 1934.520, 90.0], ["met4", 1934.520, 270.0], ["met4", 1934.520, 450.0],
+    ["met4", 1934.520, 630.0], ["met4", 1934.520, 810.0], ["met4", 1934.520, 990.0], ["met4", 1934.520, 1170.0],
+    ["met4", 1934.520, 1350.0], ["met4", 1988.800, 90.0], ["met4", 1988.800, 270.0], ["met4", 1988.800, 450.0],
+    ["met4", 1988.800, 630.0], ["met4", 1988.800, 810.0], ["met4", 1988.800, 990.0], ["met4", 1988.800, 1170.0],
+    ["met4", 1988.800, 1350.0], ["met4", 2043.080, 90.0], ["met4", 2043.080, 270.0], ["met4", 2043.080, 450.0],
+    ["met4", 2043.080, 630.0], ["met4", 2043.080, 810.0], ["met4", 2043.080, 990.0], ["met4", 2043.080, 1170.0],
+    ["met4", 2043.080, 1350.0], ["met4", 2097.360, 90.0], ["met4", 2097.360, 270.0], ["met4", 2097.360, 450.0],
+    ["met4", 2097.360, 630.0], ["met4", 2097.360, 810.0], ["met4", 2097.360, 990.0], ["met4", 2097.360, 1170.0],
+    ["met4", 2097.360, 1350.0],
 ]
 
 [[mode]]
@@ -246,3 +262,8 @@ scheme = "static"
 from = ["coef_store.storage"]
 reason = "coefficients, which AHB writes only while the core is stopped or in reset; the read registers of both MACs load only after the memory clear and the alignment that follow every core reset"
 
+# The outline of the frozen netlist (s4) at 45% starting utilization, a die of 2120 x 1381 um,
+# within the outline of the limits, which was fixed from the first synthesis.
+[[goal]]
+figure = "die_area_um2"
+max = 2927720
