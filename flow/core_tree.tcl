@@ -25,7 +25,7 @@
 # Settings (environment): CORE_LEVELS, CORE_UPPER_CELL, CORE_LEAF_CELL, CORE_LEAF_SIZE,
 # CORE_LEAF_REACH (um), CORE_GATE_CELL, CORE_GATE_REACH (um), CORE_GATE_STAY (um),
 # CORE_SPLIT_GATES, CORE_SPLIT_SIZE, CORE_SPLIT_REACH (um), CORE_MOVE_GATES, CORE_PULL,
-# CORE_TOP_NODES, CORE_REPEAT_FROM, CORE_REPEAT_AT, CORE_GATED_NETS.
+# CORE_TOP_NODES, CORE_REPEAT_FROM, CORE_REPEAT_AT, CORE_GATED_NETS, CORE_LEAVES_APART, CORE_LEVEL_CELLS.
 
 proc core_setting {name default} {
     if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} {
@@ -45,6 +45,39 @@ foreach inst [$block getInsts] {
     }
 }
 set ::core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+
+# The channel beyond each macro, between its outer edge and the core edge: a wire from there to
+# the band runs round the macro through a gap.
+set ::core_channels {}
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+        set box [$inst getBBox]
+        set north [expr {[$box yMin] > $middle_y}]
+        lappend ::core_channels [list [$inst getName] [$box xMin] [$box xMax] \
+            [expr {$north ? [$box yMax] : [$core yMin]}] [expr {$north ? [$core yMax] : [$box yMin]}]]
+    }
+}
+
+proc zone_of {node} {
+    lassign $node iterm x y
+    foreach channel $::core_channels {
+        lassign $channel name x0 x1 y0 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return $name
+        }
+    }
+    return band
+}
+
+# nodes by the channel that they lie in, or the band
+proc by_zone {nodes} {
+    set zones {}
+    foreach node $nodes {
+        dict lappend zones [zone_of $node] $node
+    }
+    return [dict values $zones]
+}
 
 # the nearest point inside the core, 5 um from its edge, and clear of the macros and their halos
 proc clear_point {x y} {
@@ -181,7 +214,7 @@ set ::core_tree_nets {}
 set ::core_gate_copies 0
 set root_net [[$gate findITerm GCLK] getNet]
 set gate_master [[ord::get_db] findMaster [core_setting CORE_GATE_CELL sky130_fd_sc_hd__sdlclkp_4]]
-set leaf_cell [core_setting CORE_LEAF_CELL sky130_fd_sc_hd__clkbuf_8]
+set leaf_cell [core_setting CORE_LEAF_CELL sky130_fd_sc_hd__clkbuf_4]
 set far_reach [expr {round([core_setting CORE_GATE_REACH 250] * $um)}]
 set stay [expr {round([core_setting CORE_GATE_STAY 100] * $um)}]
 set ::core_grouped 0
@@ -215,7 +248,7 @@ foreach iterm [$root_net getITerms] {
     # With CORE_SPLIT_GATES, a gate whose registers lie farther apart than CORE_SPLIT_REACH gets a
     # copy for each further group of them, with the same enable and test enable, beside that group
     if {[core_setting CORE_SPLIT_GATES 1]} {
-        set groups [split_pins $loads [core_setting CORE_SPLIT_SIZE 16] [expr {round([core_setting CORE_SPLIT_REACH 80] * $um)}]]
+        set groups [split_pins $loads [core_setting CORE_SPLIT_SIZE 16] [expr {round([core_setting CORE_SPLIT_REACH 150] * $um)}]]
         # a gate left in place keeps the group nearest to it, and the copies take the others
         if {![core_setting CORE_MOVE_GATES 0] && [llength $groups] > 1} {
             lassign [[$inst findITerm CLK] getAvgXY] found gx gy
@@ -299,16 +332,36 @@ set level 0
 set inverters 0
 set repeat_from [core_setting CORE_REPEAT_FROM 3]
 set share [core_setting CORE_REPEAT_AT 0.05]
+# CORE_LEVEL_CELLS names the cell of each level from the bottom, CORE_UPPER_CELL the rest: an
+# inverter's input loads the level above, so the many cells of the lowest levels can be smaller
+set level_cells [core_setting CORE_LEVEL_CELLS "sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_8"]
 foreach spec [core_setting CORE_LEVELS {16:800 4:1000 6:2000 8:4000}] {
     lassign [split $spec :] size wire
     set repeat [expr {$level >= $repeat_from ? $share : 0}]
-    set nodes [core_level $nodes $size [expr {round($wire * $um)}] $upper core_l$level $repeat]
+    set upper [expr {$level < [llength $level_cells] ? [lindex $level_cells $level] : [core_setting CORE_UPPER_CELL sky130_fd_sc_hd__clkinv_16]}]
+    # With CORE_LEAVES_APART, the first level groups leaf buffers and gates apart: a gate takes
+    # longer than a leaf buffer, so the branches of leaves are early together and one delay cell
+    # above them evens them out (flow/core_balance.tcl). It also groups each channel's nodes
+    # apart from the band's, so that no cell of the first level drives round a macro.
+    if {$level == 0 && [core_setting CORE_LEAVES_APART 1]} {
+        set nodes {}
+        set part 0
+        foreach {kinds prefix} [list $leaves core_l${level}f $near_gates core_l$level] {
+            foreach zone [by_zone $kinds] {
+                lappend nodes {*}[core_level $zone $size [expr {round($wire * $um)}] $upper ${prefix}z$part $repeat]
+                incr part
+            }
+        }
+    } else {
+        set nodes [core_level $nodes $size [expr {round($wire * $um)}] $upper core_l$level $repeat]
+    }
     incr inverters [expr {$repeat > 0 ? 2 : 1}]
     if {$level == 1} {
         set nodes [concat $nodes $far_gates]
     }
     incr level
 }
+set upper [core_setting CORE_UPPER_CELL sky130_fd_sc_hd__clkinv_16]
 while {[llength $nodes] > [core_setting CORE_TOP_NODES 8]} {
     set repeat [expr {$level >= $repeat_from ? $share : 0}]
     set nodes [core_level $nodes 4 [expr {round(1e6 * $um)}] $upper core_l$level $repeat]
@@ -336,7 +389,8 @@ set trunk [core_drive $nodes $trunk_cell core_trunk $::core_root]
 [lindex $trunk 0] connect $root_net
 puts "clk_core tree of our own: [llength $flops] registers and macro pins under [llength $leaves] leaf buffers,\
  [llength $near_gates] gates at the leaves, [llength $far_gates] far gates fed two levels higher, $::core_gate_copies gate copies,\
- $level levels of [file tail $upper] and a trunk of [file tail $trunk_cell], [llength $::core_tree_cells] cells,\
+ $level levels of [lmap cell [concat [lrange $level_cells 0 [expr {$level - 1}]] [lrepeat [expr {max(0, $level - [llength $level_cells])}] $upper]] {regsub {^sky130_fd_sc_hd__} $cell {}}]\
+ and a trunk of [file tail $trunk_cell], [llength $::core_tree_cells] cells,\
  $::core_gates_moved gates moved to their registers, $::core_grouped new cells in their loads' placement group"
 set_dont_touch $::core_tree_cells
 # the gates keep their size: repair would size them down for area and slow their edges
