@@ -7,9 +7,6 @@ foreach lib $::env(ECO_SLOW_LIBS) {
 foreach lib $::env(ECO_FAST_LIBS) {
     read_liberty -corner fast $lib
 }
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
 source $::env(ECO_RC)
 source [file join [file dirname [info script]] route_setup.tcl]
 
@@ -28,6 +25,13 @@ if {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne ""} {
     write_spef $::env(ECO_REPORTS)/eco_before.spef
     read_spef $::env(ECO_REPORTS)/eco_before.spef
 }
+
+# The SDC is read once the parasitics stand: its port budgets count from the mean clock arrival,
+# which sign-off takes with its parasitics. Read before them, the budgets moved by up to 0.1 ns
+# and hold repair padded port paths that sign-off passes.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 report_tns
 report_worst_slack -max
 report_worst_slack -min
@@ -165,9 +169,13 @@ if {[$block findInst core_trunk] ne "NULL"} {
     source [file join [file dirname [info script]] core_balance.tcl]
 }
 
-repair_design -slew_margin 10 -cap_margin 10
+# Rerouted nets and the diodes of the antenna repair after it add to a net's slew: d15 left three
+# pins 0.05 ns over the limit with a margin of 10%.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# hold buffers are weak, and one in front of a macro pin far away broke the slew limit (so10)
+repair_design -slew_margin 20 -cap_margin 10
 foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
