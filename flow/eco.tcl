@@ -174,7 +174,30 @@ if {[$block findInst core_trunk] ne "NULL"} {
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-# hold buffers are weak, and one in front of a macro pin far away broke the slew limit (so10)
+
+# A hold buffer of the smallest size in front of a macro pin broke the slew limit once routed
+# (sw0's din0 in so10 and so11), where the repair had seen no wire on the new net. Each new buffer
+# that drives a macro pin takes buf_2, and hold is repaired again in front of it.
+set stronger [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set sized 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![regexp {__(clk)?buf_1$} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && [[$load getInst] isBlock]} {
+            $inst swapMaster $stronger
+            incr sized
+            break
+        }
+    }
+}
+puts "eco: $sized buffers in front of macro pins made buf_2"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_design -slew_margin 20 -cap_margin 10
 foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
