@@ -1,7 +1,7 @@
 Murnau-CSW integration notes
 ============================
 
-Murnau-CSW (``murnau_csw``) is a flat hard block of 2142 x 1434 um, routed on
+Murnau-CSW (``murnau_csw``) is a flat hard block of 2120 x 1381 um, routed on
 met1 to met4, with its supply pins on its met4 straps and nothing on met5. The
 chip top gives it five clocks, five resets, a met5 supply grid, the sample and
 pass-through buses at the west and east edges, and the AHB-Lite port, clocks,
@@ -9,9 +9,9 @@ resets and test ports at the north edge. The floorplan, the supply grid and the
 timing budgets behind these notes are derived in the specification, in its
 sections Floorplan, Power grid, and Clock trees and timing budgets.
 
-Figures below come from the routed design d9, its views (``make views``) and
-its sign-off run so8.
-``runs/handoff.rst`` holds the excerpts that they are taken from.
+Figures below come from the routed design d22, its views (``make views``) and
+its sign-off run so12; the run record "Hand-off figures" holds the excerpts
+that they are taken from.
 
 Views
 -----
@@ -67,26 +67,27 @@ block's own in the session that wrote the view, within 5 ps, and no endpoint
 may be unconstrained. The fast corner's clock-to-output must lie below the slow
 one's at every output. ``make views-selftest`` feeds the check an abstract with
 ``scan_out[7]`` left out and ``VDD`` moved onto met5, and the func views of ss
-and ff swapped, and passes only if the check refuses all three. On d9 every
+and ff swapped, and passes only if the check refuses all three. On d22 every
 check passed, and the test tops gave the block's port slack within 1 ps:
 
 ============  ====================  ====================  =========================
 view          setup (ns)            hold (ns)             latest clock-to-output
 ============  ====================  ====================  =========================
-func, ss      +0.712                +0.336                7.329 ns
-func, tt      +4.385                +0.126
-func, ff      +5.950                +0.056                2.636 ns
-shift, ss     +13.328               +0.336
-shift, ff     +15.381               +0.056
+func, ss      +0.598                +0.214                8.243 ns
+func, tt      +4.338                +0.072
+func, ff      +5.853                +0.025                2.902 ns
+shift, ss     +12.863               +0.214
+shift, ff     +15.228               +0.025
 ============  ====================  ====================  =========================
 
 The reset pins are the exception. The block bounds each reset path to 10 ns
 from the pin, ignoring the clock latency, and the views instead give the
 recovery against the clock at the block's pin, which counts that latency. The
 test tops therefore read the reset paths better than the block by the capture
-clock's latency (3.954 against 0.933 ns in shift at ss, where ``test_mode``
-takes every domain's reset from its pin). The 10 ns bound is the block's own and
-is met in sign-off.
+clock's latency (3.454 against 1.070 ns in shift at ss, where ``test_mode``
+takes every domain's reset from its pin). The 10 ns bound is the block's own,
+and the views' sessions of d22 meet it with 1.070 ns to spare at the least;
+sign-off's constrained and slack checks of so12 pass it.
 
 Clocks
 ------
@@ -111,25 +112,25 @@ clock          frequency   source and requirement
 
 The insertion delays below are the mean arrival at each clock's registers from
 the clock pin, with no driver at the pin, which is how the Liberty views hold
-them (views of d9). The chip adds its own driver and wire ahead of the pin.
+them (views of d22). The chip adds its own driver and wire ahead of the pin.
 
 =============  ===========  ===========  ===========
 clock          ss (ns)      tt (ns)      ff (ns)
 =============  ===========  ===========  ===========
-``clk_core``   2.582        1.460        0.993
-``clk_rx``     1.379        0.774        0.522
-``clk_tx``     1.350        0.781        0.535
-``hclk``       3.265        1.808        1.174
-``clk_pt``     2.183        1.222        0.791
+``clk_core``   2.768        1.533        1.031
+``clk_rx``     1.929        1.067        0.701
+``clk_tx``     0.845        0.494        0.342
+``hclk``       2.599        1.428        0.924
+``clk_pt``     2.228        1.242        0.807
 =============  ===========  ===========  ===========
 
-With a ``buf_2`` at each pin, as sign-off times the block, the means are 0.1
-to 0.4 ns later (``clk_core`` 2.681 ns at ss in so8), and the clock-tree check of
-d9 at ss gives ``clk_core`` from 2.691 to 3.182 ns, within its 3.5 ns target,
-and ``clk_pt`` from 2.357 to 2.483 ns. The ``clk_pt`` target of 3.0 ns is the
-telemetry block's insertion, and the block's tree stays below it, so the chip
-top balances the two in its own tree ahead of the pins, with the arrivals of the
-views as the block's share.
+With a ``buf_2`` at each pin, as sign-off times the block, the means are later,
+and the clock-tree check of d22 at ss with so12's parasitics gives ``clk_core``
+from 2.884 to 3.399 ns, within its 3.5 ns target, and ``clk_pt`` from 2.414 to
+2.515 ns. The
+``clk_pt`` target of 3.0 ns is the telemetry block's insertion. The chip top
+balances that insertion and the block's ``clk_pt`` tree in its own tree ahead
+of the pins, with the arrivals of the views as the block's share.
 
 Resets
 ------
@@ -180,10 +181,11 @@ ports                 edge   clock    what the chip provides                    
 ``scan_out``                 clock
 ====================  =====  =======  ==================================================  ============
 
-The thinnest port margins of d9 are hold at ff with no driver at the input,
-56 ps on the clocked ports against their 0 ns hold budgets, and setup at ss on
-the AHB read from ``ahb_addr`` to ``ahb_rdata`` (+0.712 ns without a driver,
-+0.571 ns in so8). The chip's own driver and wire add to the hold margins.
+The thinnest port margins of d22 are hold at ff with no driver at the input,
+24 ps on the clocked ports against their 0 ns hold budgets, and setup at ss,
++0.599 ns without a driver (+0.493 ns setup and +0.101 ns hold over the
+whole block in so12, with the sign-off drivers). The chip's own driver and wire
+add to the hold margins.
 ``test_mode`` and ``scan_en`` must be held low in functional operation.
 
 Pins
@@ -196,10 +198,10 @@ are in the abstract, and the check of ``make views`` holds them to these spans.
 =======  ============================================  ======  ====================
 edge     ports                                         layer   span (um)
 =======  ============================================  ======  ====================
-west     ``rx_*`` (28), ``pt_in_*`` (73)               met3    y = 496.5 to 1157.5
-east     ``tx_*`` (28), ``pt_out_*`` (73)              met3    y = 496.5 to 1157.5
-north    ``ahb_*`` (94)                                met2    x = 327.3 to 981.9
-north    clocks, resets, ``test_mode``, ``scan_en``,   met2    x = 981.9 to 1418.3
+west     ``rx_*`` (28), ``pt_in_*`` (73)               met3    y = 467.5 to 913.0
+east     ``tx_*`` (28), ``pt_out_*`` (73)              met3    y = 467.5 to 913.0
+north    ``ahb_*`` (94)                                met2    x = 578.8 to 698.8
+north    clocks, resets, ``test_mode``, ``scan_en``,   met2    x = 1366.9 to 1426.9
          ``scan_in``, ``scan_out`` (28)
 =======  ============================================  ======  ====================
 
@@ -209,16 +211,16 @@ Power
 The block's ``VDD`` and ``VSS`` pins are its met4 straps, every segment outside
 the macros: 1.6 um straps in pairs every 54.28 um (``VDD`` 5.0 um east of its
 ``VSS``), and 1.74 um straps over the macros' own rails. The abstract gives
-them as 118 ``VDD`` and 115 ``VSS`` pin shapes on met4.
+them as 119 ``VDD`` and 119 ``VSS`` pin shapes on met4.
 
 The chip must run met5 straps east to west over the block, at most 180 um
 apart, with a via stack onto every met4 strap of the same net that each one
 crosses. The block was judged with its feed points at y = 90 + 180k um (k = 0
 to 7). The block's share of the IR drop is 3% of the supply on each rail (54 mV
 at 1.80 V), counted from those crossings, and the chip's own drop down to them
-comes on top. Sign-off run so8 measured 0.198% on ``VDD`` (3.57 mV) and 0.211%
-on ``VSS`` (3.8 mV), with 119.7 mW for the workload at tt, of which the six
-macros take 47.9 mW and the clocks 33.8 mW.
+comes on top. Sign-off run so12 measured 0.284% (5.1 mV) at the worst
+rail, with 108.9 mW for the workload at tt, of which the six macros take
+47.9 mW and the clocks 22.5 mW.
 
 Keep-outs, fill and density
 ---------------------------
@@ -233,15 +235,16 @@ fills, over the merged layout and inside the block's outline, because the
 density rules are judged in windows that cross the block's edge and the met5
 grid above it belongs to the chip. The block's timing views and SPEF were
 extracted without fill, so the coupling that fill adds to the block's wires is
-not in them. It must be kept within the margins above (setup +0.571 ns at ss
-and hold +0.101 ns at ff in so8), by a fill spacing from signal wires or by
-timing the block with a fresh extraction after fill.
+not in them. It must be kept within the block's margins, by a fill spacing
+from signal wires or by timing the block with a fresh extraction after fill.
+Sign-off's margins of d22 are setup +0.493 ns at ss and hold +0.101 ns at
+ff (so12).
 
 Scan
 ----
 
 Each chain carries the flops of one clock, so no chain needs a lockup latch.
-Lengths change with each placement; these are the routed design's (d9).
+Lengths change with each placement; these are the routed design's (d22).
 
 =====  ============  ===================
 chain  clock         flops
@@ -335,6 +338,7 @@ Open points
 * The SRAM macros have a typical Liberty view only, so every path through them
   in the timing views rests on that view with a 10% derate.
 * Metal fill and density are unchecked on the block (above).
-* The core clock's tree meets its targets with 0.32 ns of insertion and
-  0.11 ns of skew to spare at ss (d9); the chip top balances against the
+* The core clock's tree meets its targets with 0.10 ns of insertion and
+  0.08 ns of skew to spare at ss (d22); the chip top balances against the
   views' arrivals above, not against the targets.
+

@@ -756,14 +756,17 @@ it.
 shapes                        width   position
 ============================  ======  =======================================================
 met1 rails                    0.48    on every row edge, VDD and VSS alternating, 2.72 apart
-met4 straps                   1.6     VSS every 54.28 (59 met4 tracks) from 13.57 inside the
-                                      rows' west end, VDD 5.0 east of each, 39 of each net,
-                                      stopped at the macro outlines
+met4 straps                   1.6     VSS every 54.28 (59 met4 tracks) from 24.60 inside the
+                                      rows' west end, VDD 5.0 east of each, stopped at the
+                                      macro outlines
 met4 straps over macro rails  1.74    one over each of the macros' own met4 rails, over the
                                       whole core height and across the macro on the rail
 ============================  ======  =======================================================
 
-Widths and positions are in um. Each macro brings two VDD and two VSS rails on
+Widths and positions are in um. The straps' offset is the first from 13.57 um
+on at which every strap keeps 2 um from every macro rail (13.57 um at the
+released outline, 24.60 um here): a strap within 1 um of a macro rail left
+met4 shorts at the macro corners (run d10). Each macro brings two VDD and two VSS rails on
 met4 along its west and east edges. A strap lies over each of them (twelve x
 positions, since the north and south macros of a column share them) and is
 carried across the macro on the rail itself, so that the macro joins the grid
@@ -780,10 +783,9 @@ The chip's straps are assumed to run east to west every 180 um, here at
 y = 90 + 180k um (k = 0 to 7), and each macro draws 4 mW. The block is one
 level, so the 3% is not shared further inside it.
 
-Sign-off's ir check of the routed design d9 (run so8) measured 0.20% on
-VDD (3.57 mV) and 0.21% on VSS (3.8 mV) from the 174 feed points of each net
-(d6, with the tree builder's ``clk_core`` tree: 0.14% and 0.15%, run so-d6b).
-The earlier layout d4 measured 0.093% with 134.3 mW for the workload at the
+Sign-off's ir check of the routed design d22 (run so12) measured 0.284% (5.1 mV) from
+the feed points of each net (d9 at the released outline: 0.20% on VDD and
+0.21% on VSS, so8). The earlier layout d4 measured 0.093% with 134.3 mW for the workload at the
 typical corner (so2). The figures below are the estimate made before routing.
 Its current comes from the cells and registers of run s3, split by clock as the
 chains of run p4 are, and from the typical Liberty at 1.80 V.
@@ -847,15 +849,17 @@ The ``clk_core`` targets include the twelve clock pins of the macros. The
 ``clk_pt`` insertion is set to match the telemetry block's, and its tree must
 reach both pass-through stages, 2 mm apart at the west and east edges, from one
 trunk. Below the core clock gate, ``clk_core`` has a tree of its own: the
-clock gates stay beside their registers, with a copy of a gate for each
-further group of its registers, under levels of inverters that the trunk at
-the core clock gate drives, and delay cells in front of the early leaves even
-out the arrivals, before timing repair and once more on the routed design
-(``runs/clock-trees.rst``). On the routed design d9 at ss, with the parasitics
-of its sign-off run so7, ``clk_core`` reaches its registers and macro pins from
-2.691 to 3.182 ns after the pin (skew 0.491 ns), within both of its targets.
-``clk_pt`` reaches its stages from 2.357 to 2.483 ns, and the other clocks have
-skews of 0.211 to 0.522 ns, within their targets (``make clock-tree-check``).
+clock gates stay beside their registers, with a copy of a gate for each group
+of its registers beyond 150 um, under levels of inverters that the trunk at
+the core clock gate drives. The first level groups leaf buffers, gates and
+the nodes of each macro's channel apart, and delay cells in front of the
+earliest whole branches even out the arrivals, before timing repair and once
+more, at the gates and leaf buffers, on the routed design (run record "Clock
+trees", section "A tree balanced by its structure"). On the routed design d22
+at ss, with the parasitics of its sign-off run so12, ``clk_core`` reaches its
+registers and macro pins from 2.884 to 3.399 ns after the pin (skew 0.515 ns), within
+both of its targets. ``clk_pt`` reaches its stages from 2.414 to 2.515 ns, and the other
+clocks have skews of 0.401, 0.064, 0.446 ns, within their targets (``make clock-tree-check``).
 
 Core clock gate
 ~~~~~~~~~~~~~~~

@@ -146,6 +146,49 @@ so7    make signoff on d9, figures         sign-off        +0.571    met        
        recorded (commit e498ae4)                                                                                                            drc: 0
 so8    make signoff on d9 (commit          sign-off        +0.571    met              0         +0.101      n/a              785,925        0, sign-off
        0c82235), record compared                                                                                                            drc: 0
+f7     outline 2120 x 1380 um derived      global route    -0.081    hclk +0.449      n/a       +0.098      3,906 tracks     n/a            n/a
+       from s4, gaps 60 and 80 um
+f8     f7, core 1361 um tall (500 rows)    global route    +0.518    hclk +0.338      n/a       +0.101      3,142 tracks     n/a            n/a
+f9     f8, first gap 70 um                 global route    +0.387    hclk +0.281      n/a       +0.101      2,482 tracks     n/a            n/a
+f10    f9, west margin 124 um              global route,   n/a       n/a              n/a       n/a         4,991 tracks     n/a            n/a
+                                           failed
+f11    f9, second gap 90 um (beams         global route    +0.692    hclk +0.385      n/a       n/a         3,857 tracks     n/a            n/a
+       overlap)
+f12    f9, north channel 30.6 um           global route    +1.057    hclk +0.210      0         +0.094      3,494 tracks     n/a            n/a
+       (adopted)
+k1 to  trials of the core clock tree on    global route    n/a       n/a              n/a       n/a         2,594 to 2,933   n/a            n/a
+k22    f9's and d11's placement (``make                                                                     tracks
+       tree-trial``)
+d10    f9 routed, tree balanced by its     ECO             +0.562    met              0         +0.080      2,723 tracks     789,238        8 (router)
+       structure                                           (so-d10)
+d11    d10, met4 straps clear of the       ECO             +0.589    met              0         +0.067      2,583 tracks     789,475        0 (router)
+       macro rails
+d12    d11, channels grouped apart         ECO             +0.667    met              0         +0.086      2,638 tracks     788,386        0 (router)
+d13    d12 with power recovery (dropped)   ECO             +0.061    met              0         +0.084      2,752 tracks     785,968        0 (router)
+d14    d12, lean delay cells, windows 0.4  ECO             +0.625    met              0         +0.092      2,839 tracks     792,091        0 (router)
+       and 0.45 ns
+d15    d14, gate copies beyond 150 um      ECO             +0.456    met              0         +0.076      2,615 tracks     784,940        0 (router)
+d16    d15, copies beyond 250 um           ECO             +0.501    met              0         +0.085      2,965 tracks     781,825        0 (router)
+d17    d15, no gate copies                 ECO             +0.820    met              0         +0.087      2,589 tracks     787,363        0 (router)
+d18    d15, leaves of 24 within 200 um     ECO             +0.569    met              0         +0.086      2,781 tracks     786,871        0 (router)
+d19    f12 routed with d15's tree, ECO     ECO             +0.499    met              0         +0.091      3,494 tracks     n/a            0 (router)
+       window 0.3 ns
+so9    make signoff on d19, figures        sign-off        +0.498    met              0         +0.072      n/a              761,417        0, sign-off drc:
+       recorded; clock-tree check missed                                                                                                    0
+       (skew 0.602 ns)
+d20    d19, ECO balancing at the gates     ECO             +0.499    met              0         +0.091      3,494 tracks     785,965        0 (router)
+       and leaves                                          (so-d19)
+so10   make signoff on d20, figures        sign-off        +0.492    met              0         +0.101      n/a              762,376        0, sign-off drc:
+       recorded; failed electrical (2                                                                                                       0
+       SRAM pins' slew)
+d21    d20, design-rule repair after the   ECO             +0.499    met              0         +0.091      3,494 tracks     n/a            0 (router)
+       ECO's hold repair                                   (so-d19)
+so11   make signoff on d21, stopped after  sign-off        n/a       n/a              n/a       n/a         n/a              n/a            n/a
+       electrical failed again
+d22    d21, hold buffers before macro      ECO             +0.499    met              0         +0.091      3,494 tracks     n/a            0 (router)
+       pins made buf_2                                     (so-d19)
+so12   make signoff on d22, figures        sign-off        +0.493    met              0         +0.101      n/a              762,444        0, sign-off drc:
+       recorded                                                                                                                             0
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 
 Checks seen to fail
@@ -220,3 +263,12 @@ The runs that decided something:
 * ``outline.rst``: f1 to f6, d5 and d6, the floorplan at the outline of 2142 x
   1434 um, the FIFO storage placed with its readers, the routed design and the
   ECO stage.
+* ``outline-2120x1381.rst``: the outline derived from s4, f7 to f12, d10 and
+  d11.
+* ``clock-trees.rst``, section "A tree balanced by its structure": k1 to k22
+  and d12 to d22, the core clock tree's power, and so9 to so12.
+* ``hold-repair.rst``: the hold buffers of the ECO stage, its timing against
+  sign-off's, its margin.
+* ``constraints.rst``: the endpoints that the crossing bounds cover, and
+  the excepted-endpoint figure.
+* ``signoff-so12.txt``: excerpts of so12.

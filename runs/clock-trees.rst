@@ -403,3 +403,169 @@ static crossings from the coefficient and shadow storage and from the receive
 storage bound every ``clk_core`` endpoint that those registers reach, which
 would take in the enable pins of gate copies whose gate's enable they feed;
 that reading was not checked endpoint by endpoint.
+
+A tree balanced by its structure
+--------------------------------
+
+The balanced tree of d9 met both ``clk_core`` targets but cost power and area:
+119.7 mW on the workload against 105.9 mW with the builder's tree (so7 against
+so4), the clock's share 33.8 mW. Sign-off's power report of so7, summed by the
+cells' names, shows where the clock's share went:
+
+=========================================  ======  ============
+cells                                      count   power (mW)
+=========================================  ======  ============
+inverters of the levels (``clkinv_16``)    299     11.3
+delay cells of the tree step               1,192   6.2
+leaf buffers (``clkbuf_8``)                366     5.9
+clock gates (synthesis)                    1,219   3.4
+trees of the other clocks                  1,095   3.0
+gate copies                                790     2.7
+delay cells of the ECO stage               371     1.4
+=========================================  ======  ============
+
+Three things cost most. The balancing step put a delay cell in front of
+nearly every leaf buffer and gate (1,563 in all), because each level of the
+tree mixed leaf buffers with gates, whose own delay is longer. Every level
+cell was a ``clkinv_16``, whose input alone loads the level above with 38 fF.
+And a gate was copied for each group of its registers beyond 80 um.
+
+The changes, each judged with ``make tree-trial`` on the placement of f9 or
+d11 (placement parasitics at ss, the clock-pin slew at tt, and
+``scripts/tree_power.tcl``, which sums the power of the clock cells at tt
+with the clock's activity on every clock net and leaves out the registers and
+the nets behind the gates; it reads the cells below the root gate at about
+0.7 of what sign-off reads on the workload, so it compares trees and is no
+sign-off figure):
+
+* the balancing step (``flow/core_balance.tcl``) works on the tree: every
+  clock cell above a register is a node, and on each register's way from the
+  top the first node whose registers are all early by more than the window
+  gets the delay, so one cell serves a whole early branch. A cell in front of
+  a node that drives further clock cells slows that branch by more than its
+  own delay, so those nodes take cells with a stronger output, 0.7 of their
+  room in a round and 0.15 ns clear of the latest register (k14 without that
+  guard overshot by 0.15 ns);
+* the first level groups leaf buffers and gates apart, and the nodes of each
+  macro's channel apart from the band's (``CORE_LEAVES_APART``), so that an
+  early kind is early as a branch and no first-level cell drives round a
+  macro. d10 had a first-level ``clkinv_8`` in the band drive a gate in
+  ``sw1``'s channel 470 um away; the route ran round the macro and its
+  registers came 0.4 ns after the rest (3.675 ns with the pre-ECO parasitics);
+* the two lowest levels are ``clkinv_8`` (``CORE_LEVEL_CELLS``), the leaf
+  buffers ``clkbuf_4``, made ``clkbuf_8`` or larger before the balancing where
+  their registers see over 0.22 ns of slew at ss (``CORE_LEAF_SLEW``), and a
+  gate is copied only beyond 100 um (``CORE_SPLIT_REACH``);
+* the delay cells are the ones that spend least energy for their delay:
+  ``clkdlybuf4s50_1``, ``clkdlybuf4s25_1`` and chains of ``clkbuf_1``, where
+  ``dlymetal6s2s_1`` (about 0.29 pJ a cycle for each ns, against 0.09 for
+  ``clkbuf_1``, from the typical Liberty) had stood; ``clkbuf_4`` in front of
+  the levels where ``clkbuf_16`` had stood;
+* the window is 0.4 ns in the tree step and 0.45 ns in the ECO stage, where
+  the routed tree's skew before the ECO was 0.51 ns (d12): a wider window
+  leaves fewer early branches to delay, and the target is 0.6 ns.
+
+=====  ===============================================  ======  =====  ===============  ======  =======  ======
+run    tree                                             copies  delay  latest, skew     over    power    tracks
+                                                                cells  (ns)             150 ps  (mW)     over
+=====  ===============================================  ======  =====  ===============  ======  =======  ======
+k1     d9's tree, balanced by the tree, levels of       704     139    3.390, 0.434     26      20.5     2,792
+       leaves and gates apart
+k2     k1, leaves ``clkbuf_4``, copies beyond 150 um    178     151    3.208, 0.433     666     16.9     2,677
+k3     k1, leaves ``clkbuf_4``, no inverters of their   704     255    3.466, 0.425     259     19.2     2,760
+       own above level 3
+k4     k2, levels of ``clkbuf_8``                       178     146    4.852, 0.499     604     14.6     2,787
+k5     k2, levels of ``clkbuf_16``                      178     40     3.956, 0.512     675     16.4     2,648
+k6     k4, copies beyond 120 um                         275     108    4.766, 0.534     327     15.5     2,669
+k7     k2, first level ``clkinv_8``                     178     192    3.229, 0.453     677     16.0     2,933
+k8     k2, first level ``clkinv_4``                     178     226    3.420, 0.480     692     15.9     2,745
+k9     k2, two lowest levels ``clkinv_8``               178     132    3.342, 0.465     643     15.6     2,700
+k10    k9, gates ``sdlclkp_2``                          178     302    3.301, 0.456     7,543   15.9     2,870
+k11    k9, leaves ``clkbuf_2``                          178     125    3.570, 0.629     3,293   14.7     2,704
+k12    k10 and k11 together                             178     162    3.391, 0.472     10,217  15.2     2,783
+k13    k9, leaves sized by their slew                   178     187    3.250, 0.415     494     15.8     2,852
+k14    k13, copies beyond 100 um                        413     113    3.462, 0.652     21      16.6     2,717
+k16    k14 on d11's placement, levels ``clkinv_16``     410     255    3.268, 0.447     49      18.6     2,594
+k17    k16, channels grouped apart                      410     276    3.267, 0.469     69      18.5     2,814
+k18    k17 with the two lowest levels ``clkinv_8`` and  173     734    3.348, 0.397     19      18.5     2,710
+       ``clkinv_16``, copies beyond 150 um, slow gates
+       through a ``clkbuf_8``
+k19    k18, copies beyond 250 um                        93      538    3.378, 0.438     0       17.3     2,833
+k20    k17 with the lowest level ``clkinv_8``           410     204    3.243, 0.490     49      17.5     2,802
+k21    k20, first level of 24 nodes                     410     371    3.213, 0.406     68      17.9     2,919
+k22    k17 with the two lowest levels ``clkinv_8``      410     369    3.303, 0.441     26      17.3     2,638
+=====  ===============================================  ======  =====  ===============  ======  =======  ======
+
+Latest and skew are of the registers and macro pins at ss. "Over 150 ps" counts
+the register and macro clock pins over sign-off's clock-pin slew limit at tt,
+which the ECO stage mends where routing leaves them (it strengthens their
+drivers). k15 repeated k14 with a power recovery after the repair, which was
+routed as d13. Levels of
+buffers (k4, k5) are slow: a buffer is two stages. Smaller gates and leaves
+(k10, k11) break the slew at thousands of pins. A buffer behind each slow gate
+(k18, k19) makes those branches late, and the balancing then delays all the
+others. k14's settings with the channel grouping and the stronger delay cells
+are the flow's defaults.
+
+Routed with the tree balanced by its structure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each d run is ``make route`` at four threads (d19 and d20 at eight) on the
+outline of 2120 x 1381 um (run record "The outline at 2120 x 1381 um"), and
+its power is sign-off's power check of the routed design after the ECO stage
+(``--only power``), 142,968 ns of the workload at tt.
+
+=====  ================================================  =======  ======  =======  ==========
+run    tree                                              copies   delay   power    clock
+                                                                  cells   (mW)     power (mW)
+=====  ================================================  =======  ======  =======  ==========
+d10    k14                                               413      271     110.1    23.7
+d11    k14 on d11's grid                                 410      412     111.0    24.7
+d12    k22: channels grouped apart                       410      633     111.7    25.4
+d13    d12, with a power recovery after the repair       410      648     111.6    25.5
+d14    d12 with the lean delay cells, windows 0.4 and    410      145     108.7    22.2
+       0.45 ns
+d15    d14, copies beyond 150 um                         173      160     107.5    20.7
+d16    d14, copies beyond 250 um                         93       269     107.5    20.9
+d17    d14, no copies                                    0        255     107.1    20.5
+d18    d15, leaves of 24 within 200 um                   173      325     107.5    20.9
+d19    d15 on f12's floorplan, ECO window 0.3 ns         176      459     not run  not run
+d20    d19, the ECO balancing at the gates and leaves    176      938     108.9    22.5
+d21    d20, design rules repaired after the ECO's hold   176      938     not run  not run
+       repair
+d22    d21, hold buffers at macro pins made ``buf_2``    176      938     108.9    22.5
+=====  ================================================  =======  ======  =======  ==========
+
+The delay cells are the tree step's and the ECO stage's together. The power
+recovery (d13) sized 3,187 cells, saved 0.2 mW of logic and cost 0.4 ns of
+setup slack before the ECO, and was dropped. Without copies (d17), 174
+register clock pins stayed over sign-off's clock-pin slew of 150 ps at tt
+(440 ps at worst), so d15's copies beyond 150 um stand. d15's ECO window of
+0.45 ns left a skew of 0.640 ns; d19, d15's tree on the adopted floorplan with
+a window of 0.3 ns, still ended at 0.602 ns (so9), because its ECO delayed a
+first-level node in part and the one timing of the ECO gave no second round
+to the gates below it (earliest ``tx_fifo.fifo[1].storage[3][22]`` at 2.804 ns
+under ``clockgate$_483``, latest ``tx_fifo.fifo[2].storage[2][22]`` at 3.405 ns
+behind an ECO buffer of ``clockgate$_558``). The ECO stage now delays only
+gates and leaf buffers (d20: skew 0.515 ns in so10, with 748 delay cells in
+the ECO where d19 had 269).
+
+=============================================  ===============  ===============
+figure                                         d9, so7          d22, so12
+=============================================  ===============  ===============
+clk_core earliest, latest, skew at ss with     2.691, 3.182,    2.884, 3.399, 0.515
+the sign-off run's parasitics (ns)             0.491
+clock-pin slew at tt, worst (ps)               140.4            139.61
+own tree cells (levels, leaves, trunk)         665              636
+delay cells (tree step, ECO stage)             1,192, 371       190, 748
+gate copies                                    790              176
+clock power, workload at tt (mW)               33.8             22.5
+power, workload at tt (mW)                     119.7            108.9
+cell area (um², sign-off)                      785,925          762,444
+=============================================  ===============  ===============
+
+The power stays above the 105.9 mW of the builder's tree (so4), whose tree
+misses the core clock's insertion by 1.4 ns and its skew by 1 ns. What is left
+over it lies in what balancing takes: the gate copies, the delay cells, and
+the first level grouped by kind and by channel, which adds nodes. The miss
+stands in ``signoff/pending``.

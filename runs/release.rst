@@ -1,5 +1,44 @@
-Release run
-===========
+Releases
+========
+
+Each release is the commit named below, whose checkout rebuilds it with ``make
+route``, ``make views`` and ``make signoff``. Tags are local to a working
+repository and are not part of it, so releases are named here by their
+commits.
+
+=======  ========  ====================================================  ====================
+release  commit    design                                                sign-off
+=======  ========  ====================================================  ====================
+1.0      72fcea4   outline 2142 x 1434 um, the tree builder's            so4, release run
+                   ``clk_core`` tree (d6)
+1.1      3ce18d2   outline 2142 x 1434 um, balanced own ``clk_core``     so7, so8, release
+                   tree (d9)                                             run
+=======  ========  ====================================================  ====================
+
+Release 1.0
+-----------
+
+RTL freeze is declared at commit cd5b788, the last commit that changed
+``rtl/``. The changes after the earlier freeze (d3fa0df) have their reason in
+the congestion of the earlier floorplan and the outline miss: the coefficient
+and table storage lies beside its readers, the datapath is clock-gated, and
+no array has two unpacked dimensions (run record "Clock gating of the
+datapath", findings C1 to C9 and G1 of the design review). The floorplan
+fixed the die at 2142 x 1434 um (3,071,628 um²), with a core of 2122 x 1414
+um (run record "The outline at 2142 x 1434 um").
+
+The block was routed as d5, and the ECO stage sized the clock drivers that
+broke the slew limit (d6). ``make route`` and ``make signoff`` rebuilt d5 and
+d6 byte for byte from the committed files, and the whole sign-off run so4
+gave SIGNOFF PASS with 30 checks passed (frozen, levels, faults and record
+not applicable; the record was written by that run). The scan shift, the
+four-state run, the placed-design check and the equivalence of the final
+netlist with the RTL passed; the clock-tree check missed both ``clk_core``
+targets (4.890 ns insertion, 1.578 ns skew), so ``make signoff`` exited 1. On
+a new machine, ``make route``, ``make views`` and ``make signoff`` on commit
+d9ac85b rebuilt d5, d6 and the committed views byte for byte, and the whole
+sign-off run so5 gave SIGNOFF PASS with 31 checks passed (the lock compared)
+and every figure of so4 again.
 
 After ``make signoff`` on the routed design d6 (run so4, SIGNOFF PASS, with
 the project's clock-tree check missing the core clock's skew and insertion
@@ -24,15 +63,28 @@ on commit 8bca092, with the same build. Its verdict:
 At a release the extra bench does not count, so coverage and mutants were
 judged on the design's own bench alone, and both passed. The record matched
 runs/signoff.csv within its 2%. ``signoff/pending`` has no rows. The release
-is tagged ``v1.0``.
+was tagged ``v1.0`` in the working repository.
 
 Not judged by sign-off, and open at the release: the core clock's tree
 targets of the project's own check (insertion 4.890 ns against 3.5, skew
 1.578 ns against 0.6), global routing over the adjusted capacity before
 detailed routing, metal fill and density.
 
-Release of the balanced clk_core tree
--------------------------------------
+Release 1.1
+-----------
+
+Since commit e498ae4, ``clk_core`` below its root gate has a tree of the
+project's own, balanced by delay cells before timing repair and once more in
+the ECO stage on sign-off's parasitics of the routed design; the ECO stage
+also strengthens the clock drivers whose register clock pins come near the
+clock-pin slew limit at tt, and repairs hold (d8 routed, d9 after the ECO
+stage; run record "Clock trees"). ``make signoff`` on d9 gave SIGNOFF PASS
+with 30 checks passed in so7 (the record written by that run), and every own
+check passed: the clock-tree check met both ``clk_core`` targets (skew 0.491
+ns, insertion 3.182 ns). so8 repeated so7 with the record compared (SIGNOFF
+PASS, 31 checks passed, every own check passed again). Its figures: setup
++0.571 ns, hold +0.101 ns, IR drop 0.211%, 119.7 mW on the workload, 785,925
+um² of cells.
 
 After ``make signoff`` on the routed design d9 (run so8, SIGNOFF PASS, every
 own check passed, the clock-tree check among them), sign-off was run with its
@@ -59,8 +111,23 @@ and 16 (the root gate's enable register without its reset) survive, 28 of 30
 caught against the bar of 26; the README gives both reasons. The record matched
 runs/signoff.csv (written by so7). ``signoff/pending`` holds one row, of the
 project's own (``project:global-route:overflow``), which sign-off does not
-judge. The release is tagged ``v1.1``.
+judge. The release was tagged ``v1.1`` in the working repository.
 
 Not judged by sign-off, and open at this release: global routing over the
 adjusted capacity before detailed routing (1,316 tracks, d8), metal fill and
 density.
+
+Release 1.2
+-----------
+
+The outline is derived from the frozen netlist s4 at 45% starting utilization,
+a die of 2120 x 1381 um (run record "The outline at 2120 x 1381 um"), the core
+clock tree is balanced by its structure (run record "Clock trees", section
+"A tree balanced by its structure"), and the ECO stage repairs hold with a
+margin of 0.03 ns (run record "Hold repair"). ``make route`` built d22, and
+``make signoff SIGNOFF_FLAGS=--record`` on it gave SIGNOFF PASS with 30 checks passed (so12, the
+record written by that run), with every own check passed. Its figures: setup
++0.493 ns, hold +0.101 ns, IR drop 0.284% (5.1 mV), 108.9 mW on the workload,
+762,444 um² of cells.
+
+The release run of sign-off (``--release``) was not run on this design.TEXT

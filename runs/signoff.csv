@@ -8,16 +8,16 @@ murnau_csw,bench_rx_fifo_high,1
 murnau_csw,bench_sustained_msps,20
 murnau_csw,bench_tx_fifo_high,12
 murnau_csw,bench_tx_fifo_low,4
-murnau_csw,cell_area_um2,785925
-murnau_csw,core_area_um2,2.99491e+06
-murnau_csw,die_area_um2,3.07163e+06
+murnau_csw,cell_area_um2,762444
+murnau_csw,core_area_um2,2.85524e+06
+murnau_csw,die_area_um2,2.92772e+06
 murnau_csw,excepted_endpoints,7338
 murnau_csw,exceptions,16
-murnau_csw,hold_slack_ns,0.100673
+murnau_csw,hold_slack_ns,0.100637
 murnau_csw,max_delays_ns,10
 murnau_csw,period_ns,11.111
-murnau_csw,power_mw,119.652
-murnau_csw,setup_slack_ns,0.571273
+murnau_csw,power_mw,108.901
+murnau_csw,setup_slack_ns,0.493282
 murnau_csw,synth_cells,43477
-murnau_csw,timed_endpoints,68816
-murnau_csw,wire_length_um,3.76203e+06
+murnau_csw,timed_endpoints,67588
+murnau_csw,wire_length_um,3.69551e+06
