@@ -13,6 +13,8 @@ release  commit    design                                                sign-of
                    ``clk_core`` tree (d6)
 1.1      3ce18d2   outline 2142 x 1434 um, balanced own ``clk_core``     so7, so8, release
                    tree (d9)                                             run
+1.2      eecde53   outline 2120 x 1381 um, core clock tree balanced by   so12, release run
+                   its structure (d22)
 =======  ========  ====================================================  ====================
 
 Release 1.0
