@@ -22,6 +22,7 @@ STREAM_FRAMES = 12
 FULL_FRAMES = 6
 SEED = 20240531
 FULL_SEED = 3
+HIGH_SEED = 11
 
 # synthesis frames at which the swap run's requests take effect
 SWAP_SCHEDULE = (3, 6, 8)
@@ -113,6 +114,33 @@ def permuted_table(rng, disabled, repeated):
     return table
 
 
+def inverted_coefficients(coefs):
+    # every bit of every coefficient takes the other value than in coefs, so that
+    # the high bits are set wherever coefs holds a positive tap
+    return [-h - 1 for h in coefs]
+
+
+def complemented_table(table, disabled):
+    # each source field takes the other value of every bit than in table (source
+    # beam 3 and subchannel 31 where table has 0 and 0); entries disabled in table
+    # are enabled here and the given ones are disabled
+    result = []
+    for entry, word in enumerate(table):
+        enable, beam, sub = murnau.decode_entry(word)
+        result.append(murnau.table_entry(0 if entry in disabled else 1, 3 - beam, 31 - sub))
+    return result
+
+
+def high_table(permuted):
+    # four entries of each output beam, each enabled in the permuted table, are disabled
+    rng = random.Random(HIGH_SEED)
+    disabled = set()
+    for beam in range(4):
+        enabled = [32 * beam + sub for sub in range(32) if murnau.decode_entry(permuted[32 * beam + sub])[0]]
+        disabled.update(rng.sample(enabled, 4))
+    return complemented_table(permuted, disabled)
+
+
 def second_coefficients(rng, coefs):
     return [sat((7 * h) // 8 + rng.randint(-48, 48), 16) for h in coefs]
 
@@ -149,6 +177,8 @@ def generate(folder):
     tones = tone_stream(rng, STREAM_FRAMES, 1100, 4, 30)
     full = full_scale_stream(FULL_FRAMES)
     full_table = full_scale_table()
+    coef_inverted = inverted_coefficients(coef_a)
+    table_high = high_table(permuted)
 
     swap_tables = {0: identity}
     for frame, table in zip(SWAP_SCHEDULE, (permuted, identity, permuted)):
@@ -164,12 +194,16 @@ def generate(folder):
         ("table_permuted.hex", permuted, 2),
         ("table_crossed.hex", crossed, 2),
         ("table_full.hex", full_table, 2),
+        ("coef_inverted.hex", coef_inverted, 4),
+        ("table_high.hex", table_high, 2),
         ("expect_work.hex", expected(tones, STREAM_FRAMES, coef_a, {0: permuted}), 6),
         ("expect_swap.hex", expected(tones, STREAM_FRAMES, coef_a, swap_tables), 6),
         ("expect_stop.hex", expected(tones, STREAM_FRAMES, coef_b, {0: crossed}), 6),
         ("expect_full.hex", expected(full, FULL_FRAMES, coef_hot, {0: full_table}), 6),
+        ("expect_high.hex", expected(tones, STREAM_FRAMES, coef_inverted, {0: table_high}), 6),
     ]
-    clipped = sum(1 for word in cases[-1][1] for value in murnau.unpack_sample(word) if value in (-2048, 2047))
+    full_words = next(words for name, words, _ in cases if name == "expect_full.hex")
+    clipped = sum(1 for word in full_words for value in murnau.unpack_sample(word) if value in (-2048, 2047))
     if clipped < 100:
         raise SystemExit(f"the full-scale case clips only {clipped} output values")
     os.makedirs(folder, exist_ok=True)

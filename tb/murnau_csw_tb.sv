@@ -42,15 +42,18 @@ module murnau_csw_tb;
   localparam int SET_SWAP = 1;
   localparam int SET_STOP = 2;
   localparam int SET_FULL = 3;
+  localparam int SET_HIGH = 4;
   localparam int STREAM_TONES = 0;
   localparam int STREAM_FULL = 1;
   localparam int COEF_A = 0;
   localparam int COEF_B = 1;
   localparam int COEF_HOT = 2;
+  localparam int COEF_INVERTED = 3;
   localparam int TABLE_IDENTITY = 0;
   localparam int TABLE_PERMUTED = 1;
   localparam int TABLE_CROSSED = 2;
   localparam int TABLE_FULL = 3;
+  localparam int TABLE_HIGH = 4;
 
   logic        clk_core = 0;
   logic        clk_rx = 0;
@@ -152,13 +155,16 @@ module murnau_csw_tb;
   logic [23:0] expect_swap [STREAM_WORDS];
   logic [23:0] expect_stop [STREAM_WORDS];
   logic [23:0] expect_full [FULL_WORDS];
+  logic [23:0] expect_high [STREAM_WORDS];
   logic [15:0] coef_a [128];
   logic [15:0] coef_b [128];
   logic [15:0] coef_hot [128];
+  logic [15:0] coef_inverted [128];
   logic [7:0]  table_identity [128];
   logic [7:0]  table_permuted [128];
   logic [7:0]  table_crossed [128];
   logic [7:0]  table_full [128];
+  logic [7:0]  table_high [128];
 
   initial begin
     $readmemh("tests/cases/stream_tones.hex", stream_tones);
@@ -167,13 +173,16 @@ module murnau_csw_tb;
     $readmemh("tests/cases/expect_swap.hex", expect_swap);
     $readmemh("tests/cases/expect_stop.hex", expect_stop);
     $readmemh("tests/cases/expect_full.hex", expect_full);
+    $readmemh("tests/cases/expect_high.hex", expect_high);
     $readmemh("tests/cases/coef_a.hex", coef_a);
     $readmemh("tests/cases/coef_b.hex", coef_b);
     $readmemh("tests/cases/coef_hot.hex", coef_hot);
+    $readmemh("tests/cases/coef_inverted.hex", coef_inverted);
     $readmemh("tests/cases/table_identity.hex", table_identity);
     $readmemh("tests/cases/table_permuted.hex", table_permuted);
     $readmemh("tests/cases/table_crossed.hex", table_crossed);
     $readmemh("tests/cases/table_full.hex", table_full);
+    $readmemh("tests/cases/table_high.hex", table_high);
   end
 
   function automatic logic [23:0] expected_word(int set, int index);
@@ -181,6 +190,7 @@ module murnau_csw_tb;
       SET_WORK: return expect_work[index];
       SET_SWAP: return expect_swap[index];
       SET_STOP: return expect_stop[index];
+      SET_HIGH: return expect_high[index];
       default: return expect_full[index];
     endcase
   endfunction
@@ -197,6 +207,7 @@ module murnau_csw_tb;
     case (coefs)
       COEF_B: return coef_b[n];
       COEF_HOT: return coef_hot[n];
+      COEF_INVERTED: return coef_inverted[n];
       default: return coef_a[n];
     endcase
   endfunction
@@ -206,6 +217,7 @@ module murnau_csw_tb;
       TABLE_IDENTITY: return table_identity[entry];
       TABLE_PERMUTED: return table_permuted[entry];
       TABLE_CROSSED: return table_crossed[entry];
+      TABLE_HIGH: return table_high[entry];
       default: return table_full[entry];
     endcase
   endfunction
@@ -629,6 +641,29 @@ module murnau_csw_tb;
     pt_in_data <= 72'({random32(), random32(), random32()});
   end
 
+  // digest of every output port, taken between the edges of the clock that drives it, so that two
+  // designs can be compared port by port over a whole run
+  logic [63:0] port_digest = 64'hcbf2_9ce4_8422_2325;
+  longint      port_samples = 0;
+
+  function automatic void fold_ports(logic [127:0] value);
+    for (int part = 0; part < 4; part++) begin
+      port_digest = (port_digest ^ 64'(value[32 * part +: 32])) * 64'h0000_0100_0000_01b3;
+      if ($isunknown(value[32 * part +: 32]))
+        port_digest = port_digest ^ 64'h5555_5555_5555_5555;
+    end
+    port_samples++;
+  endfunction
+
+  always @(negedge clk_tx)
+    fold_ports({100'h1, tx_data, tx_beam, tx_valid, tx_frame});
+
+  always @(negedge clk_pt)
+    fold_ports({55'h2, pt_out_valid, pt_out_data});
+
+  always @(negedge hclk)
+    fold_ports({84'h3, ahb_rdata, ahb_readyout, ahb_resp, scan_out});
+
   // AHB-Lite master and interconnect
   typedef struct {
     int          id;
@@ -946,6 +981,49 @@ module murnau_csw_tb;
       bus_collect(first + entry, data, error, aborted);
       if (!aborted && data != {24'h0, table_word(table_set, entry)})
         fail($sformatf("%s: TABLE[%0d] reads %08h, expected %02h", what, entry, data, table_word(table_set, entry)));
+    end
+  endtask
+
+  // Every coefficient and table entry is written with a pattern of its own and then with its
+  // complement, and read back each time, so that every storage bit holds both values and a word
+  // answering for another shows.
+  task automatic check_storage_patterns();
+    int first;
+    int id;
+    logic [31:0] data;
+    logic [15:0] coef_pattern;
+    logic [7:0] table_pattern;
+    bit error;
+    bit aborted;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      first = next_id;
+      for (int n = 0; n < 128; n++) begin
+        coef_pattern = 16'(n * 16'h0203) ^ 16'h5a3c ^ {16{pass[0]}};
+        table_pattern = 8'(n * 3) ^ 8'ha5 ^ {8{pass[0]}};
+        bus_submit(1, COEF + 12'(4 * n), {16'hffff, coef_pattern}, id);
+        bus_submit(1, TABLE + 12'(4 * n), {24'hff_ffff, table_pattern}, id);
+      end
+      for (int n = 0; n < 256; n++) begin
+        bus_collect(first + n, data, error, aborted);
+        if (!aborted && error)
+          fail($sformatf("pattern write %0d answered ERROR", n));
+      end
+      first = next_id;
+      for (int n = 0; n < 128; n++) begin
+        bus_submit(0, COEF + 12'(4 * n), 0, id);
+        bus_submit(0, TABLE + 12'(4 * n), 0, id);
+      end
+      for (int n = 0; n < 128; n++) begin
+        coef_pattern = 16'(n * 16'h0203) ^ 16'h5a3c ^ {16{pass[0]}};
+        table_pattern = 8'(n * 3) ^ 8'ha5 ^ {8{pass[0]}};
+        bus_collect(first + 2 * n, data, error, aborted);
+        if (!aborted && data != {16'h0, coef_pattern})
+          fail($sformatf("pattern %0d: COEF[%0d] reads %08h, expected %04h", pass, n, data, coef_pattern));
+        bus_collect(first + 2 * n + 1, data, error, aborted);
+        if (!aborted && data != {24'h0, table_pattern})
+          fail($sformatf("pattern %0d: TABLE[%0d] reads %08h, expected %02h", pass, n, data, table_pattern));
+      end
     end
   endtask
 
@@ -1502,6 +1580,22 @@ module murnau_csw_tb;
     load_table(TABLE_PERMUTED);
     wait_frames(3);
     expect_errors(0, 0, "stop");
+
+    // Inverted coefficients and a table whose source fields are the complement of the permuted
+    // table's, loaded in a second stop: every coefficient bit and every source bit of the entries
+    // enabled in both tables reaches the output at the value that the runs with COEF_A and
+    // TABLE_PERMUTED do not give it.
+    expect_restart(SET_HIGH);
+    stop_core();
+    load_coefficients(COEF_INVERTED);
+    load_table(TABLE_HIGH);
+    check_coefficients(COEF_INVERTED, "inverted");
+    check_table(TABLE_HIGH, "high");
+    bus_write(CTRL, 0);
+    wait_aligned();
+    wait_restart();
+    wait_frames(3);
+    expect_errors(0, 0, "stop with the high table");
   endtask
 
   task automatic run_ahb();
@@ -1551,6 +1645,7 @@ module murnau_csw_tb;
       bus_collect(second, data, error, aborted);
       bus_expect(address, 32'h0000_0022, "second of two writes to one word");
     end
+    check_storage_patterns();
     load_coefficients(COEF_A);
     load_table(TABLE_PERMUTED);
     check_coefficients(COEF_A, "loaded");
@@ -2214,6 +2309,81 @@ module murnau_csw_tb;
     expect_errors(0, 0, "swap_across_stop");
   endtask
 
+  // Core resets that meet a closed root gate: rst_core_n at its minimum length while the core is
+  // stopped, at phases spread over a core cycle, then the stop released, a soft reset or a new
+  // stop in the first hclk cycles after it ends; and a stop written in the first cycle after
+  // rst_core_n or hresetn ends with the core running. Each ends in a restart checked against the
+  // model.
+  task automatic run_stopped_reset();
+    logic [31:0] status;
+    logic [31:0] data;
+    realtime deadline;
+    realtime released;
+    int reads;
+
+    minimum_checked = 4 * FRAME;
+    start_up(STREAM_TONES, COEF_A, TABLE_PERMUTED, SET_WORK);
+    wait_frames(1);
+    for (int n = 0; n < 10; n++) begin
+      expect_restart(SET_WORK);
+      if (n % 5 < 3) begin
+        stop_core();
+        hclk_cycles(random_range(1, 30));
+      end else begin
+        wait_index(random_range(0, FRAME - 1));
+      end
+      #(real'(random_range(0, 11110)) / 1000.0);
+      if (n % 5 != 4)
+        pulse(0, 250.0);
+      case (n % 5)
+        0: begin
+          bus_write(CTRL, 0);
+        end
+        1: begin
+          bus_write(CTRL, 3);
+          bus_expect(STATUS, 32'h2, "STATUS with SOFT_RESET after rst_core_n", 32'h2);
+          hclk_cycles(random_range(1, 40));
+          bus_write(CTRL, 2);
+          hclk_cycles(random_range(1, 40));
+          bus_write(CTRL, 0);
+        end
+        2: begin
+          // the stop stays in force: STOP_ACK returns and CORE_RESET never falls
+          deadline = $realtime + 2000.0;
+          reads = 0;
+          do begin
+            read_status(status);
+            if (!status[CORE_RESET])
+              fail($sformatf("CORE_RESET falls under a stop after rst_core_n (STATUS %08h)", status));
+            reads++;
+          end while (!status[STOP_ACK] && $realtime < deadline);
+          if (!status[STOP_ACK])
+            fail("STOP_ACK does not return after rst_core_n under a stop");
+          note($sformatf("STOP_ACK returns %0d reads after rst_core_n", reads));
+          bus_write(CTRL, 0);
+        end
+        3: begin
+          bus_write(CTRL, 1);
+          wait_status(STOP_ACK, 1, 3000.0, "STOP_ACK after rst_core_n");
+          bus_write(CTRL, 0);
+        end
+        default: begin
+          first_cycle_access(1, CTRL, 1, 0, "stop", data);
+          wait_status(STOP_ACK, 1, 3000.0, "STOP_ACK after hresetn");
+          bus_write(CTRL, 0);
+        end
+      endcase
+      released = $realtime;
+      wait_core_release(released, $sformatf("stopped_reset %0d", n));
+      wait_status(STOP_ACK, 0, 3000.0, $sformatf("stopped_reset %0d: STOP_ACK release", n));
+      wait_aligned();
+      wait_restart();
+      wait_frames(1);
+    end
+    check_coefficients(COEF_A, "after the stopped resets");
+    expect_errors(0, 0, "stopped_reset");
+  endtask
+
   task automatic run_hreset();
     logic [31:0] data;
 
@@ -2833,6 +3003,7 @@ module murnau_csw_tb;
       "stop_slow_load": run_stop_slow_load();
       "swap_across_stop": run_swap_across_stop();
       "hreset": run_hreset();
+      "stopped_reset": run_stopped_reset();
       "tx_phases": run_tx_phases();
       "rx_resets": run_rx_resets();
       "flag_resets": run_flag_resets();
@@ -2851,6 +3022,7 @@ module murnau_csw_tb;
       fail($sformatf("only %0d output samples checked, at least %0d needed", tx_checked, minimum_checked));
     if (pt_checked < 100)
       fail($sformatf("only %0d pass-through words checked", pt_checked));
+    note($sformatf("port digest %016h over %0d samples", port_digest, port_samples));
     $display("SUMMARY %s: %0d output samples, %0d pass-through words, %0d AHB transfers (%0d refused, %0d waits), %0d errors",
              test_name, tx_checked, pt_checked, ahb_done, ahb_refused, ahb_waits, errors);
     if (errors == 0)

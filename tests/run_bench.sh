@@ -21,6 +21,8 @@ long_runs=(
   "+test=tx_phases"
   "+test=rx_resets"
   "+test=flag_resets"
+  "+test=stopped_reset +seed=1"
+  "+test=stopped_reset +seed=2"
 )
 
 # runs that fail on the current design, each with its cause as "PLUSARGS|cause"; they
@@ -60,6 +62,20 @@ case "${1:-signoff}" in
 esac
 
 mapfile -t rtl < <(design_list 'd["files"]')
+
+# BENCH_RTL_PATCH builds the bench on a copy of the RTL with that patch applied, for runs on a
+# design with a planted fault
+if [ -n "${BENCH_RTL_PATCH:-}" ]; then
+  copy="$build/rtl_copy"
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp --parents "${rtl[@]}" "$copy/"
+  if ! patch -s -p1 -d "$copy" < "$BENCH_RTL_PATCH"; then
+    echo "$BENCH_RTL_PATCH does not apply to the RTL"
+    exit 1
+  fi
+  rtl=("${rtl[@]/#/$copy/}")
+fi
 period=$(design_list 'str(d["clocks"][0]["period_ns"])')
 
 # kit cells that the RTL instantiates come from the kit's functional models
