@@ -41,7 +41,7 @@ include tools/tools.mk
 .PHONY: all synth synth-units floorplan place cts grt route eco signoff ci-flow early check-floorplan check-floorplan-selftest clean FORCE \
 	test-model test-units vectors-check signoff-function four-state four-state-selftest four-state-netlist \
 	scan-shift scan-shift-selftest ci clock-tree-check clock-tree-selftest scan-shift-final four-state-final
-.PHONY: views views-check views-selftest handoff-report tree-trial crossing-endpoints
+.PHONY: views views-check views-selftest handoff-report tree-trial crossing-endpoints survivor-check survivor-selftest
 all: place
 
 # a stamp holds the content hash of a stage's inputs and changes only with them
@@ -502,6 +502,14 @@ scan-shift: $(PLACED_NETLIST)
 
 scan-shift-selftest: $(PLACED_NETLIST)
 	SIM_RUN='$(SIM_RUN)' tests/scan/run.sh $(PLACED_NETLIST) --report $(STITCH_LOG) --build $(BUILD)/scan --selftest
+
+# the bench on the RTL and on a copy with the root gate's enable register lacking its reset, compared
+# at every output port run by run; the selftest plants a difference at scan_out[0] that no check reads
+survivor-check:
+	SURVIVOR_BUILD=$(abspath build/survivor) tests/survivor/run.sh
+
+survivor-selftest:
+	SURVIVOR_BUILD=$(abspath build/survivor) tests/survivor/run.sh --selftest
 
 # the README's test command
 ci: test-model vectors-check test-units signoff-function ci-flow equivalence early check-floorplan check-floorplan-selftest \
