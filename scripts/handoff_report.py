@@ -195,14 +195,22 @@ def main():
     out.append("")
     out.append(table(["part", "mW"], rows))
     out.append("")
+    # the run's folder as the project names it, not where the build folder lies on this machine
+    folders = sorted({os.path.realpath(args.signoff), os.path.abspath(args.signoff)}, key=len, reverse=True)
+
+    def local(text):
+        for folder in folders:
+            text = text.replace(folder, args.signoff)
+        return text
+
     for name in ("ir", "drc", "lvs"):
         check = check_items(report, name)
         out.append(f"{name.upper()} ({check['status']}):")
         out.append("")
         for item in check["items"]:
-            out.append(f"* {item['name']}: {item['text']}")
+            out.append(f"* {item['name']}: {local(item['text'])}")
         for note in check.get("notes", []):
-            out.append(f"* note: {note}")
+            out.append(f"* note: {local(note)}")
         out.append("")
 
     wrapped = []

@@ -30,6 +30,7 @@ EOF
 }
 
 netlist=""
+shown=""
 rtl_dir=$root
 seed=1
 build=$root/build/four_state
@@ -37,7 +38,7 @@ selftest=no
 while [ $# -gt 0 ]; do
     case "$1" in
         -h | --help) usage; exit 0 ;;
-        --netlist) netlist=$(realpath "$2"); shift 2 ;;
+        --netlist) netlist=$(realpath "$2"); shown=${2#"$root"/}; shift 2 ;;
         --rtl-dir) rtl_dir=$(realpath "$2"); shift 2 ;;
         --seed) seed=$2; shift 2 ;;
         --build) build=$2; shift 2 ;;
@@ -114,7 +115,7 @@ check() {
         grep -v -E '^(ok|FAIL)  |^resets asserted|^FOUR-STATE' "$log" | head -n 20
         verdict="FOUR-STATE FAIL: the outputs are known but the run ended with status $status, see $log"
     fi
-    echo "$verdict (${seconds} s, seed $seed, ${netlist:-RTL of $rtl_dir})" | tee "$folder/verdict"
+    echo "$verdict (${seconds} s, seed $seed, ${shown:-RTL of ${rtl_dir#"$root"/}})" | tee "$folder/verdict"
     [ "${verdict#FOUR-STATE PASS}" != "$verdict" ]
 }
 

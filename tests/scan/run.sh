@@ -30,6 +30,7 @@ EOF
 }
 
 netlist=""
+shown=""
 report=""
 seed=1
 build=$root/build/scan
@@ -42,7 +43,7 @@ while [ $# -gt 0 ]; do
         --build) build=$2; shift 2 ;;
         --selftest) selftest=yes; shift ;;
         -*) echo "unknown option $1"; usage; exit 2 ;;
-        *) netlist=$(realpath "$1"); shift ;;
+        *) netlist=$(realpath "$1"); shown=${1#"$root"/}; shift ;;
     esac
 done
 
@@ -152,11 +153,11 @@ if [ "$selftest" = no ]; then
                 echo "SCAN FAIL: the chains shift, but the run ended with status $status, see $build/sim/run.log"
                 exit 1
             fi
-            echo "$verdict (${seconds} s, seed $seed, $netlist)"
+            echo "$verdict (${seconds} s, seed $seed, $shown)"
             exit 0
             ;;
         *)
-            echo "$verdict (${seconds} s, seed $seed, $netlist)"
+            echo "$verdict (${seconds} s, seed $seed, $shown)"
             exit 1
             ;;
     esac
