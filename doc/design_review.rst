@@ -338,3 +338,58 @@ found by the unit tests while the change was made.
        and the core side has cleared its read side.
      - unit test ``rx_fifo_tb`` (seed 2, ``+config=1``, failed before the
        fix); assertion in ``rx_fifo`` that the copy equals ``write_valid``
+
+Mutants that survived the bench
+-------------------------------
+
+Two of the mutants that sign-off draws from the RTL survived the twelve runs of
+the top-level bench at release 1.2. Each case below was worked through from
+the RTL, and the bench was extended where a test at the ports could show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M5
+     - Bit 6 of shadow-table entry 34 (the high bit of its source beam)
+       stuck at 0 passed every run, because that bit is 0 in every table
+       the bench loads and no run read back an entry with it set. A stuck
+       storage bit would reach the output only with a beam plan that sets
+       it.
+     - minor
+     - The ``ahb`` run writes every coefficient and table entry with a
+       pattern of its own and then with its complement, and reads each
+       back. The ``stop`` run ends with a second stop that loads the
+       coefficients inverted bit by bit (high bits set wherever the
+       prototype's tap is positive) and a table whose source fields are the
+       complement of the permuted table's (source beam 3 and subchannel 31
+       where it has 0), with four entries of each output beam disabled, and
+       checks three output frames against the model.
+     - bench runs ``ahb`` and ``stop``; sign-off's mutants check (so13,
+       mutant 5 caught by the design's own bench)
+   * - M16
+     - The root clock gate's enable register without its reset passed every
+       run.
+     - none
+     - No test at the ports can show it. The register takes its next state
+       at every ``clk_core`` edge, and while the free-running core reset is
+       asserted that state is 1 (open), since the stop request's
+       synchronizer is held clear by the same reset. The two designs differ
+       only from power-up, or from an assertion of ``rst_core_n`` while the
+       core is stopped, to the next ``clk_core`` edge, where the fault
+       suppresses one gated edge. The core reset is then asserted from the
+       same pin, so every core register with a reset is held; registers
+       without one and the macros miss that edge, but the memory clear, the
+       empty switch halves and the reloaded read registers after every core
+       reset keep their contents from any port.
+     - long run ``stopped_reset`` (``rst_core_n`` at its minimum length
+       while stopped, then a stop release, a soft reset or a new stop in the
+       first ``hclk`` cycles, and a stop in the first cycle after
+       ``rst_core_n`` or ``hresetn``); ``tests/survivor/run.sh``, which
+       gives the same digest of every output port with and without the
+       fault over 37 runs

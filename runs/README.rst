@@ -189,6 +189,11 @@ d22    d21, hold buffers before macro      ECO             +0.499    met        
        pins made buf_2                                     (so-d19)
 so12   make signoff on d22, figures        sign-off        +0.493    met              0         +0.101      n/a              762,444        0, sign-off drc:
        recorded                                                                                                                             0
+d22    make route again for release 1.3:   ECO             +0.499    met              0         +0.091      3,494 tracks     n/a            0 (router)
+       the same database, byte for byte                    (so-d19)
+       (the GDS apart from its dates)
+so13   make signoff on the rebuilt d22,    sign-off        +0.493    met              0         +0.101      n/a              762,444        0, sign-off drc:
+       figures recorded                                                                                                                     0
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 
 Checks seen to fail
@@ -223,6 +228,9 @@ clock-tree check: a macro clock pin and     refused: skew of ``clk_core`` at ``d
 the east pass-through stage delayed, no     ``clk_pt`` stages apart, the design missing, and
 design, one clock net out of the SPEF       ``the SPEF annotates every clock net`` with one
 (``make clock-tree-selftest``, so5)         clock driver without it
+survivor check, ``scan_out[0]`` driven by   both runs differ at the ports while the bench
+the core reset status                       passes them (sv3)
+(``make survivor-selftest``)
 ==========================================  =====================================================
 
 Records
@@ -256,8 +264,8 @@ The runs that decided something:
   ``signoff.csv`` holds its figures, which later runs are held to.
 * ``signoff-so5.txt``: excerpts of so5, the whole sign-off run of d6 again on a
   new machine, and the clock-tree check and its selftest on so5's parasitics.
-* ``handoff.rst``: the figures of the hand-off views of d6 and of so5, written
-  by ``make handoff-report``.
+* ``handoff.rst``: the figures of the hand-off views of the routed design and
+  of its sign-off run (d22 and so13 now), written by ``make handoff-report``.
 * ``restart-run.rst``: b1 and b2, the bench's restart run under full load.
 * ``release.rst``: the release run of sign-off.
 * ``outline.rst``: f1 to f6, d5 and d6, the floorplan at the outline of 2142 x
@@ -267,6 +275,10 @@ The runs that decided something:
   d11.
 * ``clock-trees.rst``, section "A tree balanced by its structure": k1 to k22
   and d12 to d22, the core clock tree's power, and so9 to so12.
+* ``mutant-survivors.rst``: b3, m1 and sv1 to sv3, the bench's additions for
+  the two mutants that survived it at release 1.2, and the runs tried for a
+  consequence of the second at the ports.
+* ``signoff-so13.txt``: excerpts of so13, the sign-off run of release 1.3.
 * ``hold-repair.rst``: the hold buffers of the ECO stage, its timing against
   sign-off's, its margin.
 * ``constraints.rst``: the endpoints that the crossing bounds cover, and

@@ -3,12 +3,12 @@ Hand-off figures
 
 Written by ``make handoff-report`` (``scripts/handoff_report.py``) from the
 views of the routed design d22 (``make views``), its clock-tree check and the
-report of sign-off run so12. The sign-off verdict was PASS.
+report of sign-off run so13. The sign-off verdict was PASS.
 
 Timing
 ------
 
-Sign-off run so12, every endpoint with the sign-off constraints (``buf_2`` on
+Sign-off run so13, every endpoint with the sign-off constraints (``buf_2`` on
 every input). The views' sessions read the same layout without the port
 drivers, as the Liberty views are written; their worst slacks are given beside.
 
@@ -89,8 +89,7 @@ DRC (pass):
 
 * gds/wires: 0 shapes of the database are missing from the GDS
 * gds/cells: 0 cells differ between the GDS and the database
-* deck: ran 236 KLayout rules; markers in
-  /var/cache/murnau/build/signoff-routed/drc
+* deck: ran 236 KLayout rules; markers in build/signoff-routed/drc
 * note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_32x256_8,
   sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
 * note: density was not checked

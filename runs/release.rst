@@ -132,4 +132,29 @@ record written by that run), with every own check passed. Its figures: setup
 +0.493 ns, hold +0.101 ns, IR drop 0.284% (5.1 mV), 108.9 mW on the workload,
 762,444 um² of cells.
 
-The release run of sign-off (``--release``) was not run on this design.TEXT
+After ``make signoff`` on the routed design d22 (run so12), sign-off was run
+with its release bars::
+
+    signoff run signoff/murnau_csw.toml -j 6 --release --out build/signoff-release
+
+on commit eecde53, with the same build. Its verdict:
+
+::
+
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    PASS  bench        19 of 19 items passed, 92 s
+    PASS  coverage     3 of 3 items passed, 266 s
+    PASS  gatesim      24 of 24 items passed, 1042 s
+    PASS  mutants      2 of 2 items passed, 1228 s
+            note: survivor 5 (all): rtl/table_store.sv:22: table_store.shadow[278] stuck at 0 (Yosys's $dff, pin Q, bit 6 of 8)
+            note: survivor 16 (all): rtl/core_clock_ctrl.sv:64: core_clock_ctrl.gate_enable is never reset
+    PASS  drc          3 of 3 items passed, 1389 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS murnau_csw: 31 passed; not applicable: frozen, levels, faults
+
+On the design's own bench alone, mutants 5 and 16 survived, 28 of 30 caught
+against the bar of 26, as at release 1.1. The record matched runs/signoff.csv
+(written by so12). ``signoff/pending`` held two rows of the project's own
+(global-route overflow and the workload's power), which sign-off does not
+judge.
