@@ -8,7 +8,7 @@ route for the congestion estimate. Runs with a clock tree (r) give the timing
 after the tree and its repair, at global route from r8 on (``make grt``), at
 both corners with propagated clocks; hold is the worst hold or removal slack,
 at the fast corner. From p10 on, "over capacity" counts the tracks beyond the
-adjusted capacity of global routing (GRT-9010) and the worst gcell. Routed runs
+adjusted capacity of global routing and the worst gcell. Routed runs
 (d) give the router's violations, and sign-off runs (so) the whole sign-off
 run on a routed design (``runs/routing.rst``). The DRC column counts the
 router's violations after detailed routing, with sign-off's drc check where

@@ -90,7 +90,6 @@ f9     f8 with the first gap 70 um, taken from      2,482   (100, 450) 194, (50,
        the east margin                                      181, (0, 450) 173
 f10    f9 with the west margin 124 um, taken from   failed  global routing stopped,     n/a       n/a
        the east margin                                      4,991 tracks over
-                                                            (GRT-0232)
 f11    f9 with the second gap 90 um, taken from     3,857   (0, 400) 146, (50, 400)     +0.692    +0.385
        the east margin                                      139, (50, 250) 117
 f12    f9 with the north channel 30.6 um            3,494   (50, 450) 199, (600, 400)   +1.057    +0.210

@@ -15,6 +15,8 @@ release  commit    design                                                sign-of
                    tree (d9)                                             run
 1.2      eecde53   outline 2120 x 1381 um, core clock tree balanced by   so12, release run
                    its structure (d22)
+1.3      3931461   release 1.2's design (d22, rebuilt), the bench        so13, release run
+                   catching every storage bit
 =======  ========  ====================================================  ====================
 
 Release 1.0
@@ -158,3 +160,44 @@ against the bar of 26, as at release 1.1. The record matched runs/signoff.csv
 (written by so12). ``signoff/pending`` held two rows of the project's own
 (global-route overflow and the workload's power), which sign-off does not
 judge.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the bench alone, not the RTL, the constraints or the
+layout scripts. The ``ahb`` run reads back every coefficient and table entry
+at both values of each bit, and the ``stop`` run checks output frames from
+inverted coefficients and a table of complemented sources, so the design's
+own bench now catches the shadow-table bit stuck at 0 (mutant 5). The root
+gate enable's lost reset (mutant 16) still survives, and the runs tried for
+it are recorded (run record "Mutants that survived the bench"). ``make
+route`` rebuilt d22 byte for byte (the DEF, the netlist and, apart from its
+dates, the GDS), ``make views`` rebuilt the committed views, and ``make
+signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS with 30 checks passed
+(so13), with the figures of so12 again and every own check passed.
+
+Sign-off was then run with its release bars::
+
+    signoff run signoff/murnau_csw.toml -j 6 --release --out build/signoff-release
+
+on commit 3931461, with the same build. Its verdict:
+
+::
+
+    PASS  lock         2 of 2 items passed, 2 s
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    PASS  bench        19 of 19 items passed, 220 s
+    PASS  coverage     3 of 3 items passed, 395 s
+    PASS  gatesim      24 of 24 items passed, 996 s
+    PASS  mutants      2 of 2 items passed, 1089 s
+            note: survivor 16 (all): rtl/core_clock_ctrl.sv:64: core_clock_ctrl.gate_enable is never reset
+    PASS  drc          3 of 3 items passed, 1324 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS murnau_csw: 31 passed; not applicable: frozen, levels, faults
+
+On the design's own bench alone, 29 of 30 drawn mutants and 20 of 20 in
+control logic were caught (bars 26 and 14), and coverage reached 99.7% of
+lines and 99.3% of branches. The record matched runs/signoff.csv (written by
+so13). ``signoff/pending`` holds the same two rows of the project's own as at
+release 1.2.
