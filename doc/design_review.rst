@@ -388,8 +388,8 @@ the RTL, and the bench was extended where a test at the ports could show it.
        empty switch halves and the reloaded read registers after every core
        reset keep their contents from any port.
      - long run ``stopped_reset`` (``rst_core_n`` at its minimum length
-       while stopped, then a stop release, a soft reset or a new stop in the
-       first ``hclk`` cycles, and a stop in the first cycle after
-       ``rst_core_n`` or ``hresetn``); ``tests/survivor/run.sh``, which
-       gives the same digest of every output port with and without the
-       fault over 37 runs
+       while stopped, then a stop release, a soft reset or the stop kept in
+       force in the first ``hclk`` cycles, and a stop in the first cycle
+       after ``rst_core_n`` or ``hresetn`` with the core running);
+       ``tests/survivor/run.sh``, which gives the same digest of every
+       output port with and without the fault over 35 runs (sv2)

@@ -51,8 +51,7 @@ reloaded before it is used, so their contents reach no port. The release of
 the core reset needs the 32-cycle hold and two more gated edges, by which time
 the two designs are in the same state.
 
-The cases tried for a consequence at the ports are those the review proposed.
-The new long run ``stopped_reset`` asserts ``rst_core_n`` for its minimum of
+These cases were tried for a consequence at the ports. The new long run ``stopped_reset`` asserts ``rst_core_n`` for its minimum of
 250 ns while the core is stopped, at phases spread over a core cycle, and
 then releases the stop, writes a soft reset, or keeps the stop (``STOP_ACK``
 must return and ``CORE_RESET`` must never fall), each in the first ``hclk``
