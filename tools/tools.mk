@@ -34,7 +34,12 @@ EQ_RESULTS ?= $(RESULTS)
 
 # The checker refuses a path through a link and inputs in its working folder, so it runs in the
 # real build folder with its inputs one level below.
-EQCHECK_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/eqcheck$(if $(filter-out 3_place,$(EQ_STAGE)),_$(EQ_STAGE))
+EQ_NAME ?= eqcheck$(if $(filter-out 3_place,$(EQ_STAGE)),_$(EQ_STAGE))
+EQCHECK_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/$(EQ_NAME)
+# the synthesis hints and RTL of the design compared, and where its verdict is kept
+EQ_HINTS ?= $(SYNTH_DIR)/hints
+EQ_RTL ?= $(RTL_FILES)
+EQ_REPORT ?= $(REPORTS)/$(EQ_NAME).txt
 EQCHECK_CLOCKS = clk_core, clk_rx, clk_tx, hclk, clk_pt
 EQCHECK_WALL_S = 1800
 
@@ -45,11 +50,11 @@ equivalence-final:
 equivalence: $(EQ_RESULTS)/$(EQ_STAGE).def
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
-	cp -r $(SYNTH_DIR)/hints $(EQCHECK_DIR)/in/hints
+	cp -r $(EQ_HINTS) $(EQCHECK_DIR)/in/hints
 	NETLIST_ODB=$(EQ_RESULTS)/$(EQ_STAGE).odb NETLIST_FILE=$(EQCHECK_DIR)/in/placed_scan.v $(PNR_RUN) flow/write_netlist.tcl > $(EQCHECK_DIR)/netlist.log 2>&1
 	$(PYTHON_EXE) flow/drop_ports.py $(EQCHECK_DIR)/in/placed_scan.v $(EQCHECK_DIR)/in/placed.v scan_out
 	$(GATESYN) ref --top $(DESIGN) --lib $(SLOW_LIB) $(foreach lib,$(filter %.lib,$(VIEW_FILES)),--lib $(lib)) \
-		--remove-port scan_out --findings $(EQCHECK_DIR)/in/ref.found -o $(EQCHECK_DIR)/in/ref.v $(abspath $(RTL_FILES)) \
+		--remove-port scan_out --findings $(EQCHECK_DIR)/in/ref.found -o $(EQCHECK_DIR)/in/ref.v $(abspath $(EQ_RTL)) \
 		> $(EQCHECK_DIR)/ref.log 2>&1
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -69,7 +74,7 @@ equivalence: $(EQ_RESULTS)/$(EQ_STAGE).def
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && $(EQCHECK_RUN) job.yaml > run.txt 2>&1; status=$$?; \
-		grep -E 'Verdict' run.txt; cp run.txt $(REPORTS)/eqcheck$(if $(filter-out 3_place,$(EQ_STAGE)),_$(EQ_STAGE)).txt; exit $$status
+		grep -E 'Verdict' run.txt; mkdir -p $(dir $(EQ_REPORT)); cp run.txt $(EQ_REPORT); exit $$status
 
 # the router's summary of global-route congestion, for the placement report
 PNR_CONGESTION_LINES = GRT-901[02]|[Oo]verflow
