@@ -290,7 +290,8 @@ eco: $(ECO_RESULTS)/6_final.gds $(REPORTS)/eco_timing.txt
 
 # The sign-off run on the routed design, both modes and every corner, and then the project's own
 # checks of the routed design: clock trees at ss with the sign-off run's parasitics, scan shift,
-# four-state run and equivalence with the RTL on the final netlist, and the placed-design check.
+# four-state run and equivalence with the RTL on the final netlist, and the placed-design check;
+# then the same for ECO 1 (eco/eco1.mk).
 # Every one runs; the target fails if any failed.
 SIGNOFF_OUT := build/signoff-routed$(OUTLINE_SUFFIX)
 # SIGNOFF_FLAGS passes options to the sign-off run, such as --record after a change that moves its figures
@@ -305,7 +306,7 @@ $(FINAL_NETLIST): $(FINAL_RESULTS)/6_final.def flow/write_netlist.tcl
 signoff: $(FINAL_RESULTS)/6_final.gds $(FINAL_NETLIST) views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) $(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	for check in clock-tree-check scan-shift-final four-state-final check-floorplan equivalence-final; do \
+	for check in clock-tree-check scan-shift-final four-state-final check-floorplan equivalence-final eco1-signoff; do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -409,10 +410,13 @@ VIEWS_CHECK = $(PYTHON_EXE) scripts/views_check.py --interface doc/interface.rst
 	--tech-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --sdc-dir $(VIEWS_OUT) --corners $(VIEW_CORNERS) \
 	--shift-corners $(SHIFT_VIEW_CORNERS) --resets $(RESET_PORTS)
 
+# where the Liberty and the abstract are committed
+VIEWS_DIR ?= views
+
 views: $(HANDOFF_FILES)
 	$(VIEWS_CHECK) --libs $(VIEWS_OUT) --work $(VIEWS_OUT)/check --report $(VIEWS_OUT)/check.txt
-	@mkdir -p views
-	cp $(VIEWS_OUT)/$(DESIGN).lef $(TIMING_VIEWS) views/
+	@mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_OUT)/$(DESIGN).lef $(TIMING_VIEWS) $(VIEWS_DIR)/
 
 views-check: $(HANDOFF_FILES)
 	$(VIEWS_CHECK) --libs $(VIEWS_OUT) --work $(VIEWS_OUT)/check --report $(VIEWS_OUT)/check.txt
@@ -512,7 +516,7 @@ survivor-selftest:
 	SURVIVOR_BUILD=$(abspath build/survivor) tests/survivor/run.sh --selftest
 
 # the README's test command
-ci: test-model vectors-check test-units signoff-function ci-flow equivalence early check-floorplan check-floorplan-selftest \
+ci: test-model vectors-check test-units signoff-function eco1-model eco1-function ci-flow equivalence early check-floorplan check-floorplan-selftest \
 	four-state four-state-selftest four-state-netlist scan-shift scan-shift-selftest
 	@echo "ci: every check passed"
 
@@ -520,3 +524,5 @@ FORCE:
 
 clean:
 	rm -rf $(BUILD)
+
+include eco/eco1.mk
