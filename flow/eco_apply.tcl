@@ -149,7 +149,8 @@ dict for {name register} $eco_registers {
     if {![regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} $master -> base]} {
         utl::error FLW 976 "register $name is a $master, which has no scan twin"
     }
-    set inst [new_inst sky130_fd_sc_hd__s$base $name]
+    # named as the frozen design's registers are, with their brackets escaped
+    set inst [new_inst sky130_fd_sc_hd__s$base [string map {[ \\[ ] \\]} $name]]
     lappend eco_flops $inst
     dict for {pin reference} [dict get $register pins] {
         if {[dict get $reference kind] eq "tree"} {
@@ -663,8 +664,40 @@ foreach net [$block getNets] {
 puts "eco: $added cells added, $removed removed, $rerouted nets to route"
 global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)/eco1_congestion.rpt
 
+# The li1 part of sdfstp's SET_B pin has a contact to the pin's met1 in the cell's layout that its
+# abstract leaves out, and a via that the router put on it merged with that contact into one too
+# long for the kit's rules (ct.1_b, run e1). A blockage on the contact layer over that part, for
+# the routing alone, makes the router reach the pin on met1.
+set tech [[ord::get_db] getTech]
+set contact [$tech findLayer mcon]
+set blockers {}
+foreach inst [$block getInsts] {
+    if {![string match *__sdfstp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x0 y0
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set xs [list 6580 7070]
+    set ys [list 1400 1810]
+    switch [$inst getOrient] {
+        MX { set ys [list [expr {$height - 1810}] [expr {$height - 1400}]] }
+        MY { set xs [list [expr {$width - 7070}] [expr {$width - 6580}]] }
+        R180 {
+            set xs [list [expr {$width - 7070}] [expr {$width - 6580}]]
+            set ys [list [expr {$height - 1810}] [expr {$height - 1400}]]
+        }
+    }
+    lappend blockers [odb::dbObstruction_create $block $contact [expr {$x0 + [lindex $xs 0]}] [expr {$y0 + [lindex $ys 0]}] \
+        [expr {$x0 + [lindex $xs 1]}] [expr {$y0 + [lindex $ys 1]}]]
+}
+puts "eco: [llength $blockers] contact blockages over sdfstp's SET_B for the routing"
+
 detailed_route -output_drc $::env(ECO_REPORTS)/eco1_route_drc.rpt -bottom_routing_layer met1 \
     -top_routing_layer met4 -verbose 1
+foreach blocker $blockers {
+    odb::dbObstruction_destroy $blocker
+}
 check_antennas -report_file $::env(ECO_REPORTS)/eco1_antennas.log
 
 filler_placement $::env(FILL_CELLS)
