@@ -112,7 +112,7 @@ eco1-views-check: $(ECO1_RESULTS)/6_final.gds
 # four-state run, the placed-design check and equivalence with the patched RTL.
 ECO1_SIGNOFF_OUT := build/signoff-eco1
 
-.PHONY: eco1-signoff eco1-clock-tree-check eco1-scan-shift eco1-four-state eco1-check-floorplan eco1-check-floorplan-selftest eco1-function eco1-model
+.PHONY: eco1-signoff eco1-clock-tree-check eco1-scan-shift eco1-four-state eco1-check-floorplan eco1-check-floorplan-selftest eco1-function eco1-model eco1-clip-mutants
 eco1-signoff: $(ECO1_RESULTS)/6_final.gds $(ECO1_FINAL_NETLIST) eco1-views
 	@status=0; \
 	signoff run signoff/murnau_csw_eco1.toml -j $(ROUTE_CORES) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
@@ -170,3 +170,21 @@ eco1-model: $(ECO1_SRC)/design.json
 # CI: sign-off's function checks on the patched copy
 eco1-function: $(ECO1_SRC)/design.json
 	signoff run signoff/murnau_csw_eco1.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff-eco1-function
+
+# Planted faults of the clip logic (eco/mutants/*.patch on the patched RTL), none of which sign-off's
+# draw of mutants reached at its first run: each must make the clip run of the patched bench fail.
+ECO1_MUTANTS := $(sort $(wildcard eco/mutants/*.patch))
+
+.PHONY: eco1-clip-mutants
+eco1-clip-mutants: $(ECO1_SRC)/design.json
+	@mkdir -p $(ECO1)/mutants
+	@printf '%s\n' $(ECO1_MUTANTS) | xargs -P 4 -I{} sh -c 'name=$$(basename {} .patch); \
+		BENCH_RTL_PATCH=$(abspath .)/{} BENCH_BUILD=$(ECO1)/mutants/$$name $(ECO1_SRC)/tests/run_bench.sh "+test=gap,full,clip" \
+		> $(ECO1)/mutants/$$name.txt 2>&1; echo "$$name exit $$?" >> $(ECO1)/mutants/$$name.txt'
+	@status=0; for patch in $(ECO1_MUTANTS); do \
+		name=$$(basename $$patch .patch); \
+		if grep -q "^$$name exit 0" $(ECO1)/mutants/$$name.txt; then echo "survived  $$name"; status=1; \
+		elif grep -q "^FAIL  test=gap,full,clip" $(ECO1)/mutants/$$name.txt; then \
+			echo "caught    $$name: $$(grep -m 1 '^      ERROR' $(ECO1)/mutants/$$name.txt | sed 's/^ *//')"; \
+		else echo "no verdict $$name (build or run failed, see $(ECO1)/mutants/$$name.txt)"; status=1; fi; \
+	done; exit $$status
