@@ -393,3 +393,75 @@ the RTL, and the bench was extended where a test at the ports could show it.
        after ``rst_core_n`` or ``hresetn`` with the core running);
        ``tests/survivor/run.sh``, which gives the same digest of every
        output port with and without the fault over 35 runs (sv2)
+
+ECO 1: per-beam clip flags
+--------------------------
+
+The plan of ECO 1 (run record "ECO 1: per-beam clip flags", section Plan) and
+its RTL change were reviewed before the bench and the layout work, from the
+requirements and the plan alone. The cases a clamp at a clearing write, each
+side's reset with an event in flight, clamps on all four beams in one frame, a
+clamp on every output pair for a long time, the core clock stopped during a
+handshake, the new flops' scan and clock gating, the crossing wires and the
+clamp detection against ``sat12`` over all 65,536 values of ``total_q`` were
+worked through, most of them in small simulations of the patched modules. They
+came out as the RTL intends except for the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan gave 102.2 ns from a clamp to its flag, counting one
+       ``hclk`` cycle twice; the bound is 82.2 ns. A clamp just after
+       ``hrst_n`` rises is flagged only 111 ns later, since the ``hclk``
+       side reads the level from its third cycle after the reset on.
+     - moderate
+     - The plan and the specification (section Crossings) give 82.2 ns from
+       the event, and up to 120 ns after the internal AHB reset ends.
+     - bench run ``gap,full,clip``, whose reads after each burst and after
+       ``hresetn`` find the flags set in time
+   * - E2
+     - Clamps kept in ``waiting`` on the core side when ``hresetn`` comes
+       set their flag again up to 120 ns after the reset, so a clear written
+       in the first cycles after ``hresetn`` can be followed by a flag that
+       no clamp after the reset made.
+     - minor
+     - The handshake is that of the other flags and is kept. The
+       specification (section Crossings) and the interface description
+       (requests that meet) state the window. The start-up sequence clears
+       ``ERROR`` after the coefficient and table writes, long after it.
+     - bench run ``gap,full,clip`` (beam 1's burst after ``hresetn`` sets
+       ``CLIP1`` again, read in the first cycle after the reset)
+   * - E3
+     - The plan named the RTL patch alone: the frozen bench either ignores
+       bits 9:6, so every fault of the new logic survives, or expects them at
+       0 and fails on traffic that clamps.
+     - serious
+     - Patches for the model, the bench and the test inputs, the documents,
+       and the ECO's sign-off configuration with its frozen table and goals.
+       The model reports every clamp, and every read of ``ERROR`` in the
+       bench compares bits 9:6 with it.
+     - model tests of the clamp edges (8189, 8190, -8194, -8195); bench run
+       ``gap,full,clip``; ``make eco1-clip-mutants``
+   * - E4
+     - The plan's table put ``synthesis_mac.clip`` and the core side of the
+       handshakes on ``clk_core``; the patch clocks them from the gated
+       core clock.
+     - minor
+     - The table gives the gated core clock.
+     - sign-off's clock checks on the ECO's database; the ECO stage joins
+       them to leaves of the tree behind the root gate (run e1)
+   * - E5
+     - The plan joined clock, reset and scan-enable pins to the nearest tree
+       driver before the new cells had a place.
+     - moderate
+     - New cells are placed by their data pins first; the flops then take
+       their clock leaves and the other pins their nearest drivers.
+     - run e1: sign-off's clock slew, skew and the project's clock-tree
+       check on the ECO's database

@@ -9,9 +9,10 @@ resets and test ports at the north edge. The floorplan, the supply grid and the
 timing budgets behind these notes are derived in the specification, in its
 sections Floorplan, Power grid, and Clock trees and timing budgets.
 
-Figures below come from the routed design d22, its views (``make views``) and
-its sign-off run so12; the run record "Hand-off figures" holds the excerpts
-that they are taken from.
+Figures below come from the routed design d22 of release 1.3, its views
+(``make views``) and its sign-off run so12; the run record "Hand-off figures"
+holds the excerpts that they are taken from. Release 1.4 is ECO 1 on that
+design, and section Release 1.4 (ECO 1) gives what it changes.
 
 Views
 -----
@@ -312,7 +313,8 @@ Start-up sequence
 3. Check that ``STATUS.CORE_RESET`` reads 1. Write the 128 coefficients
    (``COEF``, 0x000 to 0x1FC) and the 128 shadow-table entries (``TABLE``,
    0x200 to 0x3FC), back to back if wanted.
-4. Write 0x3F to ``ERROR`` to clear any flag left from the reset.
+4. Write 0x3FF to ``ERROR`` to clear any flag left from the reset. Release
+   1.3 ignores bits 9:6, so the same write serves both releases.
 5. Release ``rst_core_n``. The core clears its delay-line and accumulator
    memories (2.8 us), marks both switch halves empty and waits for the next
    input frame marker (``rx_frame`` with ``rx_valid``). Samples before the
@@ -331,6 +333,63 @@ describes. A new routing table can be written to ``TABLE`` while the core runs
 and no swap is pending, and applied by writing 1 to ``SWAP``. It takes effect at
 a frame boundary and ``SWAP_PENDING`` falls once it has. New coefficients need
 the stop.
+
+Release 1.4 (ECO 1)
+-------------------
+
+Release 1.4 adds the clip flags ``CLIP0`` to ``CLIP3`` in bits 9:6 of
+``ERROR`` (Murnau-CSW interface, section "Register map"). ECO 1 is made on
+the final database of d22, and places and routes 36 registers and their logic
+among the locked cells of release 1.3. The ports, the pin positions, the
+outline, the supply pins, the register addresses and ``ID`` are those of
+release 1.3, so the chip top keeps its floorplan and its connections to the
+block. Software cannot tell the two releases apart by ``ID``.
+
+The chip top must take the block's views again, all of them from the ECO's
+final database. ``make eco1-views`` writes them into ``build/eco1/views_out``
+under the names of section Views and checks them as ``make views`` does. The
+abstract and the timing views are committed in ``views/eco1/``, and sign-off
+of ECO 1 holds them to the rebuilt ones.
+
+The LEF abstract has the same pins, pin shapes and obstructions as release
+1.3's. Only the antenna figures of ``ahb_wdata[0]``, ``ahb_wdata[6]``,
+``ahb_wdata[7]`` and ``ahb_wdata[12]`` change, whose nets the ECO routed again.
+The Liberty views have the same pins and arcs. The setup times of the AHB-Lite
+inputs grow, because the read data of bits 9:6 passes one more gate; no other
+arc moves by more than 0.06 ns (views of the ECO's routed design e1, compared
+with release 1.3's):
+
+==================================  ==============  ==============
+setup to ``hclk``                   ss_100C_1v60    ff_n40C_1v95
+==================================  ==============  ==============
+``ahb_sel``, ``ahb_trans[1]``,      +0.61 ns        +0.16 ns
+``ahb_ready``
+``ahb_write``                       +0.60 ns        +0.12 ns
+``ahb_wdata[9:6]``                  +0.34 to        +0.08 to
+                                    +0.38 ns        +0.09 ns
+``ahb_addr[11:2]``                  +0.30 ns        +0.07 ns
+``hresetn``, shift views            +0.61 ns        +0.16 ns
+``hclk`` minimum period             +0.46 ns        +0.12 ns
+==================================  ==============  ==============
+
+The new flops join the scan chains of their clocks, so the chip's scan
+patterns take the new lengths:
+
+=====  ==========  ===========  ===========
+chain  clock       release 1.3  release 1.4
+=====  ==========  ===========  ===========
+0      clk_core    2,840        2,852
+1      clk_core    2,840        2,848
+2      clk_core    2,840        2,840
+3      clk_core    2,837        2,837
+4      hclk        3,231        3,247
+5      clk_rx      509          509
+6      clk_tx      362          362
+7      clk_pt      148          148
+=====  ==========  ===========  ===========
+
+The timing, clock and power figures of the other sections are release 1.3's.
+Release 1.4's figures stand in the run record "ECO 1: per-beam clip flags".
 
 Open points
 -----------

@@ -124,7 +124,8 @@ address        name          access  fields
 0x408          ``STATUS``    RO      0 ``STOP_ACK``, 1 ``CORE_RESET``, 2 ``SWAP_PENDING``,
                                      3 ``ALIGNED``
 0x40C          ``ERROR``     W1C     0 ``RX_OVERFLOW``, 1 ``RX_ORDER``, 2 ``RX_MARKER``,
-                                     3 ``HOLD_OVERFLOW``, 4 ``TX_OVERFLOW``, 5 ``TX_SLIP``
+                                     3 ``HOLD_OVERFLOW``, 4 ``TX_OVERFLOW``, 5 ``TX_SLIP``,
+                                     6 ``CLIP0``, 7 ``CLIP1``, 8 ``CLIP2``, 9 ``CLIP3``
 0x410          ``ID``        RO      0x4353_5701
 0x414          ``LEVELS``    RO      4:0 ``RX_HIGH``, 10:8 ``HOLD_HIGH``, 20:16 ``TX_HIGH``,
                                      28:24 ``TX_LOW``
@@ -138,6 +139,12 @@ clock and cleared by the core reset), and the fewest pairs that any transmit
 FIFO held while the transmit side was sending (measured on ``clk_tx``, set to 16
 by the transmit side's start). Each crosses into ``hclk`` Gray-coded, since it
 moves by one at a time.
+
+``CLIPb`` is set when the output saturation of the synthesis filter clamps I or
+Q of an output sample of beam ``b`` (Murnau-CSW specification, section
+"Synthesis filter"). Release 1.3 has no clip flags. Its ``ERROR`` bits 9:6 read
+zero and writes to them are ignored, and every other register and field is the
+same in both releases, ``ID`` included.
 
 Unused bits read zero. ``COEF`` and ``TABLE`` have no reset, so ``hresetn``
 alone leaves them and the running core untouched. ``CTRL``, ``SWAP`` and
@@ -177,6 +184,22 @@ in the next cycles                              with the releasing write
 ``hresetn`` alone while the core waits for      shadow writes are still refused and
 its marker                                      ``SWAP_PENDING`` reads 1 until ``ALIGNED`` reads 1,
                                                 so the copy at the marker takes a complete table
+event in the data phase of its flag's clear     the event wins, and the flag is set after the
+                                                write. A read straight after the write (address
+                                                phase in the write's data phase) returns it set
+core reset while an event of the core crosses   the level and any event kept behind it are
+                                                cleared, and the reset sets no flag. The flag
+                                                is set if ``hclk`` took the level before the
+                                                reset, and otherwise stays as it was. This
+                                                holds for ``RX_ORDER``, ``RX_MARKER``,
+                                                ``HOLD_OVERFLOW``, ``TX_OVERFLOW`` and ``CLIP0``
+                                                to ``CLIP3``, and ``rst_rx_n`` and ``rst_tx_n``
+                                                act so on ``RX_OVERFLOW`` and ``TX_SLIP``
+``hresetn`` while an event crosses              the flags clear. A level still held across
+                                                ``hresetn`` sets no flag, so that event is lost.
+                                                An event kept behind it on the source side sets
+                                                its flag up to six ``hclk`` cycles (120 ns)
+                                                after the internal reset ends
 ``rst_tx_n`` alone                              transmission restarts at the next output frame
 ``rst_rx_n`` alone                              core restarts as after ``rst_core_n``
 first access after each reset ends              served as usual; see the note on ``hresetn``

@@ -206,6 +206,16 @@ complex positions, position 0 being the oldest. For block ``m``::
 
 Output frame ``F`` of beam ``b`` is ``y_b[64F .. 64F + 63]``.
 
+Every clamp of the output saturation is flagged. When ``sat12`` clamps I or Q
+of any output sample of beam ``b``, that is when ``(A[n] + 2) >> 2`` lies
+outside ``[-2048, 2047]`` for some ``n < 16``, the sticky flag of that beam is
+set (``CLIP0`` to ``CLIP3``, bit ``6 + b`` of ``ERROR``). The clamp is taken
+from the value that ``sat12`` saturates, in the cycle in which the output pair
+is loaded for the transmit FIFO, and crosses into ``hclk`` as an error event
+(section Crossings). It is flagged whether or not the FIFO takes the pair and
+the transmit side sends it. The clip flags came with ECO 1 in release 1.4, and
+release 1.3 has none.
+
 Output stream
 -------------
 
@@ -448,7 +458,9 @@ hclk            core          coefficients (``coef_store``) into the two     sta
                               MAC read registers of the store
 core            hclk          stop acknowledge, core reset status, swap
                               acknowledge, aligned status                    synchronizer
-core, rx, tx    hclk          error events                                   level handshake
+core, rx, tx    hclk          error event levels, one for each flag of       level handshake,
+                              ``ERROR``                                      synchronizer
+hclk            core, rx, tx  error event acknowledges                       synchronizer
 rx, core, tx    far side      FIFO resets                                    synchronizer, clear
 ==============  ============  =============================================  ==========================
 
@@ -469,9 +481,40 @@ sequencers are held, so the read registers load nothing while coefficients are
 written.
 
 An error event is a level that the source holds until the ``hclk`` side has
-seen it and returned an acknowledge, so that neither a short pulse nor a reset
-of one side can make or lose a flag. The sticky flag is set on the level's
-rising edge as seen in ``hclk``, and both sides reset to zero.
+seen it and returned an acknowledge, so that an event of a single source cycle
+is never missed. The sticky flag is set on the level's rising edge as seen in
+``hclk``. An event that comes while a handshake runs is kept and raises the
+level again once the acknowledge has fallen, so a flag cleared in between is
+set again. Each handshake has two crossings, both into synchronizers and both
+under the bound below: the level into ``hclk``, and the synchronized level back
+into the source clock as the acknowledge.
+
+====================  ==============  ==================================
+source clock          source reset    flags
+====================  ==============  ==================================
+``clk_rx``            receive reset   ``RX_OVERFLOW``
+``clk_core``, gated   core reset      ``RX_ORDER``, ``RX_MARKER``,
+                                      ``HOLD_OVERFLOW``, ``TX_OVERFLOW``
+``clk_tx``            transmit reset  ``TX_SLIP``
+``clk_core``, gated   core reset      ``CLIP0`` to ``CLIP3``
+====================  ==============  ==================================
+
+An event sets its flag within two source cycles and three ``hclk`` cycles,
+82.2 ns for an event of the core, and a read shows it from 62.2 ns after the
+event on.
+
+The source reset clears the source side (the level, a kept event and the
+acknowledge synchronizer) to zero. ``hresetn`` clears the flags to zero and the
+``hclk`` side's level synchronizer and edge register to one, as if the level
+had been seen, so that a level held across ``hresetn`` sets no flag. A source
+reset never sets a flag, but it clears a level that ``hclk`` has not yet taken
+and an event kept behind a running handshake, so those events are lost.
+``hresetn`` clears the flags and ignores a level that is still held. An event
+kept behind that level on the source side is not cleared by ``hresetn``: it
+raises the level once the acknowledge has fallen and sets its flag, up to six
+``hclk`` cycles (120 ns) after the internal AHB reset ends. The start-up
+sequence clears ``ERROR`` after the coefficient and table writes, far later
+than that.
 
 Every crossing has a data-path ``set_max_delay`` of at most 10 ns that ignores
 clock latency, with its hold check removed. There is no blanket false path or
