@@ -355,22 +355,25 @@ The LEF abstract has the same pins, pin shapes and obstructions as release
 1.3's. Only the antenna figures of ``ahb_wdata[0]``, ``ahb_wdata[6]``,
 ``ahb_wdata[7]`` and ``ahb_wdata[12]`` change, whose nets the ECO routed again.
 The Liberty views have the same pins and arcs. The setup times of the AHB-Lite
-inputs grow, because the read data of bits 9:6 passes one more gate; no other
-arc moves by more than 0.06 ns (views of the ECO's routed design e1, compared
-with release 1.3's):
+inputs grow, because the read data of bits 9:6 passes one more gate, and a few
+hold times and clock-to-output delays of the AHB-Lite port move with the
+rerouted nets beside the new cells; no other arc moves by more than 0.06 ns
+(views of the ECO's routed design e2, compared with release 1.3's):
 
-==================================  ==============  ==============
-setup to ``hclk``                   ss_100C_1v60    ff_n40C_1v95
-==================================  ==============  ==============
-``ahb_sel``, ``ahb_trans[1]``,      +0.61 ns        +0.16 ns
-``ahb_ready``
-``ahb_write``                       +0.60 ns        +0.12 ns
-``ahb_wdata[9:6]``                  +0.34 to        +0.08 to
-                                    +0.38 ns        +0.09 ns
-``ahb_addr[11:2]``                  +0.30 ns        +0.07 ns
-``hresetn``, shift views            +0.61 ns        +0.16 ns
-``hclk`` minimum period             +0.46 ns        +0.12 ns
-==================================  ==============  ==============
+==================================  =================  =================
+arc                                 ss_100C_1v60       ff_n40C_1v95
+==================================  =================  =================
+setup of ``ahb_sel``,               +0.61 ns           +0.16 ns
+``ahb_trans[1]``, ``ahb_ready``
+setup of ``ahb_write``              +0.60 ns           +0.12 ns
+setup of ``ahb_addr[11:2]``         +0.21 to +0.31 ns  +0.07 ns
+setup of ``ahb_wdata[9:6]``         up to +0.36 ns     up to +0.09 ns
+setup of ``hresetn``, shift views   +0.61 ns           +0.16 ns
+hold of ``ahb_wdata[8]``, ``[9]``,  -0.08 to +0.19 ns  +0.07 ns
+``[11]``, ``[12]``, ``[15]``
+clock to ``ahb_rdata[15:8]``        +0.06 to +0.09 ns  under 0.06 ns
+``hclk`` minimum period             +0.46 ns           +0.12 ns
+==================================  =================  =================
 
 The new flops join the scan chains of their clocks, so the chip's scan
 patterns take the new lengths:

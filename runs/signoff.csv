@@ -21,3 +21,25 @@ murnau_csw,setup_slack_ns,0.493282
 murnau_csw,synth_cells,43477
 murnau_csw,timed_endpoints,67588
 murnau_csw,wire_length_um,3.69551e+06
+murnau_csw_eco1,bench_ahb_missed,0
+murnau_csw_eco1,bench_core_restarts,5
+murnau_csw_eco1,bench_hold_queue_high,0
+murnau_csw_eco1,bench_pt_errors,0
+murnau_csw_eco1,bench_restart_us,18.415
+murnau_csw_eco1,bench_rx_fifo_high,1
+murnau_csw_eco1,bench_sustained_msps,20
+murnau_csw_eco1,bench_tx_fifo_high,12
+murnau_csw_eco1,bench_tx_fifo_low,4
+murnau_csw_eco1,cell_area_um2,764341
+murnau_csw_eco1,core_area_um2,2.85524e+06
+murnau_csw_eco1,die_area_um2,2.92772e+06
+murnau_csw_eco1,excepted_endpoints,7442
+murnau_csw_eco1,exceptions,16
+murnau_csw_eco1,hold_slack_ns,0.091157
+murnau_csw_eco1,max_delays_ns,10
+murnau_csw_eco1,period_ns,11.111
+murnau_csw_eco1,power_mw,109.208
+murnau_csw_eco1,setup_slack_ns,0.056151
+murnau_csw_eco1,synth_cells,43330
+murnau_csw_eco1,timed_endpoints,67804
+murnau_csw_eco1,wire_length_um,3.71856e+06
