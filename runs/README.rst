@@ -194,6 +194,16 @@ d22    make route again for release 1.3:   ECO             +0.499    met        
        (the GDS apart from its dates)
 so13   make signoff on the rebuilt d22,    sign-off        +0.493    met              0         +0.101      n/a              762,444        0, sign-off drc:
        figures recorded                                                                                                                     0
+so14   make signoff for release 1.4: d22   sign-off        +0.493    met              0         +0.101      n/a              762,444        0, sign-off drc:
+       rebuilt, figures of so13                                                                                                             0
+e1     ECO 1 on d22's final database       ECO             +0.056    met              0         +0.091      n/a              764,341        0 (router)
+       (make eco1)                                         (se1)                                  (se1)
+se1    sign-off of e1 (make signoff)       sign-off        +0.056    met              0         +0.091      n/a              764,341        8 (ct.1_b)
+e2     ECO 1 again, registers named as     ECO             +0.056    met              0         +0.091      n/a              764,341        0 (router)
+       the frozen ones, contact blockage                   (se2)                                  (se2)
+       over sdfstp's SET_B
+se2    make eco1-signoff on e2, figures    sign-off        +0.056    met              0         +0.091      n/a              764,341        0, sign-off drc:
+       recorded                                                                                                                             0
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 
 Checks seen to fail
@@ -284,3 +294,6 @@ The runs that decided something:
 * ``constraints.rst``: the endpoints that the crossing bounds cover, and
   the excepted-endpoint figure.
 * ``signoff-so12.txt``: excerpts of so12.
+* ``eco1.rst``: ECO 1, the per-beam clip flags, its plan, the ECO stage, e1a to
+  e1c, e1 and e2 and the sign-off runs se1 and se2; ``signoff-se2.txt`` holds
+  excerpts of se2, and ``signoff-so14.txt`` of so14.
