@@ -1,13 +1,17 @@
 diff -ruN a/model/murnau.py b/model/murnau.py
---- a/model/murnau.py	2026-12-24 18:50:47.499402548 +0000
-+++ b/model/murnau.py	2026-12-24 18:50:47.503034718 +0000
-@@ -291,7 +291,13 @@
+--- a/model/murnau.py
++++ b/model/murnau.py
+@@ -291,7 +291,17 @@
  
  # synthesis filter
  
 -def overlap_add(accumulator, v, coefs):
++def rounded_sample(total):
++    return (total + 2) >> 2
++
++
 +def output_sample(total):
-+    rounded = (total + 2) >> 2
++    rounded = rounded_sample(total)
 +    value = sat(rounded, SAMPLE_BITS)
 +    return value, value != rounded
 +
@@ -16,7 +20,7 @@ diff -ruN a/model/murnau.py b/model/murnau.py
      rounding = 1 << (COEF_SHIFT - 1)
      updated = []
      for n in range(NUM_TAPS):
-@@ -300,8 +306,19 @@
+@@ -300,8 +310,21 @@
          ai, aq = accumulator[n]
          updated.append((sat(ai + ((coef * vi + rounding) >> COEF_SHIFT), WORD_BITS),
                          sat(aq + ((coef * vq + rounding) >> COEF_SHIFT), WORD_BITS)))
@@ -24,43 +28,48 @@ diff -ruN a/model/murnau.py b/model/murnau.py
 -    return updated[BLOCK_LENGTH:] + [(0, 0)] * BLOCK_LENGTH, outputs
 +    outputs = []
 +    clamps = []
++    rounded = []
 +    for ai, aq in updated[:BLOCK_LENGTH]:
 +        i, i_clamped = output_sample(ai)
 +        q, q_clamped = output_sample(aq)
 +        outputs.append((i, q))
 +        clamps.append(i_clamped or q_clamped)
-+    return updated[BLOCK_LENGTH:] + [(0, 0)] * BLOCK_LENGTH, outputs, clamps
++        rounded.append((rounded_sample(ai), rounded_sample(aq)))
++    return updated[BLOCK_LENGTH:] + [(0, 0)] * BLOCK_LENGTH, outputs, clamps, rounded
 +
 +
 +def overlap_add(accumulator, v, coefs):
-+    accumulator, outputs, _ = synthesis_block(accumulator, v, coefs)
++    accumulator, outputs, _, _ = synthesis_block(accumulator, v, coefs)
 +    return accumulator, outputs
  
  
  # filter bank
-@@ -309,6 +326,8 @@
+@@ -309,6 +332,10 @@
  class Result:
      def __init__(self):
          self.y = [[] for _ in range(NUM_BEAMS)]
 +        # whether the output saturation clamped I or Q, for each sample of y
 +        self.clamps = [[] for _ in range(NUM_BEAMS)]
++        # I and Q of each sample of y as rounded before the output saturation
++        self.rounded = [[] for _ in range(NUM_BEAMS)]
          self.u = {}
          self.X = {}
          self.Y = {}
-@@ -382,8 +401,9 @@
+@@ -382,8 +409,10 @@
              result.v[beam, block] = v
  
              # overlap-add
 -            accumulators[beam], outputs = overlap_add(accumulators[beam], v, coefs)
-+            accumulators[beam], outputs, clamps = synthesis_block(accumulators[beam], v, coefs)
++            accumulators[beam], outputs, clamps, rounded = synthesis_block(accumulators[beam], v, coefs)
              result.y[beam].extend(outputs)
 +            result.clamps[beam].extend(clamps)
++            result.rounded[beam].extend(rounded)
              result.blocks[beam] = block + 1
          block += 1
      return result
 diff -ruN a/model/vectors.py b/model/vectors.py
---- a/model/vectors.py	2026-12-24 18:50:47.513210129 +0000
-+++ b/model/vectors.py	2026-12-24 18:50:47.515472160 +0000
+--- a/model/vectors.py
++++ b/model/vectors.py
 @@ -20,6 +20,7 @@
  FRAME = 256
  STREAM_FRAMES = 12
@@ -69,7 +78,7 @@ diff -ruN a/model/vectors.py b/model/vectors.py
  SEED = 20240531
  FULL_SEED = 3
  HIGH_SEED = 11
-@@ -95,6 +96,44 @@
+@@ -95,6 +96,50 @@
      return table
  
  
@@ -77,16 +86,20 @@ diff -ruN a/model/vectors.py b/model/vectors.py
 +# of cycles over the stream so that the replay joins without a step. The table adds eight copies
 +# of that subchannel in each output beam, on adjacent subchannels for beams 0 and 2 and on every
 +# other one for beams 1 and 3, whose peaks then come in every block. Beams 0 and 2 are steady, at
-+# levels whose outputs reach exactly -2048 and 2047 without a clamp; beams 1 and 3 are loud in
-+# the input blocks given, and their outputs clamp about 11 blocks later.
++# levels whose outputs reach exactly -2048 and 2047 without a clamp as the output starts; beams 1
++# and 3 are loud in the input blocks given, and their outputs clamp about 11 blocks later.
++# One input block of beams 0 and 2 is raised by the gain given, so that each of them clamps at a
++# single output sample, which rounds to exactly -2049 on beam 0 and to exactly 2048 on beam 2.
++# The gains are narrow, and the generator stops if they stop giving these values.
 +BURST_SUBCHANNEL = 3
 +BURST_COPIES = 8
 +BURST_BEAMS = (
-+    (393.95, 0.0, 1, None),
-+    (1000.0, 0.0, 2, ((1, 5), (31, 35))),
-+    (408.66, 0.3, 1, None),
-+    (1000.0, 0.0, 2, ((11, 23),)),
++    (393.95, 0.0, 1, None, (29, 1.0242)),
++    (1000.0, 0.0, 2, ((1, 5), (31, 35)), None),
++    (408.66, 0.3, 1, None, (28, 1.064)),
++    (1000.0, 0.0, 2, ((11, 23),), None),
 +)
++BURST_EDGES = ((0, -2048, -2049), (2, 2047, 2048))
 +
 +
 +def burst_stream(frames):
@@ -94,9 +107,11 @@ diff -ruN a/model/vectors.py b/model/vectors.py
 +    for index in range(frames * FRAME):
 +        beam = index % 4
 +        n = index // 4
-+        amplitude, phase, _, bursts = BURST_BEAMS[beam]
++        amplitude, phase, _, bursts, raised = BURST_BEAMS[beam]
 +        if bursts is not None and not any(16 * first <= n < 16 * last for first, last in bursts):
 +            amplitude = 0.0
++        if raised is not None and n // 16 == raised[0]:
++            amplitude *= raised[1]
 +        angle = 2 * math.pi * BURST_SUBCHANNEL * n / 32 + phase
 +        samples.append((sat(round(amplitude * math.cos(angle)), 12), sat(round(amplitude * math.sin(angle)), 12)))
 +    return samples
@@ -104,7 +119,7 @@ diff -ruN a/model/vectors.py b/model/vectors.py
 +
 +def burst_table():
 +    table = []
-+    for beam, (_, _, spacing, _) in enumerate(BURST_BEAMS):
++    for beam, (_, _, spacing, _, _) in enumerate(BURST_BEAMS):
 +        for sub in range(32):
 +            enable = sub % spacing == 0 and sub < BURST_COPIES * spacing
 +            table.append(murnau.table_entry(enable, beam, BURST_SUBCHANNEL))
@@ -114,7 +129,7 @@ diff -ruN a/model/vectors.py b/model/vectors.py
  def hot_coefficients():
      # near full scale and all different, so that the branch sums and the
      # accumulators saturate and an addressing fault still shows
-@@ -158,6 +197,17 @@
+@@ -158,6 +203,62 @@
      return words
  
  
@@ -129,10 +144,55 @@ diff -ruN a/model/vectors.py b/model/vectors.py
 +    return words
 +
 +
++def burst_end(clamps, first):
++    # the last clamp of the burst starting at first, which ends with a frame free of clamps
++    last = first
++    for n in range(first, len(clamps)):
++        if n > last + FRAME // 4:
++            break
++        if clamps[n]:
++            last = n
++    return last
++
++
++def check_burst(samples, coefs, tables, words, clamp_words):
++    clamps = [[bool(word >> beam & 1) for word in clamp_words] for beam in range(4)]
++    beams = 0
++    for word in clamp_words:
++        beams |= word
++    if beams != 0b1111:
++        raise SystemExit(f"the burst case clamps on beams {beams:04b} instead of all four")
++    first1 = clamps[1].index(True)
++    end1 = burst_end(clamps[1], first1)
++    last1 = len(clamps[1]) - 1 - clamps[1][::-1].index(True)
++    last3 = len(clamps[3]) - 1 - clamps[3][::-1].index(True)
++
++    # beams 0 and 2 reach the ends of the range without a clamp before beam 1's first burst ends
++    extended = samples + samples[:2 * FRAME]
++    result = murnau.run(extended, coefs, tables)
++    for beam, edge, _ in BURST_EDGES:
++        if not any(edge in result.rounded[beam][n] and edge in murnau.unpack_sample(words[4 * n + beam])
++                   for n in range(end1 + 1)):
++            raise SystemExit(f"beam {beam} of the burst case does not reach {edge} by sample {end1}")
++
++    # and clamp once, just past those ends, between beam 3's burst and the end of beam 1's second
++    for beam, _, beyond in BURST_EDGES:
++        single = [n for n, clamped in enumerate(clamps[beam]) if clamped]
++        if len(single) != 1:
++            raise SystemExit(f"beam {beam} of the burst case clamps at samples {single} instead of once")
++        rounded = result.rounded[beam][single[0]]
++        if beyond not in rounded or any(not -2048 <= value <= 2047 for value in rounded if value != beyond):
++            raise SystemExit(f"beam {beam} of the burst case clamps at sample {single[0]} with {rounded}, "
++                             f"not with {beyond} alone")
++        if not last3 < single[0] < last1:
++            raise SystemExit(f"beam {beam} of the burst case clamps at sample {single[0]}, "
++                             f"outside samples {last3} to {last1}")
++
++
  def write_hex(folder, name, words, digits):
      mask = (1 << (4 * digits)) - 1
      with open(os.path.join(folder, name), "w") as handle:
-@@ -179,6 +229,8 @@
+@@ -179,6 +280,8 @@
      full_table = full_scale_table()
      coef_inverted = inverted_coefficients(coef_a)
      table_high = high_table(permuted)
@@ -141,7 +201,7 @@ diff -ruN a/model/vectors.py b/model/vectors.py
  
      swap_tables = {0: identity}
      for frame, table in zip(SWAP_SCHEDULE, (permuted, identity, permuted)):
-@@ -201,11 +253,32 @@
+@@ -201,11 +304,24 @@
          ("expect_stop.hex", expected(tones, STREAM_FRAMES, coef_b, {0: crossed}), 6),
          ("expect_full.hex", expected(full, FULL_FRAMES, coef_hot, {0: full_table}), 6),
          ("expect_high.hex", expected(tones, STREAM_FRAMES, coef_inverted, {0: table_high}), 6),
@@ -160,24 +220,16 @@ diff -ruN a/model/vectors.py b/model/vectors.py
      if clipped < 100:
          raise SystemExit(f"the full-scale case clips only {clipped} output values")
 +
-+    # in the burst case beams 1 and 3 clamp, and beams 0 and 2 reach the ends of the range without
 +    burst_words = next(words for name, words, _ in cases if name == "expect_burst.hex")
 +    burst_clamps = next(words for name, words, _ in cases if name == "clamp_burst.hex")
-+    beams = 0
-+    for word in burst_clamps:
-+        beams |= word
-+    if beams != 0b1010:
-+        raise SystemExit(f"the burst case clamps on beams {beams:04b} instead of 1 and 3 alone")
-+    for beam, edge in ((0, -2048), (2, 2047)):
-+        if not any(edge in murnau.unpack_sample(word) for word in burst_words[beam::4]):
-+            raise SystemExit(f"beam {beam} of the burst case never reaches {edge}")
++    check_burst(burst, coef_a, burst_tables, burst_words, burst_clamps)
      os.makedirs(folder, exist_ok=True)
      for name, words, digits in cases:
          write_hex(folder, name, words, digits)
 diff -ruN a/tests/model/test_model_formats.py b/tests/model/test_model_formats.py
---- a/tests/model/test_model_formats.py	2026-12-24 18:50:47.524099317 +0000
-+++ b/tests/model/test_model_formats.py	2026-12-24 18:50:47.526075683 +0000
-@@ -121,6 +121,44 @@
+--- a/tests/model/test_model_formats.py
++++ b/tests/model/test_model_formats.py
+@@ -121,6 +121,46 @@
      assert accumulator[:112] == [(32767, -32768)] * 112
  
  
@@ -202,9 +254,10 @@ diff -ruN a/tests/model/test_model_formats.py b/tests/model/test_model_formats.p
 +    start[3] = (0, -8195)
 +    start[4] = (8190, -8195)
 +    start[5] = (-8192, 8189)
-+    accumulator, outputs, clamps = murnau.synthesis_block(start, [(0, 0)] * 32, [0] * 128)
++    accumulator, outputs, clamps, rounded = murnau.synthesis_block(start, [(0, 0)] * 32, [0] * 128)
 +    assert outputs[:6] == [(2047, 0), (2047, 0), (0, -2048), (0, -2048), (2047, -2048), (-2048, 2047)]
 +    assert clamps == [False, True, False, True, True, False] + [False] * 10
++    assert rounded[:6] == [(2047, 0), (2048, 0), (0, -2048), (0, -2049), (2048, -2049), (-2048, 2047)]
 +    assert (accumulator, outputs) == murnau.overlap_add(start, [(0, 0)] * 32, [0] * 128)
 +
 +
@@ -214,19 +267,23 @@ diff -ruN a/tests/model/test_model_formats.py b/tests/model/test_model_formats.p
 +    v = [(0, 0)] * 32
 +    v[3] = (4, -4)
 +    v[4] = (2, -2)
-+    accumulator, outputs, clamps = murnau.synthesis_block(start, v, [2048] * 128)
++    accumulator, outputs, clamps, rounded = murnau.synthesis_block(start, v, [2048] * 128)
 +    assert outputs[3:5] == [(2047, -2048), (2047, -2048)]
++    assert rounded[3:5] == [(2048, -2049), (2047, -2048)]
 +    assert clamps == [False] * 3 + [True, False] + [False] * 11
 +
 +
  def test_overlap_add_window_positions():
      coefs = [100 + n for n in range(128)]
      v = [(0, 0)] * 32
-@@ -142,6 +180,10 @@
+@@ -142,6 +182,13 @@
      assert result.u[0, 10] == [(32767, -32768)] * 32
      assert result.y[0][-64:] == [(2047, -2048)] * 64
      assert all(word == (0, 0) for beam in (1, 2, 3) for word in result.y[beam])
 +    assert [len(clamps) for clamps in result.clamps] == [len(words) for words in result.y]
++    assert [len(rounded) for rounded in result.rounded] == [len(words) for words in result.y]
++    assert all(murnau.sat(i, 12) == y[0] and murnau.sat(q, 12) == y[1]
++               for beam in range(4) for (i, q), y in zip(result.rounded[beam], result.y[beam]))
 +    assert result.clamps[0][-64:] == [True] * 64
 +    assert not any(result.clamps[beam][n] for beam in (1, 2, 3) for n in range(len(result.y[beam])))
 +    assert not any(result.clamps[0][:64])

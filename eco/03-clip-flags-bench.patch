@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-24 18:50:47.565029226 +0000
-+++ b/design.json	2026-12-24 18:50:47.567199376 +0000
+--- a/design.json
++++ b/design.json
 @@ -104,7 +104,7 @@
        "+test=stop",
        "+test=ahb",
@@ -11,8 +11,8 @@ diff -ruN a/design.json b/design.json
        "+test=events +seed=1",
        "+test=reset_sweep +seed=1 +sweep=2",
 diff -ruN a/tb/murnau_csw_tb.sv b/tb/murnau_csw_tb.sv
---- a/tb/murnau_csw_tb.sv	2026-12-24 18:50:47.554922405 +0000
-+++ b/tb/murnau_csw_tb.sv	2026-12-24 18:50:47.556960076 +0000
+--- a/tb/murnau_csw_tb.sv
++++ b/tb/murnau_csw_tb.sv
 @@ -5,8 +5,10 @@
    localparam int FRAME = 256;
    localparam int STREAM_FRAMES = 12;
@@ -428,7 +428,7 @@ diff -ruN a/tb/murnau_csw_tb.sv b/tb/murnau_csw_tb.sv
      read_result(address, data, expected, mask, error, aborted, what);
    endtask
  
-@@ -2963,9 +3191,236 @@
+@@ -2963,9 +3191,252 @@
      restart_either = 0;
      monitor_data = 1;
      ahb_prearm = 0;
@@ -437,8 +437,10 @@ diff -ruN a/tb/murnau_csw_tb.sv b/tb/murnau_csw_tb.sv
    endtask
  
 +  // CLIP flags
-+  // In the burst set beams 1 and 3 clamp in bursts and beams 0 and 2 reach the ends of the range
-+  // without a clamp. Every read here must find the model certain of the value that it expects.
++  // In the burst set beams 1 and 3 clamp in bursts. Beams 0 and 2 reach the ends of the range
++  // without a clamp during the first burst of beam 1, and later clamp at one sample each, which
++  // rounds just past the range (-2049 and 2048). Every read here must find the model certain of
++  // the value that it expects.
 +  int clip_hits = 0;
 +
 +  task automatic expect_clip(input logic [3:0] flags, input string what);
@@ -555,6 +557,8 @@ diff -ruN a/tb/murnau_csw_tb.sv b/tb/murnau_csw_tb.sv
 +    int first3;
 +    int last3;
 +    int again1;
++    int single0;
++    int single2;
 +    int starts;
 +    logic [31:0] data;
 +
@@ -568,8 +572,14 @@ diff -ruN a/tb/murnau_csw_tb.sv b/tb/murnau_csw_tb.sv
 +                   first3, last3));
 +    if (first1 < 0 || first3 <= last1 + CLAMP_AHEAD + 32 || again1 <= last3 + CLAMP_AHEAD + 16)
 +      fail("the burst set has no room between its bursts");
-+    if (next_clamp(0, 0) >= 0 || next_clamp(2, 0) >= 0)
-+      fail("the burst set clamps on beam 0 or 2");
++    single0 = next_clamp(0, 0);
++    single2 = next_clamp(2, 0);
++    note($sformatf("beam 0 clamps at sample %0d, beam 2 at %0d", single0, single2));
++    if (single0 < 0 || single2 < 0 || next_clamp(0, single0 + 1) >= 0 || next_clamp(2, single2 + 1) >= 0)
++      fail("the burst set does not clamp exactly once on beams 0 and 2");
++    if (single0 <= last3 + CLAMP_AHEAD + 16 || single2 <= last3 + CLAMP_AHEAD + 16
++        || single0 > burst_end(1, again1) || single2 > burst_end(1, again1))
++      fail("the single clamps of beams 0 and 2 lie outside the stretch from the burst of beam 3 to the end of the second burst of beam 1");
 +
 +    start_up(STREAM_BURST, COEF_A, TABLE_BURST, SET_BURST);
 +    expect_clip(4'b0000, "before the first clamp");
@@ -596,7 +606,13 @@ diff -ruN a/tb/murnau_csw_tb.sv b/tb/murnau_csw_tb.sv
 +    // beam 1 again, with CLIP3 kept through the clearing writes to CLIP1
 +    clear_race(1, again1 - CLAMP_AHEAD, burst_end(1, again1) - CLAMP_AHEAD - 16, "second burst of beam 1");
 +    wait_sent(1, burst_end(1, again1) + 1, "second burst of beam 1");
-+    expect_clip(4'b1010, "after the second burst of beam 1");
++
++    // the single clamps of beams 0 and 2, each the only one since CLIP0 and CLIP2 were cleared
++    wait_sent(0, single0, "single clamp of beam 0");
++    wait_sent(2, single2, "single clamp of beam 2");
++    expect_clip(4'b1111, "after the second burst of beam 1 and the single clamps of beams 0 and 2");
++    bus_write(ERROR, 32'h140);
++    expect_clip(4'b1010, "after clearing CLIP0 and CLIP2");
 +
 +    // rst_core_n: the flags stay through the core reset and its release
 +    expect_restart(SET_BURST);
@@ -665,7 +681,7 @@ diff -ruN a/tb/murnau_csw_tb.sv b/tb/murnau_csw_tb.sv
    // gap and full in one simulation, each from reset and each held to its own sample count
    task automatic run_gap_full();
      longint needed;
-@@ -2985,6 +3440,23 @@
+@@ -2985,6 +3456,23 @@
      minimum_checked += needed;
    endtask
  
@@ -689,7 +705,7 @@ diff -ruN a/tb/murnau_csw_tb.sv b/tb/murnau_csw_tb.sv
    task automatic run_test(input string name);
      case (name)
        "workload": run_workload();
-@@ -3009,6 +3481,8 @@
+@@ -3009,6 +3497,8 @@
        "flag_resets": run_flag_resets();
        "restart": run_restart();
        "gap,full": run_gap_full();
@@ -698,7 +714,7 @@ diff -ruN a/tb/murnau_csw_tb.sv b/tb/murnau_csw_tb.sv
        default: fail($sformatf("unknown run %s", name));
      endcase
    endtask
-@@ -3023,6 +3497,7 @@
+@@ -3023,6 +3513,7 @@
      if (pt_checked < 100)
        fail($sformatf("only %0d pass-through words checked", pt_checked));
      note($sformatf("port digest %016h over %0d samples", port_digest, port_samples));
@@ -707,8 +723,8 @@ diff -ruN a/tb/murnau_csw_tb.sv b/tb/murnau_csw_tb.sv
               test_name, tx_checked, pt_checked, ahb_done, ahb_refused, ahb_waits, errors);
      if (errors == 0)
 diff -ruN a/tests/run_bench.sh b/tests/run_bench.sh
---- a/tests/run_bench.sh	2026-12-24 18:50:47.575542350 +0000
-+++ b/tests/run_bench.sh	2026-12-24 18:50:47.577566986 +0000
+--- a/tests/run_bench.sh
++++ b/tests/run_bench.sh
 @@ -1,8 +1,22 @@
  #!/bin/bash
  set -u
