@@ -300,9 +300,16 @@ Failed or unchecked
 
 - Sign-off's draw of 50 mutants put none in the new logic. Four planted faults
   of it were run (``make eco1-clip-mutants``): a flag on the wrong beam, a
-  clear mask that swaps two bits and a handshake fed from the wrong beam fail
-  the clip case, and a clamp threshold moved from 2047 to 2048 survived it,
-  since no sample of the test inputs rounds to exactly 2048.
+  clear mask that swaps two bits and a handshake fed from the wrong beam
+  failed the clip case at once, and a clamp threshold moved from 2047 to 2048
+  survived it, since no sample of the test inputs rounded to exactly 2048.
+  The burst case now reaches exactly +2048 on beam 2 and -2049 on beam 0, each
+  that beam's only clamp in a checked window, with +2047 and -2048 still
+  reached where no flag is expected; on commit 6009876 all four faults fail
+  the clip case (the threshold one at "second burst of beam 1: ERROR reads
+  00000200 ..., expected 00000300"). The inputs reach -2049 and 2048 only in a
+  narrow range of the two raised blocks' gains, which the generator holds by
+  stopping with an error.
 - The unit test of ``ahb_regs`` drives the frozen design's six error events
   and was not extended to the patched copy.
 - The bench cannot aim an event at the cycle of its clearing write; it

@@ -17,6 +17,8 @@ release  commit    design                                                sign-of
                    its structure (d22)
 1.3      3931461   release 1.2's design (d22, rebuilt), the bench        so13, release run
                    catching every storage bit
+1.4      6009876   ECO 1 on d22's final database (e2): per-beam clip     se2, release run
+                   flags in ``ERROR``; release 1.3 still signed off      (so14 for d22)
 =======  ========  ====================================================  ====================
 
 Release 1.0
@@ -201,3 +203,50 @@ control logic were caught (bars 26 and 14), and coverage reached 99.7% of
 lines and 99.3% of branches. The record matched runs/signoff.csv (written by
 so13). ``signoff/pending`` holds the same two rows of the project's own as at
 release 1.2.
+
+Release 1.4
+-----------
+
+Release 1.4 is ECO 1, the per-beam clip flags ``CLIP0`` to ``CLIP3`` in bits
+9:6 of ``ERROR``, made on the final database of d22 without moving, removing
+or resizing a cell of it (run record "ECO 1: per-beam clip flags"). Release
+1.3's RTL, constraints and layout scripts are unchanged: ``make signoff
+SIGNOFF_FLAGS=--record`` rebuilt d22 and gave SIGNOFF PASS with 30 checks
+passed and the figures of so13 (so14), with every own check passed. ``make
+eco1-signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS with 31 checks passed
+on the ECO's routed design e2 (se2), with every own check passed on its
+database.
+
+The commit 6009876 then changed only ECO 1's test inputs and bench patches, so
+that the clip case also catches a clamp threshold moved by one. Sign-off was
+run on it with its release bars::
+
+    signoff run signoff/murnau_csw_eco1.toml -j 6 --release --out build/signoff-eco1-release
+
+with the same build, e2 unchanged. Its verdict:
+
+::
+
+    PASS  lock         1 of 1 items passed
+    PASS  rebuilt      6 of 6 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  bench        19 of 19 items passed, 390 s
+    PASS  coverage     3 of 3 items passed, 624 s
+    PASS  gatesim      24 of 24 items passed, 1230 s
+    PASS  mutants      2 of 2 items passed, 1382 s
+            note: survivor 15 (all): build/eco1/src/rtl/core_clock_ctrl.sv:64: core_clock_ctrl.gate_enable is never reset
+    PASS  drc          3 of 3 items passed, 1555 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS murnau_csw_eco1: 32 passed; not applicable: levels, faults
+
+On the design's own bench alone, 29 of 30 drawn mutants and 20 of 20 in
+control logic were caught (bars 26 and 14); the survivor is the root gate
+enable's lost reset of release 1.3 (design review, M16), and no drawn mutant
+fell in the new logic. Coverage reached 99.8% of lines and branches (1,174 of
+1,176 lines, 430 of 431 branches). The planted faults of the clip logic were
+run with ``make eco1-clip-mutants`` on the same commit: a flag on the wrong
+beam, a clear mask that swaps two bits, a handshake fed from the wrong beam
+and the clamp threshold at 2048 fail the clip case. The record matched
+runs/signoff.csv (written by se2). ``signoff/pending`` holds the two rows of
+the project's own of release 1.3, the power row with ECO 1's figure added.
