@@ -449,7 +449,7 @@ came out as the RTL intends except for the findings below.
        bench compares bits 9:6 with it.
      - model tests of the clamp edges (8189, 8190, -8194, -8195); bench run
        ``gap,full,clip``, whose burst case reaches +2048 and -2049 as the only
-       clamp of a beam; ``make eco1-clip-mutants`` (four planted faults, all
+       clamp of a beam; ``make eco1-clip-mutants`` (five planted faults, all
        caught)
    * - E4
      - The plan's table put ``synthesis_mac.clip`` and the core side of the

@@ -309,7 +309,11 @@ Failed or unchecked
   the clip case (the threshold one at "second burst of beam 1: ERROR reads
   00000200 ..., expected 00000300"). The inputs reach -2049 and 2048 only in a
   narrow range of the two raised blocks' gains, which the generator holds by
-  stopping with an error.
+  stopping with an error. A fifth fault, the negative threshold moved from
+  -2048 to -2049, was added after that run and run alone with the target's
+  command (``BENCH_RTL_PATCH`` on the copy's ``tests/run_bench.sh``): it fails
+  the clip case ("second burst of beam 1: ERROR reads 00000300 ..., expected
+  00000340").
 - The unit test of ``ahb_regs`` drives the frozen design's six error events
   and was not extended to the patched copy.
 - The bench cannot aim an event at the cycle of its clearing write; it

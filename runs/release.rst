@@ -247,6 +247,7 @@ fell in the new logic. Coverage reached 99.8% of lines and branches (1,174 of
 1,176 lines, 430 of 431 branches). The planted faults of the clip logic were
 run with ``make eco1-clip-mutants`` on the same commit: a flag on the wrong
 beam, a clear mask that swaps two bits, a handshake fed from the wrong beam
-and the clamp threshold at 2048 fail the clip case. The record matched
+and the clamp threshold at 2048 fail the clip case, and so does the negative
+threshold at -2049, added and run alone after that run. The record matched
 runs/signoff.csv (written by se2). ``signoff/pending`` holds the two rows of
 the project's own of release 1.3, the power row with ECO 1's figure added.
