@@ -32,13 +32,14 @@ SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss
 
 RTL_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard flow/*.sdc) flow/scan_chains.tcl
-FLOORPLAN_FILES := flow/config.mk flow/outline_$(OUTLINE).mk flow/macros.tcl flow/regions.tcl flow/groups.tcl flow/pins.tcl flow/taps.tcl \
+FLOORPLAN_FILES := flow/config.mk flow/outline_$(OUTLINE).mk flow/revision_ties.tcl flow/macros.tcl flow/regions.tcl flow/groups.tcl flow/pins.tcl flow/taps.tcl \
 	flow/power.tcl flow/power_macros.tcl flow/scan_swap.tcl flow/scan_chains.tcl flow/route_layers.tcl
 PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/scan_trace.tcl flow/scan_chains.tcl flow/scan_enable.tcl flow/sram_drivers.tcl
 
 include tools/tools.mk
+include release-1.4.mk
 
-.PHONY: all synth synth-units floorplan place cts grt route eco signoff ci-flow early check-floorplan check-floorplan-selftest clean FORCE \
+.PHONY: all synth synth-units floorplan place cts grt route eco signoff ci-flow early check-floorplan check-floorplan-final check-floorplan-selftest clean FORCE \
 	test-model test-units vectors-check signoff-function four-state four-state-selftest four-state-netlist \
 	scan-shift scan-shift-selftest ci clock-tree-check clock-tree-selftest scan-shift-final four-state-final
 .PHONY: views views-check views-selftest handoff-report tree-trial crossing-endpoints survivor-check survivor-selftest
@@ -290,8 +291,8 @@ eco: $(ECO_RESULTS)/6_final.gds $(REPORTS)/eco_timing.txt
 
 # The sign-off run on the routed design, both modes and every corner, and then the project's own
 # checks of the routed design: clock trees at ss with the sign-off run's parasitics, scan shift,
-# four-state run and equivalence with the RTL on the final netlist, and the placed-design check;
-# then the same for ECO 1 (eco/eco1.mk).
+# four-state run and equivalence with the RTL on the final netlist, and the placed-design check of
+# the final layout. Release 1.4's final layout is built first, since the frozen table starts there.
 # Every one runs; the target fails if any failed.
 SIGNOFF_OUT := build/signoff-routed$(OUTLINE_SUFFIX)
 # SIGNOFF_FLAGS passes options to the sign-off run, such as --record after a change that moves its figures
@@ -303,10 +304,10 @@ $(FINAL_NETLIST): $(FINAL_RESULTS)/6_final.def flow/write_netlist.tcl
 	@mkdir -p $(@D)
 	NETLIST_ODB=$(FINAL_RESULTS)/6_final.odb NETLIST_FILE=$@ $(PNR_RUN) flow/write_netlist.tcl > $(@D)/final_netlist.log 2>&1
 
-signoff: $(FINAL_RESULTS)/6_final.gds $(FINAL_NETLIST) views
+signoff: $(FINAL_RESULTS)/6_final.gds $(FINAL_NETLIST) views $(R14_FINAL).def
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) $(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	for check in clock-tree-check scan-shift-final four-state-final check-floorplan equivalence-final eco1-signoff; do \
+	for check in clock-tree-check scan-shift-final four-state-final check-floorplan check-floorplan-final equivalence-final; do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -454,6 +455,16 @@ check-floorplan: $(RESULTS)/3_place.def
 		|| { cat $(REPORTS)/check_floorplan.txt 2>/dev/null || tail -20 $(REPORTS)/check_floorplan.log; exit 1; }
 	@cat $(REPORTS)/check_floorplan.txt
 
+# The same check on the final layout: the spare groups, the chains as the tree's scan order left
+# them, pins and macros. Utilization and the SRAM drivers' distances are bounds of the placement
+# and are only reported here, since the trees and repair add cells after it.
+check-floorplan-final: $(FINAL_RESULTS)/6_final.def
+	@mkdir -p $(REPORTS)
+	$(CHECK_ENV) CHECK_STAGE=final CHECK_DEF=$< CHECK_REPORT=$(REPORTS)/check_floorplan_final.txt $(CHECK_RUN) \
+		> $(REPORTS)/check_floorplan_final.log 2>&1 \
+		|| { cat $(REPORTS)/check_floorplan_final.txt 2>/dev/null || tail -20 $(REPORTS)/check_floorplan_final.log; exit 1; }
+	@cat $(REPORTS)/check_floorplan_final.txt
+
 check-floorplan-selftest: $(RESULTS)/3_place.def
 	@mkdir -p $(REPORTS)/selftest
 	$(PYTHON_EXE) flow/flip_macro.py $< $(REPORTS)/selftest/flipped.def dly0.ram
@@ -516,7 +527,7 @@ survivor-selftest:
 	SURVIVOR_BUILD=$(abspath build/survivor) tests/survivor/run.sh --selftest
 
 # the README's test command
-ci: test-model vectors-check test-units signoff-function eco1-model eco1-function ci-flow equivalence early check-floorplan check-floorplan-selftest \
+ci: test-model vectors-check test-units signoff-function ci-flow equivalence early check-floorplan check-floorplan-selftest \
 	four-state four-state-selftest four-state-netlist scan-shift scan-shift-selftest
 	@echo "ci: every check passed"
 
@@ -525,4 +536,22 @@ FORCE:
 clean:
 	rm -rf $(BUILD)
 
-include eco/eco1.mk
+
+# Planted faults of the clip logic (tests/faults/clip/*.patch), none of which sign-off's draw of
+# mutants reached when the flags were added: each must make the clip run of the bench fail.
+CLIP_FAULTS := $(sort $(wildcard tests/faults/clip/*.patch))
+CLIP_FAULTS_BUILD := build/faults/clip
+
+.PHONY: clip-faults
+clip-faults:
+	@mkdir -p $(CLIP_FAULTS_BUILD)
+	@printf '%s\n' $(CLIP_FAULTS) | xargs -P 4 -I{} sh -c 'name=$$(basename {} .patch); \
+		BENCH_RTL_PATCH=$(abspath .)/{} BENCH_BUILD=$(CLIP_FAULTS_BUILD)/$$name tests/run_bench.sh "+test=gap,full,clip" \
+		> $(CLIP_FAULTS_BUILD)/$$name.txt 2>&1; echo "$$name exit $$?" >> $(CLIP_FAULTS_BUILD)/$$name.txt'
+	@status=0; for patch in $(CLIP_FAULTS); do \
+		name=$$(basename $$patch .patch); \
+		if grep -q "^$$name exit 0" $(CLIP_FAULTS_BUILD)/$$name.txt; then echo "survived  $$name"; status=1; \
+		elif grep -q "^FAIL  test=gap,full,clip" $(CLIP_FAULTS_BUILD)/$$name.txt; then \
+			echo "caught    $$name: $$(grep -m 1 '^      ERROR' $(CLIP_FAULTS_BUILD)/$$name.txt | sed 's/^ *//')"; \
+		else echo "no verdict $$name (build or run failed, see $(CLIP_FAULTS_BUILD)/$$name.txt)"; status=1; fi; \
+	done; exit $$status

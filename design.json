@@ -104,7 +104,7 @@
       "+test=stop",
       "+test=ahb",
       "+test=resets",
-      "+test=gap,full",
+      "+test=gap,full,clip",
       "+test=error_flags",
       "+test=events +seed=1",
       "+test=reset_sweep +seed=1 +sweep=2",

@@ -291,7 +291,17 @@ def unpack_word(word):
 
 # synthesis filter
 
-def overlap_add(accumulator, v, coefs):
+def rounded_sample(total):
+    return (total + 2) >> 2
+
+
+def output_sample(total):
+    rounded = rounded_sample(total)
+    value = sat(rounded, SAMPLE_BITS)
+    return value, value != rounded
+
+
+def synthesis_block(accumulator, v, coefs):
     rounding = 1 << (COEF_SHIFT - 1)
     updated = []
     for n in range(NUM_TAPS):
@@ -300,8 +310,21 @@ def overlap_add(accumulator, v, coefs):
         ai, aq = accumulator[n]
         updated.append((sat(ai + ((coef * vi + rounding) >> COEF_SHIFT), WORD_BITS),
                         sat(aq + ((coef * vq + rounding) >> COEF_SHIFT), WORD_BITS)))
-    outputs = [(sat((ai + 2) >> 2, SAMPLE_BITS), sat((aq + 2) >> 2, SAMPLE_BITS)) for ai, aq in updated[:BLOCK_LENGTH]]
-    return updated[BLOCK_LENGTH:] + [(0, 0)] * BLOCK_LENGTH, outputs
+    outputs = []
+    clamps = []
+    rounded = []
+    for ai, aq in updated[:BLOCK_LENGTH]:
+        i, i_clamped = output_sample(ai)
+        q, q_clamped = output_sample(aq)
+        outputs.append((i, q))
+        clamps.append(i_clamped or q_clamped)
+        rounded.append((rounded_sample(ai), rounded_sample(aq)))
+    return updated[BLOCK_LENGTH:] + [(0, 0)] * BLOCK_LENGTH, outputs, clamps, rounded
+
+
+def overlap_add(accumulator, v, coefs):
+    accumulator, outputs, _, _ = synthesis_block(accumulator, v, coefs)
+    return accumulator, outputs
 
 
 # filter bank
@@ -309,6 +332,10 @@ def overlap_add(accumulator, v, coefs):
 class Result:
     def __init__(self):
         self.y = [[] for _ in range(NUM_BEAMS)]
+        # whether the output saturation clamped I or Q, for each sample of y
+        self.clamps = [[] for _ in range(NUM_BEAMS)]
+        # I and Q of each sample of y as rounded before the output saturation
+        self.rounded = [[] for _ in range(NUM_BEAMS)]
         self.u = {}
         self.X = {}
         self.Y = {}
@@ -382,8 +409,10 @@ def run(samples, coefs, tables):
             result.v[beam, block] = v
 
             # overlap-add
-            accumulators[beam], outputs = overlap_add(accumulators[beam], v, coefs)
+            accumulators[beam], outputs, clamps, rounded = synthesis_block(accumulators[beam], v, coefs)
             result.y[beam].extend(outputs)
+            result.clamps[beam].extend(clamps)
+            result.rounded[beam].extend(rounded)
             result.blocks[beam] = block + 1
         block += 1
     return result

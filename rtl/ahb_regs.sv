@@ -33,7 +33,7 @@ module ahb_regs (
     input  logic          stop_ack,
     input  logic          core_reset,
     input  logic          core_aligned,
-    input  logic [5:0]    error_event,
+    input  logic [9:0]    error_event,
     input  logic [4:0]    rx_high_gray,
     input  logic [2:0]    hold_high_gray,
     input  logic [4:0]    tx_high_gray,
@@ -73,8 +73,8 @@ module ahb_regs (
     logic        swap_shown;
     logic        coef_locked;
     logic        table_locked;
-    logic [5:0]  error_flags;
-    logic [5:0]  error_next;
+    logic [9:0]  error_flags;
+    logic [9:0]  error_next;
 
     logic        swap_done;
     logic        aligned;
@@ -179,7 +179,7 @@ module ahb_regs (
     assign error_write = write_pending && write_word == ERROR_WORD;
     assign stop_next = ctrl_write ? ahb_wdata[0] : stop;
     assign soft_reset_next = ctrl_write ? ahb_wdata[1] : soft_reset;
-    assign error_next = error_event | (error_flags & ~({6{error_write}} & ahb_wdata[5:0]));
+    assign error_next = error_event | (error_flags & ~({10{error_write}} & ahb_wdata[9:0]));
 
     // permission to write coefficients ends with the write that releases the stop, and stays
     // ended until the acknowledge falls
@@ -225,7 +225,7 @@ module ahb_regs (
                     CTRL_WORD: read_value[1:0] = {soft_reset_next, stop_next};
                     SWAP_WORD: read_value[0] = swap_shown;
                     STATUS_WORD: read_value[3:0] = {aligned, swap_shown, core_reset, stop_ack};
-                    ERROR_WORD: read_value[5:0] = error_next;
+                    ERROR_WORD: read_value[9:0] = error_next;
                     ID_WORD: read_value = ID_VALUE;
                     LEVELS_WORD: read_value = {3'd0, tx_low, 3'd0, tx_high, 5'd0, hold_high, 3'd0, rx_high};
                     default: read_value = 32'd0;
@@ -287,7 +287,7 @@ module ahb_regs (
             release_pending <= 1'b0;
             swap_pending <= 1'b0;
             swap_request <= 1'b0;
-            error_flags <= 6'd0;
+            error_flags <= 10'd0;
         end else begin
             stop <= stop_next;
             soft_reset <= soft_reset_next;

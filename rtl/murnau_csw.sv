@@ -120,7 +120,7 @@ module murnau_csw (
     logic          swap_request;
     logic          swap_acknowledge;
     logic          aligned;
-    logic [5:0]    error_event;
+    logic [9:0]    error_event;
     logic [2:0]    hold_high_gray;
     logic [4:0]    tx_high_gray;
     logic [4:0]    tx_low_gray;
@@ -171,6 +171,7 @@ module murnau_csw (
     logic          rx_order_error;
     logic          rx_marker_error;
     logic          hold_overflow;
+    logic [3:0]    clip;
 
     logic          dly0_write_enable, dly1_write_enable;
     logic [7:0]    dly0_write_address, dly1_write_address;
@@ -459,7 +460,8 @@ module murnau_csw (
         .tx_write           (tx_write),
         .tx_write_gate      (tx_write_gate),
         .tx_write_beam      (tx_write_beam),
-        .tx_write_data      (tx_write_data)
+        .tx_write_data      (tx_write_data),
+        .clip               (clip)
     );
 
     // coefficient and table storage, each beside its readers
@@ -664,6 +666,42 @@ module murnau_csw (
         .hclk         (hclk),
         .hrst_n       (hrst_n),
         .event_seen   (error_event[5])
+    );
+
+    event_handshake clip0_event (
+        .source_clk   (clk_core_gated),
+        .source_rst_n (core_rst_n),
+        .source_event (clip[0]),
+        .hclk         (hclk),
+        .hrst_n       (hrst_n),
+        .event_seen   (error_event[6])
+    );
+
+    event_handshake clip1_event (
+        .source_clk   (clk_core_gated),
+        .source_rst_n (core_rst_n),
+        .source_event (clip[1]),
+        .hclk         (hclk),
+        .hrst_n       (hrst_n),
+        .event_seen   (error_event[7])
+    );
+
+    event_handshake clip2_event (
+        .source_clk   (clk_core_gated),
+        .source_rst_n (core_rst_n),
+        .source_event (clip[2]),
+        .hclk         (hclk),
+        .hrst_n       (hrst_n),
+        .event_seen   (error_event[8])
+    );
+
+    event_handshake clip3_event (
+        .source_clk   (clk_core_gated),
+        .source_rst_n (core_rst_n),
+        .source_event (clip[3]),
+        .hclk         (hclk),
+        .hrst_n       (hrst_n),
+        .event_seen   (error_event[9])
     );
 
     // pass-through

@@ -41,7 +41,8 @@ module synthesis_mac (
     output logic          tx_write,
     output logic          tx_write_gate,
     output logic [1:0]    tx_write_beam,
-    output logic [48:0]   tx_write_data
+    output logic [48:0]   tx_write_data,
+    output logic [3:0]    clip
 );
 
     logic               running;
@@ -75,6 +76,7 @@ module synthesis_mac (
     logic signed [15:0] total [4];
     logic signed [15:0] total_q [4];
     logic signed [11:0] sample [4];
+    logic [3:0]         clamped;
 
     logic               writeback_valid;
     logic               writeback_gate;
@@ -97,6 +99,10 @@ module synthesis_mac (
         end else begin
             return value[11:0];
         end
+    endfunction
+
+    function automatic logic clamps12(input logic signed [14:0] value);
+        return value > 15'sd2047 || value < -15'sd2048;
     endfunction
 
     // pass sequence, tap row r = count[5:4], pair i = count[3:0]
@@ -277,6 +283,21 @@ module synthesis_mac (
     always_comb begin
         for (int word = 0; word < 4; word++) begin
             sample[word] = sat12(15'((17'(total_q[word]) + 17'sd2) >>> 2));
+        end
+    end
+
+    // clamps of the output saturation, by beam, in the cycle that writes the samples
+    always_comb begin
+        for (int word = 0; word < 4; word++) begin
+            clamped[word] = clamps12(15'((17'(total_q[word]) + 17'sd2) >>> 2));
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clip <= 4'd0;
+        end else begin
+            clip <= {4{stage_output[3] && |clamped}} & (4'd1 << beam);
         end
     end
 

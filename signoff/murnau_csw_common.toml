@@ -1,4 +1,4 @@
-# Settings of the design that every configuration of it shares: the frozen design and its ECOs
+# Settings of the design that every configuration of it shares
 
 # Feed points of the IR check where the chip's met5 straps, taken to run east to west every 180 um
 # from 90 um up, cross the block's met4 straps. flow/power_sources.py writes them from the

@@ -1,8 +1,22 @@
 #!/bin/bash
 set -u
-cd "$(dirname "$0")/.."
 
-build=${BENCH_BUILD:-build/bench}
+# The design description is the one beside this script, in the repository or in a patched copy of
+# the sources under build/, and names its files from the repository root, where the bench runs.
+here=$(cd "$(dirname "$0")/.." && pwd)
+root=$here
+while [ ! -e "$root/.git" ] && [ "$root" != / ]; do
+  root=$(dirname "$root")
+done
+cd "$root"
+sources=${here#"$root"}
+sources=${sources#/}
+design=${sources:+$sources/}design.json
+if [ -n "$sources" ]; then
+  build=${BENCH_BUILD:-$(dirname "$sources")/bench}
+else
+  build=${BENCH_BUILD:-build/bench}
+fi
 jobs=${BENCH_JOBS:-4}
 
 long_runs=(
@@ -23,6 +37,7 @@ long_runs=(
   "+test=flag_resets"
   "+test=stopped_reset +seed=1"
   "+test=stopped_reset +seed=2"
+  "+test=clip"
 )
 
 # runs that fail on the current design, each with its cause as "PLUSARGS|cause"; they
@@ -30,16 +45,16 @@ long_runs=(
 listed_misses=()
 
 # sign-off runs listed as misses in tb/pending count as listed here too
-if [ -f tb/pending ]; then
+if [ -f "${sources:+$sources/}tb/pending" ]; then
   while read -r key reason; do
     case "$key" in
       murnau_csw:bench:run/*) listed_misses+=("+${key#murnau_csw:bench:run/}|$reason") ;;
     esac
-  done < tb/pending
+  done < "${sources:+$sources/}tb/pending"
 fi
 
 design_list() {
-  python3 -c "import json, sys; d = json.load(open('design.json')); v = eval(sys.argv[1]); print(v if isinstance(v, str) else '\n'.join(v))" "$1"
+  python3 -c "import json, sys; d = json.load(open(sys.argv[2])); v = eval(sys.argv[1]); print(v if isinstance(v, str) else '\n'.join(v))" "$1" "$design"
 }
 
 case "${1:-signoff}" in
@@ -70,7 +85,7 @@ if [ -n "${BENCH_RTL_PATCH:-}" ]; then
   rm -rf "$copy"
   mkdir -p "$copy"
   cp --parents "${rtl[@]}" "$copy/"
-  if ! patch -s -p1 -d "$copy" < "$BENCH_RTL_PATCH"; then
+  if ! patch -s -p1 -d "$copy/${sources:-.}" < "$BENCH_RTL_PATCH"; then
     echo "$BENCH_RTL_PATCH does not apply to the RTL"
     exit 1
   fi
@@ -88,7 +103,7 @@ fi
 mkdir -p "$build/logs"
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   --top-module murnau_csw_tb -Mdir "$build/obj" -o murnau_csw_tb \
-  "${cells[@]}" "${rtl[@]}" tb/models/*.sv tb/murnau_csw_tb.sv > "$build/build.log" 2>&1
+  "${cells[@]}" "${rtl[@]}" "${sources:+$sources/}"tb/models/*.sv $(design_list 'd["bench"]["files"]') > "$build/build.log" 2>&1
 if [ ! -x "$build/obj/murnau_csw_tb" ]; then
   grep -E "%Error" "$build/build.log" | head -20
   echo "bench build failed, see $build/build.log"

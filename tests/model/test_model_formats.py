@@ -121,6 +121,46 @@ def test_overlap_add_saturates():
     assert accumulator[:112] == [(32767, -32768)] * 112
 
 
+def test_output_sample_clamps_only_beyond_the_range():
+    # 8189 and -8192 round to the ends of the range, 8190 and -8195 round past them
+    assert murnau.output_sample(8189) == (2047, False)
+    assert murnau.output_sample(8190) == (2047, True)
+    assert murnau.output_sample(-8192) == (-2048, False)
+    assert murnau.output_sample(-8193) == (-2048, False)
+    assert murnau.output_sample(-8194) == (-2048, False)
+    assert murnau.output_sample(-8195) == (-2048, True)
+    assert murnau.output_sample(32767) == (2047, True)
+    assert murnau.output_sample(-32768) == (-2048, True)
+    assert murnau.output_sample(0) == (0, False)
+
+
+def test_synthesis_block_reports_clamps_of_i_or_q():
+    start = [(0, 0)] * 128
+    start[0] = (8189, 0)
+    start[1] = (8190, 0)
+    start[2] = (0, -8194)
+    start[3] = (0, -8195)
+    start[4] = (8190, -8195)
+    start[5] = (-8192, 8189)
+    accumulator, outputs, clamps, rounded = murnau.synthesis_block(start, [(0, 0)] * 32, [0] * 128)
+    assert outputs[:6] == [(2047, 0), (2047, 0), (0, -2048), (0, -2048), (2047, -2048), (-2048, 2047)]
+    assert clamps == [False, True, False, True, True, False] + [False] * 10
+    assert rounded[:6] == [(2047, 0), (2048, 0), (0, -2048), (0, -2049), (2048, -2049), (-2048, 2047)]
+    assert (accumulator, outputs) == murnau.overlap_add(start, [(0, 0)] * 32, [0] * 128)
+
+
+def test_synthesis_block_clamps_after_the_products_are_added():
+    # 8188 + 1 and -8193 - 1 round to the ends of the range, 8188 + 2 and -8193 - 2 past them
+    start = [(8188, -8193)] * 16 + [(0, 0)] * 112
+    v = [(0, 0)] * 32
+    v[3] = (4, -4)
+    v[4] = (2, -2)
+    accumulator, outputs, clamps, rounded = murnau.synthesis_block(start, v, [2048] * 128)
+    assert outputs[3:5] == [(2047, -2048), (2047, -2048)]
+    assert rounded[3:5] == [(2048, -2049), (2047, -2048)]
+    assert clamps == [False] * 3 + [True, False] + [False] * 11
+
+
 def test_overlap_add_window_positions():
     coefs = [100 + n for n in range(128)]
     v = [(0, 0)] * 32
@@ -142,6 +182,13 @@ def test_full_scale_dc_clips_at_the_output():
     assert result.u[0, 10] == [(32767, -32768)] * 32
     assert result.y[0][-64:] == [(2047, -2048)] * 64
     assert all(word == (0, 0) for beam in (1, 2, 3) for word in result.y[beam])
+    assert [len(clamps) for clamps in result.clamps] == [len(words) for words in result.y]
+    assert [len(rounded) for rounded in result.rounded] == [len(words) for words in result.y]
+    assert all(murnau.sat(i, 12) == y[0] and murnau.sat(q, 12) == y[1]
+               for beam in range(4) for (i, q), y in zip(result.rounded[beam], result.y[beam]))
+    assert result.clamps[0][-64:] == [True] * 64
+    assert not any(result.clamps[beam][n] for beam in (1, 2, 3) for n in range(len(result.y[beam])))
+    assert not any(result.clamps[0][:64])
 
 
 # arguments
