@@ -19,6 +19,7 @@
     "rtl/murnau_csw.sv",
     "rtl/passthrough.sv",
     "rtl/reset_sync.sv",
+    "rtl/revision_tie.sv",
     "rtl/rotator.sv",
     "rtl/rx_fifo.sv",
     "rtl/rx_port.sv",

@@ -126,7 +126,8 @@ address        name          access  fields
 0x40C          ``ERROR``     W1C     0 ``RX_OVERFLOW``, 1 ``RX_ORDER``, 2 ``RX_MARKER``,
                                      3 ``HOLD_OVERFLOW``, 4 ``TX_OVERFLOW``, 5 ``TX_SLIP``,
                                      6 ``CLIP0``, 7 ``CLIP1``, 8 ``CLIP2``, 9 ``CLIP3``
-0x410          ``ID``        RO      0x4353_5701
+0x410          ``ID``        RO      0x4353_57RR, with the revision ``RR``: 7:4 base-layer
+                                     release, 3:0 metal revision
 0x414          ``LEVELS``    RO      4:0 ``RX_HIGH``, 10:8 ``HOLD_HIGH``, 20:16 ``TX_HIGH``,
                                      28:24 ``TX_LOW``
 other          reserved      RAZ/WI  reads zero, writes ignored, OKAY
@@ -142,9 +143,15 @@ moves by one at a time.
 
 ``CLIPb`` is set when the output saturation of the synthesis filter clamps I or
 Q of an output sample of beam ``b`` (Murnau-CSW specification, section
-"Synthesis filter"). Release 1.3 has no clip flags. Its ``ERROR`` bits 9:6 read
-zero and writes to them are ignored, and every other register and field is the
-same in both releases, ``ID`` included.
+"Synthesis filter"). ``ERROR`` bits 9:6 exist from release 1.4 on.
+
+The revision in ``ID`` bits 7:0 holds the base-layer release in bits 7:4 and
+the metal revision in bits 3:0. The metal revision is 0 at each base-layer
+release and rises by one with each metal-only ECO. Every revision bit is driven
+by a tie cell of its own whose high and low outputs are both in place, and a
+metal-only ECO changes a bit by moving its connection to the other output.
+Release 2.0 reads 0x4353_5720. Release 1.4 read 0x4353_5701, as did the
+releases before it, whose ``ID`` has no revision fields.
 
 Unused bits read zero. ``COEF`` and ``TABLE`` have no reset, so ``hresetn``
 alone leaves them and the running core untouched. ``CTRL``, ``SWAP`` and

@@ -46,7 +46,8 @@ module ahb_regs (
     localparam logic [9:0]  ERROR_WORD = 10'h103;
     localparam logic [9:0]  ID_WORD = 10'h104;
     localparam logic [9:0]  LEVELS_WORD = 10'h105;
-    localparam logic [31:0] ID_VALUE = 32'h4353_5701;
+    localparam logic [23:0] ID_NAME = 24'h43_5357;
+    localparam logic [7:0]  REVISION = 8'h20;
 
     logic        start;
     logic        held;
@@ -87,6 +88,8 @@ module ahb_regs (
     logic [4:0]  tx_high;
     logic [4:0]  tx_low;
 
+    logic [7:0]  revision_value;
+
     logic        unused_inputs;
 
     function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
@@ -100,6 +103,13 @@ module ahb_regs (
 
     // every access is a word access
     assign unused_inputs = ^{ahb_size, ahb_burst, ahb_prot, ahb_mastlock, ahb_addr[1:0], ahb_trans[0], ahb_wdata[31:16]};
+
+    // revision bits, base-layer release in 7:4 and metal revision in 3:0
+    revision_tie #(
+        .VALUE (REVISION)
+    ) revision (
+        .value (revision_value)
+    );
 
     reset_sync reset_synchronizer (
         .clk        (hclk),
@@ -226,7 +236,7 @@ module ahb_regs (
                     SWAP_WORD: read_value[0] = swap_shown;
                     STATUS_WORD: read_value[3:0] = {aligned, swap_shown, core_reset, stop_ack};
                     ERROR_WORD: read_value[9:0] = error_next;
-                    ID_WORD: read_value = ID_VALUE;
+                    ID_WORD: read_value = {ID_NAME, revision_value};
                     LEVELS_WORD: read_value = {3'd0, tx_low, 3'd0, tx_high, 5'd0, hold_high, 3'd0, rx_high};
                     default: read_value = 32'd0;
                 endcase

@@ -19,7 +19,7 @@ module murnau_csw_tb;
   localparam logic [11:0] ERROR = 12'h40c;
   localparam logic [11:0] ID = 12'h410;
   localparam logic [11:0] LEVELS = 12'h414;
-  localparam logic [31:0] ID_VALUE = 32'h4353_5701;
+  localparam logic [31:0] ID_VALUE = 32'h4353_5720;
 
   localparam int STOP_ACK = 0;
   localparam int CORE_RESET = 1;

@@ -80,6 +80,7 @@ check() {
             echo "$netlist"
         else
             echo "$root/tb/models/sky130_fd_sc_hd__sdlclkp_4.sv"
+            echo "$root/tb/models/sky130_fd_sc_hd__conb_1.sv"
             echo "$root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"
             echo "$root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"
             rtl_files "$rtl_dir"

@@ -39,7 +39,7 @@ module ahb_regs_tb;
     logic          stop_ack;
     logic          core_reset;
     logic          core_aligned;
-    logic [5:0]    error_event = 6'd0;
+    logic [9:0]    error_event = 10'd0;
     logic [4:0]    rx_high_gray = 5'd0;
     logic [2:0]    hold_high_gray = 3'd0;
     logic [4:0]    tx_high_gray = 5'd0;
@@ -367,11 +367,70 @@ module ahb_regs_tb;
         check_storage(state);
     endtask
 
-    task automatic pulse_events(logic [5:0] bits);
+    task automatic pulse_events(logic [9:0] bits);
         @(negedge hclk);
         error_event = bits;
         @(negedge hclk);
-        error_event = 6'd0;
+        error_event = 10'd0;
+    endtask
+
+    // when an event arrives against the write-1-to-clear of its flag
+    typedef enum int {
+        NO_EVENT,
+        ADDRESS_PHASE,
+        DATA_PHASE,
+        CYCLE_AFTER
+    } event_timing_t;
+
+    // One flag is cleared while the others stay set, and its event is driven for one hclk cycle as
+    // the timing asks. The read follows the write back to back, so its address phase is the
+    // write's data phase.
+    task automatic clear_against_event(int flag, event_timing_t timing, bit was_set);
+        logic [9:0] mask;
+        logic [9:0] start;
+        bit seen_at_once;
+        bit seen_later;
+        result_t result;
+        logic [31:0] data;
+        string what;
+
+        mask = 10'd1 << flag;
+        start = was_set ? 10'h3FF : ~mask;
+        what = $sformatf("ERROR bit %0d, %s, flag %0s before", flag, timing.name(), was_set ? "set" : "clear");
+        write_word(ERROR, 32'h3FF);
+        pulse_events(start);
+        expect_read(ERROR, {22'd0, start});
+
+        fork
+            begin
+                queue_write(ERROR, {22'd0, mask});
+                queue_read(ERROR);
+                run();
+            end
+            if (timing != NO_EVENT) begin
+                @(negedge hclk iff (ahb_sel && ahb_trans[1] && ahb_write && ahb_addr == ERROR));
+                repeat (int'(timing) - int'(ADDRESS_PHASE)) @(negedge hclk);
+                if (dut.error_write != (timing == DATA_PHASE)) begin
+                    fail($sformatf("%s: the event missed its cycle", what));
+                end
+                error_event = mask;
+                @(negedge hclk);
+                error_event = 10'd0;
+            end
+        join
+
+        // only an event in the data phase beats the clear; one in the next cycle sets the flag again
+        seen_at_once = timing == DATA_PHASE;
+        seen_later = timing == DATA_PHASE || timing == CYCLE_AFTER;
+        expect_response({what, ": clear"}, 1'b0);
+        result = next_result();
+        if (result.error || result.data != {22'd0, ~mask | (seen_at_once ? mask : 10'd0)}) begin
+            fail($sformatf("%s: read straight after the clear gave %h", what, result.data));
+        end
+        read_word(ERROR, data);
+        if (data != {22'd0, ~mask | (seen_later ? mask : 10'd0)}) begin
+            fail($sformatf("%s: later read gave %h", what, data));
+        end
     endtask
 
     initial begin
@@ -386,7 +445,7 @@ module ahb_regs_tb;
         repeat (3) @(posedge hclk);
 
         // identity, reset values, reserved space
-        expect_read(ID, 32'h4353_5701);
+        expect_read(ID, 32'h4353_5720);
         expect_read(CTRL, 32'd0);
         expect_read(ERROR, 32'd0);
         expect_read(12'h418, 32'd0);
@@ -575,30 +634,25 @@ module ahb_regs_tb;
         try_writes("running after software reset", 1'b1, !swap_done_now());
         wait_status(2, 1'b0);
 
-        // sticky flags: set by events, cleared by writing one, an event wins over its clear
-        pulse_events(6'b101101);
-        expect_read(ERROR, 32'h2D);
-        write_word(ERROR, 32'h0000_0009);
-        expect_read(ERROR, 32'h24);
-        queue_write(ERROR, 32'h3F);
-        run();
-        expect_response("W1C", 1'b0);
+        // sticky flags: set by events, cleared by writing one, bits above 9 ignored
+        pulse_events(10'b1100101101);
+        expect_read(ERROR, 32'h32D);
+        write_word(ERROR, 32'h0000_0109);
+        expect_read(ERROR, 32'h224);
+        write_word(ERROR, 32'hFFFF_FC00);
+        expect_read(ERROR, 32'h224);
+        write_word(ERROR, 32'hFFFF_FFFF);
         expect_read(ERROR, 32'h0);
-        fork
-            begin
-                queue_write(ERROR, 32'h3F);
-                run();
+
+        // every flag against its own clear
+        for (int flag = 0; flag < 10; flag++) begin
+            for (int timing = int'(NO_EVENT); timing <= int'(CYCLE_AFTER); timing++) begin
+                clear_against_event(flag, event_timing_t'(timing), 1'b1);
+                clear_against_event(flag, event_timing_t'(timing), 1'b0);
             end
-            begin
-                @(posedge hclk iff (ahb_sel && ahb_write && ahb_addr == ERROR));
-                @(negedge hclk);
-                error_event = 6'b010010;
-                @(negedge hclk);
-                error_event = 6'd0;
-            end
-        join
-        expect_response("W1C with events", 1'b0);
-        expect_read(ERROR, 32'h12);
+        end
+        write_word(ERROR, 32'h3FF);
+        expect_read(ERROR, 32'h0);
 
         // hresetn alone while the core waits for its marker: the shadow table stays locked and the
         // swap shows as pending until the copy at alignment, although the request is gone

@@ -34,19 +34,21 @@ fi
 
 mkdir -p "$build" || exit 1
 icg_model="$root/tb/models/sky130_fd_sc_hd__sdlclkp_4.sv"
+tie_model="$root/tb/models/sky130_fd_sc_hd__conb_1.sv"
 
 # sources of each module, its own file last
 sources() {
     case "$1" in
         sync_cell) echo "$rtl/sync_cell.sv" ;;
         reset_sync) echo "$rtl/reset_sync.sv" ;;
+        revision_tie) echo "$tie_model $rtl/revision_tie.sv" ;;
         clock_gate) echo "$icg_model $rtl/clock_gate.sv" ;;
         passthrough) echo "$rtl/reset_sync.sv $rtl/passthrough.sv" ;;
         rx_port) echo "$rtl/reset_sync.sv $rtl/rx_port.sv" ;;
         event_handshake | rx_fifo | tx_fifo) echo "$rtl/sync_cell.sv $rtl/$1.sv" ;;
         tx_port) echo "$rtl/reset_sync.sv $rtl/tx_port.sv" ;;
         core_clock_ctrl) echo "$rtl/sync_cell.sv $rtl/reset_sync.sv $icg_model $rtl/clock_gate.sv $rtl/core_clock_ctrl.sv" ;;
-        ahb_regs) echo "$rtl/sync_cell.sv $rtl/reset_sync.sv $rtl/ahb_regs.sv" ;;
+        ahb_regs) echo "$rtl/sync_cell.sv $rtl/reset_sync.sv $tie_model $rtl/revision_tie.sv $rtl/ahb_regs.sv" ;;
         stores) echo "$rtl/coef_store.sv $rtl/table_store.sv" ;;
         coef_store | table_store) echo "$rtl/$1.sv" ;;
     esac
@@ -77,7 +79,7 @@ if [ $# -gt 0 ]; then
 fi
 
 # lint of every module under test
-for module in sync_cell reset_sync clock_gate passthrough rx_port rx_fifo event_handshake tx_fifo tx_port core_clock_ctrl ahb_regs coef_store table_store; do
+for module in sync_cell reset_sync revision_tie clock_gate passthrough rx_port rx_fifo event_handshake tx_fifo tx_port core_clock_ctrl ahb_regs coef_store table_store; do
     log="$build/lint_$module.log"
     # shellcheck disable=SC2046
     verilator --lint-only -Wall --top-module "$module" $(sources "$module") >"$log" 2>&1
