@@ -28,11 +28,21 @@ set_clock_gating -cells $::env(CLOCK_GATE_CELL)
 
 # A counting run keeps every module apart but optimises across them, so that each unit's cells can
 # be counted; the netlist for layout is flat.
+set revision_ties ahb_regs.revision.bits*.tie
 if {[info exists ::env(SYNTH_KEEP_UNITS)]} {
     set_keep_hierarchy -all -across
+    set revision_ties ahb_regs/revision/bits*.tie
 }
 
 read_rtl -top $top {*}$::env(RTL_FILES)
+
+# The eight tie cells of the ID revision stay as the RTL places them, one on each bit, so that a
+# metal-only change can move a bit's wire to the cell's other output.
+set ties [get_cells $revision_ties]
+if {[llength $ties] != 8} {
+    error "[llength $ties] revision tie cells found, not 8"
+}
+set_dont_touch $ties
 
 # The SDC is read in its synthesis mode, which stops before the crossing bounds, and the five
 # clocks are taken as unrelated. gatesyn gates no register that a path exception covers, so under
