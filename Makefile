@@ -34,7 +34,8 @@ RTL_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(ope
 SDC_FILES := $(wildcard flow/*.sdc) flow/scan_chains.tcl
 FLOORPLAN_FILES := flow/config.mk flow/outline_$(OUTLINE).mk flow/revision_ties.tcl flow/macros.tcl flow/regions.tcl flow/groups.tcl flow/pins.tcl flow/taps.tcl \
 	flow/power.tcl flow/power_macros.tcl flow/scan_swap.tcl flow/scan_chains.tcl flow/route_layers.tcl
-PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/scan_trace.tcl flow/scan_chains.tcl flow/scan_enable.tcl flow/sram_drivers.tcl
+PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/scan_trace.tcl flow/scan_chains.tcl flow/scan_enable.tcl flow/sram_drivers.tcl \
+	flow/tie_padding.tcl flow/spares.tcl flow/spares_fix.tcl
 
 include tools/tools.mk
 include release-1.4.mk
@@ -142,6 +143,7 @@ ROUTE_CORES ?= 8
 ROUTE_ORFS = $(ORFS) NUM_CORES=$(ROUTE_CORES)
 LAYOUT_STUB = printf 'set ::clock_tree_built 1\nsource %s\n' $(abspath flow/murnau_csw_layout.sdc) >
 CTS_FILES := flow/config.mk flow/clock_tree.tcl flow/core_tree.tcl flow/core_balance.tcl flow/clock_repair.tcl flow/tie_padding.tcl \
+	flow/scan_order.tcl flow/scan_trace.tcl flow/scan_chains.tcl \
 	tools/tools.mk $(SDC_FILES)
 GRT_FILES := flow/config.mk flow/route_setup.tcl flow/route_layers.tcl flow/route_adjust.tcl flow/tie_padding.tcl flow/antennas.tcl
 TIMING_ENV = $(REPORT_ENV) FAST_LIBS="$(FAST_LIB) $(filter %.lib,$(VIEW_FILES))" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
@@ -329,8 +331,11 @@ clock-tree-selftest: $(FINAL_RESULTS)/6_final.def
 		TREE_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$(TREE_CORNER).spef \
 		scripts/clock_tree_selftest.sh $(abspath $(REPORTS))/clock_tree_selftest
 
+# the chains as the tree step ordered them again
+ORDER_LOG := $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/base/4_1_cts.log
+
 scan-shift-final: $(FINAL_NETLIST)
-	SIM_RUN='$(SIM_RUN)' tests/scan/run.sh $(FINAL_NETLIST) --report $(STITCH_LOG) --build $(BUILD)/scan_final
+	SIM_RUN='$(SIM_RUN)' tests/scan/run.sh $(FINAL_NETLIST) --report $(ORDER_LOG) --build $(BUILD)/scan_final
 
 four-state-final: $(FINAL_NETLIST)
 	SIM_RUN='$(SIM_RUN)' tests/four_state/run.sh --netlist $(FINAL_NETLIST) --build $(BUILD)/four_state_final
@@ -362,7 +367,8 @@ CORNER_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$
 TIMING_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(DESIGN)_func_$(corner).lib) \
 	$(foreach corner,$(SHIFT_VIEW_CORNERS),$(VIEWS_OUT)/$(DESIGN)_shift_$(corner).lib)
 VIEW_SDCS := $(VIEWS_OUT)/$(DESIGN)_func.sdc $(VIEWS_OUT)/$(DESIGN)_shift.sdc
-HANDOFF_FILES := $(VIEWS_OUT)/$(DESIGN).gds $(VIEWS_OUT)/$(DESIGN).v $(VIEWS_OUT)/$(DESIGN).lef \
+SPARE_MAP := $(VIEWS_OUT)/$(DESIGN)_spares.csv
+HANDOFF_FILES := $(VIEWS_OUT)/$(DESIGN).gds $(VIEWS_OUT)/$(DESIGN).v $(VIEWS_OUT)/$(DESIGN).lef $(SPARE_MAP) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(DESIGN).$(corner).spef) $(TIMING_VIEWS) $(VIEW_SDCS)
 VIEWS_NOTE = written by make views from the routed design
 RESET_PORTS := rst_core_n rst_rx_n rst_tx_n hresetn rst_pt_n
@@ -401,6 +407,11 @@ $(VIEWS_OUT)/$(DESIGN).gds: $(FINAL_RESULTS)/6_final.gds flow/views_gds.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) flow/views_gds.py $< $@ --top $(DESIGN) $(foreach sram,$(SRAMS),--macro $(sram)) | tee $(VIEWS_OUT)/gds.txt
 
+# the spare cells of the final layout, for later metal-only changes
+$(SPARE_MAP): $(FINAL_RESULTS)/6_final.def scripts/spare_map.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/spare_map.py $< --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef -o $@ | tail -3
+
 $(VIEWS_OUT)/$(DESIGN).v: $(FINAL_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
@@ -417,7 +428,7 @@ VIEWS_DIR ?= views
 views: $(HANDOFF_FILES)
 	$(VIEWS_CHECK) --libs $(VIEWS_OUT) --work $(VIEWS_OUT)/check --report $(VIEWS_OUT)/check.txt
 	@mkdir -p $(VIEWS_DIR)
-	cp $(VIEWS_OUT)/$(DESIGN).lef $(TIMING_VIEWS) $(VIEWS_DIR)/
+	cp $(VIEWS_OUT)/$(DESIGN).lef $(TIMING_VIEWS) $(SPARE_MAP) $(VIEWS_DIR)/
 
 views-check: $(HANDOFF_FILES)
 	$(VIEWS_CHECK) --libs $(VIEWS_OUT) --work $(VIEWS_OUT)/check --report $(VIEWS_OUT)/check.txt
@@ -445,7 +456,7 @@ ci-flow: place
 	@! grep -hE 'STA-0(3[0-9][0-9])\]|matches nothing|not found' $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/base/*.log $(REPORTS)/place_report.log
 	@echo "ci-flow: placed, constrained, macros legal, supplies connected"
 
-# the placed-design check, and a flipped macro that it must refuse
+# the placed-design check, and a flipped macro and a spare input off its tie that it must refuse
 CHECK_ENV = CHECK_CONFIG="flow/config.mk flow/outline_$(OUTLINE).mk" CHECK_SCAN_CHAINS=flow/scan_chains.tcl CHECK_LEFS="$(PICTURE_LEFS)"
 CHECK_RUN = openroad -no_splash -exit scripts/check_floorplan.tcl
 
@@ -475,6 +486,14 @@ check-floorplan-selftest: $(RESULTS)/3_place.def
 		|| { echo "check-floorplan failed the flipped layout for another reason"; cat $(REPORTS)/selftest/flipped.txt; exit 1; }
 	@grep '^MISS' $(REPORTS)/selftest/flipped.txt
 	@echo "check-floorplan refused the flipped macro, as it must"
+	$(PYTHON_EXE) flow/cut_spares.py $< $(REPORTS)/selftest/cut.def --cut-input spare_00_nand2_1/A
+	@if $(CHECK_ENV) CHECK_DEF=$(REPORTS)/selftest/cut.def CHECK_REPORT=$(REPORTS)/selftest/cut.txt \
+		$(CHECK_RUN) > $(REPORTS)/selftest/cut.log 2>&1; then \
+		echo "check-floorplan passed a layout with a spare input off its tie"; exit 1; fi
+	@grep -q "^MISS  every spare input on its group's tie net" $(REPORTS)/selftest/cut.txt \
+		|| { echo "check-floorplan failed the cut spare for another reason"; cat $(REPORTS)/selftest/cut.txt; exit 1; }
+	@grep '^MISS' $(REPORTS)/selftest/cut.txt
+	@echo "check-floorplan refused the spare input off its tie, as it must"
 
 # model, unit tests and vectors
 PYTHON ?= python3

@@ -16,7 +16,7 @@ $(R14)/commit: FORCE
 $(R14_SRC)/Makefile: $(R14)/commit
 	rm -rf $(R14_SRC)
 	mkdir -p $(R14_SRC)
-	git archive $(R14_COMMIT) | tar -x -C $(R14_SRC)
+	git archive $(R14_COMMIT) | tar -x -m -C $(R14_SRC)
 
 # Release 1.3's views go to a folder of the build, so that the copy's committed ones stay for
 # the comparison; ECO 1's views are written over the copy's views/eco1.

@@ -9,6 +9,9 @@ if {[info exists ::env(CORE_TREE)] && $::env(CORE_TREE) eq "own"} {
     source [file join [file dirname [info script]] core_balance.tcl]
     read_sdc $::env(LAYOUT_SDC)
 }
+
+# scan chains again, leaf by leaf
+source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 
 repair_timing_helper

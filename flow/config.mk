@@ -32,6 +32,7 @@ export RX_FIFO_STORAGE = ^rx_fifo\.storage\[
 export UNIT_REGION_DENSITY = 0.55
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/regions.tcl
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/revision_ties.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl
 export TAPCELL_TCL = $(DESIGN_DIR)/taps.tcl
@@ -42,7 +43,7 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # placement
-export PLACE_DENSITY = 0.50
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 # The routability mode swells cells where routes crowd, aiming at 85% of the tracks; the band's
 # register files and their multiplexers need it.
@@ -51,7 +52,12 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_enable.tcl
 export POST_RESIZE_TCL = $(DESIGN_DIR)/sram_drivers.tcl
-export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/tie_padding.tcl
+# spare groups for metal-only changes, placed among the logic and then fixed (specification,
+# section "Spare cells")
+export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/spares.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/spares_fix.tcl
+export SPARE_MIX = sdfxtp_1 2 sdfrtp_1 1 sdfstp_1 1 nand2_1 2 nor2_1 2 and2_1 1 or2_1 1 inv_1 2 mux2_1 1 a21o_1 1 o21a_1 1 xor2_1 1 buf_2 1 clkbuf_4 1
+export SPARE_DENSE_UNITS = ahb_regs.* core_clock_ctrl.* rx_fifo.* tx_fifo.* *_event.* *reset_synchronizer.*
 export SCAN_CHAINS_TCL = $(DESIGN_DIR)/scan_chains.tcl
 
 # clock trees, then setup repair at the slow corner and hold repair at both, with the port budgets
@@ -87,3 +93,4 @@ export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SR
 export SRAM_SELECT_DRIVER_DISTANCE = 80
 export SRAM_DATA_DRIVER_DISTANCE = 250
 export SCAN_ENABLE_FANOUT = 60
+export SPARE_DISTANCE = 200

@@ -34,6 +34,17 @@ proc result {ok text} {
     }
 }
 
+# Utilization, the SRAM drivers' reach and the scan enable's fanout are bounds of the placement.
+# The final layout, to which the trees and repair have added cells, only reports them.
+proc placement_bound {ok text} {
+    global lines
+    if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"} {
+        lappend lines "note  $text, a bound of the placement"
+    } else {
+        result $ok $text
+    }
+}
+
 proc setting {name} {
     global settings
     if {![dict exists $settings $name]} {
@@ -133,6 +144,7 @@ foreach row [$block getRows] {
     lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set cell_boxes {}
+set spare_boxes {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller]} {
@@ -140,6 +152,9 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
     lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+    }
 }
 
 # standard cells inside any macro halo
@@ -164,7 +179,9 @@ foreach box $cell_boxes {
 }
 result [expr {$intruders == 0}] "no standard cell within [setting MACRO_HALO] um of a macro ($intruders)"
 
-# utilization, overall and by region: cell area over the row area inside the box
+# Utilization, overall and by region: cell area over the row area inside the box. The bounds hold
+# the logic's density, for its wires; the spare cells, whose only wires are their ties, are
+# counted apart and reported beside it.
 proc covered {boxes x1 y1 x2 y2} {
     set sum 0.0
     foreach box $boxes {
@@ -179,12 +196,13 @@ proc covered {boxes x1 y1 x2 y2} {
 }
 
 proc utilization {x1 y1 x2 y2} {
-    global row_boxes cell_boxes
+    global row_boxes cell_boxes spare_boxes
     set rows [covered $row_boxes $x1 $y1 $x2 $y2]
     if {$rows == 0} {
-        return 1.0
+        return {1.0 0.0}
     }
-    return [expr {[covered $cell_boxes $x1 $y1 $x2 $y2] / $rows}]
+    set spare [covered $spare_boxes $x1 $y1 $x2 $y2]
+    return [list [expr {([covered $cell_boxes $x1 $y1 $x2 $y2] - $spare) / $rows}] [expr {$spare / $rows}]]
 }
 
 set macro_west [$core xMax]
@@ -206,8 +224,8 @@ set regions [list \
     west_margin [list [$core xMin] $macro_bottom $macro_west $macro_top] 0.70 \
     east_margin [list $macro_east $macro_bottom [$core xMax] $macro_top] 0.70]
 foreach {name box bound} $regions {
-    set used [utilization {*}$box]
-    result [expr {$used <= $bound}] "utilization $name [format %.1f [expr {100 * $used}]]% (at most [expr {round(100 * $bound)}]%)"
+    lassign [utilization {*}$box] used spare
+    placement_bound [expr {$used <= $bound}] "utilization $name [format %.1f [expr {100 * $used}]]% (at most [expr {round(100 * $bound)}]%), spare cells [format %.1f [expr {100 * $spare}]]% besides"
 }
 
 # pins by edge
@@ -304,19 +322,23 @@ dict for {name macro} $macros {
     }
 }
 foreach {class label} {select "address, mask and select" data "write data"} {
-    result [expr {[dict get $far $class] == 0}] "SRAM $label drivers within [dict get $bounds $class] um of their pins: [dict get $checked $class] pins, worst [format %.1f [dict get $worst $class]] um, [dict get $far $class] beyond"
+    placement_bound [expr {[dict get $far $class] == 0}] "SRAM $label drivers within [dict get $bounds $class] um of their pins: [dict get $checked $class] pins, worst [format %.1f [dict get $worst $class]] um, [dict get $far $class] beyond"
 }
 lappend lines "      $tied SRAM input pins are tied"
 
-# scan: every flop a scan flop, chains of one clock each, as scan_chains.tcl assigns them
+# scan: every flop a scan flop, chains of one clock each, as scan_chains.tcl assigns them; the
+# spare flops are counted apart and held to no chain below
 set plain 0
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match *clkp* [$master getName]]} {
         continue
     }
-    if {[$inst findITerm SCD] eq "NULL"} {
+    if {[string match spare_* [$inst getName]]} {
+        dict set spare_flops [$inst getName] $inst
+    } elseif {[$inst findITerm SCD] eq "NULL"} {
         incr plain
         if {$plain <= 5} {
             lappend lines "      [$inst getName] ([$master getName]) is no scan flop"
@@ -325,7 +347,7 @@ foreach inst [$block getInsts] {
         dict set scan_flops [$inst getName] $inst
     }
 }
-result [expr {$plain == 0}] "every flop is a scan flop ([dict size $scan_flops] scan, $plain plain)"
+result [expr {$plain == 0}] "every flop is a scan flop ([dict size $scan_flops] scan, $plain plain, [dict size $spare_flops] spare apart)"
 
 # the nets that a net reaches through the buffers and inverter pairs that repair put in
 proc single_input {master} {
@@ -468,6 +490,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set net [$enable getNet]
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[$inst findITerm SCD] eq "NULL"} {
         # a clock gate: its test enable is on scan_en or on test control, never tied
         set root [enable_root $net]
@@ -483,7 +508,218 @@ foreach inst [$block getInsts] {
     set fanout [expr {max($fanout, [llength [$net getITerms]])}]
 }
 result [expr {$off_enable == 0}] "every scan enable on scan_en ($off_enable off)"
-result [expr {$fanout <= [setting SCAN_ENABLE_FANOUT]}] "scan_en is buffered: largest fanout $fanout (at most [setting SCAN_ENABLE_FANOUT])"
+placement_bound [expr {$fanout <= [setting SCAN_ENABLE_FANOUT]}] "scan_en is buffered: largest fanout $fanout (at most [setting SCAN_ENABLE_FANOUT])"
+
+# spare groups: their share, their reach from every logic cell, mix, ties and place
+proc is_logic {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match spare_* [$inst getName]]} {
+        return 0
+    }
+    foreach pattern {tapvpwrvgnd_* fill_* decap_* conb_*} {
+        if {[string match sky130_fd_sc_hd__$pattern [$master getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set spares {}
+set logic {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
+        dict lappend spares $group $inst
+    } elseif {[is_logic $inst]} {
+        lappend logic $inst
+    }
+}
+set spare_count [llength [concat {*}[dict values $spares]]]
+result [expr {[dict size $spares] > 0}] [format "spare cells: %d in %d groups, %.2f%% of the %d logic cells" \
+    $spare_count [dict size $spares] [expr {100.0 * $spare_count / max(1, [llength $logic])}] [llength $logic]]
+
+# a group's place is the bounding box of its cells
+set group_boxes {}
+dict for {group members} $spares {
+    set box [[lindex $members 0] getBBox]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    foreach inst $members {
+        set box [$inst getBBox]
+        set x1 [expr {min($x1, [$box xMin])}]
+        set y1 [expr {min($y1, [$box yMin])}]
+        set x2 [expr {max($x2, [$box xMax])}]
+        set y2 [expr {max($y2, [$box yMax])}]
+    }
+    lappend group_boxes [list $x1 $y1 $x2 $y2 $group]
+}
+
+set spare_distance [setting SPARE_DISTANCE]
+set bound [expr {$spare_distance * $dbu}]
+set worst -1
+set worst_cell ""
+set beyond 0
+foreach inst $logic {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest inf
+    foreach group $group_boxes {
+        lassign $group x1 y1 x2 y2
+        set distance [expr {max(0, $x1 - $x, $x - $x2) + max(0, $y1 - $y, $y - $y2)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest > $bound} {
+        incr beyond
+    }
+    if {$nearest > $worst} {
+        set worst $nearest
+        set worst_cell [$inst getName]
+    }
+}
+result [expr {[llength $group_boxes] > 0 && $beyond == 0}] [format "every logic cell within %s um of a spare group: worst %.1f um (%s), %d beyond" \
+    $spare_distance [um $worst] $worst_cell $beyond]
+
+# mix, ties and outputs of each group
+set want {}
+foreach {cell count} [setting SPARE_MIX] {
+    dict set want sky130_fd_sc_hd__$cell $count
+}
+dict set want sky130_fd_sc_hd__conb_1 1
+set short 0
+set off_tie 0
+set driven 0
+set clocked 0
+set on_chain 0
+set loose 0
+dict for {group members} $spares {
+    set have {}
+    foreach inst $members {
+        dict incr have [[$inst getMaster] getName]
+    }
+    set differences {}
+    foreach cell [lsort -unique [concat [dict keys $have] [dict keys $want]]] {
+        set count [expr {([dict exists $have $cell] ? [dict get $have $cell] : 0) - ([dict exists $want $cell] ? [dict get $want $cell] : 0)}]
+        if {$count != 0} {
+            lappend differences [format "%+d %s" $count [string map {sky130_fd_sc_hd__ {}} $cell]]
+        }
+    }
+    if {[llength $differences]} {
+        incr short
+        if {$short <= 5} {
+            lappend lines "      spare group $group differs from its mix by [join $differences {, }]"
+        }
+    }
+    set tie [$block findInst spare_${group}_tie]
+    set ties {}
+    if {$tie ne "NULL"} {
+        foreach iterm [$tie getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            dict set ties [$net getName] 1
+            foreach load [$net getITerms] {
+                if {![string match spare_${group}_* [[$load getInst] getName]]} {
+                    incr off_tie
+                    lappend lines "      tie net [$net getName] reaches [[$load getInst] getName]"
+                }
+            }
+            if {[llength [$net getBTerms]]} {
+                incr off_tie
+                lappend lines "      tie net [$net getName] reaches a port"
+            }
+        }
+    }
+    foreach inst $members {
+        if {$inst eq $tie} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal]} {
+                if {$net eq "NULL" || ![dict exists $ties [$net getName]] || ![string match spare_${group}_tie_* [$net getName]]} {
+                    incr off_tie
+                    if {$off_tie <= 5} {
+                        lappend lines "      [$inst getName]/[$mterm getName] is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not its group's tie"
+                    }
+                }
+            } elseif {$net ne "NULL"} {
+                incr driven
+                if {$driven <= 5} {
+                    lappend lines "      [$inst getName]/[$mterm getName] drives [$net getName]"
+                }
+            }
+        }
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL" && ([$clock getNet] eq "NULL" || ![dict exists $ties [[$clock getNet] getName]])} {
+            incr clocked
+        }
+        if {[dict exists $chained [$inst getName]]} {
+            incr on_chain
+            lappend lines "      [$inst getName] is on scan chain [dict get $chained [$inst getName]]"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            incr loose
+        }
+    }
+}
+result [expr {$short == 0}] "every spare group holds its mix of [expr {[tcl::mathop::+ {*}[dict values $want]]}] cells ($short of [dict size $spares] differ)"
+result [expr {$off_tie == 0}] "every spare input on its group's tie net, which reaches nothing else ($off_tie off)"
+result [expr {$driven == 0}] "every spare output on no net ($driven on a net)"
+result [expr {$on_chain == 0 && $clocked == 0}] "[dict size $spare_flops] spare flops on no scan chain and with their clock on the tie ($on_chain on a chain, $clocked clocked)"
+result [expr {$loose == 0}] "every spare cell fixed ($loose not)"
+
+# Rows too thin for a group are listed, not held: a stack of fewer than two rows at the x of
+# a 20 um tile that holds logic cells.
+set row_segments {}
+set row_height 0
+foreach row_box $row_boxes {
+    lassign $row_box x1 y1 x2 y2
+    set row_height [expr {$y2 - $y1}]
+    dict lappend row_segments [expr {($y1 - [$core yMin]) / $row_height}] [list $x1 $x2]
+}
+proc has_row {index x} {
+    global row_segments
+    if {![dict exists $row_segments $index]} {
+        return 0
+    }
+    foreach segment [dict get $row_segments $index] {
+        if {$x >= [lindex $segment 0] && $x <= [lindex $segment 1]} {
+            return 1
+        }
+    }
+    return 0
+}
+set tile [expr {round(20.0 * $dbu)}]
+set tiles {}
+foreach inst $logic {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    dict set tiles [list [expr {$x / $tile}] [expr {([$box yMin] - [$core yMin]) / $row_height}]] $x
+}
+set thin 0
+dict for {key x} $tiles {
+    set index [lindex $key 1]
+    if {![has_row $index $x]} {
+        continue
+    }
+    if {![has_row [expr {$index - 1}] $x] && ![has_row [expr {$index + 1}] $x]} {
+        incr thin
+        lappend lines [format "      rows too thin for a group at (%.1f, %.1f) um: one row, %.2f um high" [um $x] \
+            [um [expr {[$core yMin] + $index * $row_height}]] [um $row_height]]
+    }
+}
+if {$thin == 0} {
+    lappend lines "      rows too thin for a group: none (every row that holds logic cells has a neighbour)"
+}
 
 set report [open $::env(CHECK_REPORT) w]
 puts $report [join $lines \n]

@@ -186,10 +186,23 @@ if {$spef ne ""} {
         "the SPEF annotates every clock net ([llength $clock_drivers] clock drivers without it[listed $clock_drivers], [llength $unread] report lines unread[listed $unread]; [llength $open_outputs] clock outputs on no net[listed $open_outputs])"
 }
 
-# sinks: register clock pins, the clock pins of the integrated clock gates and of the macros
+# Sinks: register clock pins, the clock pins of the integrated clock gates and of the macros. The
+# spare flops are no sinks until a metal change connects them: they are counted apart and must be
+# on no clock.
 set sinks {}
+set spare_flops {}
 foreach pin [all_registers -clock_pins] {
+    if {[string match spare_* [get_full_name $pin]]} {
+        lappend spare_flops $pin
+        continue
+    }
     dict set sinks [get_full_name $pin] [list $pin register]
+}
+set clocked_spares {}
+foreach pin $spare_flops {
+    if {[llength [get_property $pin clocks]]} {
+        lappend clocked_spares [get_full_name $pin]
+    }
 }
 set gates [get_cells -quiet -filter "ref_name =~ *dlclkp_*" *]
 foreach pin [get_pins -quiet -of_objects $gates -filter "direction == input && is_clock == 1"] {
@@ -243,6 +256,8 @@ dict with faults {
     result [expr {![llength $inverted] && ![llength $ideal] && ![llength $unparsed]}] \
         "every sink takes its clock's rising edge through a propagated tree ([llength $inverted] inverted[listed $inverted], [llength $ideal] ideal[listed $ideal], [llength $unparsed] unparsed[listed $unparsed])"
 }
+result [expr {![llength $clocked_spares]}] \
+    "[llength $spare_flops] spare flops apart, on no clock ([llength $clocked_spares] on a clock[listed $clocked_spares])"
 set core_macro_pins 0
 if {[dict exists $times clk_core]} {
     set core_macro_pins [llength [lsearch -all -index 2 [dict get $times clk_core] macro]]

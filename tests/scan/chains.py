@@ -11,6 +11,8 @@ BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__(s?dlclkp)_\d+$")
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s[a-z]*df[a-z]*_\d+$")
+FLOP = re.compile(r"^sky130_fd_sc_hd__s?[a-z]*df[a-z]*_\d+$")
+TIE = re.compile(r"^sky130_fd_sc_hd__conb_\d+$")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
 
 NAME = r"(?:\\\S+|[A-Za-z_][\w$]*)"
@@ -64,7 +66,19 @@ class Netlist:
         return "other"
 
     def scan_flops(self):
-        return [index for index in range(len(self.cells)) if self.kind(index) == "scan_flop"]
+        return [index for index in range(len(self.cells)) if self.kind(index) == "scan_flop" and not self.spare(index)]
+
+    def spare(self, index):
+        return plain(self.cells[index]["name"]).startswith("spare_")
+
+    def spare_flops(self):
+        return [index for index in range(len(self.cells)) if self.spare(index) and FLOP.match(self.cells[index]["cell"])]
+
+    def tied(self, net):
+        if net not in self.driver:
+            return False
+        source, pin = self.driver[net]
+        return bool(TIE.match(self.cells[source]["cell"])) and pin in ("HI", "LO")
 
     def clock_root(self, index):
         net = self.cells[index]["pins"].get("CLK")
@@ -138,9 +152,10 @@ def flow_report(path):
     lengths = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"scan chain (\d+): (\w+), (\d+) flops", line)
+            match = re.match(r"scan chain (\d+): (\w+), (\d+) flops, (\S+) to (\S+)\s*$", line)
             if match:
-                lengths[int(match.group(1))] = (match.group(2), int(match.group(3)))
+                ends = tuple(name.replace("\\", "") for name in match.group(4, 5))
+                lengths[int(match.group(1))] = (match.group(2), int(match.group(3))) + ends
     return lengths
 
 
@@ -176,9 +191,12 @@ def command_trace(arguments):
                 faults.append("%d flops on %s, not %s (first %s)" % (len(indices), key, clock,
                                                                    plain(netlist.cells[indices[0]]["name"])))
         if chain in report:
-            reported_clock, reported_length = report[chain]
+            reported_clock, reported_length, reported_first, reported_last = report[chain]
             if reported_length != len(members) or reported_clock != clock:
                 faults.append("the flow reported %d flops on %s" % (reported_length, reported_clock))
+            ends = [plain(netlist.cells[index]["name"]).replace("\\", "") for index in (members[0], members[-1])] if members else []
+            if ends != [reported_first, reported_last]:
+                faults.append("the flow reported the chain from %s to %s" % (reported_first, reported_last))
         failures += bool(faults)
         chains.append({
             "chain": chain,
@@ -190,6 +208,17 @@ def command_trace(arguments):
             "faults": faults,
         })
     stray = [index for index in flops if index not in on_chain]
+    # spare flops stand apart until a metal change connects them
+    spares = netlist.spare_flops()
+    spare_faults = []
+    for index in spares:
+        name = plain(netlist.cells[index]["name"])
+        if index in on_chain:
+            spare_faults.append("%s is on chain %d" % (name, on_chain[index]))
+        for pin in ("SCD", "D", "CLK"):
+            net = netlist.cells[index]["pins"].get(pin)
+            if not netlist.tied(net):
+                spare_faults.append("%s/%s is on %s, not a tie" % (name, pin, net or "no net"))
     for chain in chains:
         state = "FAIL" if chain["faults"] else "ok  "
         print("%s  chain %d  %-8s %5d flops  %s  %s to %s" % (state, chain["chain"], chain["clock"], chain["length"],
@@ -202,11 +231,19 @@ def command_trace(arguments):
         print("FAIL  %d of %d scan flops on no chain, first %s" % (len(stray), len(flops),
                                                                 plain(netlist.cells[stray[0]]["name"])))
     else:
-        print("ok    %d of %d scan flops on a chain" % (len(on_chain), len(flops)))
+        print("ok    %d of %d scan flops on a chain" % (len(flops) - len(stray), len(flops)))
+    if spare_faults:
+        failures += 1
+        print("FAIL  %d spare flops, %d faults" % (len(spares), len(spare_faults)))
+        for fault in spare_faults[:10]:
+            print("      " + fault)
+    else:
+        print("ok    %d spare flops, on no chain as they must be, with SCD, D and CLK on a tie" % len(spares))
     if arguments.json:
         with open(arguments.json, "w") as handle:
             json.dump({"netlist": arguments.netlist, "chains": chains, "scan_flops": len(flops),
-                       "stray": len(stray)}, handle, indent=1)
+                       "stray": len(stray), "spare_flops": len(spares), "spare_faults": spare_faults},
+                      handle, indent=1)
     return 1 if failures else 0
 
 
