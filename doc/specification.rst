@@ -1042,3 +1042,97 @@ stay as in func and all count from the mean arrival, and ``scan_in`` and
 ``scan_out`` get 10 ns each way. Eight chains carry one clock each, four on
 ``clk_core`` and one on each other clock, so no chain needs a lockup latch, and
 no chain ends on a synchronizer's first stage.
+
+The chains are stitched twice. The first stitch follows the flops' places after
+the first global placement, so that placement and repair see the scan nets.
+Once the clock trees stand, every chain is ordered again by clock leaf: the
+flops of one leaf (the net on their ``CLK`` pins, behind the last tree buffer
+or clock gate) stand together, and the leaves of a chain follow each other in
+a short path. A shift hop then joins two flops of one leaf, whose clock edges
+arrive together, or two neighbouring leaves, and the hold repair after routing
+has few hops to mend. A chain keeps its clock, and the chains of one clock stay
+within one flop of each other in length. Each chain still ends on a flop reset
+by a synchronizer of its own domain, because ``scan_out`` is read in func mode
+too.
+
+Metal-only changes
+------------------
+
+From release 2.0 the layout is prepared for a later change of function that
+needs a few gates and flops, made in the metal and via layers alone. Two
+provisions serve it: the revision bits of ``ID``, each on a tie cell of its
+own, and groups of spare cells over the rows that hold logic.
+
+Revision
+~~~~~~~~
+
+``ID`` bits 7:0 are the revision (Murnau-CSW interface, section "Register
+map"). Bits 7:4 give the base-layer release and bits 3:0 the metal revision,
+which starts at 0 with each base-layer release and rises by one with each
+metal-only change. Release 2.0 reads ``0x4353_5720``.
+
+Each revision bit is driven by a ``conb_1`` of its own (``revision_tie``,
+instance ``ahb_regs.revision``), whose ``HI`` or ``LO`` output is wired to the
+read multiplexer. A metal-only change sets a bit by moving that wire to the
+cell's other output, so both values are always on hand next to the wire. The
+eight cells are kept by name through synthesis, the floorplan's tie repair,
+timing and design repair, the clock tree and the ECO stage, and they drive
+nothing but their bit.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group holds the cells that a small change of this design is made of,
+in proportion to the netlist's own use. Almost every register is a scan flop
+without reset (14,737 of 15,607 in synthesis), a few hundred have a reset and
+a few dozen a set. Two-input NAND and NOR gates, inverters and the AND-OR and
+OR-AND gates are the commonest logic.
+
+===============================  ======  ====================================================
+cell                             count   use
+===============================  ======  ====================================================
+``sdfxtp_1``                     2       scan flop, the design's plain register
+``sdfrtp_1``                     1       scan flop with reset
+``sdfstp_1``                     1       scan flop with set
+``nand2_1``, ``nor2_1``          2 each  general logic
+``and2_1``, ``or2_1``            1 each  general logic, enables
+``inv_1``                        2       polarity
+``mux2_1``                       1       a select, a register's hold path
+``a21o_1``, ``o21a_1``           1 each  AND-OR and OR-AND, a set or clear term in one cell
+``xor2_1``                       1       parity, a toggle, a comparison
+``buf_2``                        1       a long new wire
+``clkbuf_4``                     1       a new clock leaf, the tree's own leaf cell
+``conb_1``                       1       ties every input of the group
+===============================  ======  ====================================================
+
+Every input of a group's cells is tied to the group's tie cell, with resets and
+sets held active. No spare cell switches, and its outputs are on no net. The spare flops are on no scan chain and no clock net
+until a metal change connects them, and a change that uses one joins it to a
+nearby leaf of its clock and to its scan chain. The cells are named
+``spare_G_KIND_N`` (group ``G``), the tie cell ``spare_G_tie``.
+
+The groups stand on a regular, staggered lattice over the core, and a lattice
+point that falls on a macro or its halo is dropped. Groups are added where
+logic cells would still lie farther than 200 um (Manhattan) from every group,
+in the channels, the column gaps and the margins. Further groups stand at the
+AHB registers, the core clock control and the crossing units, where late
+control changes land. The spare cells make about 2% of the standard cells.
+They are created after global placement, legalized with the logic and then
+fixed, so that the clock trees, repair, the scan order and the ECO stage leave
+them where they are, and nothing is connected to them. The placed-design check
+measures the distance from every logic cell to its nearest group, and a region
+whose rows cannot hold a group is listed there with its height.
+
+``make`` writes the map of the spare cells from the final layout
+(``views/murnau_csw_spares.csv``: group, cell, place and tie cell), which the
+chip team and later ECOs start from.
+
+Outline, pins and macros
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is a new base-layer layout, but it keeps release 1.4's outline
+(2120 x 1381 um), every pin's shape and place, the pins' order along each edge
+and the six macros' places and orientations, so that the chip top keeps its
+floorplan and its connections to the block. Sign-off holds the first four to
+release 1.4's final layout, which ``make`` rebuilds from release 1.4's own
+sources. The macro places follow from the same floorplan scripts.
