@@ -35,7 +35,7 @@ SDC_FILES := $(wildcard flow/*.sdc) flow/scan_chains.tcl
 FLOORPLAN_FILES := flow/config.mk flow/outline_$(OUTLINE).mk flow/revision_ties.tcl flow/macros.tcl flow/regions.tcl flow/groups.tcl flow/pins.tcl flow/taps.tcl \
 	flow/power.tcl flow/power_macros.tcl flow/scan_swap.tcl flow/scan_chains.tcl flow/route_layers.tcl
 PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/scan_trace.tcl flow/scan_chains.tcl flow/scan_enable.tcl flow/sram_drivers.tcl \
-	flow/tie_padding.tcl flow/spares.tcl flow/spares_fix.tcl
+	flow/tie_padding.tcl flow/spares.tcl flow/spares_fix.tcl flow/pins_release.tcl flow/pins_release_1_4.txt
 
 include tools/tools.mk
 include release-1.4.mk
@@ -258,6 +258,7 @@ ECO_ENV = $(TIMING_ENV) NUM_CORES=$(ROUTE_CORES) ECO_ODB=$(RESULTS)/6_final.odb 
 	ECO_SDC=$(abspath flow/murnau_csw_layout.sdc) ECO_SLOW_LIBS="$(SLOW_LIB) $(filter %.lib,$(VIEW_FILES))" \
 	ECO_FAST_LIBS="$(FAST_LIB) $(filter %.lib,$(VIEW_FILES))" ECO_RC=$(PLATFORM_DIR)/setRC.tcl \
 	ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_REPORTS=$(REPORTS)/eco \
+	ECO_RCX_MAX=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
 	ECO_SPEF_SLOW=$(if $(ECO_SIGNOFF),$(abspath $(ECO_SIGNOFF))/parasitics/ss_100C_1v60.spef) \
 	ECO_SPEF_FAST=$(if $(ECO_SIGNOFF),$(abspath $(ECO_SIGNOFF))/parasitics/ff_n40C_1v95.spef) \
 	SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) \
@@ -309,7 +310,7 @@ $(FINAL_NETLIST): $(FINAL_RESULTS)/6_final.def flow/write_netlist.tcl
 signoff: $(FINAL_RESULTS)/6_final.gds $(FINAL_NETLIST) views $(R14_FINAL).def
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) $(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	for check in clock-tree-check scan-shift-final four-state-final check-floorplan check-floorplan-final equivalence-final; do \
+	for check in clock-tree-check scan-shift-final four-state-final check-floorplan check-floorplan-final release-compare equivalence-final; do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -456,7 +457,7 @@ ci-flow: place
 	@! grep -hE 'STA-0(3[0-9][0-9])\]|matches nothing|not found' $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/base/*.log $(REPORTS)/place_report.log
 	@echo "ci-flow: placed, constrained, macros legal, supplies connected"
 
-# the placed-design check, and a flipped macro and a spare input off its tie that it must refuse
+# the placed-design check, and a flipped macro, a spare input and a revision bit off their ties that it must refuse
 CHECK_ENV = CHECK_CONFIG="flow/config.mk flow/outline_$(OUTLINE).mk" CHECK_SCAN_CHAINS=flow/scan_chains.tcl CHECK_LEFS="$(PICTURE_LEFS)"
 CHECK_RUN = openroad -no_splash -exit scripts/check_floorplan.tcl
 
@@ -494,6 +495,13 @@ check-floorplan-selftest: $(RESULTS)/3_place.def
 		|| { echo "check-floorplan failed the cut spare for another reason"; cat $(REPORTS)/selftest/cut.txt; exit 1; }
 	@grep '^MISS' $(REPORTS)/selftest/cut.txt
 	@echo "check-floorplan refused the spare input off its tie, as it must"
+	$(PYTHON_EXE) flow/cut_spares.py $< $(REPORTS)/selftest/revision.def --cut-input "ahb_regs.revision.bits\[5\].tie/HI"
+	@if $(CHECK_ENV) CHECK_DEF=$(REPORTS)/selftest/revision.def CHECK_REPORT=$(REPORTS)/selftest/revision.txt \
+		$(CHECK_RUN) > $(REPORTS)/selftest/revision.log 2>&1; then \
+		echo "check-floorplan passed a layout with a revision bit off its tie"; exit 1; fi
+	@grep -q "^MISS  eight revision tie cells" $(REPORTS)/selftest/revision.txt \
+		|| { echo "check-floorplan failed the cut revision bit for another reason"; cat $(REPORTS)/selftest/revision.txt; exit 1; }
+	@echo "check-floorplan refused the revision bit off its tie, as it must"
 
 # model, unit tests and vectors
 PYTHON ?= python3

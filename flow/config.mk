@@ -43,13 +43,15 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # placement
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 # The routability mode swells cells where routes crowd, aiming at 85% of the tracks; the band's
 # register files and their multiplexers need it.
 export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+# release 1.4's pins, in place of the pin placer's (flow/pins_release.tcl)
+export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/pins_release.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_enable.tcl
 export POST_RESIZE_TCL = $(DESIGN_DIR)/sram_drivers.tcl
 # spare groups for metal-only changes, placed among the logic and then fixed (specification,

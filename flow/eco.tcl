@@ -226,6 +226,55 @@ detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -bottom_routing
     -top_routing_layer met4 -verbose 1
 check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log
 
+# A net that the repair made can detour round a crowded gap once routed, far beyond the wire that
+# the repair estimated: d24 left a buffer in the first gap whose new net ran 1.8 mm through the
+# second gap, at 1.84 ns of slew. The routed design is extracted as sign-off extracts it at ss,
+# and what breaks the slew or capacitance limit is repaired and routed once more.
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ECO_RCX_MAX)
+write_spef $::env(ECO_REPORTS)/eco_routed.spef
+read_spef -corner slow $::env(ECO_REPORTS)/eco_routed.spef
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+report_check_types -max_slew -max_capacitance -violators > $::env(ECO_REPORTS)/eco_electrical_routed.txt
+puts "eco: $misses slew and capacitance misses after routing"
+if {$misses > 0} {
+    global_route -start_incremental
+    set before [net_shapes]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    repair_design -slew_margin 20 -cap_margin 10
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+    set rerouted 0
+    dict for {name pins} [net_shapes] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+    puts "eco: second round, $rerouted nets to route again"
+    global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)/eco_congestion_second.rpt
+    detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc_second.rpt -bottom_routing_layer met1 \
+        -top_routing_layer met4 -verbose 1
+    check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas_second.log
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

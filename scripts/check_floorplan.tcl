@@ -677,6 +677,43 @@ result [expr {$driven == 0}] "every spare output on no net ($driven on a net)"
 result [expr {$on_chain == 0 && $clocked == 0}] "[dict size $spare_flops] spare flops on no scan chain and with their clock on the tie ($on_chain on a chain, $clocked clocked)"
 result [expr {$loose == 0}] "every spare cell fixed ($loose not)"
 
+# revision ties: eight conb_1 cells of ID's revision, each with one output on its bit's read logic
+# alone, so that a metal change of one bit moves one wire
+set revision_ties 0
+set revision_faults 0
+foreach inst [$block getInsts] {
+    if {![string match ahb_regs.revision.* [$inst getName]] || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+        continue
+    }
+    incr revision_ties
+    set used 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set loads 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                incr loads
+            }
+        }
+        incr loads [llength [$net getBTerms]]
+        if {$loads > 0} {
+            incr used
+        }
+        if {$loads > 1} {
+            incr revision_faults
+            lappend lines "      [$inst getName]/[[$iterm getMTerm] getName] drives $loads pins"
+        }
+    }
+    if {$used != 1} {
+        incr revision_faults
+        lappend lines "      [$inst getName] drives $used of its outputs"
+    }
+}
+result [expr {$revision_ties == 8 && $revision_faults == 0}] "eight revision tie cells, each driving one pin of its bit's read logic ($revision_ties found, $revision_faults faults)"
+
 # Rows too thin for a group are listed, not held: a stack of fewer than two rows at the x of
 # a 20 um tile that holds logic cells.
 set row_segments {}
