@@ -467,3 +467,163 @@ came out as the RTL intends except for the findings below.
        their clock leaves and the other pins their nearest drivers.
      - run e1: sign-off's clock slew, skew and the project's clock-tree
        check on the ECO's database
+
+Release 2.0: base-layer respin
+------------------------------
+
+The plan of release 2.0 (run record "Release 2.0: base-layer respin", section
+Plan) and the specification's sections "Shift mode" and "Metal-only changes"
+were reviewed before any layout run, from the requirements, the specification
+and the plan alone. The cases worked through were a change of one flop and two
+gates beside ``ahb_regs``, a revision bit flipped in metal, a spare flop's tied
+clock under the timing, clock-tree, scan, power, LVS and equivalence checks,
+hold on reordered chains at ff, the overflow region, the pins and outline held
+against release 1.4, and the spare count. These came out as the plan intends: a
+change beside ``ahb_regs`` is served by the group placed there for late
+changes, a revision bit moves one met1 wire from ``LO`` to ``HI`` of one cell, a
+shift hop within one leaf holds at ff without a buffer (0.16 ns left after the
+50 ps of uncertainty), and a chain still ends on a flop of its own domain. Some
+findings rest on small test netlists of kit cells or on figures scaled from the
+slow corner, and they say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S2-1
+     - On a test netlist the floorplan's tie repair replaced every
+       ``conb_1`` that was not ``dont_touch`` by new cells named after their
+       loads, even with one load, and ``eliminate_dead_logic`` and
+       ``remove_buffers`` removed spare cells that drive nothing. Synthesis
+       could fold a revision cell into the read logic, since ``conb_1``'s
+       functions are constants. An equivalence check cannot see a folded or
+       shared tie or a lost spare.
+     - serious
+     - Synthesis keeps the eight revision cells with ``dont_touch``, and the
+       floorplan sets ``dont_touch`` on them and their nets before its tie
+       repair. The spares are made before detailed placement, after every
+       tie repair, dead-logic removal and buffer removal of the flow, and
+       every spare cell but the flops and every tie net is ``dont_touch``.
+       The placed-design check counts the eight revision cells, each driving
+       one pin, and every group's 19 cells with all inputs on the group's
+       tie, at placement and on the final layout.
+     - placed-design check (``make check-floorplan`` in CI and
+       ``check-floorplan-final``), with its selftest refusing a spare input
+       and a revision bit taken off their ties; the revision cells read from
+       the synthesized netlist (run record, section Sources)
+   * - S2-2
+     - The register map gave ``ID`` as ``0x4353_5701`` with no fields. A
+       metal change that flips bit 0 makes the RTL's ``0x20`` differ from
+       the layout, so sign-off's rtl check and the bench fail. Releases 1.3
+       and 1.4 read ``0x01``, which the new fields decode as base-layer
+       release 0, metal revision 1.
+     - moderate
+     - The register map gives the fields and that releases 1.0 to 1.4 read
+       ``0x4353_5701``, which predates the fields. A metal change patches
+       the wrapper's ``VALUE``, the bench's expected ``ID`` and the documents
+       with its layout change, and its sign-off compares with the patched
+       RTL (specification, section "Metal-only changes").
+     - every bench run, whose start-up reads ``ID``, and the first access
+       after each reset; the unit test of ``ahb_regs``; sign-off's rtl
+       check
+   * - S2-3
+     - A metal-only change must keep the cells and the fill. The ECO stage's
+       round removes fillers, legalizes and repairs antennas with diodes,
+       all of which change the base layers, and a new wire of more than about
+       40 um of met3 or met4 onto a scan flop's pin breaks the antenna rule
+       before its driver joins it.
+     - moderate
+     - The specification gives the procedure: no filler removal, placement
+       or diode, antennas mended by routing alone, and a sign-off
+       configuration that keeps ``base_layers`` besides the pins and the
+       outline. A rehearsal change on a copy of the release was not run and
+       stays open.
+     - open: a rehearsal change (flip ``ID`` bit 0, add one register bit from
+       a group) under sign-off with ``base_layers`` kept
+   * - S2-4
+     - Most registers sit behind clock gates. A spare flop joined to a gated
+       leaf is clocked only when that bank loads, and one more pin with 200
+       um of wire breaks the clock-pin slew of an ``sdlclkp_1`` leaf. The
+       core tree's levels are inverters, so the group's ``clkbuf_4`` taken
+       from an inner node can carry the inverted clock.
+     - moderate
+     - The specification states that a spare flop joins an ungated leaf
+       buffer of its clock (``clkbuf_leaf_*``, ``core_leaf_*``) and that the
+       group's ``clkbuf_4`` is fed from a net that drives leaf buffers, with
+       the leaf's slew checked by sign-off's clocks check. The map lists
+       places and cells only; the nearest ungated leaf of each group is left
+       to the change.
+     - sign-off's clocks and electrical checks on the change's layout
+   * - S2-5
+     - A hop between leaves of different first-level branches shares only
+       the trunk: at ff about 0.10 ns of derate and up to 0.18 ns of spread
+       leave a hop from the earliest leaf into the latest at about -0.12 ns
+       of hold, and the delay cells of the ECO stage move the arrivals after
+       the order is made.
+     - moderate
+     - The order prices a hop whose capture clock arrives more than 30 ps
+       after its launch clock, with the fast corner's arrivals, so the chains
+       run from later leaves to earlier ones where the wire allows. Hold is
+       repaired after the order, in the tree stage and in the ECO stage on
+       sign-off's parasitics.
+     - sign-off's slack check, hold in shift at ff; the ECO stage's hold
+       buffers against d22's 119 (run record, section "Scan order")
+   * - S2-6
+     - A lattice that keeps every logic cell within 200 um needs about 55 to
+       64 groups of 19 over the free rows (1,050 to 1,200 cells), besides the
+       denser groups, against 870 cells for 2% of 43,500.
+     - moderate
+     - The lattice has a pitch of 180 um; fill-in groups cover what it leaves
+       beyond 180 um, and the percentage is stated against the logic cells
+       of the placed design.
+     - placed-design check: count, share and the largest distance
+   * - S2-7
+     - The band stood at 59.7% of its rows against its bound of 60% (f12).
+       Fifteen or more groups in the band take about 0.5 points and the
+       placed-design check fails.
+     - moderate
+     - The bound holds the logic's density, which sets the wiring that the
+       band must carry. The spares carry no wire but their ties, so the
+       check counts them apart and reports their share beside each region's
+       logic utilization. The reviewer's alternative, spares fixed before
+       global placement and counted in, was not taken.
+     - placed-design check, utilization by region with the spares' share
+   * - S2-8
+     - By the specification's own rule the west margin's 316 nets south of
+       the band need 137 um against its 114.2 um, and the first gap's south
+       half has 6% to spare. Groups added where logic lies far from the
+       lattice land exactly there.
+     - moderate
+     - Global routing was judged with the spares and the new order before
+       detailed routing (runs g1 to g7). The hot spot left the west margin;
+       what remains is the first gap's south half and the band above the
+       gap, and the overflow stays listed with its best figure.
+     - global-route overflow by tile (``flow/congestion_map.py``), runs g1
+       to g7, d23 to d25
+   * - S2-9
+     - Sign-off's frozen check compares signal pins, order and outline,
+       but neither supply pins nor macro places. A pin placer that spreads
+       pins by placement gives another order with a new netlist, seen only
+       at ``make signoff``.
+     - moderate
+     - The pins are given their release 1.4 shapes before global placement
+       (``flow/pins_release.tcl``, from ``make release-1.4-pins``). The
+       project's ``release-compare`` holds the macros' places and the supply
+       pins of the final layout to release 1.4's.
+     - sign-off's frozen check; ``make release-compare`` in ``make signoff``,
+       which refuses a moved macro
+   * - S2-10
+     - CI runs the flow through placement, and on a test netlist the timer's
+       ``check_setup`` lists each spare flop's tied ``CLK`` as an unclocked
+       register pin.
+     - minor
+     - The spares are made in the placement stage, so CI's placed-design
+       check measures them, and ``global_connect`` runs after they are made.
+       The flow's unconstrained-endpoint check and sign-off's constrained
+       and clocks checks pass with the spares.
+     - CI's placed-design check; sign-off's constrained and clocks checks

@@ -1127,12 +1127,41 @@ whose rows cannot hold a group is listed there with its height.
 (``views/murnau_csw_spares.csv``: group, cell, place and tie cell), which the
 chip team and later ECOs start from.
 
+The placed-design check holds each region's logic to its utilization bound
+and reports the spare cells' share beside it. The bound limits the density of
+the logic because of the wires that the logic needs, and a spare cell has no
+wire but its tie.
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+A metal-only change keeps every cell, filler and diode where it is, so it
+removes no filler, places nothing and adds no diode. Its new wires run from
+the map's spare cells to the nets they join, each spare input's tie wire is cut,
+and an antenna rule that a new wire breaks is mended in the routing alone, by
+a jump to a higher layer beside the gate. A spare flop joins an ungated leaf
+buffer of its clock (``clkbuf_leaf_*``, ``core_leaf_*``), not a clock gate's
+leaf, which would clock it only when that gate's bank loads. A new leaf takes
+the group's ``clkbuf_4`` from a net that drives leaf buffers, since the levels
+of the core tree alternate in phase. The flop joins its clock's scan chain next
+to a flop of the same leaf, and its ``SCE`` the nearest ``scan_en`` net.
+
+Every such change raises the metal revision by moving the changed revision
+bits' wires. Its patch to the RTL sets the wrapper's ``VALUE`` and the bench's
+expected ``ID``, and its sign-off configuration keeps ``base_layers`` besides
+the ports, pins, pin order and outline, and compares with the patched RTL.
+
 Outline, pins and macros
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.0 is a new base-layer layout, but it keeps release 1.4's outline
 (2120 x 1381 um), every pin's shape and place, the pins' order along each edge
 and the six macros' places and orientations, so that the chip top keeps its
-floorplan and its connections to the block. Sign-off holds the first four to
-release 1.4's final layout, which ``make`` rebuilds from release 1.4's own
-sources. The macro places follow from the same floorplan scripts.
+floorplan and its connections to the block. The pin placer's result is
+replaced before global placement by release 1.4's pin shapes, which ``make
+release-1.4-pins`` writes from release 1.4's final layout into
+``flow/pins_release_1_4.txt``. The macro places follow from the same floorplan
+scripts. Sign-off's frozen table holds the ports, pins, pin order and outline
+to release 1.4's final layout, which ``make release-1.4`` rebuilds from release
+1.4's own commit, and ``make release-compare`` holds the macros' places and the
+supply pins to it.

@@ -204,6 +204,28 @@ e2     ECO 1 again, registers named as     ECO             +0.056    met        
        over sdfstp's SET_B
 se2    make eco1-signoff on e2, figures    sign-off        +0.056    met              0         +0.091      n/a              764,341        0, sign-off drc:
        recorded                                                                                                                             0
+s5     release 2.0: ECO 1 folded,          synthesis       n/a       n/a              n/a       n/a         n/a              n/a            n/a
+       revision ties
+rb2    release 1.4 rebuilt from its        ECO             +0.499    met              0         +0.091      3,494 tracks     n/a            0 (router);
+       commit (d22, e2; rb1 the same)                                                                                                       views identical
+g1     release 2.0 in release 1.4's flow   global route    +0.147    hclk +0.311      0         +0.094      758 tracks       n/a            n/a
+g2     g1, stores in a band region         placement,      n/a       n/a              n/a       n/a         n/a              n/a            n/a
+                                           failed
+g3     g1, gap blockages to the core edge  global route    +1.200    hclk +0.328      0         +0.077      1,228 tracks     n/a            n/a
+d23    spares, scan order by leaf (g4)     ECO             +0.665    met              0         +0.101      1,939 tracks     774,180        0 (router)
+so15   make signoff on d23                 sign-off,       +0.757    met              0         +0.092      n/a              774,180        n/a
+                                           failed
+g5     g4, routability target 0.80         global route    +0.409    hclk +0.441      0         +0.089      1,960 tracks     n/a            n/a
+g6     g4, density 0.55                    global route    +0.824    hclk +0.368      0         +0.096      1,116 tracks     n/a            n/a
+g7     g4, one site of padding             global route    +0.732    hclk +0.853      0         +0.072      2,178 tracks     n/a            n/a
+d24    g6 routed, scan_out mended          ECO             +0.918    met              0         +0.084      1,094 tracks     779,322        0 (router)
+so16   make signoff on d24, recorded       sign-off,       +0.731    met              0         +0.086      n/a              779,322        0, sign-off drc:
+                                           failed                                                                                           0
+d25    release 1.4's pins, density 0.50,   ECO             +0.837    met              0         +0.104      3,039 tracks     759,900        0 (router)
+       ECO second round                                    (so17)                               (so17)
+g8     d25 with density 0.55               global route    +0.832    hclk +0.356      0         +0.096      928 tracks       n/a            n/a
+so17   make signoff on d25, recorded       sign-off        +0.837    met              0         +0.104      n/a              759,900        0, sign-off drc:
+       (release 2.0)                                                                                                                        0
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 
 Checks seen to fail
@@ -241,6 +263,23 @@ design, one clock net out of the SPEF       ``the SPEF annotates every clock net
 survivor check, ``scan_out[0]`` driven by   both runs differ at the ports while the bench
 the core reset status                       passes them (sv3)
 (``make survivor-selftest``)
+placed-design check, a spare input off its  refused: every spare input on its group's tie net
+tie (spare_00_nand2_1/A; make check-
+floorplan-selftest)
+placed-design check, revision bit 5 off     refused: eight revision tie cells, 1 fault
+its tie (make check-floorplan-selftest)
+placed-design check, spare group 00         refused: reach 210.0 um with 10 cells beyond; four
+removed; a spare output on a net, a spare   MISS lines on the second layout
+clock on hclk, a spare cell left PLACED
+clock-tree check, spare_00_sdfxtp_1's       refused: 1 spare flop on a clock
+clock moved onto clknet_leaf_0_hclk (d25)
+scan shift check, the reordered netlist     refused: the flow reported other chain ends (first
+given the stitch step's log                 and last flop now compared)
+unit test of ahb_regs, RTL in which the     FAIL: 40 errors on each of four seeds
+clear wins over the event
+release compare, acc0 moved 0.46 um east    refused: macro acc0.ram, exit status 1
+views comparison of release 1.4, one byte   DIFF murnau_csw.lef, not identical, exit status 1
+of the abstract changed
 ==========================================  =====================================================
 
 Records
@@ -297,3 +336,7 @@ The runs that decided something:
 * ``eco1.rst``: ECO 1, the per-beam clip flags, its plan, the ECO stage, e1a to
   e1c, e1 and e2 and the sign-off runs se1 and se2; ``signoff-se2.txt`` holds
   excerpts of se2, and ``signoff-so14.txt`` of so14.
+* ``respin-2.0.rst``: release 2.0, the base-layer respin: its plan, s5, rb1
+  and rb2, g1 to g8, d23 to d25 and the sign-off runs so15 to so17, with the
+  spare cells, the scan order, the overflow and what failed;
+  ``signoff-so17.txt`` holds excerpts of so17.
