@@ -239,7 +239,7 @@ so17's verdict and the project's checks, as ``make signoff`` printed them::
     ok    eight revision tie cells, each driving one pin of its bit's read logic (8 found, 0 faults)
     ok    macro dly0.ram: sky130_sram_1kbyte_1rw1r_32x256_8 124200 921200 FS
     ok    supply pin VDD: 119 shapes
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
+    equivalence of the final netlist with the RTL: EQUIVALENT (the checker's line is in tools/logs/respin-2.0.txt)
 
 The AHB read path from ``ahb_sel`` to ``ahb_rdata`` has +1.916 ns of setup at
 ss (to ``ahb_rdata[2]``, with so17's parasitics in a timing session of the
