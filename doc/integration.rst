@@ -9,18 +9,22 @@ resets and test ports at the north edge. The floorplan, the supply grid and the
 timing budgets behind these notes are derived in the specification, in its
 sections Floorplan, Power grid, and Clock trees and timing budgets.
 
-Figures below come from the routed design d22 of release 1.3, its views
-(``make views``) and its sign-off run so12; the run record "Hand-off figures"
-holds the excerpts that they are taken from. Release 1.4 is ECO 1 on that
-design, and section Release 1.4 (ECO 1) gives what it changes.
+Figures below come from release 2.0's routed design d25, its views (``make
+views``), its clock-tree check and its sign-off run so17, which gave SIGNOFF
+PASS. The run record "Hand-off figures" holds the excerpts that they are taken
+from. Section Release 2.0 gives what the chip top takes again from the block
+and what it keeps from release 1.4.
 
 Views
 -----
 
 ``make views`` writes every view from the routed database into
-``build/flow/views_out`` and checks them. The abstract and the timing views are
-committed in ``views/``, and sign-off holds the committed copies to the rebuilt
-ones.
+``build/flow/views_out`` and checks them. The abstract, the timing views and
+the spare-cell map are committed in ``views/``, and sign-off holds the
+committed copies to the rebuilt ones. Release 1.4's abstract and Liberty views
+are kept in ``views/release-1.4/``. ``make release-1.4 release-1.4-views``
+rebuilds them from release 1.4's own commit and compares them byte for byte
+with the committed ones, which run rb2 found identical.
 
 ==================================  ======================================  ============================================
 view                                file                                    made from
@@ -37,9 +41,13 @@ Liberty, func mode                  ``views/murnau_csw_func_CORNER.lib``    ss_1
 Liberty, shift mode                 ``views/murnau_csw_shift_CORNER.lib``   ss_100C_1v60 and ff_n40C_1v95
 SDC, func and shift                 ``murnau_csw_func.sdc``,                generated from the project's constraints
                                     ``murnau_csw_shift.sdc``                by ``flow/views_sdc.tcl``
+spare-cell map                      ``views/murnau_csw_spares.csv``         the routed database: group, cell, place,
+                                                                            orientation and tie cell of every spare cell
 ==================================  ======================================  ============================================
 
-The views' SPEF files are extracted with the same rules as sign-off's.
+The views' SPEF files are extracted with the same rules as sign-off's. The
+spare-cell map lists the 1,159 spare cells of the 61 groups, the tie cells
+included, and later metal-only changes take their cells from it.
 Each timing view is written in a session of its own, with one corner's
 libraries and that corner's SPEF loaded, from the block's constraints of the
 mode with the port drivers left out (``sdc_port_drivers`` at 0), so that no
@@ -68,27 +76,27 @@ block's own in the session that wrote the view, within 5 ps, and no endpoint
 may be unconstrained. The fast corner's clock-to-output must lie below the slow
 one's at every output. ``make views-selftest`` feeds the check an abstract with
 ``scan_out[7]`` left out and ``VDD`` moved onto met5, and the func views of ss
-and ff swapped, and passes only if the check refuses all three. On d22 every
+and ff swapped, and passes only if the check refuses all three. On d25 every
 check passed, and the test tops gave the block's port slack within 1 ps:
 
 ============  ====================  ====================  =========================
 view          setup (ns)            hold (ns)             latest clock-to-output
 ============  ====================  ====================  =========================
-func, ss      +0.598                +0.214                8.243 ns
-func, tt      +4.338                +0.072
-func, ff      +5.853                +0.025                2.902 ns
-shift, ss     +12.863               +0.214
-shift, ff     +15.228               +0.025
+func, ss      +1.059                +0.275                5.422 ns
+func, tt      +4.592                +0.095
+func, ff      +6.093                +0.038                1.915 ns
+shift, ss     +13.492               +0.275
+shift, ff     +15.437               +0.038
 ============  ====================  ====================  =========================
 
 The reset pins are the exception. The block bounds each reset path to 10 ns
 from the pin, ignoring the clock latency, and the views instead give the
 recovery against the clock at the block's pin, which counts that latency. The
 test tops therefore read the reset paths better than the block by the capture
-clock's latency (3.454 against 1.070 ns in shift at ss, where ``test_mode``
-takes every domain's reset from its pin). The 10 ns bound is the block's own,
-and the views' sessions of d22 meet it with 1.070 ns to spare at the least;
-sign-off's constrained and slack checks of so12 pass it.
+clock's latency (4.187 against 1.659 ns in shift at ss, where ``test_mode``
+takes every domain's reset from its pin). The 10 ns bound is the block's own.
+The views' sessions of d25 meet it with 1.659 ns to spare at the least, and
+sign-off's constrained and slack checks of so17 pass it.
 
 Clocks
 ------
@@ -113,25 +121,25 @@ clock          frequency   source and requirement
 
 The insertion delays below are the mean arrival at each clock's registers from
 the clock pin, with no driver at the pin, which is how the Liberty views hold
-them (views of d22). The chip adds its own driver and wire ahead of the pin.
+them (views of d25). The chip adds its own driver and wire ahead of the pin.
 
 =============  ===========  ===========  ===========
 clock          ss (ns)      tt (ns)      ff (ns)
 =============  ===========  ===========  ===========
-``clk_core``   2.768        1.533        1.031
-``clk_rx``     1.929        1.067        0.701
-``clk_tx``     0.845        0.494        0.342
-``hclk``       2.599        1.428        0.924
-``clk_pt``     2.228        1.242        0.807
+``clk_core``   2.762        1.539        1.037
+``clk_rx``     1.455        0.813        0.548
+``clk_tx``     0.923        0.541        0.372
+``hclk``       2.399        1.329        0.877
+``clk_pt``     2.224        1.258        0.821
 =============  ===========  ===========  ===========
 
 With a ``buf_2`` at each pin, as sign-off times the block, the means are later,
-and the clock-tree check of d22 at ss with so12's parasitics gives ``clk_core``
-from 2.884 to 3.399 ns, within its 3.5 ns target, and ``clk_pt`` from 2.414 to
-2.515 ns. The
-``clk_pt`` target of 3.0 ns is the telemetry block's insertion. The chip top
-balances that insertion and the block's ``clk_pt`` tree in its own tree ahead
-of the pins, with the arrivals of the views as the block's share.
+and the clock-tree check of d25 at ss with so17's parasitics gives ``clk_core``
+from 2.927 to 3.470 ns, within its 3.5 ns target, and ``clk_pt`` from 2.416 to
+2.559 ns. The ``clk_pt`` target of 3.0 ns is the telemetry block's insertion.
+The chip top balances that insertion and the block's ``clk_pt`` tree in its
+own tree ahead of the pins, with the arrivals of the views as the block's
+share.
 
 Resets
 ------
@@ -182,10 +190,10 @@ ports                 edge   clock    what the chip provides                    
 ``scan_out``                 clock
 ====================  =====  =======  ==================================================  ============
 
-The thinnest port margins of d22 are hold at ff with no driver at the input,
-24 ps on the clocked ports against their 0 ns hold budgets, and setup at ss,
-+0.599 ns without a driver (+0.493 ns setup and +0.101 ns hold over the
-whole block in so12, with the sign-off drivers). The chip's own driver and wire
+The thinnest port margins of d25 are hold at ff with no driver at the input,
+38 ps on the clocked ports against their 0 ns hold budgets, and setup at ss,
++1.059 ns without a driver (+0.837 ns setup and +0.104 ns hold over the
+whole block in so17, with the sign-off drivers). The chip's own driver and wire
 add to the hold margins.
 ``test_mode`` and ``scan_en`` must be held low in functional operation.
 
@@ -193,8 +201,12 @@ Pins
 ----
 
 Every signal pin lies on the block's edge, on met2 along the north edge and met3
-along the west and east edges, and no pin lies above met4. The pin positions
-are in the abstract, and the check of ``make views`` holds them to these spans.
+along the west and east edges, and no pin lies above met4. The pins are
+release 1.4's. Their shapes are placed from ``flow/pins_release_1_4.txt``,
+which ``make release-1.4-pins`` writes from release 1.4's final layout, and
+sign-off's frozen check of so17 found no pin moved or out of order. The pin
+positions are in the abstract, and the check of ``make views`` holds them to
+these spans.
 
 =======  ============================================  ======  ====================
 edge     ports                                         layer   span (um)
@@ -219,9 +231,9 @@ apart, with a via stack onto every met4 strap of the same net that each one
 crosses. The block was judged with its feed points at y = 90 + 180k um (k = 0
 to 7). The block's share of the IR drop is 3% of the supply on each rail (54 mV
 at 1.80 V), counted from those crossings, and the chip's own drop down to them
-comes on top. Sign-off run so12 measured 0.284% (5.1 mV) at the worst
-rail, with 108.9 mW for the workload at tt, of which the six macros take
-47.9 mW and the clocks 22.5 mW.
+comes on top. Sign-off run so17 measured 0.259% (4.66 mV) at the worst
+rail, with 107.95 mW for the workload at tt, of which the six macros take
+47.91 mW and the clocks 21.64 mW.
 
 Keep-outs, fill and density
 ---------------------------
@@ -238,27 +250,33 @@ grid above it belongs to the chip. The block's timing views and SPEF were
 extracted without fill, so the coupling that fill adds to the block's wires is
 not in them. It must be kept within the block's margins, by a fill spacing
 from signal wires or by timing the block with a fresh extraction after fill.
-Sign-off's margins of d22 are setup +0.493 ns at ss and hold +0.101 ns at
-ff (so12).
+Sign-off's margins of d25 are setup +0.837 ns at ss and hold +0.104 ns at
+ff (so17).
 
 Scan
 ----
 
 Each chain carries the flops of one clock, so no chain needs a lockup latch.
-Lengths change with each placement; these are the routed design's (d22).
+The chains are ordered again by clock leaf after the clock trees, and the
+lengths of the ``clk_core`` chains change with each layout run. These are the
+lengths that the clock-tree step of d25 gave.
 
 =====  ============  ===================
 chain  clock         flops
 =====  ============  ===================
-0      clk_core      2,840
-1      clk_core      2,840
-2      clk_core      2,840
-3      clk_core      2,837
-4      hclk          3,231
+0      clk_core      2,845
+1      clk_core      2,845
+2      clk_core      2,845
+3      clk_core      2,842
+4      hclk          3,247
 5      clk_rx        509
 6      clk_tx        362
 7      clk_pt        148
 =====  ============  ===================
+
+The 244 spare flops are on no chain and on no clock net. A metal-only change
+that uses a spare flop joins it to its clock's chain, and the chip's scan
+patterns must then take that chain's new length.
 
 During shift ``test_mode`` and ``scan_en`` are high and every clock pin runs at
 25 MHz. For capture ``scan_en`` goes low and ``test_mode`` stays high. In
@@ -314,7 +332,7 @@ Start-up sequence
    (``COEF``, 0x000 to 0x1FC) and the 128 shadow-table entries (``TABLE``,
    0x200 to 0x3FC), back to back if wanted.
 4. Write 0x3FF to ``ERROR`` to clear any flag left from the reset. Release
-   1.3 ignores bits 9:6, so the same write serves both releases.
+   1.3 and earlier ignore bits 9:6, so the same write serves every release.
 5. Release ``rst_core_n``. The core clears its delay-line and accumulator
    memories (2.8 us), marks both switch halves empty and waits for the next
    input frame marker (``rx_frame`` with ``rx_valid``). Samples before the
@@ -334,65 +352,98 @@ and no swap is pending, and applied by writing 1 to ``SWAP``. It takes effect at
 a frame boundary and ``SWAP_PENDING`` falls once it has. New coefficients need
 the stop.
 
-Release 1.4 (ECO 1)
--------------------
+Release 2.0
+-----------
 
-Release 1.4 adds the clip flags ``CLIP0`` to ``CLIP3`` in bits 9:6 of
-``ERROR`` (Murnau-CSW interface, section "Register map"). ECO 1 is made on
-the final database of d22, and places and routes 36 registers and their logic
-among the locked cells of release 1.3. The ports, the pin positions, the
-outline, the supply pins, the register addresses and ``ID`` are those of
-release 1.3, so the chip top keeps its floorplan and its connections to the
-block. Software cannot tell the two releases apart by ``ID``.
+Release 2.0 is a new base-layer layout of the block. It holds ECO 1's clip
+flags in its RTL, drives the revision bits of ``ID`` from tie cells of their
+own and carries 61 groups of spare cells for later metal-only changes
+(Murnau-CSW specification, section "Metal-only changes"). The ports and the
+register map are release 1.4's, and only the value of ``ID`` changes.
 
-The chip top must take the block's views again, all of them from the ECO's
-final database. ``make eco1-views`` writes them into ``build/eco1/views_out``
-under the names of section Views and checks them as ``make views`` does. The
-abstract and the timing views are committed in ``views/eco1/``, and sign-off
-of ECO 1 holds them to the rebuilt ones.
+The outline, the ports, every pin's shape and place, the pins' order along
+each edge, the 119 ``VDD`` and 119 ``VSS`` pin shapes on met4 and the six
+macros' places and orientations are those of release 1.4. Sign-off's frozen
+check of so17 held the ports, pins, pin order and outline to release 1.4's
+final layout, and ``make release-compare`` held the macro places and the supply
+pin shapes to it. The chip top therefore keeps its floorplan, its met5 grid
+and its connections to the block.
 
-The LEF abstract has the same pins, pin shapes and obstructions as release
-1.3's. Only the antenna figures of ``ahb_wdata[0]``, ``ahb_wdata[6]``,
-``ahb_wdata[7]`` and ``ahb_wdata[12]`` change, whose nets the ECO routed again.
-The Liberty views have the same pins and arcs. The setup times of the AHB-Lite
-inputs grow, because the read data of bits 9:6 passes one more gate, and a few
-hold times and clock-to-output delays of the AHB-Lite port move with the
-rerouted nets beside the new cells; no other arc moves by more than 0.06 ns
-(views of the ECO's routed design e2, compared with release 1.3's):
+The standard cells and the wires inside the outline are placed and routed
+anew, so the chip top must take every view of section Views again: the GDS,
+the netlist and the SPEF of d25, the abstract and the Liberty views.
 
-==================================  =================  =================
-arc                                 ss_100C_1v60       ff_n40C_1v95
-==================================  =================  =================
-setup of ``ahb_sel``,               +0.61 ns           +0.16 ns
-``ahb_trans[1]``, ``ahb_ready``
-setup of ``ahb_write``              +0.60 ns           +0.12 ns
-setup of ``ahb_addr[11:2]``         +0.21 to +0.31 ns  +0.07 ns
-setup of ``ahb_wdata[9:6]``         up to +0.36 ns     up to +0.09 ns
-setup of ``hresetn``, shift views   +0.61 ns           +0.16 ns
-hold of ``ahb_wdata[8]``, ``[9]``,  -0.08 to +0.19 ns  +0.07 ns
-``[11]``, ``[12]``, ``[15]``
-clock to ``ahb_rdata[15:8]``        +0.06 to +0.09 ns  under 0.06 ns
-``hclk`` minimum period             +0.46 ns           +0.12 ns
-==================================  =================  =================
+The abstract has the size, pins, pin shapes, pin order and obstructions of
+release 1.4's. Only the antenna figures differ, on 293 of the 326 pins, whose
+nets were placed and routed anew. Nineteen inputs gained a repair diode and
+fourteen lost theirs, and the largest ``ANTENNAMAXAREACAR`` rises from 284 at
+``pt_in_data[17]`` to 502 at ``rx_data[0]``, both on met4. The chip's antenna
+check must be run with the new figures.
 
-The new flops join the scan chains of their clocks, so the chip's scan
-patterns take the new lengths:
+The Liberty views have the same pins and arcs as release 1.4's. Pin
+capacitances move by up to 0.051 pF (``rx_data[4]`` at ss). The arcs move with
+the new placement and routing. Among the inputs, the setup times of the
+AHB-Lite port fall most, in step with the AHB read path, whose setup slack at
+ss is +1.916 ns in so17 against +0.056 ns in release 1.4. The table gives the
+range of the moves in each class of arc, from the largest fall to the largest
+rise, read at ideal clock and data edges and at the 0.02 pF output load of the
+standalone SDC, the worse of rise and fall (func views of d25 against release
+1.4's, unless the row names the shift views). A negative move is an earlier or
+shorter time.
 
-=====  ==========  ===========  ===========
-chain  clock       release 1.3  release 1.4
-=====  ==========  ===========  ===========
-0      clk_core    2,840        2,852
-1      clk_core    2,840        2,848
-2      clk_core    2,840        2,840
-3      clk_core    2,837        2,837
-4      hclk        3,231        3,247
-5      clk_rx      509          509
-6      clk_tx      362          362
-7      clk_pt      148          148
-=====  ==========  ===========  ===========
+======================================================  =================  =================
+arc                                                     ss_100C_1v60       ff_n40C_1v95
+======================================================  =================  =================
+setup of ``ahb_sel``, ``ahb_trans[1]``, ``ahb_ready``   -1.66 to -1.61 ns  -0.69 to -0.68 ns
+setup of ``ahb_write``                                  -1.52 ns           -0.60 ns
+setup of ``ahb_addr[11:2]``                             -1.27 to -0.17 ns  -0.48 to -0.10 ns
+setup of ``ahb_wdata[15:0]``                            -1.48 to +1.11 ns  -0.44 to +0.33 ns
+hold of the AHB-Lite inputs                             -0.93 to +0.22 ns  -0.29 to +0.08 ns
+setup of ``rx_*``                                       -0.74 to -0.02 ns  -0.25 to -0.05 ns
+hold of ``rx_*``                                        +0.03 to +0.56 ns  +0.07 to +0.20 ns
+setup of ``pt_in_*``                                    -0.11 to +0.90 ns  -0.05 to +0.26 ns
+hold of ``pt_in_*``                                     -0.71 to +0.19 ns  -0.24 to +0.06 ns
+setup and hold of ``scan_in``, shift views              -0.82 to +0.85 ns  -0.28 to +0.28 ns
+recovery of ``rst_core_n``                              +3.46 ns           +1.13 ns
+recovery of ``rst_core_n``, shift views                 +0.29 to +1.80 ns  +0.06 to +0.59 ns
+recovery of ``hresetn``                                 +0.32 ns           +0.13 ns
+recovery of ``hresetn``, shift views                    -1.50 ns           -0.56 ns
+recovery of ``rst_rx_n``, ``rst_tx_n``, ``rst_pt_n``    -0.50 to +0.23 ns  -0.18 to +0.07 ns
+clock to ``ahb_rdata``, ``ahb_readyout``, ``ahb_resp``  -1.30 to +1.28 ns  -0.42 to +0.43 ns
+clock to ``tx_*``                                       -0.10 to +0.33 ns  -0.03 to +0.12 ns
+clock to ``pt_out_*``                                   -0.49 to +0.67 ns  -0.15 to +0.23 ns
+clock to ``scan_out``                                   -2.74 to +1.00 ns  -0.96 to +0.37 ns
+``clk_core`` minimum period                             +0.17 ns           +0.09 ns
+``hclk`` minimum period                                 -0.05 ns           +0.10 ns
+======================================================  =================  =================
 
-The timing, clock and power figures of the other sections are release 1.3's.
-Release 1.4's figures stand in the run record "ECO 1: per-beam clip flags".
+The recovery of ``rst_core_n`` grows to 4.351 ns at ss, and the block's own
+10 ns bound on its reset paths still holds with 2.945 ns to spare in func at
+ss (views of d25). The latest clock-to-output at ss falls from 8.146 to
+5.404 ns, at ``scan_out[3]`` in both releases, and that of the functional
+outputs from 5.328 ns (``ahb_rdata[7]``) to 5.018 ns (``ahb_rdata[25]``). The
+clock-tree paths of the views move by at most 0.26 ns (``clk_rx`` at ss), and
+the minimum pulse widths by at most 0.31 ns (``hclk`` at ss). The minimum
+periods of ``clk_pt`` and ``clk_tx`` move by +1.62 and -2.08 ns at ss, to
+9.322 and 21.657 ns.
+
+``ID`` reads 0x4353_5720, so software can tell release 2.0 from release 1.4,
+which read 0x4353_5701 as every earlier release did. Bits 3:0 of ``ID`` hold
+the metal revision (Murnau-CSW interface, section "Register map").
+
+The ``clk_core`` chains change length (section Scan) from release 1.4's 2,852,
+2,848, 2,840 and 2,837 flops, and the chains of the other clocks keep theirs,
+so the chip's scan patterns must be generated again.
+
+The spare-cell map ``views/murnau_csw_spares.csv`` is a new view. A later
+metal-only change of release 2.0 keeps the base layers, with every cell, filler
+and diode where it is, and raises the metal revision in ``ID`` (Murnau-CSW
+specification, section "A metal-only change").
+
+Release 1.4 is ECO 1 on release 1.3's d22. It is still rebuilt from its own
+commit by ``make release-1.4 release-1.4-views``, its views stay in
+``views/release-1.4``, and its figures stand in the run record "ECO 1:
+per-beam clip flags".
 
 Open points
 -----------
@@ -400,7 +451,11 @@ Open points
 * The SRAM macros have a typical Liberty view only, so every path through them
   in the timing views rests on that view with a 10% derate.
 * Metal fill and density are unchecked on the block (above).
-* The core clock's tree meets its targets with 0.10 ns of insertion and
-  0.08 ns of skew to spare at ss (d22); the chip top balances against the
+* The core clock's tree meets its targets at ss with little to spare, 3.470
+  against 3.5 ns of insertion and 0.542 against 0.6 ns of skew (clock-tree
+  check of d25 with so17's parasitics). The chip top balances against the
   views' arrivals above, not against the targets.
+* No metal-only change was rehearsed on release 2.0's database, and the
+  spare-cell map gives places and cells, not the nearest ungated clock leaf of
+  each group (Murnau-CSW design review, S2-3 and S2-4).
 

@@ -1050,8 +1050,8 @@ flops of one leaf (the net on their ``CLK`` pins, behind the last tree buffer
 or clock gate) stand together, and the leaves of a chain follow each other in
 a short path. A shift hop then joins two flops of one leaf, whose clock edges
 arrive together, or two neighbouring leaves, and the hold repair after routing
-has few hops to mend. A chain keeps its clock, and the chains of one clock stay
-within one flop of each other in length. Each chain still ends on a flop reset
+has few hops to mend. A chain keeps its clock, and the chains of one clock take
+equal shares of its flops, the last chain the rest. Each chain still ends on a flop reset
 by a synchronizer of its own domain, because ``scan_out`` is read in func mode
 too.
 

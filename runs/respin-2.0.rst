@@ -245,7 +245,8 @@ The AHB read path from ``ahb_sel`` to ``ahb_rdata`` has +1.916 ns of setup at
 ss (to ``ahb_rdata[2]``, with so17's parasitics in a timing session of the
 project that gives so17's worst setup slack again, +0.837 ns); release 1.4 had
 +0.056 ns to ``ahb_rdata[6]`` through ECO 1's ``a21o``. The block's worst setup
-path is now ``ahb_addr[5]`` to ``ahb_rdata[2]``.
+path is now ``analysis_mac.coef_read_index[3]`` to
+``coef_store.analysis_read_pair[28]`` on ``clk_core`` (+0.837 ns, so17).
 
 Before and after
 ----------------
@@ -289,5 +290,9 @@ Failed or unchecked
   the trees and repair add cells after placement: the band holds 61.5% and
   0.5% of spares on the final layout of d25, against its placement bound of
   60%, and d24's final layout had one SRAM select driver 564 um from its pin.
+* In the func views at ss the reset pins keep 2.945 ns to their 10 ns bound,
+  against 6.453 ns in release 1.4's views (rb2), with the recovery of
+  ``rst_core_n`` grown by 3.46 ns; the cause was not looked into, and
+  sign-off's constrained and slack checks pass.
 * The logs of g1, g3, g5 and g7 and of d23's and d24's own stages were not
   kept; their figures are the router's lines as printed during the runs.
