@@ -19,6 +19,9 @@ release  commit    design                                                sign-of
                    catching every storage bit
 1.4      6009876   ECO 1 on d22's final database (e2): per-beam clip     se2, release run
                    flags in ``ERROR``; release 1.3 still signed off      (so14 for d22)
+2.0      d3fd384   base-layer respin (d25): ECO 1 in the RTL, revision   so17, release run
+                   ties in ``ID``, 61 spare groups, scan chains by
+                   clock leaf; release 1.4's outline and pins
 =======  ========  ====================================================  ====================
 
 Release 1.0
@@ -251,3 +254,37 @@ and the clamp threshold at 2048 fail the clip case, and so does the negative
 threshold at -2049, added and run alone after that run. The record matched
 runs/signoff.csv (written by se2). ``signoff/pending`` holds the two rows of
 the project's own of release 1.3, the power row with ECO 1's figure added.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base-layer layout at release 1.4's outline, pins and
+macro places (run record "Release 2.0: base-layer respin"). ``make signoff
+SIGNOFF_FLAGS=--record`` on the routed design d25 gave SIGNOFF PASS with 31
+checks passed, the frozen table against release 1.4's rebuilt final layout
+included, and every own check passed (so17). Sign-off was then run on commit
+d3fd384, which holds d25's views and so17's figures, with its release bars::
+
+    signoff run signoff/murnau_csw.toml -j 8 --release --out build/signoff-release
+
+with the same build. Its verdict:
+
+::
+
+    PASS  rebuilt      7 of 7 items passed, 2 s
+    PASS  frozen       4 of 4 items passed, 302 s
+    PASS  bench        19 of 19 items passed, 318 s
+    PASS  coverage     3 of 3 items passed, 335 s
+    PASS  gatesim      24 of 24 items passed, 750 s
+    PASS  mutants      2 of 2 items passed, 818 s
+            note: survivor 15 (all): rtl/core_clock_ctrl.sv:64: core_clock_ctrl.gate_enable is never reset
+    PASS  drc          3 of 3 items passed, 1315 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS murnau_csw: 32 passed; not applicable: levels, faults
+
+On the design's own bench alone, 29 of 30 drawn mutants and 20 of 20 in
+control logic were caught; the survivor is the root gate enable's lost reset
+(design review, M16). The commits after d3fd384 change only documents, records
+and the tools' log excerpts. Release 1.4 stays the commit 6009876, which ``make
+release-1.4`` rebuilds.

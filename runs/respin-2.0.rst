@@ -54,6 +54,12 @@ patched copy, 43,483 for release 1.3). The unit test of ``ahb_regs`` puts each
 of the ten ``ERROR`` bits' events in the address phase, the data phase and the
 cycle after its clearing write, with the flag set and clear before; a copy of
 the RTL in which the clear wins failed it with 40 errors on each of four seeds.
+ECO 1's five planted faults of the clip logic now apply to the RTL itself
+(``tests/faults/clip``), and ``make clip-faults`` on commit d3fd384 caught every
+one in the bench's clip case (run c1), for example::
+
+    caught    clip_beam: ERROR 283128.493 ns after the first burst of beam 1: ERROR reads 00000040, expected 00000080
+
 Sign-off's function checks on the new sources passed: coverage 1,177 of 1,177
 lines and 433 of 433 branches, mutants 29 of 30 and 20 of 20 (the known
 survivor ``core_clock_ctrl.gate_enable``).
