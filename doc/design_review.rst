@@ -600,11 +600,11 @@ slow corner, and they say so.
        lattice land exactly there.
      - moderate
      - Global routing was judged with the spares and the new order before
-       detailed routing (runs g1 to g7). The hot spot left the west margin;
+       detailed routing (runs g1 to g8). The hot spot left the west margin;
        what remains is the first gap's south half and the band above the
        gap, and the overflow stays listed with its best figure.
      - global-route overflow by tile (``flow/congestion_map.py``), runs g1
-       to g7, d23 to d25
+       to g8, d23 to d25
    * - S2-9
      - Sign-off's frozen check compares signal pins, order and outline,
        but neither supply pins nor macro places. A pin placer that spreads

@@ -18,7 +18,9 @@ setup and hold from sign-off's slack check (``--only slack,electrical``);
 ``outline.rst`` records them. Cell area excludes the macros (1,331,930
 um²), and for r runs is taken after global route. Runs p1 to r3 were at four
 threads, later ones at four for placement and eight for the tree and routing.
-The tool's own lines behind these figures are kept in ``tools/logs``.
+Release 2.0 adds g runs (``make grt`` in a copy of the sources at four threads),
+rb runs (release 1.4 rebuilt by ``make release-1.4 release-1.4-views``) and c runs
+(``make clip-faults``). The tool's own lines behind these figures are kept in ``tools/logs``.
 
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 run    change                              stage reached   clk_core  worst other      TNS (ns)  hold        over capacity    cell area      DRC
