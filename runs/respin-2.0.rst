@@ -204,31 +204,28 @@ half; detailed routing closes with no violation. The row in
 Routed runs and sign-off
 ------------------------
 
-=====  ==============================================  ============================================
+=====  ==============================================  ====================================================
 run    layout                                          sign-off and own checks
-=====  ==============================================  ============================================
-d23    spares, scan order, revision ties; density      so15: SIGNOFF FAIL. crossings, equiv, rtl,
-       0.50; pins by the placer; 1,939 over at global  gatesim, power and ir failed on the shared
-       route; ECO hold buffers 24                      ``scan_out`` buffers; frozen found no start
-                                                       (the re-export); the clock-tree check counted
-                                                       244 spare flops on no clock as a miss;
-                                                       equivalence NOT-EQUIVALENT
-d24    scan order mended, density 0.55; 1,094 over;   so16: SIGNOFF FAIL on frozen (310 pins moved,
-       ECO hold buffers 48                             294 out of order: the pin placer orders pins
-                                                       by the new placement) and electrical (a
-                                                       repair buffer of the ECO stage in the first
-                                                       gap, whose net detoured 1.8 mm through the
-                                                       second gap: 1.842 ns against 0.75); clock
-                                                       tree 3.576 ns against 3.5; equivalence
+=====  ==============================================  ====================================================
+d23    spares, scan order, revision ties; density      so15: SIGNOFF FAIL. crossings, equiv, rtl, gatesim,
+       0.50; pins by the placer; 1,939 over at global  power and ir failed on the shared ``scan_out``
+       route; ECO hold buffers 24                      buffers; frozen found no start (the re-export); the
+                                                       clock-tree check counted 244 spare flops on no clock
+                                                       as a miss; equivalence NOT-EQUIVALENT
+d24    scan order mended, density 0.55; 1,094 over;    so16: SIGNOFF FAIL on frozen (310 pins moved, 294 out
+       ECO hold buffers 48                             of order: the pin placer orders pins by the new
+                                                       placement) and electrical (a repair buffer of the
+                                                       ECO stage in the first gap, whose net detoured 1.8
+                                                       mm through the second gap: 1.842 ns against 0.75);
+                                                       clock tree 3.576 ns against 3.5; equivalence
                                                        EQUIVALENT; power 112.0 mW
 d25    release 1.4's pins, density 0.50, the ECO       so17 (``make signoff SIGNOFF_FLAGS=--record``):
-       stage's second round after extraction (6        SIGNOFF PASS, 31 checks passed, frozen
-       misses after its first routing, 23 nets         included; every own check passed: clock tree
-       routed again); 3,039 over; ECO hold buffers     0 of 17 misses, scan shift through 8 chains,
-       13; 0 router violations                         four-state, placed-design check at placement
-                                                       and on the final layout, release compare,
-                                                       equivalence EQUIVALENT
-=====  ==============================================  ============================================
+       stage's second round after extraction (6        SIGNOFF PASS, 31 checks passed, frozen included;
+       misses after its first routing, 23 nets routed  every own check passed: clock tree 0 of 17 misses,
+       again); 3,039 over; ECO hold buffers 13; 0      scan shift through 8 chains, four-state,
+       router violations                               placed-design check at placement and on the final
+                                                       layout, release compare, equivalence EQUIVALENT
+=====  ==============================================  ====================================================
 
 so17's verdict and the project's checks, as ``make signoff`` printed them::
 
