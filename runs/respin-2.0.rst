@@ -297,5 +297,11 @@ Failed or unchecked
   against 6.453 ns in release 1.4's views (rb2), with the recovery of
   ``rst_core_n`` grown by 3.46 ns; the cause was not looked into, and
   sign-off's constrained and slack checks pass.
+* Coverage reaches both arms of the revision wrapper's select only because
+  0x20 holds ones and zeros; a revision of 0x00 or 0xFF would leave one arm
+  unreached, and the wrapper would need a coverage exclusion with its reason.
+* The spare groups were judged at global routing with the order by leaf in
+  the same runs (g4 onwards), so their separate share of the overflow was not
+  measured.
 * The logs of g1, g3, g5 and g7 and of d23's and d24's own stages were not
   kept; their figures are the router's lines as printed during the runs.
