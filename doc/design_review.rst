@@ -449,8 +449,9 @@ came out as the RTL intends except for the findings below.
        bench compares bits 9:6 with it.
      - model tests of the clamp edges (8189, 8190, -8194, -8195); bench run
        ``gap,full,clip``, whose burst case reaches +2048 and -2049 as the only
-       clamp of a beam; ``make eco1-clip-mutants`` (five planted faults, all
-       caught)
+       clamp of a beam; the five planted faults, all caught (``make
+       eco1-clip-mutants`` in release 1.4, ``make clip-faults`` from release
+       2.0 on, run c1)
    * - E4
      - The plan's table put ``synthesis_mac.clip`` and the core side of the
        handshakes on ``clk_core``; the patch clocks them from the gated
