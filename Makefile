@@ -44,6 +44,7 @@ include release-1.4.mk
 	test-model test-units vectors-check signoff-function four-state four-state-selftest four-state-netlist \
 	scan-shift scan-shift-selftest ci clock-tree-check clock-tree-selftest scan-shift-final four-state-final
 .PHONY: views views-check views-selftest handoff-report tree-trial crossing-endpoints survivor-check survivor-selftest
+.DEFAULT_GOAL := all
 all: place
 
 # a stamp holds the content hash of a stage's inputs and changes only with them
@@ -315,14 +316,19 @@ signoff: $(FINAL_RESULTS)/6_final.gds $(FINAL_NETLIST) views $(R14_FINAL).def
 	done; \
 	exit $$status
 
-clock-tree-check: $(FINAL_RESULTS)/6_final.def
-	@mkdir -p $(REPORTS)
-	TREE_LEFS="$(PICTURE_LEFS)" TREE_LIBS="$(SLOW_LIB) $(filter %.lib,$(VIEW_FILES))" TREE_DEF=$< \
+# the clock-tree check of a final layout ($(1)) with a sign-off run's parasitics ($(2)), reported in $(3)
+define clock_tree_check
+	@mkdir -p $(3)
+	TREE_LEFS="$(PICTURE_LEFS)" TREE_LIBS="$(SLOW_LIB) $(filter %.lib,$(VIEW_FILES))" TREE_DEF=$(1) \
 		TREE_SDC=$(abspath flow/murnau_csw_func.sdc) TREE_RC=$(PLATFORM_DIR)/setRC.tcl TREE_CORNER=$(TREE_CORNER) \
-		TREE_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$(TREE_CORNER).spef TREE_REPORT=$(REPORTS)/clock_tree.txt \
-		openroad -no_splash -exit scripts/clock_tree_check.tcl > $(REPORTS)/clock_tree.log 2>&1 \
-		|| { cat $(REPORTS)/clock_tree.txt 2>/dev/null || tail -20 $(REPORTS)/clock_tree.log; exit 1; }
-	@cat $(REPORTS)/clock_tree.txt
+		TREE_SPEF=$(abspath $(2))/parasitics/$(TREE_CORNER).spef TREE_REPORT=$(3)/clock_tree.txt \
+		openroad -no_splash -exit scripts/clock_tree_check.tcl > $(3)/clock_tree.log 2>&1 \
+		|| { cat $(3)/clock_tree.txt 2>/dev/null || tail -20 $(3)/clock_tree.log; exit 1; }
+	@cat $(3)/clock_tree.txt
+endef
+
+clock-tree-check: $(FINAL_RESULTS)/6_final.def
+	$(call clock_tree_check,$<,$(SIGNOFF_OUT),$(REPORTS))
 
 # the clock-tree check refusing bad inputs: late sinks, a missing design, a clock net without parasitics
 clock-tree-selftest: $(FINAL_RESULTS)/6_final.def
@@ -470,12 +476,16 @@ check-floorplan: $(RESULTS)/3_place.def
 # The same check on the final layout: the spare groups, the chains as the tree's scan order left
 # them, pins and macros. Utilization and the SRAM drivers' distances are bounds of the placement
 # and are only reported here, since the trees and repair add cells after it.
+define check_floorplan_final
+	@mkdir -p $(2)
+	$(CHECK_ENV) CHECK_STAGE=final CHECK_DEF=$(1) CHECK_REPORT=$(2)/check_floorplan_final.txt $(CHECK_RUN) \
+		> $(2)/check_floorplan_final.log 2>&1 \
+		|| { cat $(2)/check_floorplan_final.txt 2>/dev/null || tail -20 $(2)/check_floorplan_final.log; exit 1; }
+	@cat $(2)/check_floorplan_final.txt
+endef
+
 check-floorplan-final: $(FINAL_RESULTS)/6_final.def
-	@mkdir -p $(REPORTS)
-	$(CHECK_ENV) CHECK_STAGE=final CHECK_DEF=$< CHECK_REPORT=$(REPORTS)/check_floorplan_final.txt $(CHECK_RUN) \
-		> $(REPORTS)/check_floorplan_final.log 2>&1 \
-		|| { cat $(REPORTS)/check_floorplan_final.txt 2>/dev/null || tail -20 $(REPORTS)/check_floorplan_final.log; exit 1; }
-	@cat $(REPORTS)/check_floorplan_final.txt
+	$(call check_floorplan_final,$<,$(REPORTS))
 
 check-floorplan-selftest: $(RESULTS)/3_place.def
 	@mkdir -p $(REPORTS)/selftest
