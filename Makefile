@@ -39,6 +39,7 @@ PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/scan_trace.tcl flow/scan
 
 include tools/tools.mk
 include release-1.4.mk
+include rehearsal.mk
 
 .PHONY: all synth synth-units floorplan place cts grt route eco signoff ci-flow early check-floorplan check-floorplan-final check-floorplan-selftest clean FORCE \
 	test-model test-units vectors-check signoff-function four-state four-state-selftest four-state-netlist \
