@@ -542,10 +542,13 @@ slow corner, and they say so.
      - The specification gives the procedure: no filler removal, placement
        or diode, antennas mended by routing alone, and a sign-off
        configuration that keeps ``base_layers`` besides the pins and the
-       outline. A rehearsal change on a copy of the release was not run and
-       stays open.
-     - open: a rehearsal change (flip ``ID`` bit 0, add one register bit from
-       a group) under sign-off with ``base_layers`` kept
+       outline. ``flow/metal_change.tcl`` makes a revision change that way on
+       a copy of the release (``make rehearsal-signoff``). A change with spare
+       cells was not rehearsed and stays open.
+     - the revision change rehearsed: ``ID`` bit 0 moved to ``HI``, SIGNOFF
+       PASS with ``base_layers`` kept and 2 nets rerouted (run record
+       "Metal-only change rehearsed on release 2.0", mr1 and sr2); open: a
+       change that adds a register bit from a group
    * - S2-4
      - Most registers sit behind clock gates. A spare flop joined to a gated
        leaf is clocked only when that bank loads, and one more pin with 200

@@ -455,7 +455,9 @@ Open points
   against 3.5 ns of insertion and 0.542 against 0.6 ns of skew (clock-tree
   check of d25 with so17's parasitics). The chip top balances against the
   views' arrivals above, not against the targets.
-* No metal-only change was rehearsed on release 2.0's database, and the
-  spare-cell map gives places and cells, not the nearest ungated clock leaf of
-  each group (Murnau-CSW design review, S2-3 and S2-4).
+* A revision change alone was rehearsed in metal on a copy of release 2.0's
+  database and signed off with its base layers kept (run record "Metal-only
+  change rehearsed on release 2.0"). No change that uses spare cells was
+  rehearsed, and the spare-cell map gives places and cells, not the nearest
+  ungated clock leaf of each group (Murnau-CSW design review, S2-3 and S2-4).
 

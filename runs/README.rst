@@ -20,7 +20,9 @@ um²), and for r runs is taken after global route. Runs p1 to r3 were at four
 threads, later ones at four for placement and eight for the tree and routing.
 Release 2.0 adds g runs (``make grt`` in a copy of the sources at four threads),
 rb runs (release 1.4 rebuilt by ``make release-1.4 release-1.4-views``) and c runs
-(``make clip-faults``). The tool's own lines behind these figures are kept in ``tools/logs``.
+(``make clip-faults``). The mr run is the rehearsal of a metal-only change on
+a copy of release 2.0 (``make rehearsal``), and sr runs are its sign-off runs
+(``make rehearsal-signoff``). The tool's own lines behind these figures are kept in ``tools/logs``.
 
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 run    change                              stage reached   clk_core  worst other      TNS (ns)  hold        over capacity    cell area      DRC
@@ -228,6 +230,12 @@ d25    release 1.4's pins, density 0.50,   ECO             +0.837    met        
 g8     d25 with density 0.55               global route    +0.832    hclk +0.356      0         +0.096      928 tracks       n/a            n/a
 so17   make signoff on d25, recorded       sign-off        +0.837    met              0         +0.104      n/a              759,900        0, sign-off drc:
        (release 2.0)                                                                                                                        0
+mr1    rehearsal: metal revision 1 on      metal change    +0.837    met              0         +0.104      n/a              759,900        0 (router)
+       d25, ID bit 0 moved to HI                           (sr2)                                  (sr2)
+sr1    make rehearsal-signoff on mr1       sign-off,       +0.837    met              0         +0.104      n/a              759,900        0, sign-off drc:
+                                           failed                                                                                           0
+sr2    sr1 again, recorded                 sign-off        +0.837    met              0         +0.104      n/a              759,900        0, sign-off drc:
+                                                                                                                                            0
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 
 Checks seen to fail
@@ -282,6 +290,10 @@ clear wins over the event
 release compare, acc0 moved 0.46 um east    refused: macro acc0.ram, exit status 1
 views comparison of release 1.4, one byte   DIFF murnau_csw.lef, not identical, exit status 1
 of the abstract changed
+unit test of ahb_regs of the rehearsal's    FAIL: read 410 gave 43535720, expected 43535721, on
+copy, on release 2.0's RTL                  each of four seeds
+four-state run of the rehearsal's copy, on  ``FAIL read ID 43535720, not 43535721``
+release 2.0's final netlist
 ==========================================  =====================================================
 
 Records
@@ -342,3 +354,6 @@ The runs that decided something:
   and rb2, g1 to g8, d23 to d25 and the sign-off runs so15 to so17, with the
   spare cells, the scan order, the overflow and what failed;
   ``signoff-so17.txt`` holds excerpts of so17.
+* ``metal-rehearsal.rst``: mr1, sr1 and sr2, metal revision 1 of release 2.0
+  made in the metal layers alone on a copy, and signed off with the base
+  layers kept; ``signoff-sr2.txt`` holds excerpts of sr2.

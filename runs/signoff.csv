@@ -43,3 +43,25 @@ murnau_csw_eco1,setup_slack_ns,0.056151
 murnau_csw_eco1,synth_cells,43330
 murnau_csw_eco1,timed_endpoints,67804
 murnau_csw_eco1,wire_length_um,3.71856e+06
+murnau_csw_rehearsal,bench_ahb_missed,0
+murnau_csw_rehearsal,bench_core_restarts,5
+murnau_csw_rehearsal,bench_hold_queue_high,0
+murnau_csw_rehearsal,bench_pt_errors,0
+murnau_csw_rehearsal,bench_restart_us,18.415
+murnau_csw_rehearsal,bench_rx_fifo_high,1
+murnau_csw_rehearsal,bench_sustained_msps,20
+murnau_csw_rehearsal,bench_tx_fifo_high,12
+murnau_csw_rehearsal,bench_tx_fifo_low,4
+murnau_csw_rehearsal,cell_area_um2,759900
+murnau_csw_rehearsal,core_area_um2,2.85524e+06
+murnau_csw_rehearsal,die_area_um2,2.92772e+06
+murnau_csw_rehearsal,excepted_endpoints,7432
+murnau_csw_rehearsal,exceptions,16
+murnau_csw_rehearsal,hold_slack_ns,0.103808
+murnau_csw_rehearsal,max_delays_ns,10
+murnau_csw_rehearsal,period_ns,11.111
+murnau_csw_rehearsal,power_mw,107.951
+murnau_csw_rehearsal,setup_slack_ns,0.836969
+murnau_csw_rehearsal,synth_cells,43208
+murnau_csw_rehearsal,timed_endpoints,67851
+murnau_csw_rehearsal,wire_length_um,3.70403e+06
