@@ -444,6 +444,35 @@ views-check: $(HANDOFF_FILES)
 views-selftest: $(HANDOFF_FILES)
 	$(VIEWS_CHECK) --libs $(VIEWS_OUT) --work $(VIEWS_OUT)/selftest --selftest
 
+# The worst path from each reset pin to its bound in func mode at ss, timed as the views are, for
+# release 2.0 and for release 1.4 as make release-1.4 rebuilds it, then at ff the removal paths
+# through the delay cells of release 2.0's paths
+RESET_CORNER := ss_100C_1v60
+R14_VIEWS_OUT = $(abspath $(R14_SRC))/build/eco1/views_out
+RESET_PATHS_ENV = $(VIEWS_ENV) VIEWS_LIBS="$(call CORNER_LIB,$(RESET_CORNER)) $(filter %.lib,$(VIEW_FILES))"
+open_paren := (
+RESET_DELAY_CELLS = $(shell sed -n 's/^.* \([^ ]*\/X\) [$(open_paren)]sky130_fd_sc_hd__dlygate.*$$/\1/p' $(REPORTS)/reset_paths.txt | sort -u)
+
+$(REPORTS)/reset_paths.txt: $(VIEWS_OUT)/$(DESIGN).$(RESET_CORNER).spef scripts/reset_paths.tcl flow/murnau_csw.sdc
+	@mkdir -p $(@D)
+	$(RESET_PATHS_ENV) VIEWS_SPEF=$< RESET_REPORT=$@ \
+		$(PNR_RUN) scripts/reset_paths.tcl > $(REPORTS)/reset_paths.log 2>&1 || { tail -20 $(REPORTS)/reset_paths.log; exit 1; }
+
+$(REPORTS)/reset_paths_1.4.txt: $(R14_FINAL).def scripts/reset_paths.tcl
+	@mkdir -p $(@D)
+	$(RESET_PATHS_ENV) VIEWS_DEF=$(abspath $(R14_FINAL)).def VIEWS_SDC=$(abspath $(R14_SRC))/flow/murnau_csw.sdc \
+		VIEWS_SPEF=$(R14_VIEWS_OUT)/$(DESIGN).$(RESET_CORNER).spef RESET_REPORT=$@ \
+		$(PNR_RUN) scripts/reset_paths.tcl > $(REPORTS)/reset_paths_1.4.log 2>&1 || { tail -20 $(REPORTS)/reset_paths_1.4.log; exit 1; }
+
+$(REPORTS)/reset_removal_ff.txt: $(REPORTS)/reset_paths.txt $(VIEWS_OUT)/$(DESIGN).ff_n40C_1v95.spef
+	$(VIEWS_ENV) VIEWS_LIBS="$(call CORNER_LIB,ff_n40C_1v95) $(filter %.lib,$(VIEW_FILES))" \
+		VIEWS_SPEF=$(VIEWS_OUT)/$(DESIGN).ff_n40C_1v95.spef RESET_THROUGH="$(RESET_DELAY_CELLS)" RESET_REPORT=$@ \
+		$(PNR_RUN) scripts/reset_paths.tcl > $(REPORTS)/reset_removal_ff.log 2>&1 || { tail -20 $(REPORTS)/reset_removal_ff.log; exit 1; }
+
+.PHONY: reset-paths
+reset-paths: $(REPORTS)/reset_paths.txt $(REPORTS)/reset_paths_1.4.txt $(REPORTS)/reset_removal_ff.txt
+	@grep -H -E '^(Startpoint|Endpoint)|slack|no delay cell' $^
+
 # excerpts of the views' sessions and of the sign-off run for the records, named by their runs:
 # make handoff-report LAYOUT_RUN=d4 SIGNOFF_RUN=so2
 handoff-report: $(TIMING_VIEWS)
