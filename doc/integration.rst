@@ -419,7 +419,9 @@ clock to ``scan_out``                                   -2.74 to +1.00 ns  -0.96
 
 The recovery of ``rst_core_n`` grows to 4.351 ns at ss, and the block's own
 10 ns bound on its reset paths still holds with 2.945 ns to spare in func at
-ss (views of d25). The latest clock-to-output at ss falls from 8.146 to
+ss (views of d25). The core clock control lies farther from the pin in
+release 2.0, and hold repair added delay cells behind its reset gate (run
+record "Release 2.0: base-layer respin", section "Reset paths"). The latest clock-to-output at ss falls from 8.146 to
 5.404 ns, at ``scan_out[3]`` in both releases, and that of the functional
 outputs from 5.328 ns (``ahb_rdata[7]``) to 5.018 ns (``ahb_rdata[25]``). The
 clock-tree paths of the views move by at most 0.26 ns (``clk_rx`` at ss), and

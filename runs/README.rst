@@ -22,7 +22,8 @@ Release 2.0 adds g runs (``make grt`` in a copy of the sources at four threads),
 rb runs (release 1.4 rebuilt by ``make release-1.4 release-1.4-views``) and c runs
 (``make clip-faults``). The mr run is the rehearsal of a metal-only change on
 a copy of release 2.0 (``make rehearsal``), and sr runs are its sign-off runs
-(``make rehearsal-signoff``). The tool's own lines behind these figures are kept in ``tools/logs``.
+(``make rehearsal-signoff``). Run rp1 is ``make reset-paths``, the reset pins'
+paths of release 2.0 and 1.4 as the timing views time them. The tool's own lines behind these figures are kept in ``tools/logs``.
 
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 run    change                              stage reached   clk_core  worst other      TNS (ns)  hold        over capacity    cell area      DRC
@@ -352,7 +353,8 @@ The runs that decided something:
   excerpts of se2, and ``signoff-so14.txt`` of so14.
 * ``respin-2.0.rst``: release 2.0, the base-layer respin: its plan, s5, rb1
   and rb2, g1 to g8, d23 to d25 and the sign-off runs so15 to so17, with the
-  spare cells, the scan order, the overflow and what failed;
+  spare cells, the scan order, the overflow, the reset paths (rp1) and what
+  failed;
   ``signoff-so17.txt`` holds excerpts of so17.
 * ``metal-rehearsal.rst``: mr1, sr1 and sr2, metal revision 1 of release 2.0
   made in the metal layers alone on a copy, and signed off with the base

@@ -251,6 +251,45 @@ project that gives so17's worst setup slack again, +0.837 ns); release 1.4 had
 path is now ``analysis_mac.coef_read_index[3]`` to
 ``coef_store.analysis_read_pair[28]`` on ``clk_core`` (+0.837 ns, so17).
 
+Reset paths
+-----------
+
+``make reset-paths`` (run rp1, after the release) times the worst path from
+each reset pin in func mode at ss as the timing views do, for release 2.0 and
+for release 1.4 as ``make release-1.4`` rebuilt it, and at ff the removal
+paths through the delay cells that it finds on release 2.0's paths. The pin
+that lost its margin is ``rst_core_n``, whose path ends at the core reset
+synchronizer.
+
+==========================================  ==================  ==================
+``rst_core_n`` to the core reset            release 1.4 (e2)    release 2.0 (d25)
+synchronizer, func, ss
+==========================================  ==================  ==================
+synchronizer's place (um)                   (628, 1303)         (87, 1132)
+buffers from the pin to the reset gate      7, 1.504 ns         11, 2.784 ns
+hold cells on the path                      3 ``clkbuf_1``,     2 ``dlygate4sd3_1``,
+                                            0.64 ns             2.39 ns
+arrival at ``RESET_B``                      3.918 ns            7.459 ns
+slack to the 10 ns bound (recovery)         +6.496 ns           +2.945 ns
+==========================================  ==================  ==================
+
+The views' figures, 6.453 and 2.945 ns, are the lowest slack of any reset
+path in each release. In release 1.4 that is the falling edge on the same
+route, timed as a plain max-delay path to ``RESET_B`` (3.547 ns of arrival
+against 10 ns).
+
+Two causes add up. The placer put the core clock control's registers at the
+west edge of the core in release 2.0 (``stopped``, ``gate_enable``,
+``hold_released`` and the synchronizer at x = 67 to 87 um), 1.53 mm from the
+pin on the north edge against 0.82 mm in release 1.4, so the pin's net takes
+four more buffers. And hold repair put two delay cells behind the reset gate
+(one in the tree step, one at global route) for the removal check from
+``core_clock_ctrl.hold_released`` to the synchronizer on ``clk_core``, whose
+leaf comes 0.19 ns after ``hold_released``'s at ff; that check keeps +0.614
+ns at ff with them. The same registers drive the root clock gate's enable
+at (1361, 1365), 1.46 mm away, a path that sign-off's slack check passes. A placement of the core clock control beside its pins and root gate is
+left to the next base-layer release.
+
 Before and after
 ----------------
 
@@ -282,9 +321,11 @@ Failed or unchecked
   builder's tree of so4); it is 1.2 mW below release 1.4.
 * The reordered chains leave ``clk_rx``'s chain longer (12,641 um against
   11,183 um by place), since its leaves overlap.
-* No metal-only change was rehearsed on the release database (design
-  review, S2-3), and the map gives no nearest ungated leaf for each group
-  (S2-4).
+* No metal-only change was rehearsed on the release database before the
+  release. A revision change alone was rehearsed afterwards on a copy (run
+  record "Metal-only change rehearsed on release 2.0"); a change with spare
+  cells was not (design review, S2-3), and the map gives no nearest ungated
+  leaf for each group (S2-4).
 * The ECO stage's second round was exercised once (d25, 6 misses); a second
   round that leaves misses is not looped, and sign-off's electrical check
   stands behind it.
@@ -295,8 +336,8 @@ Failed or unchecked
   60%, and d24's final layout had one SRAM select driver 564 um from its pin.
 * In the func views at ss the reset pins keep 2.945 ns to their 10 ns bound,
   against 6.453 ns in release 1.4's views (rb2), with the recovery of
-  ``rst_core_n`` grown by 3.46 ns; the cause was not looked into, and
-  sign-off's constrained and slack checks pass.
+  ``rst_core_n`` grown by 3.46 ns. The cause was found after the release
+  (section "Reset paths"), and sign-off's constrained and slack checks pass.
 * Coverage reaches both arms of the revision wrapper's select only because
   0x20 holds ones and zeros; a revision of 0x00 or 0xFF would leave one arm
   unreached, and the wrapper would need a coverage exclusion with its reason.
