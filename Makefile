@@ -420,6 +420,17 @@ $(SPARE_MAP): $(FINAL_RESULTS)/6_final.def scripts/spare_map.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/spare_map.py $< --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef -o $@ | tail -3
 
+# For each spare group, the nearest leaf of each clock that no clock gate but the core clock's
+# root gate stops, where a spare flop's clock is taken from, and the net that feeds that leaf
+SPARE_LEAVES := $(REPORTS)/spare_leaves.csv
+
+.PHONY: spare-leaves
+spare-leaves: $(FINAL_RESULTS)/6_final.def scripts/spare_leaves.tcl
+	@mkdir -p $(REPORTS)
+	LEAVES_LEFS="$(PICTURE_LEFS)" LEAVES_DEF=$< LEAVES_CSV=$(SPARE_LEAVES) openroad -no_splash -exit scripts/spare_leaves.tcl \
+		> $(REPORTS)/spare_leaves.log 2>&1 || { tail -20 $(REPORTS)/spare_leaves.log; exit 1; }
+	@grep -E 'ungated leaves|groups, nearest' $(REPORTS)/spare_leaves.log
+
 $(VIEWS_OUT)/$(DESIGN).v: $(FINAL_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
