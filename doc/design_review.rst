@@ -560,9 +560,11 @@ slow corner, and they say so.
        buffer of its clock (``clkbuf_leaf_*``, ``core_leaf_*``) and that the
        group's ``clkbuf_4`` is fed from a net that drives leaf buffers, with
        the leaf's slew checked by sign-off's clocks check. The map lists
-       places and cells only; the nearest ungated leaf of each group is left
-       to the change.
-     - sign-off's clocks and electrical checks on the change's layout
+       places and cells only, and ``make spare-leaves`` lists each group's
+       nearest ungated leaf of every clock and the net that feeds it.
+     - ``make spare-leaves`` on d25 (run record "Metal-only change rehearsed
+       on release 2.0", sl1); sign-off's clocks and electrical checks on the
+       change's layout
    * - S2-5
      - A hop between leaves of different first-level branches shares only
        the trunk: at ff about 0.10 ns of derate and up to 0.18 ns of spread

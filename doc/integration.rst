@@ -460,6 +460,7 @@ Open points
 * A revision change alone was rehearsed in metal on a copy of release 2.0's
   database and signed off with its base layers kept (run record "Metal-only
   change rehearsed on release 2.0"). No change that uses spare cells was
-  rehearsed, and the spare-cell map gives places and cells, not the nearest
-  ungated clock leaf of each group (Murnau-CSW design review, S2-3 and S2-4).
+  rehearsed (Murnau-CSW design review, S2-3). The spare-cell map gives places
+  and cells; the nearest ungated clock leaf of each group comes from ``make
+  spare-leaves``, a report of the build (S2-4).
 

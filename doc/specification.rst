@@ -1150,7 +1150,9 @@ Every such change raises the metal revision by moving the changed revision
 bits' wires. Its patch to the RTL sets the wrapper's ``VALUE`` and the bench's
 expected ``ID``, and its sign-off configuration keeps ``base_layers`` besides
 the ports, pins, pin order and outline, and compares with the patched RTL.
-``flow/metal_change.tcl`` sets the revision in the routed database: each
+``make spare-leaves`` lists, for each group, the nearest ungated leaf of each
+clock and the net that feeds it. ``flow/metal_change.tcl`` sets the revision
+in the routed database: each
 changed bit's load moves to the other output of its tie cell, and only the
 two nets of that cell are routed again. ``make rehearsal-signoff`` makes and
 signs off metal revision 1 of release 2.0 this way, on a copy that is not

@@ -23,7 +23,8 @@ rb runs (release 1.4 rebuilt by ``make release-1.4 release-1.4-views``) and c ru
 (``make clip-faults``). The mr run is the rehearsal of a metal-only change on
 a copy of release 2.0 (``make rehearsal``), and sr runs are its sign-off runs
 (``make rehearsal-signoff``). Run rp1 is ``make reset-paths``, the reset pins'
-paths of release 2.0 and 1.4 as the timing views time them. The tool's own lines behind these figures are kept in ``tools/logs``.
+paths of release 2.0 and 1.4 as the timing views time them, and run sl1 is
+``make spare-leaves``, each spare group's nearest ungated clock leaf. The tool's own lines behind these figures are kept in ``tools/logs``.
 
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 run    change                              stage reached   clk_core  worst other      TNS (ns)  hold        over capacity    cell area      DRC
@@ -358,4 +359,5 @@ The runs that decided something:
   ``signoff-so17.txt`` holds excerpts of so17.
 * ``metal-rehearsal.rst``: mr1, sr1 and sr2, metal revision 1 of release 2.0
   made in the metal layers alone on a copy, and signed off with the base
-  layers kept; ``signoff-sr2.txt`` holds excerpts of sr2.
+  layers kept, and sl1, the spare groups' nearest ungated clock leaves;
+  ``signoff-sr2.txt`` holds excerpts of sr2.

@@ -93,6 +93,40 @@ was not looked at beyond the router's clean result.
 
 The change used no spare cell. A change that needs a spare flop and gates,
 with its clock taken from an ungated leaf, its scan connection and its
-antenna mended in the routing (design review, S2-3 and S2-4), was not made,
-and stays open. The spare map still lists places and cells only, not the
-nearest ungated clock leaf of each group.
+antenna mended in the routing (design review, S2-3), was not made, and stays
+open.
+
+Clock leaves for spare flops
+----------------------------
+
+A spare flop takes its clock from a leaf that no clock gate stops but the
+core clock's root gate (design review, S2-4). ``make spare-leaves``
+(``scripts/spare_leaves.tcl``) follows each clock from its port through
+buffers, inverters, delay cells and that root gate, takes as leaves the
+drivers whose nets reach register clock pins, and lists for every group the
+nearest leaf of each clock, its cell, place, distance and register count, and
+the net that feeds it, from which the group's ``clkbuf_4`` can start a new
+leaf. On d25 (run sl1) it found 367 such leaves of ``clk_core``, 7 of
+``clk_rx``, 24 of ``clk_tx``, 24 of ``hclk`` and 32 of ``clk_pt``. For the
+groups at the units of late control changes, the nearest leaf of the unit's
+clock lies close:
+
+=============================================  =====  ========  ===============  =========
+unit                                           group  clock     nearest leaf     registers
+                                                                (um)             on it
+=============================================  =====  ========  ===============  =========
+``ahb_regs``                                   51     hclk      20               8
+``ahb_regs.reset_synchronizer``                52     hclk      12               8
+``core_clock_ctrl``                            54     clk_core  27               13
+``core_clock_ctrl.core_reset_synchronizer``    55     clk_core  8                7
+``passthrough.reset_synchronizer``             56     clk_pt    18               5
+``tx_fifo``                                    58     clk_tx    8                11
+``tx_port.reset_synchronizer``                 60     clk_tx    156              6
+=============================================  =====  ========  ===============  =========
+
+The list is a report of the build (``build/flow/reports/spare_leaves.csv``),
+not a committed view. Far from a clock's own logic the nearest ungated leaf
+can lie over 2.5 mm away (``clk_rx`` from group 06, one of only seven
+ungated ``clk_rx`` leaves). The slew of a leaf that takes
+one more pin was not judged; sign-off's clocks check on the change's layout
+does that.

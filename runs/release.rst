@@ -285,6 +285,9 @@ with the same build. Its verdict:
 
 On the design's own bench alone, 29 of 30 drawn mutants and 20 of 20 in
 control logic were caught; the survivor is the root gate enable's lost reset
-(design review, M16). The commits after d3fd384 change only documents, records
-and the tools' log excerpts. Release 1.4 stays the commit 6009876, which ``make
-release-1.4`` rebuilds.
+(design review, M16). The commits after d3fd384 add the rehearsal of a
+metal-only change on a copy of release 2.0 (``make rehearsal-signoff``, not a
+release) and ``make reset-paths``, turn two own checks' recipes into make
+functions, and change documents, records and the tools' log excerpts. None of
+them changes an input of release 2.0's layout, views or sign-off run. Release
+1.4 stays the commit 6009876, which ``make release-1.4`` rebuilds.

@@ -324,8 +324,8 @@ Failed or unchecked
 * No metal-only change was rehearsed on the release database before the
   release. A revision change alone was rehearsed afterwards on a copy (run
   record "Metal-only change rehearsed on release 2.0"); a change with spare
-  cells was not (design review, S2-3), and the map gives no nearest ungated
-  leaf for each group (S2-4).
+  cells was not (design review, S2-3). The map gives no nearest ungated leaf
+  for each group; ``make spare-leaves`` reports it since (S2-4, run sl1).
 * The ECO stage's second round was exercised once (d25, 6 misses); a second
   round that leaves misses is not looped, and sign-off's electrical check
   stands behind it.
