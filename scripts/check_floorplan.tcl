@@ -327,7 +327,9 @@ foreach {class label} {select "address, mask and select" data "write data"} {
 lappend lines "      $tied SRAM input pins are tied"
 
 # scan: every flop a scan flop, chains of one clock each, as scan_chains.tcl assigns them; the
-# spare flops are counted apart and held to no chain below
+# spare flops are counted apart and held to no chain below, but for those that a metal change
+# joined to the logic (SPARES_USED)
+set spares_used [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : {}}]
 set plain 0
 set scan_flops {}
 set spare_flops {}
@@ -336,7 +338,7 @@ foreach inst [$block getInsts] {
     if {![$master isSequential] || [string match *clkp* [$master getName]]} {
         continue
     }
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && [$inst getName] ni $spares_used} {
         dict set spare_flops [$inst getName] $inst
     } elseif {[$inst findITerm SCD] eq "NULL"} {
         incr plain
@@ -490,7 +492,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set net [$enable getNet]
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && [$inst getName] ni $spares_used} {
         continue
     }
     if {[$inst findITerm SCD] eq "NULL"} {
@@ -635,7 +637,10 @@ dict for {group members} $spares {
         }
     }
     foreach inst $members {
-        if {$inst eq $tie} {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            incr loose
+        }
+        if {$inst eq $tie || [$inst getName] in $spares_used} {
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -666,15 +671,21 @@ dict for {group members} $spares {
             incr on_chain
             lappend lines "      [$inst getName] is on scan chain [dict get $chained [$inst getName]]"
         }
-        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
-            incr loose
-        }
     }
 }
 result [expr {$short == 0}] "every spare group holds its mix of [expr {[tcl::mathop::+ {*}[dict values $want]]}] cells ($short of [dict size $spares] differ)"
 result [expr {$off_tie == 0}] "every spare input on its group's tie net, which reaches nothing else ($off_tie off)"
 result [expr {$driven == 0}] "every spare output on no net ($driven on a net)"
 result [expr {$on_chain == 0 && $clocked == 0}] "[dict size $spare_flops] spare flops on no scan chain and with their clock on the tie ($on_chain on a chain, $clocked clocked)"
+if {[llength $spares_used]} {
+    set unknown {}
+    foreach name $spares_used {
+        if {![regexp {^spare_[0-9]+_} $name] || [$block findInst $name] eq "NULL"} {
+            lappend unknown $name
+        }
+    }
+    result [expr {[llength $unknown] == 0}] "[llength $spares_used] spare cells joined to the logic by a metal change, apart from the checks above ([llength $unknown] not spare cells of the layout)"
+}
 result [expr {$loose == 0}] "every spare cell fixed ($loose not)"
 
 # revision ties: eight conb_1 cells of ID's revision, each with one output on its bit's read logic

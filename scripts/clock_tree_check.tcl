@@ -187,12 +187,13 @@ if {$spef ne ""} {
 }
 
 # Sinks: register clock pins, the clock pins of the integrated clock gates and of the macros. The
-# spare flops are no sinks until a metal change connects them: they are counted apart and must be
-# on no clock.
+# spare flops are no sinks until a metal change connects them (SPARES_USED lists those it did):
+# they are counted apart and must be on no clock.
 set sinks {}
 set spare_flops {}
+set spares_used [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : {}}]
 foreach pin [all_registers -clock_pins] {
-    if {[string match spare_* [get_full_name $pin]]} {
+    if {[string match spare_* [get_full_name $pin]] && [lindex [split [get_full_name $pin] /] 0] ni $spares_used} {
         lappend spare_flops $pin
         continue
     }

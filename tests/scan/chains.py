@@ -3,8 +3,12 @@
 
 import argparse
 import json
+import os
 import re
 import sys
+
+# spare cells that a metal change has joined to the logic (names, separated by blanks)
+SPARES_USED = set(os.environ.get("SPARES_USED", "").split())
 
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "HI", "LO", "COUT", "SUM", "dout0", "dout1"}
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
@@ -69,7 +73,8 @@ class Netlist:
         return [index for index in range(len(self.cells)) if self.kind(index) == "scan_flop" and not self.spare(index)]
 
     def spare(self, index):
-        return plain(self.cells[index]["name"]).startswith("spare_")
+        name = plain(self.cells[index]["name"])
+        return name.startswith("spare_") and name not in SPARES_USED
 
     def spare_flops(self):
         return [index for index in range(len(self.cells)) if self.spare(index) and FLOP.match(self.cells[index]["cell"])]
