@@ -1,5 +1,6 @@
-# The rehearsal of a metal-only change on release 2.0 (metal revision 1): the patched copy of the
-# sources that make writes to build/rehearsal/src, and the layout of the change
+# The rehearsal of a metal-only change on release 2.0 (metal revision 1, with CTRL bit 7 made of
+# spare cells): the patched copy of the sources that make writes to build/rehearsal/src, and the
+# layout of the change
 include = ["signoff/murnau_csw.limits.toml", "signoff/murnau_csw_common.toml"]
 design = "build/rehearsal/src/design.json"
 patience = 2
@@ -19,8 +20,10 @@ gds = "$layout.gds"
 start = "build/flow/orfs/results/sky130hd/murnau_csw/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 
-# bounds from the specification's procedure for a revision change: one input pin moves from the
-# LO net of its bit's tie cell to the HI net, so two nets are routed again and no cell changes
+# Bounds from the change as planned: no cell is added, removed, moved or resized. Two nets are
+# routed again for the revision bit (LO and HI of its tie cell), and 16 for the five spare cells of
+# eco/rehearsal/scratch.tcl: their five new nets, the ten nets of the logic that they join, and the
+# group's tie net that they leave.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -39,4 +42,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2
+max = 18
