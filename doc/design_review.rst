@@ -542,13 +542,14 @@ slow corner, and they say so.
      - The specification gives the procedure: no filler removal, placement
        or diode, antennas mended by routing alone, and a sign-off
        configuration that keeps ``base_layers`` besides the pins and the
-       outline. ``flow/metal_change.tcl`` makes a revision change that way on
-       a copy of the release (``make rehearsal-signoff``). A change with spare
-       cells was not rehearsed and stays open.
-     - the revision change rehearsed: ``ID`` bit 0 moved to ``HI``, SIGNOFF
-       PASS with ``base_layers`` kept and 2 nets rerouted (run record
-       "Metal-only change rehearsed on release 2.0", mr1 and sr2); open: a
-       change that adds a register bit from a group
+       outline. ``flow/metal_change.tcl`` makes a change that way on a copy
+       of the release (``make rehearsal-signoff``): the revision bits, and a
+       change's own edits that join spare cells pin by pin.
+     - the rehearsal of metal revision 1 with a register bit made of five
+       spare cells: SIGNOFF PASS with ``base_layers`` kept, no cell changed
+       and 18 nets rerouted (run record "Metal-only change rehearsed on
+       release 2.0", mr3 and sr4); no new wire broke the antenna rule, so
+       antenna repair by routing was not exercised
    * - S2-4
      - Most registers sit behind clock gates. A spare flop joined to a gated
        leaf is clocked only when that bank loads, and one more pin with 200

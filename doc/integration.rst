@@ -457,10 +457,12 @@ Open points
   against 3.5 ns of insertion and 0.542 against 0.6 ns of skew (clock-tree
   check of d25 with so17's parasitics). The chip top balances against the
   views' arrivals above, not against the targets.
-* A revision change alone was rehearsed in metal on a copy of release 2.0's
-  database and signed off with its base layers kept (run record "Metal-only
-  change rehearsed on release 2.0"). No change that uses spare cells was
-  rehearsed (Murnau-CSW design review, S2-3). The spare-cell map gives places
-  and cells; the nearest ungated clock leaf of each group comes from ``make
-  spare-leaves``, a report of the build (S2-4).
+* A metal-only change was rehearsed on a copy of release 2.0's database and
+  signed off with its base layers kept: a revision bit, and a register bit
+  made of five spare cells (run record "Metal-only change rehearsed on
+  release 2.0"). A change in the AHB read path must use a group near the
+  read-data register, since those registers keep 0.92 to 1.38 ns of setup
+  slack at ss. The spare-cell map gives places and cells; the nearest
+  ungated clock leaf of each group comes from ``make spare-leaves``, a report
+  of the build (Murnau-CSW design review, S2-4).
 

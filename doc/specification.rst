@@ -1154,9 +1154,13 @@ the ports, pins, pin order and outline, and compares with the patched RTL.
 clock and the net that feeds it. ``flow/metal_change.tcl`` sets the revision
 in the routed database: each
 changed bit's load moves to the other output of its tie cell, and only the
-two nets of that cell are routed again. ``make rehearsal-signoff`` makes and
-signs off metal revision 1 of release 2.0 this way, on a copy that is not
-released (patches in ``eco/rehearsal``).
+two nets of that cell are routed again. A change's own edits join spare
+cells to the logic pin by pin in the same script. The project's checks that
+hold spare cells apart take the names of those that a change used
+(``SPARES_USED``). ``make rehearsal-signoff`` makes and signs off metal
+revision 1 of release 2.0 this way, with a ``SCRATCH`` bit in ``CTRL`` bit 7
+made of five spare cells, on a copy that is not released (patches and edits
+in ``eco/rehearsal``).
 
 Outline, pins and macros
 ~~~~~~~~~~~~~~~~~~~~~~~~

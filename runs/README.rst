@@ -22,7 +22,7 @@ Release 2.0 adds g runs (``make grt`` in a copy of the sources at four threads),
 rb runs (release 1.4 rebuilt by ``make release-1.4 release-1.4-views``) and c runs
 (``make clip-faults``). The mr run is the rehearsal of a metal-only change on
 a copy of release 2.0 (``make rehearsal``), and sr runs are its sign-off runs
-(``make rehearsal-signoff``). Run rp1 is ``make reset-paths``, the reset pins'
+(``make rehearsal-signoff``); rs1 is ``make rehearsal-read-slack``. Run rp1 is ``make reset-paths``, the reset pins'
 paths of release 2.0 and 1.4 as the timing views time them, and run sl1 is
 ``make spare-leaves``, each spare group's nearest ungated clock leaf. The tool's own lines behind these figures are kept in ``tools/logs``.
 
@@ -238,6 +238,14 @@ sr1    make rehearsal-signoff on mr1       sign-off,       +0.837    met        
                                            failed                                                                                           0
 sr2    sr1 again, recorded                 sign-off        +0.837    met              0         +0.104      n/a              759,900        0, sign-off drc:
                                                                                                                                             0
+mr2    rehearsal: mr1 and CTRL bit 2       metal change    n/a       hclk -0.637      -0.637    +0.104      n/a              759,900        0 (router)
+       from spare group 51                                           (sr3)            (sr3)     (sr3)
+sr3    make rehearsal-signoff on mr2,      sign-off,       n/a       hclk -0.637      -0.637    +0.104      n/a              759,900        not run
+       stopped during drc                  failed
+mr3    rehearsal: mr1 and CTRL bit 7       metal change    n/a       hclk +0.236      0         +0.104      n/a              759,900        0 (router)
+       from spare group 25                                           (sr4)            (sr4)     (sr4)
+sr4    make rehearsal-signoff on mr3,      sign-off        n/a       hclk +0.236      0         +0.104      n/a              759,900        0, sign-off drc:
+       recorded                                                                                                                             0
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 
 Checks seen to fail
@@ -296,6 +304,9 @@ unit test of ahb_regs of the rehearsal's    FAIL: read 410 gave 43535720, expect
 copy, on release 2.0's RTL                  each of four seeds
 four-state run of the rehearsal's copy, on  ``FAIL read ID 43535720, not 43535721``
 release 2.0's final netlist
+placed-design check of mr3's layout         four MISS lines: 16 spare inputs off their tie, 6
+without the list of used spares             spare outputs on a net, a spare flop on a chain and
+                                            on a clock
 ==========================================  =====================================================
 
 Records
@@ -357,7 +368,8 @@ The runs that decided something:
   spare cells, the scan order, the overflow, the reset paths (rp1) and what
   failed;
   ``signoff-so17.txt`` holds excerpts of so17.
-* ``metal-rehearsal.rst``: mr1, sr1 and sr2, metal revision 1 of release 2.0
-  made in the metal layers alone on a copy, and signed off with the base
-  layers kept, and sl1, the spare groups' nearest ungated clock leaves;
-  ``signoff-sr2.txt`` holds excerpts of sr2.
+* ``metal-rehearsal.rst``: mr1 to mr3, sr1 to sr4 and rs1, metal revision 1
+  of release 2.0 made in the metal layers alone on a copy, with a register bit
+  of spare cells, and signed off with the base layers kept, and sl1, the
+  spare groups' nearest ungated clock leaves; ``signoff-sr2.txt`` and
+  ``signoff-sr4.txt`` hold excerpts of sr2 and sr4.

@@ -287,7 +287,19 @@ On the design's own bench alone, 29 of 30 drawn mutants and 20 of 20 in
 control logic were caught; the survivor is the root gate enable's lost reset
 (design review, M16). The commits after d3fd384 add the rehearsal of a
 metal-only change on a copy of release 2.0 (``make rehearsal-signoff``, not a
-release) and ``make reset-paths``, turn two own checks' recipes into make
-functions, and change documents, records and the tools' log excerpts. None of
-them changes an input of release 2.0's layout, views or sign-off run. Release
-1.4 stays the commit 6009876, which ``make release-1.4`` rebuilds.
+release), ``make reset-paths``, ``make spare-leaves`` and ``make
+rehearsal-read-slack``, turn two own checks' recipes into make functions, let
+three own checks count apart the spare cells that a metal change used (none
+unless a change names them), and change documents, records and the tools'
+log excerpts. None of them changes an input of release 2.0's layout, views or
+sign-off run. Release 1.4 stays the commit 6009876, which ``make
+release-1.4`` rebuilds.
+
+``make signoff`` in a fresh clone of commit 5b014d2 (run so18, 50 minutes on
+15 cores, from synthesis on) rebuilt release 1.4's final layout and release
+2.0's d25: the placed, tree and final DEF files came out byte for byte as
+before. It gave SIGNOFF PASS with 31 checks passed, ``rebuilt`` (7 of 7) and
+``record`` (24 of 24, so17's figures) among them; ``lock`` had no lock folder
+to compare with in that clone. Every own check passed, and the clone's
+working tree was unchanged after the run, so the views it wrote equal the
+committed ones.

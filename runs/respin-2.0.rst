@@ -322,10 +322,12 @@ Failed or unchecked
 * The reordered chains leave ``clk_rx``'s chain longer (12,641 um against
   11,183 um by place), since its leaves overlap.
 * No metal-only change was rehearsed on the release database before the
-  release. A revision change alone was rehearsed afterwards on a copy (run
-  record "Metal-only change rehearsed on release 2.0"); a change with spare
-  cells was not (design review, S2-3). The map gives no nearest ungated leaf
-  for each group; ``make spare-leaves`` reports it since (S2-4, run sl1).
+  release. One was rehearsed afterwards on a copy, with a revision bit and a
+  register bit made of spare cells (run record "Metal-only change rehearsed
+  on release 2.0"). It showed the spare groups farther from the AHB
+  read-data registers than a change in the read path wants. The map gives
+  no nearest ungated leaf for each group; ``make spare-leaves`` reports it
+  since (S2-4, run sl1).
 * The ECO stage's second round was exercised once (d25, 6 misses); a second
   round that leaves misses is not looped, and sign-off's electrical check
   stands behind it.

@@ -55,13 +55,13 @@ murnau_csw_rehearsal,bench_tx_fifo_low,4
 murnau_csw_rehearsal,cell_area_um2,759900
 murnau_csw_rehearsal,core_area_um2,2.85524e+06
 murnau_csw_rehearsal,die_area_um2,2.92772e+06
-murnau_csw_rehearsal,excepted_endpoints,7432
+murnau_csw_rehearsal,excepted_endpoints,7434
 murnau_csw_rehearsal,exceptions,16
 murnau_csw_rehearsal,hold_slack_ns,0.103808
 murnau_csw_rehearsal,max_delays_ns,10
 murnau_csw_rehearsal,period_ns,11.111
-murnau_csw_rehearsal,power_mw,107.951
-murnau_csw_rehearsal,setup_slack_ns,0.836969
-murnau_csw_rehearsal,synth_cells,43208
-murnau_csw_rehearsal,timed_endpoints,67851
-murnau_csw_rehearsal,wire_length_um,3.70403e+06
+murnau_csw_rehearsal,power_mw,107.958
+murnau_csw_rehearsal,setup_slack_ns,0.235891
+murnau_csw_rehearsal,synth_cells,43218
+murnau_csw_rehearsal,timed_endpoints,67857
+murnau_csw_rehearsal,wire_length_um,3.70539e+06
