@@ -464,21 +464,21 @@ RESET_PATHS_ENV = $(VIEWS_ENV) VIEWS_LIBS="$(call CORNER_LIB,$(RESET_CORNER)) $(
 open_paren := (
 RESET_DELAY_CELLS = $(shell sed -n 's/^.* \([^ ]*\/X\) [$(open_paren)]sky130_fd_sc_hd__dlygate.*$$/\1/p' $(REPORTS)/reset_paths.txt | sort -u)
 
-$(REPORTS)/reset_paths.txt: $(VIEWS_OUT)/$(DESIGN).$(RESET_CORNER).spef scripts/reset_paths.tcl flow/murnau_csw.sdc
+$(REPORTS)/reset_paths.txt: $(VIEWS_OUT)/$(DESIGN).$(RESET_CORNER).spef scripts/timing_paths.tcl flow/murnau_csw.sdc
 	@mkdir -p $(@D)
-	$(RESET_PATHS_ENV) VIEWS_SPEF=$< RESET_REPORT=$@ \
-		$(PNR_RUN) scripts/reset_paths.tcl > $(REPORTS)/reset_paths.log 2>&1 || { tail -20 $(REPORTS)/reset_paths.log; exit 1; }
+	$(RESET_PATHS_ENV) VIEWS_SPEF=$< PATHS_KIND=resets PATHS_REPORT=$@ \
+		$(PNR_RUN) scripts/timing_paths.tcl > $(REPORTS)/reset_paths.log 2>&1 || { tail -20 $(REPORTS)/reset_paths.log; exit 1; }
 
-$(REPORTS)/reset_paths_1.4.txt: $(R14_FINAL).def scripts/reset_paths.tcl
+$(REPORTS)/reset_paths_1.4.txt: $(R14_FINAL).def scripts/timing_paths.tcl
 	@mkdir -p $(@D)
 	$(RESET_PATHS_ENV) VIEWS_DEF=$(abspath $(R14_FINAL)).def VIEWS_SDC=$(abspath $(R14_SRC))/flow/murnau_csw.sdc \
-		VIEWS_SPEF=$(R14_VIEWS_OUT)/$(DESIGN).$(RESET_CORNER).spef RESET_REPORT=$@ \
-		$(PNR_RUN) scripts/reset_paths.tcl > $(REPORTS)/reset_paths_1.4.log 2>&1 || { tail -20 $(REPORTS)/reset_paths_1.4.log; exit 1; }
+		VIEWS_SPEF=$(R14_VIEWS_OUT)/$(DESIGN).$(RESET_CORNER).spef PATHS_KIND=resets PATHS_REPORT=$@ \
+		$(PNR_RUN) scripts/timing_paths.tcl > $(REPORTS)/reset_paths_1.4.log 2>&1 || { tail -20 $(REPORTS)/reset_paths_1.4.log; exit 1; }
 
 $(REPORTS)/reset_removal_ff.txt: $(REPORTS)/reset_paths.txt $(VIEWS_OUT)/$(DESIGN).ff_n40C_1v95.spef
 	$(VIEWS_ENV) VIEWS_LIBS="$(call CORNER_LIB,ff_n40C_1v95) $(filter %.lib,$(VIEW_FILES))" \
-		VIEWS_SPEF=$(VIEWS_OUT)/$(DESIGN).ff_n40C_1v95.spef RESET_THROUGH="$(RESET_DELAY_CELLS)" RESET_REPORT=$@ \
-		$(PNR_RUN) scripts/reset_paths.tcl > $(REPORTS)/reset_removal_ff.log 2>&1 || { tail -20 $(REPORTS)/reset_removal_ff.log; exit 1; }
+		VIEWS_SPEF=$(VIEWS_OUT)/$(DESIGN).ff_n40C_1v95.spef PATHS_KIND=through PATHS_PINS="$(RESET_DELAY_CELLS)" PATHS_REPORT=$@ \
+		$(PNR_RUN) scripts/timing_paths.tcl > $(REPORTS)/reset_removal_ff.log 2>&1 || { tail -20 $(REPORTS)/reset_removal_ff.log; exit 1; }
 
 .PHONY: reset-paths
 reset-paths: $(REPORTS)/reset_paths.txt $(REPORTS)/reset_paths_1.4.txt $(REPORTS)/reset_removal_ff.txt

@@ -109,15 +109,16 @@ rehearsal-equivalence: $(REH_RESULTS)/6_final.def $(REH_NETLIST)
 # parasitics and on the rehearsal with its own: what a spare-cell change in the read path spends
 READ_PINS = $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,ahb_regs.ahb_rdata\[$(bit)\]$$_DFFE_PP0P_/D)
 READ_SLACK = VIEWS_THREADS=$(NUM_CORES) VIEWS_LEFS="$(PICTURE_LEFS)" VIEWS_SDC=$(abspath flow/murnau_csw.sdc) \
-	VIEWS_LIBS="$(SLOW_LIB) $(filter %.lib,$(VIEW_FILES))" SLACK_PINS='$(READ_PINS)' $(PNR_RUN) scripts/endpoint_slack.tcl
+	VIEWS_LIBS="$(SLOW_LIB) $(filter %.lib,$(VIEW_FILES))" PATHS_KIND=slack PATHS_PORT_DRIVERS=1 PATHS_PINS='$(READ_PINS)' \
+	$(PNR_RUN) scripts/timing_paths.tcl
 
 .PHONY: rehearsal-read-slack
-rehearsal-read-slack: $(REH_RESULTS)/6_final.def scripts/endpoint_slack.tcl
+rehearsal-read-slack: $(REH_RESULTS)/6_final.def scripts/timing_paths.tcl
 	@mkdir -p $(REH_REPORTS)
 	VIEWS_DEF=$(FINAL_RESULTS)/6_final.def VIEWS_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/ss_100C_1v60.spef \
-		SLACK_REPORT=$(REH_REPORTS)/read_slack_release.txt $(READ_SLACK) > $(REH_REPORTS)/read_slack_release.log 2>&1 \
+		PATHS_REPORT=$(REH_REPORTS)/read_slack_release.txt $(READ_SLACK) > $(REH_REPORTS)/read_slack_release.log 2>&1 \
 		|| { tail -20 $(REH_REPORTS)/read_slack_release.log; exit 1; }
 	VIEWS_DEF=$(REH_RESULTS)/6_final.def VIEWS_SPEF=$(abspath $(REH_SIGNOFF_OUT))/parasitics/ss_100C_1v60.spef \
-		SLACK_REPORT=$(REH_REPORTS)/read_slack_rehearsal.txt $(READ_SLACK) > $(REH_REPORTS)/read_slack_rehearsal.log 2>&1 \
+		PATHS_REPORT=$(REH_REPORTS)/read_slack_rehearsal.txt $(READ_SLACK) > $(REH_REPORTS)/read_slack_rehearsal.log 2>&1 \
 		|| { tail -20 $(REH_REPORTS)/read_slack_rehearsal.log; exit 1; }
 	@paste $(REH_REPORTS)/read_slack_release.txt $(REH_REPORTS)/read_slack_rehearsal.txt | awk '{printf "%-40s %8s %8s\n", $$1, $$2, $$4}'

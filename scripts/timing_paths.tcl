@@ -1,0 +1,55 @@
+set_thread_count $::env(VIEWS_THREADS)
+foreach lib $::env(VIEWS_LIBS) {
+    read_liberty $lib
+}
+foreach lef $::env(VIEWS_LEFS) {
+    read_lef $lef
+}
+read_def $::env(VIEWS_DEF)
+read_spef $::env(VIEWS_SPEF)
+
+# func mode, without the port drivers as the timing views see it, or with them as sign-off does
+set ::clock_tree_built 1
+set sdc_mode func
+set sdc_port_drivers [expr {[info exists ::env(PATHS_PORT_DRIVERS)] ? $::env(PATHS_PORT_DRIVERS) : 0}]
+source $::env(VIEWS_SDC)
+set_propagated_clock [all_clocks]
+
+# the worst path from each reset pin to its bound, the removal paths through given pins, or the
+# worst setup slack at given pins
+set out [open $::env(PATHS_REPORT).part w]
+switch $::env(PATHS_KIND) {
+    resets {
+        foreach port $::env(VIEWS_RESETS) {
+            with_output_to_variable text {
+                report_checks -path_delay max -from [get_ports $port] -format full -fields {fanout cap slew} -digits 3
+            }
+            puts $out $text
+        }
+    }
+    through {
+        if {[llength $::env(PATHS_PINS)] == 0} {
+            puts $out "no delay cell on the reset paths"
+        }
+        foreach pin $::env(PATHS_PINS) {
+            with_output_to_variable text {
+                report_checks -path_delay min -through [get_pins $pin] -format full -digits 3
+            }
+            puts $out $text
+        }
+    }
+    slack {
+        foreach pattern $::env(PATHS_PINS) {
+            set pins [get_pins -quiet $pattern]
+            if {[llength $pins] != 1} {
+                error "[llength $pins] pins match $pattern"
+            }
+            puts $out [format "%-40s %8.3f" [get_full_name $pins] [get_property $pins slack_max]]
+        }
+    }
+    default {
+        error "unknown PATHS_KIND $::env(PATHS_KIND)"
+    }
+}
+close $out
+file rename -force $::env(PATHS_REPORT).part $::env(PATHS_REPORT)
