@@ -304,9 +304,9 @@ unit test of ahb_regs of the rehearsal's    FAIL: read 410 gave 43535720, expect
 copy, on release 2.0's RTL                  each of four seeds
 four-state run of the rehearsal's copy, on  ``FAIL read ID 43535720, not 43535721``
 release 2.0's final netlist
-placed-design check of mr3's layout         four MISS lines: 16 spare inputs off their tie, 6
-without the list of used spares             spare outputs on a net, a spare flop on a chain and
-                                            on a clock
+placed-design check of mr3's layout         four MISS lines: one chain flop beyond its count, 15
+without the list of used spares             spare inputs off their tie, 5 spare outputs on a
+                                            net, a spare flop on a chain and on a clock
 ==========================================  =====================================================
 
 Records

@@ -155,9 +155,9 @@ The checks with the new values were seen to fail on the release. The copy's
 unit test of ``ahb_regs`` on release 2.0's RTL read 0x4353_5720 and failed on
 each of four seeds. The copy's four-state run on release 2.0's final netlist
 failed with ``FAIL read ID 43535720, not 43535721``. The placed-design check
-of mr3's layout without the list of used spares failed four items: 16 spare
-inputs off their tie, 6 spare outputs on a net, and a spare flop on a chain and
-on a clock.
+of mr3's layout without the list of used spares failed four items: one scan
+flop more on the chains than it counts, 15 spare inputs off their tie, 5
+spare outputs on a net, and a spare flop on a chain and on a clock.
 
 What was not rehearsed
 ----------------------
