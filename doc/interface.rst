@@ -122,7 +122,7 @@ address        name          access  fields
 0x400          ``CTRL``      RW      0 ``STOP``, 1 ``SOFT_RESET``
 0x404          ``SWAP``      RW      0 write 1 to request a swap; reads ``SWAP_PENDING``
 0x408          ``STATUS``    RO      0 ``STOP_ACK``, 1 ``CORE_RESET``, 2 ``SWAP_PENDING``,
-                                     3 ``ALIGNED``
+                                     3 ``ALIGNED``, 7:4 ``RESTARTS``
 0x40C          ``ERROR``     W1C     0 ``RX_OVERFLOW``, 1 ``RX_ORDER``, 2 ``RX_MARKER``,
                                      3 ``HOLD_OVERFLOW``, 4 ``TX_OVERFLOW``, 5 ``TX_SLIP``,
                                      6 ``CLIP0``, 7 ``CLIP1``, 8 ``CLIP2``, 9 ``CLIP3``
@@ -150,7 +150,8 @@ the metal revision in bits 3:0. The metal revision is 0 at each base-layer
 release and rises by one with each metal-only ECO. Every revision bit is driven
 by a tie cell of its own whose high and low outputs are both in place, and a
 metal-only ECO changes a bit by moving its connection to the other output.
-Release 2.0 reads 0x4353_5720. Release 1.4 read 0x4353_5701, as did the
+Release 2.1 (metal revision 1 of base-layer release 2.0) reads 0x4353_5721
+and release 2.0 read 0x4353_5720. Release 1.4 read 0x4353_5701, as did the
 releases before it, whose ``ID`` has no revision fields.
 
 Unused bits read zero. ``COEF`` and ``TABLE`` have no reset, so ``hresetn``
@@ -163,6 +164,22 @@ and ``ALIGNED`` reads 0, because the core copies the shadow table at the
 alignment marker whether or not a request is still pending. ``CORE_RESET`` is
 the core's internal reset as seen on ``hclk``, and ``ALIGNED`` the core's
 alignment to input frames.
+
+``RESTARTS`` counts the falls of ``CORE_RESET`` since the internal reset of
+``hclk`` ended, and holds at 15. Every start of the core counts: the first one
+after ``hresetn`` when ``CORE_RESET`` still reads 1 as the internal reset
+ends, a restart after ``rst_core_n`` or ``rst_rx_n``, and the restart that
+follows clearing ``SOFT_RESET`` or ``STOP``. A pulse of ``rst_core_n`` or
+``rst_rx_n`` while ``SOFT_RESET`` or ``STOP`` holds the core in reset adds
+nothing of its own, and the count rises once when the core starts again. Only
+the internal reset clears the count. A fall seen while it is in force is not
+counted, and a fall seen in the first cycle after it is. A read of ``STATUS``
+returns the count with a fall of the same cycle included, so ``CORE_RESET``
+and ``RESTARTS`` of one read agree: the first read in which ``CORE_RESET``
+reads 0 after a core reset already shows the new count. In the first cycle
+after the internal reset ends, ``RESTARTS`` reads 0, or 1 if ``CORE_RESET``
+falls in that cycle. ``RESTARTS`` exists from release 2.1 on, and reads 0 in
+release 2.0 and earlier.
 
 Requests that meet
 ------------------
@@ -209,6 +226,9 @@ core reset while an event of the core crosses   the level and any event kept beh
                                                 after the internal reset ends
 ``rst_tx_n`` alone                              transmission restarts at the next output frame
 ``rst_rx_n`` alone                              core restarts as after ``rst_core_n``
+``hresetn`` and a fall of ``CORE_RESET`` in      ``RESTARTS`` clears and that fall is not
+the same cycle                                  counted; a fall in the first cycle after the
+                                                internal reset ends is counted
 first access after each reset ends              served as usual; see the note on ``hresetn``
 same-address macro accesses                     never in the same cycle (see specification)
 ==============================================  ==================================================
