@@ -40,6 +40,7 @@ PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/scan_trace.tcl flow/scan
 include tools/tools.mk
 include release-1.4.mk
 include rehearsal.mk
+include eco2.mk
 
 .PHONY: all synth synth-units floorplan place cts grt route eco signoff ci-flow early check-floorplan check-floorplan-final check-floorplan-selftest clean FORCE \
 	test-model test-units vectors-check signoff-function four-state four-state-selftest four-state-netlist \
@@ -418,7 +419,7 @@ $(VIEWS_OUT)/$(DESIGN).gds: $(FINAL_RESULTS)/6_final.gds flow/views_gds.py
 # the spare cells of the final layout, for later metal-only changes
 $(SPARE_MAP): $(FINAL_RESULTS)/6_final.def scripts/spare_map.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/spare_map.py $< --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef -o $@ | tail -3
+	$(PYTHON_EXE) scripts/spare_map.py $< --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef -o $@ $(SPARE_MAP_FLAGS) | tail -3
 
 # For each spare group, the nearest leaf of each clock that no clock gate but the core clock's
 # root gate stops, where a spare flop's clock is taken from, and the net that feeds that leaf
@@ -441,8 +442,10 @@ VIEWS_CHECK = $(PYTHON_EXE) scripts/views_check.py --interface doc/interface.rst
 	--tech-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --sdc-dir $(VIEWS_OUT) --corners $(VIEW_CORNERS) \
 	--shift-corners $(SHIFT_VIEW_CORNERS) --resets $(RESET_PORTS)
 
-# where the Liberty and the abstract are committed
-VIEWS_DIR ?= views
+# where the Liberty and the abstract are committed: release 2.0's apart, since views/ holds the
+# views of the release that is handed off
+VIEWS_DIR ?= views/release-2.0
+SPARE_MAP_FLAGS ?=
 
 views: $(HANDOFF_FILES)
 	$(VIEWS_CHECK) --libs $(VIEWS_OUT) --work $(VIEWS_OUT)/check --report $(VIEWS_OUT)/check.txt

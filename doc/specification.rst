@@ -1157,10 +1157,64 @@ changed bit's load moves to the other output of its tie cell, and only the
 two nets of that cell are routed again. A change's own edits join spare
 cells to the logic pin by pin in the same script. The project's checks that
 hold spare cells apart take the names of those that a change used
-(``SPARES_USED``). ``make rehearsal-signoff`` makes and signs off metal
-revision 1 of release 2.0 this way, with a ``SCRATCH`` bit in ``CTRL`` bit 7
-made of five spare cells, on a copy that is not released (patches and edits
-in ``eco/rehearsal``).
+(``SPARES_USED``). ``scripts/metal_nets.py`` finds the nets that the edits
+join in the layout netlist: it simulates the netlist on random values of its
+registers and ports, takes each net whose values equal a stated function of
+them, proves the pairing with a SAT solver, and of the proved copies takes the
+one nearest the spare group. It also proves each joining point, the gate input
+at which a new term enters a register's data cone.
+
+Restart count (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is metal revision 1 of release 2.0. It adds ``RESTARTS`` to
+``STATUS`` bits 7:4 (Murnau-CSW interface, section "Register map"), made of 31
+spare cells of groups 51, 44 and 25, and ``ID`` reads ``0x4353_5721``. The
+patches in ``eco/eco2`` change ``ahb_regs`` and the tests, and
+``eco/eco2/restarts.tcl`` joins the cells on release 2.0's final database.
+
+``core_reset_seen`` holds ``core_reset`` of the cycle before, and a restart is
+a cycle in which it is 1 and ``core_reset`` is 0. It has no reset, like the
+status synchronizers, so it is valid in the first cycle after the internal
+reset, which lasts at least two ``hclk`` cycles. The count is a 4-bit
+saturating counter on ``hclk`` with the internal reset ``hrst_n``. A spare
+group has one flop with a reset and one with a set, so bits 1:0 stand in
+``sdfrtp_1`` flops that reset to 0 and bits 3:2 inverted in ``sdfstp_1`` flops
+that set to 1, as the patched RTL states (``restarts_low``,
+``restarts_high_n``). A ``STATUS`` read returns the counter's next value, so
+that a fall of ``core_reset`` in the read's own cycle is included.
+
+==========================  ======================================================
+part                        cells
+==========================  ======================================================
+count, bits 1 and 3         group 51: ``sdfxtp_1`` (``core_reset_seen``),
+                            ``sdfrtp_1``, ``sdfstp_1``, two ``nand2_1``,
+                            ``xor2_1``, ``o21a_1``, ``inv_1``
+count, bits 0 and 2         group 44: ``sdfrtp_1``, ``sdfstp_1``, two ``nand2_1``,
+                            two ``nor2_1``, ``and2_1``, ``or2_1``, ``xor2_1``,
+                            ``o21a_1``, ``inv_1``
+wires to group 25           ``buf_2`` of groups 51 and 44, ``clkbuf_4`` of group 44
+``STATUS`` read             group 25: ``inv_1``, ``and2_1``, ``nand2_1``, ``buf_2``
+read data bits 4 to 7       group 51: ``a21o_1``; group 25: ``a21o_1``,
+                            ``o21a_1``, ``mux2_1``, ``or2_1``
+==========================  ======================================================
+
+The five flops take ``hclk`` from ``clkbuf_leaf_43_hclk``, the nearest ungated
+leaf of both groups, and the internal reset from the nearest copy of
+``hrst_n``. They join scan chain 4 between flops of that leaf: group 51's
+three between ``clip3_event.level_before`` and ``clip0_event.level_before``,
+and group 44's two between ``error_flags[8]`` and ``error_flags[6]``.
+
+The read data registers' inputs keep their old cones. The ``STATUS`` read
+term, the AND of the address decode of ``STATUS`` and the load enable of
+``ahb_rdata``, enters each cone at a gate input away from the address paths,
+at which a forced value sets the bit: ``_32708_/B1`` forced to 1 for bit 4,
+``_32717_/B2`` to 1 for bit 5, ``_32985_/A1`` to 0 for bit 6 and
+``_32993_/B1`` to 1 for bit 7. Those inputs had 2.49 to 2.99 ns of setup
+slack at ss in release 2.0, where the registers' own inputs had 1.18 to 1.38
+ns. The count reaches group 25 over 190 to 270 um, which single-stage spare
+gates cannot drive within the slew limit, so the groups' buffers drive those
+wires.
 
 Outline, pins and macros
 ~~~~~~~~~~~~~~~~~~~~~~~~

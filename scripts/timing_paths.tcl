@@ -8,15 +8,16 @@ foreach lef $::env(VIEWS_LEFS) {
 read_def $::env(VIEWS_DEF)
 read_spef $::env(VIEWS_SPEF)
 
-# func mode, without the port drivers as the timing views see it, or with them as sign-off does
+# func mode unless PATHS_MODE names another, without the port drivers as the timing views see it,
+# or with them as sign-off does
 set ::clock_tree_built 1
-set sdc_mode func
+set sdc_mode [expr {[info exists ::env(PATHS_MODE)] ? $::env(PATHS_MODE) : "func"}]
 set sdc_port_drivers [expr {[info exists ::env(PATHS_PORT_DRIVERS)] ? $::env(PATHS_PORT_DRIVERS) : 0}]
 source $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
-# the worst path from each reset pin to its bound, the removal paths through given pins, or the
-# worst setup slack at given pins
+# the worst path from each reset pin to its bound, the removal paths through given pins, the worst
+# setup slack at given pins, or the setup or hold slack of every register input and output port
 set out [open $::env(PATHS_REPORT).part w]
 switch $::env(PATHS_KIND) {
     resets {
@@ -45,6 +46,26 @@ switch $::env(PATHS_KIND) {
                 error "[llength $pins] pins match $pattern"
             }
             puts $out [format "%-40s %8.3f" [get_full_name $pins] [get_property $pins slack_max]]
+        }
+    }
+    endpoints {
+        set delay $::env(PATHS_DELAY)
+        foreach pin [concat [all_registers -data_pins] [get_pins -quiet -of_objects [all_registers] -filter "direction==input"]] {
+            set name [get_full_name $pin]
+            if {[info exists seen($name)]} {
+                continue
+            }
+            set seen($name) 1
+            set slack [get_property $pin slack_$delay]
+            if {$slack ne "INF" && $slack ne "-INF" && abs($slack) < 1e6} {
+                puts $out [format "%s %.3f" $name $slack]
+            }
+        }
+        foreach port [all_outputs] {
+            set slack [get_property $port slack_$delay]
+            if {$slack ne "INF" && abs($slack) < 1e6} {
+                puts $out [format "%s %.3f" [get_full_name $port] $slack]
+            }
         }
     }
     default {

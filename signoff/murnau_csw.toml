@@ -20,14 +20,14 @@ keep = ["ports", "pins", "pin_order", "outline"]
 
 # hand-off views, written from the routed design by make views and committed in views/
 [[rebuilt]]
-committed = "views/murnau_csw.lef"
+committed = "views/release-2.0/murnau_csw.lef"
 built = "build/flow/views_out/murnau_csw.lef"
 
 [[rebuilt]]
-committed = "views/murnau_csw_*.lib"
+committed = "views/release-2.0/murnau_csw_*.lib"
 built = "build/flow/views_out/murnau_csw_*.lib"
 
 # the spare-cell map, for later metal-only changes
 [[rebuilt]]
-committed = "views/murnau_csw_spares.csv"
+committed = "views/release-2.0/murnau_csw_spares.csv"
 built = "build/flow/views_out/murnau_csw_spares.csv"
