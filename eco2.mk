@@ -46,10 +46,13 @@ ECO2_NETS := $(abspath $(ECO2))/metal_nets.tcl
 ECO2_BASE_NETLIST := $(abspath $(BUILD)/netlist/final.v)
 ECO2_NETS_INPUTS := $(ECO2_BASE_NETLIST) $(FINAL_RESULTS)/6_final.def scripts/metal_nets.py eco/eco2/signals.py
 
-$(ECO2_NETS): $(ECO2_NETS_INPUTS)
+$(ECO2_STAMPS)/nets: FORCE | $(ECO2_BASE_NETLIST) $(FINAL_RESULTS)/6_final.def
+	$(call stamp,$(ECO2_NETS_INPUTS),--hold scan_en=0)
+
+$(ECO2_NETS): $(ECO2_STAMPS)/nets
 	@mkdir -p $(ECO2_REPORTS)
 	$(PYTHON_EXE) scripts/metal_nets.py $(ECO2_BASE_NETLIST) --def $(FINAL_RESULTS)/6_final.def --lib $(SLOW_LIB) \
-		--signals eco/eco2/signals.py --hold scan_en=0 --hold test_mode=0 \
+		--signals eco/eco2/signals.py --hold scan_en=0 \
 		--report $(ECO2_REPORTS)/metal_nets.txt --tcl $@ || { rm -f $@; exit 1; }
 
 # the change on release 2.0's final database, then the flow's final reports and GDS of its result
@@ -60,7 +63,10 @@ ECO2_SPARES_USED := $(foreach cell,sdfxtp_1 sdfrtp_1 sdfstp_1 nand2_1 nand2_2 xo
 	buf_1,spare_51_$(cell)) $(foreach cell,sdfrtp_1 sdfstp_1 nand2_1 nand2_2 nor2_1 nor2_2 and2_1 or2_1 xor2_1 o21a_1 inv_1 \
 	buf_1 clkbuf_1,spare_44_$(cell)) $(foreach cell,inv_1 and2_1 nand2_1 buf_1 a21o_1 o21a_1 mux2_1 or2_1,spare_25_$(cell))
 
-$(ECO2_RESULTS)/6_final.def: $(FINAL_RESULTS)/6_final.def flow/metal_change.tcl flow/route_setup.tcl $(ECO2_EDITS) $(ECO2_NETS)
+$(ECO2_STAMPS)/metal: FORCE | $(FINAL_RESULTS)/6_final.def $(ECO2_NETS)
+	$(call stamp,$(FINAL_RESULTS)/6_final.def flow/metal_change.tcl flow/route_setup.tcl $(ECO2_EDITS) $(ECO2_NETS),$(ROUTE_CORES) $(ECO2_REVISION))
+
+$(ECO2_RESULTS)/6_final.def: $(ECO2_STAMPS)/metal
 	@mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS)
 	NUM_CORES=$(ROUTE_CORES) METAL_ODB=$(FINAL_RESULTS)/6_final.odb METAL_OUT=$(ECO2_RESULTS)/6_1_fill.odb \
 		METAL_REVISION=$(ECO2_REVISION) METAL_REPORTS=$(ECO2_REPORTS) METAL_EDITS=$(abspath $(ECO2_EDITS)) \
@@ -179,6 +185,56 @@ $(ECO2_PICTURE): $(ECO2_RESULTS)/6_final.def flow/picture_change.tcl flow/shrink
 .PHONY: eco2-picture
 eco2-picture: $(ECO2_PICTURE)
 
+# the net finder refusing a signal and a joining point that are wrong (tests/metal_nets)
+.PHONY: eco2-nets-selftest
+eco2-nets-selftest: $(ECO2_NETS_INPUTS) tests/metal_nets/wrong_signals.py
+	@mkdir -p $(ECO2_REPORTS)
+	@if $(PYTHON_EXE) scripts/metal_nets.py $(ECO2_BASE_NETLIST) --def $(FINAL_RESULTS)/6_final.def --lib $(SLOW_LIB) \
+		--signals tests/metal_nets/wrong_signals.py --hold scan_en=0 \
+		--report $(ECO2_REPORTS)/metal_nets_selftest.txt --tcl $(ECO2_REPORTS)/metal_nets_selftest.tcl; then \
+		echo "selftest FAIL: the wrong signals were proved"; exit 1; fi
+	@grep -q '^FAIL: not proved: status_word rdata6$$' $(ECO2_REPORTS)/metal_nets_selftest.txt \
+		|| { echo "selftest FAIL: not the two planted errors"; tail -3 $(ECO2_REPORTS)/metal_nets_selftest.txt; exit 1; }
+	@echo "selftest passed: status_word and rdata6 refused"
+
 # the unit test of ahb_regs on the patched copy
 eco2-units: $(ECO2_SRC)/design.json
 	BUILD_DIR=$(abspath $(ECO2))/unit $(ECO2_SRC)/tests/unit/periphery/run.sh ahb_regs_tb
+
+# planted faults of the restart count
+# Every fault goes on a fresh patched copy of the sources, and the copy's unit test of ahb_regs and
+# the bench's restart run both run on it. A run that ends without its own failure report, such as
+# a build failure, a crash or a time-out, leaves the fault without a verdict.
+RESTART_FAULTS := $(sort $(wildcard tests/faults/restarts/*.patch))
+RESTART_FAULTS_BUILD := build/faults-restarts
+RESTART_FAULTS_JOBS ?= 1
+
+.PHONY: restart-faults
+restart-faults:
+	@mkdir -p $(RESTART_FAULTS_BUILD)
+	@printf '%s\n' $(RESTART_FAULTS) | xargs -P $(RESTART_FAULTS_JOBS) -I{} sh -c 'name=$$(basename {} .patch); \
+		folder=$(RESTART_FAULTS_BUILD)/$$name; rm -rf $$folder; mkdir -p $$folder/src; \
+		cp -r rtl tb model tests design.json $$folder/src/; \
+		for patch in $(ECO2_PATCHES) {}; do patch -p1 -s -d $$folder/src < $$patch || exit 1; done > $$folder/copy.txt 2>&1; \
+		$(PYTHON_EXE) scripts/eco_copy.py $$folder/src >> $$folder/copy.txt 2>&1 || exit 1; \
+		BUILD_DIR=$(abspath $(RESTART_FAULTS_BUILD))/$$name/unit $$folder/src/tests/unit/periphery/run.sh ahb_regs_tb > $$folder/unit.txt 2>&1; \
+		BENCH_BUILD=$$folder/bench $$folder/src/tests/run_bench.sh "+test=restart" > $$folder/bench.txt 2>&1; \
+		exit 0' || true
+	@status=0; caught=0; for patch in $(RESTART_FAULTS); do \
+		name=$$(basename $$patch .patch); folder=$(RESTART_FAULTS_BUILD)/$$name; \
+		if grep -q '^FAIL  ahb_regs_tb seed' $$folder/unit.txt 2>/dev/null && grep -q '^ERROR at' $$folder/unit.txt; then unit=caught; \
+		elif grep -q '^pass  ahb_regs_tb seed' $$folder/unit.txt 2>/dev/null && ! grep -q '^FAIL  ahb_regs_tb' $$folder/unit.txt; then unit=passed; \
+		else unit=none; fi; \
+		if grep -q '^FAIL  test=restart' $$folder/bench.txt 2>/dev/null && grep -q '^BENCH FAIL' "$$folder/bench/logs/test=restart.log" 2>/dev/null; then bench=caught; \
+		elif grep -q '^pass  test=restart' $$folder/bench.txt 2>/dev/null; then bench=passed; \
+		else bench=none; fi; \
+		if [ $$unit = none ] || [ $$bench = none ]; then \
+			echo "no verdict $$name (unit test $$unit, restart run $$bench, see $$folder)"; status=1; \
+		elif [ $$unit = passed ] && [ $$bench = passed ]; then \
+			echo "survived  $$name"; status=1; \
+		else \
+			caught=$$((caught + 1)); echo "caught    $$name: unit test $$unit, restart run $$bench"; \
+			if [ $$unit = caught ]; then echo "          unit test: $$(grep -m 1 '^ERROR at' $$folder/unit.txt)"; fi; \
+			if [ $$bench = caught ]; then echo "          restart run: $$(grep -m 1 '^      ERROR' $$folder/bench.txt | sed 's/^ *//')"; fi; \
+		fi; \
+	done; echo "$$caught of $(words $(RESTART_FAULTS)) faults caught"; exit $$status

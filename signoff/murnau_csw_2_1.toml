@@ -20,9 +20,11 @@ start = "build/flow/orfs/results/sky130hd/murnau_csw/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 
 # Bounds from the change as planned (eco/eco2/restarts.tcl): no cell is added, removed, moved or
-# resized. 50 nets are routed again: the revision bit's two, the 31 new nets of the 31 spare cells,
-# the three groups' tie nets, and 14 nets of the logic that gain a load: four signals, two resets,
-# the clock leaf, the scan enable, two scan links and the old inputs of the four joining points.
+# resized. The edits route 50 nets again: the revision bit's two, the 31 new nets of the 31 spare
+# cells, the three groups' tie nets, and 14 nets of the logic that gain a load (four signals, two
+# resets, the clock leaf, the scan enable, two scan links and the old inputs of the four joining
+# points). The router also mends one neighbour, clknet_leaf_37_hclk beside group 25, in clearing
+# its first pass's spacing violations.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -41,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 50
+max = 51
 
 # hand-off views of release 2.1, written from its routed design by make eco2-views and committed in
 # views/

@@ -15,8 +15,11 @@ def signals(h):
     select = h["select"]
     equals = h["equals"]
 
+    # The internal reset, after the test-mode select that gives scan the pin's reset: a copy taken
+    # before the select would reset the new flops from a scan flop while the chains shift.
+    hrst_n = select(port("test_mode"), port("hresetn"), register("ahb_regs.reset_synchronizer.released$_DFF_PN0_"))
+
     # the transfer decision of ahb_regs, as its read data register loads
-    hrst_n = register("ahb_regs.reset_synchronizer.released$_DFF_PN0_")
     held = register("ahb_regs.held$_DFF_PN0_")
     start = port("ahb_sel") & port("ahb_trans[1]") & port("ahb_ready")
     decide = hrst_n & (held | start)
@@ -27,7 +30,7 @@ def signals(h):
     status_read = read_load & equals(word, STATUS_WORD)
 
     # values that make a STATUS read, for the simulation's bias
-    read_bias = {("register", "ahb_regs.reset_synchronizer.released$_DFF_PN0_"): 1,
+    read_bias = {("register", "ahb_regs.reset_synchronizer.released$_DFF_PN0_"): 1, ("port", "test_mode"): 0,
                  ("register", "ahb_regs.held$_DFF_PN0_"): 0,
                  ("port", "ahb_sel"): 1, ("port", "ahb_trans[1]"): 1, ("port", "ahb_ready"): 1,
                  ("port", "ahb_write"): 0}
