@@ -39,7 +39,6 @@ PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/scan_trace.tcl flow/scan
 
 include tools/tools.mk
 include release-1.4.mk
-include rehearsal.mk
 include eco2.mk
 
 .PHONY: all synth synth-units floorplan place cts grt route eco signoff ci-flow early check-floorplan check-floorplan-final check-floorplan-selftest clean FORCE \
@@ -299,7 +298,8 @@ eco: $(ECO_RESULTS)/6_final.gds $(REPORTS)/eco_timing.txt
 # checks of the routed design: clock trees at ss with the sign-off run's parasitics, scan shift,
 # four-state run and equivalence with the RTL on the final netlist, and the placed-design check of
 # the final layout. Release 1.4's final layout is built first, since the frozen table starts there.
-# Every one runs; the target fails if any failed.
+# Release 2.1, the metal revision of this layout, follows with its own sign-off and checks
+# (eco2-signoff). Every one runs; the target fails if any failed.
 SIGNOFF_OUT := build/signoff-routed$(OUTLINE_SUFFIX)
 # SIGNOFF_FLAGS passes options to the sign-off run, such as --record after a change that moves its figures
 SIGNOFF_FLAGS ?=
@@ -313,7 +313,8 @@ $(FINAL_NETLIST): $(FINAL_RESULTS)/6_final.def flow/write_netlist.tcl
 signoff: $(FINAL_RESULTS)/6_final.gds $(FINAL_NETLIST) views $(R14_FINAL).def
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) $(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	for check in clock-tree-check scan-shift-final four-state-final check-floorplan check-floorplan-final release-compare equivalence-final; do \
+	for check in clock-tree-check scan-shift-final four-state-final check-floorplan check-floorplan-final release-compare equivalence-final \
+		eco2-signoff; do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -362,8 +363,8 @@ crossing-endpoints: $(FINAL_RESULTS)/6_final.def
 	done
 
 # Hand-off views of the routed design in $(VIEWS_OUT): GDS, netlist, SPEF, Liberty and SDC of
-# each mode, and the abstract. The Liberty and the abstract are copied to views/, where they are
-# committed. Each timing view is written in a session of its own with one corner loaded, from its
+# each mode, and the abstract. The Liberty and the abstract are copied to views/release-2.0, where
+# they are committed. Each timing view is written in a session of its own with one corner loaded, from its
 # own extraction and without the port drivers. Shift views are written at the corners that time
 # the chip's scan paths, ss for setup and ff for hold.
 VIEWS_OUT := $(abspath $(BUILD)/views_out)
@@ -609,7 +610,7 @@ survivor-selftest:
 
 # the README's test command
 ci: test-model vectors-check test-units signoff-function ci-flow equivalence early check-floorplan check-floorplan-selftest \
-	four-state four-state-selftest four-state-netlist scan-shift scan-shift-selftest
+	four-state four-state-selftest four-state-netlist scan-shift scan-shift-selftest eco2-units eco2-function
 	@echo "ci: every check passed"
 
 FORCE:

@@ -149,6 +149,8 @@ eco2-equivalence: $(ECO2_RESULTS)/6_final.def $(ECO2_NETLIST)
 # that the change moved by more than 5 ps
 ECO2_PATHS = VIEWS_THREADS=$(NUM_CORES) VIEWS_LEFS="$(PICTURE_LEFS)" VIEWS_SDC=$(abspath flow/murnau_csw.sdc) \
 	PATHS_PORT_DRIVERS=1 PATHS_KIND=endpoints $(PNR_RUN) scripts/timing_paths.tcl
+# the gate inputs at which the STATUS read joins the read data (eco/eco2/signals.py)
+ECO2_JOIN_PINS := _32708_/B1 _32717_/B2 _32985_/A1 _32993_/B1
 ECO2_PATHS_CASES := func:max:ss_100C_1v60 func:min:ff_n40C_1v95 shift:max:ss_100C_1v60 shift:min:ff_n40C_1v95
 
 .PHONY: eco2-paths
@@ -168,6 +170,16 @@ eco2-paths: $(ECO2_RESULTS)/6_final.def scripts/timing_paths.tcl scripts/slack_c
 			$(ECO2_REPORTS)/paths/2.1_$${mode}_$${delay}_$$corner.txt --title "$$mode $$delay $$corner" \
 			| tee $(ECO2_REPORTS)/paths/moved_$${mode}_$${delay}_$$corner.txt || exit 1; \
 	done
+	@for release in 2.0 2.1; do \
+		if [ $$release = 2.0 ]; then def=$(FINAL_RESULTS)/6_final.def; out=$(SIGNOFF_OUT); \
+		else def=$(ECO2_RESULTS)/6_final.def; out=$(ECO2_SIGNOFF_OUT); fi; \
+		VIEWS_DEF=$$def VIEWS_SPEF=$(abspath .)/$$out/parasitics/ss_100C_1v60.spef \
+			VIEWS_LIBS="$(SLOW_LIB) $(filter %.lib,$(VIEW_FILES))" PATHS_PINS="$(ECO2_JOIN_PINS)" \
+			PATHS_REPORT=$(ECO2_REPORTS)/paths/$${release}_joins.txt $(subst endpoints,slack,$(ECO2_PATHS)) \
+			> $(ECO2_REPORTS)/paths/$${release}_joins.log 2>&1 || { tail -20 $(ECO2_REPORTS)/paths/$${release}_joins.log; exit 1; }; \
+	done
+	@echo "joining points, setup slack at ss, release 2.0 and 2.1:"
+	@paste $(ECO2_REPORTS)/paths/2.0_joins.txt $(ECO2_REPORTS)/paths/2.1_joins.txt | awk '{printf "%-14s %8s %8s\n", $$1, $$2, $$4}'
 
 # the picture of the change's routed design: the used spares and the change's nets, with the other
 # spares of the window, over groups 25, 44 and 51 and the read data logic
@@ -197,9 +209,13 @@ eco2-nets-selftest: $(ECO2_NETS_INPUTS) tests/metal_nets/wrong_signals.py
 		|| { echo "selftest FAIL: not the two planted errors"; tail -3 $(ECO2_REPORTS)/metal_nets_selftest.txt; exit 1; }
 	@echo "selftest passed: status_word and rdata6 refused"
 
-# the unit test of ahb_regs on the patched copy
+# the unit test of ahb_regs on the patched copy, and sign-off's bench on it, for CI
+.PHONY: eco2-function
 eco2-units: $(ECO2_SRC)/design.json
 	BUILD_DIR=$(abspath $(ECO2))/unit $(ECO2_SRC)/tests/unit/periphery/run.sh ahb_regs_tb
+
+eco2-function: $(ECO2_SRC)/design.json
+	signoff run signoff/$(DESIGN)_2_1.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff-2.1-function
 
 # planted faults of the restart count
 # Every fault goes on a fresh patched copy of the sources, and the copy's unit test of ahb_regs and

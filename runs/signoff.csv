@@ -21,6 +21,28 @@ murnau_csw,setup_slack_ns,0.836969
 murnau_csw,synth_cells,43269
 murnau_csw,timed_endpoints,67851
 murnau_csw,wire_length_um,3.70403e+06
+murnau_csw_2_1,bench_ahb_missed,0
+murnau_csw_2_1,bench_core_restarts,5
+murnau_csw_2_1,bench_hold_queue_high,0
+murnau_csw_2_1,bench_pt_errors,0
+murnau_csw_2_1,bench_restart_us,18.415
+murnau_csw_2_1,bench_rx_fifo_high,1
+murnau_csw_2_1,bench_sustained_msps,20
+murnau_csw_2_1,bench_tx_fifo_high,12
+murnau_csw_2_1,bench_tx_fifo_low,4
+murnau_csw_2_1,cell_area_um2,759900
+murnau_csw_2_1,core_area_um2,2.85524e+06
+murnau_csw_2_1,die_area_um2,2.92772e+06
+murnau_csw_2_1,excepted_endpoints,7440
+murnau_csw_2_1,exceptions,16
+murnau_csw_2_1,hold_slack_ns,0.103808
+murnau_csw_2_1,max_delays_ns,10
+murnau_csw_2_1,period_ns,11.111
+murnau_csw_2_1,power_mw,107.976
+murnau_csw_2_1,setup_slack_ns,0.835599
+murnau_csw_2_1,synth_cells,43430
+murnau_csw_2_1,timed_endpoints,67879
+murnau_csw_2_1,wire_length_um,3.70751e+06
 murnau_csw_eco1,bench_ahb_missed,0
 murnau_csw_eco1,bench_core_restarts,5
 murnau_csw_eco1,bench_hold_queue_high,0
