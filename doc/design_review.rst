@@ -634,3 +634,143 @@ slow corner, and they say so.
        The flow's unconstrained-endpoint check and sign-off's constrained
        and clocks checks pass with the spares.
      - CI's placed-design check; sign-off's constrained and clocks checks
+
+ECO 2: restart count (release 2.1)
+----------------------------------
+
+The specification of the change (Murnau-CSW interface, section "Register map",
+and the specification's section "Restart count (release 2.1)") and its plan,
+with cells, groups, nets, clock leaf, reset, scan places and the timing of each
+path, were reviewed after the three layout attempts m1 to m3 and their
+sign-off subsets q1 to q3, and before the full sign-off so19. The gates of
+``eco/eco2/restarts.tcl`` were worked through by hand against the patched RTL,
+saturation and the set flops' reset values included, and the timing of q3 was
+run again on its own. No defect of the change itself was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - q3 ran six of sign-off's checks, and a wrong scan hop, scan enable or
+       clock leaf passes all six.
+     - moderate
+     - The whole sign-off run and the project's own checks run on release
+       2.1 (``make eco2-signoff``), and ``make eco2-paths`` compares every
+       endpoint with release 2.0.
+     - so19 and its own checks, pt1
+   * - R2-2
+     - Equivalence holds ``scan_en`` at 0, and the chain length that the
+       metal change reports is the old one plus five, not a trace. The scan
+       enable and clock leaf nets are named in the edits, not proved.
+     - moderate
+     - The scan shift simulation traces chain 4 through the new flops on the
+       final netlist and compares its length. ``net18893`` was traced to
+       ``scan_en`` through ten inverters. Test patterns for chain 4 must be
+       written again for 3,252 flops.
+     - ``make eco2-scan-shift`` (so19's own checks)
+   * - R2-3
+     - ``clkbuf_leaf_43_hclk`` grew from 8 to 13 sinks. The worst clock slew
+       of the block is now 145.99 ps at a new flop at tt (limit 150 ps), and
+       the leaf's old sinks see their clock about 0.10 ns later at ss.
+     - minor
+     - None for release 2.1. The leaf has no room for a further flop, which
+       the specification states.
+     - sign-off's clocks check, ``make eco2-clock-tree-check``, pt1
+   * - R2-4
+     - Group 44's ``clkbuf_4``, the group's cell for a new clock leaf, drives
+       a data wire of 268 um.
+     - minor
+     - Kept: group 44 had no second ``buf_2``. The spare-cell map marks it
+       used, so no later change counts on it.
+     - the map's ``used`` column
+   * - R2-5
+     - The new wires' worst slew at ss is 0.696 ns against 0.75 ns
+       (``metal_count0``), and sign-off's electrical line names the first
+       rows of its report when nothing is over, not the worst.
+     - minor
+     - The run record gives the worst slews of the new nets. The margin is
+       kept as it is.
+     - sign-off's electrical check (so19), run record "ECO 2"
+   * - R2-6
+     - The joining points fall from 2.49 to 2.99 ns of setup slack to 1.31 to
+       2.06 ns at ss, and the worst shift-mode setup becomes 1.145 ns,
+       ``hresetn`` to ``ahb_rdata[4]`` (2.04 ns in release 2.0).
+     - minor
+     - None needed. The registers' own worst slack is that of their old
+       address paths, within 6 ps of release 2.0's.
+     - pt1, so19's slack check
+   * - R2-7
+     - The finder proves that a forced pin sets the bit. That the old
+       function is kept with the term at 0 follows from how the joins are
+       built.
+     - minor
+     - Each joining gate reaches only its own register, and equivalence with
+       the patched RTL covers the rest.
+     - sign-off's equiv and rtl checks, ``make eco2-equivalence``
+   * - R2-8
+     - The internal reset was proved with ``test_mode`` held at 0, so the
+       synchronizer's own flop output, ahead of the test-mode select, would
+       have qualified as a copy.
+     - moderate
+     - The signal is now the select itself, proved with ``test_mode`` free,
+       and the copies taken (``net16608``, ``net21114``) lie after it.
+     - ``make eco2-nets``
+   * - R2-9
+     - ``core_reset_seen`` has no reset, so with ``hclk`` stopped during
+       ``hresetn`` and the core running at power-up, a random value could be
+       counted as a fall.
+     - minor
+     - The interface states that ``hclk`` runs during ``hresetn``, as the
+       internal reset already needs.
+     - interface, section "Register map"
+   * - R2-10
+     - Whether the first start counts depends on the chip's reset order, and
+       ``hresetn`` alone clears the count while the core runs.
+     - minor
+     - The interface says so and tells software to read ``RESTARTS`` once
+       and take differences.
+     - unit test of ``ahb_regs`` (``hresetn`` alone, first start)
+   * - R2-11
+     - The row "in the same cycle" is undefined for an asynchronous
+       ``hresetn``: a fall one cycle after ``hresetn`` rises is lost too.
+     - minor
+     - The row of "Requests that meet" now names the internal reset's two
+       cycles.
+     - unit test of ``ahb_regs`` (falls in the last and the first cycle)
+   * - R2-12
+     - The bench failed ``stop_slow_load`` with 50 errors: its count model
+       stayed at 1 while the design counted each stop.
+     - moderate
+     - The bench's model accepts a range where a stop follows its release so
+       closely that a restart may or may not fall. All 18 long runs and the
+       12 sign-off runs pass on the copy.
+     - so19's bench check, the long runs of the bench
+   * - R2-13
+     - The planted faults are of the counter alone. A term that leaks into
+       another register's read (``ID`` at count 15 reading 0x4353_57F1) has
+       no test.
+     - moderate
+     - The unit test reads every register at counts 15 and 5, and two faults
+       are planted: the term on a neighbouring word's read, and the count's
+       high bits out of reset at 12.
+     - ``make restart-faults``
+   * - R2-14
+     - The router mended one antenna violation by a jump to a higher layer
+       without naming the net, and sign-off's antenna check had not run.
+     - minor
+     - None needed: sign-off's antenna, drc and lvs checks pass on the
+       result, and the run record says the mending happened.
+     - so19
+   * - R2-15
+     - A glitch of the new logic could reach a clock or reset.
+     - minor
+     - None needed: the new logic drives only data pins, ``core_reset`` is a
+       synchronizer output of ``hclk``, and the resets come through the
+       static test-mode select.
+     - sign-off's crossings check (so19)

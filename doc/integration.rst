@@ -9,20 +9,24 @@ resets and test ports at the north edge. The floorplan, the supply grid and the
 timing budgets behind these notes are derived in the specification, in its
 sections Floorplan, Power grid, and Clock trees and timing budgets.
 
-Figures below come from release 2.0's routed design d25, its views (``make
-views``), its clock-tree check and its sign-off run so17, which gave SIGNOFF
-PASS. The run record "Hand-off figures" holds the excerpts that they are taken
-from. Section Release 2.0 gives what the chip top takes again from the block
-and what it keeps from release 1.4.
+The block handed off is release 2.1, metal revision 1 of base-layer release
+2.0, which adds the restart count to ``STATUS`` in the metal and via layers
+alone. Figures below come from release 2.0's routed design d25, its views
+(``make views``), its clock-tree check and its sign-off run so17, which gave
+SIGNOFF PASS. The run record "Hand-off figures" holds the excerpts that they
+are taken from. Section Release 2.1 gives what changes with the metal
+revision, and section Release 2.0 what the chip top took again from release
+1.4.
 
 Views
 -----
 
-``make views`` writes every view from the routed database into
-``build/flow/views_out`` and checks them. The abstract, the timing views and
-the spare-cell map are committed in ``views/``, and sign-off holds the
-committed copies to the rebuilt ones. Release 1.4's abstract and Liberty views
-are kept in ``views/release-1.4/``. ``make release-1.4 release-1.4-views``
+``make eco2-views`` writes every view of release 2.1 from its routed database
+into ``build/eco2/views_out`` and checks them, and ``make views`` does the same
+for release 2.0 into ``build/flow/views_out``. The abstract, the timing views
+and the spare-cell map of release 2.1 are committed in ``views/``, release
+2.0's in ``views/release-2.0/``, and sign-off holds each set to its rebuild.
+Release 1.4's abstract and Liberty views are kept in ``views/release-1.4/``. ``make release-1.4 release-1.4-views``
 rebuilds them from release 1.4's own commit and compares them byte for byte
 with the committed ones, which run rb2 found identical.
 
@@ -351,6 +355,40 @@ describes. A new routing table can be written to ``TABLE`` while the core runs
 and no swap is pending, and applied by writing 1 to ``SWAP``. It takes effect at
 a frame boundary and ``SWAP_PENDING`` falls once it has. New coefficients need
 the stop.
+
+Release 2.1
+-----------
+
+Release 2.1 changes only the metal and via layers of release 2.0: 31 spare
+cells of groups 51, 44 and 25 are joined to the logic by 31 new wires and 19
+nets routed again, and no cell is added, moved, resized or removed (sign-off's
+frozen check, so19). Software sees two changes. ``ID`` reads
+``0x4353_5721``, and ``STATUS`` bits 7:4 are ``RESTARTS``, the count of core
+restarts since ``hresetn`` (Murnau-CSW interface, section "Register map").
+
+The chip top takes the GDS, the netlist and the SPEF of release 2.1 again.
+The abstract is release 2.0's: pins, shapes, obstructions and antenna figures
+are the same, and only its header line differs. The Liberty views keep every
+pin and arc. The moves, read from the func views of release 2.1 against
+release 2.0's, lie in the AHB-Lite inputs whose paths pass the new joining
+points, and all are later times:
+
+==========================================  ==============  ==============
+arc                                         ss_100C_1v60    ff_n40C_1v95
+==========================================  ==============  ==============
+setup of ``ahb_write``                      +0.95 ns        +0.20 ns
+setup of ``ahb_wdata[6]``                   +0.76 ns        +0.21 ns
+setup of ``ahb_addr[11]``                   +0.25 ns        under 0.01 ns
+setup of ``ahb_sel``, ``ahb_trans[1]``,     +0.17 ns        +0.08 ns
+``ahb_ready``
+hold of ``ahb_wdata[8]``                    +0.12 ns        +0.04 ns
+every other arc                             under 0.02 ns   under 0.02 ns
+==========================================  ==============  ==============
+
+The worst setup slack of the clocked ports in a top of the ss view stays at
+1.058 ns (1.059 ns in release 2.0), and the worst hold slack at 0.275 ns (views
+check of release 2.1). The spare-cell map gains a column ``used`` that marks
+the 31 cells release 2.1 took, which later changes must leave alone.
 
 Release 2.0
 -----------

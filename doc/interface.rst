@@ -181,6 +181,17 @@ after the internal reset ends, ``RESTARTS`` reads 0, or 1 if ``CORE_RESET``
 falls in that cycle. ``RESTARTS`` exists from release 2.1 on, and reads 0 in
 release 2.0 and earlier.
 
+Whether the first start after power-up counts depends on the order in which
+the chip releases its resets: where ``rst_core_n`` and ``rst_rx_n`` rise more
+than the core's start, 32 ``clk_core`` cycles and its synchronizers (about
+0.4 us), before ``hresetn``, the core runs before the internal reset
+ends and ``RESTARTS`` reads 0. ``hresetn`` alone clears the count while the
+core keeps running, and 15 means 15 or more. Software therefore reads
+``RESTARTS`` once when it starts and takes differences from that value. The
+register that holds ``CORE_RESET`` of the cycle before has no reset, like the
+status synchronizers, so ``hclk`` must run during ``hresetn``, as for the
+internal reset's two cycles.
+
 Requests that meet
 ------------------
 
@@ -226,9 +237,10 @@ core reset while an event of the core crosses   the level and any event kept beh
                                                 after the internal reset ends
 ``rst_tx_n`` alone                              transmission restarts at the next output frame
 ``rst_rx_n`` alone                              core restarts as after ``rst_core_n``
-``hresetn`` and a fall of ``CORE_RESET`` in      ``RESTARTS`` clears and that fall is not
-the same cycle                                  counted; a fall in the first cycle after the
-                                                internal reset ends is counted
+a fall of ``CORE_RESET`` while ``hresetn`` is   ``RESTARTS`` clears and that fall is not
+low or in the two ``hclk`` cycles after it      counted; a fall first seen in the cycle after
+rises                                           those is counted, and the first ``STATUS`` read
+                                                then shows it
 first access after each reset ends              served as usual; see the note on ``hresetn``
 same-address macro accesses                     never in the same cycle (see specification)
 ==============================================  ==================================================

@@ -1214,7 +1214,12 @@ at which a forced value sets the bit: ``_32708_/B1`` forced to 1 for bit 4,
 slack at ss in release 2.0, where the registers' own inputs had 1.18 to 1.38
 ns. The count reaches group 25 over 190 to 270 um, which single-stage spare
 gates cannot drive within the slew limit, so the groups' buffers drive those
-wires.
+wires. Group 44 has one ``buf_2``, so its ``clkbuf_4`` drives the second
+wire, and that group can no longer start a new clock leaf. With the five new
+flops ``clkbuf_leaf_43_hclk`` drives 13 registers and carries the block's
+worst clock slew, 145.99 ps at tt against 150 ps (so19), so a later change
+must not add a flop to it. The spare-cell map of release 2.1 marks the 31 used
+cells in its ``used`` column.
 
 Outline, pins and macros
 ~~~~~~~~~~~~~~~~~~~~~~~~

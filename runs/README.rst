@@ -24,7 +24,9 @@ rb runs (release 1.4 rebuilt by ``make release-1.4 release-1.4-views``) and c ru
 a copy of release 2.0 (``make rehearsal``), and sr runs are its sign-off runs
 (``make rehearsal-signoff``); rs1 is ``make rehearsal-read-slack``. Run rp1 is ``make reset-paths``, the reset pins'
 paths of release 2.0 and 1.4 as the timing views time them, and run sl1 is
-``make spare-leaves``, each spare group's nearest ungated clock leaf. The tool's own lines behind these figures are kept in ``tools/logs``.
+``make spare-leaves``, each spare group's nearest ungated clock leaf. Release 2.1 (ECO 2) adds m runs (``make eco2``, the metal change on d25), q runs
+(sign-off's checks on them with ``--only``), so19 (``make eco2-signoff``), pt1
+(``make eco2-paths``) and rf runs (``make restart-faults``). The tool's own lines behind these figures are kept in ``tools/logs``.
 
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 run    change                              stage reached   clk_core  worst other      TNS (ns)  hold        over capacity    cell area      DRC
@@ -246,6 +248,23 @@ mr3    rehearsal: mr1 and CTRL bit 7       metal change    n/a       hclk +0.236
        from spare group 25                                           (sr4)            (sr4)     (sr4)
 sr4    make rehearsal-signoff on mr3,      sign-off        n/a       hclk +0.236      0         +0.104      n/a              759,900        0, sign-off drc:
        recorded                                                                                                                             0
+m1     ECO 2: count in groups 25 and 51,   metal change    n/a       hclk -0.233      -0.233    +0.104      n/a              759,900        0 (router)
+       26 cells                                                      (q1)             (q1)      (q1)
+q1     frozen, slack, electrical,          sign-off        n/a       hclk -0.233      -0.233    +0.104      n/a              759,900        not run
+       clocks, equiv on m1                 subset, failed
+m2     ECO 2: count in groups 51 and 44,   metal change    +0.836    met              0         +0.104      n/a              759,900        0 (router)
+       buffers to group 25                                 (q2)                                 (q2)
+q2     as q1 on m2                         sign-off        +0.836    met              0         +0.104      n/a              759,900        not run
+                                           subset, failed
+m3     ECO 2: count enable beside its      metal change    +0.836    met              0         +0.104      n/a              759,900        0 (router)
+       loads in group 44                                   (so19)                               (so19)
+q3     as q1 on m3                         sign-off        +0.836    met              0         +0.104      n/a              759,900        not run
+                                           subset
+q4     every check but those of the        sign-off        +0.836    met              0         +0.104      n/a              759,900        0, sign-off drc:
+       bench on m3, before the tests'      subset, failed                                                                                   0
+       patch
+so19   make eco2-signoff on m3, recorded   sign-off        +0.836    met              0         +0.104      n/a              759,900        0, sign-off drc:
+                                                                                                                                            0
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 
 Checks seen to fail
@@ -307,6 +326,16 @@ release 2.0's final netlist
 placed-design check of mr3's layout         four MISS lines: one chain flop beyond its count, 15
 without the list of used spares             spare inputs off their tie, 5 spare outputs on a
                                             net, a spare flop on a chain and on a clock
+net finder of release 2.1, given a STATUS    ``FAIL: not proved: status_word rdata6``, exit
+decode qualified by CORE_RESET and bit 6's  status 1 (``make eco2-nets-selftest``)
+joining point forced to the wrong value
+unit test of ahb_regs on release 2.1's      106 errors, first ``restart from 15 by STOP: read 25
+copy, with a count that wraps at 15         of STATUS gave 00000005, expected RESTARTS 15``
+the same, with a count that ``hresetn``     1,506 errors, first ``read 408 gave 000000d8,
+does not clear                              expected 00000018``
+placed-design check of m3's layout without  four MISS lines: 5 chain flops beyond the count, 75
+the list of used spares                     spare inputs off their tie, 31 spare outputs on a
+                                            net, 5 spare flops on a chain and clocked
 ==========================================  =====================================================
 
 Records
@@ -314,6 +343,8 @@ Records
 
 The runs that decided something:
 
+* ``eco2.rst``: m1 to m3, q1 to q4, so19, pt1, rf1 and rf2, release 2.1 made
+  in the metal layers on d25 and signed off.
 * ``first-synthesis.rst``: s1 to s3, the cell count against the plan, the
   outline and the clock gates; s4 and s5, the cells of each unit and the
   corrected plan.
