@@ -757,9 +757,10 @@ run again on its own. No defect of the change itself was found.
        no test.
      - moderate
      - The unit test reads every register at counts 15 and 5, and two faults
-       are planted: the term on a neighbouring word's read, and the count's
-       high bits out of reset at 12.
-     - ``make restart-faults``
+       are planted: the term on the reserved word next to ``STATUS``, and the
+       count's high bits out of reset at 12. The first is caught by an
+       earlier read too, and a leak into ``ID`` was not planted.
+     - ``make restart-faults`` (rf2, 10 of 10 caught)
    * - R2-14
      - The router mended one antenna violation by a jump to a higher layer
        without naming the net, and sign-off's antenna check had not run.

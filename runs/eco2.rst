@@ -259,11 +259,19 @@ Tests and faults
 ----------------
 
 The unit test of ``ahb_regs`` on the copy passes its four seeds, and the
-periphery's unit tests 48 of 48. It was seen to fail on a copy whose count
+periphery's unit tests 48 of 48. With ``RESTARTS`` at 15 and at 5, running and
+stopped, it reads every register (``ID``, ``CTRL``, ``SWAP``, ``STATUS``,
+``ERROR``, ``LEVELS``, the reserved word 0x418, a coefficient and a table
+entry) and checks each whole word. It was seen to fail on a copy whose count
 wraps at 15 (106 errors) and on one that ``hresetn`` does not clear (1,506
 errors). ``make restart-faults`` planted eight faults of the counter (rf1),
-and then ten with the review's two (rf2), and every one was caught, each by
-the unit test and four also by the restart run.
+then ten with the review's two (rf2, 59 minutes at three jobs), and every one
+was caught by the unit test, five of them also by the restart run. The fault
+that shows the count at the reserved word 0x418 was already caught by the
+unit test's earlier read of that word once the count is 1, so it does not
+show the new reads to be needed, and the bench never reads 0x418. A leak that
+changes a word only at counts of 2 or more, such as the count ORed into
+``ID``, whose bits 7:4 are 2, is left to the new reads and was not planted.
 
 What was not checked
 --------------------

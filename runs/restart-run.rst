@@ -20,8 +20,9 @@ input two ``clk_pt`` cycles earlier, counting lost, added, changed and
 one-cycle-off words. A second process reads ``ID``, ``STATUS``, ``LEVELS``,
 ``ERROR``, coefficients and table entries between the command transfers on
 the same master, each checked against its expected value. The expected value
-of ``STATUS`` follows the phase: 0x8 while running, 0x7 while stopped, and
-only its unused bits while it changes.
+of ``STATUS`` follows the phase. It is 0x8 while running and 0x7 while
+stopped, with ``RESTARTS`` added in release 2.1, and only the unused bits and
+``RESTARTS`` are compared while the core changes state.
 
 A restart's time runs from the write that clears ``CTRL`` to the first output
 sample after which every sample is bit-exact with the model started at the
@@ -30,6 +31,31 @@ beam, and each restart's window, which ends where the output stops after the
 next stop or at the end of the run, must have as many samples found equal as
 samples sent, and at least two output frames. A mismatch moves the restart's
 time to the sample after the last one.
+
+Restart count
+-------------
+
+In release 2.1 ``STATUS`` bits 7:4 hold ``RESTARTS``, and the run reads it
+at each of its five restarts, with ``STOP_ACK`` set and again after the
+release. The bench releases ``rst_core_n`` only after ``hresetn`` has
+risen, so the core's first start counts as a restart and ``RESTARTS`` reads 1
+before the first stop. Restart n therefore reads n while stopped and n + 1
+when the core runs again, up to 6 after the fifth restart. Every background
+read of ``STATUS`` is also compared with the bench's own count.
+Sign-off run so19 of release 2.1 ran it with these checks and passed (run
+record "ECO 2: restart count in the metal layers (release 2.1)"). Runs b1 and
+b2 below were made on release 2.0's bench, which did not read ``RESTARTS``.
+
+========  ===================  ====================
+restart   ``STATUS`` stopped   ``STATUS`` after it
+========  ===================  ====================
+start-up                       0x18
+1         0x17                 0x28
+2         0x27                 0x38
+3         0x37                 0x48
+4         0x47                 0x58
+5         0x57                 0x68
+========  ===================  ====================
 
 Results
 -------

@@ -17,7 +17,7 @@
          .test_mode      (1'b0),
          .scan_en        (1'b0),
          .hclk           (hclk),
-@@ -433,6 +434,310 @@
+@@ -433,6 +434,362 @@
          end
      endtask
  
@@ -227,6 +227,39 @@
 +        end
 +    endtask
 +
++    // Every register read back to back as whole words, to show RESTARTS in no read but STATUS.
++    // While stopped, CTRL holds STOP and SWAP shows the copy pending after the restart.
++    task automatic expect_every_read(int count, bit stopped, string what);
++        logic [11:0] addresses [9];
++        logic [31:0] expected [9];
++        int coef_index;
++        int table_index;
++        result_t result;
++
++        if (stopped) begin
++            wait_status(0, 1'b1);
++        end else begin
++            wait_status(2, 1'b0);
++            wait_status(3, 1'b1);
++        end
++        coef_index = $urandom_range(0, 127);
++        table_index = $urandom_range(0, 127);
++        addresses = '{ID, CTRL, SWAP, STATUS, ERROR, LEVELS, 12'h418, 12'(4 * coef_index), 12'h200 + 12'(4 * table_index)};
++        expected = '{32'h4353_5721, {31'd0, stopped}, {31'd0, stopped}, (stopped ? 32'h7 : 32'h8) | 32'(count) << 4, 32'd0,
++                     {3'd0, 5'd4, 3'd0, 5'd9, 5'd0, 3'd4, 3'd0, 5'd16}, 32'd0, {16'd0, coef_model[coef_index]},
++                     {24'd0, table_model[table_index]}};
++        foreach (addresses[index]) begin
++            queue_read(addresses[index]);
++        end
++        run();
++        foreach (addresses[index]) begin
++            result = next_result();
++            if (result.error || result.waits != 0 || result.data != expected[index]) begin
++                fail($sformatf("%s: read %h gave %h, expected %h", what, addresses[index], result.data, expected[index]));
++            end
++        end
++    endtask
++
 +    task automatic check_restarts();
 +        restart_cause_t causes [4] = '{CORE_PIN, RX_PIN, SOFT_RESET_BIT, STOP_BIT};
 +        int count;
@@ -317,18 +350,37 @@
 +        end
 +        expect_restarts(15, "after 18 restarts");
 +
++        // every read at 15
++        expect_every_read(15, 1'b0, "RESTARTS at 15");
++        write_word(CTRL, 32'h1);
++        expect_every_read(15, 1'b1, "RESTARTS at 15, stopped");
++        write_word(CTRL, 32'h0);
++        wait_status(0, 1'b0);
++        expect_restarts(15, "restart at 15");
++
 +        // hresetn clears a full count
 +        @(negedge hclk);
 +        hresetn = 1'b0;
 +        #(250.0);
 +        read_first_cycle(0, 1'b0, "hresetn at 15");
 +        wait_status(3, 1'b1);
++
++        // every read at 5, with bits 2 and 0 of the count set
++        for (count = 0; count < 5; count++) begin
++            restart_by(causes[count % 4], count);
++        end
++        expect_every_read(5, 1'b0, "RESTARTS at 5");
++        write_word(CTRL, 32'h1);
++        expect_every_read(5, 1'b1, "RESTARTS at 5, stopped");
++        write_word(CTRL, 32'h0);
++        wait_status(0, 1'b0);
++        expect_restarts(6, "restart at 5");
 +    endtask
 +
      initial begin
          logic [31:0] data;
          int copies_before;
-@@ -454,7 +759,7 @@
+@@ -454,7 +811,7 @@
          expect_read(12'h418, 32'd0);
          wait_status(3, 1'b1);
          expect_read(SWAP, 32'd0);
@@ -337,7 +389,7 @@
  
          // LEVELS, Gray-coded in their own domains
          rx_high_gray = 5'b11000;
-@@ -467,7 +772,7 @@
+@@ -467,7 +824,7 @@
          // stop, then load the whole plan with back-to-back writes
          write_word(CTRL, 32'h1);
          wait_status(0, 1'b1);
@@ -346,7 +398,7 @@
          for (int index = 0; index < 128; index++) begin
              coef_model[index] = 16'($urandom);
              table_model[index] = 8'($urandom);
-@@ -741,10 +1046,13 @@
+@@ -741,10 +1098,13 @@
          wait_status(0, 1'b1);
          pulse_pin(hresetn, 250.0);
          repeat (3) @(posedge hclk);
