@@ -22,6 +22,9 @@ release  commit    design                                                sign-of
 2.0      d3fd384   base-layer respin (d25): ECO 1 in the RTL, revision   so17, release run
                    ties in ``ID``, 61 spare groups, scan chains by
                    clock leaf; release 1.4's outline and pins
+2.1      58bc2e7   metal revision 1 of 2.0 (ECO 2, m3 on d25):           so19, release run
+                   ``RESTARTS`` in ``STATUS`` from 31 spare cells,       (so20 for d25)
+                   ``ID`` 0x4353_5721; release 2.0's base layers
 =======  ========  ====================================================  ====================
 
 Release 1.0
@@ -303,3 +306,39 @@ before. It gave SIGNOFF PASS with 31 checks passed, ``rebuilt`` (7 of 7) and
 to compare with in that clone. Every own check passed, and the clone's
 working tree was unchanged after the run, so the views it wrote equal the
 committed ones.
+
+Release 2.1
+-----------
+
+Release 2.1 is ECO 2, metal revision 1 of base-layer release 2.0: ``STATUS``
+bits 7:4 count the core's restarts (``RESTARTS``) and ``ID`` reads
+0x4353_5721 (run record "ECO 2: restart count in the metal layers (release
+2.1)"). Its commit, 58bc2e7, rebuilds release 2.0's d25 with ``make route``,
+makes the change on its final database with ``make eco2`` (m3), and signs
+off both with ``make signoff``, which runs ``make eco2-signoff`` for release
+2.1. Release 2.0's RTL is unchanged; the change's sources are the patches in
+``eco/eco2``. Release 2.0's views moved to ``views/release-2.0``, and
+``views/`` holds release 2.1's.
+
+The release run ``signoff run signoff/murnau_csw_2_1.toml -j 6 --release``
+on 58bc2e7 (24 minutes) gave:
+
+::
+
+    PASS  rebuilt      7 of 7 items passed, 2 s
+    PASS  bench        19 of 19 items passed, 146 s
+    PASS  coverage     3 of 3 items passed, 305 s
+    PASS  frozen       5 of 5 items passed, 344 s
+    PASS  gatesim      24 of 24 items passed, 1041 s
+    PASS  mutants      2 of 2 items passed, 1163 s
+            note: survivor 15 (all): rtl/core_clock_ctrl.sv:64: core_clock_ctrl.gate_enable is never reset
+    PASS  drc          3 of 3 items passed, 1410 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS murnau_csw_2_1: 32 passed; not applicable: levels, faults
+
+On the design's own bench alone, 29 of 30 drawn mutants and 20 of 20 in
+control logic were caught, as in release 2.0; the survivor is the root gate
+enable's lost reset (design review, M16). Coverage of the patched copy was
+100% of lines and branches, 99.8% by the design's own bench alone.
+

@@ -455,6 +455,8 @@ def main():
     args = parser.parse_args()
     random.seed(args.seed)
 
+    # the change's module is read, not kept compiled beside the sources
+    sys.dont_write_bytecode = True
     spec = importlib.util.spec_from_file_location("change_signals", args.signals)
     module = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(module)
