@@ -25,7 +25,8 @@ a copy of release 2.0 (``make rehearsal``), and sr runs are its sign-off runs
 (``make rehearsal-signoff``); rs1 is ``make rehearsal-read-slack``. Run rp1 is ``make reset-paths``, the reset pins'
 paths of release 2.0 and 1.4 as the timing views time them, and run sl1 is
 ``make spare-leaves``, each spare group's nearest ungated clock leaf. Release 2.1 (ECO 2) adds m runs (``make eco2``, the metal change on d25), q runs
-(sign-off's checks on them with ``--only``), so19 (``make eco2-signoff``), pt1
+(sign-off's checks on them with ``--only``), so19 (``make eco2-signoff``), so20
+(``make signoff`` in a fresh clone, both releases), pt1
 (``make eco2-paths``) and rf runs (``make restart-faults``). The tool's own lines behind these figures are kept in ``tools/logs``.
 
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
@@ -265,6 +266,8 @@ q4     every check but those of the        sign-off        +0.836    met        
        patch
 so19   make eco2-signoff on m3, recorded   sign-off        +0.836    met              0         +0.104      n/a              759,900        0, sign-off drc:
                                                                                                                                             0
+so20   make signoff in a fresh clone of    sign-off of     +0.837,   met              0         +0.104      n/a              759,900        0, sign-off drc:
+       593cad2: d25 and m3 rebuilt         2.0 and 2.1     +0.836                                                                           0
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 
 Checks seen to fail

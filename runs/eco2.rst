@@ -200,6 +200,11 @@ placed-design check of the final layout     0 misses; 31 spare cells joined to t
 equivalence with the copy's RTL             EQUIVALENT
 ==========================================  ==================================================
 
+``make signoff`` in a fresh clone of 593cad2 (so20) rebuilt d25 and m3 byte
+for byte from synthesis on, and both releases passed again with every own
+check; the release run on 58bc2e7 gave SIGNOFF PASS with 32 checks
+(``runs/release.rst``).
+
 Paths before and after
 ----------------------
 

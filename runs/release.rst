@@ -342,3 +342,15 @@ control logic were caught, as in release 2.0; the survivor is the root gate
 enable's lost reset (design review, M16). Coverage of the patched copy was
 100% of lines and branches, 99.8% by the design's own bench alone.
 
+``make signoff`` in a fresh clone of 593cad2 (run so20, 78 minutes on 15
+cores, from synthesis on, with an empty environment) rebuilt release 1.4's
+final layout, release 2.0's d25 and release 2.1's m3, whose final DEF files
+came out byte for byte as those of so17 and so19. Both sign-off runs gave
+SIGNOFF PASS with 31 checks passed, ``rebuilt`` (7 of 7) and ``record`` (24 of
+24) among them, and every own check passed on both final layouts. The commits
+from 593cad2 to 58bc2e7 change the unit test's patch, two planted faults and
+records only. The clone's tree then held one untracked folder, the compiled
+copy of the change's module that the net finder left; b6716c8, after the
+release, stops that and changes no result. CI (``.ci/run`` on a fresh clone
+of 58bc2e7 with an empty HOME) passed in 15 minutes 37 seconds.
+
