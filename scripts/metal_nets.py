@@ -460,9 +460,9 @@ def main():
     spec = importlib.util.spec_from_file_location("change_signals", args.signals)
     module = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(module)
-    helpers = {"register": register, "port": port, "constant": constant, "select": select,
+    builders = {"register": register, "port": port, "constant": constant, "select": select,
                "equals": equals, "all_of": all_of}
-    signals, joins = module.signals(helpers)
+    signals, joins = module.signals(builders)
 
     functions = liberty_functions(args.lib)
     layout = Netlist(args.layout)

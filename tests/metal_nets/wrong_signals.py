@@ -10,8 +10,8 @@ change = importlib.util.module_from_spec(spec)
 spec.loader.exec_module(change)
 
 
-def signals(helpers):
-    found, joins = change.signals(helpers)
+def signals(builders):
+    found, joins = change.signals(builders)
     found["status_word"]["function"] = found["status_word"]["function"] & found["core_reset"]["function"]
     gate, pin, value = joins["rdata6"]["pin"]
     joins["rdata6"]["pin"] = (gate, pin, 1 - value)
