@@ -47,7 +47,7 @@ module ahb_regs (
     localparam logic [9:0]  ID_WORD = 10'h104;
     localparam logic [9:0]  LEVELS_WORD = 10'h105;
     localparam logic [23:0] ID_NAME = 24'h43_5357;
-    localparam logic [7:0]  REVISION = 8'h20;
+    localparam logic [7:0]  REVISION = 8'h30;
 
     logic        start;
     logic        held;
@@ -76,6 +76,10 @@ module ahb_regs (
     logic        table_locked;
     logic [9:0]  error_flags;
     logic [9:0]  error_next;
+    logic        core_reset_seen;
+    logic        restart;
+    logic [3:0]  restarts;
+    logic [3:0]  restarts_next;
 
     logic        swap_done;
     logic        aligned;
@@ -204,6 +208,24 @@ module ahb_regs (
     // a second request.
     assign swap_shown = swap_pending_next || !aligned;
 
+    // restart count
+    // CORE_RESET of the cycle before has no reset, like the status synchronizers, so a fall in the
+    // first cycle after the internal reset counts.
+    always_ff @(posedge hclk) begin
+        core_reset_seen <= core_reset;
+    end
+
+    assign restart = core_reset_seen && !core_reset;
+    assign restarts_next = (restart && restarts != 4'd15) ? restarts + 4'd1 : restarts;
+
+    always_ff @(posedge hclk or negedge hrst_n) begin
+        if (!hrst_n) begin
+            restarts <= 4'd0;
+        end else begin
+            restarts <= restarts_next;
+        end
+    end
+
     // refusals
     assign coef_locked = !core_reset || release_pending_next;
     assign table_locked = !core_reset && swap_shown;
@@ -234,7 +256,7 @@ module ahb_regs (
                 case (decide_word)
                     CTRL_WORD: read_value[1:0] = {soft_reset_next, stop_next};
                     SWAP_WORD: read_value[0] = swap_shown;
-                    STATUS_WORD: read_value[3:0] = {aligned, swap_shown, core_reset, stop_ack};
+                    STATUS_WORD: read_value[7:0] = {restarts_next, aligned, swap_shown, core_reset, stop_ack};
                     ERROR_WORD: read_value[9:0] = error_next;
                     ID_WORD: read_value = {ID_NAME, revision_value};
                     LEVELS_WORD: read_value = {3'd0, tx_low, 3'd0, tx_high, 5'd0, hold_high, 3'd0, rx_high};

@@ -19,7 +19,7 @@ module murnau_csw_tb;
   localparam logic [11:0] ERROR = 12'h40c;
   localparam logic [11:0] ID = 12'h410;
   localparam logic [11:0] LEVELS = 12'h414;
-  localparam logic [31:0] ID_VALUE = 32'h4353_5720;
+  localparam logic [31:0] ID_VALUE = 32'h4353_5730;
 
   localparam int STOP_ACK = 0;
   localparam int CORE_RESET = 1;
@@ -847,6 +847,73 @@ module murnau_csw_tb;
   always @(negedge hclk)
     fold_ports({84'h3, ahb_rdata, ahb_readyout, ahb_resp, scan_out});
 
+  // restart count
+  // RESTARTS counts the falls of CORE_RESET since hresetn, up to 15. The bench opens a restart with
+  // expect_restart and counts it at the first STATUS read that finds CORE_RESET at 0 after one that
+  // found it at 1, or at wait_restart if no read fell in between. A read that finds CORE_RESET at 0
+  // before any read has seen the reset may show either count. hresetn clears the count, and a
+  // restart still open then counts after it, since no restart of the bench ends within the
+  // internal reset.
+  localparam logic [31:0] RESTARTS_FIELD = 32'h0000_00f0;
+
+  int restarts_expected = 0;
+  int restarts_unsure = 0;
+  bit restart_open = 0;
+  bit restart_reset_seen = 0;
+
+  function automatic logic [31:0] restarts_field(int count);
+    return 32'(count > 15 ? 15 : count) << 4;
+  endfunction
+
+  function automatic int restarts_after(int count);
+    return count >= 15 ? 15 : count + 1;
+  endfunction
+
+  function automatic int restarts_highest();
+    return restarts_expected + restarts_unsure > 15 ? 15 : restarts_expected + restarts_unsure;
+  endfunction
+
+  // A restart opened while the last one is still open, as by the stops of stop_slow_load that come
+  // soon after a release, lets the last one run on into the new reset or end unseen before it. The
+  // count is then known only within a range, which later reads narrow.
+  function automatic void open_restart();
+    if (restart_open)
+      restarts_unsure++;
+    restart_open = 1;
+    restart_reset_seen = 0;
+  endfunction
+
+  function automatic void close_restart();
+    restarts_expected = restarts_after(restarts_expected);
+    restart_open = 0;
+    restart_reset_seen = 0;
+  endfunction
+
+  function automatic void check_restarts(logic [31:0] status);
+    int count;
+
+    count = int'(status[7:4]);
+    if (restart_open && status[CORE_RESET])
+      restart_reset_seen = 1;
+    else if (restart_open && (restart_reset_seen || count > restarts_highest()))
+      close_restart();
+    if (count < restarts_expected || count > restarts_highest()) begin
+      if (restarts_unsure == 0)
+        fail($sformatf("STATUS %08h reads RESTARTS %0d, %0d restarts expected", status, count, restarts_expected));
+      else
+        fail($sformatf("STATUS %08h reads RESTARTS %0d, %0d to %0d restarts expected", status, count,
+                       restarts_expected, restarts_highest()));
+    end else begin
+      restarts_unsure -= count - restarts_expected;
+      restarts_expected = count;
+    end
+  endfunction
+
+  always @(negedge hresetn) begin
+    restarts_expected = 0;
+    restarts_unsure = 0;
+  end
+
   // AHB-Lite master and interconnect
   typedef struct {
     int          id;
@@ -914,6 +981,8 @@ module murnau_csw_tb;
     result_open[slot] = 0;
     if (!transfer.write && !transfer.foreign && transfer.address == ERROR)
       error_model(result_clip[slot], result_open[slot]);
+    if (!aborted && !error && !transfer.write && !transfer.foreign && transfer.address == STATUS)
+      check_restarts(data);
   endfunction
 
   always @(posedge hclk) begin
@@ -1124,6 +1193,11 @@ module murnau_csw_tb;
       value = (value & ~CLIP_FLAGS) | clip;
       mask = mask & ~open_bits;
     end
+    // RESTARTS is compared with the count after this read, whatever the mask
+    if (address == STATUS) begin
+      value = (value & ~RESTARTS_FIELD) | restarts_field(restarts_expected);
+      mask = mask | RESTARTS_FIELD;
+    end
     if ((data & mask) != (value & mask))
       fail($sformatf("%s reads %08h, expected %08h (mask %08h)", what, data, value, mask));
   endtask
@@ -1269,6 +1343,7 @@ module murnau_csw_tb;
     restart_set = set;
     restart_pending = 1;
     stop_allowed = 1;
+    open_restart();
   endtask
 
   // The core reset lasts 32 free-running core cycles after its last source ends, and the core
@@ -1400,6 +1475,8 @@ module murnau_csw_tb;
     if (restart_pending)
       fail("transmission does not restart");
     stop_allowed = 0;
+    if (restart_open)
+      close_restart();
   endtask
 
   task automatic wait_frames(input int count);
@@ -2910,7 +2987,7 @@ module murnau_csw_tb;
   int          plan_coefs = COEF_A;
   int          plan_table = TABLE_PERMUTED;
   logic [31:0] status_value = 0;
-  logic [31:0] status_mask = 32'hffff_fff0;
+  logic [31:0] status_mask = 32'hffff_ff00;
 
   // expected STATUS for reads issued from now on
   function automatic void status_phase(logic [31:0] value, logic [31:0] mask);
@@ -3036,15 +3113,19 @@ module murnau_csw_tb;
     window_number = 0;
   endtask
 
+  // Before restart n the core has started n times, the first time after hresetn, and RESTARTS
+  // reads n. While the core changes state only the unused bits of STATUS are compared here, and
+  // RESTARTS against the bench's count.
   task automatic stop_and_reset(input int set, input int number);
     int stops;
 
     stops = tx_stops;
     expect_restart(set);
-    status_phase(0, 32'hffff_fff0);
+    status_phase(0, 32'hffff_ff00);
     stop_core();
-    checked_read(STATUS, 32'h7, 32'hffff_ffff, $sformatf("restart %0d: STATUS after STOP_ACK", number));
-    status_phase(32'h7, 32'hffff_ffff);
+    checked_read(STATUS, 32'h7 | restarts_field(number), 32'hffff_ffff,
+                 $sformatf("restart %0d: STATUS after STOP_ACK", number));
+    status_phase(32'h7 | restarts_field(number), 32'hffff_ffff);
     hold_frame0 = 1;
     bus_write(CTRL, 3);
     checked_read(CTRL, 3, 32'hffff_ffff, $sformatf("restart %0d: CTRL with STOP and SOFT_RESET", number));
@@ -3056,7 +3137,8 @@ module murnau_csw_tb;
     if (stop_first) begin
       bus_write(CTRL, 2);
       hclk_cycles(random_range(0, 100));
-      checked_read(STATUS, 32'h7, 32'hffff_ffff, $sformatf("restart %0d: STATUS with SOFT_RESET alone", number));
+      checked_read(STATUS, 32'h7 | restarts_field(number), 32'hffff_ffff,
+                   $sformatf("restart %0d: STATUS with SOFT_RESET alone", number));
     end
     hclk_cycles(random_range(0, 640));
     if (tx_running)
@@ -3065,14 +3147,15 @@ module murnau_csw_tb;
     window_frames = tx_frames;
     window_checked = tx_checked;
     window_valid = tx_valid_count;
-    status_phase(0, 32'hffff_fff0);
+    status_phase(0, 32'hffff_ff00);
     window_release = $realtime;
     bus_write(CTRL, 0);
     watch_release(plan_coefs, $sformatf("restart %0d", number));
     wait_aligned();
     wait_restart();
-    checked_read(STATUS, 32'h8, 32'hffff_ffff, $sformatf("restart %0d: STATUS after the restart", number));
-    status_phase(32'h8, 32'hffff_ffff);
+    checked_read(STATUS, 32'h8 | restarts_field(number + 1), 32'hffff_ffff,
+                 $sformatf("restart %0d: STATUS after the restart", number));
+    status_phase(32'h8 | restarts_field(number + 1), 32'hffff_ffff);
   endtask
 
   task automatic run_restart();
@@ -3094,8 +3177,8 @@ module murnau_csw_tb;
     first_done = ahb_done;
     start_up(STREAM_TONES, COEF_A, TABLE_PERMUTED, SET_WORK);
     rx_watch = 1;
-    checked_read(STATUS, 32'h8, 32'hffff_ffff, "STATUS while running");
-    status_phase(32'h8, 32'hffff_ffff);
+    checked_read(STATUS, 32'h8 | restarts_field(1), 32'hffff_ffff, "STATUS while running");
+    status_phase(32'h8 | restarts_field(1), 32'hffff_ffff);
     reader_on = 1;
     fork
       register_reader();
@@ -3183,6 +3266,9 @@ module murnau_csw_tb;
     tx_last_frame = -1;
     restart_pending = 0;
     restart_set = SET_WORK;
+    restart_open = 0;
+    restart_reset_seen = 0;
+    restarts_unsure = 0;
     stop_allowed = 0;
     slip_allowed = 0;
     slip_rule = SLIP_NONE;

@@ -259,9 +259,9 @@ module four_state_tb;
             end else if (!okay) begin
                 failures++;
                 $display("FAIL  read %s response readyout %b resp %b", register_name[index], ahb_readyout, ahb_resp);
-            end else if (register_address[index] == 12'h410 && data !== 32'h4353_5720) begin
+            end else if (register_address[index] == 12'h410 && data !== 32'h4353_5730) begin
                 failures++;
-                $display("FAIL  read %s %h, not 43535720", register_name[index], data);
+                $display("FAIL  read %s %h, not 43535730", register_name[index], data);
             end else begin
                 $display("ok    read %s %h", register_name[index], data);
             end

@@ -17,6 +17,7 @@ module ahb_regs_tb;
     logic          clk_core = 1'b0;
     logic          hresetn = 1'b0;
     logic          rst_core_n = 1'b0;
+    logic          rst_rx_n = 1'b1;
     logic          hrst_n;
     logic          ahb_sel = 1'b0;
     logic [11:0]   ahb_addr = 12'd0;
@@ -120,7 +121,7 @@ module ahb_regs_tb;
     core_clock_ctrl clock_control (
         .clk_core       (clk_core),
         .rst_core_n     (rst_core_n),
-        .rx_rst_n       (1'b1),
+        .rx_rst_n       (rst_rx_n),
         .test_mode      (1'b0),
         .scan_en        (1'b0),
         .hclk           (hclk),
@@ -433,6 +434,362 @@ module ahb_regs_tb;
         end
     endtask
 
+    // restart count
+    typedef enum int {
+        CORE_PIN,
+        RX_PIN,
+        SOFT_RESET_BIT,
+        STOP_BIT
+    } restart_cause_t;
+
+    function automatic string cause_name(restart_cause_t cause);
+        case (cause)
+            CORE_PIN: return "rst_core_n";
+            RX_PIN: return "rst_rx_n";
+            SOFT_RESET_BIT: return "SOFT_RESET";
+            default: return "STOP";
+        endcase
+    endfunction
+
+    function automatic int count_after(int count);
+        return count == 15 ? 15 : count + 1;
+    endfunction
+
+    // where the last fall of CORE_RESET landed against the internal reset
+    logic core_reset_last = 1'b0;
+    logic hrst_n_last = 1'b0;
+    bit   fall_in_reset = 1'b0;
+    bit   fall_in_first_cycle = 1'b0;
+
+    always @(posedge hclk) begin
+        if (core_reset_last && !core_reset) begin
+            fall_in_reset = !hrst_n;
+            fall_in_first_cycle = hrst_n && !hrst_n_last;
+        end
+        core_reset_last = core_reset;
+        hrst_n_last = hrst_n;
+    end
+
+    // keeps a STATUS read in the address phase of every cycle
+    bit feeding = 1'b0;
+
+    always @(negedge hclk) begin
+        if (feeding && pending_queue.size() < 2) begin
+            queue_read(STATUS);
+        end
+    end
+
+    task automatic expect_restarts(int count, string what);
+        logic [31:0] data;
+        read_word(STATUS, data);
+        if (data[31:4] != 28'(count)) begin
+            fail($sformatf("%s: STATUS %h, expected RESTARTS %0d", what, data, count));
+        end
+    endtask
+
+    task automatic check_series_read(result_t result, int expected, int index, string what);
+        if (result.error || result.waits != 0) begin
+            fail($sformatf("%s: read %0d of STATUS had error %b, %0d wait states", what, index, result.error, result.waits));
+        end
+        if (result.data[31:8] != 24'd0 || result.data[7:4] != 4'(expected)) begin
+            fail($sformatf("%s: read %0d of STATUS gave %h, expected RESTARTS %0d", what, index, result.data, expected));
+        end
+    endtask
+
+    // One STATUS read in every cycle until eight reads after the fall of CORE_RESET. The count must
+    // stay at its old value while CORE_RESET reads 1 and show the new one from the first read in
+    // which it reads 0, the read of the cycle of the fall.
+    task automatic watch_restart(int count_before, string what, bit in_reset, bit release_write = 1'b0);
+        result_t result;
+        int reads;
+        int reads_after;
+        bit fallen;
+
+        if (release_write) begin
+            queue_write(CTRL, 32'h0);
+        end
+        feeding = 1'b1;
+        reads = 0;
+        reads_after = 0;
+        fallen = 1'b0;
+        while (reads_after < 8 && reads < 300) begin
+            while (results.size() == 0) begin
+                @(negedge hclk);
+            end
+            result = results.pop_front();
+            if (release_write) begin
+                release_write = 1'b0;
+                if (result.error) begin
+                    fail($sformatf("%s: release write refused", what));
+                end
+                continue;
+            end
+            reads++;
+            if (result.data[1]) begin
+                if (fallen) begin
+                    fail($sformatf("%s: CORE_RESET reads 1 again in read %0d", what, reads));
+                end
+                in_reset = 1'b1;
+            end else if (in_reset) begin
+                fallen = 1'b1;
+                in_reset = 1'b0;
+            end
+            if (fallen) begin
+                reads_after++;
+            end
+            check_series_read(result, fallen ? count_after(count_before) : count_before, reads, what);
+        end
+        feeding = 1'b0;
+        run();
+        while (results.size() > 0) begin
+            result = results.pop_front();
+            reads++;
+            if (result.data[1]) begin
+                fail($sformatf("%s: CORE_RESET reads 1 again in read %0d", what, reads));
+            end
+            check_series_read(result, fallen ? count_after(count_before) : count_before, reads, what);
+        end
+        if (!fallen) begin
+            fail($sformatf("%s: CORE_RESET does not fall within %0d reads", what, reads));
+        end
+    endtask
+
+    // reads of STATUS back to back, all with the same count and CORE_RESET
+    task automatic quiet_reads(int count, logic core_in_reset, int reads, string what);
+        result_t result;
+        for (int index = 0; index < reads; index++) begin
+            queue_read(STATUS);
+        end
+        run();
+        for (int index = 0; index < reads; index++) begin
+            result = next_result();
+            check_series_read(result, count, index + 1, what);
+            if (result.data[1] != core_in_reset) begin
+                fail($sformatf("%s: read %0d of STATUS gave %h, CORE_RESET %b expected", what, index + 1, result.data, core_in_reset));
+            end
+        end
+    endtask
+
+    // a pin pulse starts while the reads run, so that they also see the reset arrive
+    task automatic restart_by(restart_cause_t cause, int count_before);
+        string what;
+        what = $sformatf("restart from %0d by %s", count_before, cause_name(cause));
+        case (cause)
+            CORE_PIN: begin
+                fork
+                    begin
+                        repeat (4) @(negedge hclk);
+                        pulse_pin(rst_core_n, 250.0);
+                    end
+                join_none
+                watch_restart(count_before, what, 1'b0);
+            end
+            RX_PIN: begin
+                fork
+                    begin
+                        repeat (4) @(negedge hclk);
+                        pulse_pin(rst_rx_n, 250.0);
+                    end
+                join_none
+                watch_restart(count_before, what, 1'b0);
+            end
+            default: begin
+                write_word(CTRL, cause == STOP_BIT ? 32'h1 : 32'h2);
+                wait_status(cause == STOP_BIT ? 0 : 1, 1'b1);
+                expect_restarts(count_before, {what, ", in reset"});
+                watch_restart(count_before, what, 1'b1, 1'b1);
+            end
+        endcase
+        wait_status(0, 1'b0);
+    endtask
+
+    // a pin pulse while STOP or SOFT_RESET holds the core makes no fall of its own
+    task automatic restart_held(restart_cause_t hold, restart_cause_t pin, int count_before);
+        string what;
+        what = $sformatf("restart from %0d by %s with %s during it", count_before, cause_name(hold), cause_name(pin));
+        write_word(CTRL, hold == STOP_BIT ? 32'h1 : 32'h2);
+        wait_status(hold == STOP_BIT ? 0 : 1, 1'b1);
+        fork
+            begin
+                repeat (4) @(negedge hclk);
+                if (pin == CORE_PIN) begin
+                    pulse_pin(rst_core_n, 250.0);
+                end else begin
+                    pulse_pin(rst_rx_n, 250.0);
+                end
+            end
+        join_none
+        quiet_reads(count_before, 1'b1, 60, {what, ", held"});
+        watch_restart(count_before, what, 1'b1, 1'b1);
+        wait_status(0, 1'b0);
+    endtask
+
+    // A read presented as hresetn rises is held through the internal reset and decided in its
+    // first cycle.
+    task automatic read_first_cycle(int count, logic core_in_reset, string what);
+        result_t result;
+        hresetn = 1'b1;
+        queue_read(STATUS);
+        run();
+        result = next_result();
+        if (result.error || result.waits != 1) begin
+            fail($sformatf("%s: read of STATUS had error %b, %0d wait states, not decided in the first cycle", what, result.error, result.waits));
+        end
+        if (result.data[31:4] != 28'(count) || result.data[1] != core_in_reset) begin
+            fail($sformatf("%s: STATUS %h in the first cycle after the internal reset, expected RESTARTS %0d and CORE_RESET %b", what, result.data, count, core_in_reset));
+        end
+    endtask
+
+    // Every register read back to back as whole words, to show RESTARTS in no read but STATUS.
+    // While stopped, CTRL holds STOP and SWAP shows the copy pending after the restart.
+    task automatic expect_every_read(int count, bit stopped, string what);
+        logic [11:0] addresses [9];
+        logic [31:0] expected [9];
+        int coef_index;
+        int table_index;
+        result_t result;
+
+        if (stopped) begin
+            wait_status(0, 1'b1);
+        end else begin
+            wait_status(2, 1'b0);
+            wait_status(3, 1'b1);
+        end
+        coef_index = $urandom_range(0, 127);
+        table_index = $urandom_range(0, 127);
+        addresses = '{ID, CTRL, SWAP, STATUS, ERROR, LEVELS, 12'h418, 12'(4 * coef_index), 12'h200 + 12'(4 * table_index)};
+        expected = '{32'h4353_5730, {31'd0, stopped}, {31'd0, stopped}, (stopped ? 32'h7 : 32'h8) | 32'(count) << 4, 32'd0,
+                     {3'd0, 5'd4, 3'd0, 5'd9, 5'd0, 3'd4, 3'd0, 5'd16}, 32'd0, {16'd0, coef_model[coef_index]},
+                     {24'd0, table_model[table_index]}};
+        foreach (addresses[index]) begin
+            queue_read(addresses[index]);
+        end
+        run();
+        foreach (addresses[index]) begin
+            result = next_result();
+            if (result.error || result.waits != 0 || result.data != expected[index]) begin
+                fail($sformatf("%s: read %h gave %h, expected %h", what, addresses[index], result.data, expected[index]));
+            end
+        end
+    endtask
+
+    task automatic check_restarts();
+        restart_cause_t causes [4] = '{CORE_PIN, RX_PIN, SOFT_RESET_BIT, STOP_BIT};
+        int count;
+
+        // each cause alone
+        count = 1;
+        foreach (causes[index]) begin
+            restart_by(causes[index], count);
+            count++;
+        end
+
+        // pin pulses while STOP or SOFT_RESET holds the core
+        restart_held(STOP_BIT, CORE_PIN, count++);
+        restart_held(STOP_BIT, RX_PIN, count++);
+        restart_held(SOFT_RESET_BIT, CORE_PIN, count++);
+        restart_held(SOFT_RESET_BIT, RX_PIN, count++);
+        expect_restarts(count, "after the held restarts");
+
+        // hresetn alone with the core running clears the count and adds none
+        @(negedge hclk);
+        hresetn = 1'b0;
+        #(250.0);
+        read_first_cycle(0, 1'b0, "hresetn alone");
+        quiet_reads(0, 1'b0, 40, "after hresetn alone");
+
+        // first start after hresetn, with the core still in reset when the internal reset ends
+        restart_by(CORE_PIN, 0);
+        @(negedge hclk);
+        hresetn = 1'b0;
+        rst_core_n = 1'b0;
+        #(250.0);
+        rst_core_n = 1'b1;
+        #(random_time(0.0, 20.0));
+        read_first_cycle(0, 1'b1, "hresetn with rst_core_n");
+        watch_restart(0, "first start after hresetn", 1'b1);
+        wait_status(3, 1'b1);
+
+        // a fall in the first cycle after the internal reset counts
+        restart_by(STOP_BIT, 1);
+        restart_by(RX_PIN, 2);
+        @(negedge hclk);
+        hresetn = 1'b0;
+        rst_core_n = 1'b0;
+        #(250.0);
+        rst_core_n = 1'b1;
+        @(posedge core_rst_n);
+        read_first_cycle(1, 1'b0, "fall in the first cycle after the internal reset");
+        if (!fall_in_first_cycle) begin
+            fail("fall in the first cycle after the internal reset: the fall missed its cycle");
+        end
+        quiet_reads(1, 1'b0, 20, "after a fall in the first cycle");
+
+        // a fall in the last cycle of the internal reset does not
+        @(negedge hclk);
+        hresetn = 1'b0;
+        rst_core_n = 1'b0;
+        #(250.0);
+        rst_core_n = 1'b1;
+        @(posedge core_rst_n);
+        @(posedge hclk);
+        #(1.0);
+        read_first_cycle(0, 1'b0, "fall in the last cycle of the internal reset");
+        if (!fall_in_reset || fall_in_first_cycle) begin
+            fail("fall in the last cycle of the internal reset: the fall missed its cycle");
+        end
+        quiet_reads(0, 1'b0, 20, "after a fall in the internal reset");
+
+        // hresetn in the cycle of a fall clears the count and loses the fall
+        restart_by(RX_PIN, 0);
+        restart_by(SOFT_RESET_BIT, 1);
+        wait_status(3, 1'b1);
+        fork
+            pulse_pin(rst_core_n, 250.0);
+        join_none
+        @(negedge core_reset);
+        #(random_time(1.0, 15.0));
+        hresetn = 1'b0;
+        #(250.0);
+        read_first_cycle(0, 1'b0, "hresetn in the cycle of a fall");
+        if (!fall_in_reset) begin
+            fail("hresetn in the cycle of a fall: the fall missed its cycle");
+        end
+        quiet_reads(0, 1'b0, 20, "after hresetn in the cycle of a fall");
+
+        // from 0 through 15, then held at 15
+        for (count = 0; count < 18; count++) begin
+            restart_by(causes[count % 4], count > 15 ? 15 : count);
+        end
+        expect_restarts(15, "after 18 restarts");
+
+        // every read at 15
+        expect_every_read(15, 1'b0, "RESTARTS at 15");
+        write_word(CTRL, 32'h1);
+        expect_every_read(15, 1'b1, "RESTARTS at 15, stopped");
+        write_word(CTRL, 32'h0);
+        wait_status(0, 1'b0);
+        expect_restarts(15, "restart at 15");
+
+        // hresetn clears a full count
+        @(negedge hclk);
+        hresetn = 1'b0;
+        #(250.0);
+        read_first_cycle(0, 1'b0, "hresetn at 15");
+        wait_status(3, 1'b1);
+
+        // every read at 5, with bits 2 and 0 of the count set
+        for (count = 0; count < 5; count++) begin
+            restart_by(causes[count % 4], count);
+        end
+        expect_every_read(5, 1'b0, "RESTARTS at 5");
+        write_word(CTRL, 32'h1);
+        expect_every_read(5, 1'b1, "RESTARTS at 5, stopped");
+        write_word(CTRL, 32'h0);
+        wait_status(0, 1'b0);
+        expect_restarts(6, "restart at 5");
+    endtask
+
     initial begin
         logic [31:0] data;
         int copies_before;
@@ -445,7 +802,7 @@ module ahb_regs_tb;
         repeat (3) @(posedge hclk);
 
         // identity, reset values, reserved space
-        expect_read(ID, 32'h4353_5720);
+        expect_read(ID, 32'h4353_5730);
         expect_read(CTRL, 32'd0);
         expect_read(ERROR, 32'd0);
         expect_read(12'h418, 32'd0);
@@ -454,7 +811,7 @@ module ahb_regs_tb;
         expect_read(12'h418, 32'd0);
         wait_status(3, 1'b1);
         expect_read(SWAP, 32'd0);
-        expect_read(STATUS, 32'h0000_0008);
+        expect_read(STATUS, 32'h0000_0018);
 
         // LEVELS, Gray-coded in their own domains
         rx_high_gray = 5'b11000;
@@ -467,7 +824,7 @@ module ahb_regs_tb;
         // stop, then load the whole plan with back-to-back writes
         write_word(CTRL, 32'h1);
         wait_status(0, 1'b1);
-        expect_read(STATUS, 32'h0000_0007);
+        expect_read(STATUS, 32'h0000_0017);
         for (int index = 0; index < 128; index++) begin
             coef_model[index] = 16'($urandom);
             table_model[index] = 8'($urandom);
@@ -741,10 +1098,13 @@ module ahb_regs_tb;
         wait_status(0, 1'b1);
         pulse_pin(hresetn, 250.0);
         repeat (3) @(posedge hclk);
-        expect_read(STATUS, 32'h0000_0006, 32'h0000_0006);
+        expect_read(STATUS, 32'h0000_0006, 32'hFFFF_FFF6);
         wait_status(1, 1'b0);
         wait_status(0, 1'b0);
         wait_status(2, 1'b0);
+        expect_restarts(1, "restart after hresetn while stopped");
+
+        check_restarts();
 
         finish_test();
     end
