@@ -4,7 +4,15 @@ NUM_CORES ?= 4
 DEFAULT_OUTLINE := 2120x1381
 OUTLINE ?= $(DEFAULT_OUTLINE)
 OUTLINE_SUFFIX := $(if $(filter-out $(DEFAULT_OUTLINE),$(OUTLINE)),-$(OUTLINE))
-BUILD := build/flow$(OUTLINE_SUFFIX)
+# The core clock's grade: 90 (11.111 ns, the specification's) or 100 (10.0 ns, which the constraints
+# take from CORE_PERIOD_NS). Any but 90 builds in a folder of its own.
+GRADE ?= 90
+CORE_PERIOD_NS_100 := 10.0
+ifneq ($(GRADE),90)
+export CORE_PERIOD_NS := $(CORE_PERIOD_NS_$(GRADE))
+GRADE_SUFFIX := -$(GRADE)mhz
+endif
+BUILD := build/flow$(OUTLINE_SUFFIX)$(GRADE_SUFFIX)
 # the sign-off configuration of the outline, whose feed points and die goal follow its floorplan
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_LAYOUT = -D layout=$(BUILD)/orfs/results/sky130hd/$(DESIGN)/eco/6_final
@@ -39,7 +47,8 @@ PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/scan_trace.tcl flow/scan
 
 include tools/tools.mk
 include release-1.4.mk
-include eco2.mk
+include release-2.1.mk
+-include grade.mk
 
 .PHONY: all synth synth-units floorplan place cts grt route eco signoff ci-flow early check-floorplan check-floorplan-final check-floorplan-selftest clean FORCE \
 	test-model test-units vectors-check signoff-function four-state four-state-selftest four-state-netlist \
@@ -73,7 +82,7 @@ SYNTH_ENV = DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORES) 
 	DONT_USE_CELLS="sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1"
 
 $(STAMPS)/synth: FORCE | $(VIEW_FILES)
-	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(VIEW_FILES),$(SYNTH_ENV) $(SYNTH_VERSION))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(VIEW_FILES),$(SYNTH_ENV) $(SYNTH_VERSION) $(CORE_PERIOD_NS))
 
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR) $(REPORTS)
@@ -189,7 +198,8 @@ $(REPORTS)/%_timing.txt: $(RESULTS)/%.def flow/report_timing.tcl
 	mv $@.part $@
 	@cat $@
 
-ROUTED_PICTURE := runs/routed-layout.png
+# the layout of the present sources; runs/routed-layout.png stays the picture of release 2.1's base layers
+ROUTED_PICTURE := runs/baseline-layout.png
 
 $(ROUTED_PICTURE): $(FINAL_RESULTS)/6_final.def flow/picture.tcl flow/shrink_picture.py
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(REPORTS)/routed.png PICTURE_WIDTH=640 \
@@ -249,7 +259,7 @@ route: grt $(RESULTS)/6_final.gds $(REPORTS)/6_final_timing.txt eco $(ROUTED_PIC
 # The ECO reads sign-off's parasitics of the routed design, from a sign-off run of its slack and
 # electrical checks alone; that run fails on what the ECO is there to mend, so only its
 # parasitics are required.
-ECO_SIGNOFF ?= build/signoff-pre-eco$(OUTLINE_SUFFIX)
+ECO_SIGNOFF ?= build/signoff-pre-eco$(OUTLINE_SUFFIX)$(GRADE_SUFFIX)
 
 $(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef: $(RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) --only slack,electrical \
@@ -297,10 +307,11 @@ eco: $(ECO_RESULTS)/6_final.gds $(REPORTS)/eco_timing.txt
 # The sign-off run on the routed design, both modes and every corner, and then the project's own
 # checks of the routed design: clock trees at ss with the sign-off run's parasitics, scan shift,
 # four-state run and equivalence with the RTL on the final netlist, and the placed-design check of
-# the final layout. Release 1.4's final layout is built first, since the frozen table starts there.
-# Release 2.1, the metal revision of this layout, follows with its own sign-off and checks
-# (eco2-signoff). Every one runs; the target fails if any failed.
-SIGNOFF_OUT := build/signoff-routed$(OUTLINE_SUFFIX)
+# the final layout. The 100 MHz grade's function checks follow (the bench and both netlists with the
+# core clock at 10.0 ns), then releases 2.1 and 1.4 rebuilt from their commits with their views
+# compared. Release 2.1's final layout is built first, since the frozen table starts there. Every
+# one runs; the target fails if any failed.
+SIGNOFF_OUT := build/signoff-routed$(OUTLINE_SUFFIX)$(GRADE_SUFFIX)
 # SIGNOFF_FLAGS passes options to the sign-off run, such as --record after a change that moves its figures
 SIGNOFF_FLAGS ?=
 FINAL_NETLIST := $(abspath $(BUILD)/netlist/final.v)
@@ -310,14 +321,28 @@ $(FINAL_NETLIST): $(FINAL_RESULTS)/6_final.def flow/write_netlist.tcl
 	@mkdir -p $(@D)
 	NETLIST_ODB=$(FINAL_RESULTS)/6_final.odb NETLIST_FILE=$@ $(PNR_RUN) flow/write_netlist.tcl > $(@D)/final_netlist.log 2>&1
 
-signoff: $(FINAL_RESULTS)/6_final.gds $(FINAL_NETLIST) views $(R14_FINAL).def
+signoff: $(FINAL_RESULTS)/6_final.gds $(FINAL_NETLIST) views $(R21_FINAL).def
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) $(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in clock-tree-check scan-shift-final four-state-final check-floorplan check-floorplan-final release-compare equivalence-final \
-		eco2-signoff; do \
+		grade-100-netlists release-2.1-views release-1.4-views; do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# The 100 MHz grade's function checks: sign-off's bench on the RTL with the core clock at 10.0 ns,
+# and with the netlists of the 90 MHz layout (gatesim) after make signoff
+GRADE_100_DESIGN := build/grade-100mhz/design.json
+
+$(GRADE_100_DESIGN): design.json scripts/design_grade.py
+	$(PYTHON) scripts/design_grade.py design.json $@ --clock clk_core --period $(CORE_PERIOD_NS_100)
+
+.PHONY: grade-100-function grade-100-netlists
+grade-100-function: $(GRADE_100_DESIGN)
+	signoff run signoff/$(DESIGN)_100mhz.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff-100mhz-function
+
+grade-100-netlists: $(GRADE_100_DESIGN) $(FINAL_RESULTS)/6_final.gds
+	signoff run signoff/$(DESIGN)_100mhz.toml -j $(ROUTE_CORES) --only lock,design,bench,gatesim --out build/signoff-100mhz-netlists
 
 # the clock-tree check of a final layout ($(1)) with a sign-off run's parasitics ($(2)), reported in $(3)
 define clock_tree_check
@@ -363,8 +388,7 @@ crossing-endpoints: $(FINAL_RESULTS)/6_final.def
 	done
 
 # Hand-off views of the routed design in $(VIEWS_OUT): GDS, netlist, SPEF, Liberty and SDC of
-# each mode, and the abstract. The Liberty and the abstract are copied to views/release-2.0, where
-# they are committed. Each timing view is written in a session of its own with one corner loaded, from its
+# each mode, and the abstract. Each timing view is written in a session of its own with one corner loaded, from its
 # own extraction and without the port drivers. Shift views are written at the corners that time
 # the chip's scan paths, ss for setup and ff for hold.
 VIEWS_OUT := $(abspath $(BUILD)/views_out)
@@ -443,15 +467,16 @@ VIEWS_CHECK = $(PYTHON_EXE) scripts/views_check.py --interface doc/interface.rst
 	--tech-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --sdc-dir $(VIEWS_OUT) --corners $(VIEW_CORNERS) \
 	--shift-corners $(SHIFT_VIEW_CORNERS) --resets $(RESET_PORTS)
 
-# where the Liberty and the abstract are committed: release 2.0's apart, since views/ holds the
-# views of the release that is handed off
-VIEWS_DIR ?= views/release-2.0
+# The layout of the present sources is no release, so its views stay in the build. views/ holds
+# release 2.1's, which is handed off, and views/release-2.0 and views/release-1.4 the earlier ones;
+# make release-2.1-views and release-1.4-views hold them to their rebuilds. VIEWS_DIR names a
+# folder where the Liberty, the abstract and the spare map are copied.
+VIEWS_DIR ?=
 SPARE_MAP_FLAGS ?=
 
 views: $(HANDOFF_FILES)
 	$(VIEWS_CHECK) --libs $(VIEWS_OUT) --work $(VIEWS_OUT)/check --report $(VIEWS_OUT)/check.txt
-	@mkdir -p $(VIEWS_DIR)
-	cp $(VIEWS_OUT)/$(DESIGN).lef $(TIMING_VIEWS) $(SPARE_MAP) $(VIEWS_DIR)/
+	$(if $(VIEWS_DIR),mkdir -p $(VIEWS_DIR) && cp $(VIEWS_OUT)/$(DESIGN).lef $(TIMING_VIEWS) $(SPARE_MAP) $(VIEWS_DIR)/)
 
 views-check: $(HANDOFF_FILES)
 	$(VIEWS_CHECK) --libs $(VIEWS_OUT) --work $(VIEWS_OUT)/check --report $(VIEWS_OUT)/check.txt
@@ -609,8 +634,8 @@ survivor-selftest:
 	SURVIVOR_BUILD=$(abspath build/survivor) tests/survivor/run.sh --selftest
 
 # the README's test command
-ci: test-model vectors-check test-units signoff-function ci-flow equivalence early check-floorplan check-floorplan-selftest \
-	four-state four-state-selftest four-state-netlist scan-shift scan-shift-selftest eco2-units eco2-function
+ci: test-model vectors-check test-units signoff-function grade-100-function ci-flow equivalence early check-floorplan \
+	check-floorplan-selftest four-state four-state-selftest four-state-netlist scan-shift scan-shift-selftest
 	@echo "ci: every check passed"
 
 FORCE:
@@ -637,3 +662,41 @@ clip-faults:
 			echo "caught    $$name: $$(grep -m 1 '^      ERROR' $(CLIP_FAULTS_BUILD)/$$name.txt | sed 's/^ *//')"; \
 		else echo "no verdict $$name (build or run failed, see $(CLIP_FAULTS_BUILD)/$$name.txt)"; status=1; fi; \
 	done; exit $$status
+
+# Planted faults of the restart count (tests/faults/restarts/*.patch). Every fault goes on a fresh
+# copy of the sources, and the copy's unit test of ahb_regs and the bench's restart run both run on
+# it. A run that ends without its own failure report, such as a build failure, a crash or a
+# time-out, leaves the fault without a verdict.
+RESTART_FAULTS := $(sort $(wildcard tests/faults/restarts/*.patch))
+RESTART_FAULTS_BUILD := build/faults-restarts
+RESTART_FAULTS_JOBS ?= 1
+
+.PHONY: restart-faults
+restart-faults:
+	@mkdir -p $(RESTART_FAULTS_BUILD)
+	@printf '%s\n' $(RESTART_FAULTS) | xargs -P $(RESTART_FAULTS_JOBS) -I{} sh -c 'name=$$(basename {} .patch); \
+		folder=$(RESTART_FAULTS_BUILD)/$$name; rm -rf $$folder; mkdir -p $$folder/src; \
+		cp -r rtl tb model tests design.json $$folder/src/; \
+		patch -p1 -s -d $$folder/src < {} > $$folder/copy.txt 2>&1 || exit 1; \
+		$(PYTHON_EXE) scripts/eco_copy.py $$folder/src >> $$folder/copy.txt 2>&1 || exit 1; \
+		BUILD_DIR=$(abspath $(RESTART_FAULTS_BUILD))/$$name/unit $$folder/src/tests/unit/periphery/run.sh ahb_regs_tb > $$folder/unit.txt 2>&1; \
+		BENCH_BUILD=$$folder/bench $$folder/src/tests/run_bench.sh "+test=restart" > $$folder/bench.txt 2>&1; \
+		exit 0' || true
+	@status=0; caught=0; for patch in $(RESTART_FAULTS); do \
+		name=$$(basename $$patch .patch); folder=$(RESTART_FAULTS_BUILD)/$$name; \
+		if grep -q '^FAIL  ahb_regs_tb seed' $$folder/unit.txt 2>/dev/null && grep -q '^ERROR at' $$folder/unit.txt; then unit=caught; \
+		elif grep -q '^pass  ahb_regs_tb seed' $$folder/unit.txt 2>/dev/null && ! grep -q '^FAIL  ahb_regs_tb' $$folder/unit.txt; then unit=passed; \
+		else unit=none; fi; \
+		if grep -q '^FAIL  test=restart' $$folder/bench.txt 2>/dev/null && grep -q '^BENCH FAIL' "$$folder/bench/logs/test=restart.log" 2>/dev/null; then bench=caught; \
+		elif grep -q '^pass  test=restart' $$folder/bench.txt 2>/dev/null; then bench=passed; \
+		else bench=none; fi; \
+		if [ $$unit = none ] || [ $$bench = none ]; then \
+			echo "no verdict $$name (unit test $$unit, restart run $$bench, see $$folder)"; status=1; \
+		elif [ $$unit = passed ] && [ $$bench = passed ]; then \
+			echo "survived  $$name"; status=1; \
+		else \
+			caught=$$((caught + 1)); echo "caught    $$name: unit test $$unit, restart run $$bench"; \
+			if [ $$unit = caught ]; then echo "          unit test: $$(grep -m 1 '^ERROR at' $$folder/unit.txt)"; fi; \
+			if [ $$bench = caught ]; then echo "          restart run: $$(grep -m 1 '^      ERROR' $$folder/bench.txt | sed 's/^ *//')"; fi; \
+		fi; \
+	done; echo "$$caught of $(words $(RESTART_FAULTS)) faults caught"; exit $$status

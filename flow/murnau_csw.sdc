@@ -28,8 +28,15 @@ if {$sdc_mode eq "shift"} {
     set periods {clk_core 40.0 clk_rx 40.0 clk_tx 40.0 hclk 40.0 clk_pt 40.0}
     set setup_uncertainty {clk_core 1.2 clk_rx 1.2 clk_tx 1.2 hclk 1.2 clk_pt 1.2}
 } else {
-    set periods {clk_core 11.111 clk_rx 50.0 clk_tx 50.0 hclk 20.0 clk_pt 25.0}
-    set setup_uncertainty {clk_core 0.334 clk_rx 1.5 clk_tx 1.5 hclk 0.6 clk_pt 0.75}
+    # The core clock of the 100 MHz grade comes from CORE_PERIOD_NS. Its setup uncertainty stays
+    # 3% of the period, rounded up to the picosecond.
+    set core_period 11.111
+    if {[info exists ::env(CORE_PERIOD_NS)]} {
+        set core_period $::env(CORE_PERIOD_NS)
+    }
+    set core_uncertainty [expr {ceil(30.0 * $core_period - 1e-6) / 1000.0}]
+    set periods [list clk_core $core_period clk_rx 50.0 clk_tx 50.0 hclk 20.0 clk_pt 25.0]
+    set setup_uncertainty [list clk_core $core_uncertainty clk_rx 1.5 clk_tx 1.5 hclk 0.6 clk_pt 0.75]
 }
 dict for {clock period} $periods {
     create_clock -name $clock -period $period [get_ports $clock]

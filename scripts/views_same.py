@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare rebuilt hand-off views (abstract and Liberty) with the committed ones, byte for byte."""
+"""Compare rebuilt hand-off views (abstract, Liberty and spare-cell map) with the committed ones, byte for byte."""
 import argparse
 import pathlib
 import sys
@@ -12,9 +12,9 @@ def main():
     parser.add_argument("--label", default="views")
     args = parser.parse_args()
 
-    committed = sorted(p for p in args.committed.iterdir() if p.suffix in (".lef", ".lib"))
+    committed = sorted(p for p in args.committed.iterdir() if p.suffix in (".lef", ".lib", ".csv"))
     if not committed:
-        sys.exit(f"views_same: no abstract or Liberty in {args.committed}")
+        sys.exit(f"views_same: no abstract, Liberty or spare map in {args.committed}")
     status = 0
     for view in committed:
         built = args.built / view.name

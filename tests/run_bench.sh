@@ -91,7 +91,7 @@ if [ -n "${BENCH_RTL_PATCH:-}" ]; then
   fi
   rtl=("${rtl[@]/#/$copy/}")
 fi
-period=$(design_list 'str(d["clocks"][0]["period_ns"])')
+period=${BENCH_PERIOD_NS:-$(design_list 'str(d["clocks"][0]["period_ns"])')}
 
 # kit cells that the RTL instantiates come from the kit's functional models
 cells=()
