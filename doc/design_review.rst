@@ -639,7 +639,7 @@ ECO 2: restart count (release 2.1)
 ----------------------------------
 
 The specification of the change (Murnau-CSW interface, section "Register map",
-and the specification's section "Restart count (release 2.1)") and its plan,
+and the specification's section "Restart count") and its plan,
 with cells, groups, nets, clock leaf, reset, scan places and the timing of each
 path, were reviewed after the three layout attempts m1 to m3 and their
 sign-off subsets q1 to q3, and before the full sign-off so19. The gates of

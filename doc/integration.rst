@@ -11,24 +11,35 @@ sections Floorplan, Power grid, and Clock trees and timing budgets.
 
 The block handed off is release 2.1, metal revision 1 of base-layer release
 2.0, which adds the restart count to ``STATUS`` in the metal and via layers
-alone. Figures below come from release 2.0's routed design d25, its views
-(``make views``), its clock-tree check and its sign-off run so17, which gave
-SIGNOFF PASS. The run record "Hand-off figures" holds the excerpts that they
-are taken from. Section Release 2.1 gives what changes with the metal
-revision, and section Release 2.0 what the chip top took again from release
-1.4.
+alone. Figures below come from release 2.0's routed design d25, its views,
+its clock-tree check and its sign-off run so17, which gave SIGNOFF PASS. The
+run record "Hand-off figures" holds the excerpts that they are taken from.
+Section Release 2.1 gives what changes with the metal revision, and section
+Release 2.0 what the chip top took again from release 1.4. The present sources
+are those of release 3.0, which is not yet released (section Release 3.0
+sources).
 
 Views
 -----
 
-``make eco2-views`` writes every view of release 2.1 from its routed database
-into ``build/eco2/views_out`` and checks them, and ``make views`` does the same
-for release 2.0 into ``build/flow/views_out``. The abstract, the timing views
-and the spare-cell map of release 2.1 are committed in ``views/``, release
-2.0's in ``views/release-2.0/``, and sign-off holds each set to its rebuild.
-Release 1.4's abstract and Liberty views are kept in ``views/release-1.4/``. ``make release-1.4 release-1.4-views``
-rebuilds them from release 1.4's own commit and compares them byte for byte
-with the committed ones, which run rb2 found identical.
+The abstract, the timing views and the spare-cell map of release 2.1 are
+committed in ``views/``, and release 2.0's in ``views/release-2.0/``. ``make
+release-2.1 release-2.1-views`` exports release 2.1's commit (58bc2e7) into
+``build/release-2.1``, rebuilds d25 and m3 there with that commit's own make,
+writes and checks every view of both releases and compares the committed ones
+byte for byte with the rebuild. Release 2.1's full set, the GDS, netlist,
+SPEF and SDC files included, is then in
+``build/release-2.1/src/build/eco2/views_out``. No run of this comparison is
+recorded yet. Run so20, ``make signoff`` in a fresh clone of 593cad2 (release
+2.1 but for a test patch, two planted faults and records), rebuilt the final
+DEF files of d25 and m3 byte for byte (run record "Releases").
+
+Release 1.4's abstract and Liberty views are kept in ``views/release-1.4/``.
+``make release-1.4 release-1.4-views`` rebuilds them from release 1.4's own
+commit and compares them byte for byte with the committed ones, which run rb2
+found identical. ``make signoff`` runs both comparisons. ``make views`` writes
+and checks the views of the present sources' layout in ``build/flow/views_out``,
+where they stay, because that layout is no release.
 
 ==================================  ======================================  ============================================
 view                                file                                    made from
@@ -263,7 +274,8 @@ Scan
 Each chain carries the flops of one clock, so no chain needs a lockup latch.
 The chains are ordered again by clock leaf after the clock trees, and the
 lengths of the ``clk_core`` chains change with each layout run. These are the
-lengths that the clock-tree step of d25 gave.
+lengths that the clock-tree step of d25 gave. Release 2.1 adds five flops to
+chain 4 (section Release 2.1).
 
 =====  ============  ===================
 chain  clock         flops
@@ -278,9 +290,9 @@ chain  clock         flops
 7      clk_pt        148
 =====  ============  ===================
 
-The 244 spare flops are on no chain and on no clock net. A metal-only change
-that uses a spare flop joins it to its clock's chain, and the chip's scan
-patterns must then take that chain's new length.
+The 244 spare flops of d25 are on no chain and on no clock net. A metal-only
+change that uses a spare flop joins it to its clock's chain, and the chip's
+scan patterns must then take that chain's new length.
 
 During shift ``test_mode`` and ``scan_en`` are high and every clock pin runs at
 25 MHz. For capture ``scan_en`` goes low and ``test_mode`` stays high. In
@@ -356,6 +368,21 @@ and no swap is pending, and applied by writing 1 to ``SWAP``. It takes effect at
 a frame boundary and ``SWAP_PENDING`` falls once it has. New coefficients need
 the stop.
 
+Release 3.0 sources
+-------------------
+
+Release 3.0 is a base-layer release prepared for a 100 MHz grade, in which
+the core clock's period is 10.0 ns, and the present sources are its sources.
+It is not released or signed off, and the chip top keeps taking release 2.1.
+Its ports, registers and their function are release 2.1's, with the restart
+count now built in the base layers, and ``ID`` will read 0x4353_5730. It keeps
+release 2.1's outline, ports, pins and pin order, which sign-off's frozen
+check holds to release 2.1's final layout, and ``make release-compare`` holds
+the macros' places and the supply pins to it. None of the views in ``views/``
+changes until release 3.0 is signed off. Its standard cells and wires are
+placed and routed anew, so the chip top will then take every view again, as
+for release 2.0.
+
 Release 2.1
 -----------
 
@@ -388,7 +415,13 @@ every other arc                             under 0.02 ns   under 0.02 ns
 The worst setup slack of the clocked ports in a top of the ss view stays at
 1.058 ns (1.059 ns in release 2.0), and the worst hold slack at 0.275 ns (views
 check of release 2.1). The spare-cell map gains a column ``used`` that marks
-the 31 cells release 2.1 took, which later changes must leave alone.
+the 31 cells release 2.1 took, which a later metal-only change of release 2.1
+must leave alone.
+
+The five new flops join scan chain 4, which grows from 3,247 to 3,252 flops,
+and the other 239 spare flops stay on no chain (so19's scan shift and
+placed-design check, run record "ECO 2: restart count in the metal layers
+(release 2.1)"). The chip's scan patterns must take chain 4's new length.
 
 Release 2.0
 -----------

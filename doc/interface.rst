@@ -150,9 +150,12 @@ the metal revision in bits 3:0. The metal revision is 0 at each base-layer
 release and rises by one with each metal-only ECO. Every revision bit is driven
 by a tie cell of its own whose high and low outputs are both in place, and a
 metal-only ECO changes a bit by moving its connection to the other output.
-Release 2.1 (metal revision 1 of base-layer release 2.0) reads 0x4353_5721
-and release 2.0 read 0x4353_5720. Release 1.4 read 0x4353_5701, as did the
-releases before it, whose ``ID`` has no revision fields.
+The present sources are those of base-layer release 3.0 and read
+0x4353_5730. Their ports and registers behave as release 2.1's, and only
+``ID`` differs. Release 2.1 (metal revision 1 of base-layer release 2.0),
+the release handed off, reads 0x4353_5721, and release 2.0 read 0x4353_5720.
+Release 1.4 read 0x4353_5701, as did the releases before it, whose ``ID`` has
+no revision fields.
 
 Unused bits read zero. ``COEF`` and ``TABLE`` have no reset, so ``hresetn``
 alone leaves them and the running core untouched. ``CTRL``, ``SWAP`` and
@@ -166,7 +169,8 @@ the core's internal reset as seen on ``hclk``, and ``ALIGNED`` the core's
 alignment to input frames.
 
 ``RESTARTS`` counts the falls of ``CORE_RESET`` since the internal reset of
-``hclk`` ended, and holds at 15. Every start of the core counts: the first one
+``hclk`` ended, and holds at 15. It exists from release 2.1 on and reads 0 in
+release 2.0 and earlier. Every start of the core counts: the first one
 after ``hresetn`` when ``CORE_RESET`` still reads 1 as the internal reset
 ends, a restart after ``rst_core_n`` or ``rst_rx_n``, and the restart that
 follows clearing ``SOFT_RESET`` or ``STOP``. A pulse of ``rst_core_n`` or
@@ -178,8 +182,7 @@ returns the count with a fall of the same cycle included, so ``CORE_RESET``
 and ``RESTARTS`` of one read agree: the first read in which ``CORE_RESET``
 reads 0 after a core reset already shows the new count. In the first cycle
 after the internal reset ends, ``RESTARTS`` reads 0, or 1 if ``CORE_RESET``
-falls in that cycle. ``RESTARTS`` exists from release 2.1 on, and reads 0 in
-release 2.0 and earlier.
+falls in that cycle.
 
 Whether the first start after power-up counts depends on the order in which
 the chip releases its resets: where ``rst_core_n`` and ``rst_rx_n`` rise more

@@ -1069,7 +1069,9 @@ Revision
 ``ID`` bits 7:0 are the revision (Murnau-CSW interface, section "Register
 map"). Bits 7:4 give the base-layer release and bits 3:0 the metal revision,
 which starts at 0 with each base-layer release and rises by one with each
-metal-only change. Release 2.0 reads ``0x4353_5720``.
+metal-only change. The present sources are those of base-layer release 3.0
+and read ``0x4353_5730``. Release 2.0 read ``0x4353_5720``, and release 2.1,
+its metal revision 1, reads ``0x4353_5721``.
 
 Each revision bit is driven by a ``conb_1`` of its own (``revision_tie``,
 instance ``ahb_regs.revision``), whose ``HI`` or ``LO`` output is wired to the
@@ -1123,9 +1125,9 @@ them where they are, and nothing is connected to them. The placed-design check
 measures the distance from every logic cell to its nearest group, and a region
 whose rows cannot hold a group is listed there with its height.
 
-``make`` writes the map of the spare cells from the final layout
-(``views/murnau_csw_spares.csv``: group, cell, place and tie cell), which the
-chip team and later ECOs start from.
+``make views`` writes the map of the spare cells from the final layout
+(``murnau_csw_spares.csv``: group, cell, place and tie cell), which the chip
+team and later ECOs start from. The map in ``views/`` is release 2.1's.
 
 The placed-design check holds each region's logic to its utilization bound
 and reports the spare cells' share beside it. The bound limits the density of
@@ -1151,38 +1153,47 @@ bits' wires. Its patch to the RTL sets the wrapper's ``VALUE`` and the bench's
 expected ``ID``, and its sign-off configuration keeps ``base_layers`` besides
 the ports, pins, pin order and outline, and compares with the patched RTL.
 ``make spare-leaves`` lists, for each group, the nearest ungated leaf of each
-clock and the net that feeds it. ``flow/metal_change.tcl`` sets the revision
-in the routed database: each
-changed bit's load moves to the other output of its tie cell, and only the
-two nets of that cell are routed again. A change's own edits join spare
-cells to the logic pin by pin in the same script. The project's checks that
-hold spare cells apart take the names of those that a change used
-(``SPARES_USED``). ``scripts/metal_nets.py`` finds the nets that the edits
-join in the layout netlist: it simulates the netlist on random values of its
-registers and ports, takes each net whose values equal a stated function of
-them, proves the pairing with a SAT solver, and of the proved copies takes the
-one nearest the spare group. It also proves each joining point, the gate input
-at which a new term enters a register's data cone.
+clock and the net that feeds it. The project's checks that hold spare cells
+apart take the names of those that a change used (``SPARES_USED``).
 
-Restart count (release 2.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The change is made in the routed database by one script. It sets the
+revision first: each changed bit's load moves to the other output of its tie
+cell, and only the two nets of that cell are routed again. The change's own
+edits then join spare cells to the logic pin by pin. A net finder gives the
+nets that the edits join in the layout netlist. It simulates the netlist on
+random values of its registers and ports, takes each net whose values equal a
+stated function of them, proves the pairing with a SAT solver, and of the
+proved copies takes the one nearest the spare group. It also proves each
+joining point, the gate input at which a new term enters a register's data
+cone.
 
-Release 2.1 is metal revision 1 of release 2.0. It adds ``RESTARTS`` to
-``STATUS`` bits 7:4 (Murnau-CSW interface, section "Register map"), made of 31
-spare cells of groups 51, 44 and 25, and ``ID`` reads ``0x4353_5721``. The
-patches in ``eco/eco2`` change ``ahb_regs`` and the tests, and
-``eco/eco2/restarts.tcl`` joins the cells on release 2.0's final database.
+Release 2.1's change used ``flow/metal_change.tcl`` for the script and
+``scripts/metal_nets.py`` for the net finder, with the finder's test in
+``tests/metal_nets``. They stand in release 2.1's commit and are not part of
+the present sources, and they come back with the next metal-only change
+together with its patches, edits and sign-off configuration.
 
+Restart count
+~~~~~~~~~~~~~
+
+``STATUS`` bits 7:4 are ``RESTARTS`` (Murnau-CSW interface, section "Register
+map"), the count of falls of the core reset as ``hclk`` sees it.
 ``core_reset_seen`` holds ``core_reset`` of the cycle before, and a restart is
 a cycle in which it is 1 and ``core_reset`` is 0. It has no reset, like the
 status synchronizers, so it is valid in the first cycle after the internal
-reset, which lasts at least two ``hclk`` cycles. The count is a 4-bit
-saturating counter on ``hclk`` with the internal reset ``hrst_n``. A spare
-group has one flop with a reset and one with a set, so bits 1:0 stand in
-``sdfrtp_1`` flops that reset to 0 and bits 3:2 inverted in ``sdfstp_1`` flops
-that set to 1, as the patched RTL states (``restarts_low``,
-``restarts_high_n``). A ``STATUS`` read returns the counter's next value, so
-that a fall of ``core_reset`` in the read's own cycle is included.
+reset, which lasts at least two ``hclk`` cycles. The count ``restarts`` is an
+ordinary 4-bit saturating counter on ``hclk``, cleared by the internal reset
+``hrst_n``.
+A ``STATUS`` read returns the counter's next value (``restarts_next``), so that
+a fall of ``core_reset`` in the read's own cycle is included.
+
+Release 2.1 made the same function in the metal layers of release 2.0, from 31
+spare cells of groups 51, 44 and 25. A spare group has one flop with a reset
+and one with a set, so bits 1:0 stood in ``sdfrtp_1`` flops that reset to 0
+and bits 3:2 inverted in ``sdfstp_1`` flops that set to 1. Its patches of the
+RTL and tests (``eco/eco2``), the edits that join the cells
+(``eco/eco2/restarts.tcl``) and its sign-off configuration are in release
+2.1's commit, 58bc2e7.
 
 ==========================  ======================================================
 part                        cells
@@ -1199,27 +1210,17 @@ read data bits 4 to 7       group 51: ``a21o_1``; group 25: ``a21o_1``,
                             ``o21a_1``, ``mux2_1``, ``or2_1``
 ==========================  ======================================================
 
-The five flops take ``hclk`` from ``clkbuf_leaf_43_hclk``, the nearest ungated
-leaf of both groups, and the internal reset from the nearest copy of
-``hrst_n``. They join scan chain 4 between flops of that leaf: group 51's
-three between ``clip3_event.level_before`` and ``clip0_event.level_before``,
-and group 44's two between ``error_flags[8]`` and ``error_flags[6]``.
-
-The read data registers' inputs keep their old cones. The ``STATUS`` read
-term, the AND of the address decode of ``STATUS`` and the load enable of
-``ahb_rdata``, enters each cone at a gate input away from the address paths,
-at which a forced value sets the bit: ``_32708_/B1`` forced to 1 for bit 4,
-``_32717_/B2`` to 1 for bit 5, ``_32985_/A1`` to 0 for bit 6 and
-``_32993_/B1`` to 1 for bit 7. Those inputs had 2.49 to 2.99 ns of setup
-slack at ss in release 2.0, where the registers' own inputs had 1.18 to 1.38
-ns. The count reaches group 25 over 190 to 270 um, which single-stage spare
-gates cannot drive within the slew limit, so the groups' buffers drive those
-wires. Group 44 has one ``buf_2``, so its ``clkbuf_4`` drives the second
-wire, and that group can no longer start a new clock leaf. With the five new
-flops ``clkbuf_leaf_43_hclk`` drives 13 registers and carries the block's
-worst clock slew, 145.99 ps at tt against 150 ps (so19), so a later change
-must not add a flop to it. The spare-cell map of release 2.1 marks the 31 used
-cells in its ``used`` column.
+In release 2.1 the five flops take ``hclk`` from ``clkbuf_leaf_43_hclk`` and
+sit in scan chain 4 between flops of that leaf. The ``STATUS`` read term enters
+each read-data cone at a gate input off the address paths (``_32708_/B1``,
+``_32717_/B2``, ``_32985_/A1`` and ``_32993_/B1`` for bits 4 to 7), where
+release 2.0 had 2.49 to 2.99 ns of setup slack at ss. Release 2.1 spent two
+margins that a later metal-only change of it cannot use again. Group 44's
+``clkbuf_4`` drives a wire to group 25, and that group can no longer start a
+new clock leaf. ``clkbuf_leaf_43_hclk`` drives 13 registers and carries the
+block's worst clock slew, 145.99 ps at tt against 150 ps (so19), and must take
+no further flop. Release 2.1's spare-cell map marks the 31 used cells in its
+``used`` column.
 
 Outline, pins and macros
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1227,11 +1228,12 @@ Outline, pins and macros
 Release 2.0 is a new base-layer layout, but it keeps release 1.4's outline
 (2120 x 1381 um), every pin's shape and place, the pins' order along each edge
 and the six macros' places and orientations, so that the chip top keeps its
-floorplan and its connections to the block. The pin placer's result is
-replaced before global placement by release 1.4's pin shapes, which ``make
-release-1.4-pins`` writes from release 1.4's final layout into
-``flow/pins_release_1_4.txt``. The macro places follow from the same floorplan
-scripts. Sign-off's frozen table holds the ports, pins, pin order and outline
-to release 1.4's final layout, which ``make release-1.4`` rebuilds from release
-1.4's own commit, and ``make release-compare`` holds the macros' places and the
-supply pins to it.
+floorplan and its connections to the block. Release 2.1 changed none of them,
+and the present sources keep release 2.1's outline, pins, pin order and macro
+places, which are release 1.4's. The pin placer's result is replaced before
+global placement by release 1.4's pin shapes, which ``make release-1.4-pins``
+writes from release 1.4's final layout into ``flow/pins_release_1_4.txt``. The
+macro places follow from the same floorplan scripts. Sign-off's frozen table
+holds the ports, pins, pin order and outline to release 2.1's final layout,
+which ``make release-2.1`` rebuilds from release 2.1's own commit, and ``make
+release-compare`` holds the macros' places and the supply pins to it.
