@@ -27,7 +27,9 @@ paths of release 2.0 and 1.4 as the timing views time them, and run sl1 is
 ``make spare-leaves``, each spare group's nearest ungated clock leaf. Release 2.1 (ECO 2) adds m runs (``make eco2``, the metal change on d25), q runs
 (sign-off's checks on them with ``--only``), so19 (``make eco2-signoff``), so20
 (``make signoff`` in a fresh clone, both releases), pt1
-(``make eco2-paths``) and rf runs (``make restart-faults``). The tool's own lines behind these figures are kept in ``tools/logs``.
+(``make eco2-paths``) and rf runs (``make restart-faults``). Runs h1 and h2 are trials of the 100 MHz grade
+(``GRADE=100``, ``clk_core`` at 10.0 ns) on release 3.0's sources, h1 to global route and h2 routed from it, judged
+by ``make path-classes`` in the run record "The 100 MHz grade on the present floorplan". The tool's own lines behind these figures are kept in ``tools/logs``.
 
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 run    change                              stage reached   clk_core  worst other      TNS (ns)  hold        over capacity    cell area      DRC
@@ -268,6 +270,8 @@ so19   make eco2-signoff on m3, recorded   sign-off        +0.836    met        
                                                                                                                                             0
 so20   make signoff in a fresh clone of    sign-off of     +0.837,   met              0         +0.104      n/a              759,900        0, sign-off drc:
        593cad2: d25 and m3 rebuilt         2.0 and 2.1     +0.836                                                                           0
+h1     100 MHz grade, core clock at        global route    +0.504    hclk +0.501      0         +0.095      2,899 tracks     793,774        n/a
+       10.0 ns, present floorplan
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 
 Checks seen to fail
