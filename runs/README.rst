@@ -29,7 +29,9 @@ paths of release 2.0 and 1.4 as the timing views time them, and run sl1 is
 (``make signoff`` in a fresh clone, both releases), pt1
 (``make eco2-paths``) and rf runs (``make restart-faults``). Runs h1 and h2 are trials of the 100 MHz grade
 (``GRADE=100``, ``clk_core`` at 10.0 ns) on release 3.0's sources, h1 to global route and h2 routed from it, judged
-by ``make path-classes`` in the run record "The 100 MHz grade on the present floorplan". The tool's own lines behind these figures are kept in ``tools/logs``.
+by ``make path-classes`` in the run record "The 100 MHz grade on the present floorplan". Run n1 is ``make route`` on
+release 3.0's sources at 90 MHz, rb3 is ``make release-2.1 release-2.1-views``, fn1 and fn2 are sign-off's function
+checks at 11.111 and 10.0 ns, and so21 is ``make signoff`` on n1 (run record "Release 3.0's sources at 90 MHz"). The tool's own lines behind these figures are kept in ``tools/logs``.
 
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 run    change                              stage reached   clk_core  worst other      TNS (ns)  hold        over capacity    cell area      DRC
@@ -272,6 +274,17 @@ so20   make signoff in a fresh clone of    sign-off of     +0.837,   met        
        593cad2: d25 and m3 rebuilt         2.0 and 2.1     +0.836                                                                           0
 h1     100 MHz grade, core clock at        global route    +0.504    hclk +0.501      0         +0.095      2,899 tracks     793,774        n/a
        10.0 ns, present floorplan
+h2     h1 routed, no ECO stage             routed          +0.566    hclk +0.670      0         +0.096      n/a              794,097        0 (router)
+n1     release 3.0's sources at 90 MHz,    ECO             +0.690    hclk +0.549      0         +0.089      1,422 tracks     772,964        0 (router)
+       present floorplan and flow
+rb3    release 2.1 rebuilt from 58bc2e7,   views           +0.837    met              0         +0.104      3,039 tracks     759,900        0 (router)
+       d25 and m3, views compared
+fn1    lock, design, bench, coverage,      function        n/a       n/a              n/a       n/a         n/a              n/a            n/a
+       mutants on 3.0's sources            checks
+fn2    bench at 10.0 ns on the RTL         function        n/a       n/a              n/a       n/a         n/a              n/a            n/a
+                                           checks
+so21   make signoff on n1, recorded        sign-off        +0.817    hclk +0.526      0         +0.089      n/a              772,964        0, sign-off drc:
+                                                                                                                                            0
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 
 Checks seen to fail
@@ -336,10 +349,10 @@ without the list of used spares             spare inputs off their tie, 5 spare 
 net finder of release 2.1, given a STATUS    ``FAIL: not proved: status_word rdata6``, exit
 decode qualified by CORE_RESET and bit 6's  status 1 (``make eco2-nets-selftest``)
 joining point forced to the wrong value
-unit test of ahb_regs on release 2.1's      106 errors, first ``restart from 15 by STOP: read 25
-copy, with a count that wraps at 15         of STATUS gave 00000005, expected RESTARTS 15``
-the same, with a count that ``hresetn``     1,506 errors, first ``read 408 gave 000000d8,
-does not clear                              expected 00000018``
+unit test of ahb_regs on release 2.1's      106 errors, first "restart from 15 by STOP: read 25
+copy, with a count that wraps at 15         of STATUS gave 00000005, expected RESTARTS 15"
+the same, with a count that ``hresetn``     1,506 errors, first "read 408 gave 000000d8,
+does not clear                              expected 00000018"
 placed-design check of m3's layout without  four MISS lines: 5 chain flops beyond the count, 75
 the list of used spares                     spare inputs off their tie, 31 spare outputs on a
                                             net, 5 spare flops on a chain and clocked
@@ -411,3 +424,9 @@ The runs that decided something:
   of spare cells, and signed off with the base layers kept, and sl1, the
   spare groups' nearest ungated clock leaves; ``signoff-sr2.txt`` and
   ``signoff-sr4.txt`` hold excerpts of sr2 and sr4.
+* ``baseline-3.0.rst``: release 3.0's sources at 90 MHz on the present
+  floorplan: n1, rb3 (release 2.1 rebuilt from its commit), the function
+  checks fn1 and fn2, and so21, with ``signoff-so21.txt`` holding its
+  excerpts.
+* ``trial-100mhz.rst``: h1 and h2, the 100 MHz grade on the present
+  floorplan, judged by path class against n1.

@@ -2,12 +2,14 @@ include = ["signoff/murnau_csw.limits.toml", "signoff/murnau_csw_common.toml"]
 design = "design.json"
 patience = 2
 
-# the layout judged; -D layout=.../3_place gives the placed design to the checks that need no routing
+# the layout judged; -D layout=.../3_place gives the placed design to the checks that need no
+# routing, and -D flow=build/flow-100mhz with -D layout=... the 100 MHz grade's trial layout
 [vars]
-layout = "build/flow/orfs/results/sky130hd/murnau_csw/eco/6_final"
+flow = "build/flow"
+layout = "$flow/orfs/results/sky130hd/murnau_csw/eco/6_final"
 
 [files]
-synth = "build/flow/synth/murnau_csw.v"
+synth = "$flow/synth/murnau_csw.v"
 def = "$layout.def"
 gds = "$layout.gds"
 

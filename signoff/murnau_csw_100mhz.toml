@@ -6,10 +6,12 @@ include = ["signoff/murnau_csw.limits.toml", "signoff/murnau_csw_common.toml"]
 design = "build/grade-100mhz/design.json"
 patience = 2
 
+# -D flow=build/flow-100mhz with -D layout=... judges the grade's own trial layout
 [vars]
-layout = "build/flow/orfs/results/sky130hd/murnau_csw/eco/6_final"
+flow = "build/flow"
+layout = "$flow/orfs/results/sky130hd/murnau_csw/eco/6_final"
 
 [files]
-synth = "build/flow/synth/murnau_csw.v"
+synth = "$flow/synth/murnau_csw.v"
 def = "$layout.def"
 gds = "$layout.gds"
