@@ -31,7 +31,8 @@ paths of release 2.0 and 1.4 as the timing views time them, and run sl1 is
 (``GRADE=100``, ``clk_core`` at 10.0 ns) on release 3.0's sources, h1 to global route and h2 routed from it, judged
 by ``make path-classes`` in the run record "The 100 MHz grade on the present floorplan". Run n1 is ``make route`` on
 release 3.0's sources at 90 MHz, rb3 is ``make release-2.1 release-2.1-views``, fn1 and fn2 are sign-off's function
-checks at 11.111 and 10.0 ns, and so21 is ``make signoff`` on n1 (run record "Release 3.0's sources at 90 MHz"). The tool's own lines behind these figures are kept in ``tools/logs``.
+checks at 11.111 and 10.0 ns, and so21 is ``make signoff`` on n1 (run record "Release 3.0's sources at 90 MHz"). Runs hs1, pw1 and pw2 are sign-off's
+checks on h2 (run record "The 100 MHz grade on the present floorplan"), pw1 and pw2 its power at 10.0 and 11.111 ns. The tool's own lines behind these figures are kept in ``tools/logs``.
 
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 run    change                              stage reached   clk_core  worst other      TNS (ns)  hold        over capacity    cell area      DRC
@@ -285,6 +286,8 @@ fn2    bench at 10.0 ns on the RTL         function        n/a       n/a        
                                            checks
 so21   make signoff on n1, recorded        sign-off        +0.817    hclk +0.526      0         +0.089      n/a              772,964        0, sign-off drc:
                                                                                                                                             0
+hs1    slack, clocks and electrical of     sign-off        +0.706    hclk +0.577      0         +0.083      n/a              794,097        not run
+       sign-off on h2 at 10.0 ns           subset, failed
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 
 Checks seen to fail

@@ -273,15 +273,41 @@ budget leaves about 3.7 ns at this period for the wire and the skew between
 macro and flop (section "SRAM read", with 5.0 ns in place of 5.556 ns), so
 wire and skew take about 0.6 ns of it.
 
+Sign-off's checks on h2
+-----------------------
+
+Three runs of sign-off's own checks judged h2 with the grade's configuration
+(``signoff/murnau_csw_100mhz.toml``, ``-D flow=build/flow-100mhz`` and the
+layout at ``base/6_final``), each with its own ``--out``:
+
+=====  ===========================================================  =================================================
+run    command                                                      result
+=====  ===========================================================  =================================================
+hs1    ``CORE_PERIOD_NS=10.0 signoff run ... --only                 slack PASS (45 items): ``clk_core`` +0.706 ns,
+       slack,clocks,electrical,parasitics``, 6 threads, 5 min       ``hclk`` +0.577 ns, hold +0.083 ns at ff;
+                                                                    clocks FAIL: 97 clock pins over 150 ps at tt,
+                                                                    worst 160.12 ps; electrical FAIL: 3 pins over
+                                                                    0.75 ns at ss, worst 0.898 ns
+pw1    ``CORE_PERIOD_NS=10.0 signoff run ... --only power``          113.94 mW on the workload at 10.0 ns
+pw2    ``signoff run signoff/murnau_csw.toml --only power`` on h2    108.03 mW on the workload at 11.111 ns
+=====  ===========================================================  =================================================
+
+Sign-off's parasitics read the core stages 0.140 ns better than the flow's
+extraction (+0.706 against +0.566 ns), as on n1 (+0.817 against +0.690 ns).
+The clock slew and the three slow pins are what the ECO stage repairs, which
+h2 did not run: on n1 it left 141.7 ps at worst and no slew miss. The
+configuration's ``sdc`` check was left out, because the locked limits hold the
+core clock's setup uncertainty to at least 0.334 ns, the figure of the 90 MHz
+grade, against the grade's 0.300 ns.
+
 Not run or unchecked
 --------------------
 
-* No ECO stage and no sign-off run on h2. Its figures use the flow's own
-  extraction, which differs from sign-off's parasitics, and this layout's
-  electrical checks, clock slew at tt, IR drop, DRC, LVS and GDS were not
-  checked. The extraction read the 90 MHz layout's core skew as 0.617 ns,
-  over the 0.6 ns target, and no sign-off run of that layout was at hand to
-  show whether sign-off's parasitics agree.
+* No ECO stage and no whole sign-off run on h2. Apart from hs1, pw1 and pw2
+  its figures use the flow's own extraction, and its IR drop, DRC, LVS and
+  GDS were not checked. The flow's extraction read the 90 MHz layout's core
+  skew as 0.617 ns, over the 0.6 ns target, where the clock-tree check with
+  sign-off's parasitics (so21) read 0.532 ns.
 * Shift mode was not timed, and hold at ss was only read from the stage
   timing reports (h1: +0.375 ns at worst, on ``clk_core``).
 * The grade's function at 10.0 ns, the scan shift and the equivalence of the
