@@ -18,8 +18,8 @@ proc crossing_to {endpoints} {
     set_false_path -hold -to $endpoints
 }
 
-proc crossing {startpoints endpoints} {
-    set_max_delay 10.0 -ignore_clock_latency -from $startpoints -to $endpoints
+proc crossing {startpoints endpoints {bound 10.0}} {
+    set_max_delay $bound -ignore_clock_latency -from $startpoints -to $endpoints
     set_false_path -hold -from $startpoints -to $endpoints
 }
 
@@ -149,7 +149,14 @@ if {$sdc_mode eq "synthesis"} {
 # Every crossing is bounded on its data path alone and loses its hold check.
 # synchronizers, at the data input of every first stage (a reset synchronizer's first stage reads
 # a constant, so only the data synchronizers carry paths here)
-crossing_to [matching [get_pins {*.stage$*/D *.stage[*/D}] "synchronizer first stages"]
+set first_stages [matching [get_pins {*.stage$*/D *.stage[*/D}] "synchronizer first stages"]
+crossing_to $first_stages
+
+# The Gray pointers and levels that clk_core launches can step in every core cycle, so the spread
+# of their bits at the far synchronizers must stay under the core period of the 100 MHz grade. The
+# bound leaves out the launch and capture skew (0.6 and 0.8 ns), so it is 8.0 ns: 8.0 ns less the
+# fastest clock to Q (0.3 ns) plus both skews is 9.1 ns.
+crossing [get_clocks clk_core] $first_stages 8.0
 
 # core reset synchronizers, which the receive reset and the software reset clear
 crossing [get_clocks {clk_rx hclk}] [matching [get_pins {core_clock_ctrl.restart_reset_synchronizer.*/RESET_B core_clock_ctrl.core_reset_synchronizer.*/RESET_B}] "core reset synchronizer clears"]

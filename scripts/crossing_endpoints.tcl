@@ -271,6 +271,8 @@ set crossing::named {
         {* *}
     {crossing_to*stage*}
         {{register D} *.stage {register D} *.stage[*]}
+    {crossing*clk_core*first_stages*}
+        {{register D} *.stage {register D} *.stage[*]}
     {crossing*core_reset_synchronizer*}
         {{reset pin} core_clock_ctrl.restart_reset_synchronizer.*
          {reset pin} core_clock_ctrl.core_reset_synchronizer.*}
