@@ -15,7 +15,7 @@ endif
 BUILD := build/flow$(OUTLINE_SUFFIX)$(GRADE_SUFFIX)
 # the sign-off configuration of the outline, whose feed points and die goal follow its floorplan
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
-SIGNOFF_LAYOUT = -D layout=$(BUILD)/orfs/results/sky130hd/$(DESIGN)/eco/6_final
+SIGNOFF_LAYOUT = -D flow=$(BUILD) -D layout=$(BUILD)/orfs/results/sky130hd/$(DESIGN)/eco/6_final
 STAMPS := $(BUILD)/stamps
 VIEWS := $(abspath $(BUILD)/views)
 SYNTH_DIR := $(abspath $(BUILD)/synth)
@@ -263,7 +263,7 @@ ECO_SIGNOFF ?= build/signoff-pre-eco$(OUTLINE_SUFFIX)$(GRADE_SUFFIX)
 
 $(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef: $(RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) --only slack,electrical \
-		-D layout=$(BUILD)/orfs/results/sky130hd/$(DESIGN)/base/6_final --out $(ECO_SIGNOFF) || true
+		-D flow=$(BUILD) -D layout=$(BUILD)/orfs/results/sky130hd/$(DESIGN)/base/6_final --out $(ECO_SIGNOFF) || true
 	@test -s $(ECO_SIGNOFF)/parasitics/ff_n40C_1v95.spef && test -s $@
 
 ECO_ENV = $(TIMING_ENV) NUM_CORES=$(ROUTE_CORES) ECO_ODB=$(RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
@@ -341,8 +341,15 @@ $(GRADE_100_DESIGN): design.json scripts/design_grade.py
 grade-100-function: $(GRADE_100_DESIGN)
 	signoff run signoff/$(DESIGN)_100mhz.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff-100mhz-function
 
+# every run of the bench, sign-off's and the long ones, on the RTL at both core periods
+.PHONY: bench-grades
+bench-grades:
+	BENCH_PERIOD_NS=11.111 BENCH_BUILD=build/bench-90mhz tests/run_bench.sh all
+	BENCH_PERIOD_NS=$(CORE_PERIOD_NS_100) BENCH_BUILD=build/bench-100mhz tests/run_bench.sh all
+
 grade-100-netlists: $(GRADE_100_DESIGN) $(FINAL_RESULTS)/6_final.gds
-	signoff run signoff/$(DESIGN)_100mhz.toml -j $(ROUTE_CORES) --only lock,design,bench,gatesim --out build/signoff-100mhz-netlists
+	signoff run signoff/$(DESIGN)_100mhz.toml -j $(ROUTE_CORES) $(SIGNOFF_LAYOUT) --only lock,design,bench,gatesim \
+		--out build/signoff-100mhz-netlists
 
 # the clock-tree check of a final layout ($(1)) with a sign-off run's parasitics ($(2)), reported in $(3)
 define clock_tree_check
@@ -523,7 +530,7 @@ handoff-report: $(TIMING_VIEWS)
 
 # constraints and taps of the placed design against the specification's limits
 early: $(RESULTS)/3_place.def
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --early $(RESULTS)/3_place.def --out build/signoff-early
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) -D flow=$(BUILD) --early $(RESULTS)/3_place.def --out build/signoff-early
 
 # CI: the flow to detailed placement, failing on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an unconnected supply

@@ -8,6 +8,18 @@ patience = 2
 flow = "build/flow"
 layout = "$flow/orfs/results/sky130hd/murnau_csw/eco/6_final"
 
+# Each grade's configuration sets the core period of its constraints itself, so that the caller's
+# environment cannot choose it.
+[[mode]]
+name = "func"
+sdc = ["flow/murnau_csw_func.sdc"]
+vars = { CORE_PERIOD_NS = "11.111" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/murnau_csw_shift.sdc"]
+vars = { CORE_PERIOD_NS = "11.111" }
+
 [files]
 synth = "$flow/synth/murnau_csw.v"
 def = "$layout.def"

@@ -1,7 +1,7 @@
-# The 100 MHz grade's function checks: the bench and the netlists of the 90 MHz layout with the core
-# clock at 10.0 ns. The design description is design.json with that period, which make writes
-# to build/grade-100mhz (make grade-100-function). Timing and layout of the grade are judged by
-# the 90 MHz configuration until the grade's own layout exists.
+# The 100 MHz grade: the core clock at 10.0 ns in the design description, which make writes from
+# design.json to build/grade-100mhz, and in the constraints. make runs its function checks (the
+# bench, and the netlists of the layout that make builds); its timing and layout checks wait for
+# the grade's own limits.
 include = ["signoff/murnau_csw.limits.toml", "signoff/murnau_csw_common.toml"]
 design = "build/grade-100mhz/design.json"
 patience = 2
@@ -10,6 +10,18 @@ patience = 2
 [vars]
 flow = "build/flow"
 layout = "$flow/orfs/results/sky130hd/murnau_csw/eco/6_final"
+
+# Each grade's configuration sets the core period of its constraints itself, so that the caller's
+# environment cannot choose it.
+[[mode]]
+name = "func"
+sdc = ["flow/murnau_csw_func.sdc"]
+vars = { CORE_PERIOD_NS = "10.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/murnau_csw_shift.sdc"]
+vars = { CORE_PERIOD_NS = "10.0" }
 
 [files]
 synth = "$flow/synth/murnau_csw.v"

@@ -113,23 +113,15 @@ sources.VSS = [
     ["met4", 2097.360, 1350.0],
 ]
 
-[[mode]]
-name = "func"
-sdc = ["flow/murnau_csw_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/murnau_csw_shift.sdc"]
-
 # run-time copies: antenna gate areas on the inputs, supply rails opened to the macro edge
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 # scan ports, timed on their chains' clocks; in func mode only scan_out carries a path
