@@ -374,6 +374,62 @@ clock          period     source                          domain
 All five are mutually asynchronous. ``clk_tx`` must be frequency-locked to
 ``clk_rx``, at any phase.
 
+Figures that follow the core clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 100 MHz grade runs ``clk_core`` at 10.0 ns. The other four clocks, the beam
+rate, the port budgets and every limit given as a time stay as they are. A
+count of core cycles keeps its value and takes less time, and the core has more
+idle cycles per block, since the input still completes a block every 800 ns.
+
+=================================================  ==========  ==========
+figure                                             90 MHz      100 MHz
+=================================================  ==========  ==========
+core period                                        11.111 ns   10.0 ns
+input word at 20 MS/s                              4.5 cycles  5 cycles
+slot, on average                                   72 cycles   80 cycles
+FFT transform, on average                          36 cycles   40 cycles
+core reset after its last source ends, 32 cycles   355.6 ns    320.0 ns
+memory clear, 256 cycles                           2.84 us     2.56 us
+``STOP_ACK`` fall after the hold ends, 48 cycles   533.3 ns    480.0 ns
+event of the core to its flag, at most             82.2 ns     80.0 ns
+coefficients stable before a core read, at least   2.7 us      2.4 us
+worst restart of the bench's restart run           18.4 us     19.9 us
+=================================================  ==========  ==========
+
+In a restart the reset stretch, the memory clear and the count to the fall of
+``STOP_ACK`` are counted on the free-running ``clk_core``, as are the
+synchronizers that bring the reset sources and the stop request into the
+core. The 250 ns minimum of a reset pin, the far sides' synchronized clears,
+the ``hclk`` synchronizers of ``STATUS`` and the wait for the next input marker
+and for the transmit start are fixed times. At 100 MHz the 32 cycles still
+cover four cycles of a 50 ns far side. The core's own part of a restart is
+about 3 us, so the limit of 90 us from the release to bit-exact output is the
+same at both grades. The worst restart in the table is that of the bench's
+restart run, a sample of where its five releases fell in the input frame. The
+wait for the next input marker adds up to one frame (12.8 us) to the core's
+part and the output latency, so a restart ends within about 26 us at either
+grade, and the bench run ``restart_sweep`` moves the release across one input
+frame.
+
+At the nominal input rate ``LEVELS`` reads the same at both grades:
+``RX_HIGH`` 1, ``HOLD_HIGH`` 0, ``TX_HIGH`` 12 and ``TX_LOW`` 4 (bench run
+workload at each grade). The core takes each receive word within a few cycles,
+and the transmit FIFOs follow ``clk_rx`` and ``clk_tx``. The hold queue takes a
+sample when the sample arrives before its beam's slot has read the four oldest
+taps. Beam 0's block completes 13 input words after beam 3's, which is 58.5
+core cycles at 90 MHz and 65 at 100 MHz. At 90 MHz beam 0's slot therefore
+waits until 64 cycles after the start of beam 3's, and at 100 MHz it starts at
+once, so the queue starts to fill at a higher input rate. Input at 45 ns a word
+(11% fast) fills the queue at 90 MHz and leaves it empty at 100 MHz, and input
+at one word every 4.05 core cycles (45 ns and 40.5 ns) fills it at both, with
+``HOLD_HIGH`` at 1 (bench run levels at each grade).
+
+The crossing bounds (section "Crossings and ports") are the same at both
+grades: 10 ns into ``clk_core``, where at 100 MHz it equals the core period,
+and 8.0 ns on the words that ``clk_core`` launches, which step once a core
+cycle.
+
 Resets
 ------
 
@@ -956,10 +1012,17 @@ item                                                         ns
 period                                                       11.111
 setup uncertainty                                            -0.334
 tree skew                                                    -0.6
+derates on the clock paths below their common point          about -0.2
 clock to Q and setup of ``sdfxtp_1`` at ss, late derate      about -1.2
-left for logic and wire, late derate                         8.98
-left at the Liberty's delays (divided by 1.05)               8.55
+left for logic and wire, late derate                         8.78
+left at the Liberty's delays (divided by 1.05)               8.36
 ===========================================================  ==========
+
+The clock paths of launch and capture share the tree down to a common point,
+about 1.2 ns from the pin, and below it the late derate on the launch clock and
+the early one on the capture clock differ by 5% of each branch. Two registers
+at the full insertion pay about 0.05 x 2.3 x 2 = 0.23 ns, and the worst
+routed paths paid 0.155 and 0.160 ns (h2, n1).
 
 The RTL takes this as about 8 ns of logic per stage, and every multiplier is
 split over at least two stages. Placed with ideal clocks, the core clock has
@@ -981,27 +1044,34 @@ item                                                         ns
 ===========================================================  ==========
 period                                                       11.111
 falling edge, half the period                                -5.556
-clock to ``dout1``, at most 0.484 typical, with the 10%      -0.53
-derate
+clock to ``dout1``, 0.529 typical (2 kbyte), 10% derate      -0.58
 capture flop setup at ss                                     about -0.5
 setup uncertainty                                            -0.334
-left for the wire and the skew between macro and flop        about 4.2
+left for the wire and the skew between macro and flop        about 4.1
 ===========================================================  ==========
 
-The read-data pins drive at most 27.56 fF, which limits the wire more than the
-time does, so the capture flops sit in the strips at their pins. Inputs need
+The 1 kbyte macros give ``dout1`` at most 0.484 ns typical. The read-data
+pins drive at most 27.56 fF, which limits the wire more than the time does,
+so the capture flops sit in the strips at their pins. Inputs need
 0.103 ns of setup (typical, before the derate) and come from registers in the
 pin strips.
 
 Crossings and ports
 ~~~~~~~~~~~~~~~~~~~
 
-The crossing bound of 10 ns is below the shortest period of any reading clock
-(11.111 ns). It applies at the first stage of every data synchronizer, at the
-clears of the core reset synchronizers from ``clk_rx`` and ``hclk``, to the
-FIFO words read on the far clock, to the coefficient and shadow-table words
-read by the stores' core registers on ``clk_core``, and to every path from a
-reset pin.
+The crossing bound of 10 ns is not above the shortest period of any clock that
+launches a synchronized word, so the bits of a Gray pointer cannot reach the
+far side two steps apart. It applies at the first stage of every data
+synchronizer, at the clears of the core reset synchronizers from ``clk_rx``
+and ``hclk``, to the FIFO words read on the far clock, to the coefficient and
+shadow-table words read by the stores' core registers on ``clk_core``, and to
+every path from a reset pin. The bound ignores clock latency, so the launch
+and capture skew (up to 0.6 and 0.8 ns) come on top of it. The pointers and
+levels that ``clk_core`` launches into a synchronizer (the transmit write
+pointers, the receive read pointer, the FIFO levels and the event and status
+bits) can step in every core cycle, and their bound is 8.0 ns: 8.0 ns less
+the fastest clock to Q (0.3 ns) plus both skews spreads a word's bits over at
+most 9.1 ns, within the 10.0 ns core period of the 100 MHz grade.
 
 Every port is driven by a ``buf_2`` and loaded with 20 fF. Port budgets count
 either from the clock's edge at its block pin, for the sample buses of the
@@ -1054,6 +1124,70 @@ has few hops to mend. A chain keeps its clock, and the chains of one clock take
 equal shares of its flops, the last chain the rest. Each chain still ends on a flop reset
 by a synchronizer of its own domain, because ``scan_out`` is read in func mode
 too.
+
+The 100 MHz grade
+~~~~~~~~~~~~~~~~~
+
+The next base-layer release adds a grade in which ``clk_core`` runs at 10.0 ns
+at ss, with a setup uncertainty of 0.300 ns (3%) and the same hold
+uncertainty, derates, tree targets and port budgets. The other four clocks
+and the beam rate stay as they are, so only the core domain's budgets move.
+Both grades are timed on one layout, which is built for the faster one
+(plan "The 100 MHz grade").
+
+===========================================================  ==========  ==========
+core stage                                                   90 MHz      100 MHz
+===========================================================  ==========  ==========
+period                                                       11.111      10.0
+setup uncertainty                                            -0.334      -0.300
+tree skew                                                    -0.6        -0.6
+derates on the clock paths below their common point          about -0.2  about -0.2
+clock to Q and setup of ``sdfxtp_1`` at ss, late derate      about -1.2  about -1.2
+left for logic and wire, late derate                         8.78        7.70
+left at the Liberty's delays (divided by 1.05)               8.36        7.33
+===========================================================  ==========  ==========
+
+A stage therefore loses about 1.0 ns of logic at the Liberty's delays. The
+RTL was written for about 8 ns of logic per stage, more than the 7.33 ns left,
+so the grade rests on synthesis and placement at 10.0 ns, which choose faster
+adders and place the stages tighter. The trial h1 did that without a change of the RTL
+and kept +0.504 ns on the core stages at global route, where the 90 MHz
+layout judged at 10.0 ns missed by 0.236 ns (run record "The 100 MHz grade on
+the present floorplan").
+
+===========================================================  ==========  ==========
+SRAM read, half a cycle                                      90 MHz      100 MHz
+===========================================================  ==========  ==========
+falling edge, half the period                                5.556       5.000
+clock to ``dout1`` of the 2 kbyte macros, 10% derate         -0.58       -0.58
+capture flop setup at ss                                     about -0.5  about -0.5
+setup uncertainty                                            -0.334      -0.300
+left for the wire and the skew between macro and flop        about 4.14  about 3.62
+===========================================================  ==========  ==========
+
+The read-data wires and the capture flops in the pin strips take about 0.6 ns
+of it (h2 keeps +3.058 ns), so the half cycle keeps more than 3 ns at either
+grade. Like every figure that rests on the macros' typical view it is an
+estimate.
+
+The crossing bound stays 10 ns into ``clk_core``, and 8.0 ns from it (section
+"Crossings and ports"). A Gray pointer must not let its bits arrive two steps
+apart, so the bound must hold the spread of its bits, skew included, under
+the period of the clock that launches it. The words launched on the other
+clocks step at most every 20 ns. Those that ``clk_core`` launches step every
+core cycle, and under the 10 ns bound alone their spread could reach 11.1 ns
+(10 ns less 0.3 ns of clock to Q, plus 0.6 and 0.8 ns of skew), more than the
+10.0 ns period. Under 8.0 ns it reaches 9.1 ns. The crossings into
+``clk_core`` kept +3.582 ns of their bound in h1.
+
+The core tree keeps its targets, 0.6 ns of skew and 3.5 ns of insertion. The
+insertion is 35% of the period at 100 MHz but enters no core path, since
+launch and capture share the tree, the crossing bounds ignore clock latency
+and the core's only ports (``scan_out`` of its four chains) count from the
+mean arrival. The skew is what costs setup, 6% of the period against 5.4%.
+Hold at ss and ff keeps the 50 ps of uncertainty and does not depend on the
+period. The routed trial h2 kept +0.096 ns at ff, and the 90 MHz layout
++0.089 ns.
 
 Metal-only changes
 ------------------

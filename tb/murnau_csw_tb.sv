@@ -385,6 +385,24 @@ module murnau_csw_tb;
     end
   end
 
+  // core reset figures, in cycles of the free-running clk_core
+  // A stop, a core reset or its release ends within about 60 core cycles and the hclk
+  // synchronizers, so one that takes four times the stretch and the count to STOP_ACK has hung.
+  localparam int RESET_STRETCH = 32;
+  localparam int STOP_ACK_CYCLES = 48;
+  localparam int HANDSHAKE_CYCLES = 4 * (RESET_STRETCH + STOP_ACK_CYCLES);
+
+  function automatic real core_ns(real cycles);
+    return cycles * core_period;
+  endfunction
+
+  // The core leaves its reset within 8 cycles of the stretch, its synchronizers included. The
+  // receive reset's synchronizer (three clk_rx cycles), CORE_RESET's two hclk flops and the
+  // polling of STATUS add up to 310 ns more at the fixed clocks.
+  function automatic real release_limit();
+    return core_ns(RESET_STRETCH + 8) + 310.0;
+  endfunction
+
   // sample source
   // While a core restart is awaited, every marker starts the stream file again,
   // so the marker that the core aligns to is frame 0 of the expected outputs.
@@ -1347,17 +1365,18 @@ module murnau_csw_tb;
   endtask
 
   // The core reset lasts 32 free-running core cycles after its last source ends, and the core
-  // leaves it soon after, so a gate that stays closed shows here.
+  // leaves it soon after, so a gate that stays closed or a longer stretch shows here.
   task automatic check_release_time(input realtime released, input string what);
     realtime delay;
 
     delay = $realtime - released;
-    if (delay < 32.0 * core_period || delay > 1200.0)
-      fail($sformatf("%s: CORE_RESET reads 0 %0.0f ns after the last reset source ends", what, delay));
+    if (delay < core_ns(RESET_STRETCH) || delay > release_limit())
+      fail($sformatf("%s: CORE_RESET reads 0 %0.0f ns after the last reset source ends, expected %0.0f to %0.0f ns",
+                     what, delay, core_ns(RESET_STRETCH), release_limit()));
   endtask
 
   task automatic wait_core_release(input realtime released, input string what);
-    wait_status(CORE_RESET, 0, 3000.0, $sformatf("%s: core reset release", what));
+    wait_status(CORE_RESET, 0, core_ns(HANDSHAKE_CYCLES), $sformatf("%s: core reset release", what));
     check_release_time(released, what);
   endtask
 
@@ -1387,7 +1406,7 @@ module murnau_csw_tb;
 
   task automatic wait_aligned();
     hold_frame0 = 1;
-    wait_status(ALIGNED, 0, 5000.0, "alignment lost after a core reset");
+    wait_status(ALIGNED, 0, core_ns(HANDSHAKE_CYCLES), "alignment lost after a core reset");
     wait_status(ALIGNED, 1, 40000.0, "no alignment");
     aligned_now();
   endtask
@@ -1405,8 +1424,8 @@ module murnau_csw_tb;
     bit aborted;
 
     hold_frame0 = 1;
-    wait_status(CORE_RESET, 1, 2000.0, $sformatf("%s: core reset", what));
-    wait_status(CORE_RESET, 0, 5000.0, $sformatf("%s: core reset release", what));
+    wait_status(CORE_RESET, 1, core_ns(HANDSHAKE_CYCLES), $sformatf("%s: core reset", what));
+    wait_status(CORE_RESET, 0, core_ns(HANDSHAKE_CYCLES), $sformatf("%s: core reset release", what));
     if (released > 0)
       check_release_time(released, what);
     refused = 0;
@@ -1448,7 +1467,7 @@ module murnau_csw_tb;
     realtime deadline;
     int index;
 
-    deadline = $realtime + 5000.0;
+    deadline = $realtime + core_ns(HANDSHAKE_CYCLES);
     forever begin
       read_status(status);
       if (!status[STOP_ACK] && status[CORE_RESET])
@@ -1603,11 +1622,12 @@ module murnau_csw_tb;
   endtask
 
   // high-water marks at the nominal rate
-  // An input word arrives every 4.5 core cycles and is taken at once, and no sample waits for its
-  // delay-line position. The transmit start leaves beam 0 eight pairs when it first sends, four
-  // of them are gone when its next block arrives 64 clk_tx cycles after the first, and the other
-  // beams keep the same lag within a cycle, so every FIFO runs between 4 and 12 pairs. One pair
-  // either way is allowed for the crossings.
+  // An input word arrives every 4.5 core cycles at 90 MHz and every 5 at 100 MHz and is taken at
+  // once, and no sample waits for its delay-line position. The transmit start leaves beam 0 eight
+  // pairs when it first sends, four of them are gone when its next block arrives 64 clk_tx cycles
+  // after the first, and the other beams keep the same lag within a cycle, so every FIFO runs
+  // between 4 and 12 pairs. One pair either way is allowed for the crossings. None of these marks
+  // moves with the core clock, since both FIFOs follow clk_rx and clk_tx.
   localparam int NOMINAL_RX_HIGH = 1;
   localparam int NOMINAL_HOLD_HIGH = 0;
   localparam int NOMINAL_TX_HIGH = 12;
@@ -1729,7 +1749,7 @@ module murnau_csw_tb;
 
   task automatic stop_core();
     bus_write(CTRL, 1);
-    wait_status(STOP_ACK, 1, 3000.0, "STOP_ACK");
+    wait_status(STOP_ACK, 1, core_ns(HANDSHAKE_CYCLES), "STOP_ACK");
   endtask
 
   task automatic core_event(input int kind, input int set);
@@ -1801,8 +1821,11 @@ module murnau_csw_tb;
     wait_frames(3);
     check_nominal_levels("20 MS/s after a core reset");
 
-    // input 11 % fast for 100 samples
-    rx_burst(45.0, 100);
+    // input at a word every 4.05 core cycles for 100 samples, 11 % fast at 90 MHz
+    // The queue holds a sample only when beam 0's slot waits behind beam 3's for longer than
+    // beam 0's next sample takes to arrive, and that wait is counted in core cycles. The rate is
+    // therefore set in core cycles: 45 ns fills the queue at 90 MHz and leaves it empty at 100 MHz.
+    rx_burst(4.05 * core_period, 100);
     wait_frames(1);
     read_levels("fast input");
     check_level("fast input", "HOLD_HIGH", levels_hold_high, 1, 3);
@@ -1851,7 +1874,7 @@ module murnau_csw_tb;
     bus_submit(1, CTRL, 1, write_id);
     bus_collect(release_id, unused, error, aborted);
     bus_collect(write_id, unused, error, aborted);
-    wait_status(STOP_ACK, 1, 3000.0, "STOP_ACK");
+    wait_status(STOP_ACK, 1, core_ns(HANDSHAKE_CYCLES), "STOP_ACK");
     bus_expect(STATUS, 32'h7, "STATUS while stopped");
     bus_expect(CTRL, 1, "CTRL while stopped");
     load_coefficients(COEF_B);
@@ -1990,7 +2013,7 @@ module murnau_csw_tb;
     expect_restart(SET_WORK);
     wait_index(FRAME - 80);
     rst_core_n = 1;
-    wait_status(CORE_RESET, 0, 2000.0, "core reset release");
+    wait_status(CORE_RESET, 0, core_ns(HANDSHAKE_CYCLES), "core reset release");
     bus_expect(STATUS, 32'h4, "STATUS before alignment");
     bus_write(COEF + 12'h010, 32'h0000_7777, 1);
     bus_write(TABLE + 12'h010, 32'h0000_00ff, 1);
@@ -2038,7 +2061,7 @@ module murnau_csw_tb;
     // soft reset together with the stop: STOP_ACK stays until the core leaves the reset
     expect_restart(SET_WORK);
     bus_write(CTRL, 3);
-    wait_status(STOP_ACK, 1, 3000.0, "STOP_ACK with SOFT_RESET");
+    wait_status(STOP_ACK, 1, core_ns(HANDSHAKE_CYCLES), "STOP_ACK with SOFT_RESET");
     bus_expect(CTRL, 3, "CTRL with both bits");
     bus_expect(STATUS, 32'h7, "STATUS with both bits");
     bus_write(CTRL, 2);
@@ -2051,8 +2074,9 @@ module murnau_csw_tb;
       bus_write(COEF + 12'(4 * index), {16'h0, ~coef_a[index]}, 1);
       bus_write(TABLE + 12'(4 * index), {24'h0, table_permuted[index]});
     end
-    #(2000.0);
-    bus_expect(STATUS, 32'h7, "STATUS 2 us after STOP is cleared under SOFT_RESET");
+    #(core_ns(4 * STOP_ACK_CYCLES));
+    bus_expect(STATUS, 32'h7, $sformatf("STATUS %0.0f ns after STOP is cleared under SOFT_RESET",
+                                        core_ns(4 * STOP_ACK_CYCLES)));
     bus_write(CTRL, 0);
     watch_release(COEF_A, "SOFT_RESET cleared after the stop");
     wait_aligned();
@@ -2150,7 +2174,7 @@ module murnau_csw_tb;
     stop_core();
     #(3.7);
     pulse(0, 300.0);
-    wait_status(STOP_ACK, 1, 3000.0, "STOP_ACK after rst_core_n while stopped");
+    wait_status(STOP_ACK, 1, core_ns(HANDSHAKE_CYCLES), "STOP_ACK after rst_core_n while stopped");
     bus_expect(STATUS, 32'h7, "STATUS after rst_core_n while stopped");
     hclk_cycles(random_range(0, 40));
     bus_expect(STATUS, 32'h7, "STATUS after rst_core_n while stopped");
@@ -2556,7 +2580,7 @@ module murnau_csw_tb;
     // coefficient writes stay refused until the core leaves that reset
     expect_restart(SET_WORK);
     bus_write(CTRL, 3);
-    wait_status(STOP_ACK, 1, 3000.0, "STOP_ACK with SOFT_RESET");
+    wait_status(STOP_ACK, 1, core_ns(HANDSHAKE_CYCLES), "STOP_ACK with SOFT_RESET");
     bus_write(CTRL, 2);
     foreach (lags[n]) begin
       bus_submit(1, COEF + 12'h0c0, {16'h0, ~coef_a[48]}, write_id, lags[n]);
@@ -2565,8 +2589,9 @@ module murnau_csw_tb;
         fail($sformatf("coefficient write %0d cycles after STOP is cleared under SOFT_RESET accepted", lags[n]));
       bus_expect(STATUS, 32'h7, "STATUS with STOP cleared and SOFT_RESET set");
     end
-    #(3000.0);
-    bus_expect(STATUS, 32'h7, "STATUS 3 us after STOP is cleared under SOFT_RESET");
+    #(core_ns(4 * STOP_ACK_CYCLES));
+    bus_expect(STATUS, 32'h7, $sformatf("STATUS %0.0f ns after STOP is cleared under SOFT_RESET",
+                                        core_ns(4 * STOP_ACK_CYCLES)));
     bus_write(COEF + 12'h0c0, {16'h0, ~coef_a[48]}, 1);
     bus_expect(COEF + 12'h0c0, {16'h0, coef_a[48]}, "COEF[48] after writes refused under SOFT_RESET");
     bus_write(CTRL, 0);
@@ -2595,7 +2620,7 @@ module murnau_csw_tb;
     bus_submit(1, CTRL, 1, stop_id);
     bus_collect(swap_id, unused, error, aborted);
     bus_collect(stop_id, unused, error, aborted);
-    wait_status(STOP_ACK, 1, 3000.0, "STOP_ACK");
+    wait_status(STOP_ACK, 1, core_ns(HANDSHAKE_CYCLES), "STOP_ACK");
     bus_expect(SWAP, 1, "SWAP while stopped");
     load_coefficients(COEF_B);
     bus_write(SWAP, 1);
@@ -2633,7 +2658,7 @@ module murnau_csw_tb;
       end else begin
         wait_index(random_range(0, FRAME - 1));
       end
-      #(real'(random_range(0, 11110)) / 1000.0);
+      #(real'(random_range(0, int'(1000.0 * core_period) - 1)) / 1000.0);
       if (n % 5 != 4)
         pulse(0, 250.0);
       case (n % 5)
@@ -2650,7 +2675,7 @@ module murnau_csw_tb;
         end
         2: begin
           // the stop stays in force: STOP_ACK returns and CORE_RESET never falls
-          deadline = $realtime + 2000.0;
+          deadline = $realtime + core_ns(HANDSHAKE_CYCLES);
           reads = 0;
           do begin
             read_status(status);
@@ -2665,18 +2690,18 @@ module murnau_csw_tb;
         end
         3: begin
           bus_write(CTRL, 1);
-          wait_status(STOP_ACK, 1, 3000.0, "STOP_ACK after rst_core_n");
+          wait_status(STOP_ACK, 1, core_ns(HANDSHAKE_CYCLES), "STOP_ACK after rst_core_n");
           bus_write(CTRL, 0);
         end
         default: begin
           first_cycle_access(1, CTRL, 1, 0, "stop", data);
-          wait_status(STOP_ACK, 1, 3000.0, "STOP_ACK after hresetn");
+          wait_status(STOP_ACK, 1, core_ns(HANDSHAKE_CYCLES), "STOP_ACK after hresetn");
           bus_write(CTRL, 0);
         end
       endcase
       released = $realtime;
       wait_core_release(released, $sformatf("stopped_reset %0d", n));
-      wait_status(STOP_ACK, 0, 3000.0, $sformatf("stopped_reset %0d: STOP_ACK release", n));
+      wait_status(STOP_ACK, 0, core_ns(HANDSHAKE_CYCLES), $sformatf("stopped_reset %0d: STOP_ACK release", n));
       wait_aligned();
       wait_restart();
       wait_frames(1);
@@ -2735,7 +2760,7 @@ module murnau_csw_tb;
 
     expect_restart(SET_WORK);
     bus_write(CTRL, 2);
-    wait_status(CORE_RESET, 1, 2000.0, "SOFT_RESET");
+    wait_status(CORE_RESET, 1, core_ns(HANDSHAKE_CYCLES), "SOFT_RESET");
     pulse(3, 300.0);
     wait_aligned();
     wait_restart();
@@ -3372,6 +3397,10 @@ module murnau_csw_tb;
 
   // back-to-back reads of ERROR from the first hclk cycle after a reset ends; for a core reset they
   // last until the core has left it, so that they take in the first cycle after its release too
+  function automatic int release_reads();
+    return int'($ceil(release_limit() / hclk_period)) + 8;
+  endfunction
+
   task automatic reads_after_reset(input logic [3:0] flags, input int count, input bit core, input string what);
     int first;
     int id;
@@ -3463,7 +3492,7 @@ module murnau_csw_tb;
     expect_restart(SET_BURST);
     #(2.3);
     pulse(0, 300.0);
-    reads_after_reset(4'b1010, 60, 1, "rst_core_n");
+    reads_after_reset(4'b1010, release_reads(), 1, "rst_core_n");
     wait_aligned();
     wait_restart();
 
@@ -3480,17 +3509,17 @@ module murnau_csw_tb;
     expect_restart(SET_BURST);
     #(1.1);
     pulse(1, 300.0);
-    reads_after_reset(4'b0010, 60, 1, "rst_rx_n");
+    reads_after_reset(4'b0010, release_reads(), 1, "rst_rx_n");
     wait_aligned();
     wait_restart();
 
     // software reset
     expect_restart(SET_BURST);
     bus_write(CTRL, 2);
-    wait_status(CORE_RESET, 1, 2000.0, "SOFT_RESET");
+    wait_status(CORE_RESET, 1, core_ns(HANDSHAKE_CYCLES), "SOFT_RESET");
     hclk_cycles(20);
     bus_write(CTRL, 0);
-    reads_after_reset(4'b0010, 60, 1, "SOFT_RESET");
+    reads_after_reset(4'b0010, release_reads(), 1, "SOFT_RESET");
     wait_aligned();
     wait_restart();
 
@@ -3499,7 +3528,7 @@ module murnau_csw_tb;
     stop_core();
     hclk_cycles(20);
     bus_write(CTRL, 0);
-    reads_after_reset(4'b0010, 60, 1, "stop");
+    reads_after_reset(4'b0010, release_reads(), 1, "stop");
     wait_aligned();
     wait_restart();
 
@@ -3621,7 +3650,7 @@ module murnau_csw_tb;
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9e37_79b9 ^ (32'(seed) * 32'h0101_0101);
     void'(random32());
-    core_phase = real'(random_range(0, 11000)) / 1000.0;
+    core_phase = real'(random_range(0, int'(990.0 * core_period))) / 1000.0;
     rx_phase = real'(random_range(0, 49000)) / 1000.0;
     tx_phase = real'(random_range(0, 49000)) / 1000.0;
     hclk_phase = real'(random_range(0, 19000)) / 1000.0;
