@@ -775,3 +775,106 @@ run again on its own. No defect of the change itself was found.
        synchronizer output of ``hclk``, and the resets come through the
        static test-mode select.
      - sign-off's crossings check (so19)
+
+Release 3.0: the 100 MHz grade
+------------------------------
+
+The specification's budgets of the 100 MHz grade (section "The 100 MHz
+grade"), its figures that follow the core clock and the plan "The 100 MHz
+grade" were reviewed after the trials h1 and h2 and the 90 MHz layout n1 with
+its sign-off so21. The review worked cases through paths at both corners at
+10.0 ns, the 90 MHz grade on the same layout, restart and crossing timing with
+the faster core, and power at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - The plan's power table gives the 100 MHz layout h2 108.03 mW at 90 MHz
+       before its ECO stage, over the aim of 107.98 mW, and the ECO stage
+       gives a stronger driver to every clock leaf above 140 ps at tt, while
+       the plan's tree measure aimed at the 150 ps limit. n1 after its ECO
+       stage is 3.22 mW over the aim.
+     - serious
+     - The plan builds the tree to the ECO stage's 140 ps, so that the stage
+       upsizes no leaf, states that the aim is missed by 0.05 mW before any
+       repair, and names the hold and slew repair as the rest to find. The
+       closure's 90 MHz configuration gets a goal of at most 107.98 mW; until
+       it is met the power row in ``signoff/pending`` stays.
+     - pw2, so21's power check; the goal in the closure's sign-off run (not
+       run yet)
+   * - R3-2
+     - The core period of the constraints came from ``CORE_PERIOD_NS`` in
+       the caller's environment, which ``GRADE=100`` exports. With the
+       100 MHz grade as make's default, ``signoff/murnau_csw.toml`` would
+       time the 90 MHz grade at 10.0 ns, fail its sdc check and never time
+       11.111 ns, and setup at 10.0 ns had no sign-off item of its own.
+     - serious
+     - Each configuration sets ``CORE_PERIOD_NS`` in its modes (11.111 and
+       10.0 ns). The 100 MHz configuration's timing, layout and power checks
+       wait for the grade's own specification limits, since the locked
+       limits hold the core clock's setup uncertainty to at least 0.334 ns
+       against the grade's 0.300 ns; the plan says so.
+     - sign-off's sdc check of ``murnau_csw.toml`` with ``CORE_PERIOD_NS=10.0``
+       in the environment, which timed 11.111 ns and passed; so22's recorded
+       ``period_ns``
+   * - R3-3
+     - With ``GRADE=100`` sign-off read the netlists and macro views of
+       ``build/flow``, the 90 MHz build, and the 100 MHz grade's gate-level
+       runs simulated the 90 MHz layout's netlists. The long bench runs,
+       which the specification cites at each grade, were in no make target
+       at 10.0 ns.
+     - moderate
+     - make passes ``-D flow=$(BUILD)`` to every sign-off run of a layout,
+       the macro views come from ``$flow/views``, and ``make bench-grades``
+       runs every bench run, sign-off's and the long ones, at 11.111 and
+       10.0 ns.
+     - ``make -n signoff GRADE=100``; ``make bench-grades``
+   * - R3-4
+     - The 10 ns crossing bound ignores clock latency, so a Gray pointer that
+       ``clk_core`` launches can spread its bits over 10 - 0.3 + 0.6 + 0.8 =
+       11.1 ns. At 10.0 ns a transmit write pointer that steps in consecutive
+       cycles (g(2) to g(3) to g(4)) can be read as g(5) while only four slots
+       are written. The specification's reason for the bound (below the
+       shortest reading period) no longer held.
+     - moderate
+     - The words that ``clk_core`` launches into a synchronizer are bounded
+       at 8.0 ns (spread at most 9.1 ns), and the specification states the
+       bound against the launching clock's period.
+     - sign-off's slack and exceptions checks of the bound (so22); ``make
+       crossing-endpoints`` lists its 52 endpoints (ce2). No fault with a
+       slow pointer bit was planted, since that needs an edit of the layout.
+   * - R3-5
+     - The core-stage budget had no line for the derates on the clock paths
+       below their common point: h2's worst path paid 0.155 ns and n1's
+       0.160 ns beyond the skew, and two registers at the full insertion pay
+       about 0.23 ns, a third of h2's margin.
+     - moderate
+     - Both grades' core-stage tables carry about -0.2 ns for it: 7.70 ns
+       left at 100 MHz (7.33 ns at the Liberty's delays), 8.78 ns at 90 MHz.
+     - the worst paths of h2 and n1 (run record "The 100 MHz grade on the
+       present floorplan")
+   * - R3-6
+     - The SRAM half-cycle budget used the 1 kbyte macro's clock to ``dout``
+       (0.484 ns) for all six macros, where the 2 kbyte macros take 0.529 ns:
+       3.62 ns are left at 100 MHz, not 3.67.
+     - minor
+     - The budgets of both grades take the 2 kbyte figure (4.14 and 3.62 ns
+       left).
+     - the SRAM class of ``make path-classes`` (h2: +3.058 ns over all six
+       macros)
+   * - R3-7
+     - The worst restart of 18.4 and 19.9 us is a sample of where the bench's
+       releases fell in the input frame, not a figure that follows the core
+       clock: the wait for the next marker adds up to one frame (12.8 us).
+     - minor
+     - The specification gives the bound (the core's part, up to one frame
+       and the output latency) and marks the bench figures as samples. A
+       bench run sweeps the release across one input frame at each grade.
+     - bench run ``restart_sweep`` at 11.111 and 10.0 ns

@@ -147,13 +147,23 @@ change. The SRAM half cycle grows by 0.556 ns at 90 MHz.
 
 Sign-off runs the grades as two configurations on the same layout:
 ``signoff/murnau_csw.toml`` at 11.111 ns and ``signoff/murnau_csw_100mhz.toml``
-at 10.0 ns, whose design description has the core clock at 10.0 ns (make
-writes it from ``design.json``) and whose constraints take ``CORE_PERIOD_NS``.
-The bench runs unchanged at both periods, since every limit that follows the
-core clock is derived from it (specification, section "Figures that follow
-the core clock"). Until the 100 MHz grade's own specification limits are
-locked, its configuration runs the function checks alone (``make
-grade-100-function`` in CI, ``make grade-100-netlists`` in ``make signoff``).
+at 10.0 ns. Each sets the core period of the constraints in its modes
+(``CORE_PERIOD_NS``), so the caller's environment cannot choose it, and the
+100 MHz one has a design description with the core clock at 10.0 ns, which
+make writes from ``design.json``. make passes both the flow folder of the
+layout (``-D flow``), so that the netlists and views judged are those of the
+build. The bench runs unchanged at both periods, since every limit that
+follows the core clock is derived from it (specification, section "Figures
+that follow the core clock"), and ``make bench-grades`` runs all of its runs
+at both.
+
+The specification's limits hold the core clock's setup uncertainty to at
+least 0.334 ns, the 3% of 11.111 ns, so the 100 MHz configuration fails their
+sdc check at the grade's 0.300 ns. Until the grade's own limits are set, that
+configuration runs the function checks alone (``make grade-100-function`` in
+CI, ``make grade-100-netlists`` in ``make signoff``), and its timing, layout
+and power checks were run by hand on h2 (hs1, pw1). The closure adds them to
+``make signoff``.
 
 Restart and crossings
 ---------------------
@@ -167,10 +177,20 @@ at 10.0 ns gives 19.935 us for the worst restart, against 18.415 us at
 11.111 ns (runs of the function checks on release 3.0's sources).
 
 The crossing FIFOs see the same input and output rates, and the core drains
-the receive FIFO faster. The crossing bound of 10 ns equals the core period
-at 100 MHz. The first stage of a ``clk_core`` synchronizer has 1.1 ns less to
-settle, 10.0 ns less the flop's clock to Q and setup. The synchronizers keep
-two stages, and their failure rate at either grade is not computed.
+the receive FIFO faster. The crossing bound of 10 ns into ``clk_core`` equals
+the core period at 100 MHz. The Gray pointers and levels that ``clk_core``
+launches step once a core cycle, and under the 10 ns bound, which leaves out
+the clock skew, their bits could spread over 11.1 ns. Their bound is 8.0 ns
+from release 3.0's sources on (specification, section "Crossings and ports"),
+which n2 and so22 meet. The first stage of a ``clk_core`` synchronizer has
+1.1 ns less to settle, 10.0 ns less the flop's clock to Q and setup. The
+synchronizers keep two stages, and their failure rate at either grade is not
+computed.
+
+The bench's worst restart is a sample of where its releases fell in the input
+frame: the wait for the next marker adds up to one frame (12.8 us) to the
+core's part, so a restart ends within about 26 us at either grade. The bench
+run ``restart_sweep`` moves the release across one input frame at each grade.
 
 Power
 -----
@@ -196,14 +216,18 @@ total                      111.20            108.03            113.94
 pw1 and pw2 are sign-off's power check on h2 with each grade's period. The
 100 MHz grade costs 5.9 mW (5.5%), all of it in the clocked part. n1's clock
 network takes 3.05 mW more than h2's, and n1 has been through the ECO stage,
-which gives a stronger driver to every clock pin's leaf that is above 140 ps
-at tt, where h2 has 97 pins above 150 ps (hs1). The aim of 107.98 mW at
-90 MHz is therefore at risk by up to 3 mW. The plan meets the clock slew in
-the tree itself, with leaves of fewer sinks where the slew is high, rather
-than by a stronger driver afterwards. That is expected to keep the clock
-network near h2's 21.1 mW at 90 MHz (an estimate, to be measured at global
-route with the clock-pin slew report of ``make tree-trial``). If it does
-not, the row in ``signoff/pending`` stays with the measured figure.
+which gives a stronger driver to every clock leaf above 140 ps at tt, where
+h2 has 97 pins above 150 ps (hs1). h2 is 0.05 mW over the aim of 107.98 mW at
+90 MHz before any of that repair, and n1 3.22 mW over after it, so the aim is
+not met by the layout as it stands. The plan builds the clock leaves to the
+ECO stage's own 140 ps at tt, with fewer sinks where the slew is high, so
+that the stage upsizes no leaf. That is expected to keep the clock network
+near h2's 21.1 mW (an estimate, to be measured at global route with the
+clock-pin slew report of ``make tree-trial``). The rest, at least 0.05 mW
+and what the ECO stage's hold and slew repair adds, must come from the
+repair itself, and the closure's 90 MHz configuration holds the total to the
+aim with a goal. If it is not met, the row in ``signoff/pending`` stays with
+the measured figure.
 
 Review
 ------

@@ -269,9 +269,9 @@ next paths (``fft.twiddle32`` products, +0.657 ns, and ``synthesis_mac``,
 +0.673 ns) would then bind, so the core class would gain about 0.09 ns.
 
 The SRAM read paths keep +3.058 ns of their half cycle. The specification's
-budget leaves about 3.7 ns at this period for the wire and the skew between
-macro and flop (section "SRAM read", with 5.0 ns in place of 5.556 ns), so
-wire and skew take about 0.6 ns of it.
+budget leaves about 3.6 ns at this period for the wire and the skew between
+macro and flop (section "The 100 MHz grade", with the 2 kbyte macros' clock to
+``dout1``), so wire and skew take about 0.6 ns of it.
 
 Sign-off's checks on h2
 -----------------------
