@@ -190,7 +190,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(ROUTE_ORFS) do-gds
 
 # timing of a stage at both corners, with the tree's clocks
-$(REPORTS)/%_timing.txt: $(RESULTS)/%.def flow/report_timing.tcl
+$(REPORTS)/%_timing.txt: $(RESULTS)/%.def flow/report_timing.tcl flow/stage_session.tcl
 	@mkdir -p $(REPORTS)
 	rm -f $(REPORTS)/$*_paths.txt
 	$(TIMING_ENV) TIMING_ODB=$(RESULTS)/$*.odb TIMING_STAGE=$* TIMING_FILE=$@.part TIMING_SPEF=$(REPORTS)/$*.spef TIMING_PATHS=$(REPORTS)/$*_paths.txt \
@@ -293,7 +293,7 @@ $(ECO_RESULTS)/6_final.def: $(RESULTS)/6_final.def $(ECO_SIGNOFF)/parasitics/ss_
 	$(ROUTE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	@grep -E '$(PNR_ECO_LINES)' $(REPORTS)/eco/eco.log | tail -4
 
-$(REPORTS)/eco_timing.txt: $(ECO_RESULTS)/6_final.def flow/report_timing.tcl
+$(REPORTS)/eco_timing.txt: $(ECO_RESULTS)/6_final.def flow/report_timing.tcl flow/stage_session.tcl
 	$(TIMING_ENV) TIMING_ODB=$(ECO_RESULTS)/6_final.odb TIMING_STAGE=6_final TIMING_FILE=$@.part TIMING_SPEF=$(REPORTS)/eco.spef \
 		TIMING_PATHS=$(REPORTS)/eco_paths.txt $(PNR_RUN) flow/report_timing.tcl > $(REPORTS)/eco_timing.log 2>&1 \
 		|| { tail -20 $(REPORTS)/eco_timing.log; exit 1; }

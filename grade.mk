@@ -12,7 +12,7 @@ CLASSES_RUN = $(PNR_RUN) scripts/path_classes.tcl
 
 .PHONY: path-classes path-classes-selftest stage-tree-check
 
-path-classes: $(CLASSES_ODB) scripts/path_classes.tcl
+path-classes: $(CLASSES_ODB) scripts/path_classes.tcl flow/stage_session.tcl
 	@mkdir -p $(CLASSES_OUT)
 	$(CLASSES_ENV) CLASSES_REPORT=$(CLASSES_OUT)/path_classes.txt CLASSES_PATHS=$(CLASSES_OUT)/worst_paths.txt \
 		$(CLASSES_RUN) > $(CLASSES_OUT)/path_classes.log 2>&1 \
