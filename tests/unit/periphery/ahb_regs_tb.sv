@@ -575,20 +575,15 @@ module ahb_regs_tb;
         string what;
         what = $sformatf("restart from %0d by %s", count_before, cause_name(cause));
         case (cause)
-            CORE_PIN: begin
+            CORE_PIN, RX_PIN: begin
                 fork
                     begin
                         repeat (4) @(negedge hclk);
-                        pulse_pin(rst_core_n, 250.0);
-                    end
-                join_none
-                watch_restart(count_before, what, 1'b0);
-            end
-            RX_PIN: begin
-                fork
-                    begin
-                        repeat (4) @(negedge hclk);
-                        pulse_pin(rst_rx_n, 250.0);
+                        if (cause == CORE_PIN) begin
+                            pulse_pin(rst_core_n, 250.0);
+                        end else begin
+                            pulse_pin(rst_rx_n, 250.0);
+                        end
                     end
                 join_none
                 watch_restart(count_before, what, 1'b0);
