@@ -874,7 +874,11 @@ the faster core, and power at both grades.
        releases fell in the input frame, not a figure that follows the core
        clock: the wait for the next marker adds up to one frame (12.8 us).
      - minor
-     - The specification gives the bound (the core's part, up to one frame
-       and the output latency) and marks the bench figures as samples. A
-       bench run sweeps the release across one input frame at each grade.
-     - bench run ``restart_sweep`` at 11.111 and 10.0 ns
+     - The specification gives the bound (one frame, the release, the memory
+       clear, beam 0's first block, a block for its slot and the transmit
+       start: 24.4 us at 90 MHz, 24.1 us at 100 MHz) and marks the bench
+       figures as samples. A bench run sweeps the release across one input
+       frame at each grade and holds every restart to the bound.
+     - bench run ``restart_sweep`` at 11.111 and 10.0 ns (worst 22.2 and
+       22.0 us); it failed on a copy that aligns one frame late (35.0 us),
+       which the ``restart`` run passed

@@ -189,8 +189,10 @@ computed.
 
 The bench's worst restart is a sample of where its releases fell in the input
 frame: the wait for the next marker adds up to one frame (12.8 us) to the
-core's part, so a restart ends within about 26 us at either grade. The bench
-run ``restart_sweep`` moves the release across one input frame at each grade.
+core's part, so a restart ends within 24.4 us at 90 MHz and 24.1 us at
+100 MHz. The bench run ``restart_sweep`` moves the release across one input
+frame in 20 steps and holds every restart to that bound: its worst is 22.2 us
+and 22.0 us.
 
 Power
 -----

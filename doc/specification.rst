@@ -407,10 +407,15 @@ cover four cycles of a 50 ns far side. The core's own part of a restart is
 about 3 us, so the limit of 90 us from the release to bit-exact output is the
 same at both grades. The worst restart in the table is that of the bench's
 restart run, a sample of where its five releases fell in the input frame. The
-wait for the next input marker adds up to one frame (12.8 us) to the core's
-part and the output latency, so a restart ends within about 26 us at either
-grade, and the bench run ``restart_sweep`` moves the release across one input
-frame.
+wait for the next input marker adds up to one frame (12.8 us) to the release,
+the memory clear, beam 0's first block, a block for its slot and the
+transmit start, so a restart ends within 24.4 us at 90 MHz and 24.1 us at
+100 MHz. The bench run ``restart_sweep`` moves the release across one input
+frame in 20 steps of 0.64 us and holds every restart to that bound, which it
+derives from the core period. Its worst restart is 22.2 us at 90 MHz and
+22.0 us at 100 MHz (bench run restart_sweep at each grade), both with the
+release 10.24 us into the frame, and a release between two steps can take up
+to 0.64 us longer.
 
 At the nominal input rate ``LEVELS`` reads the same at both grades:
 ``RX_HIGH`` 1, ``HOLD_HIGH`` 0, ``TX_HIGH`` 12 and ``TX_LOW`` 4 (bench run

@@ -417,6 +417,7 @@ module murnau_csw_tb;
   bit      stray_marker = 0;
   bit      drop_marker = 0;
   realtime frame0_time = 0;
+  realtime marker_time = 0;
   int      gap_frame = 0;
   int      gap_index = 0;
   bit      in_gap = 0;
@@ -445,6 +446,8 @@ module murnau_csw_tb;
         source_frame = 0;
       if (source_index == 0 && source_frame == 0)
         frame0_time = $realtime;
+      if (source_index == 0)
+        marker_time = $realtime;
 
       marker = source_index == 0;
       if (marker && drop_marker) begin
@@ -1690,6 +1693,7 @@ module murnau_csw_tb;
       "workload", "levels", "swap", "stop", "ahb", "resets", "gap", "full", "error_flags", "malformed", "hreset",
           "restart", "gap,full", "clip", "gap,full,clip":
         return 1500.0;
+      "restart_sweep": return 3000.0;
       default: return 30000.0;
     endcase
   endfunction
@@ -3103,6 +3107,7 @@ module murnau_csw_tb;
   longint  window_valid = 0;
   int      restarts_done = 0;
   real     restart_worst_us = 0.0;
+  real     restart_time_us [int];
 
   task automatic close_window();
     longint checked;
@@ -3133,6 +3138,7 @@ module murnau_csw_tb;
       restarts_done++;
     if (restart_us > restart_worst_us)
       restart_worst_us = restart_us;
+    restart_time_us[window_number] = restart_us;
     $display("RESTART %0d restart_us %0.3f (first sample %0.3f us after the release, %0d samples bit-exact of %0d)",
              window_number, restart_us, (first - window_release) / 1000.0, checked, valid);
     window_number = 0;
@@ -3158,14 +3164,28 @@ module murnau_csw_tb;
     close_window();
   endtask
 
-  task automatic release_and_check(input int number, input bit stop_first);
+  // time from now to the next point phase_ns after the start of an input frame
+  function automatic real phase_delay(real phase_ns);
+    realtime due;
+
+    due = marker_time + phase_ns;
+    while (due < $realtime)
+      due += FRAME * rx_period;
+    return due - $realtime;
+  endfunction
+
+  // A negative phase leaves the release to a random wait.
+  task automatic release_and_check(input int number, input bit stop_first, input real phase_ns = -1.0);
     if (stop_first) begin
       bus_write(CTRL, 2);
       hclk_cycles(random_range(0, 100));
       checked_read(STATUS, 32'h7 | restarts_field(number), 32'hffff_ffff,
                    $sformatf("restart %0d: STATUS with SOFT_RESET alone", number));
     end
-    hclk_cycles(random_range(0, 640));
+    if (phase_ns < 0.0)
+      hclk_cycles(random_range(0, 640));
+    else
+      #(phase_delay(phase_ns));
     if (tx_running)
       fail($sformatf("restart %0d: output still running at the release", number));
     window_number = number;
@@ -3183,23 +3203,20 @@ module murnau_csw_tb;
     status_phase(32'h8 | restarts_field(number + 1), 32'hffff_ffff);
   endtask
 
-  task automatic run_restart();
-    int set;
-    int first_id;
-    int first_done;
-    int unanswered;
-    int ahb_missed;
-    bit wrong_plan;
+  // traffic and background checks around a series of restarts
+  int restart_first_id = 0;
+  int restart_first_done = 0;
+  int restart_ahb_missed = 0;
 
-    minimum_checked = 2 * RESTARTS * FRAME;
+  task automatic restarts_start(input int count);
+    minimum_checked = 2 * count * FRAME;
     void'($value$plusargs("pt_lag=%d", pt_lag));
     if (pt_lag < 2 || pt_lag > 3)
       fail($sformatf("pass-through lag %0d outside 2..3", pt_lag));
-    wrong_plan = $test$plusargs("wrong_plan");
     pt_every_cycle = 1;
     pt_strict = 1;
-    first_id = next_id;
-    first_done = ahb_done;
+    restart_first_id = next_id;
+    restart_first_done = ahb_done;
     start_up(STREAM_TONES, COEF_A, TABLE_PERMUTED, SET_WORK);
     rx_watch = 1;
     checked_read(STATUS, 32'h8 | restarts_field(1), 32'hffff_ffff, "STATUS while running");
@@ -3209,6 +3226,56 @@ module murnau_csw_tb;
       register_reader();
     join_none
     wait_frames(1);
+  endtask
+
+  task automatic restarts_finish();
+    int unanswered;
+
+    close_window();
+    reader_on = 0;
+    wait (!reader_busy);
+    rx_watch = 0;
+    pt_strict = 0;
+    expect_errors(0, 0, test_name);
+    unanswered = (next_id - restart_first_id) - (ahb_done - restart_first_done);
+    restart_ahb_missed = unanswered + ahb_wrong;
+    note($sformatf("%0d background reads, %0d transfers without a response, %0d with wrong data",
+                   reader_reads, unanswered, ahb_wrong));
+    note($sformatf("%0d pass-through words, %0d input cycles without a sample", pt_words, rx_idle_cycles));
+  endtask
+
+  // The background reader takes the expected value when it queues a read, so each half of the
+  // plan changes in the same step as its writes are queued, not before the coefficient writes.
+  task automatic load_plan(input int set);
+    plan_coefs = set == SET_STOP ? COEF_B : COEF_A;
+    load_coefficients(plan_coefs);
+    plan_table = set == SET_STOP ? TABLE_CROSSED : TABLE_PERMUTED;
+    load_table(plan_table);
+  endtask
+
+  task automatic restarts_check(input int count);
+    if (restarts_done < count)
+      fail($sformatf("%0d of %0d restarts complete and bit-exact", restarts_done, count));
+    if (restart_worst_us > RESTART_LIMIT_US)
+      fail($sformatf("worst restart %0.3f us, above %0.0f us", restart_worst_us, RESTART_LIMIT_US));
+    if (pt_errors > 0)
+      fail($sformatf("%0d pass-through words wrong", pt_errors));
+    if (pt_words < 1000)
+      fail($sformatf("only %0d pass-through words counted", pt_words));
+    if (restart_ahb_missed > 0)
+      fail($sformatf("%0d AHB transfers missed", restart_ahb_missed));
+    if (reader_reads < 100)
+      fail($sformatf("only %0d background reads", reader_reads));
+    if (rx_idle_cycles > 0)
+      fail($sformatf("input idle for %0d clk_rx cycles", rx_idle_cycles));
+  endtask
+
+  task automatic run_restart();
+    int set;
+    bit wrong_plan;
+
+    wrong_plan = $test$plusargs("wrong_plan");
+    restarts_start(RESTARTS);
 
     // the second and fourth restarts load a new beam plan while stopped, and every
     // other release clears STOP first
@@ -3221,45 +3288,90 @@ module murnau_csw_tb;
       note($sformatf("restart %0d: stop, soft reset and release, output set %0d", number, next_set));
       stop_and_reset(wrong_plan ? (next_set == SET_WORK ? SET_STOP : SET_WORK) : next_set, number);
       if (next_set != set) begin
-        plan_coefs = next_set == SET_STOP ? COEF_B : COEF_A;
-        plan_table = next_set == SET_STOP ? TABLE_CROSSED : TABLE_PERMUTED;
-        load_coefficients(plan_coefs);
-        load_table(plan_table);
+        load_plan(next_set);
         set = next_set;
       end
       release_and_check(number, number % 2 == 0);
       wait_frames(number == RESTARTS ? 3 : 2);
     end
-    close_window();
 
-    reader_on = 0;
-    wait (!reader_busy);
-    rx_watch = 0;
-    pt_strict = 0;
-    expect_errors(0, 0, "restart");
-    unanswered = (next_id - first_id) - (ahb_done - first_done);
-    ahb_missed = unanswered + ahb_wrong;
-    note($sformatf("%0d background reads, %0d transfers without a response, %0d with wrong data",
-                   reader_reads, unanswered, ahb_wrong));
-    note($sformatf("%0d pass-through words, %0d input cycles without a sample", pt_words, rx_idle_cycles));
+    restarts_finish();
     $display("FIGURE core_restarts %0d", restarts_done);
     $display("FIGURE restart_us %0.3f", restart_worst_us);
     $display("FIGURE pt_errors %0d", pt_errors);
-    $display("FIGURE ahb_missed %0d", ahb_missed);
-    if (restarts_done < RESTARTS)
-      fail($sformatf("%0d of %0d restarts complete and bit-exact", restarts_done, RESTARTS));
-    if (restart_worst_us > RESTART_LIMIT_US)
-      fail($sformatf("worst restart %0.3f us, above %0.0f us", restart_worst_us, RESTART_LIMIT_US));
-    if (pt_errors > 0)
-      fail($sformatf("%0d pass-through words wrong", pt_errors));
-    if (pt_words < 1000)
-      fail($sformatf("only %0d pass-through words counted", pt_words));
-    if (ahb_missed > 0)
-      fail($sformatf("%0d AHB transfers missed", ahb_missed));
-    if (reader_reads < 100)
-      fail($sformatf("only %0d background reads", reader_reads));
-    if (rx_idle_cycles > 0)
-      fail($sformatf("input idle for %0d clk_rx cycles", rx_idle_cycles));
+    $display("FIGURE ahb_missed %0d", restart_ahb_missed);
+    restarts_check(RESTARTS);
+  endtask
+
+  // restart sweep
+  // After a restart the core waits for the next input marker, so the restart time depends on
+  // where the release falls in the input frame. The restart run's releases fall where its random
+  // waits leave them, and here they step across one frame, timed from the source's frame start.
+  // The figures of the restart run are not printed, so that this run adds none of its own.
+  localparam int SWEEP_RESTARTS = 20;
+
+  localparam int CLEAR_CYCLES = 256;
+  localparam int BLOCK_WORDS = 64;
+  localparam int TX_START_CYCLES = 32;
+
+  // a frame's wait for the marker, the release and clear, beam 0's first block, a block for its slot, the transmit start
+  function automatic real sweep_bound_us();
+    return (FRAME * rx_period + release_limit() + core_ns(CLEAR_CYCLES) + 2 * BLOCK_WORDS * rx_period
+            + TX_START_CYCLES * tx_period) / 1000.0;
+  endfunction
+
+  task automatic run_restart_sweep();
+    real phase_us [int];
+    real worst_us;
+    int worst_number;
+    int set;
+
+    restarts_start(SWEEP_RESTARTS);
+
+    // Restarts 6 to 10 and 16 to 20 run the second beam plan, and every other release clears
+    // STOP first, as in the restart run. Each restart runs three output frames, because after
+    // two the stop can come before 2 * FRAME samples of the window have been sent.
+    set = SET_WORK;
+    for (int number = 1; number <= SWEEP_RESTARTS; number++) begin
+      int next_set;
+      real phase_ns;
+
+      next_set = (number - 1) / 5 % 2 == 1 ? SET_STOP : SET_WORK;
+      phase_ns = real'(number - 1) * FRAME * rx_period / SWEEP_RESTARTS;
+      hclk_cycles(random_range(0, 640));
+      note($sformatf("restart %0d: stop, soft reset and release %0.3f us into the input frame, output set %0d",
+                     number, phase_ns / 1000.0, next_set));
+      stop_and_reset(next_set, number);
+      if (next_set != set) begin
+        load_plan(next_set);
+        set = next_set;
+      end
+      release_and_check(number, number % 2 == 0, phase_ns);
+      phase_us[number] = phase_ns / 1000.0;
+      wait_frames(3);
+    end
+
+    restarts_finish();
+    worst_us = -1.0;
+    worst_number = 0;
+    for (int number = 1; number <= SWEEP_RESTARTS; number++) begin
+      if (restart_time_us.exists(number)) begin
+        $display("SWEEP %0d phase_us %0.3f restart_us %0.3f", number, phase_us[number], restart_time_us[number]);
+        if (restart_time_us[number] > worst_us) begin
+          worst_us = restart_time_us[number];
+          worst_number = number;
+        end
+      end else begin
+        $display("SWEEP %0d phase_us %0.3f restart_us none", number, phase_us[number]);
+      end
+    end
+    if (worst_number > 0)
+      $display("SWEEP worst restart_us %0.3f at phase_us %0.3f (restart %0d), bound %0.3f us", worst_us,
+               phase_us[worst_number], worst_number, sweep_bound_us());
+    restarts_check(SWEEP_RESTARTS);
+    if (worst_us > sweep_bound_us())
+      fail($sformatf("worst restart %0.3f us at %0.3f us into the input frame, above the bound of %0.3f us",
+                     worst_us, phase_us[worst_number], sweep_bound_us()));
   endtask
 
   // puts the DUT and the bench back to their state at time zero, clocks still running
@@ -3611,6 +3723,7 @@ module murnau_csw_tb;
       "rx_resets": run_rx_resets();
       "flag_resets": run_flag_resets();
       "restart": run_restart();
+      "restart_sweep": run_restart_sweep();
       "gap,full": run_gap_full();
       "clip": run_clip();
       "gap,full,clip": run_gap_full_clip();

@@ -38,6 +38,7 @@ long_runs=(
   "+test=stopped_reset +seed=1"
   "+test=stopped_reset +seed=2"
   "+test=clip"
+  "+test=restart_sweep"
 )
 
 # runs that fail on the current design, each with its cause as "PLUSARGS|cause"; they
