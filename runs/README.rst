@@ -32,7 +32,9 @@ paths of release 2.0 and 1.4 as the timing views time them, and run sl1 is
 by ``make path-classes`` in the run record "The 100 MHz grade on the present floorplan". Run n1 is ``make route`` on
 release 3.0's sources at 90 MHz, rb3 is ``make release-2.1 release-2.1-views``, fn1 and fn2 are sign-off's function
 checks at 11.111 and 10.0 ns, and so21 is ``make signoff`` on n1 (run record "Release 3.0's sources at 90 MHz"). Runs hs1, pw1 and pw2 are sign-off's
-checks on h2 (run record "The 100 MHz grade on the present floorplan"), pw1 and pw2 its power at 10.0 and 11.111 ns. The tool's own lines behind these figures are kept in ``tools/logs``.
+checks on h2 (run record "The 100 MHz grade on the present floorplan"), pw1 and pw2 its power at 10.0 and 11.111 ns. n2 is n1 again after the 8.0 ns bound, so22 ``make signoff`` in a
+fresh clone on n2, bg1 every bench run at both core periods, ce2 ``make crossing-endpoints`` on n2, rf3 and rf4
+``make restart-faults`` and c2 ``make clip-faults`` on release 3.0's sources. The tool's own lines behind these figures are kept in ``tools/logs``.
 
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 run    change                              stage reached   clk_core  worst other      TNS (ns)  hold        over capacity    cell area      DRC
@@ -288,6 +290,12 @@ so21   make signoff on n1, recorded        sign-off        +0.817    hclk +0.526
                                                                                                                                             0
 hs1    slack, clocks and electrical of     sign-off        +0.706    hclk +0.577      0         +0.083      n/a              794,097        not run
        sign-off on h2 at 10.0 ns           subset, failed
+n2     n1 with the 8.0 ns bound on words   ECO             +0.997    hclk +0.628      0         +0.108      2,154 tracks     768,221        0 (router)
+       that clk_core launches
+so22   make signoff in a fresh clone of    sign-off        +1.003    hclk +0.737      0         +0.091      n/a              768,221        0, sign-off drc:
+       d892b4a, n2 rebuilt, recorded                                                                                                        0
+bg1    every bench run at 11.111 and       bench           n/a       n/a              n/a       n/a         n/a              n/a            n/a
+       10.0 ns, with restart_sweep
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 
 Checks seen to fail
@@ -359,6 +367,19 @@ does not clear                              expected 00000018"
 placed-design check of m3's layout without  four MISS lines: 5 chain flops beyond the count, 75
 the list of used spares                     spare inputs off their tie, 31 spare outputs on a
                                             net, 5 spare flops on a chain and clocked
+class report of a stage, a clock-gate       "FAIL  query clock gates (sky130_fd_sc_hd__dlclkp_*)
+pattern that matches nothing, and the       matches nothing" and "FAIL  setup at slow: 5
+reset pins without rst_core_n (make         endpoints in no class", exit status 1 (h1)
+path-classes-selftest)
+design description of a grade, a clock      "design_grade: clk_nope is not one clock of
+that the design does not have               design.json", exit status 1
+bench run ``restart_sweep``, on a copy      worst restart 34.995 us at 10.240 us into the input
+whose core aligns one frame late after a    frame, above the bound of 24.399 us (35 us at 10.0 ns
+restart                                     too); the ``restart`` run passed on it
+bench run ``levels`` and the release        ``levels``: HOLD_HIGH 0, expected 1..3, at both
+window, on copies whose core reset leaves   periods; ``resets``, ``rx_resets``, ``stopped_reset``:
+the hold mark or doubles the reset stretch  CORE_RESET falls 874 ns after ``rst_rx_n``, expected
+                                            320 to 710 ns (10.0 ns)
 ==========================================  =====================================================
 
 Records
@@ -429,7 +450,8 @@ The runs that decided something:
   ``signoff-sr4.txt`` hold excerpts of sr2 and sr4.
 * ``baseline-3.0.rst``: release 3.0's sources at 90 MHz on the present
   floorplan: n1, rb3 (release 2.1 rebuilt from its commit), the function
-  checks fn1 and fn2, and so21, with ``signoff-so21.txt`` holding its
+  checks fn1 and fn2, so21, n2, ce2, so22, bg1, rf3, rf4 and c2, with
+  ``signoff-so21.txt`` and ``signoff-so22.txt`` holding the sign-off runs'
   excerpts.
 * ``trial-100mhz.rst``: h1 and h2, the 100 MHz grade on the present
   floorplan, judged by path class against n1.

@@ -7,7 +7,7 @@ counter with a reset, ``ID`` 0x4353_5730), and nothing else of the function
 changes. Before the grade is closed, the present floorplan and flow lay these
 sources out at 90 MHz, and sign-off judges the result with every check of the
 project. This layout is no release. Its figures are the grade's starting point,
-and show that folding ECO 2 into the base layers cost nothing.
+and show what folding ECO 2 into the base layers cost.
 
 Runs
 ----
@@ -24,6 +24,17 @@ fn1    ``signoff run signoff/murnau_csw.toml --only                  6 min 25 s 
 fn2    ``make grade-100-function``                                   1 min 4 s    3 checks passed, bench at 10.0 ns
 so21   ``make signoff SIGNOFF_FLAGS=--record``                       37 min 36 s  SIGNOFF PASS, every own check
                                                                                   passed
+n2     ``make route`` after the 8.0 ns bound (design review R3-4)    10 min 17 s  routed, ECO stage, 0 router
+                                                                                  violations
+ce2    ``make crossing-endpoints`` on n2                             21 s         the 8.0 ns bound covers 52
+                                                                                  endpoints, all in the table
+so22   ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of   72 min 58 s  SIGNOFF PASS, every own check
+       d892b4a with an empty environment                                          passed
+rf3    ``make restart-faults RESTART_FAULTS_JOBS=3``                 72 min 47 s  10 of 10 faults caught
+c2     ``make clip-faults``                                          34 min 3 s   5 of 5 faults caught
+bg1    ``tests/run_bench.sh all`` at 11.111 and 10.0 ns, bench of    a few min    31 of 31 runs passed at each
+       a71e926 with ``restart_sweep``                                             period
+rf4    ``make restart-faults RESTART_FAULTS_JOBS=5`` on a71e926      RF4TIME      RF4RESULT
 =====  ============================================================  ===========  ===============================
 
 so21 ran on n1 after rb3 had built release 2.1's final layout, where the
@@ -45,27 +56,45 @@ bench) and 29 of 30 and 20 of 20 mutants, with the same survivor as before,
 ``core_clock_ctrl.gate_enable`` (run record "Mutants that survived the
 bench").
 
+The 8.0 ns bound
+----------------
+
+The design review found that the words that ``clk_core`` launches into a
+synchronizer could spread their bits beyond the 100 MHz grade's period under
+the 10 ns bound, which leaves out the clock skew (R3-4). Commit 5200dc0 bounds
+them at 8.0 ns. The change reaches the layout through repair, so the flow was
+run again (n2) and signed off again in a fresh clone (so22), which rebuilt n2
+byte for byte. so22 passed 29 checks, with lock not applicable because a
+fresh clone outside the working folder has no locked copy to compare (the
+lock check passed in fn3 on the same limits), and every own check passed, the
+100 MHz grade's bench and gate-level runs on n2's netlists and the rebuilt
+views of releases 2.0, 2.1, 1.3 and 1.4 included. ``runs/signoff-so22.txt``
+keeps the lines. Every bound kept at least +3.616 ns (so22, the path group
+of the bounds, whose worst path is a reset synchronizer's clear), and the
+figures moved with the new placement:
+
 Before and after
 ----------------
 
-=========================================  ==================  ==================  ==================
-figure                                     release 2.0 (so17)  release 2.1 (so19)  3.0 sources (so21)
-=========================================  ==================  ==================  ==================
-setup, func, ss                            +0.837 ns           +0.836 ns           +0.526 ns
-worst setup path                           ``clk_core``,       ``clk_core``, as    ``hclk``,
-                                           ``analysis_mac``    2.0                 ``ahb_addr[4]`` to
-                                           to ``coef_store``                       ``ahb_rdata[1]``
-``clk_core`` worst setup                   +0.837 ns           +0.836 ns           +0.817 ns
-setup, shift, ss                           +1.591 ns           +1.145 ns           +1.469 ns
-hold, ff                                   +0.104 ns           +0.104 ns           +0.089 ns
-``clk_core`` skew and insertion, ss        0.546, 3.470 ns     0.546, 3.473 ns     0.532, 3.302 ns
-clock slew at the registers, tt            140.77 ps           145.99 ps           141.70 ps
-workload power, tt                         107.95 mW           107.98 mW           111.20 mW
-IR drop                                    0.259%              0.259%              0.305%
-cells placed, cell area                    59,746, 759,900     59,746, 759,900     60,696, 772,964
-global route over the adjusted capacity    3,039 tracks        (d25's)             1,422 tracks
-synthesized cells                          43,269              (2.0's)             43,251
-=========================================  ==================  ==================  ==================
+=========================================  ==================  ==================  ==================  ==================
+figure                                     release 2.0 (so17)  release 2.1 (so19)  n1 (so21)           n2 (so22)
+=========================================  ==================  ==================  ==================  ==================
+setup, func, ss                            +0.837 ns           +0.836 ns           +0.526 ns           +0.737 ns
+worst setup path                           ``clk_core``,       ``clk_core``, as    ``hclk``,           ``hclk``,
+                                           ``analysis_mac``    2.0                 ``ahb_addr[4]`` to  ``ahb_addr[4]`` to
+                                           to ``coef_store``                       ``ahb_rdata[1]``    ``ahb_rdata[15]``
+``clk_core`` worst setup                   +0.837 ns           +0.836 ns           +0.817 ns           +1.003 ns
+setup, shift, ss                           +1.591 ns           +1.145 ns           +1.469 ns           +2.470 ns
+hold, ff                                   +0.104 ns           +0.104 ns           +0.089 ns           +0.091 ns
+``clk_core`` skew and insertion, ss        0.546, 3.470 ns     0.546, 3.473 ns     0.532, 3.302 ns     0.518, 3.312 ns
+clock slew at the registers, tt            140.77 ps           145.99 ps           141.70 ps           139.82 ps
+workload power, tt                         107.95 mW           107.98 mW           111.20 mW           109.56 mW
+IR drop                                    0.259%              0.259%              0.305%              0.302%
+cells placed, cell area                    59,746, 759,900     59,746, 759,900     60,696, 772,964     59,580, 768,221
+global route over the adjusted capacity    3,039 tracks        (d25's)             1,422 tracks        2,154 tracks
+synthesized cells                          43,269              (2.0's)             43,251              43,251
+timing exceptions, endpoints they cover    n/a                 n/a                 16, 7,440           18, 7,648
+=========================================  ==================  ==================  ==================  ==================
 
 Cell areas are in um² and exclude the macros.
 
@@ -87,6 +116,9 @@ What was not run
 
 * The long runs of the bench ran on the RTL alone, at both periods; the
   gate-level simulations cover sign-off's twelve runs.
+* so21 and so22 ran the bench of their commits, before ``restart_sweep`` and
+  the restart runs' shared steps (a71e926); CI and bg1 ran the later bench.
+* rf3 ran while the bench was being changed; rf4 repeats it on a71e926.
 * No view of n1 is committed, since it is no release; ``make views`` wrote and
   checked them in the build.
 * Metal fill and a density check were not run, as in every earlier release.
