@@ -570,22 +570,27 @@ module ahb_regs_tb;
         end
     endtask
 
+    // a pin pulse four cycles on, while the caller's reads run
+    task automatic pulse_soon(restart_cause_t pin);
+        fork
+            begin
+                repeat (4) @(negedge hclk);
+                if (pin == CORE_PIN) begin
+                    pulse_pin(rst_core_n, 250.0);
+                end else begin
+                    pulse_pin(rst_rx_n, 250.0);
+                end
+            end
+        join_none
+    endtask
+
     // a pin pulse starts while the reads run, so that they also see the reset arrive
     task automatic restart_by(restart_cause_t cause, int count_before);
         string what;
         what = $sformatf("restart from %0d by %s", count_before, cause_name(cause));
         case (cause)
             CORE_PIN, RX_PIN: begin
-                fork
-                    begin
-                        repeat (4) @(negedge hclk);
-                        if (cause == CORE_PIN) begin
-                            pulse_pin(rst_core_n, 250.0);
-                        end else begin
-                            pulse_pin(rst_rx_n, 250.0);
-                        end
-                    end
-                join_none
+                pulse_soon(cause);
                 watch_restart(count_before, what, 1'b0);
             end
             default: begin
@@ -604,16 +609,7 @@ module ahb_regs_tb;
         what = $sformatf("restart from %0d by %s with %s during it", count_before, cause_name(hold), cause_name(pin));
         write_word(CTRL, hold == STOP_BIT ? 32'h1 : 32'h2);
         wait_status(hold == STOP_BIT ? 0 : 1, 1'b1);
-        fork
-            begin
-                repeat (4) @(negedge hclk);
-                if (pin == CORE_PIN) begin
-                    pulse_pin(rst_core_n, 250.0);
-                end else begin
-                    pulse_pin(rst_rx_n, 250.0);
-                end
-            end
-        join_none
+        pulse_soon(pin);
         quiet_reads(count_before, 1'b1, 60, {what, ", held"});
         watch_restart(count_before, what, 1'b1, 1'b1);
         wait_status(0, 1'b0);
