@@ -34,7 +34,8 @@ release 3.0's sources at 90 MHz, rb3 is ``make release-2.1 release-2.1-views``, 
 checks at 11.111 and 10.0 ns, and so21 is ``make signoff`` on n1 (run record "Release 3.0's sources at 90 MHz"). Runs hs1, pw1 and pw2 are sign-off's
 checks on h2 (run record "The 100 MHz grade on the present floorplan"), pw1 and pw2 its power at 10.0 and 11.111 ns. n2 is n1 again after the 8.0 ns bound, so22 ``make signoff`` in a
 fresh clone on n2, bg1 every bench run at both core periods, ce2 ``make crossing-endpoints`` on n2, rf3 and rf4
-``make restart-faults`` and c2 ``make clip-faults`` on release 3.0's sources. The tool's own lines behind these figures are kept in ``tools/logs``.
+``make restart-faults`` and c2 ``make clip-faults`` on release 3.0's sources; fn3 to fn5 repeat fn1 and fn2 on later
+commits of the bench. The tool's own lines behind these figures are kept in ``tools/logs``.
 
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 run    change                              stage reached   clk_core  worst other      TNS (ns)  hold        over capacity    cell area      DRC

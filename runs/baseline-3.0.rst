@@ -34,7 +34,13 @@ rf3    ``make restart-faults RESTART_FAULTS_JOBS=3``                 72 min 47 s
 c2     ``make clip-faults``                                          34 min 3 s   5 of 5 faults caught
 bg1    ``tests/run_bench.sh all`` at 11.111 and 10.0 ns, bench of    a few min    31 of 31 runs passed at each
        a71e926 with ``restart_sweep``                                             period
-rf4    ``make restart-faults RESTART_FAULTS_JOBS=5`` on a71e926      RF4TIME      RF4RESULT
+fn3,   sign-off's bench at 11.111 and 10.0 ns on bab383a, the        about 1 min  3 checks passed at each period
+fn4    bench that runs at both periods
+fn5    as fn1, on the bench of a71e926                               6 min 34 s   5 checks passed: coverage 100%
+                                                                                  (99.8% own), mutants 29 of 30
+                                                                                  and 20 of 20
+rf4    ``make restart-faults RESTART_FAULTS_JOBS=5`` on f7bfc48      36 min 18 s  10 of 10 faults caught, all by the
+                                                                                  unit test, 4 also by the restart run
 =====  ============================================================  ===========  ===============================
 
 so21 ran on n1 after rb3 had built release 2.1's final layout, where the
