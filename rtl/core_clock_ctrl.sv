@@ -6,6 +6,7 @@ module core_clock_ctrl (
     input  logic scan_en,
 
     input  logic hclk,
+    input  logic hresetn,
     input  logic stop,
     input  logic soft_reset,
 
@@ -18,7 +19,8 @@ module core_clock_ctrl (
     localparam int HOLD_CYCLES = 32;
     localparam int ACK_CYCLES = 48;
 
-    logic       free_rst_n;
+    logic       stop_reset_request_n;
+    logic       stop_rst_n;
     logic       restart_request_n;
     logic       restart_rst_n;
     logic       core_request_n;
@@ -33,14 +35,18 @@ module core_clock_ctrl (
 
     // free-running clock resets
     // In test_mode every reset comes from rst_core_n alone, so no scan flop drives one.
+    // The stop sequence is reset only while rst_core_n and hresetn are both low. A core reset from
+    // any one source leaves a stop and its acknowledge standing, and hresetn alone ends a stop
+    // through its request, so STOP_ACK still falls 48 cycles after the hold ends.
+    assign stop_reset_request_n = test_mode ? rst_core_n : rst_core_n || hresetn;
     assign restart_request_n = test_mode ? rst_core_n : rst_core_n && !soft_reset && rx_rst_n;
 
-    reset_sync free_reset_synchronizer (
+    reset_sync stop_reset_synchronizer (
         .clk        (clk_core),
-        .rst_n      (rst_core_n),
+        .rst_n      (stop_reset_request_n),
         .test_mode  (test_mode),
         .test_rst_n (rst_core_n),
-        .rst_n_out  (free_rst_n)
+        .rst_n_out  (stop_rst_n)
     );
 
     reset_sync restart_reset_synchronizer (
@@ -56,13 +62,13 @@ module core_clock_ctrl (
     // and the hold ends after it.
     sync_cell stop_sync (
         .clk   (clk_core),
-        .rst_n (free_rst_n),
+        .rst_n (stop_rst_n),
         .d     (stop),
         .q     (stop_request)
     );
 
-    always_ff @(posedge clk_core or negedge free_rst_n) begin
-        if (!free_rst_n) begin
+    always_ff @(posedge clk_core or negedge stop_rst_n) begin
+        if (!stop_rst_n) begin
             stop_hold <= 1'b0;
             gate_enable <= 1'b1;
             stopped <= 1'b0;

@@ -63,6 +63,7 @@ module murnau_csw (
         .test_mode      (test_mode),
         .scan_en        (scan_en),
         .hclk           (hclk),
+        .hresetn        (hresetn),
         .stop           (stop),
         .soft_reset     (soft_reset),
         .clk_core_gated (clk_core_gated),

@@ -8,11 +8,13 @@ module core_clock_ctrl_tb;
     localparam realtime HCLK_PERIOD = 20.0;
     localparam realtime RX_PERIOD = 50.0;
     localparam int HOLD_CYCLES = 32;
+    localparam int ACK_CYCLES = 48;
 
     logic clk_core = 1'b0;
     logic hclk = 1'b0;
     logic clk_rx = 1'b0;
     logic rst_core_n = 1'b0;
+    logic hresetn = 1'b0;
     logic rx_pin_n = 1'b0;
     logic rx_rst_n;
     logic test_mode = 1'b0;
@@ -42,6 +44,7 @@ module core_clock_ctrl_tb;
         .test_mode      (test_mode),
         .scan_en        (scan_en),
         .hclk           (hclk),
+        .hresetn        (hresetn),
         .stop           (stop),
         .soft_reset     (soft_reset),
         .clk_core_gated (clk_core_gated),
@@ -114,6 +117,17 @@ module core_clock_ctrl_tb;
         end
     end
 
+    // STOP_ACK falls only after STATUS.CORE_RESET, except in the power-on reset
+    logic stop_ack_last = 1'b0;
+
+    always @(posedge hclk) begin
+        #1;
+        if (stop_ack_last && !stop_ack && core_reset && !test_mode && (rst_core_n || hresetn)) begin
+            fail("STOP_ACK fell while STATUS.CORE_RESET was set");
+        end
+        stop_ack_last = stop_ack;
+    end
+
     task automatic hclk_cycles(int count);
         repeat (count) @(posedge hclk);
         #1;
@@ -163,6 +177,87 @@ module core_clock_ctrl_tb;
         end
     endtask
 
+    // STOP_ACK held, and STATUS.CORE_RESET with it if asked
+    task automatic ack_held(string what, realtime length, bit reset_held);
+        realtime finish;
+        finish = $realtime + length;
+        while ($realtime < finish) begin
+            hclk_cycles(1);
+            if (stop_ack !== 1'b1 || (reset_held && core_reset !== 1'b1)) begin
+                fail($sformatf("%s: STOP_ACK %b, STATUS.CORE_RESET %b", what, stop_ack, core_reset));
+                return;
+            end
+        end
+    endtask
+
+    // The fall of STOP_ACK is timed from the end of the core's last reset source. For a released
+    // stop that is the write of STOP = 0, so the bound also takes the stop synchronizer and the
+    // end of the hold.
+    task automatic expect_ack_fall(string what, realtime reset_end);
+        realtime delay;
+        int cycles;
+        cycles = 0;
+        while (stop_ack === 1'b1 && cycles < 100) begin
+            hclk_cycles(1);
+            cycles++;
+        end
+        if (stop_ack !== 1'b0) begin
+            fail($sformatf("%s: STOP_ACK still set after %0d hclk cycles", what, cycles));
+            return;
+        end
+        if (core_reset !== 1'b0) begin
+            fail($sformatf("%s: STOP_ACK clear while STATUS.CORE_RESET was set", what));
+        end
+        delay = $realtime - reset_end;
+        if (cycles == 0) begin
+            fail($sformatf("%s: STOP_ACK already clear %0.1f ns after the reset ended", what, delay));
+            return;
+        end
+        if (delay < ACK_CYCLES * CORE_PERIOD || delay > (ACK_CYCLES + 6) * CORE_PERIOD + 3 * HCLK_PERIOD) begin
+            fail($sformatf("%s: STOP_ACK fell %0.1f ns after the reset ended", what, delay));
+        end
+        $display("%s: STOP_ACK fell %0.1f clk_core cycles after the reset ended", what, delay / CORE_PERIOD);
+    endtask
+
+    // a core reset that starts after STATUS.CORE_RESET fell and before STOP_ACK fell
+    task automatic reset_before_ack(string source);
+        string what;
+        realtime reset_end;
+        what = {source, " after STATUS.CORE_RESET fell"};
+        hclk_cycles(1);
+        stop = 1'b1;
+        wait_status("STOP_ACK", stop_ack, 1'b1, 20);
+        hclk_cycles($urandom_range(0, 20));
+        stop = 1'b0;
+        wait_status("STATUS.CORE_RESET", core_reset, 1'b0, 60);
+        hclk_cycles($urandom_range(0, 2));
+        if (!stop_ack) begin
+            fail($sformatf("%s: STOP_ACK fell before the reset, the case is not covered", what));
+            return;
+        end
+
+        fork
+            begin
+                case (source)
+                    "rst_rx_n": begin
+                        pulse_pin(rx_pin_n, 250.0);
+                        @(posedge rx_rst_n);
+                    end
+                    "SOFT_RESET": begin
+                        soft_reset = 1'b1;
+                        hclk_cycles($urandom_range(1, 10));
+                        soft_reset = 1'b0;
+                    end
+                    default: pulse_pin(rst_core_n, 250.0);
+                endcase
+                reset_end = $realtime;
+            end
+            ack_held(what, 300.0, 1'b0);
+        join
+        expect_ack_fall(what, reset_end);
+        settle();
+    endtask
+
     task automatic pulse_soft_reset(int cycles);
         hclk_cycles(1);
         soft_reset = 1'b1;
@@ -176,10 +271,16 @@ module core_clock_ctrl_tb;
 
     initial begin
         int resets_before;
+        int pulses_stopped;
+        realtime reset_start;
+        realtime reset_end;
+        realtime stop_start;
         #(random_time(100.0, 300.0));
         rst_core_n = 1'b1;
         #(random_time(0.0, 100.0));
         rx_pin_n = 1'b1;
+        #(random_time(0.0, 100.0));
+        hresetn = 1'b1;
         settle();
         if (!core_rst_n || core_reset) begin
             fail("core still in reset after the pins were released");
@@ -231,6 +332,109 @@ module core_clock_ctrl_tb;
             fail("core still in reset with both bits clear");
         end
         settle();
+
+        // rst_core_n during a stop
+        hclk_cycles(1);
+        stop = 1'b1;
+        wait_status("STOP_ACK", stop_ack, 1'b1, 20);
+        pulses_stopped = pulses;
+        fork
+            pulse_pin(rst_core_n, 1000.0);
+            ack_held("rst_core_n during a stop", 1500.0, 1'b1);
+        join
+        if (pulses != pulses_stopped) begin
+            fail("rst_core_n during a stop: gated clock ran");
+        end
+        stop = 1'b0;
+        reset_end = $realtime;
+        expect_ack_fall("rst_core_n during a stop", reset_end);
+        settle();
+
+        // a stop requested while rst_core_n is low
+        rst_core_n = 1'b0;
+        #(500.0);
+        stop = 1'b1;
+        stop_start = $realtime;
+        wait_status("STOP_ACK with rst_core_n low", stop_ack, 1'b1, 20);
+        pulses_stopped = pulses;
+        #(1500.0 - ($realtime - stop_start));
+        if (pulses != pulses_stopped) begin
+            fail("stop during rst_core_n: gated clock ran after STOP_ACK");
+        end
+        if (!stop_ack || !core_reset) begin
+            fail($sformatf("stop during rst_core_n: STOP_ACK %b, STATUS.CORE_RESET %b before rst_core_n rose", stop_ack, core_reset));
+        end
+        rst_core_n = 1'b1;
+        ack_held("stop during rst_core_n, pin released", 1000.0, 1'b1);
+        stop = 1'b0;
+        reset_end = $realtime;
+        expect_ack_fall("stop during rst_core_n", reset_end);
+        settle();
+
+        // rst_core_n while SOFT_RESET holds a released stop
+        hclk_cycles(1);
+        stop = 1'b1;
+        soft_reset = 1'b1;
+        wait_status("STOP_ACK", stop_ack, 1'b1, 20);
+        hclk_cycles(10);
+        stop = 1'b0;
+        ack_held("SOFT_RESET after the stop", 1000.0, 1'b1);
+        fork
+            pulse_pin(rst_core_n, 300.0);
+            ack_held("rst_core_n while SOFT_RESET holds the core", 1300.0, 1'b1);
+        join
+        soft_reset = 1'b0;
+        reset_end = $realtime;
+        expect_ack_fall("rst_core_n while SOFT_RESET holds the core", reset_end);
+        settle();
+
+        // hresetn during a stop clears CTRL.STOP with it
+        hclk_cycles(1);
+        stop = 1'b1;
+        wait_status("STOP_ACK", stop_ack, 1'b1, 20);
+        hclk_cycles($urandom_range(0, 50));
+        hresetn = 1'b0;
+        stop = 1'b0;
+        reset_end = $realtime;
+        #(250.0);
+        hresetn = 1'b1;
+        expect_ack_fall("hresetn during a stop", reset_end);
+        settle();
+
+        // Both pins low during a stop, as at power-on. The stop sequence is reset, so STOP_ACK falls
+        // at once with STATUS.CORE_RESET still set, and the gate opens while the core is in reset.
+        hclk_cycles(1);
+        stop = 1'b1;
+        wait_status("STOP_ACK", stop_ack, 1'b1, 20);
+        pulses_stopped = pulses;
+        rst_core_n = 1'b0;
+        hresetn = 1'b0;
+        stop = 1'b0;
+        reset_start = $realtime;
+        wait_status("STOP_ACK with both pins low", stop_ack, 1'b0, 3);
+        if (!core_reset) begin
+            fail("power-on reset during a stop: STATUS.CORE_RESET clear with both pins low");
+        end
+        $display("power-on reset during a stop: STOP_ACK fell %0.1f ns after the pins, STATUS.CORE_RESET %b", $realtime - reset_start, core_reset);
+        #(250.0 - ($realtime - reset_start));
+        if (pulses == pulses_stopped) begin
+            fail("power-on reset during a stop: gated clock still stopped");
+        end
+        rst_core_n = 1'b1;
+        reset_end = $realtime;
+        #(random_time(0.0, 100.0));
+        hresetn = 1'b1;
+        wait_status("STATUS.CORE_RESET after the power-on reset", core_reset, 1'b0, 60);
+        if (stop_ack) begin
+            fail("power-on reset during a stop: STOP_ACK set again");
+        end
+        $display("power-on reset during a stop: STATUS.CORE_RESET fell %0.1f ns after rst_core_n rose, STOP_ACK %b", $realtime - reset_end, stop_ack);
+        settle();
+
+        // other core resets between the falls of STATUS.CORE_RESET and STOP_ACK
+        reset_before_ack("rst_rx_n");
+        reset_before_ack("SOFT_RESET");
+        reset_before_ack("rst_core_n");
 
         // stop requests of random length, released at any time
         repeat (40) begin
