@@ -75,6 +75,7 @@ module ahb_regs (
     logic        coef_locked;
     logic        table_locked;
     logic [9:0]  error_flags;
+    logic [9:0]  error_event_last;
     logic [9:0]  error_next;
     logic        core_reset_seen;
     logic        restart;
@@ -193,7 +194,9 @@ module ahb_regs (
     assign error_write = write_pending && write_word == ERROR_WORD;
     assign stop_next = ctrl_write ? ahb_wdata[0] : stop;
     assign soft_reset_next = ctrl_write ? ahb_wdata[1] : soft_reset;
-    assign error_next = error_event | (error_flags & ~({10{error_write}} & ahb_wdata[9:0]));
+    // No read before a clear returns an event of the clear's address phase, so such an event, like one
+    // of the data phase, wins against the clear.
+    assign error_next = error_event | (error_flags & ~({10{error_write}} & ahb_wdata[9:0] & ~error_event_last));
 
     // permission to write coefficients ends with the write that releases the stop, and stays
     // ended until the acknowledge falls
@@ -320,6 +323,7 @@ module ahb_regs (
             swap_pending <= 1'b0;
             swap_request <= 1'b0;
             error_flags <= 10'd0;
+            error_event_last <= 10'd0;
         end else begin
             stop <= stop_next;
             soft_reset <= soft_reset_next;
@@ -328,6 +332,7 @@ module ahb_regs (
             // a new request waits until the acknowledge of the last one has fallen
             swap_request <= swap_pending_next && !swap_done;
             error_flags <= error_next;
+            error_event_last <= error_event;
         end
     end
 

@@ -125,6 +125,7 @@ module ahb_regs_tb;
         .test_mode      (1'b0),
         .scan_en        (1'b0),
         .hclk           (hclk),
+        .hresetn        (hresetn),
         .stop           (stop),
         .soft_reset     (soft_reset),
         .clk_core_gated (clk_core_gated),
@@ -420,9 +421,10 @@ module ahb_regs_tb;
             end
         join
 
-        // only an event in the data phase beats the clear; one in the next cycle sets the flag again
-        seen_at_once = timing == DATA_PHASE;
-        seen_later = timing == DATA_PHASE || timing == CYCLE_AFTER;
+        // an event in the address or data phase beats the clear, whether or not the flag was set;
+        // one in the next cycle sets the flag again
+        seen_at_once = timing == ADDRESS_PHASE || timing == DATA_PHASE;
+        seen_later = timing != NO_EVENT;
         expect_response({what, ": clear"}, 1'b0);
         result = next_result();
         if (result.error || result.data != {22'd0, ~mask | (seen_at_once ? mask : 10'd0)}) begin
@@ -982,6 +984,39 @@ module ahb_regs_tb;
         try_writes("running after software reset", 1'b1, !swap_done_now());
         wait_status(2, 1'b0);
 
+        // rst_core_n while SOFT_RESET holds a released stop
+        write_word(CTRL, 32'h3);
+        wait_status(0, 1'b1);
+        write_word(CTRL, 32'h2);
+        expect_read(STATUS, 32'h3, 32'h3);
+        #(1000.0);
+        pulse_pin(rst_core_n, 300.0);
+        #(1000.0);
+        expect_read(STATUS, 32'h3, 32'h3);
+        begin
+            result_t result;
+            queue_write(12'h014, 32'h0000_0000);
+            run();
+            result = next_result();
+            if (!result.error || !result.first_error_low) begin
+                fail("coefficient write after rst_core_n with the stop released: not refused");
+            end
+            if (!result.error) begin
+                coef_model[5] = 16'h0000;
+            end
+        end
+        check_storage("rst_core_n with the stop released");
+        write_word(CTRL, 32'h0);
+        while (1) begin
+            read_word(STATUS, data);
+            if (!data[0]) break;
+            try_writes("released after rst_core_n", 1'b1, data[1] ? 1'b0 : 1'b1);
+        end
+        if (data[1]) begin
+            fail("rst_core_n with the stop released: STOP_ACK fell before CORE_RESET");
+        end
+        wait_status(2, 1'b0);
+
         // sticky flags: set by events, cleared by writing one, bits above 9 ignored
         pulse_events(10'b1100101101);
         expect_read(ERROR, 32'h32D);
@@ -1090,8 +1125,13 @@ module ahb_regs_tb;
         pulse_pin(hresetn, 250.0);
         repeat (3) @(posedge hclk);
         expect_read(STATUS, 32'h0000_0006, 32'hFFFF_FFF6);
+        do begin
+            read_word(STATUS, data);
+        end while (data[0]);
+        if (data[1]) begin
+            fail("hresetn while stopped: STOP_ACK fell before CORE_RESET");
+        end
         wait_status(1, 1'b0);
-        wait_status(0, 1'b0);
         wait_status(2, 1'b0);
         expect_restarts(1, "restart after hresetn while stopped");
 
