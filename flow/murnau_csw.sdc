@@ -133,18 +133,24 @@ foreach clock $scan_chain_clocks {
     incr scan_index
 }
 
-# Resets are asynchronous. Each pin is given to its own domain and bounded to its synchronizer,
-# and in test mode to every register of the domain.
+# Resets are asynchronous. Each pin is given to its own domain, released no earlier than the mean
+# clock arrival, like the domain's other inputs, and bounded to 10 ns on the data path. Recovery
+# and removal are timed wherever a pin reaches a register without a synchronizer: at the two
+# registers of the AHB slave that take hresetn itself, and in shift at every register, whose reset
+# then comes from its pin. Only the flops of the reset synchronizers, whose release the second
+# stage takes from the first, lose the removal check.
 foreach {reset clock} {rst_core_n clk_core rst_rx_n clk_rx rst_tx_n clk_tx hresetn hclk rst_pt_n clk_pt} {
-    set_input_delay -clock $clock 0.0 [get_ports $reset]
+    set_input_delay {*}[at_mean_arrival $clock] 0.0 [get_ports $reset]
 }
 set reset_inputs [get_ports {rst_core_n rst_rx_n rst_tx_n hresetn rst_pt_n}]
 set_max_delay 10.0 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
 
 if {$sdc_mode eq "synthesis"} {
     return
 }
+
+set reset_synchronizers [matching [get_pins {*_synchronizer.stage*/RESET_B *_synchronizer.released*/RESET_B}] "reset synchronizer flops"]
+set_false_path -hold -from $reset_inputs -to $reset_synchronizers
 
 # Every crossing is bounded on its data path alone and loses its hold check.
 # synchronizers, at the data input of every first stage (a reset synchronizer's first stage reads

@@ -216,7 +216,7 @@ reason = "these two registers take hresetn itself, so that a transfer started in
 scheme = "reset"
 from = ["hresetn"]
 modes = ["func"]
-reason = "the AHB reset pin, released through the hclk reset synchronizer"
+reason = "the AHB reset pin, released through the hclk reset synchronizer, and together with rst_core_n through the stop sequence's reset synchronizer on clk_core"
 
 [[crossing]]
 scheme = "qualified"
