@@ -14,10 +14,11 @@ The block handed off is release 2.1, metal revision 1 of base-layer release
 alone. Figures below come from release 2.0's routed design d25, its views,
 its clock-tree check and its sign-off run so17, which gave SIGNOFF PASS. The
 run record "Hand-off figures" holds the excerpts that they are taken from.
-Section Release 2.1 gives what changes with the metal revision, and section
-Release 2.0 what the chip top took again from release 1.4. The present sources
-are those of release 3.0, which is not yet released (section Release 3.0
-sources).
+Section Release 2.1 gives what changes with the metal revision, section
+Faults of release 2.1 what software must do about two faults of that release,
+and section Release 2.0 what the chip top took again from release 1.4. The
+present sources are those of release 3.0, which is not yet released (section
+Release 3.0 sources).
 
 Views
 -----
@@ -174,12 +175,28 @@ pin                domain      release
 ``rst_pt_n``       clk_pt      at any time
 =================  ==========  ==================================================
 
-``hresetn`` is released in step with ``hclk``, as AHB-Lite requires, because two
-flops of the slave (the held transfer and ``ahb_readyout``) take it directly.
-Its release is timed as an ``hclk`` input with no external delay, and inside
-the block every reset path is bounded to 10 ns from its pin. The coefficients
-and the shadow table have no reset and hold unknown values until they are
-loaded.
+At power-up ``rst_core_n`` and ``hresetn`` must be low together at least once,
+for at least 250 ns with ``clk_core`` running, because together they are the
+only reset of the stop sequence (Murnau-CSW specification, section "Clock
+stop"). Otherwise the stop sequence starts from an unknown state, and
+``STOP_ACK`` can read 1 until 48 ``clk_core`` cycles after the last source of
+the core reset ends. Step 1 of the start-up sequence meets this. The
+coefficients and the shadow table have no reset and hold unknown values until
+they are loaded.
+
+Each reset pin is timed as an input of its own domain, released no earlier
+than the clock's mean arrival (0.0 ns, as the hold budget of the ``ahb_*``
+inputs), and bounded to 10 ns on the data path. Recovery and removal are timed
+where a pin reaches a register without a synchronizer. In func mode these are
+the two flops of the AHB-Lite slave that take ``hresetn`` itself (the held
+transfer and ``ahb_readyout``), which is why ``hresetn`` is released in step
+with ``hclk``, as AHB-Lite requires. In shift mode they are every register,
+since each then takes its reset from its pin, so a reset pin released during
+a scan test must be released as ``hresetn`` is. Only the flops of the reset
+synchronizers lose the removal check. The Liberty views of release 3.0 carry
+removal arcs on the reset pins for these endpoints. Release 2.1's views carry
+recovery arcs alone on the reset pins, and its sign-off leaves removal
+untimed.
 
 Ports and budgets
 -----------------
@@ -313,28 +330,17 @@ AHB-Lite slave
 --------------
 
 Every access is a word access and completes with no wait state and an OKAY
-response, except for the refused writes below, which get the two-cycle ERROR
-response and change nothing. Reads are never refused.
-
-=====================================  ===============================================
-refused write                          when
-=====================================  ===============================================
-coefficient                            the core is running, or the write that released
-                                       the stop has been made and the acknowledge has
-                                       not yet fallen
-shadow-table entry                     the core is running and a swap or the table copy
-                                       after a core reset is pending
-=====================================  ===============================================
-
-While the core is stopped (``STATUS.STOP_ACK``) or in reset
+response, except for the refused writes, which get the two-cycle ERROR
+response and change nothing, and for a transfer started in the two ``hclk``
+cycles after ``hresetn`` rises, which is held with wait states. Both are given
+in the Murnau-CSW interface, section "AHB-Lite slave". Reads are never
+refused. While the core is stopped (``STATUS.STOP_ACK``) or in reset
 (``STATUS.CORE_RESET``), every access completes OKAY with no wait state, so a
-new beam plan can be loaded with back-to-back writes. The core counts as running
-from the moment ``CORE_RESET`` reads 0. ``hresetn`` alone leaves the
-coefficients, the shadow table and the running core untouched, and clears
-``CTRL``, ``SWAP``, ``ERROR`` and the sticky flags, so a stop or soft reset in
-force ends and the core restarts. After ``hresetn`` rises, the internal reset
-lasts two more ``hclk`` cycles, and a transfer started in them is held in its
-data phase with ``ahb_readyout`` low until the slave is out of reset.
+new beam plan can be loaded with back-to-back writes.
+
+``hresetn`` alone leaves the coefficients, the shadow table and the running
+core untouched, and clears ``CTRL``, ``SWAP``, ``ERROR`` and the sticky flags,
+so a stop or soft reset in force ends and the core restarts.
 
 Start-up sequence
 -----------------
@@ -371,17 +377,18 @@ the stop.
 Release 3.0 sources
 -------------------
 
-Release 3.0 is a base-layer release prepared for a 100 MHz grade, in which
-the core clock's period is 10.0 ns, and the present sources are its sources.
-It is not released or signed off, and the chip top keeps taking release 2.1.
-Its ports, registers and their function are release 2.1's, with the restart
-count now built in the base layers, and ``ID`` will read 0x4353_5730. It keeps
-release 2.1's outline, ports, pins and pin order, which sign-off's frozen
-check holds to release 2.1's final layout, and ``make release-compare`` holds
-the macros' places and the supply pins to it. None of the views in ``views/``
-changes until release 3.0 is signed off. Its standard cells and wires are
-placed and routed anew, so the chip top will then take every view again, as
-for release 2.0.
+Release 3.0 is a base-layer release prepared for a 100 MHz grade, in which the
+core clock's period is 10.0 ns, and the present sources are its sources. It is
+not released or signed off, and the chip top keeps taking release 2.1. Its
+ports and registers are release 2.1's, with the restart count built in the
+base layers, and behave as in release 2.1 except for ``ID``, which will read
+0x4353_5730, and the two faults of section Faults of release 2.1, which
+release 3.0 does not have. It keeps release 2.1's outline, ports, pins and pin
+order, which sign-off's frozen check holds to release 2.1's final layout, and
+``make release-compare`` holds the macros' places and the supply pins to it.
+None of the views in ``views/`` changes until release 3.0 is signed off. Its
+standard cells and wires are placed and routed anew, so the chip top will then
+take every view again, as for release 2.0.
 
 Release 2.1
 -----------
@@ -422,6 +429,33 @@ The five new flops join scan chain 4, which grows from 3,247 to 3,252 flops,
 and the other 239 spare flops stay on no chain (so19's scan shift and
 placed-design check, run record "ECO 2: restart count in the metal layers
 (release 2.1)"). The chip's scan patterns must take chain 4's new length.
+
+Faults of release 2.1
+---------------------
+
+Release 2.1 has two faults, and software can avoid the effects of both.
+
+In release 2.1 the stop sequence takes its reset from ``rst_core_n``. An
+assertion of ``rst_core_n`` during a stop clears ``STOP_ACK`` and opens the
+root clock gate while the pin is low, and a stop requested while the pin is
+low is not seen until it rises. The pin holds the core in reset meanwhile.
+Once the pin rises, a stop whose ``STOP`` is still set is taken up again
+before the core leaves reset, and ``STOP_ACK`` returns a few cycles later. A
+stop whose ``STOP`` has been cleared while ``SOFT_RESET`` holds the core ends
+with the pulse instead, so ``STOP_ACK`` reads 0 with ``CORE_RESET`` 1 and
+coefficient writes are taken. To avoid this, ``rst_core_n`` must not be
+asserted during a stop. Where it can be, software writes ``STOP`` = 1 again
+after the pulse and waits for ``STOP_ACK`` before it loads coefficients. A stop
+requested while the pin is low needs only the usual wait for ``STOP_ACK``,
+which rises a few cycles after the pin rises, with the core still in reset.
+
+An ``ERROR`` event whose flag rises in the address phase of a write that
+clears that flag is cleared by the write, and no read returns it. To avoid
+this, software writes to ``ERROR`` only the flags that a read returned set,
+and reads ``ERROR`` again after each clear. An event in the clear's address
+phase then keeps its flag for the next read, unless the read before the clear
+returned that flag set already, in which case the event merges with the one
+reported.
 
 Release 2.0
 -----------

@@ -85,11 +85,14 @@ below, which get the two-cycle ERROR response and change nothing.
 refused write                          when
 =====================================  ===============================================
 coefficient                            the core is running, or the write that released
-                                       the stop has been made and the acknowledge has
-                                       not yet fallen
+                                       the stop has been made, ``STOP`` has not been
+                                       set again, and the acknowledge has not yet
+                                       fallen
 shadow-table entry                     the core is running and a swap or the table copy
                                        after a core reset is pending, or the core is
-                                       running and not yet aligned
+                                       running and not yet aligned, as after
+                                       ``hresetn`` alone while the core waits for its
+                                       marker
 =====================================  ===============================================
 
 The core counts as running from the moment ``STATUS.CORE_RESET`` reads 0.
@@ -99,8 +102,9 @@ are never refused.
 
 After ``hresetn`` rises the internal reset lasts two more ``hclk`` cycles. A
 transfer started in those cycles is held in its data phase with
-``ahb_readyout`` low until the slave is out of reset, and then completes as
-usual, so no write is lost. Two flops (the held transfer and
+``ahb_readyout`` low until the slave is out of reset (two wait states for a
+transfer started in the first cycle after the release, one in the second), and
+then completes as usual, so no write is lost. Two flops (the held transfer and
 ``ahb_readyout``) take ``hresetn`` directly for this. As AHB-Lite requires,
 ``hresetn`` must be released in step with ``hclk``, and its release is timed
 against ``hclk`` like an input.
@@ -151,15 +155,19 @@ release and rises by one with each metal-only ECO. Every revision bit is driven
 by a tie cell of its own whose high and low outputs are both in place, and a
 metal-only ECO changes a bit by moving its connection to the other output.
 The present sources are those of base-layer release 3.0 and read
-0x4353_5730. Their ports and registers behave as release 2.1's, and only
-``ID`` differs. Release 2.1 (metal revision 1 of base-layer release 2.0),
-the release handed off, reads 0x4353_5721, and release 2.0 read 0x4353_5720.
+0x4353_5730. Their ports and registers are release 2.1's and behave as in
+release 2.1, except for ``ID`` and the two faults that release 2.1 has
+(Murnau-CSW integration notes, section "Faults of release 2.1"). Release 2.1
+(metal revision 1 of base-layer release 2.0), the release handed off, reads
+0x4353_5721, and release 2.0 read 0x4353_5720.
 Release 1.4 read 0x4353_5701, as did the releases before it, whose ``ID`` has
 no revision fields.
 
 Unused bits read zero. ``COEF`` and ``TABLE`` have no reset, so ``hresetn``
 alone leaves them and the running core untouched. ``CTRL``, ``SWAP`` and
-``ERROR`` reset to zero on ``hresetn``.
+``ERROR`` reset to zero on ``hresetn``. The stop that ``STOP_ACK``
+acknowledges is reset only while ``rst_core_n`` and ``hresetn`` are both low
+(Murnau-CSW specification, section "Clock stop").
 
 ``SWAP_PENDING`` is set by a swap request and by every core reset, and falls
 when the core acknowledges the table copy. It also reads 1 while the core runs
@@ -207,23 +215,37 @@ shadow write while the core is stopped or in    OKAY, written; the copy after th
 reset
 swap request while the core is stopped or in    OKAY; ``SWAP_PENDING`` stays set and falls with the
 reset                                           copy after the restart
+swap request while a copy is pending or its     served by that copy or by a copy at the next
+acknowledge returns                             frame boundary, both with the same table;
+                                                ``SWAP_PENDING`` falls with the copy that
+                                                serves it
 stop or core reset while a swap is pending      the swap is cancelled and replaced by the copy
                                                 after the restart
 coefficient write while the core is running     ERROR, no change
 write of ``STOP = 0`` and a coefficient write   the coefficient write is refused: permission ends
 in the next cycles                              with the releasing write
 ``SOFT_RESET`` and ``STOP`` together            the core stays in reset until both are clear
+core reset from ``rst_core_n``, ``rst_rx_n``    the stop stays in force and ``STOP_ACK`` stays set
+or ``SOFT_RESET`` during a stop
+stop requested while ``rst_core_n`` is low      the stop runs on the free-running clock, and
+                                                ``STOP_ACK`` rises once the clock is stopped
 ``hresetn`` alone                               core keeps running; sticky flags and ``CTRL`` clear,
                                                 so a stop or soft reset in force ends and the core
-                                                restarts
+                                                restarts. ``STOP_ACK`` falls 48 cycles of the
+                                                free-running ``clk_core`` after the hold ends,
+                                                after ``CORE_RESET``
+``rst_core_n`` and ``hresetn`` low together     the stop sequence is reset and a stop ends at
+                                                once, so ``STOP_ACK`` can read 0 while
+                                                ``CORE_RESET`` still reads 1 if ``rst_core_n``
+                                                stays low longer than ``hresetn``
 ``hresetn`` alone while a swap is pending       the request is cancelled, and ``SWAP_PENDING``
                                                 reads 0 afterwards (while the core is aligned);
                                                 the swap may or may not have taken place
 ``hresetn`` alone while the core waits for      shadow writes are still refused and
 its marker                                      ``SWAP_PENDING`` reads 1 until ``ALIGNED`` reads 1,
                                                 so the copy at the marker takes a complete table
-event in the data phase of its flag's clear     the event wins, and the flag is set after the
-                                                write. A read straight after the write (address
+event in the address phase or the data phase    the event wins, and the flag is set after the
+of its flag's clear                             write. A read straight after the write (address
                                                 phase in the write's data phase) returns it set
 core reset while an event of the core crosses   the level and any event kept behind it are
                                                 cleared, and the reset sets no flag. The flag
@@ -237,7 +259,11 @@ core reset while an event of the core crosses   the level and any event kept beh
                                                 ``hresetn`` sets no flag, so that event is lost.
                                                 An event kept behind it on the source side sets
                                                 its flag up to six ``hclk`` cycles (120 ns)
-                                                after the internal reset ends
+                                                after the internal reset ends. An event that
+                                                comes while ``hresetn`` is low is kept and sets
+                                                its flag after the internal reset ends, except
+                                                in the first two source cycles after the fall,
+                                                where it may be lost with its level
 ``rst_tx_n`` alone                              transmission restarts at the next output frame
 ``rst_rx_n`` alone                              core restarts as after ``rst_core_n``
 a fall of ``CORE_RESET`` while ``hresetn`` is   ``RESTARTS`` clears and that fall is not

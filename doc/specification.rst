@@ -418,8 +418,9 @@ release 10.24 us into the frame, and a release between two steps can take up
 to 0.64 us longer.
 
 At the nominal input rate ``LEVELS`` reads the same at both grades:
-``RX_HIGH`` 1, ``HOLD_HIGH`` 0, ``TX_HIGH`` 12 and ``TX_LOW`` 4 (bench run
-workload at each grade). The core takes each receive word within a few cycles,
+``RX_HIGH`` 1, ``HOLD_HIGH`` 0, ``TX_HIGH`` 12 or 13, by the phase of
+``clk_tx`` against the core at the start, and ``TX_LOW`` 4 (bench run workload
+at each grade). The core takes each receive word within a few cycles,
 and the transmit FIFOs follow ``clk_rx`` and ``clk_tx``. The hold queue takes a
 sample when the sample arrives before its beam's slot has read the four oldest
 taps. Beam 0's block completes 13 input words after beam 3's, which is 58.5
@@ -458,13 +459,13 @@ its control, so no asynchronous clear lands in a running domain.
 reset alone       effect
 ================  =======================================================================
 ``rst_core_n``    core restart; receive FIFO write side and transmit FIFO read side
-                  cleared, transmit side back to its start
+                  cleared, transmit side back to its start; a stop in force stays in force
 ``rst_rx_n``      receive FIFO cleared on both sides; core restart as above
 ``rst_tx_n``      transmit FIFOs cleared on both sides; transmission restarts at the next
                   output frame; the core keeps running
-``hresetn``       AHB slave, control and status registers and sticky flags cleared;
-                  coefficients and shadow table keep their values (no reset), the core
-                  keeps running with its active table
+``hresetn``       AHB slave, ``CTRL``, ``SWAP`` and sticky flags cleared, so a stop or
+                  software reset in force ends; coefficients and shadow table keep their
+                  values (no reset), a running core keeps running with its active table
 ``rst_pt_n``      pass-through stages cleared
 ================  =======================================================================
 
@@ -493,9 +494,27 @@ reset and both far-side FIFO clears are held. On release the clock gate opens
 first and the core reset is released after it, through the core's synchronizer.
 ``STOP_ACK`` falls only once the core has left that reset, 48 cycles of the
 free-running ``clk_core`` after the hold ends, so ``CORE_RESET`` always falls
-first. While ``SOFT_RESET`` still holds the core in reset, ``STOP_ACK`` stays
-set after ``STOP`` is cleared, and coefficient writes stay refused until it
-falls.
+first. A core reset from another source that starts before ``STOP_ACK`` falls
+starts the 48 cycles again once it ends. While ``SOFT_RESET`` still holds the
+core in reset, ``STOP_ACK`` stays set after ``STOP`` is cleared, and
+coefficient writes stay refused until it falls or ``STOP`` is set again.
+
+The stop sequence (the request's synchronizer, the hold, the gate enable and
+the acknowledge) is reset only while ``rst_core_n`` and ``hresetn`` are both
+low. A core reset from any single source (``rst_core_n``, ``rst_rx_n`` or
+``SOFT_RESET``) leaves a stop in force and ``STOP_ACK`` set, and a stop
+requested while ``rst_core_n`` is low runs on the free-running clock and
+completes as at any other time. ``hresetn`` alone clears ``CTRL`` and so ends a
+stop in force through its request, and ``STOP_ACK`` then falls 48 cycles after
+the hold ends, after ``CORE_RESET``.
+
+``rst_core_n`` and ``hresetn`` low together are the power-on reset of the stop
+sequence. They end a stop at once, so ``STOP_ACK`` can read 0 while
+``CORE_RESET`` still reads 1 if ``rst_core_n`` is held longer than ``hresetn``.
+At power-up both must be low together at least once, for 250 ns with
+``clk_core`` running. Otherwise the stop sequence starts from an unknown state,
+and ``STOP_ACK`` can read 1 until 48 cycles after the last source of the core
+reset ends.
 
 The sequence after an upset or for a new beam plan is: set ``STOP``, wait for
 ``STOP_ACK``, load coefficients and the shadow table, clear ``STOP``. The core
@@ -511,6 +530,8 @@ from            to            signals                                        sch
 rx              core          receive FIFO Gray pointer, words               synchronizer, qualified
 core            tx            transmit FIFO Gray pointers, words             synchronizer, qualified
 hclk            core (free)   stop request                                   synchronizer
+hclk            core (free)   ``hresetn`` with ``rst_core_n`` into the stop  reset
+                              sequence's reset
 hclk            core          software reset into the core reset             reset
 hclk            core          swap request; shadow table (``table_store``)   synchronizer, qualified
                               copied into the active table beside it in
@@ -578,8 +599,9 @@ sequence clears ``ERROR`` after the coefficient and table writes, far later
 than that.
 
 Every crossing has a data-path ``set_max_delay`` of at most 10 ns that ignores
-clock latency, with its hold check removed. There is no blanket false path or
-clock group.
+clock latency, with its hold check removed. A reset pin keeps its removal check
+where it reaches a register without a synchronizer (section "Crossings and
+ports"). There is no blanket false path or clock group.
 
 Floorplan
 ---------
@@ -1104,8 +1126,17 @@ against the 1.0 ns minimum, and it delays the ``tx_*`` launch. The tightest port
 path is the AHB read from ``ahb_addr`` through the read multiplexer into
 ``ahb_rdata``, with +0.875 ns of its 8.4 ns unused in run p4. The
 pass-through has one whole period less the uncertainty and the 0.5 ns stage
-skew, 23.75 ns, between its two stages. The reset pins are taken as inputs of
-their own domains with no external delay.
+skew, 23.75 ns, between its two stages.
+
+Each reset pin is timed as an input of its own domain, released no earlier
+than the clock's mean arrival (0.0 ns, as the hold budget of the ``ahb_*``
+inputs), and bounded to 10 ns on the data path. Recovery and removal are timed
+where a pin reaches a register without a synchronizer: in func at the two
+registers of the AHB-Lite slave that take ``hresetn`` itself (the held
+transfer and ``ahb_readyout``), and in shift at every register, since each
+then takes its reset from its pin. Only the flops of the reset synchronizers
+lose the removal check, because their second stage takes the release from the
+first.
 
 Shift mode
 ~~~~~~~~~~
