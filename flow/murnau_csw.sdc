@@ -150,6 +150,7 @@ if {$sdc_mode eq "synthesis"} {
 }
 
 set reset_synchronizers [matching [get_pins {*_synchronizer.stage*/RESET_B *_synchronizer.released*/RESET_B}] "reset synchronizer flops"]
+# no removal check at the reset synchronizers
 set_false_path -hold -from $reset_inputs -to $reset_synchronizers
 
 # Every crossing is bounded on its data path alone and loses its hold check.
