@@ -185,6 +185,28 @@ def test_lib(report, args, ports, lib, sdc, mode, corner, wrapper, work):
     return outputs
 
 
+def pin_timing_types(lib, pin):
+    text = open(lib).read()
+    match = re.search(r"\bpin\s*\(\s*\"?" + re.escape(pin) + r"\"?\s*\)\s*\{", text)
+    if not match:
+        return None
+    depth, end = 1, match.end()
+    while depth and end < len(text):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        end += 1
+    return set(re.findall(r"timing_type\s*:\s*\"?(\w+)", text[match.end():end]))
+
+
+# Removal is timed where a reset pin reaches a register without a synchronizer: hresetn in func,
+# every reset pin in shift. The view must carry that check as a removal or hold arc.
+def check_reset_arcs(report, args, lib, mode):
+    tag = os.path.basename(lib)[:-4]
+    for pin in (["hresetn"] if mode == "func" else args.resets):
+        types = pin_timing_types(lib, pin)
+        early = sorted(kind for kind in types or () if kind.startswith(("removal", "hold")))
+        report.result(bool(early), f"{tag}: removal arc on {pin} ({', '.join(sorted(types)) if types else 'no timing'})")
+
+
 def compare_corners(report, mode, slow, fast):
     if not slow or not fast:
         report.result(False, f"{mode}: clock-to-output not compared, a corner gave no outputs")
@@ -216,6 +238,7 @@ def check(args, lef, libs, work):
                 report.result(False, f"{os.path.basename(lib)} is missing")
                 continue
             outputs[corner] = test_lib(report, args, ports, lib, sdc, mode, corner, wrapper, work)
+            check_reset_arcs(report, args, lib, mode)
         slow = next((corner for corner in corners if corner.startswith("ss")), None)
         fast = next((corner for corner in corners if corner.startswith("ff")), None)
         compare_corners(report, mode, outputs.get(slow), outputs.get(fast))
@@ -249,8 +272,8 @@ def main():
                 out.write(text + "\n")
         sys.exit(1 if report.misses else 0)
 
-    # A pin left out and VDD moved onto met5 in the abstract, and the slow and fast func views
-    # swapped: the check must refuse each.
+    # A pin left out and VDD moved onto met5 in the abstract, the slow and fast func views swapped,
+    # and the removal arcs taken out of the slow shift view: the check must refuse each.
     os.makedirs(args.work, exist_ok=True)
     bad_lef = os.path.join(args.work, "bad.lef")
     text = open(args.lef).read()
@@ -265,15 +288,21 @@ def main():
         copy = os.path.join(args.work, f"{TOP}_func_{corner}.lib")
         shutil.copy(libs[("func", other)], copy)
         swapped[("func", corner)] = copy
+    shift_slow = next(corner for corner in args.shift_corners if corner.startswith("ss"))
+    stripped = os.path.join(args.work, f"{TOP}_shift_{shift_slow}.lib")
+    text = open(libs[("shift", shift_slow)]).read()
+    open(stripped, "w").write(re.sub(r"timing_type\s*:\s*\"?(removal|hold)_\w+\"?", "timing_type : setup_rising", text))
+    swapped[("shift", shift_slow)] = stripped
     report = check(args, bad_lef, swapped, args.work)
-    expected = ["every port of the interface", "VDD is a power pin", "nothing on met5", "func: fast clock-to-output"]
+    expected = ["every port of the interface", "VDD is a power pin", "nothing on met5", "func: fast clock-to-output",
+                f"{TOP}_shift_{shift_slow}: removal arc on rst_core_n"]
     caught = [text for text in expected if any(miss.startswith(text) for miss in report.misses)]
     for miss in report.misses:
         print("MISS  " + miss)
     if len(caught) != len(expected):
         print(f"views check passed a bad input: caught {caught} of {expected}")
         sys.exit(1)
-    print("views check refused the bad abstract and the swapped corners, as it must")
+    print("views check refused the bad abstract, the swapped corners and the view without removal arcs, as it must")
 
 
 if __name__ == "__main__":
