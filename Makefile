@@ -492,13 +492,11 @@ views-selftest: $(HANDOFF_FILES)
 	$(VIEWS_CHECK) --libs $(VIEWS_OUT) --work $(VIEWS_OUT)/selftest --selftest
 
 # The worst path from each reset pin to its bound in func mode at ss, timed as the views are, for
-# release 2.0 and for release 1.4 as make release-1.4 rebuilds it, then at ff the removal paths
-# through the delay cells of release 2.0's paths
+# the present layout and for release 1.4 as make release-1.4 rebuilds it, then each pin's removal
+# checks at ff in func and in shift, without the port drivers as the views time them
 RESET_CORNER := ss_100C_1v60
 R14_VIEWS_OUT = $(abspath $(R14_SRC))/build/eco1/views_out
 RESET_PATHS_ENV = $(VIEWS_ENV) VIEWS_LIBS="$(call CORNER_LIB,$(RESET_CORNER)) $(filter %.lib,$(VIEW_FILES))"
-open_paren := (
-RESET_DELAY_CELLS = $(shell sed -n 's/^.* \([^ ]*\/X\) [$(open_paren)]sky130_fd_sc_hd__dlygate.*$$/\1/p' $(REPORTS)/reset_paths.txt | sort -u)
 
 $(REPORTS)/reset_paths.txt: $(VIEWS_OUT)/$(DESIGN).$(RESET_CORNER).spef scripts/timing_paths.tcl flow/murnau_csw.sdc
 	@mkdir -p $(@D)
@@ -511,14 +509,15 @@ $(REPORTS)/reset_paths_1.4.txt: $(R14_FINAL).def scripts/timing_paths.tcl
 		VIEWS_SPEF=$(R14_VIEWS_OUT)/$(DESIGN).$(RESET_CORNER).spef PATHS_KIND=resets PATHS_REPORT=$@ \
 		$(PNR_RUN) scripts/timing_paths.tcl > $(REPORTS)/reset_paths_1.4.log 2>&1 || { tail -20 $(REPORTS)/reset_paths_1.4.log; exit 1; }
 
-$(REPORTS)/reset_removal_ff.txt: $(REPORTS)/reset_paths.txt $(VIEWS_OUT)/$(DESIGN).ff_n40C_1v95.spef
-	$(VIEWS_ENV) VIEWS_LIBS="$(call CORNER_LIB,ff_n40C_1v95) $(filter %.lib,$(VIEW_FILES))" \
-		VIEWS_SPEF=$(VIEWS_OUT)/$(DESIGN).ff_n40C_1v95.spef PATHS_KIND=through PATHS_PINS="$(RESET_DELAY_CELLS)" PATHS_REPORT=$@ \
-		$(PNR_RUN) scripts/timing_paths.tcl > $(REPORTS)/reset_removal_ff.log 2>&1 || { tail -20 $(REPORTS)/reset_removal_ff.log; exit 1; }
+$(REPORTS)/reset_removal_%.txt: $(VIEWS_OUT)/$(DESIGN).ff_n40C_1v95.spef scripts/timing_paths.tcl flow/murnau_csw.sdc
+	@mkdir -p $(@D)
+	$(VIEWS_ENV) VIEWS_LIBS="$(call CORNER_LIB,ff_n40C_1v95) $(filter %.lib,$(VIEW_FILES))" PATHS_MODE=$* \
+		VIEWS_SPEF=$< PATHS_KIND=removal PATHS_REPORT=$@ \
+		$(PNR_RUN) scripts/timing_paths.tcl > $(REPORTS)/reset_removal_$*.log 2>&1 || { tail -20 $(REPORTS)/reset_removal_$*.log; exit 1; }
 
 .PHONY: reset-paths
-reset-paths: $(REPORTS)/reset_paths.txt $(REPORTS)/reset_paths_1.4.txt $(REPORTS)/reset_removal_ff.txt
-	@grep -H -E '^(Startpoint|Endpoint)|slack|no delay cell' $^
+reset-paths: $(REPORTS)/reset_paths.txt $(REPORTS)/reset_paths_1.4.txt $(REPORTS)/reset_removal_func.txt $(REPORTS)/reset_removal_shift.txt
+	@grep -H -E '^(Startpoint|Endpoint)|slack|endpoints|no removal' $^
 
 # excerpts of the views' sessions and of the sign-off run for the records, named by their runs:
 # make handoff-report LAYOUT_RUN=d4 SIGNOFF_RUN=so2
@@ -606,7 +605,7 @@ vectors-check:
 
 # sign-off's function checks on the RTL and the testbench
 signoff-function:
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff-function
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff-function
 
 # four-state run after reset, on the RTL and on the placed netlist
 PLACED_NETLIST := $(abspath $(BUILD)/netlist/placed.v)

@@ -16,7 +16,7 @@ set sdc_port_drivers [expr {[info exists ::env(PATHS_PORT_DRIVERS)] ? $::env(PAT
 source $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
-# the worst path from each reset pin to its bound, the removal paths through given pins, the worst
+# the worst path from each reset pin to its bound, the removal checks of each reset pin, the worst
 # setup slack at given pins, or the setup or hold slack of every register input and output port
 set out [open $::env(PATHS_REPORT).part w]
 switch $::env(PATHS_KIND) {
@@ -28,16 +28,26 @@ switch $::env(PATHS_KIND) {
             puts $out $text
         }
     }
-    through {
-        if {[llength $::env(PATHS_PINS)] == 0} {
-            puts $out "no delay cell on the reset paths"
-        }
-        foreach pin $::env(PATHS_PINS) {
-            with_output_to_variable text {
-                report_checks -path_delay min -through [get_pins $pin] -format full -digits 3
+    removal {
+        foreach port $::env(VIEWS_RESETS) {
+            set paths [find_timing_paths -path_delay min -from [get_ports $port] -group_path_count 100000 -endpoint_path_count 1]
+            set worst ""
+            foreach path $paths {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
             }
-            puts $out $text
+            if {$worst eq ""} {
+                puts $out [format "%-12s no removal or hold check" $port]
+            } else {
+                puts $out [format "%-12s %6d endpoints, worst slack %.3f" $port [llength $paths] $worst]
+            }
         }
+        with_output_to_variable text {
+            report_checks -path_delay min -from [get_ports $::env(VIEWS_RESETS)] -format full -digits 3
+        }
+        puts $out $text
     }
     slack {
         foreach pattern $::env(PATHS_PINS) {
