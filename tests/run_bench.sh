@@ -101,8 +101,10 @@ if grep -q "sky130_fd_sc_hd__" "${rtl[@]}"; then
   cells=(-DFUNCTIONAL -DUNIT_DELAY= "$kit/primitives.v" "$kit/sky130_fd_sc_hd.v")
 fi
 
+# The bench's one coroutine becomes a C++ function of some 18 MB, which takes the compiler 10 to
+# 20 minutes at -O1 or -Os and one at -O0, where the runs are about five times slower.
 mkdir -p "$build/logs"
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+verilator --binary --timing -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   --top-module murnau_csw_tb -Mdir "$build/obj" -o murnau_csw_tb \
   "${cells[@]}" "${rtl[@]}" "${sources:+$sources/}"tb/models/*.sv $(design_list 'd["bench"]["files"]') > "$build/build.log" 2>&1
 if [ ! -x "$build/obj/murnau_csw_tb" ]; then
