@@ -104,9 +104,9 @@
       "+test=swap",
       "+test=stop",
       "+test=ahb",
-      "+test=resets",
+      "+test=resets,stop_core_reset",
       "+test=gap,full,clip",
-      "+test=error_flags",
+      "+test=error_flags,flag_clear_race",
       "+test=events +seed=1",
       "+test=reset_sweep +seed=1 +sweep=2",
       "+test=hreset",

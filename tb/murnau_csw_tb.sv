@@ -960,6 +960,7 @@ module murnau_csw_tb;
   bit          result_error [RESULTS];
   bit          result_aborted [RESULTS];
   int          result_waits [RESULTS];
+  realtime     result_time [RESULTS];
   logic [31:0] result_clip [RESULTS];
   logic [31:0] result_open [RESULTS];
   int          data_waits = 0;
@@ -990,6 +991,7 @@ module murnau_csw_tb;
     result_error[slot] = error;
     result_aborted[slot] = aborted;
     result_waits[slot] = data_waits;
+    result_time[slot] = $realtime;
     result_id[slot] = transfer.id;
     if (!aborted) begin
       ahb_done++;
@@ -1693,7 +1695,8 @@ module murnau_csw_tb;
       "workload", "levels", "swap", "stop", "ahb", "resets", "gap", "full", "error_flags", "malformed", "hreset",
           "restart", "gap,full", "clip", "gap,full,clip":
         return 1500.0;
-      "restart_sweep": return 3000.0;
+      "restart_sweep", "flag_clear_race", "error_flags,flag_clear_race": return 3000.0;
+      "stop_core_reset", "resets,stop_core_reset": return 1500.0;
       default: return 30000.0;
     endcase
   endfunction
@@ -2198,6 +2201,7 @@ module murnau_csw_tb;
     rst_core_n = 1;
     released = $realtime;
     wait_core_release(released, "rst_core_n ending a stop");
+    watch_release(COEF_A, "rst_core_n ending a stop");
     bus_expect(STATUS, 32'h4, "STATUS after rst_core_n ending a stop", 32'h7);
     wait_aligned();
     wait_restart();
@@ -2772,6 +2776,336 @@ module murnau_csw_tb;
     expect_errors(0, 0, "hreset");
   endtask
 
+  // stop against core resets
+  // A stop stands through a core reset from any one source, and STOP_ACK falls 48 free-running
+  // core cycles after the last of them ends. STATUS is read in every hclk cycle around each reset.
+
+  // STOP_ACK is set four core cycles after STOP is written (synchronizer, hold, acknowledge) and
+  // shows in STATUS up to three hclk cycles later. Twice the core cycles are allowed.
+  function automatic real stop_limit();
+    return core_ns(8) + 3.0 * hclk_period;
+  endfunction
+
+  // STOP_ACK falls 48 core cycles after the core reset's last source ends, with the allowance of
+  // the core reset's release
+  function automatic real acknowledge_limit();
+    return core_ns(STOP_ACK_CYCLES + 8) + 310.0;
+  endfunction
+
+  function automatic int reads_over(real span_ns);
+    return int'($ceil(span_ns / hclk_period));
+  endfunction
+
+  // Transfers queued on an hclk fall run back to back, so transfer n of the queue is taken at the
+  // rising edge (1.5 + n) hclk periods after that fall, and a write acts one period later.
+  task automatic queue_reads(input logic [11:0] address, input int count, output int first, output realtime start);
+    int id;
+
+    @(negedge hclk);
+    start = $realtime;
+    first = next_id;
+    for (int n = 0; n < count; n++)
+      bus_submit(0, address, 0, id);
+  endtask
+
+  // a read queued earlier, with the time at which it took the register
+  task automatic collect_read(input int id, output logic [31:0] data, output realtime taken);
+    bit error;
+    bit aborted;
+
+    bus_collect(id, data, error, aborted);
+    if (error || aborted)
+      fail($sformatf("transfer %0d answered %s", id, aborted ? "after a reset" : "ERROR"));
+    taken = result_time[id % RESULTS] - hclk_period;
+  endtask
+
+  task automatic pulse_at(input int which, input realtime at, input real width_ns, input bit restart);
+    #(at - $realtime);
+    if (restart)
+      expect_restart(SET_WORK);
+    pulse(which, width_ns);
+  endtask
+
+  // A core reset from another source starts after CORE_RESET has fallen and before STOP_ACK falls.
+  // The release and the reads behind it are queued together, so each takes a known cycle. After
+  // the release CORE_RESET falls within 39 core cycles and shows in STATUS up to three hclk cycles
+  // later, and STOP_ACK falls no sooner than 52 core cycles, so the reset starts halfway between,
+  // to the nearest hclk cycle, and lasts 300 ns. A reset pin is given as for pulse, and -1 writes
+  // SOFT_RESET from the queue at the same points.
+  task automatic reset_before_acknowledge(input int which, input string what);
+    int lead;
+    int length;
+    int count;
+    int first;
+    int id;
+    int wrong;
+    bit software;
+    bit placed;
+    bit renewed;
+    realtime start;
+    realtime began;
+    realtime ended;
+    realtime taken;
+    realtime reset_fall;
+    realtime ack_fall;
+    logic [31:0] data;
+    logic [31:0] seen;
+
+    software = which < 0;
+    expect_restart(SET_WORK);
+    stop_core();
+    hclk_cycles(random_range(1, 30));
+    lead = int'((core_ns(39 + 52) / 2.0 + 1.5 * hclk_period) / hclk_period);
+    length = reads_over(300.0);
+    count = lead + length + reads_over(acknowledge_limit()) + 4;
+
+    @(negedge hclk);
+    start = $realtime;
+    first = next_id;
+    bus_submit(1, CTRL, 0, id);
+    for (int n = 1; n <= count; n++) begin
+      if (software && n == lead)
+        bus_submit(1, CTRL, 2, id);
+      else if (software && n == lead + length)
+        bus_submit(1, CTRL, 0, id);
+      else
+        bus_submit(0, STATUS, 0, id);
+    end
+    began = start + (2.5 + real'(lead)) * hclk_period;
+    ended = began + real'(length) * hclk_period;
+    if (!software)
+      fork
+        pulse_at(which, began, ended - began, 1);
+      join_none
+
+    placed = 0;
+    renewed = 0;
+    wrong = 0;
+    reset_fall = -1.0;
+    ack_fall = -1.0;
+    for (int n = 0; n <= count; n++) begin
+      collect_read(first + n, data, taken);
+      if (n == 0 || software && (n == lead || n == lead + length)) begin
+        if (software && n == lead)
+          expect_restart(SET_WORK);
+        continue;
+      end
+      if (!data[STOP_ACK] && data[CORE_RESET]) begin
+        if (wrong == 0)
+          seen = data;
+        wrong++;
+      end
+      if (!data[STOP_ACK] && ack_fall < 0.0)
+        ack_fall = taken;
+      if (taken < began) begin
+        if (!data[CORE_RESET] && data[STOP_ACK])
+          placed = 1;
+      end else if (data[CORE_RESET]) begin
+        renewed = 1;
+      end else if (renewed && reset_fall < 0.0) begin
+        reset_fall = taken;
+      end
+    end
+
+    if (!placed)
+      fail($sformatf("%s: no read finds CORE_RESET clear and STOP_ACK set before the reset starts", what));
+    if (!renewed)
+      fail($sformatf("%s: no read finds CORE_RESET set again after the reset starts", what));
+    if (wrong > 0)
+      fail($sformatf("%s: %0d reads find STOP_ACK clear while CORE_RESET is set, the first %08h", what, wrong, seen));
+    if (reset_fall < 0.0)
+      fail($sformatf("%s: CORE_RESET still set %0.0f ns after the reset ends", what, taken - ended));
+    else if (reset_fall - ended < core_ns(RESET_STRETCH) || reset_fall - ended > release_limit())
+      fail($sformatf("%s: CORE_RESET reads 0 %0.0f ns after the reset ends, expected %0.0f to %0.0f ns", what,
+                     reset_fall - ended, core_ns(RESET_STRETCH), release_limit()));
+    if (ack_fall < 0.0)
+      fail($sformatf("%s: STOP_ACK still set %0.0f ns after the reset ends", what, taken - ended));
+    else if (ack_fall - ended < core_ns(STOP_ACK_CYCLES) || ack_fall - ended > acknowledge_limit())
+      fail($sformatf("%s: STOP_ACK reads 0 %0.0f ns after the reset ends, expected %0.0f to %0.0f ns", what,
+                     ack_fall - ended, core_ns(STOP_ACK_CYCLES), acknowledge_limit()));
+    note($sformatf("%s: the reset starts %0.1f core cycles after the release; CORE_RESET reads 0 %0.0f ns and STOP_ACK %0.0f ns after it ends",
+                   what, (began - start - 2.5 * hclk_period) / core_period, reset_fall - ended, ack_fall - ended));
+    wait_aligned();
+    wait_restart();
+    wait_frames(1);
+  endtask
+
+  task automatic run_stop_core_reset();
+    int first;
+    int count;
+    int id;
+    int wrong;
+    int dropped;
+    string what;
+    realtime start;
+    realtime origin;
+    realtime written;
+    realtime ended;
+    realtime taken;
+    realtime at;
+    realtime acknowledged;
+    realtime reset_fall;
+    realtime ack_fall;
+    logic [31:0] data;
+    logic [31:0] seen;
+    bit error;
+    bit aborted;
+
+    minimum_checked = 6 * FRAME;
+    start_up(STREAM_TONES, COEF_A, TABLE_PERMUTED, SET_WORK);
+    wait_frames(1);
+
+    // Three stops that rst_core_n meets: a pulse of 1 us while stopped, a stop written 500 ns into a
+    // pulse that lasts 1.5 us more, and a pulse while SOFT_RESET holds the core after a stop. Each
+    // ends with a write of CTRL = 0.
+    for (int step = 0; step < 3; step++) begin
+      expect_restart(SET_WORK);
+      case (step)
+        0: begin
+          what = "rst_core_n during a stop";
+          stop_core();
+          bus_expect(STATUS, 32'h7, "STATUS while stopped");
+          count = reads_over(1000.0 + release_limit());
+          queue_reads(STATUS, count, first, start);
+          origin = start;
+          fork
+            pulse_at(0, origin, 1000.0, 0);
+          join_none
+        end
+        1: begin
+          what = "stop under rst_core_n";
+          rst_core_n = 0;
+          #(500.0);
+          bus_write(CTRL, 1);
+          written = $realtime;
+          origin = written;
+          fork
+            pulse_at(0, written, 1500.0, 0);
+          join_none
+          count = reads_over(1500.0 + release_limit());
+          queue_reads(STATUS, count, first, start);
+        end
+        default: begin
+          what = "rst_core_n under SOFT_RESET after a stop";
+          bus_write(CTRL, 3);
+          wait_status(STOP_ACK, 1, core_ns(HANDSHAKE_CYCLES), "STOP_ACK with SOFT_RESET");
+          bus_write(CTRL, 2);
+          count = reads_over(2300.0);
+          queue_reads(STATUS, count, first, start);
+          origin = start + 1000.0;
+          fork
+            pulse_at(0, origin, 300.0, 0);
+          join_none
+        end
+      endcase
+
+      // every read during the pulse and after it
+      wrong = 0;
+      dropped = 0;
+      acknowledged = -1.0;
+      for (int n = 0; n < count; n++) begin
+        collect_read(first + n, data, taken);
+        if (step == 1 ? data[3:1] != 3'b011 : data[3:0] != 4'h7) begin
+          if (wrong == 0) begin
+            seen = data;
+            at = taken - origin;
+          end
+          wrong++;
+        end
+        if (data[STOP_ACK] && acknowledged < 0.0)
+          acknowledged = taken;
+        else if (!data[STOP_ACK] && acknowledged >= 0.0)
+          dropped++;
+      end
+      if (step == 1) begin
+        if (wrong > 0)
+          fail($sformatf("%s: %0d reads find the core out of reset, the first %08h", what, wrong, seen));
+        if (acknowledged < 0.0)
+          fail($sformatf("%s: STOP_ACK still 0 %0.0f ns after the stop is written", what, taken - written));
+        else if (acknowledged - written > stop_limit())
+          fail($sformatf("%s: STOP_ACK reads 1 %0.0f ns after the stop is written, expected within %0.0f ns", what,
+                         acknowledged - written, stop_limit()));
+        if (dropped > 0)
+          fail($sformatf("%s: STOP_ACK reads 0 again in %0d reads", what, dropped));
+      end else if (wrong > 0) begin
+        fail($sformatf("%s: %0d of %0d reads of STATUS find the core not stopped, the first %0.0f ns after the reset starts (%08h)",
+                       what, wrong, count, at, seen));
+      end
+      bus_expect(STATUS, 32'h7, $sformatf("%s: STATUS afterwards", what));
+
+      // a coefficient write 1 us after the pulse under SOFT_RESET is refused
+      if (step == 2) begin
+        bus_submit(1, COEF + 12'h014, {16'h0, ~coef_a[5]}, id);
+        bus_collect(id, data, error, aborted);
+        if (!error) begin
+          fail($sformatf("%s: COEF[5] written", what));
+          bus_write(COEF + 12'h014, {16'h0, coef_a[5]});
+        end
+        bus_expect(COEF + 12'h014, {16'h0, coef_a[5]}, "COEF[5] after a refused write");
+      end
+
+      bus_write(CTRL, 0);
+      watch_release(COEF_A, $sformatf("%s, then the release", what));
+      wait_aligned();
+      wait_restart();
+      wait_frames(1);
+    end
+
+    // hresetn during a stop clears CTRL, so the stop ends with the core still in reset
+    expect_restart(SET_WORK);
+    stop_core();
+    hclk_cycles(random_range(1, 30));
+    ended = $realtime;
+    pulse(3, 250.0);
+    count = reads_over(acknowledge_limit());
+    queue_reads(STATUS, count, first, start);
+    wrong = 0;
+    dropped = 0;
+    reset_fall = -1.0;
+    ack_fall = -1.0;
+    for (int n = 0; n < count; n++) begin
+      collect_read(first + n, data, taken);
+      if (n == 0 && !data[CORE_RESET])
+        fail($sformatf("hresetn during a stop: the first read after hresetn finds the core out of reset (%08h)", data));
+      if (!data[STOP_ACK] && data[CORE_RESET]) begin
+        if (wrong == 0)
+          seen = data;
+        wrong++;
+      end
+      if (!data[CORE_RESET] && reset_fall < 0.0)
+        reset_fall = taken;
+      if (!data[STOP_ACK] && ack_fall < 0.0)
+        ack_fall = taken;
+      if ((data[CORE_RESET] && reset_fall >= 0.0) || (data[STOP_ACK] && ack_fall >= 0.0))
+        dropped++;
+    end
+    if (wrong > 0)
+      fail($sformatf("hresetn during a stop: %0d reads find STOP_ACK clear while CORE_RESET is set, the first %08h",
+                     wrong, seen));
+    if (dropped > 0)
+      fail($sformatf("hresetn during a stop: STOP_ACK or CORE_RESET reads 1 again in %0d reads", dropped));
+    if (reset_fall < 0.0 || ack_fall < 0.0)
+      fail($sformatf("hresetn during a stop: STATUS still %08h %0.0f ns after hresetn", data, taken - ended));
+    else if (ack_fall <= reset_fall)
+      fail($sformatf("hresetn during a stop: STOP_ACK reads 0 %0.0f ns after hresetn and CORE_RESET %0.0f ns",
+                     ack_fall - ended, reset_fall - ended));
+    else if (ack_fall - ended < core_ns(STOP_ACK_CYCLES) || ack_fall - ended > acknowledge_limit())
+      fail($sformatf("hresetn during a stop: STOP_ACK reads 0 %0.0f ns after hresetn, expected %0.0f to %0.0f ns",
+                     ack_fall - ended, core_ns(STOP_ACK_CYCLES), acknowledge_limit()));
+    note($sformatf("hresetn during a stop: CORE_RESET reads 0 %0.0f ns and STOP_ACK %0.0f ns after hresetn falls",
+                   reset_fall - ended, ack_fall - ended));
+    bus_expect(CTRL, 0, "CTRL after hresetn ends the stop");
+    wait_aligned();
+    wait_restart();
+    wait_frames(1);
+
+    for (int which = 0; which < 3; which++)
+      reset_before_acknowledge(which < 2 ? which : -1,
+                               $sformatf("%s before STOP_ACK falls", which < 2 ? reset_name(which) : "SOFT_RESET"));
+    check_coefficients(COEF_A, "stop_core_reset");
+    expect_errors(0, 0, "stop_core_reset");
+  endtask
+
   // the transmit start at several clk_tx phases against the input and core clocks
   task automatic run_tx_phases();
     int phases;
@@ -2939,6 +3273,205 @@ module murnau_csw_tb;
     bus_expect(ERROR, 0, "receive reset during the overload, after hresetn");
     wait_frames(1);
     expect_errors(0, 0, "flag_resets");
+  endtask
+
+  // flag against its clear
+  // One RX_ORDER event at a time meets a write of ERROR = 0x3FF with reads of ERROR back to back on
+  // either side. The first read that shows the flag gives the hclk cycle in which the flag's edge
+  // was seen, except that an edge in the write's address phase and one in its data phase both show
+  // first in the read right behind the write. clk_rx and hclk repeat their phases every 100 ns, so
+  // a wrong rx_beam sent from one point of that pattern sets its flag a fixed number of hclk cycles
+  // later, give or take a drift of the core clock. Each event is therefore placed by the latency of
+  // an event sent 2 us before it and read in every cycle.
+  localparam int RACE_FIRST = -4;
+  localparam int RACE_LAST = 4;
+  localparam int RACE_ROUNDS = 20;
+  localparam int RACE_BEFORE = 6;
+  localparam int RACE_AFTER = 8;
+  localparam int LATENCY_READS = 40;
+
+  realtime pattern_origin = 0;
+
+  // the first hclk fall after a clk_rx rise, and one every 100 ns from it
+  task automatic find_pattern();
+    @(posedge clk_rx);
+    @(negedge hclk);
+    pattern_origin = $realtime;
+  endtask
+
+  function automatic realtime pattern_after(realtime after);
+    real span;
+
+    span = 2.0 * rx_period;
+    return pattern_origin + span * $ceil((after - pattern_origin) / span - 1.0e-6);
+  endfunction
+
+  task automatic clear_flags(input string what);
+    bus_write(ERROR, 32'h3ff);
+    bus_expect(ERROR, 0, what);
+  endtask
+
+  // A wrong rx_beam is sent from a point of the pattern, with back-to-back reads of ERROR queued
+  // there. The latency is the index of the first read that shows RX_ORDER.
+  task automatic event_latency(output int latency);
+    realtime at;
+    realtime taken;
+    int first;
+    int id;
+    logic [31:0] data;
+
+    at = pattern_after($realtime + hclk_period);
+    #(at - $realtime);
+    wrong_beam = 1;
+    first = next_id;
+    for (int n = 0; n < LATENCY_READS; n++)
+      bus_submit(0, ERROR, 0, id);
+    latency = -1;
+    for (int n = 0; n < LATENCY_READS; n++) begin
+      collect_read(first + n, data, taken);
+      if ((data & RX_ORDER) != 0 && latency < 0)
+        latency = n;
+    end
+    if (latency < 0)
+      fail($sformatf("no read of ERROR shows a wrong rx_beam within %0d hclk cycles", LATENCY_READS));
+    clear_flags("ERROR after the latency event");
+  endtask
+
+  // counts for each position, from RACE_FIRST on
+  localparam int RACE_POSITIONS = RACE_LAST - RACE_FIRST + 1;
+
+  int race_events [RACE_POSITIONS] = '{default: 0};
+  int race_placed [RACE_POSITIONS] = '{default: 0};
+  int race_before [RACE_POSITIONS] = '{default: 0};
+  int race_behind [RACE_POSITIONS] = '{default: 0};
+  int race_later [RACE_POSITIONS] = '{default: 0};
+  int race_lost [RACE_POSITIONS] = '{default: 0};
+
+  // One event placed so that its edge comes the given number of hclk cycles after the write's
+  // address phase. The read right behind the write has its address phase in the write's data
+  // phase.
+  task automatic race_event(input int position, input int latency);
+    realtime at;
+    realtime taken;
+    int shift;
+    int first;
+    int id;
+    int seen;
+    int slot;
+    bit later;
+    bit mismatch;
+    bit shows [RACE_BEFORE + RACE_AFTER + 1];
+    bit expected;
+    string pattern;
+    logic [31:0] data;
+
+    shift = latency - RACE_BEFORE - position;
+    at = pattern_after($realtime + real'(shift < 0 ? 1 - shift : 1) * hclk_period);
+    if (shift < 0) begin
+      #(at + real'(shift) * hclk_period - $realtime);
+      first = next_id;
+    end else begin
+      #(at - $realtime);
+      wrong_beam = 1;
+      #(real'(shift) * hclk_period);
+      first = next_id;
+    end
+    for (int n = 0; n < RACE_BEFORE; n++)
+      bus_submit(0, ERROR, 0, id);
+    bus_submit(1, ERROR, 32'h3ff, id);
+    for (int n = 0; n < RACE_AFTER; n++)
+      bus_submit(0, ERROR, 0, id);
+    if (shift < 0) begin
+      #(at - $realtime);
+      wrong_beam = 1;
+    end
+
+    seen = -1;
+    for (int n = 0; n <= RACE_BEFORE + RACE_AFTER; n++) begin
+      collect_read(first + n, data, taken);
+      shows[n] = 0;
+      if (n == RACE_BEFORE)
+        continue;
+      if ((data & ~(RX_ORDER | CLIP_FLAGS)) != 0)
+        fail($sformatf("ERROR reads %08h around a clear, with a flag besides RX_ORDER", data));
+      shows[n] = (data & RX_ORDER) != 0;
+      if (shows[n] && seen < 0)
+        seen = n;
+    end
+    hclk_cycles(50);
+    bus_read(ERROR, data);
+    later = (data & RX_ORDER) != 0;
+
+    // a flag shown before the clear is gone after it, and one shown after it stays
+    pattern = "";
+    mismatch = 0;
+    for (int n = 0; n <= RACE_BEFORE + RACE_AFTER; n++) begin
+      if (n == RACE_BEFORE) begin
+        pattern = {pattern, "w"};
+        continue;
+      end
+      expected = seen >= 0 && n >= seen && (n < RACE_BEFORE || seen > RACE_BEFORE);
+      if (shows[n] != expected)
+        mismatch = 1;
+      pattern = {pattern, shows[n] ? "1" : "0"};
+    end
+    if (mismatch || (seen >= 0 && later != (seen > RACE_BEFORE)))
+      fail($sformatf("RX_ORDER in the reads around a clear: %s, then %0d", pattern, later));
+
+    slot = position - RACE_FIRST;
+    race_events[slot]++;
+    if (seen >= 0 && seen < RACE_BEFORE) begin
+      race_before[slot]++;
+      if (seen - RACE_BEFORE == position)
+        race_placed[slot]++;
+    end else if (seen == RACE_BEFORE + 1) begin
+      race_behind[slot]++;
+      if (position == 0 || position == 1)
+        race_placed[slot]++;
+    end else if (seen > RACE_BEFORE + 1 || later) begin
+      race_later[slot]++;
+      if (seen - RACE_BEFORE == position)
+        race_placed[slot]++;
+    end else begin
+      race_lost[slot]++;
+      note($sformatf("event %0d cycles from the clear's address phase lost: %s, then %0d", position, pattern,
+                     later));
+    end
+    clear_flags("ERROR after the race");
+  endtask
+
+  task automatic run_flag_clear_race();
+    int latency;
+    int slot;
+
+    minimum_checked = 40 * FRAME;
+    start_up(STREAM_TONES, COEF_A, TABLE_PERMUTED, SET_WORK);
+    wait_frames(1);
+    find_pattern();
+    for (int round = 0; round < RACE_ROUNDS; round++) begin
+      for (int position = RACE_FIRST; position <= RACE_LAST; position++) begin
+        rewind_if_late();
+        event_latency(latency);
+        #(2000.0);
+        if (latency >= 0)
+          race_event(position, latency);
+        #(2000.0);
+      end
+    end
+
+    for (int position = RACE_FIRST; position <= RACE_LAST; position++) begin
+      slot = position - RACE_FIRST;
+      note($sformatf("position %0d: %0d events, %0d placed; shown before the clear %0d, right behind it %0d, later %0d; lost %0d",
+                     position, race_events[slot], race_placed[slot], race_before[slot], race_behind[slot],
+                     race_later[slot], race_lost[slot]));
+      if (race_lost[slot] > 0)
+        fail($sformatf("%0d of %0d events %0d cycles from the clear's address phase shown by no read of ERROR",
+                       race_lost[slot], race_events[slot], position));
+      if (2 * race_placed[slot] < race_events[slot] - race_lost[slot])
+        fail($sformatf("only %0d of %0d events placed %0d cycles from the clear's address phase", race_placed[slot],
+                       race_events[slot], position));
+    end
+    expect_errors(0, 0, "flag_clear_race");
   endtask
 
   // restart run
@@ -3727,8 +4260,48 @@ module murnau_csw_tb;
       "gap,full": run_gap_full();
       "clip": run_clip();
       "gap,full,clip": run_gap_full_clip();
+      "stop_core_reset": run_stop_core_reset();
+      "flag_clear_race": run_flag_clear_race();
       default: fail($sformatf("unknown run %s", name));
     endcase
+  endtask
+
+  // Runs named together, such as resets,stop_core_reset, share one simulation, each from reset and
+  // held to its own sample count. gap,full and gap,full,clip keep tasks of their own. Every run is
+  // started from this one call of run_test, because the simulator copies a task into each place that
+  // calls it and the bench already takes long to compile.
+  task automatic run_parts(input string name);
+    string parts [$];
+    int from;
+    longint needed;
+    longint checked;
+
+    if (name == "gap,full" || name == "gap,full,clip") begin
+      parts.push_back(name);
+    end else begin
+      from = 0;
+      for (int index = 0; index <= name.len(); index++) begin
+        if (index == name.len() || name[index] == ",") begin
+          parts.push_back(name.substr(from, index - 1));
+          from = index + 1;
+        end
+      end
+    end
+    needed = 0;
+    checked = 0;
+    foreach (parts[n]) begin
+      if (n > 0) begin
+        note($sformatf("%s done with %0d errors, %s follows from reset", parts[n - 1], errors, parts[n]));
+        needed += minimum_checked;
+        checked = tx_checked;
+        reset_bench();
+      end
+      run_test(parts[n]);
+      if (parts.size() > 1 && tx_checked - checked < minimum_checked)
+        fail($sformatf("%s: only %0d output samples checked, at least %0d needed", parts[n], tx_checked - checked,
+                       minimum_checked));
+    end
+    minimum_checked += needed;
   endtask
 
   // end of run
@@ -3775,7 +4348,7 @@ module murnau_csw_tb;
     if (coef_a[1] == 0 && coef_a[64] == 0 || expect_work[1000] == 0 || stream_tones[1000] == 0)
       fail("vectors missing from tests/cases");
     clocks_on = 1;
-    run_test(test_name);
+    run_parts(test_name);
     finish_run();
   end
 
