@@ -19,6 +19,8 @@ folder         change                                          commit      targe
                metal layers of release 2.0 (release 2.1)                   eco2-signoff``
 =============  ==============================================  ==========  ==================================
 
-The copy of ``eco1/eco/eco1.mk`` names its equivalence report
+The rehearsal's ``flow/metal_change.tcl`` is the file kept in ``eco2``,
+unchanged at both commits, so it is kept once. The copy of
+``eco1/eco/eco1.mk`` names its equivalence report
 ``equivalence.txt`` (run ``equivalence_eco1``), where the file at its commit
 uses the equivalence checker's name. It is otherwise the file of that commit.
