@@ -35,7 +35,9 @@ checks at 11.111 and 10.0 ns, and so21 is ``make signoff`` on n1 (run record "Re
 checks on h2 (run record "The 100 MHz grade on the present floorplan"), pw1 and pw2 its power at 10.0 and 11.111 ns. n2 is n1 again after the 8.0 ns bound, so22 ``make signoff`` in a
 fresh clone on n2, bg1 every bench run at both core periods, ce2 ``make crossing-endpoints`` on n2, rf3 and rf4
 ``make restart-faults`` and c2 ``make clip-faults`` on release 3.0's sources; fn3 to fn5 repeat fn1 and fn2 on later
-commits of the bench. The tool's own lines behind these figures are kept in ``tools/logs``.
+commits of the bench. n3a, n3 and n4 are ``make route`` after the stop and flag mends and the reset pins' removal
+checks, sn3 sign-off's checks on n3 with ``--only``, so23 ``make signoff`` in a fresh clone on n4, and bg2 every bench
+run at both periods (run record "Release 3.0's sources: the stop's reset, the flag clear and reset removal"). The tool's own lines behind these figures are kept in ``tools/logs``.
 
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 run    change                              stage reached   clk_core  worst other      TNS (ns)  hold        over capacity    cell area      DRC
@@ -297,6 +299,18 @@ so22   make signoff in a fresh clone of    sign-off        +1.003    hclk +0.737
        d892b4a, n2 rebuilt, recorded                                                                                                        0
 bg1    every bench run at 11.111 and       bench           n/a       n/a              n/a       n/a         n/a              n/a            n/a
        10.0 ns, with restart_sweep
+n3a    first layout of the stop and flag   ECO             +0.930    hclk +0.565      0         +0.069      n/a              n/a            0 (router)
+       mends, not kept
+n3     stop and flag mends, removal        ECO             +0.900    hclk +0.605      0         +0.084      1,349 tracks     n/a            0 (router)
+       timed at the reset pins
+sn3    sign-off's layout and timing        sign-off        +0.893    hclk +0.587      0         +0.098      n/a              767,093        0, sign-off drc:
+       checks on n3                        subset, failed                                                                                   0
+n4     n3 with a reason on the             ECO             +0.900    hclk +0.605      0         +0.084      1,349 tracks     767,093        0 (router)
+       synchronizers' false path
+so23   make signoff in a fresh clone of    sign-off        +0.893    hclk +0.587      0         +0.098      n/a              767,093        0, sign-off drc:
+       e1c8f5b, n4 rebuilt, recorded                                                                                                        0
+bg2    every bench run at 11.111 and       bench           n/a       n/a              n/a       n/a         n/a              n/a            n/a
+       10.0 ns, bench of e1c8f5b
 =====  ==================================  ==============  ========  ===============  ========  ==========  ===============  =============  ================
 
 Checks seen to fail
