@@ -468,5 +468,9 @@ The runs that decided something:
   checks fn1 and fn2, so21, n2, ce2, so22, bg1, rf3, rf4 and c2, with
   ``signoff-so21.txt`` and ``signoff-so22.txt`` holding the sign-off runs'
   excerpts.
+* ``stop-flags-removal.rst``: the mends of the stop sequence's reset and the
+  flag clear, and the reset pins' removal checks: ut1, n3a, n3, sn3, n4, vc1,
+  rp2, fb1, fb2, ob1, ob2, cv1, rb4, rb5, bg2 and so23, with
+  ``signoff-so23.txt`` holding the sign-off run's excerpts.
 * ``trial-100mhz.rst``: h1 and h2, the 100 MHz grade on the present
   floorplan, judged by path class against n1.

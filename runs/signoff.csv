@@ -8,19 +8,19 @@ murnau_csw,bench_rx_fifo_high,1
 murnau_csw,bench_sustained_msps,20
 murnau_csw,bench_tx_fifo_high,12
 murnau_csw,bench_tx_fifo_low,4
-murnau_csw,cell_area_um2,768221
+murnau_csw,cell_area_um2,767093
 murnau_csw,core_area_um2,2.85524e+06
 murnau_csw,die_area_um2,2.92772e+06
-murnau_csw,excepted_endpoints,7648
+murnau_csw,excepted_endpoints,6790
 murnau_csw,exceptions,18
-murnau_csw,hold_slack_ns,0.091254
+murnau_csw,hold_slack_ns,0.097714
 murnau_csw,max_delays_ns,18
 murnau_csw,period_ns,11.111
-murnau_csw,power_mw,109.56
-murnau_csw,setup_slack_ns,0.737472
-murnau_csw,synth_cells,43251
-murnau_csw,timed_endpoints,67813
-murnau_csw,wire_length_um,3.64322e+06
+murnau_csw,power_mw,108.461
+murnau_csw,setup_slack_ns,0.587205
+murnau_csw,synth_cells,43266
+murnau_csw,timed_endpoints,67949
+murnau_csw,wire_length_um,3.71603e+06
 murnau_csw_2_1,bench_ahb_missed,0
 murnau_csw_2_1,bench_core_restarts,5
 murnau_csw_2_1,bench_hold_queue_high,0

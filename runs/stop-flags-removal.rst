@@ -65,6 +65,8 @@ fb2    ``make grade-100-function``, on the sources of e1c8f5b
 ob1,   the same two on a copy with the previous RTL and the new      17 of 19: ``resets,stop_core_reset`` and
 ob2    bench                                                         ``error_flags,flag_clear_race`` fail at each
                                                                      period
+bg2    ``tests/run_bench.sh`` with sign-off's runs and the long      12 of 12 and 19 of 19 at each period
+       runs at 11.111 and 10.0 ns, bench of e1c8f5b
 cv1    ``signoff run ... --only coverage``                           passed in 1 min 39 s, 99.8% of lines and
                                                                      branches by the design's own bench
 rb4,   ``make release-2.1 release-2.1-views``, and                   views of releases 2.0, 2.1, 1.3 and 1.4
